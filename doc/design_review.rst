@@ -1,0 +1,216 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements alone before any design work.
+Each finding was shown with a concrete failing case, and each has been fixed
+in the specification. A later review of the specification worked further
+cases through the seed, search and unwrap rules, and its three findings are
+settled in the specification and the model.
+
+The last column names the test or run that covers each finding. A bench run is
+written as ``test=NAME``, and a model check by its name in
+``model/test_model.py``. An entry marked planned has not passed yet.
+
+Review of the plan
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - No word is accepted during reset, so ``en`` stays 0 and no register
+       behind a clock gate sees the synchronous reset. After power-up the
+       tags and the carried seed keep random values, and garbage words leave
+       with ``sym_out_valid`` high.
+     - serious
+     - Every ``en`` clock gate is also enabled by the registered core reset,
+       and the tile's reset register runs on the ungated clock.
+     - ``test=resets`` with the stream stopped and in mid-traffic, gate-level
+       run from random and all-ones start states, four-state check after
+       reset (planned)
+   * - DR-2
+     - Registers that must see every edge were behind ``en``. A self-gated
+       ``en`` never leaves 0, a gated feeder drops the first word after each
+       idle cycle, and a gated ``sym_out_valid`` repeats a word after each
+       idle cycle.
+     - serious
+     - The registers that see every edge are listed in the specification
+       (section Pipeline) and are never behind ``en``.
+     - ``test=workload`` (no word lost or repeated), ``test=settings`` and
+       ``test=slips`` with the stream stopped (planned)
+   * - DR-3
+     - With a toggle handshake, a pulse on ``rst_n`` alone while both toggles
+       are 0 left the core on its defaults while the bus side read back the
+       written value. An APB reset alone never reached the core.
+     - serious
+     - A level request from a not-loaded flag that a write and both resets
+       set. The core copies reset to the defaults, and the feeder waits for
+       the first reload after a core reset.
+     - ``test=resets`` with each reset in each state of the handshake,
+       ``test=settings`` with a write in every cycle of the handshake
+       (planned)
+   * - DR-4
+     - An empty window gave a seed of 0 from the CORDIC. With seeds of +500,
+       an empty window and -510, the third tile took no jump where it needed
+       one, so every later tile and word was a quarter turn off. Empty windows
+       occur about a thousand times a second.
+     - serious
+     - Ring counts travel with the partials and totals. An empty or zero
+       window gives no seed, and the unwrap compares against the last valid
+       seed, carried across words.
+     - ``test=empty`` (middle-ring windows next to a wrap, a word without ring
+       symbols, all-zero input) (planned), model check
+       ``test_unwrap_empty_window_next_to_wrap`` (passes)
+   * - DR-5
+     - At a constant phase near a multiple of a quarter turn the raw seeds
+       alternate (3, 1022), and almost every tile boundary counted a slip. A
+       read followed by a clearing write lost the slips in between.
+     - serious
+     - A slip is a residual above one eighth of a quarter turn. The counter
+       saturates, and a read returns the count and clears it in one core
+       cycle.
+     - ``test=slips`` (zero phase and slow drift count nothing, a forced
+       ambiguous case counts, saturation, reads while slips occur) (planned),
+       model checks ``test_unwrap_zero_phase_alternation_counts_nothing`` and
+       ``test_slow_drift_counts_no_slip`` (pass)
+   * - DR-6
+     - The shift-and-add rotation at ``k = 1`` and ``m = -2`` turns by -45.0°
+       but the search reported -57.3°, an error of 140 LSB that the
+       refinement cannot see.
+     - serious
+     - The table holds the applied rotation ``a(k, m)``, and ``k`` is limited
+       to 5 to 7 so that the gain error stays below one LSB.
+     - model checks ``test_search_angles_match_applied_rotation`` and
+       ``test_search_gain_below_one_lsb`` (pass), ``test=steps`` at
+       ``k`` = 5 and 7 (planned)
+   * - DR-7
+     - With a 60 um spine the nets at the cut between tile columns 0 and 1
+       outnumbered the usable tracks, because over the SRAMs only M6 runs
+       east-west.
+     - serious
+     - The spine's height comes from a cut count (about 70 um), and delay
+       line 2 is written from the feeder, which removes 256 nets from the cut.
+     - trial floorplan and global route of the top, with its congestion map
+       in ``runs/`` (planned)
+   * - DR-8
+     - The SRAM row with 12 um pin channels set a die of 324 x 322 um and
+       left the top at 45%. Widening the tiles to the row dropped them to 50%.
+     - serious
+     - The tile rows set the width, the pin channels narrow to 9.5 um, and
+       the die is about 306 x 331 um at about 50% in the top.
+     - utilization script at each level's placement (planned)
+   * - DR-9
+     - A 12 um pin channel had to hold the read registers, the read
+       multiplexer and about 2,640 hold buffers, which filled it to 86 to
+       110%.
+     - serious
+     - Hold buffers are placed once per write bit before the fork, only the
+       multiplexer sits in the channel, the read registers sit at its mouth,
+       and the SRAM clocks hang on the register tree.
+     - trial top placement, with its density map and hold-buffer count in
+       ``runs/`` (planned)
+   * - DR-10
+     - The pass-through stages were placed at the north and south edges,
+       whose margins of about 1.4 um hold no rows for 577 flops per stage.
+     - serious
+     - Both stages sit in the spine strips, about 130 um of M7 from each
+       edge.
+     - floorplan check script, port budgets at sign-off (planned)
+   * - DR-11
+     - "Pair" meant both a bank and the two SRAMs of one pin channel.
+     - minor
+     - A facing pair is the even and the odd SRAM of one delay line and one
+       half.
+     - floorplan check of macro orientation and pairing (planned)
+   * - DR-12
+     - A latency figure in clock cycles grows with idle cycles and could pass
+       64.
+     - minor
+     - Latency counts enabled cycles, and L is 41.
+     - latency assertion on every word in every bench run (planned)
+   * - DR-13
+     - A window spans two words, so one setting per word did not hold for
+       the seeds.
+     - minor
+     - Settings are sampled per lane and per word, and the model does the
+       same.
+     - ``test=settings`` with a change in mid-stream and the boundary found by
+       the testbench (planned)
+   * - DR-14
+     - The tiles left reset one cycle after the top, so a word accepted in
+       the first cycle could meet a tile still in reset.
+     - minor
+     - The feeder accepts words only once the tiles are out of reset.
+     - ``test=resets`` with a word in the first cycle after each reset
+       (planned)
+   * - DR-15
+     - A block of about 1.5 W/mm² needs its IR margin in the top's mesh, not
+       in the tile.
+     - minor
+     - The limit is shared as 0.5% in the tile and 2.5% in the top, with
+       bumps at most 50 um apart fed over their pads.
+     - sign-off IR check at both levels (planned)
+   * - DR-16
+     - ``en`` was placed both in the feeder and at the spine centre.
+     - minor
+     - ``en`` is one flop at the spine centre.
+     - flat timing of the enable paths (planned)
+   * - DR-17
+     - With the empty-window rule the quarter-turn loop is a 10-bit
+       subtraction, a rounding and a 2-bit addition (about 200 ps at SS), not
+       a 2-bit sum.
+     - minor
+     - The loop's inputs are registered in the spine, and everything that
+       depends only on the current word is formed one rank earlier.
+     - flat timing of the loop at the slow corner (planned)
+
+Review of the specification
+===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - The search angle was added with the wrong sign. At ``k = 4`` with a
+       true phase of 141 and a seed of 100, the search reports its applied
+       rotation of -41, and seed + search + refinement gives 59, which doubles
+       the error instead of removing it.
+     - serious
+     - The total is seed - search + refinement, where the search table holds
+       the applied rotation.
+     - model checks ``test_known_phase_is_removed`` (known offsets judged
+       against the transmitted symbols) and ``test_search_sign_residual``
+       (pass), ``test=workload`` (planned)
+   * - R2-2
+     - With tile 0 empty, the unwrap loop used only tile 0's jump against the
+       carried seed, so tile 1 (raw seed 10 after a carried 1000) got 10
+       instead of 1034.
+     - serious
+     - The first valid tile is selected one rank before the loop, and the
+       loop compares its raw seed with the carried seed. The jump applies to
+       it and to every tile to its right.
+     - model check ``test_unwrap_first_valid_tile_uses_carried_seed`` (passes),
+       ``test=empty`` (planned)
+   * - R2-3
+     - The first seed after a core reset had no predecessor, and a raw seed
+       from 257 to 767 counted a slip.
+     - minor
+     - A carried-valid flag, cleared by the core reset. The first valid seed
+       takes no jump and counts no slip, and empty tiles before it get the
+       carried seed (0 after a reset).
+     - model checks ``test_unwrap_first_seed_after_reset_counts_no_slip`` and
+       ``test_unwrap_empty_tiles_before_first_seed_get_carried`` (pass),
+       ``test=resets`` (planned)
