@@ -1,0 +1,183 @@
+// Seed unwrap and slip count
+
+module cpr_unwrap (
+  input  logic        clk,
+  input  logic        scan_mode,
+  input  logic        pipeline_enable,
+  input  logic        core_reset,
+  input  logic        en,
+  input  logic        seed_tag,
+  input  logic [87:0] seedraw_data,
+  output logic [95:0] seed_data,
+  output logic [3:0]  slip_increment
+);
+
+  logic                  capture_clk;
+  logic                  select_clk;
+  logic                  seed_clk;
+  logic [7:0][10:0]      seedraw;
+  logic [7:0]            raw_valid;
+  logic [7:0][9:0]       raw_seed;
+  logic [7:0]            seen_next;
+  logic [7:0][9:0]       last_raw_next;
+  logic [7:0][1:0]       jump_sum_next;
+  logic [7:0]            slip_next;
+  logic [9:0]            first_raw_next;
+  logic [2:0]            word_slips_next;
+  logic [7:0]            seen;
+  logic [7:0][9:0]       last_raw;
+  logic [7:0][1:0]       jump_sum;
+  logic [9:0]            first_raw;
+  logic [2:0]            word_slips;
+  logic [11:0]           carried_seed;
+  logic                  carried_valid;
+  logic [10:0]           first_difference;
+  logic [1:0]            first_jump;
+  logic [1:0]            first_quarter;
+  logic                  first_slip;
+  logic [7:0][11:0]      seed_next;
+
+  // Round a seed difference to whole quarter turns, ties toward zero
+  function automatic logic [1:0] quarter_jump(input logic [10:0] difference);
+    logic signed [10:0] value;
+    value = signed'(difference);
+    if (value > 11'sd512) begin
+      return 2'b01;
+    end
+    if (value < -11'sd512) begin
+      return 2'b11;
+    end
+    return 2'b00;
+  endfunction
+
+  // Flag a residual beyond a quarter of a quarter turn after the jump
+  function automatic logic residual_slip(input logic [10:0] difference, input logic [1:0] jump);
+    logic signed [11:0] residual;
+    residual = signed'({difference[10], difference} - {jump, 10'd0});
+    return (residual > 12'sd256) || (residual < -12'sd256);
+  endfunction
+
+  // Gate each rank
+  cpr_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (pipeline_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (capture_clk)
+  );
+
+  cpr_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (pipeline_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (select_clk)
+  );
+
+  cpr_clock_gate u_seed_gate (
+    .clk         (clk),
+    .enable      (pipeline_enable),
+    .test_enable (scan_mode),
+    .gated_clk   (seed_clk)
+  );
+
+  // Capture the raw seeds (rank 17)
+  always_ff @(posedge capture_clk) begin
+    seedraw <= seedraw_data;
+  end
+
+  for (genvar t = 0; t < 8; t++) begin : g_field
+    assign raw_valid[t] = seedraw[t][10];
+    assign raw_seed[t]  = seedraw[t][9:0];
+  end
+
+  // Carry the last valid raw seed to the right across the word
+  assign seen_next[0]     = raw_valid[0];
+  assign last_raw_next[0] = raw_seed[0];
+  assign jump_sum_next[0] = 2'd0;
+  assign slip_next[0]     = 1'b0;
+
+  for (genvar t = 1; t < 8; t++) begin : g_in_word
+    logic [10:0] difference;
+    logic [1:0]  jump;
+    logic        counted;
+
+    // Compare a valid tile with the last valid tile to its left
+    assign difference = {1'b0, last_raw_next[t-1]} - {1'b0, raw_seed[t]};
+    assign jump       = quarter_jump(difference);
+    assign counted    = raw_valid[t] && seen_next[t-1];
+
+    // Sum the jumps modulo four from the first valid tile
+    assign jump_sum_next[t] = counted ? jump_sum_next[t-1] + jump : jump_sum_next[t-1];
+    assign slip_next[t]     = counted && residual_slip(difference, jump);
+
+    assign seen_next[t]     = raw_valid[t] || seen_next[t-1];
+    assign last_raw_next[t] = raw_valid[t] ? raw_seed[t] : last_raw_next[t-1];
+  end
+
+  // Select the raw seed of the first valid tile
+  always_comb begin
+    first_raw_next = raw_seed[7];
+    for (int t = 6; t >= 0; t--) begin
+      if (raw_valid[t]) begin
+        first_raw_next = raw_seed[t];
+      end
+    end
+  end
+
+  // Count the slips inside the word
+  always_comb begin
+    word_slips_next = 3'd0;
+    for (int t = 1; t < 8; t++) begin
+      word_slips_next = word_slips_next + {2'd0, slip_next[t]};
+    end
+  end
+
+  // Register the in-word results (rank 18)
+  always_ff @(posedge select_clk) begin
+    seen       <= seen_next;
+    last_raw   <= last_raw_next;
+    jump_sum   <= jump_sum_next;
+    first_raw  <= first_raw_next;
+    word_slips <= word_slips_next;
+  end
+
+  // Compare the first valid tile with the carried seed
+  // The first valid seed after a core reset has no reference, so it takes no
+  // jump and counts no slip.
+  assign first_difference = {1'b0, carried_seed[9:0]} - {1'b0, first_raw};
+  assign first_jump       = carried_valid ? quarter_jump(first_difference) : 2'd0;
+  assign first_quarter    = carried_seed[11:10] + first_jump;
+  assign first_slip       = carried_valid && seen[7] && residual_slip(first_difference, first_jump);
+
+  // Apply the jump to the first valid tile and every tile to its right
+  for (genvar t = 0; t < 8; t++) begin : g_seed
+    assign seed_next[t] = seen[t] ? {first_quarter + jump_sum[t], last_raw[t]} : carried_seed;
+  end
+
+  // Register the unwrapped seeds at the spine output (rank 19)
+  always_ff @(posedge seed_clk) begin
+    seed_data <= seed_next;
+  end
+
+  // Carry the seed of the last valid tile to the next tagged word
+  always_ff @(posedge seed_clk) begin
+    if (core_reset) begin
+      carried_seed  <= '0;
+      carried_valid <= 1'b0;
+    end else if (seed_tag) begin
+      carried_seed  <= seed_next[7];
+      carried_valid <= carried_valid || seen[7];
+    end
+  end
+
+  // Pass the word's slips to the counter once, on the edge that moves it
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      slip_increment <= '0;
+    end else if (en && seed_tag) begin
+      slip_increment <= {1'b0, word_slips} + {3'd0, first_slip};
+    end else begin
+      slip_increment <= '0;
+    end
+  end
+
+endmodule
