@@ -9,7 +9,8 @@ module cpr_register_core (
   input  logic [15:0] transfer_ring_outer,
   input  logic [2:0]  transfer_step,
   input  logic        snapshot_request,
-  input  logic [3:0]  slip_increment,
+  input  logic [2:0]  later_slips,
+  input  logic        first_slip,
   output logic        settings_ack,
   output logic        core_ready,
   output logic [15:0] cfg_ring_inner,
@@ -30,6 +31,7 @@ module cpr_register_core (
   logic        settings_clk;
   logic        snapshot_clk;
   logic [31:0] slip_count;
+  logic [3:0]  slip_increment;
   logic [32:0] slip_sum;
   logic [31:0] slip_next;
 
@@ -85,10 +87,11 @@ module cpr_register_core (
   end
 
   // Add the slips, saturating at all ones
-  assign slip_sum  = {1'b0, slip_count} + {29'd0, slip_increment};
-  assign slip_next = slip_sum[32] ? '1 : slip_sum[31:0];
+  assign slip_increment = {1'b0, later_slips} + {3'd0, first_slip};
+  assign slip_sum       = {1'b0, slip_count} + {30'd0, later_slips} + {32'd0, first_slip};
+  assign slip_next      = slip_sum[32] ? '1 : slip_sum[31:0];
 
-  // Count on every edge, and restart from this cycle's slips when a snapshot is taken
+  // Count the slips, restarting from this cycle's slips when a snapshot is taken
   always_ff @(posedge clk) begin
     if (core_reset) begin
       slip_count <= '0;

@@ -80,7 +80,8 @@ module cpr_top (
   logic                snapshot_request;
   logic                snapshot_ack;
   logic [31:0]         snapshot_count;
-  logic [3:0]          slip_increment;
+  logic [2:0]          later_slips;
+  logic                first_slip;
 
   // Reset, en and the enable of every clock gate behind it
   cpr_core_control u_core_control (
@@ -280,7 +281,8 @@ module cpr_top (
     .seed_tag        (seed_tag),
     .seedraw_data    (tile_seedraw),
     .seed_data       (tile_seed),
-    .slip_increment  (slip_increment)
+    .later_slips     (later_slips),
+    .first_slip      (first_slip)
   );
 
   // Tiles
@@ -502,7 +504,8 @@ module cpr_top (
     .transfer_ring_outer (transfer_ring_outer),
     .transfer_step       (transfer_step),
     .snapshot_request    (snapshot_request),
-    .slip_increment      (slip_increment),
+    .later_slips         (later_slips),
+    .first_slip          (first_slip),
     .settings_ack        (settings_ack),
     .core_ready          (core_ready),
     .cfg_ring_inner      (cfg_ring_inner),

@@ -9,7 +9,8 @@ module cpr_unwrap (
   input  logic        seed_tag,
   input  logic [87:0] seedraw_data,
   output logic [95:0] seed_data,
-  output logic [3:0]  slip_increment
+  output logic [2:0]  later_slips,
+  output logic        first_slip
 );
 
   logic                  capture_clk;
@@ -34,7 +35,7 @@ module cpr_unwrap (
   logic [10:0]           first_difference;
   logic [1:0]            first_jump;
   logic [1:0]            first_quarter;
-  logic                  first_slip;
+  logic                  first_residual_slip;
   logic [7:0][11:0]      seed_next;
 
   // Round a seed difference to whole quarter turns, ties toward zero
@@ -146,7 +147,7 @@ module cpr_unwrap (
   assign first_difference = {1'b0, carried_seed[9:0]} - {1'b0, first_raw};
   assign first_jump       = carried_valid ? quarter_jump(first_difference) : 2'd0;
   assign first_quarter    = carried_seed[11:10] + first_jump;
-  assign first_slip       = carried_valid && seen[7] && residual_slip(first_difference, first_jump);
+  assign first_residual_slip = carried_valid && seen[7] && residual_slip(first_difference, first_jump);
 
   // Apply the jump to the first valid tile and every tile to its right
   for (genvar t = 0; t < 8; t++) begin : g_seed
@@ -169,15 +170,8 @@ module cpr_unwrap (
     end
   end
 
-  // Pass the word's slips to the counter once, on the edge that moves it
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      slip_increment <= '0;
-    end else if (en && seed_tag) begin
-      slip_increment <= {1'b0, word_slips} + {3'd0, first_slip};
-    end else begin
-      slip_increment <= '0;
-    end
-  end
+  // Offer the word's slips to the counter on the enabled edge that moves it into rank 19
+  assign later_slips = (en && seed_tag) ? word_slips : 3'd0;
+  assign first_slip  = en && seed_tag && first_residual_slip;
 
 endmodule
