@@ -1,0 +1,41 @@
+# cpr_tile flow settings
+
+# Design
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+export DESIGN_NAME = cpr_tile
+export PLATFORM = asap7
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/lib/*.sv)) $(sort $(wildcard $(RTL_DIR)/tile/*.sv))
+export VERILOG_INCLUDE_DIRS = $(RTL_DIR)/tile $(RTL_DIR)/lib
+export SDC_FILE = $(PROJECT_DIR)/constraints/cpr_tile/func.sdc
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+
+# Floorplan
+export DIE_AREA = 0 0 64.8 129.6
+export CORE_AREA = 1.08 1.08 63.72 128.52
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/cpr_tile/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/lib/scan_swap.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/cpr_tile/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.66
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/scan_stitch.tcl
+
+# CTS
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Routing
+export SKIP_INCREMENTAL_REPAIR = 0

@@ -1,0 +1,98 @@
+# Block flow through ORFS
+
+BLOCK ?= cpr_tile
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+RTL_DIR ?= rtl
+WORK ?= build/$(BLOCK)
+
+CONFIG := flow/$(BLOCK)/config.mk
+RESULTS := $(WORK)/results/asap7/$(BLOCK)/base
+REPORTS := $(WORK)/reports/asap7/$(BLOCK)/base
+STAMPS := $(WORK)/stamps
+VIEWS := $(WORK)/views
+
+# Keep DFFHQx4 out so that every flop maps to DFFHQN and can take a scan
+# twin. The platform overwrites this list unless it comes from the command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath $(CONFIG)) WORK_HOME=$(abspath $(WORK)) \
+	NUM_CORES=$(NUM_CORES) RTL_DIR=$(abspath $(RTL_DIR)) 'DONT_USE_CELLS=$(DONT_USE)'
+
+orfs_value = $(shell $(ORFS) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
+stamp = python3 flow/stamp.py $(STAMPS)/$(1) --config $(CONFIG) --sections $(2) --files $(3)
+timed = start=$$(date +%s) && $(1) && echo "$(BLOCK) $(2): $$(( $$(date +%s) - start )) s"
+
+.PHONY: synth floorplan gpl place cts grt views report FORCE
+.DELETE_ON_ERROR:
+
+FORCE:
+
+# Synthesis
+synth: $(RESULTS)/1_synth.odb
+
+$(STAMPS)/synth: FORCE
+	@$(call stamp,synth,Design Synthesis,$(call orfs_value,VERILOG_FILES) $(call orfs_value,SDC_FILE) $(call orfs_value,ADDITIONAL_LIBS))
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth
+	@$(call timed,$(ORFS) do-yosys-canonicalize do-yosys do-1_synth,synthesis)
+
+# Floorplan
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(STAMPS)/floorplan: FORCE
+	@$(call stamp,floorplan,Floorplan,$(wildcard flow/$(BLOCK)/*.tcl) flow/lib/scan_swap.tcl $(call orfs_value,ADDITIONAL_LEFS))
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan
+	@$(call timed,$(ORFS) do-floorplan,floorplan)
+
+# Placement
+gpl: $(RESULTS)/3_3_place_gp.odb
+place: $(RESULTS)/3_place.odb
+
+$(STAMPS)/place: FORCE
+	@$(call stamp,place,Placement,flow/lib/scan_stitch.tcl flow/lib/report_place.tcl)
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place
+	@$(call timed,$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,global placement)
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	@$(call timed,$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,detailed placement)
+
+# Clock tree
+cts: $(RESULTS)/4_cts.odb
+
+$(STAMPS)/cts: FORCE
+	@$(call stamp,cts,CTS,$(wildcard flow/$(BLOCK)/clock.tcl))
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts
+	@$(call timed,$(ORFS) do-cts,clock tree)
+
+# Global route
+grt: $(RESULTS)/5_1_grt.odb
+
+$(STAMPS)/grt: FORCE
+	@$(call stamp,grt,Routing,$(wildcard flow/$(BLOCK)/route.tcl))
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt
+	@$(call timed,$(ORFS) do-5_1_grt,global route)
+
+# Timing views, one session a corner
+VIEW_SOURCE ?= 3_place
+
+views: $(VIEWS)/$(BLOCK).lef
+
+$(STAMPS)/views: FORCE
+	@$(call stamp,views,Design,flow/lib/write_views.tcl $(call orfs_value,SDC_FILE))
+
+$(VIEWS)/$(BLOCK).lef: $(RESULTS)/$(VIEW_SOURCE).odb $(STAMPS)/views
+	@mkdir -p $(VIEWS)
+	@$(call timed,$(ORFS) run RUN_SCRIPT=$(abspath flow/lib/write_views.tcl) RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow VIEW_SOURCE=$(VIEW_SOURCE) VIEWS_DIR=$(abspath $(VIEWS)),slow view)
+	@$(call timed,$(ORFS) run RUN_SCRIPT=$(abspath flow/lib/write_views.tcl) RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast VIEW_SOURCE=$(VIEW_SOURCE) VIEWS_DIR=$(abspath $(VIEWS)),fast view)
+
+# Placement report
+report: $(REPORTS)/place_summary.txt
+
+$(REPORTS)/place_summary.txt: $(RESULTS)/3_place.odb
+	@$(call timed,$(ORFS) run RUN_SCRIPT=$(abspath flow/lib/report_place.tcl) RUN_LOG_NAME_STEM=report_place,placement report)
