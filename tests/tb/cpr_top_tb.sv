@@ -1,0 +1,1296 @@
+// FRANCOLIN-CPR top-level testbench
+
+`timescale 1ns/1ps
+
+module cpr_top_tb;
+
+  // Interface outcomes of the specification
+  localparam int LATENCY = 41;
+  localparam int INSIDE_WORDS = LATENCY - 2;
+  localparam int CORE_RESET_MIN_CYCLES = 32;
+  localparam int CORE_RESET_MIN_APB = 3;
+  localparam int APB_RESET_MIN_APB = 4;
+  localparam int APB_RESET_ENTRY_APB = 2;
+  localparam int RESET_ENTRY_CYCLES = 4;
+  localparam int CORE_DROP_CYCLES = 4;
+  localparam int CORE_READY_MAX_CYCLES = 400;
+  localparam int SETTINGS_LOAD_MAX_APB = 16;
+  localparam int APB_WAIT_MAX_APB = 16;
+  localparam int SOFT_LATENCY = 2;
+  localparam int SOFT_DROP_CYCLES = 1;
+  localparam int SOFT_ACCEPT_CYCLES = 8;
+  localparam bit OUTPUT_HOLDS_WHEN_IDLE = 1'b1;
+
+  // Settings boundary windows, in words of a gap-free stream after the write or the APB reset ends
+  localparam int RING_BOUNDARY_FIRST = 3;
+  localparam int RING_BOUNDARY_LAST = 9;
+  localparam int STEP_BOUNDARY_FIRST = -18;
+  localparam int STEP_BOUNDARY_LAST = -12;
+  localparam int RESET_STEP_BOUNDARY_FIRST = 3;
+  localparam int RESET_STEP_BOUNDARY_LAST = 9;
+
+  // Register map
+  localparam logic [7:0] RING_INNER = 8'h00;
+  localparam logic [7:0] RING_OUTER = 8'h04;
+  localparam logic [7:0] STEP = 8'h08;
+  localparam logic [7:0] SLIP_COUNT = 8'h0C;
+  localparam logic [7:0] STATUS = 8'h10;
+  localparam logic [7:0] CONFIG = 8'h14;
+  localparam logic [31:0] DEFAULT_RING_INNER = 32'd6144;
+  localparam logic [31:0] DEFAULT_RING_OUTER = 32'd14336;
+  localparam logic [31:0] DEFAULT_STEP = 32'd6;
+  localparam logic [31:0] STATUS_READY = 32'd3;
+  localparam logic [31:0] NUM_TEST_PHASES = 32'd4;
+
+  // Clocks
+  localparam real APB_PERIOD_NS = 10.0;
+  localparam real APB_PHASE_NS = 3.37;
+  localparam int GAP_ONE_IN = 140;
+
+  // Vector file layout
+  localparam int VECTOR_DEPTH = 4096;
+  localparam logic [31:0] VECTOR_MAGIC = 32'h43505256;
+  localparam int KIND_RING = 0;
+
+  real period_ns = 0.941;
+  string test_name = "workload";
+
+  logic clk = 1'b0;
+  logic apb_pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic apb_presetn = 1'b0;
+  logic [511:0] sym_in_data = '0;
+  logic sym_in_valid = 1'b0;
+  logic [511:0] sym_out_data;
+  logic sym_out_valid;
+  logic [575:0] soft_in_data = '0;
+  logic soft_in_valid = 1'b0;
+  logic [575:0] soft_out_data;
+  logic soft_out_valid;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [7:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic [18:0] scan_out;
+
+  cpr_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .apb_pclk       (apb_pclk),
+    .apb_presetn    (apb_presetn),
+    .sym_in_data    (sym_in_data),
+    .sym_in_valid   (sym_in_valid),
+    .sym_out_data   (sym_out_data),
+    .sym_out_valid  (sym_out_valid),
+    .soft_in_data   (soft_in_data),
+    .soft_in_valid  (soft_in_valid),
+    .soft_out_data  (soft_out_data),
+    .soft_out_valid (soft_out_valid),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .scan_en        (1'b0),
+    .scan_mode      (1'b0),
+    .scan_in        (19'b0),
+    .scan_out       (scan_out)
+  );
+
+  // Clock generation
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(APB_PHASE_NS);
+    forever #(APB_PERIOD_NS / 2.0) apb_pclk = ~apb_pclk;
+  end
+
+  // Cycle count and input history
+  longint cycle = 0;
+  longint idle_before [4096];
+  longint valid_before [4096];
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    idle_before[(cycle + 1) % 4096] <= idle_before[cycle % 4096] + (sym_in_valid ? 0 : 1);
+    valid_before[(cycle + 1) % 4096] <= valid_before[cycle % 4096] + (sym_in_valid ? 1 : 0);
+  end
+
+  // Error reporting
+  int errors = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("[%t] ERROR %s", $realtime, message);
+    if (errors >= 25) begin
+      $display("[%t] too many errors, stopping", $realtime);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%t] %s: %s", $realtime, test_name, message);
+  endfunction
+
+  // Vectors
+  logic [511:0] vectors [VECTOR_DEPTH];
+
+  function automatic int slot(int segment, int index);
+    logic [511:0] entry;
+    entry = vectors[1 + 2 * segment + index / 16];
+    return int'(entry[32 * (index % 16) +: 32]);
+  endfunction
+
+  function automatic int input_base(int segment);
+    return slot(segment, 0);
+  endfunction
+
+  function automatic int word_count(int segment);
+    return slot(segment, 1);
+  endfunction
+
+  function automatic int expect_base(int segment);
+    return slot(segment, 2);
+  endfunction
+
+  function automatic int expect_count(int segment);
+    return slot(segment, 3);
+  endfunction
+
+  function automatic int slip_total(int segment);
+    return slot(segment, 4);
+  endfunction
+
+  function automatic int boundary_slot(int segment, int boundary, int index);
+    return slot(segment, 16 + 8 * boundary + index);
+  endfunction
+
+  function automatic logic [511:0] stream_word(int segment, int region, int index);
+    int base;
+    base = region == 0 ? expect_base(segment) : boundary_slot(segment, region - 1, 5);
+    return vectors[base + index];
+  endfunction
+
+  // Lane formatting
+  function automatic string lane_text(logic [511:0] word, int lane);
+    return $sformatf("(%0d, %0d)", $signed(word[16 * lane +: 8]), $signed(word[16 * lane + 8 +: 8]));
+  endfunction
+
+  function automatic string difference_text(logic [511:0] seen, logic [511:0] expected);
+    string text;
+    int shown;
+    text = "";
+    shown = 0;
+    for (int lane = 0; lane < 32 && shown < 4; lane++) begin
+      if (seen[16 * lane +: 16] !== expected[16 * lane +: 16]) begin
+        text = {text, $sformatf(" lane %0d expected %s seen %s;", lane, lane_text(expected, lane),
+                                lane_text(seen, lane))};
+        shown++;
+      end
+    end
+    return text;
+  endfunction
+
+  // Stream records
+  typedef struct {
+    int segment;
+    int index;
+    longint t_in;
+  } record_t;
+
+  record_t pending [$];
+  int offered = 0;
+  bit core_accepting = 1'b0;
+  bit stream_active = 1'b0;
+  bit stream_abort = 1'b0;
+  bit monitor_armed = 1'b0;
+  bit hold_armed = 1'b0;
+  logic [511:0] last_output;
+  longint flush_cycle = -1;
+  int checked_words = 0;
+  int max_latency = 0;
+  longint first_output_cycle = -1;
+  longint last_output_cycle = -1;
+  int output_words = 0;
+  int unchecked_words = 0;
+  int idle_offered = 0;
+  logic [31:0] gap_state = 32'h1234_5678;
+
+  // Settings boundaries of the running segment
+  longint candidate_mask [2];
+  int event_word [2];
+  int window_first [2];
+  int window_last [2];
+  bit event_seen [2];
+  bit resolved [2];
+
+  function automatic void clear_boundaries();
+    for (int j = 0; j < 2; j++) begin
+      candidate_mask[j] = -1;
+      event_seen[j] = 1'b0;
+      resolved[j] = 1'b0;
+    end
+  endfunction
+
+  function automatic void mark_event(int segment, int boundary, int first, int last);
+    int candidate_first;
+    int candidate_last;
+    event_word[boundary] = offered;
+    window_first[boundary] = offered + first;
+    window_last[boundary] = offered + last;
+    event_seen[boundary] = 1'b1;
+    candidate_first = boundary_slot(segment, boundary, 2);
+    candidate_last = candidate_first + boundary_slot(segment, boundary, 3) - 1;
+    note($sformatf("settings event %0d at word %0d, boundary window words %0d to %0d", boundary,
+                   offered, window_first[boundary], window_last[boundary]));
+    if (window_first[boundary] < candidate_first || window_last[boundary] > candidate_last)
+      fail($sformatf("the vectors cover boundary words %0d to %0d only, not the window", candidate_first,
+                     candidate_last));
+  endfunction
+
+  function automatic void resolve_boundary(int segment, int boundary);
+    int first;
+    int count;
+    int low;
+    int high;
+    first = boundary_slot(segment, boundary, 2);
+    count = boundary_slot(segment, boundary, 3);
+    low = -1;
+    high = -1;
+    for (int i = 0; i < count; i++) begin
+      if (candidate_mask[boundary][i]) begin
+        if (low < 0) low = first + i;
+        high = first + i;
+      end
+    end
+    resolved[boundary] = 1'b1;
+    if (low < 0) return;
+    note($sformatf("settings boundary %0d found at word %0d to %0d, %0d to %0d words after the event",
+                   boundary, low, high, low - event_word[boundary], high - event_word[boundary]));
+    if (!event_seen[boundary])
+      fail($sformatf("settings boundary %0d changed before its event", boundary));
+    else if (high < window_first[boundary] || low > window_last[boundary])
+      fail($sformatf("settings boundary %0d at words %0d to %0d is outside the window %0d to %0d", boundary,
+                     low, high, window_first[boundary], window_last[boundary]));
+  endfunction
+
+  function automatic logic [511:0] expected_plain(int segment, int index);
+    int boundaries;
+    int region;
+    boundaries = slot(segment, 9);
+    region = 0;
+    for (int j = 0; j < boundaries; j++)
+      if (boundary_slot(segment, j, 2) + boundary_slot(segment, j, 3) < index) region = j + 1;
+    return stream_word(segment, region, index);
+  endfunction
+
+  // Check one output word against its segment
+  function automatic void check_boundary_word(int segment, int index, logic [511:0] seen);
+    int boundaries;
+    int first;
+    int count;
+    int candidate;
+    logic [511:0] expected;
+    boundaries = slot(segment, 9);
+    for (int j = 0; j < boundaries; j++) begin
+      first = boundary_slot(segment, j, 2);
+      count = boundary_slot(segment, j, 3);
+      if (index < first - 1 || index > first + count) continue;
+      if (candidate_mask[j] == 0) return;
+      for (int i = 0; i < count; i++) begin
+        if (!candidate_mask[j][i]) continue;
+        candidate = first + i;
+        if (index < candidate - 1) expected = stream_word(segment, j, index);
+        else if (index > candidate + 1) expected = stream_word(segment, j + 1, index);
+        else expected = vectors[boundary_slot(segment, j, 4) + 3 * i + index - candidate + 1];
+        if (seen !== expected) candidate_mask[j][i] = 1'b0;
+      end
+      if (candidate_mask[j] == 0)
+        fail($sformatf("segment %0d word %0d fits no settings boundary:%s", segment, index,
+                       difference_text(seen, stream_word(segment, j + 1, index))));
+      if (index == first + count) resolve_boundary(segment, j);
+      return;
+    end
+    expected = expected_plain(segment, index);
+    if (seen !== expected)
+      fail($sformatf("segment %0d word %0d:%s", segment, index, difference_text(seen, expected)));
+  endfunction
+
+  function automatic int level_of(int value);
+    if (value < -64) return -3;
+    if (value < 0) return -1;
+    if (value < 64) return 1;
+    return 3;
+  endfunction
+
+  // Judge a word against the transmitted symbols, modulo a quarter turn
+  function automatic void check_reference(int segment, int index, logic [511:0] seen);
+    logic [511:0] sent;
+    int best;
+    int limit;
+    int sent_i;
+    int sent_q;
+    int turned_i;
+    int turned_q;
+    int seen_i;
+    int seen_q;
+    int misses;
+    int error;
+    sent = vectors[slot(segment, 8) + index];
+    limit = slot(segment, 10);
+    best = -1;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      misses = 0;
+      error = 0;
+      for (int lane = 0; lane < 32; lane++) begin
+        sent_i = $signed(sent[16 * lane +: 8]);
+        sent_q = $signed(sent[16 * lane + 8 +: 8]);
+        turned_i = quarter == 0 ? sent_i : quarter == 1 ? -sent_q : quarter == 2 ? -sent_i : sent_q;
+        turned_q = quarter == 0 ? sent_q : quarter == 1 ? sent_i : quarter == 2 ? -sent_q : -sent_i;
+        seen_i = $signed(seen[16 * lane +: 8]);
+        seen_q = $signed(seen[16 * lane + 8 +: 8]);
+        if (level_of(seen_i) != level_of(turned_i) || level_of(seen_q) != level_of(turned_q)) misses++;
+        error += (seen_i - turned_i) * (seen_i - turned_i) + (seen_q - turned_q) * (seen_q - turned_q);
+      end
+      if (misses == 0 && error / 32 <= limit) best = quarter;
+    end
+    if (best < 0)
+      fail($sformatf("segment %0d word %0d does not match the transmitted symbols in any quarter turn",
+                     segment, index));
+  endfunction
+
+  function automatic void check_output(record_t record, logic [511:0] seen, longint t_out);
+    longint idles;
+    int latency;
+    idles = idle_before[(t_out - 1) % 4096] - idle_before[(record.t_in + 1) % 4096];
+    latency = int'(t_out - record.t_in - idles);
+    if (latency != LATENCY)
+      fail($sformatf("segment %0d word %0d latency %0d enabled cycles, expected %0d", record.segment,
+                     record.index, latency, LATENCY));
+    if (latency > max_latency) max_latency = latency;
+    if (record.segment < 0) begin
+      unchecked_words++;
+      return;
+    end
+    if (record.index >= expect_count(record.segment)) begin
+      fail($sformatf("segment %0d word %0d has no expected output", record.segment, record.index));
+      return;
+    end
+    if (slot(record.segment, 9) != 0) check_boundary_word(record.segment, record.index, seen);
+    else if (seen !== vectors[expect_base(record.segment) + record.index])
+      fail($sformatf("segment %0d word %0d:%s", record.segment, record.index,
+                     difference_text(seen, vectors[expect_base(record.segment) + record.index])));
+    if (slot(record.segment, 8) != 0) check_reference(record.segment, record.index, seen);
+    checked_words++;
+  endfunction
+
+  // Output monitor
+  always @(posedge clk) begin
+    record_t record;
+    if (flush_cycle >= 0 && cycle >= flush_cycle) begin
+      pending.delete();
+      hold_armed = 1'b0;
+      flush_cycle = -1;
+    end
+    if (monitor_armed) begin
+      if (sym_out_valid === 1'b1) begin
+        if (pending.size() == 0) begin
+          fail("sym_out_valid with no accepted word inside");
+        end else begin
+          record = pending.pop_front();
+          check_output(record, sym_out_data, cycle);
+        end
+        if (first_output_cycle < 0) first_output_cycle = cycle;
+        last_output_cycle = cycle;
+        output_words++;
+        last_output = sym_out_data;
+        hold_armed = 1'b1;
+      end else if (sym_out_valid !== 1'b0) begin
+        fail("sym_out_valid is unknown");
+      end else if (OUTPUT_HOLDS_WHEN_IDLE && hold_armed && sym_out_data !== last_output) begin
+        fail("sym_out_data changed while sym_out_valid is low");
+      end
+    end
+  end
+
+  // Pass-through traffic
+  typedef enum int { SOFT_NONE, SOFT_PASS, SOFT_DROP, SOFT_EITHER } soft_class_t;
+
+  typedef struct {
+    soft_class_t kind;
+    logic [575:0] data;
+  } soft_record_t;
+
+  soft_record_t soft_queue [$];
+  bit soft_enable = 1'b0;
+  int soft_valid_percent = 75;
+  bit soft_armed = 1'b0;
+  logic soft_rst_previous = 1'b0;
+  longint soft_fall = 0;
+  longint soft_rise = 0;
+  int soft_passed = 0;
+  int soft_dropped = 0;
+
+  always @(posedge clk) begin
+    logic [575:0] data;
+    for (int i = 0; i < 18; i++) data[32 * i +: 32] = $urandom;
+    soft_in_data <= data;
+    soft_in_valid <= soft_enable && ($urandom % 100 < soft_valid_percent);
+  end
+
+  always @(posedge clk) begin
+    soft_record_t record;
+    soft_record_t expected;
+    longint since;
+    if (rst_n === 1'b0 && soft_rst_previous === 1'b1) begin
+      soft_fall = cycle;
+      foreach (soft_queue[i])
+        if (soft_queue[i].kind == SOFT_PASS) soft_queue[i].kind = SOFT_EITHER;
+    end
+    if (rst_n === 1'b1 && soft_rst_previous === 1'b0) soft_rise = cycle;
+    soft_rst_previous = rst_n;
+    if (soft_armed) begin
+      record.data = soft_in_data;
+      if (soft_in_valid !== 1'b1) begin
+        record.kind = SOFT_NONE;
+      end else if (rst_n !== 1'b1) begin
+        record.kind = cycle - soft_fall >= RESET_ENTRY_CYCLES ? SOFT_DROP : SOFT_EITHER;
+      end else begin
+        since = cycle - soft_rise;
+        record.kind = since < SOFT_DROP_CYCLES ? SOFT_DROP : since < SOFT_ACCEPT_CYCLES ? SOFT_EITHER : SOFT_PASS;
+      end
+      soft_queue.push_back(record);
+      if (soft_queue.size() > SOFT_LATENCY) begin
+        expected = soft_queue.pop_front();
+        case (expected.kind)
+          SOFT_NONE, SOFT_DROP: begin
+            if (soft_out_valid !== 1'b0)
+              fail($sformatf("soft_out_valid is %b for a soft word that must not pass", soft_out_valid));
+            if (expected.kind == SOFT_DROP) soft_dropped++;
+          end
+          SOFT_PASS: begin
+            if (soft_out_valid !== 1'b1) fail("soft word lost");
+            else if (soft_out_data !== expected.data) fail("soft word changed on its way through");
+            else soft_passed++;
+          end
+          default: begin
+            if (soft_out_valid === 1'b1 && soft_out_data !== expected.data)
+              fail("soft word changed on its way through");
+          end
+        endcase
+      end
+    end
+  end
+
+  // APB master
+  int apb_reset_edges = 0;
+
+  always @(posedge apb_pclk) apb_reset_edges <= apb_presetn === 1'b1 ? 0 : apb_reset_edges + 1;
+
+  bit apb_lock = 1'b0;
+  longint apb_setup_cycle = 0;
+  longint apb_end_cycle = 0;
+
+  // Drive every input on the falling edge, so the block samples it race-free on the rising edge
+  task automatic apb_access(input bit write, input logic [7:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic error, input bit immediate = 1'b0);
+    int waits;
+    while (apb_lock) @(negedge apb_pclk);
+    apb_lock = 1'b1;
+    if (!immediate) @(negedge apb_pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    apb_setup_cycle = cycle;
+    @(negedge apb_pclk);
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(posedge apb_pclk);
+      if (apb_presetn !== 1'b1 && apb_reset_edges >= APB_RESET_ENTRY_APB) begin
+        if (apb_pready !== 1'b0) fail($sformatf("apb_pready is %b during the APB reset", apb_pready));
+        continue;
+      end
+      if (apb_pready === 1'b1) break;
+      if (apb_pready !== 1'b0) fail("apb_pready is unknown");
+      waits++;
+      if (waits > APB_WAIT_MAX_APB) begin
+        fail($sformatf("APB access to 0x%02h never ends", address));
+        break;
+      end
+    end
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    apb_end_cycle = cycle;
+    @(negedge apb_pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_lock = 1'b0;
+  endtask
+
+  task automatic apb_read(input logic [7:0] address, output logic [31:0] data, output logic error);
+    apb_access(1'b0, address, '0, data, error);
+  endtask
+
+  task automatic apb_write(input logic [7:0] address, input logic [31:0] data, output logic error);
+    logic [31:0] unused;
+    apb_access(1'b1, address, data, unused, error);
+  endtask
+
+  task automatic expect_read(input logic [7:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    logic error;
+    apb_read(address, data, error);
+    if (error !== 1'b0) fail($sformatf("read of 0x%02h ends with pslverr", address));
+    else if (data !== expected)
+      fail($sformatf("read of 0x%02h gives 0x%08h, expected 0x%08h", address, data, expected));
+  endtask
+
+  task automatic expect_write(input logic [7:0] address, input logic [31:0] data);
+    logic error;
+    apb_write(address, data, error);
+    if (error !== 1'b0) fail($sformatf("write of 0x%08h to 0x%02h ends with pslverr", data, address));
+  endtask
+
+  task automatic expect_error(input bit write, input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    logic error;
+    apb_access(write, address, data, rdata, error);
+    if (error !== 1'b1)
+      fail($sformatf("access of 0x%02h (write %b) ends without pslverr", address, write));
+  endtask
+
+  task automatic expect_settings(input logic [31:0] inner, input logic [31:0] outer, input logic [31:0] step);
+    expect_read(RING_INNER, inner);
+    expect_read(RING_OUTER, outer);
+    expect_read(STEP, step);
+  endtask
+
+  task automatic read_slips(output int count);
+    logic [31:0] data;
+    logic error;
+    apb_read(SLIP_COUNT, data, error);
+    if (error !== 1'b0) fail("SLIP_COUNT read ends with pslverr");
+    count = int'(data);
+  endtask
+
+  task automatic expect_slips(input int expected, input string where);
+    int count;
+    read_slips(count);
+    if (count != expected) fail($sformatf("SLIP_COUNT %0d %s, expected %0d", count, where, expected));
+    else note($sformatf("SLIP_COUNT %0d %s", count, where));
+  endtask
+
+  // Wait for STATUS
+  task automatic wait_status(input logic [31:0] mask, input int limit_apb, input string what);
+    logic [31:0] data;
+    logic error;
+    longint deadline;
+    deadline = cycle + longint'(limit_apb * APB_PERIOD_NS / period_ns);
+    forever begin
+      apb_read(STATUS, data, error);
+      if (error !== 1'b0) fail("STATUS read ends with pslverr");
+      if ((data & mask) == mask) break;
+      if (cycle > deadline) begin
+        fail($sformatf("STATUS 0x%08h: %s not reached in time", data, what));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_core_ready();
+    wait_status(32'd2, int'(CORE_READY_MAX_CYCLES * period_ns / APB_PERIOD_NS) + 4, "core ready");
+    core_accepting = 1'b1;
+  endtask
+
+  task automatic wait_settings_loaded();
+    wait_status(32'd1, SETTINGS_LOAD_MAX_APB, "settings loaded");
+  endtask
+
+  // Resets
+  function automatic int core_reset_min();
+    int apb_cycles;
+    apb_cycles = int'($ceil(CORE_RESET_MIN_APB * APB_PERIOD_NS / period_ns));
+    return apb_cycles > CORE_RESET_MIN_CYCLES ? apb_cycles : CORE_RESET_MIN_CYCLES;
+  endfunction
+
+  task automatic stop_stream();
+    stream_abort = 1'b1;
+    wait (!stream_active);
+    stream_abort = 1'b0;
+  endtask
+
+  // Pulse rst_n, offering junk words through the reset and its first cycles after
+  task automatic reset_core(input int low_cycles, input bit offer_junk);
+    stop_stream();
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_accepting = 1'b0;
+    flush_cycle = cycle + RESET_ENTRY_CYCLES;
+    for (int i = 0; i < low_cycles + CORE_DROP_CYCLES; i++) begin
+      if (i == low_cycles) rst_n = 1'b1;
+      sym_in_valid = offer_junk || i >= low_cycles;
+      sym_in_data = {16{$urandom}};
+      @(negedge clk);
+    end
+    sym_in_valid = 1'b0;
+  endtask
+
+  task automatic reset_apb(input int low_apb);
+    @(negedge apb_pclk);
+    apb_presetn = 1'b0;
+    repeat (low_apb) @(negedge apb_pclk);
+    apb_presetn = 1'b1;
+  endtask
+
+  // Pulse apb_presetn and read in the first apb_pclk cycle after it
+  task automatic reset_apb_then_read(input int low_apb, input logic [7:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    logic error;
+    reset_apb(low_apb);
+    apb_access(1'b0, address, '0, data, error, 1'b1);
+    if (error !== 1'b0 || data !== expected)
+      fail($sformatf("first read of 0x%02h after the APB reset gives 0x%08h (pslverr %b), expected 0x%08h",
+                     address, data, error, expected));
+  endtask
+
+  task automatic power_up();
+    clear_boundaries();
+    fork
+      begin
+        repeat (core_reset_min()) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (APB_RESET_MIN_APB) @(posedge apb_pclk);
+        @(negedge apb_pclk);
+        apb_presetn = 1'b1;
+      end
+      begin
+        repeat (RESET_ENTRY_CYCLES) @(posedge clk);
+        monitor_armed = 1'b1;
+        soft_armed = 1'b1;
+      end
+    join
+    note($sformatf("both resets released after their minimum length (%0d clk cycles, %0d apb_pclk cycles)",
+                   core_reset_min(), APB_RESET_MIN_APB));
+    wait_core_ready();
+    wait_settings_loaded();
+  endtask
+
+  // Offer the words of a segment, with an idle cycle about one in gap_one_in
+  task automatic offer_stream(input int segment, input int first, input int last, input int gap_one_in);
+    int index;
+    if (!core_accepting) fail("stream offered before the core is ready");
+    stream_active = 1'b1;
+    index = first;
+    offered = first;
+    while (index < last && !stream_abort) begin
+      @(negedge clk);
+      if (stream_abort) break;
+      gap_state = gap_state ^ (gap_state << 13);
+      gap_state = gap_state ^ (gap_state >> 17);
+      gap_state = gap_state ^ (gap_state << 5);
+      if (gap_one_in > 0 && gap_state % gap_one_in == 0) begin
+        sym_in_valid = 1'b0;
+        sym_in_data = {16{$urandom}};
+        idle_offered++;
+        continue;
+      end
+      sym_in_valid = 1'b1;
+      sym_in_data = segment < 0 ? {16{$urandom}} : vectors[input_base(segment) + index];
+      if (core_accepting) pending.push_back('{segment, index, cycle});
+      index++;
+      offered = index;
+    end
+    @(negedge clk);
+    sym_in_valid = 1'b0;
+    stream_active = 1'b0;
+  endtask
+
+  task automatic wait_offered(input int target);
+    while (offered < target) @(negedge clk);
+  endtask
+
+  // Wait for the word at which a planned event starts
+  task automatic wait_event_word(input int target);
+    if (offered > target + 2) fail($sformatf("event planned at word %0d starts at word %0d", target, offered));
+    wait_offered(target);
+  endtask
+
+  task automatic offer_segment(input int segment, input int gap_one_in);
+    clear_boundaries();
+    offer_stream(segment, 0, slot(segment, 13), gap_one_in);
+  endtask
+
+  // Wait until every word that can leave has left
+  task automatic settle();
+    repeat (4) @(posedge clk);
+    if (pending.size() != INSIDE_WORDS)
+      fail($sformatf("%0d words held inside after the stream stopped, expected %0d", pending.size(),
+                     INSIDE_WORDS));
+  endtask
+
+  // Stop checking the data of held words, whose settings are about to change
+  function automatic void forget_pending();
+    foreach (pending[i]) pending[i].segment = -1;
+  endfunction
+
+  function automatic void require_resolved(int segment);
+    for (int j = 0; j < slot(segment, 9); j++)
+      if (!resolved[j]) fail($sformatf("settings boundary %0d was never resolved", j));
+  endfunction
+
+  task automatic burst(input int segment, input string what);
+    int checked_before;
+    checked_before = checked_words;
+    offer_segment(segment, 0);
+    settle();
+    note($sformatf("%s: %0d words offered, %0d checked", what, word_count(segment), checked_words - checked_before));
+  endtask
+
+  // Workload with resampler gaps
+  task automatic run_workload();
+    int total;
+    int count;
+    int enabled;
+    power_up();
+    soft_enable = 1'b1;
+    total = 0;
+    fork
+      offer_segment(0, GAP_ONE_IN);
+      begin
+        wait (stream_active);
+        while (stream_active) begin
+          repeat (150) @(posedge clk);
+          read_slips(count);
+          total += count;
+        end
+      end
+    join
+    settle();
+    read_slips(count);
+    total += count;
+    if (total != slip_total(0)) fail($sformatf("slips read %0d, expected %0d", total, slip_total(0)));
+    if (idle_offered == 0) fail("the workload inserted no idle cycles");
+    enabled = int'(valid_before[(last_output_cycle - 1) % 4096] - valid_before[(first_output_cycle - 2) % 4096]);
+    note($sformatf("%0d words checked, %0d idle input cycles, %0d slips", checked_words, idle_offered, total));
+    $display("FIGURE symbols_per_enabled_cycle %0.2f", 32.0 * output_words / enabled);
+    $display("FIGURE latency_cycles %0d", max_latency);
+    $display("FIGURE cycles %0d", last_output_cycle);
+  endtask
+
+  // Core reset alone, in mid-traffic and with the stream stopped
+  task automatic run_core_reset();
+    int count;
+    power_up();
+    soft_enable = 1'b1;
+    clear_boundaries();
+    fork
+      offer_stream(0, 0, word_count(0), GAP_ONE_IN / 4);
+    join_none
+    wait_offered(slot(0, 11));
+    expect_slips(slot(0, 12), "in mid-traffic");
+    wait_offered(slot(0, 13));
+    if (!stream_active) fail("the stream ended before the core reset");
+    note($sformatf("rst_n asserted in mid-traffic at word %0d", offered));
+    fork
+      reset_core(320, 1'b1);
+      begin
+        wait (rst_n === 1'b0);
+        repeat (4) @(posedge apb_pclk);
+        expect_error(1'b0, SLIP_COUNT, '0);
+        expect_read(STATUS, 32'd0);
+        expect_write(STEP, 32'd7);
+        expect_read(STEP, 32'd7);
+        expect_read(STATUS, 32'd0);
+        if (rst_n !== 1'b0) fail("the register accesses outlasted the core reset");
+      end
+      begin
+        wait (rst_n === 1'b0);
+        wait (rst_n === 1'b1);
+        expect_read(RING_INNER, DEFAULT_RING_INNER);
+      end
+    join
+    note("rst_n released; junk word and soft word offered in its first cycle");
+    wait_core_ready();
+    wait_settings_loaded();
+    expect_slips(0, "after the core reset");
+    offer_segment(1, GAP_ONE_IN / 4);
+    settle();
+    expect_slips(slip_total(1), "after the step 7 stream");
+    note($sformatf("step 7 stream checked, %0d words so far; rst_n asserted with the stream stopped", checked_words));
+    reset_core(core_reset_min(), 1'b0);
+    wait_core_ready();
+    wait_settings_loaded();
+    expect_read(STEP, 32'd7);
+    burst(2, "burst after the reset with the stream stopped, step 7 reloaded");
+  endtask
+
+  // APB reset alone with the stream running on
+  task automatic run_apb_reset();
+    logic [31:0] data;
+    logic error;
+    power_up();
+    soft_enable = 1'b1;
+    clear_boundaries();
+    fork
+      offer_stream(0, 0, word_count(0), 0);
+    join_none
+    wait_offered(slot(0, 11));
+    note($sformatf("apb_presetn asserted at word %0d, an access held across it", offered));
+    fork
+      reset_apb(APB_RESET_MIN_APB);
+      begin
+        @(posedge apb_pclk);
+        @(posedge apb_pclk);
+        expect_read(RING_INNER, DEFAULT_RING_INNER);
+      end
+    join
+    wait_event_word(boundary_slot(0, 0, 1));
+    expect_write(STEP, 32'd5);
+    mark_event(0, 0, STEP_BOUNDARY_FIRST, STEP_BOUNDARY_LAST);
+    wait_settings_loaded();
+    expect_read(STEP, 32'd5);
+    wait_event_word(boundary_slot(0, 1, 1));
+    note($sformatf("apb_presetn asserted at word %0d with step 5 loaded", offered));
+    reset_apb(APB_RESET_MIN_APB);
+    mark_event(0, 1, RESET_STEP_BOUNDARY_FIRST, RESET_STEP_BOUNDARY_LAST);
+    apb_access(1'b0, STEP, '0, data, error, 1'b1);
+    if (error !== 1'b0 || data !== DEFAULT_STEP)
+      fail($sformatf("first read of STEP after the APB reset gives 0x%08h", data));
+    wait_settings_loaded();
+    expect_settings(DEFAULT_RING_INNER, DEFAULT_RING_OUTER, DEFAULT_STEP);
+    wait (!stream_active);
+    settle();
+    require_resolved(0);
+    expect_slips(slip_total(0), "after the stream");
+    apb_read(CONFIG, data, error);
+    if (error !== 1'b0 || data !== NUM_TEST_PHASES) fail("CONFIG after the APB resets");
+  endtask
+
+  // Both resets at their minimum length, alone and together
+  task automatic run_reset_length();
+    power_up();
+    soft_enable = 1'b1;
+    burst(0, "burst after both resets at minimum from the start state");
+
+    // Reset the core alone at its minimum in mid-traffic
+    forget_pending();
+    expect_write(STEP, 32'd7);
+    wait_settings_loaded();
+    fork
+      offer_stream(-1, 0, 200, GAP_ONE_IN / 8);
+      begin
+        repeat (90) @(posedge clk);
+        note("rst_n alone at its minimum in mid-traffic");
+        reset_core(core_reset_min(), 1'b1);
+      end
+    join
+    wait_core_ready();
+    wait_settings_loaded();
+    expect_read(STEP, 32'd7);
+    burst(1, "burst with step 7 kept on the bus side");
+
+    // Reset the bus side alone at its minimum from written settings
+    reset_core(core_reset_min() + 10, 1'b0);
+    wait_core_ready();
+    expect_write(RING_INNER, 32'd5000);
+    expect_write(STEP, 32'd5);
+    wait_settings_loaded();
+    note("apb_presetn alone at its minimum with written settings");
+    reset_apb(APB_RESET_MIN_APB);
+    wait_settings_loaded();
+    expect_settings(DEFAULT_RING_INNER, DEFAULT_RING_OUTER, DEFAULT_STEP);
+    burst(0, "burst with the defaults reloaded after the APB reset");
+
+    // Reset both together at their minimum in mid-traffic
+    forget_pending();
+    expect_write(RING_OUTER, 32'd12000);
+    expect_write(STEP, 32'd7);
+    fork
+      offer_stream(-1, 0, 200, GAP_ONE_IN / 8);
+      begin
+        repeat (70) @(posedge clk);
+        note("both resets together at their minimum in mid-traffic");
+        fork
+          reset_core(core_reset_min(), 1'b1);
+          reset_apb(APB_RESET_MIN_APB);
+        join
+      end
+    join
+    wait_core_ready();
+    wait_settings_loaded();
+    expect_settings(DEFAULT_RING_INNER, DEFAULT_RING_OUTER, DEFAULT_STEP);
+    burst(0, "burst after both resets in mid-traffic");
+
+    // Reset both, the bus side first, with the stream stopped
+    expect_write(STEP, 32'd5);
+    note("both resets at their minimum, apb_presetn first, stream stopped");
+    fork
+      reset_apb(APB_RESET_MIN_APB);
+      begin
+        repeat (2) @(posedge apb_pclk);
+        reset_core(core_reset_min(), 1'b0);
+      end
+    join
+    wait_core_ready();
+    wait_settings_loaded();
+    expect_settings(DEFAULT_RING_INNER, DEFAULT_RING_OUTER, DEFAULT_STEP);
+    burst(0, "burst after both resets with the stream stopped");
+  endtask
+
+  // Reset offsets across a transfer between the clocks
+  localparam int CLK_OFFSETS = 23;
+  localparam int APB_OFFSETS = 7;
+
+  function automatic int clk_offset(int trial);
+    return trial < 12 ? trial : 12 + 5 * (trial - 11);
+  endfunction
+
+  task automatic wait_offset(input int kind, input int trial, input longint start);
+    if (kind == 1) begin
+      repeat (trial) @(negedge apb_pclk);
+    end else begin
+      while (cycle < start + clk_offset(trial)) @(negedge clk);
+    end
+  endtask
+
+  task automatic reset_kind(input int kind);
+    case (kind)
+      0: reset_core(core_reset_min(), 1'b0);
+      1: reset_apb(APB_RESET_MIN_APB);
+      default: fork
+        reset_core(core_reset_min(), 1'b0);
+        reset_apb(APB_RESET_MIN_APB);
+      join
+    endcase
+  endtask
+
+  function automatic string kind_name(int kind, int trial);
+    string name;
+    if (kind == 0) name = $sformatf("rst_n %0d clk cycles", clk_offset(trial));
+    else if (kind == 1) name = $sformatf("apb_presetn %0d apb_pclk cycles", trial);
+    else name = $sformatf("both resets %0d clk cycles", clk_offset(trial));
+    return name;
+  endfunction
+
+  // Resets in each cycle of a settings transfer
+  task automatic run_reset_settings();
+    int written;
+    int final_step;
+    int trials;
+    power_up();
+    soft_enable = 1'b1;
+    written = 5;
+    for (int kind = 0; kind < 3; kind++) begin
+      trials = kind == 1 ? APB_OFFSETS : CLK_OFFSETS;
+      for (int trial = 0; trial < trials; trial++) begin
+        if (kind == 1) begin
+          reset_core(core_reset_min(), 1'b0);
+          wait_core_ready();
+          wait_settings_loaded();
+        end
+        written = written == 5 ? 7 : 5;
+        expect_write(STEP, written);
+        wait_offset(kind, trial, apb_end_cycle);
+        reset_kind(kind);
+        final_step = kind == 0 ? written : DEFAULT_STEP;
+        wait_core_ready();
+        wait_settings_loaded();
+        expect_read(STEP, final_step);
+        burst(final_step - 5, $sformatf("%s after a step %0d write", kind_name(kind, trial), written));
+      end
+    end
+  endtask
+
+  // Resets in each cycle of a slip snapshot transfer
+  task automatic run_reset_slip();
+    logic [31:0] held;
+    logic held_error;
+    string outcome;
+    int later;
+    int expected;
+    int trials;
+    power_up();
+    soft_enable = 1'b1;
+    expected = slip_total(0);
+    for (int kind = 0; kind < 3; kind++) begin
+      trials = kind == 1 ? APB_OFFSETS : CLK_OFFSETS;
+      for (int trial = 0; trial < trials; trial++) begin
+        reset_core(core_reset_min(), 1'b0);
+        wait_core_ready();
+        burst(0, "slip burst");
+        fork
+          apb_read(SLIP_COUNT, held, held_error);
+          begin
+            wait (apb_psel === 1'b1);
+            wait_offset(kind, trial, apb_setup_cycle);
+            reset_kind(kind);
+          end
+        join
+        if (kind != 1 && held_error === 1'b1) held = 0;
+        else if (held_error !== 1'b0) fail("SLIP_COUNT read across an APB reset ends with pslverr");
+        if (held != 0 && held != expected)
+          fail($sformatf("SLIP_COUNT read across the reset gives %0d, expected %0d or 0", held, expected));
+        wait_core_ready();
+        read_slips(later);
+        if (kind != 1 && later != 0) fail($sformatf("SLIP_COUNT %0d after a core reset", later));
+        if (kind == 1 && held + later != expected && held + later != 0)
+          fail($sformatf("SLIP_COUNT reads %0d and %0d across an APB reset, expected %0d in all", held, later,
+                         expected));
+        outcome = held_error === 1'b1 ? "pslverr" : $sformatf("%0d", held);
+        note($sformatf("%s into a SLIP_COUNT read: read %s, then %0d", kind_name(kind, trial), outcome, later));
+      end
+    end
+  endtask
+
+  // Settings changes in mid-stream
+  task automatic run_settings();
+    logic [31:0] data;
+    power_up();
+    soft_enable = 1'b1;
+    clear_boundaries();
+    fork
+      offer_stream(0, 0, word_count(0), 0);
+    join_none
+    wait_event_word(boundary_slot(0, 0, 1));
+    if (boundary_slot(0, 0, 6) != slot(0, 5)) expect_write(RING_INNER, boundary_slot(0, 0, 6));
+    else expect_write(RING_OUTER, boundary_slot(0, 0, 7) >> 16);
+    mark_event(0, 0, RING_BOUNDARY_FIRST, RING_BOUNDARY_LAST);
+    wait_settings_loaded();
+    wait_event_word(boundary_slot(0, 1, 1));
+    expect_write(STEP, boundary_slot(0, 1, 7) & 7);
+    mark_event(0, 1, STEP_BOUNDARY_FIRST, STEP_BOUNDARY_LAST);
+    wait_settings_loaded();
+    expect_settings(boundary_slot(0, 1, 6), boundary_slot(0, 1, 7) >> 16, boundary_slot(0, 1, 7) & 7);
+    wait (!stream_active);
+    settle();
+    require_resolved(0);
+    expect_slips(slip_total(0), "after the stream");
+
+    // Write and read with the stream stopped
+    note("settings write and SLIP_COUNT read with the stream stopped");
+    expect_write(RING_OUTER, DEFAULT_RING_OUTER);
+    wait_settings_loaded();
+    expect_slips(0, "with the stream stopped");
+    expect_read(STATUS, STATUS_READY);
+    if (pending.size() != INSIDE_WORDS) fail("words left while the stream was stopped");
+  endtask
+
+  // Slip counting
+  task automatic run_slips();
+    int count;
+    int total;
+    power_up();
+    soft_enable = 1'b1;
+    clear_boundaries();
+    offer_stream(0, 0, slot(0, 11), GAP_ONE_IN / 4);
+    settle();
+    expect_slips(slot(0, 12), "after the zero-phase and drifting words");
+    total = 0;
+    fork
+      offer_stream(0, slot(0, 11), word_count(0), GAP_ONE_IN / 4);
+      begin
+        wait (stream_active);
+        while (stream_active) begin
+          repeat (12) @(posedge clk);
+          read_slips(count);
+          total += count;
+          if (count != 0) note($sformatf("SLIP_COUNT %0d read while slips occur", count));
+          if (total > 0 && total < 6) expect_error(1'b1, SLIP_COUNT, 32'hFFFF_FFFF);
+        end
+      end
+    join
+    settle();
+    read_slips(count);
+    total += count;
+    if (total != slip_total(0))
+      fail($sformatf("slips read in all %0d, expected %0d", total, slip_total(0)));
+    else note($sformatf("slips read in all %0d, as the model counts", total));
+    reset_core(core_reset_min(), 1'b0);
+    wait_core_ready();
+    burst(1, "first seed after the core reset");
+    expect_slips(0, "after the first seed");
+  endtask
+
+  // Empty and zero windows, constructed seeds and saturation
+  task automatic run_windows();
+    power_up();
+    soft_enable = 1'b1;
+    burst(0, "empty and zero windows, empty word, all-zero words, saturation");
+    expect_slips(slip_total(0), "after the constructed words");
+    reset_core(core_reset_min(), 1'b0);
+    wait_core_ready();
+    burst(1, "carried seed 1000 over an empty tile 0");
+    expect_slips(0, "after the carried seed case");
+    reset_core(core_reset_min(), 1'b0);
+    wait_core_ready();
+    burst(2, "phase offset 141 judged against the transmitted symbols");
+    expect_slips(0, "after the phase offset case");
+  endtask
+
+  // Register map
+  task automatic run_registers();
+    power_up();
+    note("defaults after both resets");
+    expect_settings(DEFAULT_RING_INNER, DEFAULT_RING_OUTER, DEFAULT_STEP);
+    expect_read(SLIP_COUNT, 32'd0);
+    expect_read(STATUS, STATUS_READY);
+    expect_read(CONFIG, NUM_TEST_PHASES);
+
+    note("writes and read-back, unused bits");
+    expect_write(RING_INNER, 32'hFFFF_FFFF);
+    expect_read(RING_INNER, 32'h0000_FFFF);
+    expect_write(RING_INNER, 32'h1234_5678);
+    expect_read(RING_INNER, 32'h0000_5678);
+    expect_write(RING_OUTER, 32'hA5A5_A5A5);
+    expect_read(RING_OUTER, 32'h0000_A5A5);
+    expect_write(RING_OUTER, 32'h0000_0000);
+    expect_read(RING_OUTER, 32'h0000_0000);
+    for (int step = 5; step <= 7; step++) begin
+      expect_write(STEP, step);
+      expect_read(STEP, step);
+    end
+
+    note("illegal steps");
+    for (int step = 0; step < 5; step++) begin
+      expect_error(1'b1, STEP, step);
+      expect_read(STEP, 32'd7);
+    end
+
+    note("read-only registers and unmapped addresses");
+    expect_error(1'b1, SLIP_COUNT, 32'hFFFF_FFFF);
+    expect_error(1'b1, STATUS, 32'hFFFF_FFFF);
+    expect_error(1'b1, CONFIG, 32'h0000_0000);
+    expect_read(CONFIG, NUM_TEST_PHASES);
+    for (int address = 8'h18; address <= 8'hFC; address += 4) begin
+      expect_error(1'b0, address[7:0], '0);
+      expect_error(1'b1, address[7:0], 32'hFFFF_FFFF);
+    end
+    wait_settings_loaded();
+    expect_settings(32'h0000_5678, 32'h0000_0000, 32'd7);
+    expect_read(STATUS, STATUS_READY);
+
+    note("core reset alone keeps the bus side");
+    expect_write(RING_INNER, slot(0, 5));
+    expect_write(RING_OUTER, slot(0, 6));
+    expect_write(STEP, slot(0, 7));
+    wait_settings_loaded();
+    reset_core(core_reset_min(), 1'b0);
+    wait_core_ready();
+    wait_settings_loaded();
+    expect_settings(slot(0, 5), slot(0, 6), slot(0, 7));
+    expect_read(SLIP_COUNT, 32'd0);
+    expect_read(STATUS, STATUS_READY);
+    burst(0, "burst with the written settings reloaded");
+
+    note("APB reset alone returns the defaults");
+    reset_apb_then_read(APB_RESET_MIN_APB, RING_OUTER, DEFAULT_RING_OUTER);
+    expect_settings(DEFAULT_RING_INNER, DEFAULT_RING_OUTER, DEFAULT_STEP);
+    wait_settings_loaded();
+    expect_read(STATUS, STATUS_READY);
+    expect_read(CONFIG, NUM_TEST_PHASES);
+
+    note("both resets return the defaults");
+    expect_write(RING_OUTER, 32'd15000);
+    fork
+      reset_core(core_reset_min(), 1'b0);
+      reset_apb(APB_RESET_MIN_APB);
+    join
+    wait_core_ready();
+    wait_settings_loaded();
+    expect_settings(DEFAULT_RING_INNER, DEFAULT_RING_OUTER, DEFAULT_STEP);
+    expect_read(SLIP_COUNT, 32'd0);
+    expect_read(STATUS, STATUS_READY);
+  endtask
+
+  // Pass-through bus
+  task automatic run_pass_through();
+    power_up();
+    soft_enable = 1'b1;
+    soft_valid_percent = 100;
+    note("pass-through words with the symbol stream idle");
+    repeat (300) @(posedge clk);
+    soft_valid_percent = 60;
+    fork
+      offer_stream(0, 0, 20, 3);
+    join
+    repeat (400) @(posedge clk);
+    note("rst_n with pass-through words in every cycle");
+    soft_valid_percent = 100;
+    reset_core(core_reset_min() + 20, 1'b1);
+    wait_core_ready();
+    soft_valid_percent = 70;
+    note("apb_presetn with pass-through words running");
+    reset_apb(APB_RESET_MIN_APB);
+    wait_settings_loaded();
+    offer_segment(0, 5);
+    settle();
+    repeat (200) @(posedge clk);
+    if (soft_passed < 500 || soft_dropped < 20)
+      fail($sformatf("only %0d pass-through words passed and %0d were dropped", soft_passed, soft_dropped));
+    else note($sformatf("%0d pass-through words passed, %0d dropped in reset", soft_passed, soft_dropped));
+  endtask
+
+  // Watchdog
+  longint watchdog_cycles = 200000;
+
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      $display("[%t] ERROR watchdog: %s still running after %0d cycles", $realtime, test_name, cycle);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // Run the test named by +test
+  initial begin
+    string path;
+    $timeformat(-9, 1, " ns", 10);
+    void'($value$plusargs("test=%s", test_name));
+    path = {"tests/cases/", test_name, ".hex"};
+    $readmemh(path, vectors);
+    if (vectors[0][31:0] !== VECTOR_MAGIC) begin
+      $display("ERROR %s holds no vectors", path);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    note($sformatf("%0d segments from %s, clk period %0.3f ns", vectors[0][63:32], path, period_ns));
+    case (test_name)
+      "workload": begin watchdog_cycles = 4000; run_workload(); end
+      "core_reset": begin watchdog_cycles = 6000; run_core_reset(); end
+      "apb_reset": begin watchdog_cycles = 3000; run_apb_reset(); end
+      "reset_length": begin watchdog_cycles = 8000; run_reset_length(); end
+      "reset_settings": begin watchdog_cycles = 40000; run_reset_settings(); end
+      "reset_slip": begin watchdog_cycles = 40000; run_reset_slip(); end
+      "settings": begin watchdog_cycles = 3000; run_settings(); end
+      "slips": begin watchdog_cycles = 4000; run_slips(); end
+      "windows": begin watchdog_cycles = 4000; run_windows(); end
+      "registers": begin watchdog_cycles = 30000; run_registers(); end
+      "pass_through": begin watchdog_cycles = 4000; run_pass_through(); end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    repeat (8) @(posedge clk);
+    note($sformatf("%0d words checked, %0d errors", checked_words, errors));
+    if (checked_words == 0 && test_name != "registers") fail("no word was checked");
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
