@@ -541,24 +541,36 @@ def carried_seed_case():
 
 
 def phase_offset_case():
-    """A known offset of 141 units, entered from a seed near 100."""
+    """A true phase of 141 units in tiles whose seed sits near 100."""
     stimulus = Stimulus(1101)
-    before, levels_before = qam_stream(stimulus, 10, 100.0, noise=1.0)
-    after, levels_after = qam_stream(stimulus, 50, 141.0, noise=1.0)
-    segment = Segment("phase offset", before + after, error_limit=40)
-    segment.reference = [[(LEVEL * i, LEVEL * q) for i, q in levels]
-                         for levels in levels_before + levels_after]
+    words = []
+    reference = []
+    for _ in range(60):
+        lanes = []
+        levels = []
+        for lane in range(LANES):
+            offset = (lane // LANES_PER_TILE) % 2 == 0
+            level = stimulus.level("middle" if offset else "ring")
+            lanes.append(stimulus.symbol(level, 141.0 if offset else 100.0, 1.0))
+            levels.append((LEVEL * level[0], LEVEL * level[1]))
+        words.append(lanes)
+        reference.append(levels)
+    segment = Segment("phase offset", words, Settings(step=5), reference=reference, error_limit=40)
     finish(segment)
-    require(100 - 16 <= segment.results[0].seeds[0] <= 100 + 16,
-            f"phase offset: first seed {segment.results[0].seeds[0]}")
+    farthest = 0
     for n, result in enumerate(segment.results):
         error = mean_error(result.output, segment.reference[n])
         require(error <= segment.error_limit, f"phase offset: word {n} error {error}")
-        if n >= 12:
-            require(all(abs(angle - 141) <= 24 for angle in result.angles),
-                    f"phase offset: word {n} angles {result.angles}")
-            require(mean_error(segment.words[n], segment.reference[n]) > 4 * segment.error_limit,
-                    f"phase offset: word {n} is judged right without derotation")
+        require(mean_error(segment.words[n], segment.reference[n]) > 4 * segment.error_limit,
+                f"phase offset: word {n} is judged right without derotation")
+        for tile in range(0, TILES, 2):
+            lanes = words[n][LANES_PER_TILE * tile:LANES_PER_TILE * (tile + 1)]
+            angle, m, _ = tile_estimate(lanes, result.seeds[tile], 5, NUM_TEST_PHASES)
+            require(abs(result.seeds[tile] - 100) <= 16, f"phase offset: word {n} tile {tile} seed {result.seeds[tile]}")
+            farthest += m == -2
+            require(abs(angle - 141) <= 12, f"phase offset: word {n} tile {tile} angle {angle}")
+    tiles = len(segment.results) * TILES // 2
+    require(farthest >= 3 * tiles // 4, f"phase offset: the search turns by -41 in {farthest} of {tiles} tiles")
     return segment
 
 

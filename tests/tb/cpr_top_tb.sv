@@ -441,6 +441,7 @@ module cpr_top_tb;
   longint soft_rise = 0;
   int soft_passed = 0;
   int soft_dropped = 0;
+  logic [575:0] soft_last_output;
 
   always @(posedge clk) begin
     logic [575:0] data;
@@ -471,6 +472,9 @@ module cpr_top_tb;
         record.kind = since < SOFT_DROP_CYCLES ? SOFT_DROP : since < SOFT_ACCEPT_CYCLES ? SOFT_EITHER : SOFT_PASS;
       end
       soft_queue.push_back(record);
+      if (soft_out_valid === 1'b0 && soft_out_data !== soft_last_output)
+        fail("soft_out_data changed while soft_out_valid is low");
+      soft_last_output = soft_out_data;
       if (soft_queue.size() > SOFT_LATENCY) begin
         expected = soft_queue.pop_front();
         case (expected.kind)
@@ -1140,7 +1144,9 @@ module cpr_top_tb;
     expect_slips(0, "after the carried seed case");
     reset_core(core_reset_min(), 1'b0);
     wait_core_ready();
-    burst(2, "phase offset 141 judged against the transmitted symbols");
+    expect_write(STEP, slot(2, 7));
+    wait_settings_loaded();
+    burst(2, "phase 141 over seeds near 100 at step 5, judged against the transmitted symbols");
     expect_slips(0, "after the phase offset case");
   endtask
 
@@ -1172,6 +1178,11 @@ module cpr_top_tb;
       expect_error(1'b1, STEP, step);
       expect_read(STEP, 32'd7);
     end
+    expect_error(1'b1, STEP, 32'hFFFF_FFF8);
+    expect_read(STEP, 32'd7);
+    expect_write(STEP, 32'hFFFF_FFFD);
+    expect_read(STEP, 32'd5);
+    expect_write(STEP, 32'd7);
 
     note("read-only registers and unmapped addresses");
     expect_error(1'b1, SLIP_COUNT, 32'hFFFF_FFFF);
@@ -1187,17 +1198,17 @@ module cpr_top_tb;
     expect_read(STATUS, STATUS_READY);
 
     note("core reset alone keeps the bus side");
-    expect_write(RING_INNER, slot(0, 5));
-    expect_write(RING_OUTER, slot(0, 6));
-    expect_write(STEP, slot(0, 7));
+    expect_write(RING_INNER, 32'd5000);
+    expect_write(RING_OUTER, 32'd16000);
+    expect_write(STEP, 32'd5);
     wait_settings_loaded();
     reset_core(core_reset_min(), 1'b0);
+    expect_read(RING_OUTER, 32'd16000);
     wait_core_ready();
     wait_settings_loaded();
-    expect_settings(slot(0, 5), slot(0, 6), slot(0, 7));
+    expect_settings(32'd5000, 32'd16000, 32'd5);
     expect_read(SLIP_COUNT, 32'd0);
     expect_read(STATUS, STATUS_READY);
-    burst(0, "burst with the written settings reloaded");
 
     note("APB reset alone returns the defaults");
     reset_apb_then_read(APB_RESET_MIN_APB, RING_OUTER, DEFAULT_RING_OUTER);
@@ -1217,6 +1228,16 @@ module cpr_top_tb;
     expect_settings(DEFAULT_RING_INNER, DEFAULT_RING_OUTER, DEFAULT_STEP);
     expect_read(SLIP_COUNT, 32'd0);
     expect_read(STATUS, STATUS_READY);
+
+    // Write back to back, so later writes land while a transfer runs
+    note("settings written back to back reach the core");
+    expect_write(STEP, 32'd7);
+    expect_write(RING_INNER, slot(0, 5));
+    expect_write(RING_OUTER, slot(0, 6));
+    expect_write(STEP, slot(0, 7));
+    wait_settings_loaded();
+    expect_settings(slot(0, 5), slot(0, 6), slot(0, 7));
+    burst(0, "burst with the last values written");
   endtask
 
   // Pass-through bus
