@@ -17,8 +17,8 @@ module cpr_top_tb;
   localparam int SETTINGS_LOAD_MAX_APB = 16;
   localparam int APB_WAIT_MAX_APB = 16;
   localparam int SOFT_LATENCY = 2;
-  localparam int SOFT_DROP_CYCLES = 1;
-  localparam int SOFT_ACCEPT_CYCLES = 8;
+  localparam int SOFT_DROP_CYCLES = 3;
+  localparam int SOFT_ACCEPT_CYCLES = 3;
   localparam bit OUTPUT_HOLDS_WHEN_IDLE = 1'b1;
 
   // Settings boundary windows, in words of a gap-free stream after the write or the APB reset ends
