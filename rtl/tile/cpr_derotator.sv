@@ -1,0 +1,48 @@
+// Derotation of one lane
+
+module cpr_derotator (
+  input  logic              clk,
+  input  logic       [15:0] symbol,
+  input  logic signed [7:0] cosine,
+  input  logic signed [7:0] sine,
+  output logic       [15:0] derotated
+);
+
+  logic signed [7:0]  in_phase;
+  logic signed [7:0]  quadrature;
+  logic signed [16:0] product_real;
+  logic signed [16:0] product_imag;
+  logic signed [7:0]  rounded_real;
+  logic signed [7:0]  rounded_imag;
+
+  assign in_phase = symbol[7:0];
+  assign quadrature = symbol[15:8];
+
+  // Rotate by minus the angle
+  always_ff @(posedge clk) begin
+    product_real <= in_phase * cosine + quadrature * sine;
+    product_imag <= quadrature * cosine - in_phase * sine;
+  end
+
+  // Round to 8 bits
+  cpr_round_even #(
+    .WIDTH (17),
+    .SHIFT (7)
+  ) u_round_real (
+    .value   (product_real),
+    .rounded (rounded_real)
+  );
+
+  cpr_round_even #(
+    .WIDTH (17),
+    .SHIFT (7)
+  ) u_round_imag (
+    .value   (product_imag),
+    .rounded (rounded_imag)
+  );
+
+  always_ff @(posedge clk) begin
+    derotated <= {rounded_imag, rounded_real};
+  end
+
+endmodule
