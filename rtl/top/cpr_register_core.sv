@@ -32,8 +32,11 @@ module cpr_register_core (
   logic        snapshot_clk;
   logic [31:0] slip_count;
   logic [3:0]  slip_increment;
-  logic [32:0] slip_sum;
-  logic [31:0] slip_next;
+  logic [3:0]  slip_pending;
+  logic [4:0]  slip_low_sum;
+  logic [27:0] slip_high_next;
+  logic [27:0] slip_high;
+  logic [31:0] slip_total;
 
   // Synchronize the requests from the bus side
   cpr_sync u_settings_request_sync (
@@ -86,19 +89,26 @@ module cpr_register_core (
     end
   end
 
-  // Add the slips, saturating at all ones
+  // Hold this cycle's slips apart from the count
+  // The first tile's slip comes late from the unwrap loop, so it only reaches
+  // a 4-bit register. The counter is the sum of both registers, saturated.
   assign slip_increment = {1'b0, later_slips} + {3'd0, first_slip};
-  assign slip_sum       = {1'b0, slip_count} + {30'd0, later_slips} + {32'd0, first_slip};
-  assign slip_next      = slip_sum[32] ? '1 : slip_sum[31:0];
+  assign slip_low_sum   = {1'b0, slip_count[3:0]} + {1'b0, slip_pending};
+  assign slip_high_next = slip_count[31:4] + 28'd1;
+  assign slip_high      = slip_low_sum[4] ? slip_high_next : slip_count[31:4];
+  assign slip_total     = (slip_low_sum[4] && (&slip_count[31:4])) ? '1 : {slip_high, slip_low_sum[3:0]};
 
   // Count the slips, restarting from this cycle's slips when a snapshot is taken
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      slip_count <= '0;
+      slip_count   <= '0;
+      slip_pending <= '0;
     end else if (snapshot_take) begin
-      slip_count <= {28'd0, slip_increment};
+      slip_count   <= '0;
+      slip_pending <= slip_increment;
     end else begin
-      slip_count <= slip_next;
+      slip_count   <= slip_total;
+      slip_pending <= slip_increment;
     end
   end
 
@@ -114,7 +124,7 @@ module cpr_register_core (
   // It has no reset, so that it stays stable through a core reset while the bus
   // side may still be reading it.
   always_ff @(posedge snapshot_clk) begin
-    snapshot_count <= slip_count;
+    snapshot_count <= slip_total;
   end
 
 endmodule

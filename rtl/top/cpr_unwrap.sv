@@ -19,16 +19,18 @@ module cpr_unwrap (
   logic [7:0][10:0]      seedraw;
   logic [7:0]            raw_valid;
   logic [7:0][9:0]       raw_seed;
-  logic [7:0]            seen_next;
-  logic [7:0][9:0]       last_raw_next;
-  logic [7:0][1:0]       jump_sum_next;
+  logic [3:0][7:0]       prefix_seen;
+  logic [3:0][7:0][9:0]  prefix_raw;
+  logic [3:0][7:0][1:0]  prefix_jump;
+  logic [7:0]            first_tile;
+  logic [7:0][9:0]       first_candidate;
   logic [7:0]            slip_next;
   logic [9:0]            first_raw_next;
-  logic [2:0]            word_slips_next;
   logic [7:0]            seen;
   logic [7:0][9:0]       last_raw;
   logic [7:0][1:0]       jump_sum;
   logic [9:0]            first_raw;
+  logic [7:1]            tile_slip;
   logic [2:0]            word_slips;
   logic [11:0]           carried_seed;
   logic                  carried_valid;
@@ -52,10 +54,12 @@ module cpr_unwrap (
   endfunction
 
   // Flag a residual beyond a quarter of a quarter turn after the jump
-  function automatic logic residual_slip(input logic [10:0] difference, input logic [1:0] jump);
-    logic signed [11:0] residual;
-    residual = signed'({difference[10], difference} - {jump, 10'd0});
-    return (residual > 12'sd256) || (residual < -12'sd256);
+  // After the rounding this is a difference between 256 and 768 in size, which
+  // is compared directly, so that the flag does not wait for the jump.
+  function automatic logic residual_slip(input logic [10:0] difference);
+    logic signed [10:0] value;
+    value = signed'(difference);
+    return ((value > 11'sd256) && (value < 11'sd768)) || ((value < -11'sd256) && (value > -11'sd768));
   endfunction
 
   // Gate each rank
@@ -90,64 +94,89 @@ module cpr_unwrap (
     assign raw_seed[t]  = seedraw[t][9:0];
   end
 
-  // Carry the last valid raw seed to the right across the word
-  assign seen_next[0]     = raw_valid[0];
-  assign last_raw_next[0] = raw_seed[0];
-  assign jump_sum_next[0] = 2'd0;
-  assign slip_next[0]     = 1'b0;
+  // Find the last valid raw seed at or left of each tile by a prefix tree
+  assign prefix_seen[0] = raw_valid;
+  assign prefix_raw[0]  = raw_seed;
 
-  for (genvar t = 1; t < 8; t++) begin : g_in_word
-    logic [10:0] difference;
-    logic [1:0]  jump;
-    logic        counted;
-
-    // Compare a valid tile with the last valid tile to its left
-    assign difference = {1'b0, last_raw_next[t-1]} - {1'b0, raw_seed[t]};
-    assign jump       = quarter_jump(difference);
-    assign counted    = raw_valid[t] && seen_next[t-1];
-
-    // Sum the jumps modulo four from the first valid tile
-    assign jump_sum_next[t] = counted ? jump_sum_next[t-1] + jump : jump_sum_next[t-1];
-    assign slip_next[t]     = counted && residual_slip(difference, jump);
-
-    assign seen_next[t]     = raw_valid[t] || seen_next[t-1];
-    assign last_raw_next[t] = raw_valid[t] ? raw_seed[t] : last_raw_next[t-1];
-  end
-
-  // Select the raw seed of the first valid tile
-  always_comb begin
-    first_raw_next = raw_seed[7];
-    for (int t = 6; t >= 0; t--) begin
-      if (raw_valid[t]) begin
-        first_raw_next = raw_seed[t];
+  for (genvar level = 0; level < 3; level++) begin : g_last
+    for (genvar t = 0; t < 8; t++) begin : g_tile
+      if (t >= (1 << level)) begin : g_merge
+        assign prefix_seen[level+1][t] = prefix_seen[level][t] || prefix_seen[level][t-(1<<level)];
+        assign prefix_raw[level+1][t]  = prefix_seen[level][t] ? prefix_raw[level][t] : prefix_raw[level][t-(1<<level)];
+      end else begin : g_pass
+        assign prefix_seen[level+1][t] = prefix_seen[level][t];
+        assign prefix_raw[level+1][t]  = prefix_raw[level][t];
       end
     end
   end
 
-  // Count the slips inside the word
+  // Compare each valid tile with the last valid tile to its left
+  assign prefix_jump[0][0] = 2'd0;
+  assign slip_next[0]      = 1'b0;
+
+  for (genvar t = 1; t < 8; t++) begin : g_in_word
+    logic [10:0] difference;
+    logic        counted;
+
+    assign difference        = {1'b0, prefix_raw[3][t-1]} - {1'b0, raw_seed[t]};
+    assign counted           = raw_valid[t] && prefix_seen[3][t-1];
+    assign prefix_jump[0][t] = counted ? quarter_jump(difference) : 2'd0;
+    assign slip_next[t]      = counted && residual_slip(difference);
+  end
+
+  // Sum the jumps modulo four from the left by a prefix tree
+  for (genvar level = 0; level < 3; level++) begin : g_jump
+    for (genvar t = 0; t < 8; t++) begin : g_tile
+      if (t >= (1 << level)) begin : g_merge
+        assign prefix_jump[level+1][t] = prefix_jump[level][t] + prefix_jump[level][t-(1<<level)];
+      end else begin : g_pass
+        assign prefix_jump[level+1][t] = prefix_jump[level][t];
+      end
+    end
+  end
+
+  // Select the raw seed of the first valid tile
+  assign first_tile[0] = raw_valid[0];
+
+  for (genvar t = 1; t < 8; t++) begin : g_first
+    assign first_tile[t] = raw_valid[t] && !prefix_seen[3][t-1];
+  end
+
+  for (genvar t = 0; t < 8; t++) begin : g_candidate
+    assign first_candidate[t] = first_tile[t] ? raw_seed[t] : 10'd0;
+  end
+
   always_comb begin
-    word_slips_next = 3'd0;
-    for (int t = 1; t < 8; t++) begin
-      word_slips_next = word_slips_next + {2'd0, slip_next[t]};
+    first_raw_next = 10'd0;
+    for (int t = 0; t < 8; t++) begin
+      first_raw_next = first_raw_next | first_candidate[t];
     end
   end
 
   // Register the in-word results (rank 18)
   always_ff @(posedge select_clk) begin
-    seen       <= seen_next;
-    last_raw   <= last_raw_next;
-    jump_sum   <= jump_sum_next;
-    first_raw  <= first_raw_next;
-    word_slips <= word_slips_next;
+    seen      <= prefix_seen[3];
+    last_raw  <= prefix_raw[3];
+    jump_sum  <= prefix_jump[3];
+    first_raw <= first_raw_next;
+    tile_slip <= slip_next[7:1];
+  end
+
+  // Count the slips of the tiles after the first valid one
+  always_comb begin
+    word_slips = 3'd0;
+    for (int t = 1; t < 8; t++) begin
+      word_slips = word_slips + {2'd0, tile_slip[t]};
+    end
   end
 
   // Compare the first valid tile with the carried seed
   // The first valid seed after a core reset has no reference, so it takes no
   // jump and counts no slip.
-  assign first_difference = {1'b0, carried_seed[9:0]} - {1'b0, first_raw};
-  assign first_jump       = carried_valid ? quarter_jump(first_difference) : 2'd0;
-  assign first_quarter    = carried_seed[11:10] + first_jump;
-  assign first_residual_slip = carried_valid && seen[7] && residual_slip(first_difference, first_jump);
+  assign first_difference    = {1'b0, carried_seed[9:0]} - {1'b0, first_raw};
+  assign first_jump          = carried_valid ? quarter_jump(first_difference) : 2'd0;
+  assign first_quarter       = carried_seed[11:10] + first_jump;
+  assign first_residual_slip = carried_valid && seen[7] && residual_slip(first_difference);
 
   // Apply the jump to the first valid tile and every tile to its right
   for (genvar t = 0; t < 8; t++) begin : g_seed
