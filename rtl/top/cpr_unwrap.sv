@@ -19,12 +19,12 @@ module cpr_unwrap (
   logic [7:0][10:0]      seedraw;
   logic [7:0]            raw_valid;
   logic [7:0][9:0]       raw_seed;
-  logic [3:0][7:0]       prefix_seen;
-  logic [3:0][7:0][9:0]  prefix_raw;
-  logic [3:0][7:0][1:0]  prefix_jump;
+  logic [7:0]            prefix_seen [4];
+  logic [7:0][9:0]       prefix_raw [4];
+  logic [7:0][1:0]       prefix_jump [4];
   logic [7:0]            first_tile;
   logic [7:0][9:0]       first_candidate;
-  logic [7:0]            slip_next;
+  logic [7:1]            slip_next;
   logic [9:0]            first_raw_next;
   logic [7:0]            seen;
   logic [7:0][9:0]       last_raw;
@@ -112,7 +112,6 @@ module cpr_unwrap (
 
   // Compare each valid tile with the last valid tile to its left
   assign prefix_jump[0][0] = 2'd0;
-  assign slip_next[0]      = 1'b0;
 
   for (genvar t = 1; t < 8; t++) begin : g_in_word
     logic [10:0] difference;
