@@ -10,7 +10,9 @@ settled in the specification and the model.
 
 The last column names the test or run that covers each finding. A bench run is
 written as ``test=NAME``, and a model check by its name in
-``model/test_model.py``. An entry marked planned has not passed yet.
+``model/test_model.py``. A bench run marked passes has passed on the RTL, and
+its gate-level run is still to come. An entry marked planned has not passed
+yet.
 
 Review of the plan
 ==================
@@ -32,9 +34,9 @@ Review of the plan
      - serious
      - Every ``en`` clock gate is also enabled by the registered core reset,
        and the tile's reset register runs on the ungated clock.
-     - ``test=resets`` with the stream stopped and in mid-traffic, gate-level
-       run from random and all-ones start states, four-state check after
-       reset (planned)
+     - ``test=core_reset`` (mid-traffic and with the stream stopped) and
+       ``test=reset_length`` (passes), gate-level runs from random and
+       all-ones start states and the four-state check after reset (planned)
    * - DR-2
      - Registers that must see every edge were behind ``en``. A self-gated
        ``en`` never leaves 0, a gated feeder drops the first word after each
@@ -43,8 +45,9 @@ Review of the plan
      - serious
      - The registers that see every edge are listed in the specification
        (section Pipeline) and are never behind ``en``.
-     - ``test=workload`` (no word lost or repeated), ``test=settings`` and
-       ``test=slips`` with the stream stopped (planned)
+     - ``test=workload`` (no word lost or repeated), ``test=settings`` (a
+       write and a slip read with the stream stopped) and
+       ``test=pass_through`` (passes)
    * - DR-3
      - With a toggle handshake, a pulse on ``rst_n`` alone while both toggles
        are 0 left the core on its defaults while the bus side read back the
@@ -53,9 +56,10 @@ Review of the plan
      - A level request from a not-loaded flag that a write and both resets
        set. The core copies reset to the defaults, and the feeder waits for
        the first reload after a core reset.
-     - ``test=resets`` with each reset in each state of the handshake,
-       ``test=settings`` with a write in every cycle of the handshake
-       (planned)
+     - ``test=reset_settings`` and ``test=reset_slip`` (each reset started
+       in every cycle of both handshakes), ``test=core_reset``,
+       ``test=apb_reset``, ``test=reset_length`` and ``test=registers``
+       (passes)
    * - DR-4
      - An empty window gave a seed of 0 from the CORDIC. With seeds of +500,
        an empty window and -510, the third tile took no jump where it needed
@@ -65,8 +69,8 @@ Review of the plan
      - Ring counts travel with the partials and totals. An empty or zero
        window gives no seed, and the unwrap compares against the last valid
        seed, carried across words.
-     - ``test=empty`` (middle-ring windows next to a wrap, a word without ring
-       symbols, all-zero input) (planned), model check
+     - ``test=windows`` (middle-ring and zero windows next to a wrap, a word
+       without ring symbols, all-zero input) and the model check
        ``test_unwrap_empty_window_next_to_wrap`` (passes)
    * - DR-5
      - At a constant phase near a multiple of a quarter turn the raw seeds
@@ -76,10 +80,12 @@ Review of the plan
      - A slip is a residual above one eighth of a quarter turn. The counter
        saturates, and a read returns the count and clears it in one core
        cycle.
-     - ``test=slips`` (zero phase and slow drift count nothing, a forced
-       ambiguous case counts, saturation, reads while slips occur) (planned),
-       model checks ``test_unwrap_zero_phase_alternation_counts_nothing`` and
-       ``test_slow_drift_counts_no_slip`` (pass)
+     - ``test=slips`` (zero phase and slow drift count nothing, forced
+       ambiguous cases count, reads while slips occur), ``test=reset_slip``
+       and the model checks
+       ``test_unwrap_zero_phase_alternation_counts_nothing`` and
+       ``test_slow_drift_counts_no_slip`` (pass). Saturation needs 2^32-1
+       slips and is left to review of the RTL.
    * - DR-6
      - The shift-and-add rotation at ``k = 1`` and ``m = -2`` turns by -45.0°
        but the search reported -57.3°, an error of 140 LSB that the
@@ -88,8 +94,8 @@ Review of the plan
      - The table holds the applied rotation ``a(k, m)``, and ``k`` is limited
        to 5 to 7 so that the gain error stays below one LSB.
      - model checks ``test_search_angles_match_applied_rotation`` and
-       ``test_search_gain_below_one_lsb`` (pass), ``test=steps`` at
-       ``k`` = 5 and 7 (planned)
+       ``test_search_gain_below_one_lsb``, ``test=settings`` and
+       ``test=windows`` at ``k = 5``, ``test=core_reset`` at ``k = 7`` (pass)
    * - DR-7
      - With a 60 um spine the nets at the cut between tile columns 0 and 1
        outnumbered the usable tracks, because over the SRAMs only M6 runs
@@ -134,22 +140,22 @@ Review of the plan
        64.
      - minor
      - Latency counts enabled cycles, and L is 41.
-     - latency assertion on every word in every bench run (planned)
+     - latency check of every word in every bench run (passes)
    * - DR-13
      - A window spans two words, so one setting per word did not hold for
        the seeds.
      - minor
      - Settings are sampled per lane and per word, and the model does the
        same.
-     - ``test=settings`` with a change in mid-stream and the boundary found by
-       the testbench (planned)
+     - ``test=settings`` and ``test=apb_reset``, with changes in mid-stream
+       and the boundary found from the outputs (passes)
    * - DR-14
      - The tiles left reset one cycle after the top, so a word accepted in
        the first cycle could meet a tile still in reset.
      - minor
      - The feeder accepts words only once the tiles are out of reset.
-     - ``test=resets`` with a word in the first cycle after each reset
-       (planned)
+     - ``test=core_reset`` and ``test=reset_length``, with words in the
+       first cycles after each reset (passes)
    * - DR-15
      - A block of about 1.5 W/mm² needs its IR margin in the top's mesh, not
        in the tile.
@@ -192,8 +198,8 @@ Review of the specification
      - The total is seed - search + refinement, where the search table holds
        the applied rotation.
      - model checks ``test_known_phase_is_removed`` (known offsets judged
-       against the transmitted symbols) and ``test_search_sign_residual``
-       (pass), ``test=workload`` (planned)
+       against the transmitted symbols) and ``test_search_sign_residual``,
+       ``test=windows`` (phase 141 over seeds near 100) (pass)
    * - R2-2
      - With tile 0 empty, the unwrap loop used only tile 0's jump against the
        carried seed, so tile 1 (raw seed 10 after a carried 1000) got 10
@@ -202,8 +208,8 @@ Review of the specification
      - The first valid tile is selected one rank before the loop, and the
        loop compares its raw seed with the carried seed. The jump applies to
        it and to every tile to its right.
-     - model check ``test_unwrap_first_valid_tile_uses_carried_seed`` (passes),
-       ``test=empty`` (planned)
+     - model check ``test_unwrap_first_valid_tile_uses_carried_seed`` and
+       ``test=windows`` (carried seed 1000 over an empty tile 0) (pass)
    * - R2-3
      - The first seed after a core reset had no predecessor, and a raw seed
        from 257 to 767 counted a slip.
@@ -212,5 +218,6 @@ Review of the specification
        takes no jump and counts no slip, and empty tiles before it get the
        carried seed (0 after a reset).
      - model checks ``test_unwrap_first_seed_after_reset_counts_no_slip`` and
-       ``test_unwrap_empty_tiles_before_first_seed_get_carried`` (pass),
-       ``test=resets`` (planned)
+       ``test_unwrap_empty_tiles_before_first_seed_get_carried``, and
+       ``test=slips`` (a first seed from 257 to 767 after a core reset)
+       (pass)

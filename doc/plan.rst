@@ -566,7 +566,7 @@ cycle ``c + 41``. Each idle input cycle while the word is inside the block adds
 one cycle, so the testbench counts latency in enabled cycles.
 ``sym_out_valid`` is high in the cycle after an enabled edge that moved a word
 with a valid tag into the ``sym_out_data`` register, and only then. Because the
-pipeline moves only when words arrive, the last 40 words of a burst leave when
+pipeline moves only when words arrive, the last 39 words of a burst leave when
 later words push them out, and a stream that stops holds them until it
 resumes.
 
@@ -638,11 +638,13 @@ gives every field, access and side effect.
      - CONFIG
      - ``NUM_TEST_PHASES``
 
-Settings are sampled per lane and per word. The thresholds are sampled at the
-ring classifier (rank 1 to 2) and the step at the search, and the step then
-travels with the word to the angle sum. A window that spans two words
-therefore mixes the settings of the two words lane by lane, and the model does
-the same when it is given one set of settings per word.
+Settings are sampled per word. A word takes the thresholds that the core side
+holds at the enabled edge that moves it into rank 2, where the ring classifier
+compares its ``I^2 + Q^2`` with them. It takes the step that the core side
+holds at the enabled edge that moves it into rank 23, where the search applies
+it, and the step then travels with the word to the angle sum. A window that
+spans two words therefore mixes the thresholds of the two words lane by lane,
+and the model does the same when it is given one set of settings per word.
 
 A setting written over APB reaches the core by a level request and
 acknowledge. The request is raised whenever the bus side holds a setting that
@@ -651,12 +653,14 @@ the core has not yet loaded, and the core loads all three settings at once.
 Settings boundary window
 ------------------------
 
-A write takes effect at one word boundary. The core loads all three settings
-at one ``clk`` edge, and every word that passes the ring classifier after that
-edge is classified with the new thresholds, while every word that passes the
-search after it is searched with the new step. The window in which that edge
-can fall, counted from the end of the APB write, is given by the register-file
-RTL and is stated here once it is measured in simulation.
+A write, or the reload after an APB reset, takes effect at one ``clk`` edge,
+the load edge, at which the core loads all three settings. Every word whose
+rank 2 edge comes after the load edge has the new thresholds, and every word
+whose rank 23 edge comes after it has the new step. In a gap-free stream the
+first word with the new step is therefore 21 words ahead of the first word
+with the new thresholds.
+
+.. SETTINGS-WINDOW
 
 Clocks and resets
 =================
