@@ -590,8 +590,10 @@ Word ``n`` (counted from the core reset) is written to bank ``n mod 2`` at
 address ``(n div 2) mod 64``. At the same edge, the delay line reads word
 ``n - D`` from bank ``(n - D) mod 2`` at address ``((n - D) div 2) mod 64``.
 Because ``D`` is odd, the read always falls in the other bank, and every SRAM
-does exactly one access (a read or a write) per enabled cycle, with its chip
-enable equal to ``en``. Both pointers are the 7-bit word count modulo 128,
+does exactly one access (a read or a write) per enabled cycle. The chip
+enable is ``en`` or the registered core reset, and the write enable is
+qualified by ``en``, so the SRAMs also read while the core is in reset. Those
+words carry a valid tag of 0. Both pointers are the 7-bit word count modulo 128,
 whose bit 0 selects the bank and whose bits 6:1 give the address, so a delay
 line holds at most 127 words.
 
@@ -660,7 +662,59 @@ whose rank 23 edge comes after it has the new step. In a gap-free stream the
 first word with the new step is therefore 21 words ahead of the first word
 with the new thresholds.
 
-.. SETTINGS-WINDOW
+Equivalently, with ``w`` the first word accepted at or after the load edge,
+the new thresholds apply from word ``w - 1`` and the new step from word
+``w - 22``, with or without idle cycles.
+
+The load edge follows the write by the handshake. Let ``W`` be the
+``apb_pclk`` edge that completes the write (``apb_psel``, ``apb_penable`` and
+``apb_pready`` high). If no transfer is running at ``W``, the bus side copies
+the settings into its transfer register and raises the request at the next
+``apb_pclk`` edge. The core's synchronizer takes two ``clk`` edges and the
+load takes the third, so the load edge comes 10 ns plus two to three ``clk``
+periods after ``W``. If a transfer is running, the next one starts only when
+the bus side has seen the running transfer's acknowledge fall, which is six
+``apb_pclk`` edges after the running transfer started. A write that completes
+at the edge at which a transfer starts is not part of it and waits for the
+next one.
+
+The table gives the window in a gap-free stream, with ``w0`` the first word
+accepted at or after ``W``. Each synchronizer can add one cycle when it
+samples a changing level, which moves a boundary one word later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Handshake at ``W``
+     - Load edge after ``W``
+     - First word with the new thresholds
+     - First word with the new step
+   * - idle
+     - 12 to 13 cycles
+     - ``w0 + 11`` to ``w0 + 12``
+     - ``w0 - 10`` to ``w0 - 9``
+   * - a write completed 3 ``apb_pclk`` edges before ``W``
+     - 44 to 45 cycles
+     - ``w0 + 43`` to ``w0 + 44``
+     - ``w0 + 22`` to ``w0 + 23``
+   * - a write completed 2 ``apb_pclk`` edges before ``W`` (back to back)
+     - 55 to 56 cycles
+     - ``w0 + 54`` to ``w0 + 55``
+     - ``w0 + 33`` to ``w0 + 34``
+   * - a transfer started at ``W`` (after an APB reset, or when a core reset
+       ends)
+     - at most 66 cycles
+     - at most ``w0 + 65``
+     - at most ``w0 + 44``
+
+After an APB reset the defaults are loaded in the same way. The bus side
+leaves its reset at the second ``apb_pclk`` edge after ``apb_presetn`` rises
+and raises the request at the third, if no transfer is running, so the load
+edge comes 20 to 30 ns plus two to three ``clk`` periods after the release.
+The rules for ``w - 1`` and ``w - 22`` apply unchanged. A transfer carries
+whatever the bus-side registers hold when it starts, so several writes in
+quick succession can reach the core in more than one load, each a state that
+the bus side held.
 
 Clocks and resets
 =================
@@ -683,11 +737,63 @@ symbol stream running.
 Reset lengths
 -------------
 
-Each reset has a minimum length, long enough to clear every clock,
-pipeline and handshake that it must reach. The core reset counts its
-synchronizer, the reset registers on the way to the tiles, one edge with the
-clock gates open, and both handshakes. The APB reset counts its synchronizer
-and both handshakes. The figures are derived from the RTL.
+Each reset must be held long enough to clear every clock, pipeline and
+handshake that it reaches. ``rst_n`` passes a two-flop synchronizer to the
+core reset register at the spine centre. That register resets the top's
+registers (every clock gate of the top is enabled by ``en`` or the core
+reset), drives the tiles' ``rst_n`` pins, where each tile registers it once
+more on its ungated clock, and is synchronized into ``apb_pclk``, where it
+withdraws both requests and marks the settings not loaded. With ``n`` the
+number of ``clk`` edges that sample ``rst_n`` low, the core reset register is
+high for ``n`` cycles, and the terms are as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core reset term
+     - Needs
+   * - top registers, one edge with the reset high and the gates open
+     - ``n`` >= 1
+   * - tiles, whose reset register lags the top by one edge
+     - ``n`` >= 2
+   * - no word accepted in reset (``en`` is forced low from the first low
+       sample, and core ready is cleared one edge later)
+     - ``n`` >= 2
+   * - the bus side sees the reset (one ``apb_pclk`` period plus setup and
+       hold of its first synchronizer flop)
+     - ``n`` >= 11 (10.35 ns)
+   * - both handshakes idle before the reset ends (the bus side samples the
+       reset within one ``apb_pclk`` period, synchronizes it in another,
+       withdraws both requests at the next edge, and the core sees them low
+       within three ``clk`` cycles, 32.8 ns with margin)
+     - ``n`` >= 36 (33.9 ns)
+
+``rst_n`` must therefore be low for at least 37 ``clk`` cycles (34.8 ns),
+which gives 36 clean samples and one cycle for the sampling phase. The core
+then leaves reset with both handshakes idle on both sides, and the bus side
+starts the reload once it sees the reset end. Note that a core reset shorter
+than 11 cycles can be missed by the bus side, and the core then stays not
+ready until the next settings write.
+
+``apb_presetn`` passes a two-flop synchronizer and is used directly as the
+bus side's synchronous reset. With ``m`` the number of ``apb_pclk`` edges that
+sample it low, one edge resets the bus-side registers (``m`` >= 1). Both
+handshakes are idle when the bus side leaves reset if the first edge drops
+both requests, the core drops its acknowledges within three ``clk`` cycles,
+and two more edges flush the acknowledge synchronizers (``m`` >= 3).
+``apb_presetn`` must therefore be low for at least 4 ``apb_pclk`` cycles
+(40 ns). The transfer register and the slip snapshot have no reset, so that a
+reset of one side cannot change data that the other side may be sampling.
+
+When both resets are applied together, each must meet its own minimum.
+
+After ``rst_n`` rises, the core reset register falls at the third ``clk``
+edge that samples the release, and the tiles leave reset one edge later. The
+bus side sees the end of the reset two ``apb_pclk`` edges after sampling it,
+starts the reload at the next edge, and the core loads three ``clk`` edges
+after the request rises. Core ready is set at that load edge, 26 to 40 ``clk``
+cycles after the release, and the feeder accepts words from the next cycle.
+STATUS bit 1 reads 1 two ``apb_pclk`` edges after core ready.
 
 Floorplan
 =========

@@ -1,0 +1,525 @@
+=========
+Interface
+=========
+
+``cpr_top`` takes 32 symbols per enabled cycle on ``sym_in_data`` and returns
+them derotated on ``sym_out_data`` 41 enabled cycles later. Its settings and
+its slip counter sit behind an APB port on ``apb_pclk``, which is asynchronous
+to the core clock ``clk``. A 576-bit soft-bit bus passes through it on
+``clk``, independent of the symbol stream. The rules for the data themselves
+are in the specification.
+
+cpr_top ports
+=============
+
+Budgets are the external delays assumed in the ``func`` mode. Every port is
+sampled or driven on the rising edge of its clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 7 12 14 42
+
+   * - Port
+     - Width
+     - Dir.
+     - Clock
+     - Budget
+     - Meaning
+   * - ``clk``
+     - 1
+     - in
+     -
+     - 941 ps period
+     - core clock, 200 MHz in ``shift``
+   * - ``rst_n``
+     - 1
+     - in
+     - none
+     -
+     - core reset, active low, synchronized to ``clk`` inside
+   * - ``apb_pclk``
+     - 1
+     - in
+     -
+     - 10 ns period
+     - APB clock, asynchronous to ``clk``
+   * - ``apb_presetn``
+     - 1
+     - in
+     - none
+     -
+     - APB reset, active low, synchronized to ``apb_pclk`` inside
+   * - ``sym_in_data``
+     - 512
+     - in
+     - ``clk``
+     - input 425 ps
+     - 32 lanes of 8-bit I and Q, lane ``k`` at bits ``16k+15..16k`` with I
+       in the low byte
+   * - ``sym_in_valid``
+     - 1
+     - in
+     - ``clk``
+     - input 425 ps
+     - a word is presented in this cycle
+   * - ``sym_out_data``
+     - 512
+     - out
+     - ``clk``
+     - output 375 ps
+     - derotated lanes, in the layout of ``sym_in_data``
+   * - ``sym_out_valid``
+     - 1
+     - out
+     - ``clk``
+     - output 375 ps
+     - high for exactly one cycle per derotated word
+   * - ``soft_in_data``
+     - 576
+     - in
+     - ``clk``
+     - input 470 ps
+     - soft-bit word from another subcarrier's demapper
+   * - ``soft_in_valid``
+     - 1
+     - in
+     - ``clk``
+     - input 470 ps
+     - a soft-bit word is presented in this cycle
+   * - ``soft_out_data``
+     - 576
+     - out
+     - ``clk``
+     - output 470 ps
+     - the soft-bit word, two cycles later
+   * - ``soft_out_valid``
+     - 1
+     - out
+     - ``clk``
+     - output 470 ps
+     - high for one cycle per soft-bit word
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - 1 each
+     - in
+     - ``apb_pclk``
+     - input 4 ns
+     - APB control
+   * - ``apb_paddr``
+     - 8
+     - in
+     - ``apb_pclk``
+     - input 4 ns
+     - byte address of a 32-bit register
+   * - ``apb_pwdata``
+     - 32
+     - in
+     - ``apb_pclk``
+     - input 4 ns
+     - write data
+   * - ``apb_prdata``
+     - 32
+     - out
+     - ``apb_pclk``
+     - output 4 ns
+     - read data, valid while ``apb_pready`` is high in the access phase
+   * - ``apb_pready``
+     - 1
+     - out
+     - ``apb_pclk``
+     - output 4 ns
+     - ends the access phase
+   * - ``apb_pslverr``
+     - 1
+     - out
+     - ``apb_pclk``
+     - output 4 ns
+     - the access was refused, valid while ``apb_pready`` is high
+   * - ``scan_en``
+     - 1
+     - in
+     - static
+     -
+     - scan shift, 0 in ``func``
+   * - ``scan_mode``
+     - 1
+     - in
+     - static
+     -
+     - opens every clock gate, 0 in ``func``
+   * - ``scan_in``
+     - 19
+     - in
+     - ``clk`` (bits 0 to 17), ``apb_pclk`` (bit 18)
+     - half the period of its clock
+     - chain inputs (specification, section Scan)
+   * - ``scan_out``
+     - 19
+     - out
+     - ``clk`` (bits 0 to 17), ``apb_pclk`` (bit 18)
+     - half the period of its clock
+     - chain outputs
+
+Symbol stream
+=============
+
+The input has no ready signal. The block accepts a word in every cycle in
+which ``sym_in_valid`` is high and the core is ready (STATUS bit 1). A word
+presented while the core is not ready is dropped. Accepted words may follow
+each other in every cycle or with any number of idle cycles between them.
+
+The pipeline advances by one rank for each accepted word and holds while no
+word arrives. Word ``n`` of a stream therefore appears on ``sym_out_data``
+with ``sym_out_valid`` high in the cycle after the enabled edge that follows
+the acceptance of word ``n + 39``. In a gap-free stretch this is 41 cycles
+after the cycle in which it was presented, and every idle input cycle while it
+is inside adds one cycle. The last 39 words of a burst stay inside until later
+words push them out. ``sym_out_data`` changes only on enabled edges and is
+meaningful only while ``sym_out_valid`` is high.
+
+Each output word equals the model's output for the same stream of accepted
+words since the core reset, with the settings that the specification assigns
+to each word (section Settings boundary window).
+
+Soft-bit pass-through
+=====================
+
+A soft-bit word presented with ``soft_in_valid`` high leaves on
+``soft_out_data`` with ``soft_out_valid`` high two cycles later, unchanged. The
+two register stages load on their own valid in every cycle and never depend on
+``en``, so the pass-through runs while the symbol stream is stopped.
+``soft_out_data`` holds the last word between valid cycles.
+
+APB port
+========
+
+The port follows the AMBA APB protocol with ``apb_pready`` and
+``apb_pslverr``. Every access completes without wait states, except a read of
+SLIP_COUNT, which waits for the snapshot handshake (see `SLIP_COUNT`_). An
+access is refused with ``apb_pslverr`` in the following cases, and a refused
+write changes nothing:
+
+* an address that is not in the register table below,
+* a write to SLIP_COUNT, STATUS or CONFIG,
+* a write to STEP with bits 2:0 below 5,
+* a read of SLIP_COUNT while the core is in reset.
+
+Bits that a register does not define read as 0, and writes to them are
+ignored.
+
+Registers
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 12 52
+
+   * - Address
+     - Register
+     - Access
+     - Reset value
+     - Fields
+   * - 0x00
+     - RING_INNER
+     - RW
+     - 0x0000_1800
+     - [15:0] inner threshold on ``I^2 + Q^2`` (6144)
+   * - 0x04
+     - RING_OUTER
+     - RW
+     - 0x0000_3800
+     - [15:0] outer threshold on ``I^2 + Q^2`` (14336)
+   * - 0x08
+     - STEP
+     - RW
+     - 0x0000_0006
+     - [2:0] search step ``k``, legal 5 to 7
+   * - 0x0C
+     - SLIP_COUNT
+     - RO, read clears
+     - 0x0000_0000
+     - [31:0] slips since the last read, saturating at 0xFFFF_FFFF
+   * - 0x10
+     - STATUS
+     - RO
+     - 0x0000_0000
+     - [0] settings loaded, [1] core ready
+   * - 0x14
+     - CONFIG
+     - RO
+     - 0x0000_0004
+     - [2:0] ``NUM_TEST_PHASES``
+
+Settings registers
+------------------
+
+RING_INNER, RING_OUTER and STEP are held on the bus side and read back the
+last value written, or the default after an APB reset, whether or not the core
+has loaded it yet. A symbol is a ring symbol when ``I^2 + Q^2`` is at most
+RING_INNER or at least RING_OUTER. Every 16-bit value is legal in both
+thresholds. If RING_INNER is not below RING_OUTER, every symbol is a ring
+symbol.
+
+A write completes at once and marks the settings not loaded (STATUS bit 0
+goes to 0). The bus side then sends all three settings to the core in one
+transfer, and the core loads them at one ``clk`` edge, 12 to 13 ``clk`` cycles
+after the write when no transfer is running. A write that lands while a
+transfer is running is sent in the next transfer, so the core always ends
+with the last values written. The words that take the new settings are given
+in the specification (section Settings boundary window).
+
+A write to STEP with a value of 0 to 4 in bits 2:0 ends with ``apb_pslverr``
+and leaves STEP, STATUS and the core unchanged.
+
+SLIP_COUNT
+----------
+
+SLIP_COUNT returns the number of slips counted since the previous read of
+SLIP_COUNT or since the core reset, saturating at 0xFFFF_FFFF, and clears the
+count. The count is held on the core side. A read raises a snapshot request to
+the core, which copies the count into a snapshot register and restarts the
+count in the same ``clk`` cycle. The slips counted in that cycle go into the
+new count, so no slip is lost or counted twice. The access then completes
+with the snapshot, after four wait states (five when a synchronizer samples a
+changing level late).
+
+The slips of a word are counted at the enabled edge that moves it into rank 19
+(specification, section Ranks and latency), so a read returns the slips of the
+words that passed rank 19 before its snapshot.
+
+STATUS
+------
+
+Bit 0 (settings loaded) is 1 when no setting is waiting to reach the core. It
+goes to 0 on a write, on an APB reset and on a core reset, and returns to 1
+when the transfer that carries the last values has been acknowledged. Bit 1
+(core ready) is 1 when the core is out of reset and has loaded the settings at
+least once since. Both bits are synchronized into ``apb_pclk`` and follow the
+core by a few ``apb_pclk`` cycles.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * -
+     - Core reset (``rst_n``)
+     - APB reset (``apb_presetn``)
+   * - Clears
+     - the pipeline's valid tags, the combiner history, the carried seed and
+       its valid flag, the delay-line word count, the slip counter, the core
+       copies of the settings (to the defaults) and core ready
+     - the bus-side settings (to the defaults), both handshakes, and the APB
+       port
+   * - Keeps
+     - the bus-side settings, which reach the core again by a reload
+     - the core's state, the symbol stream and the pass-through
+   * - Symbol input during the reset
+     - no word is accepted
+     - words are accepted as usual
+   * - Outputs during the reset
+     - ``sym_out_valid`` and ``soft_out_valid`` are low
+     - as usual
+   * - Words inside at the reset
+     - lost, they never leave
+     - unaffected
+   * - Soft-bit input during the reset
+     - no word is accepted, and words inside are dropped
+     - words pass as usual
+   * - APB during the reset
+     - settings registers, STATUS and CONFIG work as usual, and a read of
+       SLIP_COUNT ends with ``apb_pslverr``
+     - ``apb_pready`` is low from the second ``apb_pclk`` edge after
+       ``apb_presetn`` falls until the second edge after it rises, so an
+       access in that time is held
+   * - Minimum length
+     - 37 ``clk`` cycles
+     - 4 ``apb_pclk`` cycles
+
+The minimum lengths are derived in the specification (section Reset
+lengths). After ``rst_n`` rises the core reloads the settings held on the bus
+side and sets core ready 26 to 40 ``clk`` cycles after the release, and the
+first word is accepted in the cycle after that.
+
+Requests that meet
+==================
+
+The table gives the outcome wherever two requests can meet on one address or
+resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - A settings write against the word stream
+     - The core loads the new settings at one ``clk`` edge. Each word takes
+       the thresholds and the step that the specification assigns to it
+       (section Settings boundary window).
+   * - Two settings writes close together
+     - The core loads the values of the first write, then those of the
+       second, or the second alone if the first had not yet started its
+       transfer. It never loads a mix that was not held on the bus side.
+   * - A read of SLIP_COUNT against counting and clearing
+     - The snapshot and the clear happen in one ``clk`` cycle. The slips of
+       that cycle go into the new count.
+   * - A read of SLIP_COUNT while the count is saturated
+     - The read returns 0xFFFF_FFFF and the count restarts from the slips of
+       the snapshot cycle.
+   * - A write of an illegal step (0 to 4)
+     - ``apb_pslverr``, and nothing changes.
+   * - A core reset while a read of SLIP_COUNT waits
+     - The read ends with ``apb_pslverr`` once the bus side sees the reset,
+       unless its snapshot was already captured on the bus side, in which
+       case it returns that snapshot (the count, or 0 if the core had already
+       cleared it). The count restarts from 0 at the reset, so no slip is
+       returned twice.
+   * - An APB reset while a read of SLIP_COUNT waits
+     - The access is held through the reset and then takes a new snapshot.
+       A snapshot that the core took before the reset is lost with the bus
+       side, so the held read and the next read together return either the
+       slips counted or none of them.
+   * - A settings write during a core reset
+     - The write completes at once and reaches the core in the reload after
+       the reset, or in the transfer after it.
+   * - An APB access during a core reset
+     - Settings registers, STATUS and CONFIG complete as usual. A read of
+       SLIP_COUNT ends with ``apb_pslverr``.
+   * - An APB access during an APB reset
+     - The access is held with ``apb_pready`` low until the reset ends.
+   * - A symbol word during a core reset
+     - Not accepted.
+   * - A soft-bit word during a core reset
+     - Not accepted, and ``soft_out_valid`` stays low.
+   * - A symbol word in the cycle in which the core reset takes effect
+     - A word accepted in the first cycle in which the synchronizer holds the
+       reset is dropped. Words accepted before it are lost with the pipeline.
+   * - A symbol word in the first cycle after the core reset ends
+     - Not accepted. Every word is dropped until core ready is set, 26 to 40
+       cycles after the release.
+   * - A symbol word in the first cycle after the APB reset ends
+     - Accepted as usual. The stream is not affected by an APB reset.
+   * - A soft-bit word in the first cycles after the core reset ends
+     - Dropped in the first three cycles after the release (four when the
+       synchronizer samples the release one edge late) and passed from the
+       fourth.
+   * - An APB access in the first cycle after the core reset ends
+     - A settings access completes as usual without wait states. A read of
+       SLIP_COUNT ends with ``apb_pslverr`` without wait states while the
+       bus side still sees the core in reset (up to two ``apb_pclk`` edges
+       after the core reset register falls), and otherwise returns 0 after
+       the usual wait states. STATUS bit 1 reads 0 until the reload lands,
+       and bit 0 reads 0 until the reload transfer completes.
+   * - An APB access in the first cycle after the APB reset ends
+     - An access whose setup phase follows the first ``apb_pclk`` edge after
+       the release completes without wait states, or with one if the
+       synchronizer samples the release one edge late. A read of a setting
+       returns its default. A write lands at once. If it completes at the
+       edge at which the reload of the defaults starts, a second transfer
+       follows, so the core holds the defaults briefly and then the written
+       value. SLIP_COUNT reads work as usual.
+
+cpr_tile ports
+==============
+
+The tile is hardened once and placed eight times. All its pins are on the
+spine edge. Every port except ``clk``, ``rst_n``, ``en`` and the scan ports
+is registered inside the tile, and each side of the boundary gets half the
+period. The tile's clock gates are enabled by ``en``, so every register of the
+tile moves only on enabled edges, except the reset register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 7 14 56
+
+   * - Port
+     - Width
+     - Dir.
+     - Budget
+     - Meaning
+   * - ``clk``
+     - 1
+     - in
+     -
+     - core clock
+   * - ``rst_n``
+     - 1
+     - in
+     - 470 ps
+     - synchronous reset, active low, registered once inside on the ungated
+       clock
+   * - ``en``
+     - 1
+     - in
+     - arrives within 282 ps
+     - enable of the root clock gates, already ORed with the core reset
+   * - ``raw_data``
+     - 64
+     - in
+     - 470 ps
+     - the tile's four lanes of the current word, lane ``j`` of the tile at
+       bits ``16j+15..16j`` (rank 1)
+   * - ``dl1_data``
+     - 64
+     - in
+     - 470 ps
+     - the same lanes from delay line 1 (rank 20)
+   * - ``dl2_data``
+     - 64
+     - in
+     - 470 ps
+     - the same lanes from delay line 2 (rank 34)
+   * - ``cfg_ring_inner``, ``cfg_ring_outer``
+     - 16 each
+     - in
+     - 470 ps
+     - thresholds, registered with ``raw_data``, and applied by the ring
+       classifier to the word one rank ahead
+   * - ``cfg_step``
+     - 3
+     - in
+     - 470 ps
+     - step ``k``, registered with ``dl1_data``, and applied by the search
+       to the word three ranks ahead
+   * - ``total_data``
+     - 47
+     - in
+     - 470 ps
+     - window total: count [46:42], real [41:21], imaginary [20:0] (rank 10)
+   * - ``seed_data``
+     - 12
+     - in
+     - 470 ps
+     - unwrapped seed ``u`` (rank 20)
+   * - ``part_data``
+     - 76
+     - out
+     - 470 ps
+     - two pair partials, pair of lanes 0 and 1 at [37:0] and of lanes 2 and
+       3 at [75:38], each {count [37:36], real [35:18], imaginary [17:0]}
+       (rank 5)
+   * - ``seedraw_data``
+     - 11
+     - out
+     - 470 ps
+     - raw seed: valid [10], ``r`` [9:0] (rank 16)
+   * - ``out_data``
+     - 64
+     - out
+     - 470 ps
+     - derotated lanes, in the layout of ``raw_data`` (rank 38)
+   * - ``scan_en``, ``scan_mode``
+     - 1 each
+     - in
+     - static
+     - as on ``cpr_top``
+   * - ``scan_in``, ``scan_out``
+     - 2 each
+     - in, out
+     - 470 ps
+     - the tile's two chains
+
+``cpr_tile`` has the parameter ``NUM_TEST_PHASES`` (default 4, legal 3 to 6).
+It sets the number of test phases of the search and nothing else at the ports.
