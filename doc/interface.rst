@@ -194,7 +194,8 @@ APB port
 
 The port follows the AMBA APB protocol with ``apb_pready`` and
 ``apb_pslverr``. Every access completes without wait states, except a read of
-SLIP_COUNT, which waits for the snapshot handshake (see `SLIP_COUNT`_). An
+SLIP_COUNT, which waits for the snapshot handshake (see `SLIP_COUNT`_), and an
+access held by an APB reset (see `Resets`_). An
 access is refused with ``apb_pslverr`` in the following cases, and a refused
 write changes nothing:
 

@@ -20,8 +20,9 @@ and a 576-bit pass-through bus. The tiles meet only in the combiner and in the
 unwrap, and both sit in the spine between the two rows of tiles.
 
 The Python model ``model/cpr_model.py`` is the bit-exact reference for every
-rule in this document. The model writes the vectors that the testbench reads,
-and every output word must match it exactly.
+rule in this document. The vector generator runs the model and writes the vectors
+that the testbench reads, and every output word must match the model
+exactly.
 
 Number formats
 ==============
@@ -563,7 +564,7 @@ output, 40 edges in all.
 The latency L is 41 cycles, well inside the limit of 64. A word that is
 presented in cycle ``c`` of a gap-free stretch appears at ``sym_out_data`` in
 cycle ``c + 41``. Each idle input cycle while the word is inside the block adds
-one cycle, so the testbench counts latency in enabled cycles.
+one cycle, so you count latency in enabled cycles.
 ``sym_out_valid`` is high in the cycle after an enabled edge that moved a word
 with a valid tag into the ``sym_out_data`` register, and only then. Because the
 pipeline moves only when words arrive, the last 39 words of a burst leave when
@@ -664,7 +665,9 @@ with the new thresholds.
 
 Equivalently, with ``w`` the first word accepted at or after the load edge,
 the new thresholds apply from word ``w - 1`` and the new step from word
-``w - 22``, with or without idle cycles.
+``w - 22``, with or without idle cycles. To check both sides of a boundary
+bit-exactly, you give the model one set of settings per word, split at these
+two words.
 
 The load edge follows the write by the handshake. Let ``W`` be the
 ``apb_pclk`` edge that completes the write (``apb_psel``, ``apb_penable`` and
@@ -1049,9 +1052,9 @@ Scan
 ====
 
 Every register is a scan flop, SDFHx1, which has only an inverting output
-(QN), so the data inverts at every flop of a chain. After ``N`` shift cycles a
-chain of ``N`` flops returns the pattern shifted in, inverted when ``N`` is
-odd. Clock gates are ICGx1 with SE tied to ``scan_mode``, so that every gate
+(QN), so the data inverts at every flop of a chain. When you shift a pattern
+through a chain of ``N`` flops, it comes out after ``N`` shift cycles, inverted
+when ``N`` is odd. Clock gates are ICGx1 with SE tied to ``scan_mode``, so that every gate
 passes the clock during shift.
 
 Each tile has two chains. The top has two core chains and one chain of
