@@ -66,7 +66,7 @@ module cpr_combiner (
     pair <= part_tag ? part_data : '0;
   end
 
-  // Add pairs 2s-1 and 2s into group s; group 0 takes pair 15 of the word before
+  // Add pairs 2s-1 and 2s into group s, with pair 15 of the word before in group 0
   cpr_window_add #(
     .COUNT_WIDTH (2),
     .VALUE_WIDTH (18)
