@@ -24,7 +24,7 @@ orfs_value = $(shell $(ORFS) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
 stamp = python3 flow/stamp.py $(STAMPS)/$(1) --config $(CONFIG) --sections $(2) --files $(3)
 timed = start=$$(date +%s) && $(1) && echo "$(BLOCK) $(2): $$(( $$(date +%s) - start )) s"
 
-.PHONY: synth floorplan gpl place cts grt views report FORCE
+.PHONY: synth floorplan gpl checks place cts grt views report picture FORCE
 .DELETE_ON_ERROR:
 
 FORCE:
@@ -37,12 +37,15 @@ $(STAMPS)/synth: FORCE
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth
 	@$(call timed,$(ORFS) do-yosys-canonicalize do-yosys do-1_synth,synthesis)
+	@cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+	@python3 flow/unit_cells.py $(RESULTS)/1_2_yosys.v $(BLOCK) > $(REPORTS)/synth_units.txt
+	@cat $(REPORTS)/synth_units.txt
 
 # Floorplan
 floorplan: $(RESULTS)/2_floorplan.odb
 
 $(STAMPS)/floorplan: FORCE
-	@$(call stamp,floorplan,Floorplan,$(wildcard flow/$(BLOCK)/*.tcl) flow/lib/scan_swap.tcl $(call orfs_value,ADDITIONAL_LEFS))
+	@$(call stamp,floorplan,Floorplan,$(wildcard flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl) flow/lib/scan_swap.tcl $(call orfs_value,ADDITIONAL_LEFS))
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan
 	@$(call timed,$(ORFS) do-floorplan,floorplan)
@@ -52,10 +55,14 @@ gpl: $(RESULTS)/3_3_place_gp.odb
 place: $(RESULTS)/3_place.odb
 
 $(STAMPS)/place: FORCE
-	@$(call stamp,place,Placement,flow/lib/scan_stitch.tcl flow/lib/report_place.tcl)
+	@$(call stamp,place,Placement,flow/lib/scan_stitch.tcl flow/lib/post_place.tcl $(wildcard flow/$(BLOCK)/place.tcl))
 
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place
 	@$(call timed,$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,global placement)
+
+# Constraints, macros and supplies after global placement
+checks: $(RESULTS)/3_3_place_gp.odb
+	@$(call timed,$(ORFS) run RUN_SCRIPT=$(abspath flow/lib/ci_checks.tcl) RUN_LOG_NAME_STEM=ci_checks,flow checks)
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 	@$(call timed,$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,detailed placement)
@@ -64,7 +71,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 cts: $(RESULTS)/4_cts.odb
 
 $(STAMPS)/cts: FORCE
-	@$(call stamp,cts,CTS,$(wildcard flow/$(BLOCK)/clock.tcl))
+	@$(call stamp,cts,CTS,flow/lib/post_cts.tcl $(wildcard flow/$(BLOCK)/clock.tcl))
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts
 	@$(call timed,$(ORFS) do-cts,clock tree)
@@ -88,11 +95,22 @@ $(STAMPS)/views: FORCE
 
 $(VIEWS)/$(BLOCK).lef: $(RESULTS)/$(VIEW_SOURCE).odb $(STAMPS)/views
 	@mkdir -p $(VIEWS)
-	@$(call timed,$(ORFS) run RUN_SCRIPT=$(abspath flow/lib/write_views.tcl) RUN_LOG_NAME_STEM=views_slow VIEW_CORNER=slow VIEW_SOURCE=$(VIEW_SOURCE) VIEWS_DIR=$(abspath $(VIEWS)),slow view)
-	@$(call timed,$(ORFS) run RUN_SCRIPT=$(abspath flow/lib/write_views.tcl) RUN_LOG_NAME_STEM=views_fast VIEW_CORNER=fast VIEW_SOURCE=$(VIEW_SOURCE) VIEWS_DIR=$(abspath $(VIEWS)),fast view)
+	@for corner in slow fast typical; do \
+		$(call timed,$(ORFS) run RUN_SCRIPT=$(abspath flow/lib/write_views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
+			VIEW_CORNER=$$corner VIEW_SOURCE=$(VIEW_SOURCE) VIEWS_DIR=$(abspath $(VIEWS)),$$corner view) || exit 1; \
+	done
 
 # Placement report
 report: $(REPORTS)/place_summary.txt
 
 $(REPORTS)/place_summary.txt: $(RESULTS)/3_place.odb
 	@$(call timed,$(ORFS) run RUN_SCRIPT=$(abspath flow/lib/report_place.tcl) RUN_LOG_NAME_STEM=report_place,placement report)
+	@python3 flow/unit_cells.py $(RESULTS)/1_2_yosys.v $(BLOCK) --placed $(REPORTS)/place_instances.txt > $(REPORTS)/place_units.txt
+	@cat $@ $(REPORTS)/place_units.txt
+
+# Placement picture
+picture: $(REPORTS)/place.png
+
+$(REPORTS)/place.png: $(RESULTS)/3_place.odb
+	@PICTURE_ODB=$(abspath $<) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+		openroad -gui -exit -no_init -no_splash -threads $(NUM_CORES) flow/lib/picture.tcl

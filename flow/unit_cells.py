@@ -8,7 +8,7 @@ import sys
 
 MODULE = re.compile(r"^module\s+(\\\S+|\w+)\s*\(")
 INSTANCE = re.compile(r"^\s+(\\\S+|\w+)\s+(\\\S+|\w+)\s*\(")
-LEAF = re.compile(r"_ASAP7_75t_[A-Z]+$|^fakeram|^cpr_tile$")
+ADDED = re.compile(r"^(TAP_|PHY_EDGE_|input\d|output\d|place\d|rebuffer\d|split\d|wire\d|clone\d|hold\d|max_length\d|max_cap\d|load_slew\d|fanout\d|clkbuf|clkload|cts_|delaybuf)")
 
 
 def plain(name):
@@ -67,7 +67,7 @@ def main():
                     owner = units[head]
                     break
                 head = head.rsplit("/", 1)[0] if "/" in head else ""
-            if owner == args.top and "/" not in name and not re.match(r"^_\d+_$|^\S+_reg", name):
+            if owner == args.top and "/" not in name and ADDED.match(name):
                 owner = "(flow)"
             placed[owner] += 1
 

@@ -8,11 +8,13 @@ export PLATFORM = asap7
 export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/lib/*.sv)) $(sort $(wildcard $(RTL_DIR)/tile/*.sv))
 export VERILOG_INCLUDE_DIRS = $(RTL_DIR)/tile $(RTL_DIR)/lib
 export SDC_FILE = $(PROJECT_DIR)/constraints/cpr_tile/func.sdc
+export FLOW_SDC = $(SDC_FILE)
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -33,9 +35,12 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/post_place.tcl
 
 # CTS
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/lib/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
 
 # Routing
 export SKIP_INCREMENTAL_REPAIR = 0

@@ -25,6 +25,40 @@ proc serpentine {flops start_x from_top column_width} {
   return $ordered
 }
 
+# Move each synchronizer's later stages right behind its first stage
+proc keep_synchronizers {ordered stages} {
+  set first [lindex $stages 0]
+  set later {}
+  foreach inst $ordered {
+    foreach stage [lrange $stages 1 end] {
+      if {[string match "*/$stage*" [$inst getName]]} {
+        dict set later [$inst getName] $inst
+      }
+    }
+  }
+  set result {}
+  foreach inst $ordered {
+    set name [$inst getName]
+    if {[dict exists $later $name]} {
+      continue
+    }
+    lappend result $inst
+    if {[regexp "^(.*)/${first}(.*)\$" $name -> path rest]} {
+      foreach stage [lrange $stages 1 end] {
+        dict for {other follower} $later {
+          if {[string match "$path/$stage*" $other]} {
+            lappend result $follower
+          }
+        }
+      }
+    }
+  }
+  if {[llength $result] != [llength $ordered]} {
+    utl::error FLW 914 "A synchronizer stage has no first stage in its chain"
+  }
+  return $result
+}
+
 # Remove the tie and buffers that drove a port before it joined a chain
 proc remove_dead_drivers {net} {
   while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
@@ -103,6 +137,9 @@ dict for {clock chains} $chains_by_clock {
     set pin [[$block findBTerm $scan_in] getBBox]
     set from_top [expr {[$pin yMin] > [[$block getDieArea] yCenter]}]
     set ordered [serpentine $members [$pin xMin] $from_top [expr {$scan_column_width * $dbu}]]
+    if {[info exists scan_synchronizer_stages]} {
+      set ordered [keep_synchronizers $ordered $scan_synchronizer_stages]
+    }
 
     set previous [port_net $block $scan_in]
     puts $chain_report "chain $scan_in $scan_out $clock [llength $ordered]"
@@ -123,3 +160,6 @@ dict for {clock chains} $chains_by_clock {
   }
 }
 close $chain_report
+
+# Connect the supplies of cells added since the grid
+global_connect

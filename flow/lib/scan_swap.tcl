@@ -34,6 +34,11 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan_flop findITerm SE] connect $enable_net
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    $group removeInst $inst
+    $group addInst $scan_flop
+  }
   odb::dbInst_destroy $inst
   $scan_flop rename $name
   incr swapped

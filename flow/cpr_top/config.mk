@@ -1,0 +1,52 @@
+# cpr_top flow settings
+
+# Design
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+TILE_VIEWS ?= $(PROJECT_DIR)/build/cpr_tile/views
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export DESIGN_NAME = cpr_top
+export PLATFORM = asap7
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/lib/*.sv)) $(sort $(wildcard $(RTL_DIR)/top/*.sv))
+export VERILOG_INCLUDE_DIRS = $(RTL_DIR)/top $(RTL_DIR)/lib
+export SDC_FILE = $(PROJECT_DIR)/constraints/cpr_top/func.sdc
+export FLOW_SDC = $(SDC_FILE)
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(TILE_VIEWS)/cpr_tile.lef
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(TILE_VIEWS)/cpr_tile_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/cpr_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/cpr_tile_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/cpr_tile_typical.lib
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+
+# Floorplan
+export DIE_AREA = 0 0 306 331
+export CORE_AREA = 0 0 306 331
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/cpr_top/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/lib/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(PROJECT_DIR)/flow/cpr_top/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.80
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/cpr_top/place.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/post_place.tcl
+
+# CTS
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/lib/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -1,0 +1,23 @@
+# Placement picture
+
+read_db $::env(PICTURE_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+
+# Show cells, macros, blockages and pins without the grid
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+
+# Shade placement density where cells are too small to draw
+if {[info exists ::env(PICTURE_DENSITY)]} {
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+}
+
+# Save about 500 pixels across
+save_image -area $area -width 500 $::env(PICTURE_PNG)
+utl::info FLW 961 "Picture: $::env(PICTURE_PNG)"

@@ -1,0 +1,16 @@
+# Timing repair after the clock tree
+
+# Read the SDC again with the tree built, so that the port budgets count from
+# the registers' mean clock arrival; the flow has dropped SDC_FILE by now.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# Repair setup and hold, then legalize
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+set hold_buffers [llength [get_cells -quiet hold*]]
+utl::info FLW 971 "Clock tree repair: $hold_buffers hold buffers"
