@@ -16,7 +16,7 @@ module cpr_refinement (
   logic        [2:0]  phase_column;
   logic        [4:0]  search_index;
   logic        [11:0] search_angle;
-  logic        [11:0] seed_less_search [3];
+  logic        [11:0] seed_less_search [2];
   logic signed [7:0]  symbol_real [4];
   logic signed [7:0]  symbol_imag [4];
   logic signed [2:0]  decision_real [4];
@@ -32,10 +32,9 @@ module cpr_refinement (
   always_ff @(posedge clk) begin
     seed_less_search[0] <= seed - search_angle;
     seed_less_search[1] <= seed_less_search[0];
-    seed_less_search[2] <= seed_less_search[1];
   end
 
-  assign start_angle = seed_less_search[2];
+  assign start_angle = seed_less_search[1];
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic signed [7:0]  in_phase;
@@ -94,10 +93,8 @@ module cpr_refinement (
     end
 
     // Multiply by the conjugate decision
-    always_ff @(posedge clk) begin
-      term_real[lane] <= symbol_real[lane] * decision_real[lane] + symbol_imag[lane] * decision_imag[lane];
-      term_imag[lane] <= symbol_imag[lane] * decision_real[lane] - symbol_real[lane] * decision_imag[lane];
-    end
+    assign term_real[lane] = symbol_real[lane] * decision_real[lane] + symbol_imag[lane] * decision_imag[lane];
+    assign term_imag[lane] = symbol_imag[lane] * decision_real[lane] - symbol_real[lane] * decision_imag[lane];
   end
 
   // Sum over the lanes

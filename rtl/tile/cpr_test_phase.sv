@@ -38,7 +38,7 @@ module cpr_test_phase #(
     assign rotated_real = (in_phase <<< 7) - turn_real;
     assign rotated_imag = (quadrature <<< 7) + turn_imag;
 
-    // Slice
+    // Slice each component
     cpr_slicer u_slice_real (
       .value    (rotated_real),
       .decision (decision_real)

@@ -25,6 +25,7 @@ module cpr_tile #(
 
   localparam int LOWEST_PHASE = -(NUM_TEST_PHASES / 2);
 
+  // Clock gate of each register group
   localparam int GATE_RING_INPUT = 0;
   localparam int GATE_DELAY_INPUT = 1;
   localparam int GATE_RING_PAIR = 2;
@@ -39,7 +40,8 @@ module cpr_tile #(
   localparam int GATE_TEST_PHASE = 12;
   localparam int NUM_GATES = GATE_TEST_PHASE + NUM_TEST_PHASES;
 
-  localparam logic [13:0] REFINEMENT_STAGE_END = 14'b10_0100_1001_0010;
+  // Register the refinement CORDIC after steps 1, 3, 5, 7, 10 and 13
+  localparam logic [13:0] REFINEMENT_STAGE_END = 14'b10_0100_1010_1010;
 
   logic [NUM_GATES-1:0]          gated_clk;
   logic                          tile_reset_n;
@@ -110,7 +112,7 @@ module cpr_tile #(
     final_symbols <= dl2_data;
   end
 
-  // Fourth power and pair partials
+  // Form the pair partials
   for (genvar pair = 0; pair < 2; pair++) begin : g_pair
     cpr_pair_partial u_pair (
       .clk        (gated_clk[GATE_RING_PAIR+pair]),
@@ -122,7 +124,7 @@ module cpr_tile #(
     );
   end
 
-  // Seed angle
+  // Take the raw seed angle
   cpr_seed_angle u_seed_angle (
     .clk         (gated_clk[GATE_SEED_ANGLE]),
     .reset_n     (tile_reset_n),
@@ -132,7 +134,7 @@ module cpr_tile #(
     .seed_raw    (seedraw_data)
   );
 
-  // Seed derotation
+  // Derotate by the seed
   cpr_sincos u_seed_sincos (
     .clk    (gated_clk[GATE_SEED_SINCOS]),
     .angle  (seed),
@@ -168,7 +170,7 @@ module cpr_tile #(
     );
   end
 
-  // Map the step to a left shift of the turn, taking any illegal step as 7
+  // Scale the turn by 2^(7-step), taking an illegal step as 7
   always_comb begin
     case (step)
       3'd5: step_shift = 2'd2;
@@ -177,7 +179,7 @@ module cpr_tile #(
     endcase
   end
 
-  // Blind phase search
+  // Search the test phases
   for (genvar m = 0; m < NUM_TEST_PHASES; m++) begin : g_phase
     cpr_test_phase #(
       .M (LOWEST_PHASE + m)
@@ -206,7 +208,7 @@ module cpr_tile #(
     .data_out ({chosen_step_shift, chosen_symbols})
   );
 
-  // Refinement and total angle
+  // Refine and total the angle
   cpr_refinement u_refinement (
     .clk         (gated_clk[GATE_REFINEMENT]),
     .best_phase  (best_phase),
@@ -230,7 +232,7 @@ module cpr_tile #(
     .angle  (total_angle)
   );
 
-  // Final derotation
+  // Derotate by the total angle
   cpr_sincos u_final_sincos (
     .clk    (gated_clk[GATE_FINAL_SINCOS]),
     .angle  (total_angle),

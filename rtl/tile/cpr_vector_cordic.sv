@@ -32,9 +32,9 @@ module cpr_vector_cordic #(
   logic signed [INNER-1:0] y_first;
   logic        [15:0]      start;
   logic        [15:0]      phase_first;
-  logic signed [INNER-1:0] x [1:STEPS-1];
-  logic signed [INNER-1:0] y [1:STEPS-1];
-  logic        [15:0]      phase [1:STEPS];
+  logic signed [INNER-1:0] x_after_first;
+  logic signed [INNER-1:0] y_after_first;
+  logic        [15:0]      phase_after_first;
 
   assign x_wide = x_in;
   assign y_wide = y_in;
@@ -80,62 +80,91 @@ module cpr_vector_cordic #(
 
   if (STAGE_END[0]) begin : g_first_register
     always_ff @(posedge clk) begin
-      x[1] <= x_first;
-      y[1] <= y_first;
-      phase[1] <= phase_first;
+      x_after_first <= x_first;
+      y_after_first <= y_first;
+      phase_after_first <= phase_first;
     end
   end else begin : g_first_wire
-    assign x[1] = x_first;
-    assign y[1] = y_first;
-    assign phase[1] = phase_first;
+    assign x_after_first = x_first;
+    assign y_after_first = y_first;
+    assign phase_after_first = phase_first;
   end
 
-  // Form both rotations of each later step and let the sign pick one, to keep the adders off the sign path
+  // Form both rotations of each later step and let the sign pick one.
+  // This keeps the adders off the path from one sign to the next.
   for (genvar i = 1; i < STEPS; i++) begin : g_step
     localparam logic [15:0] STEP_ANGLE = ATAN_TABLE[16*i +: 16];
     localparam int Y_WIDTH = WIDTH + 3 - i > INNER ? INNER : WIDTH + 3 - i < Y_FLOOR ? Y_FLOOR : WIDTH + 3 - i;
     localparam int Y_SPARE = INNER - Y_WIDTH;
 
+    logic signed [INNER-1:0] x;
+    logic signed [INNER-1:0] y;
+    logic        [15:0]      phase;
     logic                    down;
-    logic signed [INNER-1:0] x_shifted;
-    logic signed [INNER-1:0] y_shifted;
-    logic signed [INNER-1:0] x_next;
-    logic signed [INNER-1:0] y_sum;
-    logic signed [INNER-1:0] y_next;
+    logic signed [INNER-1:0] x_after;
+    logic signed [INNER-1:0] y_after;
     logic        [15:0]      phase_next;
+    logic        [15:0]      phase_after;
 
-    assign down = !y[i][INNER-1];
-    assign x_shifted = x[i] >>> i;
-    assign y_shifted = y[i] >>> i;
-    assign x_next = down ? x[i] + y_shifted : x[i] - y_shifted;
-    assign y_sum = down ? y[i] - x_shifted : y[i] + x_shifted;
+    if (i == 1) begin : g_from_first
+      assign x = x_after_first;
+      assign y = y_after_first;
+      assign phase = phase_after_first;
+    end else begin : g_from_step
+      assign x = g_step[i-1].x_after;
+      assign y = g_step[i-1].y_after;
+      assign phase = g_step[i-1].phase_after;
+    end
 
-    // Keep y to Y_WIDTH bits. After step i the vector lies within atan(2^-i) of the x axis,
-    // so |y| stays below 2^(WIDTH+1-i) plus a few units of truncation, which leaves one spare bit.
-    assign y_next = (y_sum <<< Y_SPARE) >>> Y_SPARE;
-    assign phase_next = down ? phase[i] + STEP_ANGLE : phase[i] - STEP_ANGLE;
+    assign down = !y[INNER-1];
+    assign phase_next = down ? phase + STEP_ANGLE : phase - STEP_ANGLE;
 
-    if (i == STEPS - 1) begin : g_last
-      assign phase[i+1] = phase_next;
-    end else if (STAGE_END[i]) begin : g_register
-      always_ff @(posedge clk) begin
-        x[i+1] <= x_next;
-        y[i+1] <= y_next;
-        phase[i+1] <= phase_next;
+    // Rotate x and y only while a later step reads them
+    if (i < STEPS - 1) begin : g_rotate
+      logic signed [INNER-1:0] x_shifted;
+      logic signed [INNER-1:0] y_shifted;
+      logic signed [INNER-1:0] x_next;
+      logic signed [INNER-1:0] y_sum;
+      logic signed [INNER-1:0] y_next;
+
+      assign x_shifted = x >>> i;
+      assign y_shifted = y >>> i;
+      assign x_next = down ? x + y_shifted : x - y_shifted;
+      assign y_sum = down ? y - x_shifted : y + x_shifted;
+
+      // Keep y to Y_WIDTH bits. After step i the vector lies within atan(2^-i) of the x axis,
+      // so |y| stays below 2^(WIDTH+1-i) plus a few units of truncation, which leaves one spare bit.
+      assign y_next = (y_sum <<< Y_SPARE) >>> Y_SPARE;
+
+      if (STAGE_END[i]) begin : g_register
+        always_ff @(posedge clk) begin
+          x_after <= x_next;
+          y_after <= y_next;
+        end
+      end else begin : g_wire
+        assign x_after = x_next;
+        assign y_after = y_next;
       end
-    end else begin : g_wire
-      assign x[i+1] = x_next;
-      assign y[i+1] = y_next;
-      assign phase[i+1] = phase_next;
+    end else begin : g_hold
+      assign x_after = x;
+      assign y_after = y;
+    end
+
+    if (STAGE_END[i] && i < STEPS - 1) begin : g_phase_register
+      always_ff @(posedge clk) begin
+        phase_after <= phase_next;
+      end
+    end else begin : g_phase_wire
+      assign phase_after = phase_next;
     end
   end
 
   if (STAGE_END[STEPS-1]) begin : g_output_register
     always_ff @(posedge clk) begin
-      angle <= phase[STEPS][15:4];
+      angle <= g_step[STEPS-1].phase_after[15:4];
     end
   end else begin : g_output_wire
-    assign angle = phase[STEPS][15:4];
+    assign angle = g_step[STEPS-1].phase_after[15:4];
   end
 
 endmodule
