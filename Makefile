@@ -5,7 +5,7 @@ RTL_DIR ?= rtl
 FLOW = $(MAKE) --no-print-directory -f flow/flow.mk NUM_CORES=$(NUM_CORES) RTL_DIR=$(RTL_DIR)
 
 .PHONY: tile-synth tile-floorplan tile-gpl tile-checks tile-place tile-report tile-views tile-picture
-.PHONY: top-synth top-floorplan top-gpl top-checks top-place top-report top-picture top-cts top-grt
+.PHONY: top-synth top-floorplan top-gpl top-checks top-place top-report top-picture top-cts top-grt top-trial
 .PHONY: flow-ci check-floorplan utilization
 
 # Tile flow
@@ -13,7 +13,7 @@ tile-synth tile-floorplan tile-gpl tile-checks tile-place tile-report tile-views
 	$(FLOW) BLOCK=cpr_tile $(@:tile-%=%)
 
 # Top flow, on the tile's views
-top-synth top-floorplan top-gpl top-checks top-place top-report top-picture top-cts top-grt: tile-views
+top-synth top-floorplan top-gpl top-checks top-place top-report top-picture top-cts top-grt top-trial: tile-views
 	$(FLOW) BLOCK=cpr_top $(@:top-%=%)
 
 # Flow in CI, tile through global placement and its checks

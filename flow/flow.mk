@@ -24,7 +24,7 @@ orfs_value = $(shell $(ORFS) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
 stamp = python3 flow/stamp.py $(STAMPS)/$(1) --config $(CONFIG) --sections $(2) --files $(3)
 timed = start=$$(date +%s) && $(1) && echo "$(BLOCK) $(2): $$(( $$(date +%s) - start )) s"
 
-.PHONY: synth floorplan gpl checks place cts grt views report picture FORCE
+.PHONY: synth floorplan gpl checks place cts grt trial views report picture FORCE
 .DELETE_ON_ERROR:
 
 FORCE:
@@ -55,7 +55,7 @@ gpl: $(RESULTS)/3_3_place_gp.odb
 place: $(RESULTS)/3_place.odb
 
 $(STAMPS)/place: FORCE
-	@$(call stamp,place,Placement,flow/lib/scan_stitch.tcl flow/lib/post_place.tcl $(wildcard flow/$(BLOCK)/place.tcl))
+	@$(call stamp,place,Placement,flow/lib/scan_stitch.tcl flow/lib/pre_resize.tcl flow/lib/post_place.tcl $(wildcard flow/$(BLOCK)/place.tcl))
 
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place
 	@$(call timed,$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,global placement)
@@ -71,7 +71,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 cts: $(RESULTS)/4_cts.odb
 
 $(STAMPS)/cts: FORCE
-	@$(call stamp,cts,CTS,flow/lib/post_cts.tcl $(wildcard flow/$(BLOCK)/clock.tcl))
+	@$(call stamp,cts,CTS,flow/lib/post_cts.tcl $(wildcard flow/$(BLOCK)/clock*.tcl))
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts
 	@$(call timed,$(ORFS) do-cts,clock tree)
@@ -84,6 +84,16 @@ $(STAMPS)/grt: FORCE
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt
 	@$(call timed,$(ORFS) do-5_1_grt,global route)
+
+# Trial global route of the placed or clocked block, for congestion and cuts
+TRIAL_SOURCE ?= 3_place
+
+trial: $(RESULTS)/trial_grt.odb
+
+$(RESULTS)/trial_grt.odb: $(RESULTS)/$(TRIAL_SOURCE).odb
+	@$(call timed,$(ORFS) run RUN_SCRIPT=$(abspath flow/lib/trial_route.tcl) RUN_LOG_NAME_STEM=trial_route TRIAL_SOURCE=$(TRIAL_SOURCE),trial route)
+	@cat $(REPORTS)/trial_route.txt
+	@if [ $(BLOCK) = cpr_top ]; then python3 flow/spine_report.py $(abspath $@) | tee $(REPORTS)/spine.txt; fi
 
 # Timing views, one session a corner
 VIEW_SOURCE ?= 3_place
@@ -114,3 +124,4 @@ picture: $(REPORTS)/place.png
 $(REPORTS)/place.png: $(RESULTS)/3_place.odb
 	@PICTURE_ODB=$(abspath $<) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 		openroad -gui -exit -no_init -no_splash -threads $(NUM_CORES) flow/lib/picture.tcl
+	@convert $@ -resize 360x -colors 16 PNG8:$(REPORTS)/place_small.png

@@ -24,8 +24,8 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 
 # Floorplan
-export DIE_AREA = 0 0 64.8 129.6
-export CORE_AREA = 1.08 1.08 63.72 128.52
+export DIE_AREA = 0 0 85.05 170.1
+export CORE_AREA = 1.08 1.08 83.97 169.02
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/cpr_tile/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/lib/scan_swap.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/cpr_tile/pdn.tcl
@@ -35,6 +35,7 @@ export MAX_ROUTING_LAYER = M6
 # Placement
 export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/lib/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/post_place.tcl
 
 # CTS

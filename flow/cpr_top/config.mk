@@ -28,8 +28,8 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 
 # Floorplan
-export DIE_AREA = 0 0 306 331
-export CORE_AREA = 0 0 306 331
+export DIE_AREA = 0 0 386.64 412.02
+export CORE_AREA = 0 0 386.64 412.02
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/cpr_top/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/lib/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 2
@@ -41,11 +41,13 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY = 0.80
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/cpr_top/place.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/lib/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/post_place.tcl
 
 # CTS
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/lib/post_cts.tcl
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cpr_top/clock.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cpr_top/clock_leaves.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # Routing

@@ -6,12 +6,18 @@ source $::env(PROJECT_DIR)/flow/cpr_top/setup.tcl
 # placement chose; legalization then packs them into the rows there. Stage 1
 # goes beside the north tiles and stage 2 beside the south tiles.
 set block [ord::get_db_block]
-set rows_y [lsort -integer -unique [lmap row [$block getRows] {[[$row getBBox] yMin]}]]
-set srams [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "fakeram7_64x256" ? $inst : [continue]}}]
-set sram_bottom [tcl::mathfunc::min {*}[lmap inst $srams {[[$inst getBBox] yMin]}]]
-set sram_top [tcl::mathfunc::max {*}[lmap inst $srams {[[$inst getBBox] yMax]}]]
-set north_y [expr {([lindex $rows_y end] + $sram_top) / 2}]
-set south_y [expr {([lindex $rows_y 0] + $sram_bottom) / 2}]
+set rows_bottom [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]
+set rows_top [tcl::mathfunc::max {*}[lmap row [$block getRows] {[$row getBBox] yMax}]]
+set sram_bottom $rows_top
+set sram_top $rows_bottom
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    set sram_bottom [expr {min($sram_bottom, [[$inst getBBox] yMin])}]
+    set sram_top [expr {max($sram_top, [[$inst getBBox] yMax])}]
+  }
+}
+set north_y [expr {($rows_top + $sram_top) / 2}]
+set south_y [expr {($rows_bottom + $sram_bottom) / 2}]
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -13,11 +13,6 @@ gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# Shade placement density where cells are too small to draw
-if {[info exists ::env(PICTURE_DENSITY)]} {
-  gui::set_display_controls "Heat Maps/Placement Density" visible true
-}
-
-# Save about 500 pixels across
-save_image -area $area -width 500 $::env(PICTURE_PNG)
+# Save 1600 pixels across, so that the cells of the top are drawn too
+save_image -area $area -width 1600 $::env(PICTURE_PNG)
 utl::info FLW 961 "Picture: $::env(PICTURE_PNG)"

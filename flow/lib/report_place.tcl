@@ -24,7 +24,7 @@ set cells 0
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] eq "CORE_WELLTAP"} {
+  if {[$master getType] eq "CORE_WELLTAP" || [$master isBlock]} {
     continue
   }
   incr cells

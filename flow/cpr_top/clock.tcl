@@ -1,0 +1,23 @@
+# cpr_top clock tree
+
+# Estimate clock wires on M5, because the platform's clock RC (51 ohm/um)
+# is nearly three times what M5 gives.
+set_wire_rc -clock -layer M5
+
+# Take the SRAM and tile clock pins off clk before the tree, because the tree
+# builder would put them on a macro tree of their own, clocked far earlier
+# than the registers. They go back onto the register tree afterwards.
+set block [ord::get_db_block]
+set detached [open $::env(RESULTS_DIR)/macro_clocks.txt w]
+set count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  puts $detached "[$inst getName] [[$pin getNet] getName]"
+  $pin disconnect
+  incr count
+}
+close $detached
+utl::info FLW 972 "Clock: took $count macro clock pins off the tree"

@@ -1,0 +1,61 @@
+# cpr_top macro clocks
+
+# Hang each SRAM and tile clock pin on the nearest leaf of the ungated
+# register tree, a buffer that clk reaches through buffers alone
+set block [ord::get_db_block]
+
+proc ungated {inst} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]] || ![ungated $inst]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaves [list $inst $output]
+      break
+    }
+  }
+}
+utl::info FLW 973 "Clock: [llength $leaves] ungated leaf buffers"
+
+set source [open $::env(RESULTS_DIR)/macro_clocks.txt]
+foreach line [split [string trim [read $source]] \n] {
+  set inst [$block findInst [lindex $line 0]]
+  lassign [[$inst findITerm clk] getAvgXY] found x y
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign [[lindex $leaf 0] getLocation] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [lindex $leaf 1]
+    }
+  }
+  [$inst findITerm clk] connect $best
+  utl::info FLW 974 "Clock: [$inst getName] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
+}
+close $source
+
+source $::env(PROJECT_DIR)/flow/lib/post_cts.tcl
