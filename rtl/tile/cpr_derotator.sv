@@ -1,6 +1,8 @@
 // Derotation of one lane
 
-module cpr_derotator (
+module cpr_derotator #(
+  parameter bit REGISTER_PRODUCTS = 1'b0
+) (
   input  logic              clk,
   input  logic       [15:0] symbol,
   input  logic signed [7:0] cosine,
@@ -19,9 +21,28 @@ module cpr_derotator (
   assign quadrature = symbol[15:8];
 
   // Rotate by minus the angle
-  always_ff @(posedge clk) begin
-    product_real <= in_phase * cosine + quadrature * sine;
-    product_imag <= quadrature * cosine - in_phase * sine;
+  if (REGISTER_PRODUCTS) begin : g_product_register
+    logic signed [15:0] in_phase_cosine;
+    logic signed [15:0] quadrature_sine;
+    logic signed [15:0] quadrature_cosine;
+    logic signed [15:0] in_phase_sine;
+
+    always_ff @(posedge clk) begin
+      in_phase_cosine <= in_phase * cosine;
+      quadrature_sine <= quadrature * sine;
+      quadrature_cosine <= quadrature * cosine;
+      in_phase_sine <= in_phase * sine;
+    end
+
+    always_ff @(posedge clk) begin
+      product_real <= in_phase_cosine + quadrature_sine;
+      product_imag <= quadrature_cosine - in_phase_sine;
+    end
+  end else begin : g_product_sum
+    always_ff @(posedge clk) begin
+      product_real <= in_phase * cosine + quadrature * sine;
+      product_imag <= quadrature * cosine - in_phase * sine;
+    end
   end
 
   // Round to 8 bits

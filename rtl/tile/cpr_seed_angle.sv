@@ -9,9 +9,9 @@ module cpr_seed_angle (
   output logic        [10:0] seed_raw
 );
 
-  // Register the CORDIC after steps 1, 3, 5, 7 and 10
-  localparam int CORDIC_LATENCY = 5;
-  localparam logic [13:0] STAGE_END = 14'b00_0100_1010_1010;
+  // Register the CORDIC after every second step
+  localparam int CORDIC_LATENCY = 7;
+  localparam logic [13:0] STAGE_END = 14'b10_1010_1010_1010;
 
   logic                      total_valid;
   logic [CORDIC_LATENCY-1:0] valid_pipe;

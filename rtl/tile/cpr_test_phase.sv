@@ -35,8 +35,10 @@ module cpr_test_phase #(
     // Rotate by 1 + jm/2^step, scaled to 2^7
     assign turn_real = (M * quadrature) <<< step_shift;
     assign turn_imag = (M * in_phase) <<< step_shift;
-    assign rotated_real = (in_phase <<< 7) - turn_real;
-    assign rotated_imag = (quadrature <<< 7) + turn_imag;
+    always_ff @(posedge clk) begin
+      rotated_real <= (in_phase <<< 7) - turn_real;
+      rotated_imag <= (quadrature <<< 7) + turn_imag;
+    end
 
     // Slice each component
     cpr_slicer u_slice_real (

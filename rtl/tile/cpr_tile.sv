@@ -153,7 +153,7 @@ module cpr_tile #(
 
   cpr_delay #(
     .WIDTH  (12),
-    .STAGES (7)
+    .STAGES (8)
   ) u_seed_delay (
     .clk      (gated_clk[GATE_SEED_SINCOS]),
     .data_in  (seed),
@@ -201,7 +201,7 @@ module cpr_tile #(
 
   cpr_delay #(
     .WIDTH  (66),
-    .STAGES (4)
+    .STAGES (5)
   ) u_search_delay (
     .clk      (gated_clk[GATE_SEARCH_CARRY]),
     .data_in  ({step_shift, searched_symbols}),
@@ -242,15 +242,18 @@ module cpr_tile #(
 
   cpr_delay #(
     .WIDTH  (64),
-    .STAGES (2)
+    .STAGES (1)
   ) u_final_symbol_delay (
     .clk      (gated_clk[GATE_FINAL_SINCOS]),
     .data_in  (final_symbols),
     .data_out (final_symbols_late)
   );
 
+  // Register the products apart from their sum, which the placed tile needs to meet the period
   for (genvar lane = 0; lane < 4; lane++) begin : g_final_lane
-    cpr_derotator u_derotator (
+    cpr_derotator #(
+      .REGISTER_PRODUCTS (1'b1)
+    ) u_derotator (
       .clk       (gated_clk[GATE_FINAL_DEROTATION]),
       .symbol    (final_symbols_late[16*lane +: 16]),
       .cosine    (final_cosine),

@@ -16,8 +16,8 @@ module cpr_delay_address (
 );
 
   // Delays are odd, so the read of word n - D falls in the other bank
-  localparam logic [6:0] DL1_DELAY = 7'd17;
-  localparam logic [6:0] DL2_DELAY = 7'd31;
+  localparam logic [6:0] DL1_DELAY = 7'd19;
+  localparam logic [6:0] DL2_DELAY = 7'd35;
 
   logic       gated_clk;
   logic [6:0] word_count;

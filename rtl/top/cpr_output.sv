@@ -31,12 +31,12 @@ module cpr_output (
     .gated_clk   (output_clk)
   );
 
-  // Collect the tile outputs (rank 39)
+  // Collect the tile outputs (rank 43)
   always_ff @(posedge collect_clk) begin
     collected <= tile_out;
   end
 
-  // Drive the output port from the east end (rank 40)
+  // Drive the output port from the east end (rank 44)
   always_ff @(posedge output_clk) begin
     sym_out_data <= collected;
   end

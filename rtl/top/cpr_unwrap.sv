@@ -84,7 +84,7 @@ module cpr_unwrap (
     .gated_clk   (seed_clk)
   );
 
-  // Capture the raw seeds (rank 17)
+  // Capture the raw seeds (rank 19)
   always_ff @(posedge capture_clk) begin
     seedraw <= seedraw_data;
   end
@@ -152,7 +152,7 @@ module cpr_unwrap (
     end
   end
 
-  // Register the in-word results (rank 18)
+  // Register the in-word results (rank 20)
   always_ff @(posedge select_clk) begin
     seen      <= prefix_seen[3];
     last_raw  <= prefix_raw[3];
@@ -182,7 +182,7 @@ module cpr_unwrap (
     assign seed_next[t] = seen[t] ? {first_quarter + jump_sum[t], last_raw[t]} : carried_seed;
   end
 
-  // Register the unwrapped seeds at the spine output (rank 19)
+  // Register the unwrapped seeds at the spine output (rank 21)
   always_ff @(posedge seed_clk) begin
     seed_data <= seed_next;
   end
@@ -198,7 +198,7 @@ module cpr_unwrap (
     end
   end
 
-  // Offer the word's slips to the counter on the enabled edge that moves it into rank 19
+  // Offer the word's slips to the counter on the enabled edge that moves it into rank 21
   assign later_slips = (en && seed_tag) ? word_slips : 3'd0;
   assign first_slip  = en && seed_tag && first_residual_slip;
 

@@ -12,7 +12,7 @@ module cpr_valid_tags (
 );
 
   logic        gated_clk;
-  logic [39:1] tag;
+  logic [43:1] tag;
 
   // Gate the tag pipeline
   cpr_clock_gate u_tag_gate (
@@ -29,13 +29,13 @@ module cpr_valid_tags (
     if (core_reset) begin
       tag <= '0;
     end else begin
-      tag <= {tag[38:1], en};
+      tag <= {tag[42:1], en};
     end
   end
 
   // Tap the ranks that gate carried state
   assign part_tag = tag[5];
-  assign seed_tag = tag[18];
-  assign out_tag  = tag[39];
+  assign seed_tag = tag[20];
+  assign out_tag  = tag[43];
 
 endmodule
