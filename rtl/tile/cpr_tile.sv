@@ -1,7 +1,7 @@
 // Carrier phase recovery tile
 
 module cpr_tile #(
-  parameter int NUM_TEST_PHASES = 4
+  parameter int NUM_TEST_PHASES = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,

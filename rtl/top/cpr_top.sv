@@ -28,7 +28,7 @@ module cpr_top (
 );
 
   // Report the tile's own number of test phases in CONFIG
-  localparam int NUM_TEST_PHASES = 4;
+  localparam int NUM_TEST_PHASES = 3;
 
   logic                core_reset;
   logic                tile_reset_n;
