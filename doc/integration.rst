@@ -11,7 +11,7 @@ power.
 Instantiation
 =============
 
-The macro has no parameters. It is built with ``NUM_TEST_PHASES`` = 4, which
+The macro has no parameters. It is built with ``NUM_TEST_PHASES`` = 3, which
 you can read back from the CONFIG register. The scan ports are tied off in
 functional use.
 
@@ -47,7 +47,7 @@ functional use.
 The symbol input has no ready signal. The block accepts a word in every cycle
 in which ``sym_in_valid`` is high and the core is ready, and the equalizer must
 not present words before that (see `Bring-up`_). The derotated word leaves a
-fixed 41 enabled cycles later. Because every instance counts latency in its
+fixed 45 enabled cycles later. Because every instance counts latency in its
 own accepted words, the eight instances stay aligned ahead of the FEC when they
 are fed the same valid pattern.
 

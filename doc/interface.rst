@@ -3,7 +3,7 @@ Interface
 =========
 
 ``cpr_top`` takes 32 symbols per enabled cycle on ``sym_in_data`` and returns
-them derotated on ``sym_out_data`` 41 enabled cycles later. Its settings and
+them derotated on ``sym_out_data`` 45 enabled cycles later. Its settings and
 its slip counter sit behind an APB port on ``apb_pclk``, which is asynchronous
 to the core clock ``clk``. A 576-bit soft-bit bus passes through it on
 ``clk``, independent of the symbol stream. The rules for the data themselves
@@ -170,9 +170,9 @@ each other in every cycle or with any number of idle cycles between them.
 The pipeline advances by one rank for each accepted word and holds while no
 word arrives. Word ``n`` of a stream therefore appears on ``sym_out_data``
 with ``sym_out_valid`` high in the cycle after the enabled edge that follows
-the acceptance of word ``n + 39``. In a gap-free stretch this is 41 cycles
+the acceptance of word ``n + 43``. In a gap-free stretch this is 45 cycles
 after the cycle in which it was presented, and every idle input cycle while it
-is inside adds one cycle. The last 39 words of a burst stay inside until later
+is inside adds one cycle. The last 43 words of a burst stay inside until later
 words push them out. ``sym_out_data`` changes only on enabled edges and is
 meaningful only while ``sym_out_valid`` is high.
 
@@ -247,7 +247,7 @@ Registers
    * - 0x14
      - CONFIG
      - RO
-     - 0x0000_0004
+     - 0x0000_0003
      - [2:0] ``NUM_TEST_PHASES``
 
 Settings registers
@@ -283,9 +283,9 @@ new count, so no slip is lost or counted twice. The access then completes
 with the snapshot, after four wait states (five when a synchronizer samples a
 changing level late).
 
-The slips of a word are counted at the enabled edge that moves it into rank 19
+The slips of a word are counted at the enabled edge that moves it into rank 21
 (specification, section Ranks and latency), so a read returns the slips of the
-words that passed rank 19 before its snapshot.
+words that passed rank 21 before its snapshot.
 
 STATUS
 ------
@@ -466,12 +466,12 @@ tile moves only on enabled edges, except the reset register.
      - 64
      - in
      - 470 ps
-     - the same lanes from delay line 1 (rank 20)
+     - the same lanes from delay line 1 (rank 22)
    * - ``dl2_data``
      - 64
      - in
      - 470 ps
-     - the same lanes from delay line 2 (rank 34)
+     - the same lanes from delay line 2 (rank 38)
    * - ``cfg_ring_inner``, ``cfg_ring_outer``
      - 16 each
      - in
@@ -493,7 +493,7 @@ tile moves only on enabled edges, except the reset register.
      - 12
      - in
      - 470 ps
-     - unwrapped seed ``u`` (rank 20)
+     - unwrapped seed ``u`` (rank 22)
    * - ``part_data``
      - 76
      - out
@@ -505,12 +505,12 @@ tile moves only on enabled edges, except the reset register.
      - 11
      - out
      - 470 ps
-     - raw seed: valid [10], ``r`` [9:0] (rank 16)
+     - raw seed: valid [10], ``r`` [9:0] (rank 18)
    * - ``out_data``
      - 64
      - out
      - 470 ps
-     - derotated lanes, in the layout of ``raw_data`` (rank 38)
+     - derotated lanes, in the layout of ``raw_data`` (rank 42)
    * - ``scan_en``, ``scan_mode``
      - 1 each
      - in
@@ -522,5 +522,5 @@ tile moves only on enabled edges, except the reset register.
      - 470 ps
      - the tile's two chains
 
-``cpr_tile`` has the parameter ``NUM_TEST_PHASES`` (default 4, legal 3 to 6).
+``cpr_tile`` has the parameter ``NUM_TEST_PHASES`` (default 3, legal 3 to 6).
 It sets the number of test phases of the search and nothing else at the ports.

@@ -260,10 +260,10 @@ by ``2^k*sqrt(1 + m^2*2^-2k)``.
    * - B
      - m
      - largest ``|m|``
-   * - 3
+   * - 3 (built)
      - -1, 0, 1
      - 1
-   * - 4 (default)
+   * - 4
      - -2, -1, 0, 1
      - 2
    * - 5
@@ -272,6 +272,13 @@ by ``2^k*sqrt(1 + m^2*2^-2k)``.
    * - 6
      - -3, -2, -1, 0, 1, 2
      - 3
+
+The block is built with ``B = 3``. The requirements accept three to six test
+phases once the trial synthesis gives the area, and the trial synthesis of the
+tile (a flat Yosys run) gave about 38,400 cells with three test phases and
+about 40,800 with four. Three is the size nearest the estimate of 30,000 cells.
+The four ranks later added for timing (section Ranks and latency) bring the
+same run to about 39,500 cells with three test phases.
 
 The test phases run from ``-floor(B/2)`` to ``B-1-floor(B/2)``. For each lane
 and each ``m``:
@@ -518,65 +525,68 @@ edge that follows its acceptance.
    * - 10
      - tile
      - ``total_data`` input register
-   * - 11 to 15
+   * - 11 to 17
      - tile
-     - seed CORDIC
-   * - 16
+     - seed CORDIC, two steps per rank
+   * - 18
      - tile
      - ``seedraw_data`` output register
-   * - 17 to 19
+   * - 19 to 21
      - top
-     - unwrap (17 captures, 18 selects the first valid tile and forms the
-       in-word jumps, 19 holds the loop and the seed register at the spine)
-   * - 20
+     - unwrap (19 captures, 20 selects the first valid tile and forms the
+       in-word jumps, 21 holds the loop and the seed register at the spine)
+   * - 22
      - tile
      - ``seed_data`` and ``dl1_data`` input registers
-   * - 21 to 23
+   * - 23 to 25
      - tile
-     - sine and cosine of the seed, seed derotation
-   * - 24 to 28
+     - sine and cosine of the seed (23), seed derotation (24 and 25)
+   * - 26 to 30
      - tile
-     - blind phase search
-   * - 29 to 33
+     - blind phase search (26 test rotations, 27 slicing and errors, 28 and
+       29 distances, 30 chosen phase)
+   * - 31 to 38
      - tile
-     - refinement and total angle
-   * - 34
-     - tile
-     - ``dl2_data`` input register, sine and cosine of the total angle
-   * - 35 to 37
-     - tile
-     - final derotation, rounding and saturation
-   * - 38
-     - tile
-     - ``out_data`` output register
+     - refinement and total angle (refinement CORDIC at 33 to 38), and the
+       ``dl2_data`` input register at 38
    * - 39
+     - tile
+     - sine and cosine of the total angle
+   * - 40, 41
+     - tile
+     - final derotation (40 products, 41 sums)
+   * - 42
+     - tile
+     - ``out_data`` output register, after rounding and saturation
+   * - 43
      - top
      - output collection register
-   * - 40
+   * - 44
      - top
      - ``sym_out_data`` register (east end of the spine)
 
-The stage counts are therefore 2 for the feeder, 4 for the classifier, 4 for
-the combiner, 6 for the seed, 3 for the unwrap, 4 for the seed derotation, 5
-for the search, 5 for the refinement, 5 for the final derotation and 2 for the
-output, 40 edges in all.
+The pipeline has 44 enabled edges from the feeder register to the
+``sym_out_data`` register. Four ranks were added after the placement of the
+tile, each to meet the period: two in the seed CORDIC, one between the test
+rotations and the slicing, and one between the products and the sums of the
+final derotation.
 
-The latency L is 41 cycles, well inside the limit of 64. A word that is
+The latency L is 45 cycles, well inside the limit of 64. A word that is
 presented in cycle ``c`` of a gap-free stretch appears at ``sym_out_data`` in
-cycle ``c + 41``. Each idle input cycle while the word is inside the block adds
+cycle ``c + 45``. Each idle input cycle while the word is inside the block adds
 one cycle, so you count latency in enabled cycles.
 ``sym_out_valid`` is high in the cycle after an enabled edge that moved a word
 with a valid tag into the ``sym_out_data`` register, and only then. Because the
-pipeline moves only when words arrive, the last 39 words of a burst leave when
+pipeline moves only when words arrive, the last 43 words of a burst leave when
 later words push them out, and a stream that stops holds them until it
 resumes.
 
 A word's window needs the pair partials of the next word, which is one rank
 behind it, so the combiner holds the history of three words. The slips of a
 word are added to the slip counter at the enabled edge that moves the word into
-rank 19. After the stream stops with word ``N-1`` as the last accepted word,
-word ``N-19`` is in rank 19, and the counter holds the slips of words 0 to
-``N-19``.
+rank 21. After the stream stops with word ``N-1`` as the last accepted word,
+word ``N-21`` is in rank 21, and the counter holds the slips of words 0 to
+``N-21``.
 
 Delay lines
 -----------
@@ -601,9 +611,9 @@ line holds at most 127 words.
 The read data passes the even/odd multiplexer and is captured by the read
 register at the next enabled edge, and by the tile input register at the edge
 after that. A word read with delay ``D`` therefore reaches the tile at rank
-``D + 3``. The seed derotation needs the word at rank 20, with its seed, so
-delay line 1 has ``D1 = 17``. The final derotation needs it at rank 34, after
-the total angle, so delay line 2 has ``D1 + D2 = 31`` (``D2 = 14``). Both delays
+``D + 3``. The seed derotation needs the word at rank 22, with its seed, so
+delay line 1 has ``D1 = 19``. The final derotation needs it at rank 38, with
+the total angle, so delay line 2 has ``D1 + D2 = 35`` (``D2 = 16``). Both delays
 are odd, as the banking requires.
 
 Words read before the delay line has been filled after a reset carry a valid
@@ -644,7 +654,7 @@ gives every field, access and side effect.
 Settings are sampled per word. A word takes the thresholds that the core side
 holds at the enabled edge that moves it into rank 2, where the ring classifier
 compares its ``I^2 + Q^2`` with them. It takes the step that the core side
-holds at the enabled edge that moves it into rank 23, where the search applies
+holds at the enabled edge that moves it into rank 25, where the search applies
 it, and the step then travels with the word to the angle sum. A window that
 spans two words therefore mixes the thresholds of the two words lane by lane,
 and the model does the same when it is given one set of settings per word.
@@ -659,13 +669,13 @@ Settings boundary window
 A write, or the reload after an APB reset, takes effect at one ``clk`` edge,
 the load edge, at which the core loads all three settings. Every word whose
 rank 2 edge comes after the load edge has the new thresholds, and every word
-whose rank 23 edge comes after it has the new step. In a gap-free stream the
-first word with the new step is therefore 21 words ahead of the first word
+whose rank 25 edge comes after it has the new step. In a gap-free stream the
+first word with the new step is therefore 23 words ahead of the first word
 with the new thresholds.
 
 Equivalently, with ``w`` the first word accepted at or after the load edge,
 the new thresholds apply from word ``w - 1`` and the new step from word
-``w - 22``, with or without idle cycles. To check both sides of a boundary
+``w - 24``, with or without idle cycles. To check both sides of a boundary
 bit-exactly, you give the model one set of settings per word, split at these
 two words.
 
@@ -695,26 +705,26 @@ samples a changing level, which moves a boundary one word later.
    * - idle
      - 12 to 13 cycles
      - ``w0 + 11`` to ``w0 + 12``
-     - ``w0 - 10`` to ``w0 - 9``
+     - ``w0 - 12`` to ``w0 - 11``
    * - a write completed 3 ``apb_pclk`` edges before ``W``
      - 44 to 45 cycles
      - ``w0 + 43`` to ``w0 + 44``
-     - ``w0 + 22`` to ``w0 + 23``
+     - ``w0 + 20`` to ``w0 + 21``
    * - a write completed 2 ``apb_pclk`` edges before ``W`` (back to back)
      - 55 to 56 cycles
      - ``w0 + 54`` to ``w0 + 55``
-     - ``w0 + 33`` to ``w0 + 34``
+     - ``w0 + 31`` to ``w0 + 32``
    * - a transfer started at ``W`` (after an APB reset, or when a core reset
        ends)
      - at most 66 cycles
      - at most ``w0 + 65``
-     - at most ``w0 + 44``
+     - at most ``w0 + 42``
 
 After an APB reset the defaults are loaded in the same way. The bus side
 leaves its reset at the second ``apb_pclk`` edge after ``apb_presetn`` rises
 and raises the request at the third, if no transfer is running, so the load
 edge comes 20 to 30 ns plus two to three ``clk`` periods after the release.
-The rules for ``w - 1`` and ``w - 22`` apply unchanged. A transfer carries
+The rules for ``w - 1`` and ``w - 24`` apply unchanged. A transfer carries
 whatever the bus-side registers hold when it starts, so several writes in
 quick succession can reach the core in more than one load, each a state that
 the bus side held.
