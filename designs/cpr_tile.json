@@ -81,8 +81,7 @@
   "flow": {
     "config": "flow/cpr_tile/config.mk",
     "sdc": [
-      "constraints/cpr_tile/func.sdc",
-      "constraints/cpr_tile/shift.sdc"
+      "constraints/cpr_tile/func.sdc"
     ]
   },
   "goal": null,

@@ -94,8 +94,7 @@
   "flow": {
     "config": "flow/cpr_top/config.mk",
     "sdc": [
-      "constraints/cpr_top/func.sdc",
-      "constraints/cpr_top/shift.sdc"
+      "constraints/cpr_top/func.sdc"
     ]
   },
   "goal": null,

@@ -15,6 +15,34 @@ sdc = ["constraints/cpr_tile/func.sdc"]
 name = "shift"
 sdc = ["constraints/cpr_tile/shift.sdc"]
 
+# Port budgets of the tile boundary: half the period on registered ports,
+# en within 30% of the period at the tile pin
+[[timing.port]]
+name = "en"
+modes = ["func"]
+input_ns = [0.0, 0.2823]
+
+[[timing.port]]
+name = "en"
+modes = ["shift"]
+input_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4705]
+output_ns = [0.0, 0.4705]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 # Scan chains are stitched by the flow after placement
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -27,6 +27,39 @@ lef = "build/cpr_tile/views/cpr_tile.lef"
 gds = "build/cpr_tile/results/asap7/cpr_tile/base/6_final.gds"
 lib = { slow = "build/cpr_tile/views/cpr_tile_slow.lib", fast = "build/cpr_tile/views/cpr_tile_fast.lib", typical = "build/cpr_tile/views/cpr_tile_typical.lib" }
 
+# Drivers and loads at every port, and the port budgets in shift mode, which
+# keeps the functional budgets of the specification
+[[timing.port]]
+name = "sym_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "sym_out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "soft_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "soft_out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 # Scan chains are stitched by the flow after placement
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
