@@ -2,6 +2,7 @@
 """Testbench vector generator"""
 
 import cmath
+import functools
 import math
 import random
 import sys
@@ -11,13 +12,13 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from cpr_model import (  # noqa: E402
-    LANES, LANES_PER_TILE, LEVEL, QUARTER, TILES, TURN, CprModel, Settings, pack_word,
-    round_even, sincos, tile_estimate, test_phases)
+    LANES, LANES_PER_TILE, LATENCY, LEVEL, QUARTER, TILES, TURN, CprModel, Settings, derotate, pack_word,
+    round8, round_even, search_angle, sincos, tile_estimate, test_phases)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 
-NUM_TEST_PHASES = 4
+NUM_TEST_PHASES = 3
 MAGIC = 0x43505256
 ENTRY_BITS = 512
 SLOT_BITS = 32
@@ -26,10 +27,11 @@ MAX_CANDIDATES = 64
 
 # Neighbouring boundary words that may give the same outputs
 MAX_ALIKE = 3
-BURST_WORDS = 42
+BURST_WORDS = LATENCY + 1
 
 # Words that can still be inside the pipeline, uncounted, when a stream stops
-SETTLE_WORDS = 41
+SETTLE_WORDS = LATENCY
+INSIDE_WORDS = LATENCY - 2
 
 DEFAULT = Settings()
 KIND_RING = 0
@@ -74,14 +76,14 @@ class Stimulus:
             value += complex(self.rng.gauss(0.0, noise), self.rng.gauss(0.0, noise))
         return clamp8(math.floor(value.real + 0.5)), clamp8(math.floor(value.imag + 0.5))
 
-    def word(self, phases, noise=0.0, kinds="any"):
+    def word(self, phases, noise=0.0, kinds="any", gain=1.0):
         """Received lanes and transmitted levels of one word."""
         if not isinstance(phases, (list, tuple)):
             phases = [phases] * LANES
         if isinstance(kinds, str):
             kinds = [kinds] * LANES
         levels = [self.level(kind) for kind in kinds]
-        lanes = [self.symbol(level, phase, noise) for level, phase in zip(levels, phases)]
+        lanes = [self.symbol(level, phase, noise, LEVEL * gain) for level, phase in zip(levels, phases)]
         return lanes, levels
 
 
@@ -149,7 +151,7 @@ def finish(segment, settled=True):
 
 def checked_outputs(segment):
     """Outputs that leave the block before the stream stops."""
-    return segment.outputs[:segment.stop_word - (SETTLE_WORDS - 2)]
+    return segment.outputs[:max(0, segment.stop_word - INSIDE_WORDS)]
 
 
 def require_all_phases(name, words, results, step, first=0):
@@ -276,10 +278,13 @@ def burst(name, seed, settings=DEFAULT, phase=300.0, noise=6.0, wander=30.0, cou
     return finish(Segment(name, words, settings), settled)
 
 
+WORKLOAD_WORDS = 3400
+
+
 def workload():
     stimulus = Stimulus(101)
-    words, _ = qam_stream(stimulus, 660, 900.0, per_symbol=0.06, noise=5.0, walk=2.0, wander=12.0)
-    tail, _ = qam_stream(stimulus, 40, 900.0 + 0.06 * LANES * 660, per_symbol=0.0, noise=3.0)
+    words, _ = qam_stream(stimulus, WORKLOAD_WORDS, 900.0, per_symbol=0.06, noise=5.0, walk=2.0, wander=12.0)
+    tail, _ = qam_stream(stimulus, 40, 900.0 + 0.06 * LANES * WORKLOAD_WORDS, per_symbol=0.0, noise=3.0)
     segment = finish(Segment("workload", words + tail))
     quarters = {seed >> 10 for result in segment.results for seed in result.seeds}
     require(len(quarters) >= 2, "workload: the seeds never cross a quarter turn")
@@ -347,13 +352,17 @@ def reset_settings():
 def reset_slip():
     stimulus = Stimulus(606)
     jumps = slip_words(stimulus, 5, 100.0)
-    calm, _ = qam_stream(stimulus, 42, 100.0, noise=4.0)
+    calm, _ = qam_stream(stimulus, 46, 100.0, noise=4.0)
     segment = finish(Segment("slip burst", jumps + calm))
     require(sum(segment.slips) >= 3, "slip burst: fewer than three slips")
     return [segment]
 
 
 def settings_change():
+    return [settings_stream()] + search_streams()
+
+
+def settings_stream():
     ring = Settings(ring_outer=17000)
     both = Settings(ring_outer=17000, step=5)
 
@@ -369,7 +378,7 @@ def settings_change():
             settle_check(segment)
             last = segment.boundaries[-1]
             require_all_phases(segment.name, words, segment.streams[-1], 5, last.first + last.count + 1)
-            return [segment]
+            return segment
         except VectorError as error:
             failure = error
     raise failure
@@ -558,6 +567,7 @@ def phase_offset_case():
     segment = Segment("phase offset", words, Settings(step=5), reference=reference, error_limit=40)
     finish(segment)
     farthest = 0
+    lowest = test_phases(NUM_TEST_PHASES)[0]
     for n, result in enumerate(segment.results):
         error = mean_error(result.output, segment.reference[n])
         require(error <= segment.error_limit, f"phase offset: word {n} error {error}")
@@ -567,10 +577,11 @@ def phase_offset_case():
             lanes = words[n][LANES_PER_TILE * tile:LANES_PER_TILE * (tile + 1)]
             angle, m, _ = tile_estimate(lanes, result.seeds[tile], 5, NUM_TEST_PHASES)
             require(abs(result.seeds[tile] - 100) <= 16, f"phase offset: word {n} tile {tile} seed {result.seeds[tile]}")
-            farthest += m == -2
+            farthest += m == lowest
             require(abs(angle - 141) <= 12, f"phase offset: word {n} tile {tile} angle {angle}")
     tiles = len(segment.results) * TILES // 2
-    require(farthest >= 3 * tiles // 4, f"phase offset: the search turns by -41 in {farthest} of {tiles} tiles")
+    require(farthest >= 3 * tiles // 4,
+            f"phase offset: the search turns by {search_angle(5, lowest)} in {farthest} of {tiles} tiles")
     return segment
 
 
@@ -595,6 +606,296 @@ def registers():
 
 def pass_through():
     return [burst("idle stream", 1301, count=50)]
+
+
+# Search corners
+
+SEARCH_WORDS = 600
+SEARCH_STEPS = (5, 6, 7)
+PHASES = test_phases(NUM_TEST_PHASES)
+THRESHOLDS = (-64, 0, 64)
+REGIONS = ("exact", "above", "below", "sliver", "tie")
+
+# Slivers just below a threshold, where the error saturates, are drawn twice as often
+REGION_DRAW = REGIONS + ("sliver",)
+NEAR_LSB = 8
+NUDGES = [(di, dq) for di in range(-2, 3) for dq in range(-2, 3)]
+CLOSE_TRIES = 6
+
+# Shares of corner kinds and of tiles that must be built
+# Some corners cannot bring their phase close to a rival with middle-ring lanes
+# alone, mostly the slivers at step 7, where the test phases lie close together.
+CORNER_SHARE = 0.7
+BUILT_SHARE = 0.6
+
+
+def middle(symbol):
+    real, imag = symbol
+    return (-128 <= real <= 127 and -128 <= imag <= 127
+            and DEFAULT.ring_inner < real * real + imag * imag < DEFAULT.ring_outer)
+
+
+MIDDLE_SYMBOLS = [(i, q) for i in range(-128, 128) for q in range(-128, 128) if middle((i, q))]
+KNOWN_DISTANCES = {}
+NEAREST_MOVES = nudges(2)
+NEAR_SYMBOLS = [symbol for symbol in MIDDLE_SYMBOLS
+                if any(abs(part - threshold) <= NEAR_LSB for part in symbol for threshold in THRESHOLDS)]
+
+
+def phase_distances(symbol, step):
+    """Squared quarter-LSB error of one seed-derotated symbol at every test phase."""
+    if (symbol, step) in KNOWN_DISTANCES:
+        return KNOWN_DISTANCES[(symbol, step)]
+    scale = 1 << step
+    real, imag = symbol
+    distances = []
+    for m in PHASES:
+        total = 0
+        for value in (real * scale - m * imag, imag * scale + m * real):
+            if value < -64 * scale:
+                level = -3
+            elif value < 0:
+                level = -1
+            elif value < 64 * scale:
+                level = 1
+            else:
+                level = 3
+            error = round8(value - LEVEL * level * scale, step - 2)
+            total += error * error
+        distances.append(total)
+    KNOWN_DISTANCES[(symbol, step)] = distances
+    return distances
+
+
+def in_region(value, region, threshold, step):
+    """Whether a test-rotated component lies in one of the corners of a decision threshold."""
+    scale = 1 << step
+    edge = threshold * scale
+    if region == "exact":
+        return value == edge
+    if region == "above":
+        return edge <= value < edge + NEAR_LSB * scale
+    if region == "below":
+        return edge - NEAR_LSB * scale <= value < edge
+    if region == "sliver":
+        # The quarter-LSB error saturates just below a threshold
+        return edge - scale // 8 <= value < edge
+    # A rounding tie of the quarter-LSB error near the threshold
+    shift = step - 2
+    return abs(value - edge) < 2 * NEAR_LSB * scale and value % (1 << shift) == 1 << (shift - 1)
+
+
+@functools.lru_cache(maxsize=None)
+def corner_table(step):
+    """Seed-derotated middle-ring symbols for every corner: (m, component, region, threshold)."""
+    scale = 1 << step
+    table = {}
+    for symbol in MIDDLE_SYMBOLS:
+        real, imag = symbol
+        for m in PHASES:
+            rotated = (real * scale - m * imag, imag * scale + m * real)
+            for component, value in enumerate(rotated):
+                for threshold in THRESHOLDS:
+                    for region in REGIONS:
+                        if in_region(value, region, threshold, step):
+                            table.setdefault((m, component, region, threshold), []).append(symbol)
+    return table
+
+
+def received_symbol(symbol, seed):
+    """A middle-ring received symbol that derotates by the seed to the given symbol, if one exists."""
+    c, s = sincos(seed)
+    norm = (c * c + s * s) / 128.0
+    real = round((symbol[0] * c - symbol[1] * s) / norm)
+    imag = round((symbol[0] * s + symbol[1] * c) / norm)
+    for dr, di in NEAREST_MOVES:
+        candidate = (real + dr, imag + di)
+        if middle(candidate) and derotate(candidate, seed) == symbol:
+            return candidate
+    return None
+
+
+def rival_gap(distances, index):
+    """D of the target phase less the least D of the others."""
+    return distances[index] - min(d for i, d in enumerate(distances) if i != index)
+
+
+def close_tile(rng, step, table, key, lane, gap, seed):
+    """Four middle-ring lanes whose target phase is exactly gap away from its best rival."""
+    index = PHASES.index(key[0])
+    others = [other for other in range(LANES_PER_TILE) if other != lane]
+    known = {}
+
+    def distances_of(symbol):
+        if symbol not in known:
+            known[symbol] = phase_distances(derotate(symbol, seed), step)
+        return known[symbol]
+
+    def moves(symbol):
+        return [(moved, distances_of(moved)) for moved in
+                ((symbol[0] + di, symbol[1] + dq) for di, dq in NUDGES) if middle(moved)]
+
+    for _ in range(CLOSE_TRIES):
+        lanes = [rng.choice(MIDDLE_SYMBOLS) for _ in range(LANES_PER_TILE)]
+        lanes[lane] = None
+        for _ in range(20):
+            lanes[lane] = received_symbol(rng.choice(table[key]), seed)
+            if lanes[lane]:
+                break
+        if lanes[lane] is None:
+            return None
+        parts = [distances_of(symbol) for symbol in lanes]
+        total = [sum(part[i] for part in parts) for i in range(len(PHASES))]
+
+        # Draw the other lanes afresh toward the gap, then walk them one nudge at a time
+        miss = abs(rival_gap(total, index) - gap)
+        for other in others * 2:
+            for derotated in rng.sample(NEAR_SYMBOLS, 40):
+                part = phase_distances(derotated, step)
+                trial = [t - p + q for t, p, q in zip(total, parts[other], part)]
+                trial_miss = abs(rival_gap(trial, index) - gap)
+                if trial_miss < miss:
+                    symbol = received_symbol(derotated, seed)
+                    if symbol:
+                        miss, lanes[other], parts[other], total = trial_miss, symbol, part, trial
+        while miss:
+            best = None
+            for other in others:
+                for moved, part in moves(lanes[other]):
+                    trial = [t - p + q for t, p, q in zip(total, parts[other], part)]
+                    trial_miss = abs(rival_gap(trial, index) - gap)
+                    if trial_miss < miss and (best is None or trial_miss < best[0]):
+                        best = (trial_miss, other, moved, part, trial)
+            if best is None:
+                break
+            miss, other, lanes[other], parts[other], total = best
+        if not miss:
+            return lanes
+
+        # Close the rest with two lanes at once, against each possible rival
+        for a, b in ((others[0], others[1]), (others[0], others[2]), (others[1], others[2])):
+            fixed = [t - p - q for t, p, q in zip(total, parts[a], parts[b])]
+            moves_a = moves(lanes[a])
+            moves_b = moves(lanes[b])
+            for rival in range(len(PHASES)):
+                if rival == index:
+                    continue
+                by_difference = {}
+                for moved, part in moves_b:
+                    by_difference.setdefault(part[index] - part[rival], []).append((moved, part))
+                need = gap - (fixed[index] - fixed[rival])
+                for moved_a, part_a in moves_a:
+                    for moved_b, part_b in by_difference.get(need - (part_a[index] - part_a[rival]), ()):
+                        trial = [f + p + q for f, p, q in zip(fixed, part_a, part_b)]
+                        if rival_gap(trial, index) == gap:
+                            lanes[a], lanes[b] = moved_a, moved_b
+                            return lanes
+    return None
+
+
+# Gaps of each constructed tile in turn: near-ties for the comparison, wider ones for the slicing corners
+CLOSE_GAPS = list(range(-8, 9)) + [-300, -120, -40, -16, 16, 40, 120, 300]
+CALM_WORDS = 60
+GAIN_LOW = 0.6
+GAIN_HIGH = 1.4
+
+
+def search_segment(step, seed):
+    """A noisy stream in which every other tile of a word sits on a constructed search corner."""
+    settings = Settings(step=step)
+    stimulus = Stimulus(seed)
+    rng = stimulus.rng
+    table = corner_table(step)
+
+    # Let the gain wander, so that the outer points cross the decision threshold and saturate
+    words = []
+    phase = rng.uniform(0, TURN)
+    gain = 1.0
+    for n in range(SEARCH_WORDS - CALM_WORDS):
+        offsets = [rng.uniform(-30.0, 30.0) for _ in range(TILES)]
+        words.append(stimulus.word(lane_phases(phase, 0.0, 0, offsets), 6.0, gain=gain)[0])
+        phase += rng.gauss(0.0, 3.0)
+        gain = min(GAIN_HIGH, max(GAIN_LOW, gain + rng.gauss(0.0, 0.05)))
+    tail, _ = qam_stream(stimulus, CALM_WORDS, phase, noise=3.0)
+    words += tail
+
+    # Fill the constructed tiles with middle-ring placeholders, which no window counts
+    planned = [(n, tile) for n in range(SEARCH_WORDS - CALM_WORDS) for tile in range(n % 2, TILES, 2)]
+    for n, tile in planned:
+        for lane in range(LANES_PER_TILE * tile, LANES_PER_TILE * (tile + 1)):
+            words[n][lane] = rng.choice(MIDDLE_SYMBOLS)
+    first = run_model(words, [settings] * len(words))
+
+    # Build each tile against the seed that its window gives
+    by_region = {}
+    for key in sorted(table):
+        by_region.setdefault(key[2], []).append(key)
+    targets = {}
+    built = [0] * TILES
+    successes = {}
+    failures = {}
+    for n, tile in planned:
+        gap = CLOSE_GAPS[built[tile] % len(CLOSE_GAPS)]
+        for _ in range(4):
+            # Stop drawing a corner that failed a few times and was never built
+            region = by_region[rng.choice(REGION_DRAW)]
+            hopeful = [key for key in region if successes.get(key) or failures.get(key, 0) < 3]
+            key = rng.choice(hopeful or region)
+            lane = rng.randrange(LANES_PER_TILE)
+            lanes = close_tile(rng, step, table, key, lane, gap, first[n].seeds[tile])
+            if lanes:
+                words[n][LANES_PER_TILE * tile:LANES_PER_TILE * (tile + 1)] = lanes
+                targets[(n, tile)] = (key, lane, gap)
+                built[tile] += 1
+                successes[key] = successes.get(key, 0) + 1
+                break
+            failures[key] = failures.get(key, 0) + 1
+
+    segment = finish(Segment(f"search step {step}", words, settings))
+    require(all(a.seeds == b.seeds for a, b in zip(first, segment.results)),
+            f"{segment.name}: a constructed tile moved a seed")
+    check_corners(segment, step, targets, len(planned))
+    return segment
+
+
+def check_corners(segment, step, targets, planned):
+    """Require the constructed corners in the model's own results, and report them."""
+    name = segment.name
+    chosen = {}
+    gaps = {}
+    for n, result in enumerate(segment.results):
+        for tile in range(TILES):
+            lanes = segment.words[n][LANES_PER_TILE * tile:LANES_PER_TILE * (tile + 1)]
+            derotated = [derotate(symbol, result.seeds[tile]) for symbol in lanes]
+            parts = [phase_distances(symbol, step) for symbol in derotated]
+            total = [sum(part[i] for part in parts) for i in range(len(PHASES))]
+            best = min(range(len(PHASES)), key=lambda i: (total[i], i))
+            _, m, _ = tile_estimate(lanes, result.seeds[tile], step, NUM_TEST_PHASES)
+            require(m == PHASES[best], f"{name}: word {n} tile {tile} chooses {m}, the distances {total}")
+            chosen[(tile, m)] = chosen.get((tile, m), 0) + 1
+            if (n, tile) in targets:
+                key, lane, gap = targets[(n, tile)]
+                require(rival_gap(total, PHASES.index(key[0])) == gap,
+                        f"{name}: word {n} tile {tile} misses its gap {gap}")
+                gaps.setdefault(tile, []).append(gap)
+    built = len(targets)
+    require(built >= BUILT_SHARE * planned, f"{name}: only {built} of {planned} corners were built")
+    for tile in range(TILES):
+        for m in PHASES:
+            require(chosen.get((tile, m), 0) >= 20, f"{name}: tile {tile} chooses m = {m} too rarely")
+        tile_gaps = gaps.get(tile, [])
+        for gap in range(-4, 5):
+            require(tile_gaps.count(gap) >= 2, f"{name}: tile {tile} has too few gaps of {gap}")
+    covered = {key for key, _, _ in targets.values()}
+    require(len(covered) >= CORNER_SHARE * len(corner_table(step)), f"{name}: only {len(covered)} corners built")
+    ties = sum(gap == 0 for tile_gaps in gaps.values() for gap in tile_gaps)
+    slivers = sum(key[2] == "sliver" for key, _, _ in targets.values())
+    print(f"  {name}: {built} of {planned} tiles on corners of {len(covered)} kinds, {ties} exact ties, "
+          f"{slivers} slivers")
+
+
+def search_streams():
+    return [search_segment(step, 1400 + step) for step in SEARCH_STEPS]
 
 
 CASE_BUILDERS = {
