@@ -4,30 +4,44 @@
 
 module cpr_top_tb;
 
-  // Interface outcomes of the specification
-  localparam int LATENCY = 41;
-  localparam int INSIDE_WORDS = LATENCY - 2;
-  localparam int CORE_RESET_MIN_CYCLES = 32;
-  localparam int CORE_RESET_MIN_APB = 3;
+  // Ranks and latency
+  localparam int LATENCY = 45;
+  localparam int INSIDE_WORDS = 43;
+
+  // Resets, in edges of their own clock
+  // The core reset register rises at the third edge that samples rst_n low and
+  // falls at the third edge that samples it high.
+  localparam int CORE_RESET_MIN_CYCLES = 37;
   localparam int APB_RESET_MIN_APB = 4;
-  localparam int APB_RESET_ENTRY_APB = 2;
-  localparam int RESET_ENTRY_CYCLES = 4;
-  localparam int CORE_DROP_CYCLES = 4;
-  localparam int CORE_READY_MAX_CYCLES = 400;
+  localparam int CORE_RESET_EDGE = 3;
+  localparam int CORE_READY_FIRST = 26;
+  localparam int CORE_READY_LAST = 40;
+  localparam int STATUS_LAG_APB = 2;
+  localparam int SOFT_DROPPED_AFTER_RELEASE = 3;
+  localparam int APB_HOLD_FROM_EDGE = 2;
+  localparam int APB_HOLD_UNTIL_EDGE = 2;
+
+  // Pass-through and APB
+  localparam int SOFT_LATENCY = 2;
+  localparam int SLIP_READ_WAITS_MIN = 4;
+  localparam int SLIP_READ_WAITS_MAX = 5;
+
+  // Settings load edge after the edge that completes a write, or after the APB reset's release
+  localparam int LOAD_AFTER_WRITE_FIRST = 12;
+  localparam int LOAD_AFTER_WRITE_LAST = 13;
+  localparam real LOAD_AFTER_RELEASE_MIN_NS = 20.0;
+  localparam real LOAD_AFTER_RELEASE_MAX_NS = 30.0;
+  localparam int LOAD_AFTER_RELEASE_MIN_CYCLES = 2;
+  localparam int LOAD_AFTER_RELEASE_MAX_CYCLES = 3;
+
+  // Words that take the new settings, from the first word accepted at or after the load edge
+  localparam int THRESHOLD_WORD = -1;
+  localparam int STEP_WORD = -24;
+
+  // Wait limits of the testbench
   localparam int SETTINGS_LOAD_MAX_APB = 16;
   localparam int APB_WAIT_MAX_APB = 16;
-  localparam int SOFT_LATENCY = 2;
-  localparam int SOFT_DROP_CYCLES = 3;
-  localparam int SOFT_ACCEPT_CYCLES = 3;
-  localparam bit OUTPUT_HOLDS_WHEN_IDLE = 1'b1;
-
-  // Settings boundary windows, in words of a gap-free stream after the write or the APB reset ends
-  localparam int RING_BOUNDARY_FIRST = 3;
-  localparam int RING_BOUNDARY_LAST = 9;
-  localparam int STEP_BOUNDARY_FIRST = -18;
-  localparam int STEP_BOUNDARY_LAST = -12;
-  localparam int RESET_STEP_BOUNDARY_FIRST = 3;
-  localparam int RESET_STEP_BOUNDARY_LAST = 9;
+  localparam int HISTORY = 8192;
 
   // Register map
   localparam logic [7:0] RING_INNER = 8'h00;
@@ -40,7 +54,7 @@ module cpr_top_tb;
   localparam logic [31:0] DEFAULT_RING_OUTER = 32'd14336;
   localparam logic [31:0] DEFAULT_STEP = 32'd6;
   localparam logic [31:0] STATUS_READY = 32'd3;
-  localparam logic [31:0] NUM_TEST_PHASES = 32'd4;
+  localparam logic [31:0] NUM_TEST_PHASES = 32'd3;
 
   // Clocks
   localparam real APB_PERIOD_NS = 10.0;
@@ -48,7 +62,7 @@ module cpr_top_tb;
   localparam int GAP_ONE_IN = 140;
 
   // Vector file layout
-  localparam int VECTOR_DEPTH = 4096;
+  localparam int VECTOR_DEPTH = 8192;
   localparam logic [31:0] VECTOR_MAGIC = 32'h43505256;
   localparam int KIND_RING = 0;
 
@@ -117,13 +131,19 @@ module cpr_top_tb;
 
   // Cycle count and input history
   longint cycle = 0;
-  longint idle_before [4096];
-  longint valid_before [4096];
+  longint idle_before [HISTORY];
+  longint valid_before [HISTORY];
+  realtime edge_time [HISTORY];
+  int low_samples = 0;
+  int high_samples = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    idle_before[(cycle + 1) % 4096] <= idle_before[cycle % 4096] + (sym_in_valid ? 0 : 1);
-    valid_before[(cycle + 1) % 4096] <= valid_before[cycle % 4096] + (sym_in_valid ? 1 : 0);
+    idle_before[(cycle + 1) % HISTORY] <= idle_before[cycle % HISTORY] + (sym_in_valid ? 0 : 1);
+    valid_before[(cycle + 1) % HISTORY] <= valid_before[cycle % HISTORY] + (sym_in_valid ? 1 : 0);
+    edge_time[(cycle + 1) % HISTORY] <= $realtime;
+    low_samples <= rst_n === 1'b0 ? low_samples + 1 : 0;
+    high_samples <= rst_n === 1'b1 ? high_samples + 1 : 0;
   end
 
   // Error reporting
@@ -217,10 +237,10 @@ module cpr_top_tb;
   bit monitor_armed = 1'b0;
   bit hold_armed = 1'b0;
   logic [511:0] last_output;
-  longint flush_cycle = -1;
   int checked_words = 0;
   int max_latency = 0;
   longint first_output_cycle = -1;
+  longint valid_at_first_output = 0;
   longint last_output_cycle = -1;
   int output_words = 0;
   int unchecked_words = 0;
@@ -229,11 +249,12 @@ module cpr_top_tb;
 
   // Settings boundaries of the running segment
   longint candidate_mask [2];
-  int event_word [2];
-  int window_first [2];
-  int window_last [2];
+  longint load_first [2];
+  longint load_last [2];
+  realtime release_time [2];
   bit event_seen [2];
   bit resolved [2];
+  longint accept_edge [int];
 
   function automatic void clear_boundaries();
     for (int j = 0; j < 2; j++) begin
@@ -241,22 +262,54 @@ module cpr_top_tb;
       event_seen[j] = 1'b0;
       resolved[j] = 1'b0;
     end
+    accept_edge.delete();
   endfunction
 
-  function automatic void mark_event(int segment, int boundary, int first, int last);
-    int candidate_first;
-    int candidate_last;
-    event_word[boundary] = offered;
-    window_first[boundary] = offered + first;
-    window_last[boundary] = offered + last;
+  // Mark the write that has just completed, with the handshake idle
+  function automatic void mark_write(int boundary);
+    load_first[boundary] = apb_end_cycle + 1 + LOAD_AFTER_WRITE_FIRST;
+    load_last[boundary] = apb_end_cycle + 1 + LOAD_AFTER_WRITE_LAST;
+    release_time[boundary] = -1;
     event_seen[boundary] = 1'b1;
-    candidate_first = boundary_slot(segment, boundary, 2);
-    candidate_last = candidate_first + boundary_slot(segment, boundary, 3) - 1;
-    note($sformatf("settings event %0d at word %0d, boundary window words %0d to %0d", boundary,
-                   offered, window_first[boundary], window_last[boundary]));
-    if (window_first[boundary] < candidate_first || window_last[boundary] > candidate_last)
-      fail($sformatf("the vectors cover boundary words %0d to %0d only, not the window", candidate_first,
-                     candidate_last));
+    note($sformatf("settings write for boundary %0d, load edge expected at clk edge %0d or %0d", boundary,
+                   load_first[boundary], load_last[boundary]));
+  endfunction
+
+  // Mark the release of an APB reset, which reloads the defaults
+  function automatic void mark_release(int boundary);
+    load_first[boundary] = cycle;
+    release_time[boundary] = apb_release_time;
+    event_seen[boundary] = 1'b1;
+    note($sformatf("APB reset released for boundary %0d", boundary));
+  endfunction
+
+  // First word of the segment accepted at or after a clk edge
+  function automatic int word_at_edge(longint edge_number);
+    int index;
+    index = -1;
+    foreach (accept_edge[i]) begin
+      if (accept_edge[i] >= edge_number) begin
+        index = i;
+        break;
+      end
+    end
+    return index;
+  endfunction
+
+  // Turn the APB reset's release into the edges between which the load edge can fall
+  function automatic void release_edges(int boundary);
+    realtime earliest;
+    realtime latest;
+    longint from;
+    earliest = release_time[boundary] + LOAD_AFTER_RELEASE_MIN_NS + LOAD_AFTER_RELEASE_MIN_CYCLES * period_ns;
+    latest = release_time[boundary] + LOAD_AFTER_RELEASE_MAX_NS + LOAD_AFTER_RELEASE_MAX_CYCLES * period_ns;
+    from = load_first[boundary];
+    load_first[boundary] = -1;
+    for (longint edge_number = from; edge_number <= cycle && edge_number < from + HISTORY; edge_number++) begin
+      if (edge_time[edge_number % HISTORY] >= earliest && load_first[boundary] < 0)
+        load_first[boundary] = edge_number;
+      if (edge_time[edge_number % HISTORY] <= latest) load_last[boundary] = edge_number;
+    end
   endfunction
 
   function automatic void resolve_boundary(int segment, int boundary);
@@ -264,6 +317,9 @@ module cpr_top_tb;
     int count;
     int low;
     int high;
+    int offset;
+    int window_first;
+    int window_last;
     first = boundary_slot(segment, boundary, 2);
     count = boundary_slot(segment, boundary, 3);
     low = -1;
@@ -276,13 +332,26 @@ module cpr_top_tb;
     end
     resolved[boundary] = 1'b1;
     if (low < 0) return;
-    note($sformatf("settings boundary %0d found at word %0d to %0d, %0d to %0d words after the event",
-                   boundary, low, high, low - event_word[boundary], high - event_word[boundary]));
-    if (!event_seen[boundary])
+    if (!event_seen[boundary]) begin
       fail($sformatf("settings boundary %0d changed before its event", boundary));
-    else if (high < window_first[boundary] || low > window_last[boundary])
+      return;
+    end
+
+    // Apply the specification's window to the words accepted around the load edge
+    if (release_time[boundary] >= 0) release_edges(boundary);
+    offset = boundary_slot(segment, boundary, 0) == KIND_RING ? THRESHOLD_WORD : STEP_WORD;
+    window_first = word_at_edge(load_first[boundary]) + offset;
+    window_last = word_at_edge(load_last[boundary]) + offset;
+    note($sformatf("settings boundary %0d found at word %0d to %0d, window %0d to %0d (load edge %0d to %0d)",
+                   boundary, low, high, window_first, window_last, load_first[boundary], load_last[boundary]));
+    if (window_first - offset < 0 || window_last - offset < 0)
+      fail($sformatf("settings boundary %0d: no word accepted after its load edge", boundary));
+    else if (window_first < first || window_last >= first + count)
+      fail($sformatf("the vectors cover boundary words %0d to %0d only, not the window", first,
+                     first + count - 1));
+    else if (high < window_first || low > window_last)
       fail($sformatf("settings boundary %0d at words %0d to %0d is outside the window %0d to %0d", boundary,
-                     low, high, window_first[boundary], window_last[boundary]));
+                     low, high, window_first, window_last));
   endfunction
 
   function automatic logic [511:0] expected_plain(int segment, int index);
@@ -373,7 +442,7 @@ module cpr_top_tb;
   function automatic void check_output(record_t record, logic [511:0] seen, longint t_out);
     longint idles;
     int latency;
-    idles = idle_before[(t_out - 1) % 4096] - idle_before[(record.t_in + 1) % 4096];
+    idles = idle_before[(t_out - 1) % HISTORY] - idle_before[(record.t_in + 1) % HISTORY];
     latency = int'(t_out - record.t_in - idles);
     if (latency != LATENCY)
       fail($sformatf("segment %0d word %0d latency %0d enabled cycles, expected %0d", record.segment,
@@ -396,12 +465,36 @@ module cpr_top_tb;
   endfunction
 
   // Output monitor
+  // Words accepted before the core reset register rises still move the pipeline,
+  // so each pushes one held word out, and no word leaves after that.
+  bit entry_ready = 1'b0;
+  int entry_pushes = 0;
+  int entry_outputs = 0;
+  int entry_held = 0;
+  int entry_expected = 0;
+
   always @(posedge clk) begin
     record_t record;
-    if (flush_cycle >= 0 && cycle >= flush_cycle) begin
+    int samples;
+    samples = rst_n === 1'b0 ? low_samples + 1 : 0;
+    if (samples == 1) begin
+      entry_pushes = 0;
+      entry_outputs = 0;
+    end
+    if (samples >= 1 && samples < CORE_RESET_EDGE && entry_ready && sym_in_valid === 1'b1) entry_pushes++;
+    if (samples == CORE_RESET_EDGE) entry_held = pending.size();
+    if (samples >= CORE_RESET_EDGE && samples < CORE_RESET_EDGE + 2 && sym_out_valid === 1'b1) entry_outputs++;
+
+    // Count the pushed words, then forget the rest from the second edge after the register rises
+    if (samples == CORE_RESET_EDGE + 2 && monitor_armed) begin
+      entry_expected = entry_held + entry_pushes > INSIDE_WORDS ? entry_held + entry_pushes - INSIDE_WORDS : 0;
+      if (entry_outputs != entry_expected)
+        fail($sformatf("%0d held words left as the core reset took effect, expected %0d", entry_outputs,
+                       entry_expected));
+    end
+    if (samples >= CORE_RESET_EDGE + 2) begin
       pending.delete();
       hold_armed = 1'b0;
-      flush_cycle = -1;
     end
     if (monitor_armed) begin
       if (sym_out_valid === 1'b1) begin
@@ -411,21 +504,24 @@ module cpr_top_tb;
           record = pending.pop_front();
           check_output(record, sym_out_data, cycle);
         end
-        if (first_output_cycle < 0) first_output_cycle = cycle;
+        if (first_output_cycle < 0) begin
+          first_output_cycle = cycle;
+          valid_at_first_output = valid_before[(cycle - 2) % HISTORY];
+        end
         last_output_cycle = cycle;
         output_words++;
         last_output = sym_out_data;
         hold_armed = 1'b1;
       end else if (sym_out_valid !== 1'b0) begin
         fail("sym_out_valid is unknown");
-      end else if (OUTPUT_HOLDS_WHEN_IDLE && hold_armed && sym_out_data !== last_output) begin
+      end else if (hold_armed && sym_out_data !== last_output) begin
         fail("sym_out_data changed while sym_out_valid is low");
       end
     end
   end
 
   // Pass-through traffic
-  typedef enum int { SOFT_NONE, SOFT_PASS, SOFT_DROP, SOFT_EITHER } soft_class_t;
+  typedef enum int { SOFT_NONE, SOFT_PASS, SOFT_DROP } soft_class_t;
 
   typedef struct {
     soft_class_t kind;
@@ -436,9 +532,7 @@ module cpr_top_tb;
   bit soft_enable = 1'b0;
   int soft_valid_percent = 75;
   bit soft_armed = 1'b0;
-  logic soft_rst_previous = 1'b0;
-  longint soft_fall = 0;
-  longint soft_rise = 0;
+  bit soft_started = 1'b0;
   int soft_passed = 0;
   int soft_dropped = 0;
   logic [575:0] soft_last_output;
@@ -450,61 +544,63 @@ module cpr_top_tb;
     soft_in_valid <= soft_enable && ($urandom % 100 < soft_valid_percent);
   end
 
+  // Classify each soft-bit word at the edge that samples it
+  // A word sampled from the edge at which the core reset register rises is lost,
+  // so is every word sampled while it is high, which lasts for the first three
+  // edges that sample the release.
   always @(posedge clk) begin
     soft_record_t record;
     soft_record_t expected;
-    longint since;
-    if (rst_n === 1'b0 && soft_rst_previous === 1'b1) begin
-      soft_fall = cycle;
-      foreach (soft_queue[i])
-        if (soft_queue[i].kind == SOFT_PASS) soft_queue[i].kind = SOFT_EITHER;
-    end
-    if (rst_n === 1'b1 && soft_rst_previous === 1'b0) soft_rise = cycle;
-    soft_rst_previous = rst_n;
     if (soft_armed) begin
       record.data = soft_in_data;
-      if (soft_in_valid !== 1'b1) begin
-        record.kind = SOFT_NONE;
-      end else if (rst_n !== 1'b1) begin
-        record.kind = cycle - soft_fall >= RESET_ENTRY_CYCLES ? SOFT_DROP : SOFT_EITHER;
-      end else begin
-        since = cycle - soft_rise;
-        record.kind = since < SOFT_DROP_CYCLES ? SOFT_DROP : since < SOFT_ACCEPT_CYCLES ? SOFT_EITHER : SOFT_PASS;
-      end
+      if (soft_in_valid !== 1'b1) record.kind = SOFT_NONE;
+      else if (rst_n !== 1'b1) record.kind = low_samples + 1 >= CORE_RESET_EDGE ? SOFT_DROP : SOFT_PASS;
+      else record.kind = high_samples < SOFT_DROPPED_AFTER_RELEASE ? SOFT_DROP : SOFT_PASS;
       soft_queue.push_back(record);
-      if (soft_out_valid === 1'b0 && soft_out_data !== soft_last_output)
+      if (soft_started && soft_out_valid === 1'b0 && soft_out_data !== soft_last_output)
         fail("soft_out_data changed while soft_out_valid is low");
       soft_last_output = soft_out_data;
+      soft_started = 1'b1;
       if (soft_queue.size() > SOFT_LATENCY) begin
         expected = soft_queue.pop_front();
-        case (expected.kind)
-          SOFT_NONE, SOFT_DROP: begin
-            if (soft_out_valid !== 1'b0)
-              fail($sformatf("soft_out_valid is %b for a soft word that must not pass", soft_out_valid));
-            if (expected.kind == SOFT_DROP) soft_dropped++;
-          end
-          SOFT_PASS: begin
-            if (soft_out_valid !== 1'b1) fail("soft word lost");
-            else if (soft_out_data !== expected.data) fail("soft word changed on its way through");
-            else soft_passed++;
-          end
-          default: begin
-            if (soft_out_valid === 1'b1 && soft_out_data !== expected.data)
-              fail("soft word changed on its way through");
-          end
-        endcase
+        if (expected.kind == SOFT_PASS) begin
+          if (soft_out_valid !== 1'b1) fail("soft word lost");
+          else if (soft_out_data !== expected.data) fail("soft word changed on its way through");
+          else soft_passed++;
+        end else if (soft_out_valid !== 1'b0) begin
+          fail($sformatf("soft_out_valid is %b for a soft word that must not pass", soft_out_valid));
+        end else if (expected.kind == SOFT_DROP) begin
+          soft_dropped++;
+        end
       end
     end
   end
 
   // APB master
-  int apb_reset_edges = 0;
+  int apb_low_edges = 0;
+  int apb_high_edges = 0;
+  int apb_quiet_edges = 0;
 
-  always @(posedge apb_pclk) apb_reset_edges <= apb_presetn === 1'b1 ? 0 : apb_reset_edges + 1;
+  always @(posedge apb_pclk) begin
+    apb_low_edges <= apb_presetn === 1'b1 ? 0 : apb_low_edges + 1;
+    apb_high_edges <= apb_presetn === 1'b1 ? apb_high_edges + 1 : 0;
+    apb_quiet_edges <= apb_presetn === 1'b1 && rst_n === 1'b1 ? apb_quiet_edges + 1 : 0;
+  end
+
+  // Whether apb_pready must be low at this edge because of an APB reset
+  function automatic bit apb_held();
+    if (apb_presetn !== 1'b1) return apb_low_edges >= APB_HOLD_FROM_EDGE;
+    return apb_high_edges < APB_HOLD_UNTIL_EDGE;
+  endfunction
 
   bit apb_lock = 1'b0;
   longint apb_setup_cycle = 0;
   longint apb_end_cycle = 0;
+  realtime apb_end_time = 0;
+  int apb_waits = 0;
+
+  // Edges that a reset must leave alone before an access, for its wait states to be checked
+  localparam int QUIET_EDGES = 6;
 
   // Drive every input on the falling edge, so the block samples it race-free on the rising edge
   task automatic apb_access(input bit write, input logic [7:0] address, input logic [31:0] wdata,
@@ -524,8 +620,9 @@ module cpr_top_tb;
     waits = 0;
     forever begin
       @(posedge apb_pclk);
-      if (apb_presetn !== 1'b1 && apb_reset_edges >= APB_RESET_ENTRY_APB) begin
-        if (apb_pready !== 1'b0) fail($sformatf("apb_pready is %b during the APB reset", apb_pready));
+      if (apb_held()) begin
+        if (apb_pready !== 1'b0) fail($sformatf("apb_pready is %b while the APB reset holds the bus side", apb_pready));
+        waits++;
         continue;
       end
       if (apb_pready === 1'b1) break;
@@ -539,6 +636,19 @@ module cpr_top_tb;
     rdata = apb_prdata;
     error = apb_pslverr;
     apb_end_cycle = cycle;
+    apb_end_time = $realtime;
+    apb_waits = waits;
+
+    // Check the wait states of an access that no reset came near
+    if (apb_quiet_edges >= waits + 2 + QUIET_EDGES) begin
+      if (!write && address == SLIP_COUNT) begin
+        if (waits < SLIP_READ_WAITS_MIN || waits > SLIP_READ_WAITS_MAX)
+          fail($sformatf("SLIP_COUNT read with %0d wait states, expected %0d to %0d", waits, SLIP_READ_WAITS_MIN,
+                         SLIP_READ_WAITS_MAX));
+      end else if (waits != 0) begin
+        fail($sformatf("access of 0x%02h (write %b) with %0d wait states", address, write, waits));
+      end
+    end
     @(negedge apb_pclk);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -615,8 +725,37 @@ module cpr_top_tb;
     end
   endtask
 
+  // Wait for core ready, which must show in STATUS within its window after a core reset alone
+  realtime core_fall_time = 0;
+  realtime core_release_time = 0;
+  realtime apb_release_time = 0;
+
   task automatic wait_core_ready();
-    wait_status(32'd2, int'(CORE_READY_MAX_CYCLES * period_ns / APB_PERIOD_NS) + 4, "core ready");
+    logic [31:0] data;
+    logic error;
+    realtime earliest;
+    realtime latest;
+    bit timed;
+    earliest = core_release_time + CORE_READY_FIRST * period_ns + STATUS_LAG_APB * APB_PERIOD_NS;
+    latest = core_release_time + CORE_READY_LAST * period_ns + (STATUS_LAG_APB + 1) * APB_PERIOD_NS;
+    timed = apb_release_time < core_fall_time;
+    forever begin
+      apb_read(STATUS, data, error);
+      if (error !== 1'b0) fail("STATUS read ends with pslverr");
+      if (data[1] === 1'b1) begin
+        if (timed && apb_end_time < earliest)
+          fail($sformatf("core ready shows %0.1f ns after the release of rst_n, before its window",
+                         apb_end_time - core_release_time));
+        else if (timed)
+          note($sformatf("core ready shows %0.1f ns after the release of rst_n", apb_end_time - core_release_time));
+        break;
+      end
+      if (apb_end_time > latest + (timed ? 0.0 : 20.0 * APB_PERIOD_NS)) begin
+        fail($sformatf("STATUS 0x%08h: core ready not set %0.1f ns after the release of rst_n", data,
+                       apb_end_time - core_release_time));
+        break;
+      end
+    end
     core_accepting = 1'b1;
   endtask
 
@@ -626,9 +765,7 @@ module cpr_top_tb;
 
   // Resets
   function automatic int core_reset_min();
-    int apb_cycles;
-    apb_cycles = int'($ceil(CORE_RESET_MIN_APB * APB_PERIOD_NS / period_ns));
-    return apb_cycles > CORE_RESET_MIN_CYCLES ? apb_cycles : CORE_RESET_MIN_CYCLES;
+    return CORE_RESET_MIN_CYCLES;
   endfunction
 
   task automatic stop_stream();
@@ -637,15 +774,19 @@ module cpr_top_tb;
     stream_abort = 1'b0;
   endtask
 
-  // Pulse rst_n, offering junk words through the reset and its first cycles after
+  // Pulse rst_n, offering junk words through the reset and until core ready can first be set
   task automatic reset_core(input int low_cycles, input bit offer_junk);
     stop_stream();
     @(negedge clk);
     rst_n = 1'b0;
+    entry_ready = core_accepting;
     core_accepting = 1'b0;
-    flush_cycle = cycle + RESET_ENTRY_CYCLES;
-    for (int i = 0; i < low_cycles + CORE_DROP_CYCLES; i++) begin
-      if (i == low_cycles) rst_n = 1'b1;
+    core_fall_time = $realtime;
+    for (int i = 0; i < low_cycles + CORE_READY_FIRST; i++) begin
+      if (i == low_cycles) begin
+        rst_n = 1'b1;
+        core_release_time = $realtime;
+      end
       sym_in_valid = offer_junk || i >= low_cycles;
       sym_in_data = {16{$urandom}};
       @(negedge clk);
@@ -658,17 +799,19 @@ module cpr_top_tb;
     apb_presetn = 1'b0;
     repeat (low_apb) @(negedge apb_pclk);
     apb_presetn = 1'b1;
+    apb_release_time = $realtime;
   endtask
 
-  // Pulse apb_presetn and read in the first apb_pclk cycle after it
+  // Pulse apb_presetn and read with the setup phase right after the first apb_pclk edge that follows it
   task automatic reset_apb_then_read(input int low_apb, input logic [7:0] address, input logic [31:0] expected);
     logic [31:0] data;
     logic error;
     reset_apb(low_apb);
-    apb_access(1'b0, address, '0, data, error, 1'b1);
-    if (error !== 1'b0 || data !== expected)
-      fail($sformatf("first read of 0x%02h after the APB reset gives 0x%08h (pslverr %b), expected 0x%08h",
-                     address, data, error, expected));
+    @(posedge apb_pclk);
+    apb_access(1'b0, address, '0, data, error);
+    if (error !== 1'b0 || data !== expected || apb_waits != 0)
+      fail($sformatf("first read of 0x%02h after the APB reset gives 0x%08h (pslverr %b, %0d wait states), expected 0x%08h",
+                     address, data, error, apb_waits, expected));
   endtask
 
   task automatic power_up();
@@ -678,14 +821,16 @@ module cpr_top_tb;
         repeat (core_reset_min()) @(posedge clk);
         @(negedge clk);
         rst_n = 1'b1;
+        core_release_time = $realtime;
       end
       begin
         repeat (APB_RESET_MIN_APB) @(posedge apb_pclk);
         @(negedge apb_pclk);
         apb_presetn = 1'b1;
+        apb_release_time = $realtime;
       end
       begin
-        repeat (RESET_ENTRY_CYCLES) @(posedge clk);
+        repeat (CORE_RESET_EDGE + 2) @(posedge clk);
         monitor_armed = 1'b1;
         soft_armed = 1'b1;
       end
@@ -705,7 +850,10 @@ module cpr_top_tb;
     offered = first;
     while (index < last && !stream_abort) begin
       @(negedge clk);
-      if (stream_abort) break;
+      if (stream_abort) begin
+        sym_in_valid = 1'b0;
+        break;
+      end
       gap_state = gap_state ^ (gap_state << 13);
       gap_state = gap_state ^ (gap_state >> 17);
       gap_state = gap_state ^ (gap_state << 5);
@@ -717,7 +865,10 @@ module cpr_top_tb;
       end
       sym_in_valid = 1'b1;
       sym_in_data = segment < 0 ? {16{$urandom}} : vectors[input_base(segment) + index];
-      if (core_accepting) pending.push_back('{segment, index, cycle});
+      if (core_accepting) begin
+        pending.push_back('{segment, index, cycle});
+        if (segment >= 0) accept_edge[index] = cycle + 1;
+      end
       index++;
       offered = index;
     end
@@ -759,22 +910,30 @@ module cpr_top_tb;
       if (!resolved[j]) fail($sformatf("settings boundary %0d was never resolved", j));
   endfunction
 
-  task automatic burst(input int segment, input string what);
+  task automatic burst_gaps(input int segment, input string what, input int gap_one_in);
     int checked_before;
     checked_before = checked_words;
-    offer_segment(segment, 0);
+    offer_segment(segment, gap_one_in);
     settle();
     note($sformatf("%s: %0d words offered, %0d checked", what, word_count(segment), checked_words - checked_before));
   endtask
 
+  task automatic burst(input int segment, input string what);
+    burst_gaps(segment, what, 0);
+  endtask
+
   // Workload with resampler gaps
+  localparam int WORKLOAD_GAPS_MIN = 20;
+
   task automatic run_workload();
     int total;
     int count;
-    int enabled;
+    int next_report;
+    longint enabled;
     power_up();
     soft_enable = 1'b1;
     total = 0;
+    next_report = 500;
     fork
       offer_segment(0, GAP_ONE_IN);
       begin
@@ -783,6 +942,11 @@ module cpr_top_tb;
           repeat (150) @(posedge clk);
           read_slips(count);
           total += count;
+          if (offered >= next_report) begin
+            note($sformatf("%0d words offered, %0d checked, %0d idle input cycles, %0d slips read", offered,
+                           checked_words, idle_offered, total));
+            next_report += 500;
+          end
         end
       end
     join
@@ -790,8 +954,9 @@ module cpr_top_tb;
     read_slips(count);
     total += count;
     if (total != slip_total(0)) fail($sformatf("slips read %0d, expected %0d", total, slip_total(0)));
-    if (idle_offered == 0) fail("the workload inserted no idle cycles");
-    enabled = int'(valid_before[(last_output_cycle - 1) % 4096] - valid_before[(first_output_cycle - 2) % 4096]);
+    if (idle_offered < WORKLOAD_GAPS_MIN)
+      fail($sformatf("the workload inserted only %0d idle cycles", idle_offered));
+    enabled = valid_before[(last_output_cycle - 1) % HISTORY] - valid_at_first_output;
     note($sformatf("%0d words checked, %0d idle input cycles, %0d slips", checked_words, idle_offered, total));
     $display("FIGURE symbols_per_enabled_cycle %0.2f", 32.0 * output_words / enabled);
     $display("FIGURE latency_cycles %0d", max_latency);
@@ -800,6 +965,8 @@ module cpr_top_tb;
 
   // Core reset alone, in mid-traffic and with the stream stopped
   task automatic run_core_reset();
+    logic [31:0] data;
+    logic error;
     int count;
     power_up();
     soft_enable = 1'b1;
@@ -827,6 +994,10 @@ module cpr_top_tb;
       begin
         wait (rst_n === 1'b0);
         wait (rst_n === 1'b1);
+        apb_read(SLIP_COUNT, data, error);
+        if (error === 1'b1 ? apb_waits != 0 : data !== 0 || apb_waits < SLIP_READ_WAITS_MIN || apb_waits > SLIP_READ_WAITS_MAX)
+          fail($sformatf("first SLIP_COUNT read after the core reset gives 0x%08h, pslverr %b, %0d wait states", data,
+                         error, apb_waits));
         expect_read(RING_INNER, DEFAULT_RING_INNER);
       end
     join
@@ -867,16 +1038,17 @@ module cpr_top_tb;
     join
     wait_event_word(boundary_slot(0, 0, 1));
     expect_write(STEP, 32'd5);
-    mark_event(0, 0, STEP_BOUNDARY_FIRST, STEP_BOUNDARY_LAST);
+    mark_write(0);
     wait_settings_loaded();
     expect_read(STEP, 32'd5);
     wait_event_word(boundary_slot(0, 1, 1));
     note($sformatf("apb_presetn asserted at word %0d with step 5 loaded", offered));
     reset_apb(APB_RESET_MIN_APB);
-    mark_event(0, 1, RESET_STEP_BOUNDARY_FIRST, RESET_STEP_BOUNDARY_LAST);
+    mark_release(1);
+    // Start the setup phase at the release, so the bus side holds the access until it leaves reset
     apb_access(1'b0, STEP, '0, data, error, 1'b1);
-    if (error !== 1'b0 || data !== DEFAULT_STEP)
-      fail($sformatf("first read of STEP after the APB reset gives 0x%08h", data));
+    if (error !== 1'b0 || data !== DEFAULT_STEP || apb_waits != APB_HOLD_UNTIL_EDGE - 1)
+      fail($sformatf("read of STEP held by the APB reset gives 0x%08h with %0d wait states", data, apb_waits));
     wait_settings_loaded();
     expect_settings(DEFAULT_RING_INNER, DEFAULT_RING_OUTER, DEFAULT_STEP);
     wait (!stream_active);
@@ -1075,11 +1247,11 @@ module cpr_top_tb;
     wait_event_word(boundary_slot(0, 0, 1));
     if (boundary_slot(0, 0, 6) != slot(0, 5)) expect_write(RING_INNER, boundary_slot(0, 0, 6));
     else expect_write(RING_OUTER, boundary_slot(0, 0, 7) >> 16);
-    mark_event(0, 0, RING_BOUNDARY_FIRST, RING_BOUNDARY_LAST);
+    mark_write(0);
     wait_settings_loaded();
     wait_event_word(boundary_slot(0, 1, 1));
     expect_write(STEP, boundary_slot(0, 1, 7) & 7);
-    mark_event(0, 1, STEP_BOUNDARY_FIRST, STEP_BOUNDARY_LAST);
+    mark_write(1);
     wait_settings_loaded();
     expect_settings(boundary_slot(0, 1, 6), boundary_slot(0, 1, 7) >> 16, boundary_slot(0, 1, 7) & 7);
     wait (!stream_active);
@@ -1094,6 +1266,16 @@ module cpr_top_tb;
     expect_slips(0, "with the stream stopped");
     expect_read(STATUS, STATUS_READY);
     if (pending.size() != INSIDE_WORDS) fail("words left while the stream was stopped");
+
+    // Search corners at every legal step, each stream from a core reset
+    for (int segment = 1; segment < vectors[0][63:32]; segment++) begin
+      reset_core(core_reset_min(), 1'b0);
+      wait_core_ready();
+      expect_write(STEP, slot(segment, 7));
+      wait_settings_loaded();
+      burst_gaps(segment, $sformatf("search corners at step %0d", slot(segment, 7)), GAP_ONE_IN / 4);
+      expect_slips(slip_total(segment), $sformatf("after the corners at step %0d", slot(segment, 7)));
+    end
   endtask
 
   // Slip counting
@@ -1293,13 +1475,13 @@ module cpr_top_tb;
     end
     note($sformatf("%0d segments from %s, clk period %0.3f ns", vectors[0][63:32], path, period_ns));
     case (test_name)
-      "workload": begin watchdog_cycles = 4000; run_workload(); end
+      "workload": begin watchdog_cycles = 12000; run_workload(); end
       "core_reset": begin watchdog_cycles = 6000; run_core_reset(); end
       "apb_reset": begin watchdog_cycles = 3000; run_apb_reset(); end
       "reset_length": begin watchdog_cycles = 8000; run_reset_length(); end
       "reset_settings": begin watchdog_cycles = 40000; run_reset_settings(); end
       "reset_slip": begin watchdog_cycles = 40000; run_reset_slip(); end
-      "settings": begin watchdog_cycles = 3000; run_settings(); end
+      "settings": begin watchdog_cycles = 6000; run_settings(); end
       "slips": begin watchdog_cycles = 4000; run_slips(); end
       "windows": begin watchdog_cycles = 4000; run_windows(); end
       "registers": begin watchdog_cycles = 30000; run_registers(); end
