@@ -52,7 +52,7 @@ def symbol_errors(transmitted, results):
     return min(counts)
 
 
-def run_stream(rng, phase, words=48, noise=3.0, drift=0.0, step=6, phases=4):
+def run_stream(rng, phase, words=48, noise=3.0, drift=0.0, step=6, phases=3):
     transmitted = random_qam(rng, 32 * words)
     received = channel(rng, transmitted, phase, noise, drift)
     stream = [received[32 * i:32 * i + 32] for i in range(words)]
