@@ -25,7 +25,8 @@ A run is selected with ``+test=NAME`` and takes the clock period from
 with a phase of 3.37 ns, so the two clocks never share an edge. Each run
 reports its progress as it goes, ends with ``BENCH PASS`` or ``BENCH FAIL``,
 and stops with ``BENCH FAIL`` when its watchdog (a cycle budget for each run)
-expires. All eleven runs together take about 1.3 s of simulation on the RTL.
+expires. All eleven runs together take about 1.2 s of simulation on the RTL,
+and the bench check of sign-off takes about 35 s with the Verilator build.
 
 After a change to the model or to the stimulus, you regenerate the vectors and
 commit them with the generator:
@@ -38,15 +39,59 @@ commit them with the generator:
 The generator constructs the words of each special case and checks in the
 model that the case is really there (for example that a window is empty, that
 a seed is exactly 1000, or that the search chooses every test phase), and it
-stops with the failed condition if a case is missed.
+stops with the failed condition if a case is missed. A full run of the
+generator takes about three minutes, most of it for the search corners.
 
 What every run checks
 =====================
 
-The figures that the testbench takes from the interface description (latency,
-reset lengths, the cycles after a reset in which words are dropped, the
-settings boundary windows and the wait limits) stand once, as localparams at
-the top of the testbench.
+The figures that the testbench takes from the specification and the
+interface description stand once, as localparams at the top of the
+testbench. None of them is measured on the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Value
+     - Source
+   * - Latency, and words held when a stream stops
+     - 45 enabled cycles, 43 words
+     - Ranks and latency
+   * - Minimum length of ``rst_n`` and of ``apb_presetn``
+     - 37 ``clk``, 4 ``apb_pclk`` cycles
+     - Reset lengths
+   * - Edge at which the core reset register rises, and falls
+     - third edge that samples ``rst_n`` low, and high
+     - Reset lengths
+   * - Core ready after the release of ``rst_n``, and its lag in STATUS
+     - 26 to 40 ``clk`` cycles, 2 ``apb_pclk`` edges
+     - Reset lengths, Resets
+   * - Soft-bit words dropped after the release
+     - the first three cycles
+     - Requests that meet
+   * - ``apb_pready`` held by an APB reset
+     - from the second edge after the fall to the second edge after the rise
+     - Resets
+   * - Wait states of a SLIP_COUNT read, and of any other access
+     - 4 to 5, and 0
+     - SLIP_COUNT, APB port
+   * - Load edge after a write with the handshake idle
+     - 12 to 13 ``clk`` cycles
+     - Settings boundary window
+   * - Load edge after the release of ``apb_presetn``
+     - 20 to 30 ns plus 2 to 3 ``clk`` periods
+     - Settings boundary window
+   * - First words with the new thresholds and the new step
+     - ``w - 1`` and ``w - 24``
+     - Settings boundary window
+   * - ``NUM_TEST_PHASES`` in CONFIG
+     - 3
+     - Registers
+
+The only other figures are the testbench's own wait limits (16 ``apb_pclk``
+cycles for an access and for STATUS bit 0), which end a hung run.
 
 Every run applies both resets at their minimum length from the simulator's
 start state, waits for STATUS to read 0x3 and then runs its own sequence. The
@@ -64,25 +109,40 @@ following checks are always on:
        the word and the first differing lanes, expected and seen.
    * - Latency
      - For every word, ``t_out - t_in`` minus the idle input cycles ``t`` with
-       ``t_in < t < t_out - 1`` is exactly 41.
+       ``t_in < t < t_out - 1`` is exactly 45.
    * - No extra output
      - ``sym_out_valid`` is never high without an accepted word inside, so
        words offered while the core is not ready, and words inside at a core
        reset, must never appear.
    * - Held words
-     - When a stream stops, exactly 39 words stay inside (words ``N-39`` to
+     - When a stream stops, exactly 43 words stay inside (words ``N-43`` to
        ``N-1``), and they leave only when later words push them out.
+   * - Core reset entry
+     - Each word offered at the first two edges that sample ``rst_n`` low
+       pushes one held word out, checked bit-exactly, and no word leaves
+       after the second edge after the core reset register rises.
+   * - Core ready
+     - After a core reset alone, STATUS bit 1 reads 0 in every read that ends
+       before 26 cycles and two ``apb_pclk`` edges after the release, and 1
+       from 40 cycles and three edges. Words offered in the first 26 cycles
+       after the release must be dropped.
    * - Output hold
      - After the first output of a stream, ``sym_out_data`` does not change
        while ``sym_out_valid`` is low.
    * - Pass-through
      - A soft-bit word leaves two cycles later, unchanged, with
        ``soft_out_valid`` high, and ``soft_out_valid`` is low otherwise.
-       ``soft_out_data`` holds between valid cycles. Words offered during a
-       core reset, or in the first cycle after it, are dropped.
+       ``soft_out_data`` holds between valid cycles. Every word is judged
+       exactly around a core reset: a word sampled at the first two edges
+       that sample ``rst_n`` low passes, and a word sampled from the third
+       edge, while the core reset register is high, or in the first three
+       cycles after the release never leaves. With words in every cycle, both
+       stages hold a word as the reset takes effect.
    * - APB
-     - ``apb_pready`` ends every access within 16 cycles and stays low while
-       the APB reset holds the bus side. Every access checks ``apb_pslverr``.
+     - ``apb_pready`` is low at every edge at which the APB reset holds the
+       bus side. Accesses that no reset comes near complete without wait
+       states, except SLIP_COUNT reads, which take 4 or 5. Every access checks
+       ``apb_pslverr``.
 
 A settings change in a running stream takes effect at one word boundary
 inside a window. The generator writes the expected output for every candidate
@@ -90,9 +150,11 @@ boundary, and the testbench drops each candidate that an output word
 contradicts, so both sides of the boundary are checked bit-exactly and the
 boundary is found from the outputs. Where two neighbouring candidates give
 identical outputs (at most three, which the generator enforces), the
-testbench reports the range. The boundary must lie in the window stated in
-the specification (section Settings boundary window), counted in words of a
-gap-free stream from the end of the write or of the APB reset.
+testbench reports the range. The testbench records the ``clk`` edge at which
+each word is accepted and turns the specification's load edge window (after
+the edge that completes the write, or after the release of the APB reset)
+into the words ``w - 1`` (thresholds) and ``w - 24`` (step), so the window
+holds with idle cycles too. The boundary found must overlap it.
 
 Runs
 ====
@@ -106,22 +168,26 @@ Runs
      - Findings
      - Time
    * - ``workload``
-     - 700 words of 16QAM with noise, phase walk and a drift across a
-       quarter turn, an idle input cycle about one in 140, pass-through
-       traffic and periodic SLIP_COUNT reads. Prints
+     - 3,440 words of 16QAM with noise, phase walk and a drift across a
+       quarter turn, an idle input cycle about one in 140 (26 in all, and at
+       least 20 required), pass-through traffic and a SLIP_COUNT read every
+       150 cycles. Every word is checked bit-exactly with its latency. Prints
        ``FIGURE symbols_per_enabled_cycle`` (32 output symbols per enabled
-       cycle over the output window) and ``FIGURE latency_cycles``.
+       cycle over the output window), ``FIGURE latency_cycles`` and
+       ``FIGURE cycles`` (3,609), and gives the activity for power.
      - DR-2, DR-12
-     - 0.1 s
+     - 0.2 s
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic after slips were counted: junk words
        during the reset and in its first cycles are dropped, SLIP_COUNT ends
        with ``apb_pslverr`` and STATUS reads 0 during the reset, STEP is
        written during the reset, a read in the first ``apb_pclk`` cycle
-       after it works, the count restarts from 0. Then 120 words at
-       ``k = 7`` (every test phase chosen), and a core reset with the stream
-       stopped, whose 39 held words never leave, followed by a burst that
-       shows that step 7 was reloaded.
+       after it works, and a SLIP_COUNT read in that cycle either ends with
+       ``apb_pslverr`` at once or returns 0 after 4 or 5 wait states. The
+       count restarts from 0. Then 120 words at ``k = 7`` (every test phase
+       chosen), and a core reset with the stream stopped, whose 43 held words
+       never leave, followed by a burst that shows that step 7 was
+       reloaded.
      - DR-1, DR-3, DR-6, DR-14
      - 0.1 s
    * - ``apb_reset``
@@ -129,7 +195,8 @@ Runs
        settings at their defaults, holds an access across the reset and
        leaves the stream bit-exact. A write of step 5 is found at its
        boundary, then the second reset returns step 6, which is found at its
-       boundary too, with a read in the first cycle after the reset.
+       boundary too. A read whose setup phase starts at the release is held
+       for exactly one wait state.
      - DR-3, DR-13
      - 0.1 s
    * - ``reset_length``
@@ -149,7 +216,7 @@ Runs
        reads the expected value, STATUS reads 0x3 and a burst shows that the
        core holds the same step.
      - DR-3
-     - 0.8 s
+     - 0.3 s
    * - ``reset_slip``
      - A SLIP_COUNT read of 4 counted slips, with the same reset offsets
        across its snapshot handshake. After a core reset the held read gives
@@ -158,12 +225,13 @@ Runs
        count or 0, because a snapshot taken before the APB reset is lost
        with the bus side.
      - DR-3, DR-5
-     - 0.7 s
+     - 0.3 s
    * - ``settings``
      - RING_OUTER and then STEP written in a gap-free stream, each boundary
        found and both sides checked bit-exactly, then every test phase at
        ``k = 5``. A write and a SLIP_COUNT read with the stream stopped both
-       complete.
+       complete. Then the search corners (below) at ``k = 5``, 6 and 7, 600
+       words each from a core reset, with an idle cycle about one in 35.
      - DR-2, DR-6, DR-13
      - 0.1 s
    * - ``slips``
@@ -190,16 +258,100 @@ Runs
      - Defaults after power-up, write and read-back with unused bits,
        illegal steps 0 to 4 (also with upper bits set), writes to the
        read-only registers, reads and writes of every unmapped word address
-       from 0x18 to 0xFC, defaults after each reset, and settings written
-       back to back that reach the core.
+       from 0x18 to 0xFC, defaults after each reset, a read whose setup
+       phase follows the first edge after the APB reset's release (no wait
+       states), and settings written back to back that reach the core.
      - DR-3, DR-6
-     - 0.3 s
+     - 0.1 s
    * - ``pass_through``
      - Soft-bit words in every cycle with the symbol stream idle for
-       hundreds of cycles, a core reset with soft-bit words in every cycle,
-       and an APB reset that does not touch them.
+       hundreds of cycles, a core reset with soft-bit words in every cycle
+       (a word in each stage as the reset takes effect, judged exactly), and
+       an APB reset that does not touch them.
      - DR-2, DR-14
      - 0.1 s
+
+Search corners
+==============
+
+The search chooses among close distances, so a fault in its slicing,
+rounding, saturation or comparison shows only in the few tiles whose choice
+hangs on it. The three corner streams of the ``settings`` run build such tiles
+on purpose. Half the tiles of each word carry random 16QAM with noise, a
+phase walk and a gain that wanders from 0.6 to 1.4, so that outer points
+cross the decision threshold at 64 and saturate. The other half are built
+from middle-ring symbols only, which no window counts, so the seeds of the
+first model run stay exact, and the generator requires that they do.
+
+Each built tile puts one lane, at one test phase, on a corner of a decision
+threshold (0 or ±64): exactly on it, within 8 LSB above or below, in the
+1/8 LSB just below it where the quarter-LSB error saturates (drawn twice as
+often), or on a rounding tie of that error. The other lanes are then chosen
+near the thresholds and nudged until the distance of that test phase is
+exactly a given gap from its best rival. The gaps run from -8 to 8 in every
+tile, exact ties included, and out to ±300 for the slicing corners. The
+generator requires that its own distances choose the model's test phase in
+every tile, that every tile has each gap from -4 to 4 at least twice and
+chooses every test phase, and that most kinds of corner were built (some
+cannot bring their phase close to a rival with middle-ring lanes, mostly the
+slivers at ``k = 7``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Tiles built
+     - Kinds of corner
+     - Exact ties
+     - Slivers
+   * - 5
+     - 2,157 of 2,160
+     - 71 of 78
+     - 88
+     - 777
+   * - 6
+     - 2,052 of 2,160
+     - 57 of 70
+     - 84
+     - 707
+   * - 7
+     - 1,414 of 2,160
+     - 47 of 58
+     - 58
+     - 74
+
+Mutants
+=======
+
+Sign-off's mutant check (``signoff run signoff/cpr_top.toml --only mutants
+-j 4``, about 17 minutes) catches 28 of the 30 mutants drawn over all modules
+and 19 of the 20 drawn in control logic, where one more is proved
+equivalent. The mutants of the search that survived earlier draws (the
+saturation of the quarter-LSB error, and the +64 decision threshold moved to
++72) are caught by the search corners in the ``settings`` run, and the second
+pass-through stage accepting in the first cycle of a core reset is caught by
+the exact soft-bit check in every run with a core reset. The three survivors
+have no effect at the ports:
+
+* ``cpr_register_core.sv``: a bit of the saturated value of the slip count
+  inverted. It shows only once the count has reached 2^32 - 16, which no run
+  can reach (see Not covered).
+* ``cpr_window_add.sv``: bit 0 of a window's first count stuck at 1. The
+  count is only compared with zero, and a count of zero comes with a sum of
+  zero (non-ring lanes and untagged pairs add nothing), which gives no seed
+  either way.
+* ``cpr_register_core.sv``: ``!settings_ack`` stuck at 1, so the core loads
+  the settings in every cycle while it sees the request. The transfer
+  register that it loads changes only when a new transfer starts, which
+  needs the acknowledge seen low on the bus side, and by then the core has
+  seen the request low for at least an ``apb_pclk`` cycle. Both resets at
+  their minimum length withdraw the request first, so the extra loads always
+  reload the same values.
+
+An earlier draw also left a bit of one distance stuck at 0 in the
+comparisons of the phase select. Such a fault can only let a test phase win
+against higher ones, and the encoder gives the highest winner, which is the
+true one, so it has no effect either.
 
 Vector files
 ============
@@ -221,7 +373,7 @@ core reset) has two descriptor entries of sixteen 32-bit slots each:
      - first expected output entry, number of outputs (one less than the
        inputs, because a window needs the next word)
    * - 4
-     - slips of the whole segment, final because the last 41 words slip
+     - slips of the whole segment, final because the last 45 words slip
        nothing
    * - 5 to 7
      - RING_INNER, RING_OUTER and STEP of the segment
@@ -244,9 +396,10 @@ Not covered
 ===========
 
 * Saturation of SLIP_COUNT needs 2^32-1 slips, which no run can reach. The
-  saturating add is left to review of the RTL.
-* Only ``NUM_TEST_PHASES`` = 4 is simulated, because the testbench does not
-  override parameters. CONFIG is checked for 4.
+  saturating add and the clear on read are proved instead by
+  ``make check-slip-proof``.
+* Only ``NUM_TEST_PHASES`` = 3, the built size, is simulated, because the
+  testbench does not override parameters. CONFIG is checked for 3.
 * Scan (``scan_en`` and ``scan_mode`` are held at 0) is covered by the scan
   shift simulation, not by this testbench.
 * Gate-level runs from random and all-ones start states are made by
