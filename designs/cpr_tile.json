@@ -51,6 +51,7 @@
       "rtl/top/cpr_unwrap.sv",
       "rtl/top/cpr_valid_tags.sv",
       "rtl/top/cpr_window_add.sv",
+      "rtl/sim/fakeram7_64x256.sv",
       "tests/tb/cpr_top_tb.sv"
     ],
     "inc": [],
