@@ -71,8 +71,12 @@ set_output_delay {*}$outside -min 0 [get_ports {soft_out_data[*] soft_out_valid}
 
 # Core scan chains, sixteen through the tiles and two in the top
 set scan_budget [expr {0.5 * $clk_period}]
-set core_scan_in [get_ports -regexp {scan_in\[(1[0-7]|[0-9])\]}]
-set core_scan_out [get_ports -regexp {scan_out\[(1[0-7]|[0-9])\]}]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 18} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay {*}$outside -max $scan_budget $core_scan_in
 set_input_delay {*}$outside -min 0 $core_scan_in
 set_output_delay {*}$outside -max $scan_budget $core_scan_out
