@@ -4,12 +4,12 @@ NUM_CORES ?= 4
 RTL_DIR ?= rtl
 FLOW = $(MAKE) --no-print-directory -f flow/flow.mk NUM_CORES=$(NUM_CORES) RTL_DIR=$(RTL_DIR)
 
-.PHONY: tile-synth tile-floorplan tile-gpl tile-checks tile-place tile-report tile-views tile-picture
+.PHONY: tile-synth tile-floorplan tile-gpl tile-checks tile-place tile-report tile-views tile-picture tile-cts
 .PHONY: top-synth top-floorplan top-gpl top-checks top-place top-report top-picture top-cts top-grt top-trial
 .PHONY: flow-ci check-floorplan utilization
 
 # Tile flow
-tile-synth tile-floorplan tile-gpl tile-checks tile-place tile-report tile-views tile-picture:
+tile-synth tile-floorplan tile-gpl tile-checks tile-place tile-report tile-views tile-picture tile-cts:
 	$(FLOW) BLOCK=cpr_tile $(@:tile-%=%)
 
 # Top flow, on the tile's views
@@ -29,3 +29,5 @@ utilization:
 	python3 scripts/utilization.py cpr_top
 
 # Verification and sign-off
+include flow/checks.mk
+include flow/ci.mk

@@ -96,7 +96,7 @@ $(RESULTS)/trial_grt.odb: $(RESULTS)/$(TRIAL_SOURCE).odb
 	@if [ $(BLOCK) = cpr_top ]; then python3 flow/spine_report.py $(abspath $@) | tee $(REPORTS)/spine.txt; fi
 
 # Timing views, one session a corner
-VIEW_SOURCE ?= 3_place
+VIEW_SOURCE ?= 4_cts
 
 views: $(VIEWS)/$(BLOCK).lef
 

@@ -35,7 +35,7 @@ def main():
 
     # Count nets whose route crosses each cut between tile columns
     cuts = [(a.xMax() + b.xMin()) // 2 for a, b in zip(north, north[1:])]
-    cuts.append(block.getDieArea().xMax() // 2)
+    cuts.insert(1, block.getDieArea().xMax() // 2 - scale * 10)
     guides = collections.defaultdict(list)
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND"):
@@ -45,12 +45,16 @@ def main():
     print(f"routes: {len(guides)} nets with guides")
     for cut in cuts:
         nets = set()
+        outside = set()
         layers = collections.Counter()
         for name, boxes in guides.items():
             crossed = set()
             for layer, box in boxes:
-                if box.xMin() < cut <= box.xMax() and box.yMax() > spine_bottom and box.yMin() < spine_top and box.dx() > box.dy():
-                    crossed.add(layer)
+                if box.xMin() < cut <= box.xMax() and box.dx() > box.dy():
+                    if box.yMax() > spine_bottom and box.yMin() < spine_top:
+                        crossed.add(layer)
+                    else:
+                        outside.add(name)
             if crossed:
                 nets.add(name)
                 for layer in crossed:
@@ -64,8 +68,9 @@ def main():
             tracks["M4"] -= covered / PITCH["M4"]
         usable = sum(tracks.values()) * (1 - ADJUSTMENT)
         per_layer = ", ".join(f"{layer} {layers[layer]}/{tracks[layer]:.0f}" for layer in sorted(tracks))
-        print(f"cut x={um(cut):.2f} um{' (over an SRAM)' if over_sram else ''}: {len(nets)} nets, "
-              f"{100 * len(nets) / usable:.0f}% of {usable:.0f} adjusted tracks; {per_layer}")
+        print(f"cut x={um(cut):.2f} um{' (over an SRAM)' if over_sram else ''}: {len(nets)} nets in the spine, "
+              f"{100 * len(nets) / usable:.0f}% of {usable:.0f} adjusted tracks; {per_layer}; "
+              f"{len(outside - nets)} more cross it over the tiles")
 
     # Measure the cell density in each pair's pin channel
     for pair in ("dl1_west", "dl2_west", "dl1_east", "dl2_east"):

@@ -8,7 +8,7 @@ proc ungated {inst} {
   for {set depth 0} {$depth < 32} {incr depth} {
     set net [[$inst findITerm A] getNet]
     if {[llength [$net getBTerms]] > 0} {
-      return 1
+      return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
     }
     set driver "NULL"
     foreach iterm [$net getITerms] {

@@ -8,7 +8,7 @@ utl::info FLW 991 "Trial route of $source on $::env(MIN_ROUTING_LAYER) to $::env
 
 # Route globally and report congestion by layer
 pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/trial_congestion.rpt -congestion_iterations 30 -allow_congestion -verbose
+global_route -congestion_report_file $::env(REPORTS_DIR)/trial_congestion.rpt -congestion_iterations 15 -allow_congestion -verbose
 
 # Time the routed estimate
 if {[string index $source 0] >= 4} {

@@ -1,0 +1,104 @@
+====
+Runs
+====
+
+One row for each run that decided something. Times are setup slack at SS with
+the 5% derates and the uncertainty, from placement parasitics unless the stage
+says otherwise. Hold is given once there is a clock tree. Area is the cells
+besides taps, and for the top its own cells. Every run rests on the RTL at
+commit ee623f3 and on a fakeram view that is typical only, so top figures are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - Tile on 84.24 x 168.48 um
+     - detailed placement
+     - -156 ps
+     - -11.7 ns
+     -
+     -
+     -
+     - 7,964 um², 58.3% (fails)
+     - tile-outline.rst
+   * - Tile on 85.05 x 170.1 um
+     - detailed placement
+     - -153 ps
+     - -18.3 ns
+     -
+     -
+     -
+     - 8,039 um², 57.8%
+     - tile-place.rst
+   * - Tile, clock tree
+     - clock tree with repair
+     - -127 ps
+     - -7.9 ns
+     - met, 1,973 buffers
+     -
+     -
+     - +1.7%
+     - tile-place.rst
+   * - Top, regions for the pass-through
+     - failed in global placement (GPL-0301, GPL-0305)
+     -
+     -
+     -
+     -
+     -
+     -
+     - top-trial.rst
+   * - Top, blockages in the channels
+     - failed in detailed placement (DPL-0036, DPL-0033)
+     -
+     -
+     -
+     -
+     -
+     -
+     - top-trial.rst
+   * - Top, rows only in the spine
+     - detailed placement
+     - -58 ps
+     - -96 ps
+     -
+     -
+     -
+     - 4,672 um², 39.3%
+     - top-trial.rst
+   * - Top, trial route
+     - global route
+     - -1,754 ps
+     - -435 ns
+     -
+     - 69,793
+     -
+     - 4,672 um², 39.3%
+     - top-trial.rst
+   * - Top, tree on placed tile views
+     - failed in hold repair (RSZ-0060)
+     -
+     -
+     - -698 ps after 6,224 buffers
+     -
+     -
+     -
+     - top-trial.rst
+   * - Top, tree on clocked tile views
+     - failed in hold repair (RSZ-0060)
+     - -141 ps
+     -
+     - -72 ps after 6,694 buffers
+     -
+     -
+     - 4,805 um², 39.6%
+     - top-trial.rst
