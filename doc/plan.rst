@@ -961,19 +961,27 @@ recorded here.
      - Measured
    * - Tile cells
      - 30,000, 4,870 um²
-     - not yet run
-   * - Tile utilization
-     - 58%
-     - not yet run
+     - 60,951 after synthesis, 7,485 um² after placement (fb6d8e0)
+   * - Tile outline and utilization
+     - 64.8 x 129.6 um, 58%
+     - 85.05 x 170.1 um, 54.2% of the core (fb6d8e0)
    * - Top cells
      - 18,000, 4,600 um²
-     - not yet run
-   * - Top utilization
-     - about 50%
-     - not yet run
+     - 22,581 after synthesis, 4,805 um² after placement
+   * - Die and top utilization
+     - about 306 x 331 um, about 50%
+     - 386.64 x 412.02 um, 39.6%
    * - Nets at the worst spine cut, after global route
      - about 1,243 (75%)
-     - not yet run
+     - 1,028 over an SRAM (62% of the adjusted tracks), with up to 455 more
+       nets that the trial route sent over the tiles
+
+The tile holds about twice the estimated cells. Most of them are in the eight
+derotators (17,224 cells), the forty squarers (9,520) and the
+two vectoring CORDICs (11,589). The corrected planned size of the tile is
+therefore 61,000 cells and 7,500 um², and that of the top 23,000 cells.
+NUM_TEST_PHASES is 3, the legal size nearest the estimate. The run records
+under runs/ give the commands and the reports.
 
 Power grid and IR drop
 ======================
