@@ -48,6 +48,15 @@ estimates.
      -
      - +1.7%
      - tile-place.rst
+   * - Tile, clock tree, chains grouped by clock gate
+     - clock tree with repair
+     - -123 ps
+     - -8.1 ns
+     - met, 1,411 buffers
+     -
+     -
+     - +1.2%
+     - tile-place.rst
    * - Top, regions for the pass-through
      - failed in global placement (GPL-0301, GPL-0305)
      -

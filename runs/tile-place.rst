@@ -78,7 +78,27 @@ sum.
 After the clock tree (``make tile-cts``, 1,246 s, with setup and hold repair
 against the SDC read again once the tree was built), setup was -127 ps with
 197 endpoints failing, and 1,973 hold buffers had been added, most of them on
-the SI inputs of the chains.
+the SI inputs of the chains, where a chain hop joins flops behind different
+clock gates. The chains were then stitched with the flops of each clock gate
+kept together, in the order in which the serpentine first meets each gate.
+The rerun (1,136 s) needed 1,411 hold buffers, 29% fewer, for the same setup
+(-123 ps, 153 endpoints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Hold endpoints before repair
+     - Hold buffers
+     - Setup after repair
+   * - Serpentine over all flops
+     - 912
+     - 1,973
+     - -127 ps
+   * - Serpentine, flops grouped by clock gate
+     - 470
+     - 1,411
+     - -123 ps
 
 Cells by unit
 =============

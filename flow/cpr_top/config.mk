@@ -49,6 +49,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cpr_top/clock.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cpr_top/clock_leaves.tcl
 export HOLD_SLACK_MARGIN = 10
+# Allow hold buffers up to 40% of the instances, twice the default, because
+# the chains and the SRAM write data of the top need thousands.
+export REPAIR_MAX_BUFFER_PERCENT = 40
 
 # Routing
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -7,8 +7,11 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # Repair setup and hold, then legalize
-
-repair_timing_helper
+set limits {}
+if {[info exists ::env(REPAIR_MAX_BUFFER_PERCENT)]} {
+  set limits [list -max_buffer_percent $::env(REPAIR_MAX_BUFFER_PERCENT)]
+}
+repair_timing_helper {*}$limits
 detailed_placement
 check_placement -verbose
 global_connect

@@ -25,6 +25,17 @@ proc serpentine {flops start_x from_top column_width} {
   return $ordered
 }
 
+# Keep the flops of one clock gate together, in the order in which the
+# serpentine first meets each gate, so that few chain hops cross between
+# branches of the clock tree and need hold buffers
+proc group_by_clock {ordered} {
+  set groups {}
+  foreach inst $ordered {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  return [concat {*}[dict values $groups]]
+}
+
 # Move each synchronizer's later stages right behind its first stage
 proc keep_synchronizers {ordered stages} {
   set first [lindex $stages 0]
@@ -136,7 +147,7 @@ dict for {clock chains} $chains_by_clock {
 
     set pin [[$block findBTerm $scan_in] getBBox]
     set from_top [expr {[$pin yMin] > [[$block getDieArea] yCenter]}]
-    set ordered [serpentine $members [$pin xMin] $from_top [expr {$scan_column_width * $dbu}]]
+    set ordered [group_by_clock [serpentine $members [$pin xMin] $from_top [expr {$scan_column_width * $dbu}]]]
     if {[info exists scan_synchronizer_stages]} {
       set ordered [keep_synchronizers $ordered $scan_synchronizer_stages]
     }
