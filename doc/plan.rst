@@ -983,6 +983,27 @@ therefore 61,000 cells and 7,500 um², and that of the top 23,000 cells.
 NUM_TEST_PHASES is 3, the legal size nearest the estimate. The run records
 under runs/ give the commands and the reports.
 
+Proposed spine and outline
+--------------------------
+
+The trial global route of the top counted about 1,480 nets across the worst
+cut, of which 1,028 found room in the 69.66 um spine and 455 were routed over
+the tiles, where the top has no horizontal track. At the cut left of the
+centre 1,211 nets used 73% of the 1,650 adjusted tracks. Holding 1,480 nets at
+75% of the adjusted tracks needs about 1,980 of them, which is 2,640 tracks
+before the 25% adjustment. The SRAM row gives 731 tracks on M6, so the strips
+must give about 1,910 tracks at 64.2 tracks per um, or 29.7 um of strip.
+
+The proposed spine is therefore 80 um tall (46.8 um of SRAM row and about
+16.6 um of strip above and below it), which leaves some room for the local
+wiring of the strip cells. With the tiles at 85.05 x 170.1 um and channels of
+11.88 um, the proposed die is 386.64 um wide and about 422.5 um tall
+(``2 x 170.1 + 80 + 2 x 1.08``). The top's utilization is then about 36%
+(17,254 um² of top cells and SRAMs over 47,620 um²), below the 52% of the
+specification, because the tile row sets the width and the wiring sets the
+spine. The outline is fixed at RTL freeze, after a trial route on this
+spine.
+
 Power grid and IR drop
 ======================
 
