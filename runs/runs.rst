@@ -57,6 +57,15 @@ estimates.
      -
      - +1.2%
      - tile-place.rst
+   * - Tile, ``make flow-ci`` in a fresh clone at 1ce17af (8 min 41 s)
+     - global placement, flow checks passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - tile-place.rst
    * - Top, regions for the pass-through
      - failed in global placement (GPL-0301, GPL-0305)
      -
@@ -110,4 +119,13 @@ estimates.
      -
      -
      - 4,805 um², 39.6%
+     - top-trial.rst
+   * - Top, tree, chains grouped, 40% buffer limit
+     - clock tree with repair
+     - -298 ps
+     - -70.8 ns
+     - met, 10,198 buffers
+     -
+     -
+     -
      - top-trial.rst

@@ -32,6 +32,11 @@ rests on a commit and not on a working tree in motion. Times on 4 threads:
    * - Placement report
      - 29 s
 
+``make flow-ci``, which CI runs, takes the tile from the RTL through global
+placement and the flow checks. In a fresh clone at commit 1ce17af it passed
+in 8 min 41 s on 4 threads: synthesis 224 s, floorplan 75 s, global placement
+199 s and the checks 20 s.
+
 Timing
 ======
 
@@ -99,6 +104,10 @@ The rerun (1,136 s) needed 1,411 hold buffers, 29% fewer, for the same setup
      - 470
      - 1,411
      - -123 ps
+
+With the chains grouped by clock gate (below), the same placement gives
+-153.9 ps and -22.0 ns, 66,260 cells and 57.8%; that is the database that
+``build/cpr_tile`` now holds.
 
 Cells by unit
 =============

@@ -112,14 +112,41 @@ Setup after the route is -1,753 ps, from the detours over the tiles.
 Clock tree and hold
 ===================
 
-The hold-buffer count needs the tree. With tile views from the clocked tile
-(``4_cts``, clock to output 309 ps at SS and 173 ps at FF) and the SRAM and
-tile clock pins hung on the nearest ungated leaf of the register tree, the
-tree step found 3,995 hold endpoints (worst -130 ps) and stopped after 6,694
-hold buffers with ``[ERROR RSZ-0060] Max buffer count reached``, 72 ps short.
-The worst endpoints are SI pins of the top's chains, between flops of
-different clock gates. The first attempt, with views from the placed tile
-and the SRAMs on the tree builder's macro tree, had 6,435 endpoints at up to
--723 ps and stopped at 6,224 buffers.
+The hold-buffer count needs the tree. Three attempts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile views, macro clocks, chains
+     - Hold endpoints before repair
+     - Hold buffers
+     - Result
+   * - From ``3_place`` (no clock insertion), SRAMs and tiles on the tree
+       builder's macro tree, serpentine chains
+     - 6,435, worst -723 ps
+     - 6,224
+     - ``[ERROR RSZ-0060] Max buffer count reached``, -698 ps left
+   * - From ``4_cts`` (clock to output 309 ps at SS, 173 ps at FF), SRAM and
+       tile clock pins on the nearest ungated leaf of the register tree
+     - 3,995, worst -130 ps
+     - 6,694
+     - ``RSZ-0060`` at the default 20% limit, -72 ps left, mostly on SI pins
+   * - As above, chains grouped by clock gate, buffers up to 40% of the cells
+     - 3,164, worst -122 ps
+     - 10,198
+     - hold met with the 10 ps margin, tree step 169 s
+
+The last attempt also read the corrected top SDC, in which the eighteen core
+scan ports have their budgets. Setup after its repair is -298 ps, at
+``u_tile3/scan_in[0]``: the chain input on the south edge near the west
+corner is about 400 um from tile 3's pins, which half the period does not
+cover. Of the 10,198 hold buffers inserted, 6,825 remain in the database after
+legalization. Traced from each chain of them to its load, they sit before
+600 SI pins, the 512 feeder registers (the symbol inputs, whose minimum delay
+counts from the mean clock arrival), 317 output registers, 370 read registers
+behind the SRAMs, 185 combiner registers, 275 SRAM write-data pins and about
+390 tile inputs. The SRAM write data alone stays within the plan's allowance
+of about five buffers a write bit; the rest comes from the skew between the
+top's gated branches and the leaves on which the tiles and SRAMs hang.
 
 Not checked here: detailed routing, the shift mode, and power.
