@@ -6,8 +6,8 @@ One row for each run that decided something. Times are setup slack at SS with
 the 5% derates and the uncertainty, from placement parasitics unless the stage
 says otherwise. Hold is given once there is a clock tree. Area is the cells
 besides taps, and for the top its own cells. Every run rests on the RTL at
-commit ee623f3 and on a fakeram view that is typical only, so top figures are
-estimates.
+commit ee623f3 unless its row names another, and on a fakeram view that is
+typical only, so top figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +129,12 @@ estimates.
      -
      -
      - top-trial.rst
+   * - Tile at fb6d8e0 (four added ranks, three test phases)
+     - detailed placement
+     - -26.3 ps
+     - -0.28 ns
+     -
+     -
+     -
+     - 7,485 um², 54.2%
+     - tile-place-l45.rst
