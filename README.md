@@ -12,8 +12,11 @@ output register and a 576-bit pass-through bus.
 ![Placed tile, 85.05 x 170.1 um](runs/tile-place-l45.png)
 
 The design is not signed off. The RTL, model, testbench and constraints are
-complete at full size, and both levels have been placed; clock trees, routing,
-GDS and the whole sign-off run are still open (see below).
+complete at full size, and both levels have been placed. The top's trial
+route overflows on the planned 69.66 um spine, so an 80 um spine is proposed.
+Clock trees, routing, GDS and the whole sign-off run are still open (see
+below). The top's placement and route records rest on the RTL at ee623f3,
+before the four ranks that the tile's timing called for.
 
 ## Targets and measured results
 
@@ -22,12 +25,15 @@ GDS and the whole sign-off run are still open (see below).
 | Throughput, sustained workload with resampler gaps | 32 symbols per enabled cycle | 32 | bench `test=workload` (3,440 words, 26 gaps), dd2b3a7 |
 | Latency, input port to output port | at most 64 enabled cycles | 45 on every word | bench, every run, dd2b3a7 |
 | Bit-exact against the model | every word | 11 of 11 runs pass at both levels | `signoff run --only lock,design,bench`, 8840a9e |
-| Mutants, all modules / control logic | 26 of 30 / 14 of 20 | 28 of 30 / 19 of 20 (top) | `signoff run --only mutants`, dfbe53c (see doc/test_plan.rst) |
+| Mutants, all modules / control logic | 26 of 30 / 14 of 20 | top: 28 of 30 / 19 of 20; tile: passes all modules, 4 of 6 in control (pending) | `signoff run --only mutants`, cdb09a8 (see doc/test_plan.rst) |
 | Tile setup at SS, placed (scan, clock gates, 5% OCV, 28 ps) | within about 5% of 941 ps | WNS -26.3 ps, TNS -277 ps | runs/tile-place-l45.rst, fb6d8e0 |
 | Tile size | 30,000 cells (estimate) | 60,951 cells after synthesis, NUM_TEST_PHASES = 3 | runs/tile-place-l45.rst, fb6d8e0 |
 | Tile utilization (cells over core) | 58% | 54.2% on 85.05 x 170.1 um | runs/tile-place-l45.rst |
-| Top size | 18,000 cells (estimate) | 22,581 cells after synthesis, 8 SRAMs | runs/ (top placement record) |
-| Top utilization ((cells + SRAMs) over die less tiles) | 52% | 39.6% on 386.64 x 412.02 um | runs/ (top placement record) |
+| Top setup at SS, placed with the tiles as blocks | within about 5% of 941 ps | WNS -58.0 ps, TNS -96 ps | runs/top-trial.rst, ee623f3 |
+| Top size | 18,000 cells (estimate) | 22,581 cells after synthesis, 8 SRAMs | runs/top-trial.rst, ee623f3 |
+| Top utilization ((cells + SRAMs) over die less tiles) | 52% | 39.3% on 386.64 x 412.02 um; about 36% on the proposed 80 um spine | runs/top-trial.rst, doc/plan.rst |
+| Spine cut, trial global route | nets within 75% of the adjusted tracks | 1,028 in the spine (62%) and 455 over the tiles; overflow 69,793 | runs/top-trial.rst, ee623f3 |
+| Top hold after its clock tree | met | met with 10,198 hold buffers, setup -298 ps | runs/top-trial.rst, ee623f3 |
 | Setup and hold at SS and FF, routed | non-negative | not run | open |
 | Clock skew through the hierarchy | 100 ps | not run | open |
 | Static IR drop | 0.5% tile, 2.5% top | not run | open |
