@@ -36,7 +36,8 @@ Review of the plan
        and the tile's reset register runs on the ungated clock.
      - ``test=core_reset`` (mid-traffic and with the stream stopped) and
        ``test=reset_length`` (passes), gate-level runs from random and
-       all-ones start states and the four-state check after reset (planned)
+       all-ones start states (planned), and the four-state check after reset
+       (passes, ``runs/xprop_check.rst``)
    * - DR-2
      - Registers that must see every edge were behind ``en``. A self-gated
        ``en`` never leaves 0, a gated feeder drops the first word after each
@@ -103,15 +104,19 @@ Review of the plan
      - serious
      - The spine's height comes from a cut count (about 70 um), and delay
        line 2 is written from the feeder, which removes 256 nets from the cut.
-     - trial floorplan and global route of the top, with its congestion map
-       in ``runs/`` (planned)
+     - trial global route of the top (``runs/top-trial.rst``): fails at
+       69.66 um, with 1,028 nets in the spine and 455 routed over the tiles
+       at the worst cut; an 80 um spine is proposed in the specification and
+       awaits its own trial route
    * - DR-8
      - The SRAM row with 12 um pin channels set a die of 324 x 322 um and
        left the top at 45%. Widening the tiles to the row dropped them to 50%.
      - serious
      - The tile rows set the width, the pin channels narrow to 9.5 um, and
        the die is about 306 x 331 um at about 50% in the top.
-     - utilization script at each level's placement (planned)
+     - utilization script at each level's placement: the tiles grew to
+       85.05 x 170.1 um (54.2%), and the top reads 39.3% of its own area
+       against 52% (``runs/top-trial.rst``), which stays open
    * - DR-9
      - A 12 um pin channel had to hold the read registers, the read
        multiplexer and about 2,640 hold buffers, which filled it to 86 to
@@ -120,21 +125,25 @@ Review of the plan
      - Hold buffers are placed once per write bit before the fork, only the
        multiplexer sits in the channel, the read registers sit at its mouth,
        and the SRAM clocks hang on the register tree.
-     - trial top placement, with its density map and hold-buffer count in
-       ``runs/`` (planned)
+     - trial top placement (``runs/top-trial.rst``): the pin channels are
+       20 to 30% full; hold needed 10,198 buffers after the tree, about 275 of
+       them on SRAM write data, which stays within the plan
    * - DR-10
      - The pass-through stages were placed at the north and south edges,
        whose margins of about 1.4 um hold no rows for 577 flops per stage.
      - serious
      - Both stages sit in the spine strips, about 130 um of M7 from each
        edge.
-     - floorplan check script, port budgets at sign-off (planned)
+     - floorplan check script on the placed top (passes, all 576 flops of
+       each stage in its strip, ``runs/top-trial.rst``); port budgets at
+       sign-off (planned)
    * - DR-11
      - "Pair" meant both a bank and the two SRAMs of one pin channel.
      - minor
      - A facing pair is the even and the odd SRAM of one delay line and one
        half.
-     - floorplan check of macro orientation and pairing (planned)
+     - floorplan check of macro orientation and pairing on the placed top
+       (passes, ``runs/top-trial.rst``)
    * - DR-12
      - A latency figure in clock cycles grows with idle cycles and could pass
        64.
