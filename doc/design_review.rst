@@ -78,7 +78,7 @@ Review of the plan
        alternate (3, 1022), and almost every tile boundary counted a slip. A
        read followed by a clearing write lost the slips in between.
      - serious
-     - A slip is a residual above one eighth of a quarter turn. The counter
+     - A slip is a residual above a quarter of a quarter turn (256 units). The counter
        saturates, and a read returns the count and clears it in one core
        cycle.
      - ``test=slips`` (zero phase and slow drift count nothing, forced
@@ -86,7 +86,8 @@ Review of the plan
        and the model checks
        ``test_unwrap_zero_phase_alternation_counts_nothing`` and
        ``test_slow_drift_counts_no_slip`` (pass). Saturation needs 2^32-1
-       slips and is left to review of the RTL.
+       slips, so it is proved instead by k-induction on the counter
+       (``runs/slip_counter_proof.rst``, passes).
    * - DR-6
      - The shift-and-add rotation at ``k = 1`` and ``m = -2`` turns by -45.0°
        but the search reported -57.3°, an error of 140 LSB that the
