@@ -180,8 +180,8 @@ carried seed ``U`` of the previous words. With ``r_left`` the low ten bits and
    slip = |d - 1024*j| > 256
 
 The jump ``j`` is ``round(d/1024)`` with ties toward zero. A slip is an
-ambiguous decision, in which the seed moved by more than one eighth of a
-quarter turn from its reference.
+ambiguous decision, in which the seed lies more than a quarter of a quarter
+turn (256 units) from its reference after the jump.
 
 An invalid tile takes the unwrapped seed of the last valid tile to its left in
 the word, or ``U`` if there is none, and it counts no slip. After a word with
