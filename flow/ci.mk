@@ -43,7 +43,8 @@ ci-early: ci-flow
 	$(MAKE) --no-print-directory -f flow/flow.mk BLOCK=cpr_top NUM_CORES=$(CI_JOBS) synth
 	signoff run signoff/cpr_top.toml --early build/cpr_top/results/asap7/cpr_top/base/1_synth.v --out $(CI_DIR)/early_top
 
-# Run the project's own checks that need no layout
+# Run the project's own checks on the placed tile and on the RTL
 ci-checks: ci-flow
+	$(MAKE) --no-print-directory tile-place NUM_CORES=$(CI_JOBS)
 	python3 scripts/check_floorplan.py cpr_tile
 	$(MAKE) --no-print-directory check-xprop check-slip-proof
