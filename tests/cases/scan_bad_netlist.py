@@ -1,0 +1,72 @@
+#!/usr/bin/env python3
+# Broken scan chains for check-scan-shift-bad
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent.parent
+sys.path.insert(0, str(ROOT / "scripts"))
+import check_scan_shift as scan  # noqa: E402
+
+
+def say(message):
+    print(f"scan-bad-netlist: {message}", flush=True)
+
+
+def scan_input(text, flop):
+    # Find the SI connection inside the flop's own instance statement
+    match = re.search(rf"(?<=\s){re.escape(flop)}\s*\(", text)
+    if match is None:
+        sys.exit(f"scan-bad-netlist: no instance {flop} in the netlist")
+    end = text.index(";", match.end())
+    pin = re.compile(r"\.SI\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)").search(text, match.end(), end)
+    if pin is None:
+        sys.exit(f"scan-bad-netlist: {flop} has no SI connection")
+    return pin
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Copy a cpr_tile netlist with one scan link cut or two swapped")
+    parser.add_argument("mode", choices=("cut", "swap"))
+    parser.add_argument("netlist")
+    parser.add_argument("output")
+    args = parser.parse_args()
+
+    # Trace both chains of the good netlist
+    text = Path(args.netlist).read_text()
+    module = scan.Parser(scan.tokenize(text)).modules()[scan.TILE]
+    used = {instance.cell for instance in module.instances}
+    groups, _ = scan.read_liberty(scan.liberty_files(), used)
+    cells = {name: scan.classify(name, group) for name, group in groups.items()}
+    for name in used - set(cells):
+        cells[name] = scan.Cell(name, "physical")
+    design = scan.Design(module, cells, {})
+    chains = [scan.trace(design, f"scan_in[{part}]", "clk", {}, "clk") for part in range(2)]
+    for chain in chains:
+        if chain.error or chain.length < 4:
+            sys.exit(f"scan-bad-netlist: the good netlist's chain {chain.scan_in} is unusable: {chain.error}")
+        say(f"{chain.scan_in}: {chain.length} flops in the good netlist")
+
+    # Cut the link into the middle flop of chain 1, or swap it with chain 0's
+    second = chains[1].flops[chains[1].length // 2]
+    if args.mode == "cut":
+        pin = scan_input(text, second)
+        text = text[:pin.start(1)] + "1'b0" + text[pin.end(1):]
+        say(f"tied SI of {second} (flop {chains[1].length // 2 + 1} of scan_in[1]) to 0")
+    else:
+        first = chains[0].flops[chains[0].length // 2]
+        pins = sorted([(scan_input(text, first), first), (scan_input(text, second), second)],
+                      key=lambda item: item[0].start())
+        (early, _), (late, _) = pins
+        text = (text[:early.start(1)] + late.group(1) + text[early.end(1):late.start(1)]
+                + early.group(1) + text[late.end(1):])
+        say(f"swapped the SI nets of {first} (scan_in[0]) and {second} (scan_in[1])")
+    Path(args.output).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.output).write_text(text)
+    say(f"wrote {args.output}")
+
+
+if __name__ == "__main__":
+    main()
