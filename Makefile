@@ -4,16 +4,19 @@ NUM_CORES ?= 4
 RTL_DIR ?= rtl
 FLOW = $(MAKE) --no-print-directory -f flow/flow.mk NUM_CORES=$(NUM_CORES) RTL_DIR=$(RTL_DIR)
 
-.PHONY: tile-synth tile-floorplan tile-gpl tile-checks tile-place tile-report tile-views tile-picture tile-cts
-.PHONY: top-synth top-floorplan top-gpl top-checks top-place top-report top-picture top-cts top-grt top-trial
-.PHONY: flow-ci check-floorplan utilization
+.PHONY: tile-synth tile-floorplan tile-gpl tile-checks tile-place tile-report tile-views tile-picture tile-cts tile-grt tile-route tile-final tile-handoff
+.PHONY: top-synth top-floorplan top-gpl top-checks top-place top-report top-picture top-cts top-grt top-trial top-route top-final top-views top-handoff
+.PHONY: flow-ci check-floorplan utilization utilization-bad
 
 # Tile flow
-tile-synth tile-floorplan tile-gpl tile-checks tile-place tile-report tile-views tile-picture tile-cts:
+tile-synth tile-floorplan tile-gpl tile-checks tile-place tile-report tile-views tile-picture tile-cts tile-grt tile-route tile-final tile-handoff:
 	$(FLOW) BLOCK=cpr_tile $(@:tile-%=%)
 
-# Top flow, on the tile's views
-top-synth top-floorplan top-gpl top-checks top-place top-report top-picture top-cts top-grt top-trial: tile-views
+# Top flow, on the tile's views; its GDS takes in the tile's
+top-synth top-floorplan top-gpl top-checks top-place top-report top-picture top-cts top-grt top-trial top-route: tile-views
+	$(FLOW) BLOCK=cpr_top $(@:top-%=%)
+
+top-final top-views top-handoff: tile-views tile-final
 	$(FLOW) BLOCK=cpr_top $(@:top-%=%)
 
 # Flow in CI, tile through global placement and its checks
@@ -28,6 +31,15 @@ utilization:
 	python3 scripts/utilization.py cpr_tile
 	python3 scripts/utilization.py cpr_top
 
+# Show the utilization check failing on a tile with half its cells removed
+utilization-bad:
+	@mkdir -p build/checks
+	python3 tests/cases/utilization_bad.py build/cpr_tile/results/asap7/cpr_tile/base/3_place.odb build/checks/utilization_bad.odb
+	@if python3 scripts/utilization.py cpr_tile --odb build/checks/utilization_bad.odb; then \
+		echo "utilization-bad: the check passed a bad input"; exit 1; \
+	else echo "utilization-bad: the check failed on the bad input, as it must"; fi
+
 # Verification and sign-off
 include flow/checks.mk
 include flow/ci.mk
+include flow/signoff.mk

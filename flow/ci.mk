@@ -39,7 +39,8 @@ ci-flow:
 # Hold each level's constraints to the limits before routing
 ci-early: ci-flow
 	signoff run signoff/cpr_tile.toml --early build/cpr_tile/results/asap7/cpr_tile/base/3_3_place_gp.odb --out $(CI_DIR)/early_tile
-	$(MAKE) --no-print-directory tile-views NUM_CORES=$(CI_JOBS)
+	$(MAKE) --no-print-directory tile-place NUM_CORES=$(CI_JOBS)
+	$(MAKE) --no-print-directory tile-views VIEW_SOURCE=3_place NUM_CORES=$(CI_JOBS)
 	$(MAKE) --no-print-directory -f flow/flow.mk BLOCK=cpr_top NUM_CORES=$(CI_JOBS) synth
 	signoff run signoff/cpr_top.toml --early build/cpr_top/results/asap7/cpr_top/base/1_synth.v --out $(CI_DIR)/early_top
 

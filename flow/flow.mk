@@ -24,7 +24,7 @@ orfs_value = $(shell $(ORFS) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
 stamp = python3 flow/stamp.py $(STAMPS)/$(1) --config $(CONFIG) --sections $(2) --files $(3)
 timed = start=$$(date +%s) && $(1) && echo "$(BLOCK) $(2): $$(( $$(date +%s) - start )) s"
 
-.PHONY: synth floorplan gpl checks place cts grt trial views report picture FORCE
+.PHONY: synth floorplan gpl checks place cts grt route final trial views handoff report picture FORCE
 .DELETE_ON_ERROR:
 
 FORCE:
@@ -85,6 +85,24 @@ $(STAMPS)/grt: FORCE
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt
 	@$(call timed,$(ORFS) do-5_1_grt,global route)
 
+# Detailed route and fill cells
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	@$(call timed,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,detailed route)
+
+# Metal fill, final report with extraction, netlist and GDS
+final: $(RESULTS)/6_final.gds
+
+$(STAMPS)/final: FORCE
+	@$(call stamp,final,Routing,$(wildcard flow/$(BLOCK)/final.tcl) $(call orfs_value,ADDITIONAL_GDS))
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final
+	@$(call timed,$(ORFS) do-finish,final report)
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	@$(call timed,$(ORFS) do-gds,GDS)
+
 # Trial global route of the placed or clocked block, for congestion and cuts
 TRIAL_SOURCE ?= 3_place
 
@@ -96,12 +114,12 @@ $(RESULTS)/trial_grt.odb: $(RESULTS)/$(TRIAL_SOURCE).odb
 	@if [ $(BLOCK) = cpr_top ]; then python3 flow/spine_report.py $(abspath $@) | tee $(REPORTS)/spine.txt; fi
 
 # Timing views, one session a corner
-VIEW_SOURCE ?= 4_cts
+VIEW_SOURCE ?= 6_final
 
 views: $(VIEWS)/$(BLOCK).lef
 
 $(STAMPS)/views: FORCE
-	@$(call stamp,views,Design,flow/lib/write_views.tcl $(call orfs_value,SDC_FILE))
+	@$(call stamp,views,Design,flow/lib/write_views.tcl $(call orfs_value,SDC_FILE) $(RESULTS)/$(VIEW_SOURCE).odb)
 
 $(VIEWS)/$(BLOCK).lef: $(RESULTS)/$(VIEW_SOURCE).odb $(STAMPS)/views
 	@mkdir -p $(VIEWS)
@@ -109,6 +127,25 @@ $(VIEWS)/$(BLOCK).lef: $(RESULTS)/$(VIEW_SOURCE).odb $(STAMPS)/views
 		$(call timed,$(ORFS) run RUN_SCRIPT=$(abspath flow/lib/write_views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
 			VIEW_CORNER=$$corner VIEW_SOURCE=$(VIEW_SOURCE) VIEWS_DIR=$(abspath $(VIEWS)),$$corner view) || exit 1; \
 	done
+	@echo $(VIEW_SOURCE) > $(VIEWS)/source.txt
+
+# Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
+HANDOFF := $(WORK)/handoff
+
+handoff: $(HANDOFF)/$(BLOCK).gds
+
+$(HANDOFF)/$(BLOCK).gds: $(RESULTS)/6_final.gds $(VIEWS)/$(BLOCK).lef
+	@test "$$(cat $(VIEWS)/source.txt)" = 6_final || { echo "handoff: views are not from 6_final"; exit 1; }
+	@mkdir -p $(HANDOFF)
+	@cp $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK)_slow.lib $(VIEWS)/$(BLOCK)_fast.lib $(VIEWS)/$(BLOCK)_typical.lib $(HANDOFF)/
+	@cp $(RESULTS)/6_final.v $(HANDOFF)/$(BLOCK).v
+	@cp $(RESULTS)/6_final.spef $(HANDOFF)/$(BLOCK).spef
+	@for mode in func shift; do \
+		$(ORFS) run RUN_SCRIPT=$(abspath flow/lib/write_mode_sdc.tcl) RUN_LOG_NAME_STEM=handoff_$$mode \
+			SDC_MODE=$$mode HANDOFF_DIR=$(abspath $(HANDOFF)) > /dev/null || exit 1; \
+	done
+	@cp $(RESULTS)/6_final.gds $@
+	@ls -l $(HANDOFF)
 
 # Placement report
 report: $(REPORTS)/place_summary.txt

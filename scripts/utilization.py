@@ -78,10 +78,13 @@ def measure(block):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("block", choices=sorted(TARGETS))
-    parser.add_argument("--odb", help="placed database (default: the block's 3_place.odb)")
+    parser.add_argument("--odb", help="database (default: the block's 6_final.odb)")
+    parser.add_argument("--stage", default="6_final", help="stage of the default database")
+    parser.add_argument("--tolerance", type=float, default=3.0,
+                        help="largest distance from the target, in points")
     args = parser.parse_args()
 
-    path = args.odb or default_odb(args.block)
+    path = args.odb or default_odb(args.block, args.stage)
     print(f"utilization: reading {path}")
     figures = measure(load(path))
     if figures["block"] != args.block:
@@ -93,6 +96,11 @@ def main():
     print(f"utilization: die {figures['die_area_um2']:.1f} um2, core {figures['core_area_um2']:.1f} um2")
     print(f"utilization {args.block}: {figures['used_um2']:.1f} / {figures['free_um2']:.1f} um2 = "
           f"{figures['utilization_pct']:.1f}% ({figures['rule']}; plan {figures['target_pct']:.0f}%)")
+    distance = figures["utilization_pct"] - figures["target_pct"]
+    if abs(distance) > args.tolerance:
+        print(f"UTILIZATION FAIL {args.block}: {distance:+.1f} points from the plan, more than {args.tolerance}")
+        sys.exit(1)
+    print(f"UTILIZATION PASS {args.block}: {distance:+.1f} points from the plan")
 
 
 if __name__ == "__main__":

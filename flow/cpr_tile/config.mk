@@ -39,6 +39,7 @@ export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/lib/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/post_place.tcl
 
 # CTS
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cpr_tile/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/lib/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

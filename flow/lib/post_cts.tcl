@@ -4,6 +4,10 @@
 # the registers' mean clock arrival; the flow has dropped SDC_FILE by now.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+
+# Free the scan controls again, so that hold repair also covers the shift
+# paths into the scan inputs, which the functional SDC holds off.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 
 # Repair setup and hold, then legalize

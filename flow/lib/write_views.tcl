@@ -20,11 +20,18 @@ read_sdc $::env(SDC_FILE)
 rename ::sta::set_drive_cell_cmd {}
 rename ::sta::set_drive_cell_cmd_saved ::sta::set_drive_cell_cmd
 
-# Write the views
-estimate_parasitics -placement
+# Use the extracted parasitics of a routed block, else estimates
+set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 if {[string index $::env(VIEW_SOURCE) 0] >= 4} {
   set_propagated_clock [all_clocks]
 }
+
+# Write the views
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEWS_DIR)/${design}_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$design.lef
 utl::info FLW 932 "Views: wrote ${design}_$corner.lib and $design.lef"
