@@ -26,7 +26,8 @@ with a phase of 3.37 ns, so the two clocks never share an edge. Each run
 reports its progress as it goes, ends with ``BENCH PASS`` or ``BENCH FAIL``,
 and stops with ``BENCH FAIL`` when its watchdog (a cycle budget for each run)
 expires. All eleven runs together take about 1.2 s of simulation on the RTL,
-and the bench check of sign-off takes about 35 s with the Verilator build.
+and the bench check of sign-off took 69 s with the Verilator build at
+commit d329b3f.
 
 After a change to the model or to the stimulus, you regenerate the vectors and
 commit them with the generator:
@@ -320,18 +321,65 @@ slivers at ``k = 7``).
      - 58
      - 74
 
+Coverage
+========
+
+Sign-off's coverage check counts the lines and branches that all eleven runs
+reach together. The tile is counted where it stands, in its eight instances
+under the top's testbench. Both levels were run at commit d329b3f, whose RTL,
+testbench and vectors are those of a1c2a80:
+
+.. code-block:: sh
+
+   signoff run signoff/cpr_top.toml --only bench,coverage,mutants -j 4 --out build/h_cov/top_final
+   signoff run signoff/cpr_tile.toml --only bench,coverage,mutants -j 4 --out build/h_cov/tile_final
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Not reached
+   * - ``cpr_top``
+     - 100% (344 of 344)
+     - 99.3% (136 of 137)
+     - the saturated slip total in ``cpr_register_core``
+   * - ``cpr_tile``
+     - 100% (171 of 171)
+     - 100% (71 of 71)
+     -
+
+The one branch left needs 2^32 - 16 slips. An input can reach it, so it is not
+excluded. The saturating add is proved by ``make check-slip-proof`` instead
+(see Not covered). No ``[[coverage.exclude]]`` entry is used at either level.
+
 Mutants
 =======
 
-Sign-off's mutant check (``signoff run signoff/cpr_top.toml --only mutants
--j 4``, about 17 minutes) catches 28 of the 30 mutants drawn over all modules
-and 19 of the 20 drawn in control logic, where one more is proved
-equivalent. The mutants of the search that survived earlier draws (the
-saturation of the quarter-LSB error, and the +64 decision threshold moved to
-+72) are caught by the search corners in the ``settings`` run, and the second
-pass-through stage accepting in the first cycle of a core reset is caught by
-the exact soft-bit check in every run with a core reset. The three survivors
-have no effect at the ports:
+The same runs give the mutant figures. The top's check took 18 minutes at
+``-j 4`` and the tile's 3 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+   * - ``cpr_top``
+     - 28 of 30
+     - 19 of 20, one more proved equivalent
+   * - ``cpr_tile``
+     - 29 of 30
+     - 4 of 6, the only control mutants in the draw that are not equivalent
+       (fails, listed as pending)
+
+The mutants of the search that survived earlier draws (the saturation of the
+quarter-LSB error, and the +64 decision threshold moved to +72) are caught by
+the search corners in the ``settings`` run, and the second pass-through stage
+accepting in the first cycle of a core reset is caught by the exact soft-bit
+check in every run with a core reset. The three survivors of the top have no
+effect at the ports:
 
 * ``cpr_register_core.sv``: a bit of the saturated value of the slip count
   inverted. It shows only once the count has reached 2^32 - 16, which no run
@@ -352,6 +400,40 @@ An earlier draw also left a bit of one distance stuck at 0 in the
 comparisons of the phase select. Such a fault can only let a test phase win
 against higher ones, and the encoder gives the highest winner, which is the
 true one, so it has no effect either.
+
+The three survivors of the tile change only the tile's own ports, which the
+testbench cannot observe, because sign-off's design check refuses a testbench
+that reaches inside the design (``bench/inside``). The top's valid tags and
+the unwrap hide them at the top's ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Survivor
+     - Effect at the tile's ports
+   * - ``cpr_tile.sv``: ``tile_reset_n`` stuck at 1 (control)
+     - During a core reset the ring counts in ``part_data`` and the valid
+       bit of ``seedraw_data`` come from whatever the tile held or sampled,
+       where the RTL shows 0, and the ring counts keep such values until the
+       first words reach rank 5. After the power-up reset of the ``windows``
+       run both counts of tile 0 read 2 where the RTL gives 0.
+   * - ``cpr_seed_angle.sv``: the reset of the valid line held off (control)
+     - ``seedraw_data[9:0]`` is not 0 in the first cycles of a core reset,
+       while the valid bit is 0.
+   * - ``cpr_seed_angle.sv``: bit 3 of the raw seed of an invalid window
+       set (all modules)
+     - ``seedraw_data`` reads 0x008 instead of 0 for every invalid window,
+       also for accepted words (word 15 of the first ``windows`` stream in
+       tile 0, an empty window).
+
+The specification fixes neither the tile's ports in a rank that holds no
+word nor what the tile's reset clears, so the first two survivors would stay
+even with a testbench that sees the tile's ports. The third breaks the rule
+that a window without a seed gives a raw seed of 0 with a valid bit of 0, and
+only a check at the tile's ports can catch it. These effects were found by
+running the ``core_reset`` and ``windows`` runs on a copy of the RTL and on
+each mutant made by hand in it, comparing the tile's ports cycle by cycle.
 
 Vector files
 ============
@@ -404,5 +486,9 @@ Not covered
   shift simulation, not by this testbench.
 * Gate-level runs from random and all-ones start states are made by
   sign-off's gate simulation with the same runs.
+* The tile's own ports (``part_data``, ``seedraw_data`` and ``out_data`` of
+  each tile) are not checked, because the testbench may not reach inside
+  the design. Only their effect at the top's ports is judged (see
+  Mutants).
 * Only the clock ratio of 0.941 ns to 10 ns is simulated. The reset offsets
   cover every cycle of both handshakes at that ratio.
