@@ -1,0 +1,269 @@
+# Flat timing of cpr_top with its tiles
+
+sta::set_thread_count $::env(FLAT_THREADS)
+set corner $::env(FLAT_CORNER)
+set out $::env(FLAT_OUT)
+set started [clock seconds]
+
+proc progress {text} {
+  puts "flat-timing: [expr {[clock seconds] - $::started}] s, $text"
+  flush stdout
+}
+
+proc plain_name {object} {
+  return [string map {\\ ""} [get_full_name $object]]
+}
+
+proc names {objects} {
+  set found {}
+  foreach object $objects {
+    lappend found [plain_name $object]
+  }
+  return $found
+}
+
+proc in_tile {object} {
+  return [regexp {^u_tile\d+/} [plain_name $object]]
+}
+
+# Read one corner of the kit and the SRAM
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+read_liberty $::env(FLAT_SRAM_LIB)
+progress "read the $corner Liberty"
+
+# Link both levels
+read_verilog $::env(FLAT_TILE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design cpr_top
+progress "linked cpr_top"
+
+# Count instances left without a cell
+# Taps, fill and decaps have no Liberty view and no timing, so they are counted apart.
+set unlinked 0
+set physical 0
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_hierarchical] || [get_property $cell liberty_cell] ne "NULL"} {
+    continue
+  }
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [get_property $cell ref_name]]} {
+    incr physical
+  } else {
+    incr unlinked
+    if {$unlinked <= 20} {
+      puts "FLAT unlinked_instance [plain_name $cell] [get_property $cell ref_name]"
+    }
+  }
+}
+puts "FLAT link unlinked $unlinked physical_only $physical"
+
+# Parasitics of the top and of each tile copy
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+  read_spef $::env(FLAT_TOP_SPEF)
+  puts "FLAT spef top $::env(FLAT_TOP_SPEF)"
+}
+set tiles [lsort -dictionary [names [get_cells -filter "ref_name == cpr_tile" *]]]
+puts "FLAT tiles [llength $tiles]"
+if {$::env(FLAT_TILE_SPEF) ne ""} {
+  foreach tile $tiles {
+    read_spef -path $tile $::env(FLAT_TILE_SPEF)
+    puts "FLAT spef $tile $::env(FLAT_TILE_SPEF)"
+  }
+}
+report_parasitic_annotation -report_unannotated > $out/annotation.rpt
+progress "read the parasitics"
+
+# Constraints of the top in functional mode, clocks propagated
+# The SDC places its port delays at the mean clock arrival only once the tree counts as built.
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# Sign-off derates and uncertainty, set again so that the session matches sign-off even if the SDC drifts
+set derate $::env(FLAT_DERATE)
+set macro_derate $::env(FLAT_MACRO_DERATE)
+set_timing_derate -early -cell_delay [expr {1.0 - $derate}]
+set_timing_derate -early -net_delay [expr {1.0 - $derate}]
+set_timing_derate -late -cell_delay [expr {1.0 + $derate}]
+set_timing_derate -late -net_delay [expr {1.0 + $derate}]
+# Derate the SRAM twice as much, because its Liberty is typical only.
+set_timing_derate -early -cell_delay [expr {1.0 - $macro_derate}] [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late -cell_delay [expr {1.0 + $macro_derate}] [get_lib_cells */fakeram7_64x256]
+set_clock_uncertainty -setup $::env(FLAT_SETUP_UNCERTAINTY) [get_clocks clk]
+set_clock_uncertainty -hold $::env(FLAT_HOLD_UNCERTAINTY) [get_clocks clk]
+puts "FLAT constraints $::env(FLAT_SDC) derate $derate macro_derate $macro_derate setup_uncertainty $::env(FLAT_SETUP_UNCERTAINTY) hold_uncertainty $::env(FLAT_HOLD_UNCERTAINTY)"
+progress "read the constraints"
+
+# Clock arrival at every register of the core domain
+if {$::env(FLAT_TASK) eq "skew"} {
+  set arrivals [open $out/clock_arrivals.txt w]
+  puts $arrivals "# pin late_ps early_ps"
+  set count 0
+  foreach pin [all_registers -clock clk -clock_pins] {
+    puts $arrivals "[plain_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]"
+    incr count
+  }
+  close $arrivals
+  puts "FLAT arrivals $count $out/clock_arrivals.txt"
+  report_clock_skew -setup -digits 1 > $out/clock_skew_setup.rpt
+  report_clock_skew -hold -digits 1 > $out/clock_skew_hold.rpt
+  progress "wrote the clock arrivals"
+  exit
+}
+
+# Every endpoint of the flat design is constrained
+# check_setup also lists endpoints that only a set_max_delay from an unclocked port bounds (the reset
+# synchronizers), so each listed endpoint is timed again and counted apart when a bound path reaches it.
+check_setup -verbose -no_clock -loops -generated_clocks > $out/check_setup.rpt
+check_setup -verbose -unconstrained_endpoints > $out/unconstrained.rpt
+set listed [open $out/unconstrained.rpt]
+set unconstrained 0
+set bounded 0
+foreach line [split [read $listed] "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  set pattern [string map {\\\[ \\\[ \\\] \\\] \[ \\\[ \] \\\]} $name]
+  set pin [concat [get_pins -quiet $pattern] [get_ports -quiet $pattern]]
+  set ends {}
+  if {[llength $pin] == 1} {
+    set ends [find_timing_paths -to $pin -path_delay max]
+  }
+  if {[llength $ends] && ![[lindex $ends 0] is_unconstrained] && [[lindex $ends 0] is_path_delay]} {
+    incr bounded
+    puts "FLAT bounded_endpoint $name [format %.1f [sta::time_sta_ui [[lindex $ends 0] slack]]]"
+  } else {
+    incr unconstrained
+    if {$unconstrained <= 50} {
+      puts "FLAT unconstrained_endpoint $name"
+    }
+  }
+}
+close $listed
+puts "FLAT constrained unconstrained $unconstrained bounded_by_max_delay $bounded"
+progress "checked the constraints"
+
+# Worst slack, endpoints and the pins or tile bits that no path reached, for one group and check
+# A startpoint inside a tile or at a port counts as foreign where the group must start at the top's registers.
+proc measure {group check arguments expected {bits {}} {top_start 0}} {
+  set delay [expr {$check eq "setup" ? "max" : "min"}]
+  set ends [find_timing_paths {*}$arguments -path_delay $delay -unconstrained \
+    -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+  set worst ""
+  set unconstrained 0
+  set foreign 0
+  set starts {}
+  set reached {}
+  set endpoints [open $::out/${group}_$check.end w]
+  foreach end $ends {
+    set pin [$end pin]
+    dict set reached [plain_name $pin] 1
+    if {[$end is_unconstrained]} {
+      incr unconstrained
+      puts $endpoints "[plain_name $pin] unconstrained"
+      continue
+    }
+    set slack_ps [format %.1f [sta::time_sta_ui [$end slack]]]
+    set path_pins [[$end path] pins]
+    set start [launch_pin $path_pins]
+    dict set starts [plain_name $start] 1
+    if {$top_start && ([in_tile $start] || ![get_property $start is_register_clock])} {
+      incr foreign
+    }
+    puts $endpoints "[plain_name $pin] $slack_ps [plain_name $start]"
+    if {$worst eq "" || $slack_ps < $worst} {
+      set worst $slack_ps
+    }
+    foreach path_pin $path_pins {
+      set net [$path_pin net]
+      if {$net ne "NULL"} {
+        dict set reached [string map {\\ ""} [get_full_name $net]] 1
+      }
+    }
+  }
+  close $endpoints
+  set missing {}
+  foreach name [concat $expected $bits] {
+    if {![dict exists $reached $name]} {
+      lappend missing $name
+    }
+  }
+  if {$worst eq ""} {
+    set worst none
+  }
+  puts "FLAT group $group check $check endpoints [llength $ends] startpoints [dict size $starts] foreign $foreign unconstrained $unconstrained worst $worst expected [llength [concat $expected $bits]] missing [llength $missing]"
+  foreach name [lrange $missing 0 49] {
+    puts "FLAT missing $group $check $name"
+  }
+  report_checks {*}$arguments -path_delay $delay -group_path_count 3 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $::out/paths.rpt
+  progress "timed $group $check"
+}
+
+# The launching register's clock pin, or the port where the path starts
+# The pins run from the endpoint back through the launching clock's tree.
+proc launch_pin {path_pins} {
+  for {set index [expr {[llength $path_pins] - 1}]} {$index >= 0} {incr index -1} {
+    set pin [lindex $path_pins $index]
+    if {[get_property $pin is_register_clock]} {
+      return $pin
+    }
+  }
+  return [lindex $path_pins end]
+}
+
+proc top_registers {pattern} {
+  set found {}
+  foreach cell [all_registers -cells] {
+    if {![in_tile $cell] && [regexp $pattern [plain_name $cell]]} {
+      lappend found $cell
+    }
+  }
+  return $found
+}
+
+# Enable, from the en and core reset registers to every tile clock gate and every SRAM chip enable
+set enable_start [top_registers $::env(FLAT_ENABLE_REGISTERS)]
+set tile_gates {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  if {[in_tile $cell]} {
+    lappend tile_gates $cell
+  }
+}
+set enable_end [concat [get_pins -of_objects $tile_gates -filter "name == ENA"] \
+  [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == ce_in"]]
+puts "FLAT startpoints enable [llength $enable_start] [names $enable_start]"
+
+# Window totals and seeds, from the spine registers into the tiles
+set total_pins [get_pins -filter "direction == input" u_tile*/total_data*]
+set seed_pins [get_pins -filter "direction == input" u_tile*/seed_data*]
+
+# Quarter-turn reference loop, the unwrap's carried state back to itself
+set loop_registers [top_registers $::env(FLAT_LOOP_REGISTERS)]
+set loop_end [get_pins -of_objects $loop_registers -filter "direction == input && name == D"]
+puts "FLAT startpoints loop [llength $loop_registers] [names $loop_registers]"
+
+# Every tile pin but the clock, each way
+set into_tiles [get_pins -filter "direction == input && name != clk" u_tile*/*]
+set out_of_tiles [get_pins -filter "direction == output" u_tile*/*]
+
+set checks [expr {$corner eq "slow" ? {setup hold} : {hold}}]
+file delete $out/paths.rpt
+foreach check $checks {
+  if {[llength $enable_start] && [llength $enable_end]} {
+    measure enable $check [list -from $enable_start -to $enable_end] [names $enable_end]
+  } else {
+    puts "FLAT group enable check $check endpoints 0 startpoints 0 foreign 0 unconstrained 0 worst none expected [llength $enable_end] missing [llength $enable_end]"
+  }
+  measure total $check [list -through $total_pins] {} [names $total_pins] 1
+  measure seed $check [list -through $seed_pins] {} [names $seed_pins] 1
+  if {[llength $loop_registers]} {
+    measure loop $check [list -from $loop_registers -to $loop_end] [names $loop_end]
+  } else {
+    puts "FLAT group loop check $check endpoints 0 startpoints 0 foreign 0 unconstrained 0 worst none expected 0 missing 0"
+  }
+  measure into_tiles $check [list -through $into_tiles] {}
+  measure out_of_tiles $check [list -through $out_of_tiles] {}
+}
+progress "done"
