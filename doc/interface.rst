@@ -185,8 +185,9 @@ Soft-bit pass-through
 
 A soft-bit word presented with ``soft_in_valid`` high leaves on
 ``soft_out_data`` with ``soft_out_valid`` high two cycles later, unchanged. The
-two register stages load on their own valid in every cycle and never depend on
-``en``, so the pass-through runs while the symbol stream is stopped.
+first register stage loads in every cycle and the second only when the first
+holds a valid word. Neither depends on ``en``, so the pass-through runs while
+the symbol stream is stopped.
 ``soft_out_data`` holds the last word between valid cycles.
 
 APB port

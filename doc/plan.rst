@@ -492,6 +492,16 @@ seed and the slip counter) and the output valid, so that nothing left from
 reset or from an empty pipeline reaches a checked output. Datapath registers
 without carried state have no reset.
 
+Inside a tile, ``rst_n`` is registered once on the free clock. While that
+register is low and the tile's clock gates are open, it clears the ring count
+of each pair partial and of the captured window total, and the valid bits of
+the seed angle's pipeline. From the second enabled edge after ``rst_n`` falls
+until the first word after the reset reaches them, the tile's ports therefore
+show both ring counts of ``part_data`` at 0 and ``seedraw_data`` at 0 (its
+valid bit low). The sums beside a zero count are free. ``seedraw_data`` is 0
+whenever its valid bit is low, whether from reset or from a window without a
+seed.
+
 Ranks and latency
 -----------------
 

@@ -11,7 +11,6 @@ module cpr_pass_through (
 );
 
   logic         north_accept;
-  logic         north_clk;
   logic         north_valid;
   logic [575:0] north_data;
   logic         south_accept;
@@ -21,14 +20,11 @@ module cpr_pass_through (
   assign north_accept = soft_in_valid && !core_reset;
   assign south_accept = north_valid && !core_reset;
 
-  // Gate each stage with its own valid
-  cpr_clock_gate u_north_gate (
-    .clk         (clk),
-    .enable      (north_accept),
-    .test_enable (scan_mode),
-    .gated_clk   (north_clk)
-  );
-
+  // Gate the south stage with the registered valid
+  // The north stage loads on every edge, because a clock gate enabled
+  // straight from soft_in_valid would need the port's data 130 um away
+  // before the early clock of the gate. The south stage still loads only
+  // valid words, so soft_out_data holds the last word.
   cpr_clock_gate u_south_gate (
     .clk         (clk),
     .enable      (south_accept),
@@ -37,7 +33,7 @@ module cpr_pass_through (
   );
 
   // Load the stage in the north strip
-  always_ff @(posedge north_clk) begin
+  always_ff @(posedge clk) begin
     north_data <= soft_in_data;
   end
 
