@@ -7,6 +7,7 @@ import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import threading
@@ -950,25 +951,32 @@ def join_block_pins(netlist, module, blocks, work):
     return joined
 
 
-def run_logged(command, log, timeout, cwd=None):
+def run_logged(command, log, timeout, cwd=None, echo=False):
     with open(log, "w") as log_file:
-        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, cwd=cwd)
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, cwd=cwd,
+                                   start_new_session=True)
         expired = threading.Event()
 
+        # Stop the tool with every process that it started
         def stop():
             expired.set()
-            process.kill()
+            os.killpg(process.pid, signal.SIGKILL)
 
         watchdog = threading.Timer(timeout, stop)
         watchdog.start()
         output = []
-        for line in process.stdout:
-            log_file.write(line)
-            output.append(line.rstrip("\n"))
-            if cwd is not None:
-                print(f"  {line}", end="", flush=True)
-        process.wait()
-        watchdog.cancel()
+        try:
+            for line in process.stdout:
+                log_file.write(line)
+                output.append(line.rstrip("\n"))
+                if echo:
+                    print(f"  {line}", end="", flush=True)
+            process.wait()
+        except BaseException:
+            os.killpg(process.pid, signal.SIGKILL)
+            raise
+        finally:
+            watchdog.cancel()
     return process.returncode, expired.is_set(), output
 
 
@@ -1122,14 +1130,18 @@ def main():
     # Compile with Verilator
     sources = [work / "scan_shift_tb.sv", models]
     if tile_netlist:
-        sources += [ROOT / SRAM_MODEL, tile_netlist]
+        # Keep the tile a module of its own, so that it is compiled once and not
+        # eight times over inside the top.
+        (work / "scan_shift.vlt").write_text(f'`verilator_config\nno_inline -module "{TILE}"\n')
+        sources += [work / "scan_shift.vlt", ROOT / SRAM_MODEL, tile_netlist]
     sources.append(join_block_pins(netlist, top, blocks, work) if blocks else netlist)
     build = work / "obj"
     if build.exists():
         shutil.rmtree(build)
     command = ["verilator", "--binary", "--timing", "--top-module", "scan_shift_tb", "--timescale", "1ps/1ps",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-assign", "unique", "--x-initial", "unique",
-               "-j", str(args.threads), "--build-jobs", str(args.threads), "-CFLAGS", "-O1",
+               "-j", str(args.threads), "--build-jobs", str(args.threads),
+               "-MAKEFLAGS", "OPT_FAST=-O0", "-MAKEFLAGS", "OPT_SLOW=-O0", "-MAKEFLAGS", "OPT_GLOBAL=-O0",
                "-Mdir", str(build), "-o", "scan_shift_sim"] + [str(path) for path in sources]
     say(f"compiling {len(sources)} sources with verilator, {args.threads} threads")
     step = time.monotonic()
@@ -1147,7 +1159,7 @@ def main():
     step = time.monotonic()
     status, expired, output = run_logged([str(binary.resolve()), "+verilator+rand+reset+2",
                                           f"+verilator+seed+{args.seed}"], work / "simulate.log",
-                                         args.timeout, cwd=work)
+                                         args.timeout, cwd=work, echo=True)
     say(f"simulated in {time.monotonic() - step:.0f} s")
     if expired or status != 0 or "SHIFT DONE" not in output:
         finish(False, "simulation timed out" if expired else f"simulation failed (exit {status})")
@@ -1181,6 +1193,17 @@ def main():
                          f"{'inverting' if chain.parity else 'not inverting'}, simulated {result}")
         elif lag is None:
             problems.add(f"{chain.scan_in}: {result} within {phase['cycles']} cycles")
+
+            # Look for the pattern at the other outputs of the clock
+            for other in chains:
+                other_index = bit_index(other.expected_out)
+                if other.clock != chain.clock or other_index == out_index:
+                    continue
+                other_lag, other_polarity = find_lag(sent, "".join(str((word >> other_index) & 1) for word in words),
+                                                     args.extra)
+                if other_lag is not None:
+                    say(f"{chain.scan_in}: its pattern leaves at {other.expected_out} after {other_lag} cycles, "
+                        f"{'inverted' if other_polarity else 'true'}")
         rows.append((chain, result, "pass" if passed else "FAIL"))
 
     # Report
