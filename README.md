@@ -85,6 +85,7 @@ Other targets:
 | `make top-place`, `make top-trial` | top through placement, and its trial clock tree and global route |
 | `make check-floorplan`, `make utilization` | the project's floorplan, scan and utilization checks |
 | `make check-xprop`, `make check-slip-proof` | four-state check after reset, slip counter proof |
+| `make check-scan-shift`, `make check-scan-shift-bad` | scan shift through every chain of both final netlists, and its failure on a tile netlist with a chain cut or crossed |
 | `python3 model/gen_vectors.py` | regenerates tests/cases/ |
 
 build/ is a link to a folder outside the checkout. Every stage is redone when
