@@ -6,6 +6,7 @@ import concurrent.futures
 import math
 import pathlib
 import re
+import signal
 import sys
 
 import flat_timing
@@ -64,6 +65,7 @@ def main():
     for name in omitted:
         print(f"clock-skew: running without the {name}, so the figures are estimates")
 
+    signal.signal(signal.SIGTERM, flat_timing.stop_sessions)
     threads = max(1, args.threads // len(args.corners))
     with concurrent.futures.ThreadPoolExecutor(max_workers=len(args.corners)) as pool:
         runs = {corner: pool.submit(flat_timing.run_sta, "skew", corner, args, args.out / corner, threads)
@@ -129,6 +131,9 @@ def main():
     if omitted:
         print(f"CLOCK SKEW ESTIMATE: within {args.limit:g} ps, but run without the {' and '.join(omitted)}, which is no pass")
         return 2
+    if flat_timing.non_final(args):
+        print(f"CLOCK SKEW PASS on non-final inputs (the {', '.join(flat_timing.non_final(args))} given)")
+        return 0
     print("CLOCK SKEW PASS")
     return 0
 

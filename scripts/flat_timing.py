@@ -6,6 +6,7 @@ import concurrent.futures
 import os
 import pathlib
 import re
+import signal
 import subprocess
 import sys
 import tomllib
@@ -29,6 +30,8 @@ MACRO_DERATE = 0.10
 
 ENABLE_REGISTERS = r"^u_core_control[./](en|core_reset)(\$|_reg|\[|$)"
 LOOP_REGISTERS = r"^u_unwrap[./]carried_(seed|valid)(\$|_reg|\[|$)"
+
+SESSIONS = []
 
 GROUP_LINE = re.compile(
     r"^FLAT group (\S+) check (\S+) endpoints (\d+) startpoints (\d+) foreign (\d+) unconstrained (\d+) "
@@ -99,6 +102,24 @@ def check_inputs(args):
     return problems, omitted
 
 
+def stop_sessions(number, frame):
+    """End the sta sessions of this run before leaving."""
+    for process in SESSIONS:
+        if process.poll() is None:
+            process.kill()
+    sys.exit(128 + number)
+
+
+def non_final(args):
+    """The inputs that are not the final netlists and parasitics of both levels."""
+    given = {"tile netlist": (args.tile_netlist, final("cpr_tile", "v")),
+             "top netlist": (args.top_netlist, final("cpr_top", "v")),
+             "tile SPEF": (args.tile_spef, final("cpr_tile", "spef")),
+             "top SPEF": (args.top_spef, final("cpr_top", "spef"))}
+    return [name for name, (value, default) in given.items()
+            if value == "none" or pathlib.Path(value).resolve() != default.resolve()]
+
+
 def run_sta(task, corner, args, out, threads):
     """Run one sta session and return its exit code and log."""
     out.mkdir(parents=True, exist_ok=True)
@@ -128,6 +149,7 @@ def run_sta(task, corner, args, out, threads):
     with open(log_path, "w") as log:
         process = subprocess.Popen(["sta", "-no_init", "-no_splash", "-exit", str(SCRIPT)], cwd=ROOT, env=environment,
                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        SESSIONS.append(process)
         try:
             for line in process.stdout:
                 log.write(line)
@@ -162,18 +184,15 @@ def session_problems(code, log):
     return problems
 
 
-def annotation_problems(out, omitted):
-    """Unannotated nets, counted from sta's own report."""
-    report = out / "annotation.rpt"
-    if not report.is_file():
-        return ["no parasitic annotation report"]
-    text = report.read_text()
-    if omitted:
+def annotation_problems(log, omitted):
+    """Drivers with loads but without parasitics, as the session counted them."""
+    counted = re.search(r"^FLAT annotation unannotated_loaded (\d+) unannotated_unloaded (\d+)$", log, re.M)
+    if not counted:
+        return ["no count of unannotated drivers in the log"]
+    if omitted or not int(counted.group(1)):
         return []
-    counts = [int(number) for number in re.findall(r"Found (\d+) unannotated drivers", text)]
-    if not counts:
-        return [f"could not read {report}"]
-    return [f"{sum(counts)} drivers without parasitics, see {report}"] if sum(counts) else []
+    names = re.findall(r"^FLAT unannotated_driver (\S+)$", log, re.M)
+    return [f"{counted.group(1)} drivers with loads have no parasitics, first: {', '.join(names[:5])}"]
 
 
 def constraint_problems(out, log):
@@ -213,6 +232,7 @@ def main():
     for name in omitted:
         print(f"flat-timing: running without the {name}, so the figures are estimates")
 
+    signal.signal(signal.SIGTERM, stop_sessions)
     threads = max(1, args.threads // len(args.corners))
     with concurrent.futures.ThreadPoolExecutor(max_workers=len(args.corners)) as pool:
         runs = {corner: pool.submit(run_sta, "timing", corner, args, args.out / corner, threads) for corner in args.corners}
@@ -223,7 +243,7 @@ def main():
     for corner, (code, log) in results.items():
         out = args.out / corner
         failures += [f"{corner}: {problem}" for problem in session_problems(code, log)]
-        failures += [f"{corner}: {problem}" for problem in annotation_problems(out, omitted)]
+        failures += [f"{corner}: {problem}" for problem in annotation_problems(log, omitted)]
         failures += [f"{corner}: {problem}" for problem in constraint_problems(out, log)]
         found = {}
         for line in log.splitlines():
@@ -272,6 +292,9 @@ def main():
     if omitted:
         print(f"FLAT TIMING ESTIMATE: clean, but run without the {' and '.join(omitted)}, which is no pass")
         return 2
+    if non_final(args):
+        print(f"FLAT TIMING PASS on non-final inputs (the {', '.join(non_final(args))} given)")
+        return 0
     print("FLAT TIMING PASS")
     return 0
 

@@ -71,7 +71,37 @@ if {$::env(FLAT_TILE_SPEF) ne ""} {
     puts "FLAT spef $tile $::env(FLAT_TILE_SPEF)"
   }
 }
+# Count the unannotated drivers that have loads
+# Drivers without a load (dummy clock loads of the tree, unread inputs) have no net to extract.
 report_parasitic_annotation -report_unannotated > $out/annotation.rpt
+set listed [open $out/annotation.rpt]
+set loaded 0
+set unloaded 0
+foreach line [split [read $listed] "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  set pattern [string map {\\\[ \\\[ \\\] \\\] \[ \\\[ \] \\\]} $name]
+  set pin [get_pins -quiet $pattern]
+  set port [get_ports -quiet $pattern]
+  set net unknown
+  if {[llength $pin] == 1} {
+    set net [$pin net]
+  } elseif {[llength $port] == 1} {
+    set net [get_nets -quiet $pattern]
+  }
+  if {$net ne "unknown" && ($net in {NULL ""} || ![llength [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+      [get_ports -quiet -of_objects $net -filter "direction == output"]]])} {
+    incr unloaded
+  } else {
+    incr loaded
+    if {$loaded <= 20} {
+      puts "FLAT unannotated_driver $name"
+    }
+  }
+}
+close $listed
+puts "FLAT annotation unannotated_loaded $loaded unannotated_unloaded $unloaded"
 progress "read the parasitics"
 
 # Constraints of the top in functional mode, clocks propagated
