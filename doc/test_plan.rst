@@ -321,6 +321,168 @@ slivers at ``k = 7``).
      - 58
      - 74
 
+Tile testbench
+==============
+
+The tile is placed eight times in the top, where its own ports are hidden
+behind the top's valid tags. The testbench ``tests/tb/cpr_tile_tb.sv`` drives
+``cpr_tile`` directly, as the top drives each tile, and judges ``part_data``,
+``seedraw_data`` and ``out_data`` after every edge. ``model/gen_tile_vectors.py``
+builds 32-lane streams, runs the model over them and writes, for one tile of
+each stream, the values that every word gives at the tile's ports
+(``tile_ports`` in the model) to ``tests/cases/tile_*.hex``. Sign-off runs it
+as an extra testbench of ``cpr_tile`` in its coverage and mutant checks. You
+can also build and run it alone with Verilator:
+
+.. code-block:: sh
+
+   python3 model/gen_tile_vectors.py                     # regenerates tests/cases/tile_*.hex
+   make check-tile-bench CHECKS_DIR=build/<folder>       # every run must end with BENCH PASS
+   make check-tile-bench-bad CHECKS_DIR=build/<folder>   # two changed vector files must fail
+
+The testbench knows the ranks of the tile's ports and the timing of the tile's
+reset, and nothing of the datapath:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Value
+     - Source
+   * - Ranks of ``raw_data``, ``part_data``, ``total_data``,
+       ``seedraw_data``, ``seed_data`` and ``dl1_data``, ``dl2_data``,
+       ``out_data``
+     - 1, 5, 10, 18, 22, 38, 42
+     - Ranks and latency
+   * - Thresholds and step that a word takes
+     - those at the enabled edges that move it into ranks 2 and 25
+     - Settings and registers
+   * - Tile's reset register
+     - ``rst_n`` registered once on the free clock, clearing at every
+       enabled edge while it is low
+     - Enable and valid tag
+
+The testbench drives ``en`` high in every reset cycle, because the top ORs it
+with the core reset, and offers the first word one edge after the tile's
+reset register has risen, or later. In each enabled cycle every input carries
+the word that its rank takes next (``dl1_data`` and ``dl2_data`` carry the
+same lanes as ``raw_data``, as the delay lines do). Every other input value is
+random in every cycle: in idle cycles, in reset cycles and for ranks without a
+word, with ``cfg_step`` kept to the legal steps 5 to 7. The one exception is
+``total_data`` for a rank that a reset has emptied, which carries an empty
+window (count and sums 0), as the combiner forms for a word without a valid
+tag. ``scan_en`` and ``scan_mode`` are 0 and ``scan_in`` is random.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Output
+     - Rule, after every edge and held through idle cycles
+   * - ``part_data``
+     - All 76 bits equal the model's when rank 5 holds a word. From the
+       second enabled edge of a reset until the first word after it reaches
+       rank 5, both ring counts are 0 and the sums are not judged.
+   * - ``seedraw_data``
+     - All 11 bits equal the model's when rank 18 holds a word, which
+       includes 0 for an empty or zero window. From the second enabled edge
+       of a reset until the first word after it reaches rank 18, all 11 bits
+       are 0.
+   * - ``out_data``
+     - All 64 bits equal the model's when rank 42 holds a word. Words inside
+       at a reset are not judged after its second enabled edge.
+
+Nothing is judged before the first reset has acted. At the end of a run the
+number of words judged at each output must equal the number that the
+generator computed from the schedule, so a run cannot pass by judging
+nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 65 20
+
+   * - Run
+     - What it covers
+     - Words judged at ``part_data``, ``seedraw_data``, ``out_data``
+   * - ``stream``
+     - 800 words in three streams (tiles 3, 5 and 1) of 16QAM with noise, a
+       gain from 0.7 to 1.3 and a phase walk, words of random bytes and words
+       of middle-ring symbols. Every word takes its own random thresholds and
+       step, and an idle cycle follows about one word in eight. The streams
+       start after the power-up reset, a reset of two cycles in mid-stream
+       (the tile's minimum) with the first word at the earliest edge, and a
+       reset of 37 cycles in mid-stream. 1,047 cycles.
+     - 790, 751, 679
+   * - ``windows``
+     - The constructed words of the top's ``windows`` run (empty windows and
+       a zero window next to a quarter-turn wrap, a word of middle-ring
+       symbols, all-zero words and saturating symbols) at the default
+       settings, seen by tiles 3, 0 and 7, with idle cycles and a stopped
+       stream before each reset. 427 cycles.
+     - 221, 182, 110
+   * - ``resets``
+     - 19 streams of 0 to 70 words, so that a reset of 2, 3, 5 or 37 cycles
+       finds the pipeline filled to every interesting depth (words just
+       before and after ranks 5, 18 and 42), with the stream running or
+       stopped, and the first word at the earliest edge or up to 30 cycles
+       later. 983 cycles.
+     - 339, 182, 45
+
+Each run takes a few milliseconds. ``check-tile-bench-bad`` changes one
+expected ``out_data`` of the ``stream`` run and one expected ``seedraw_data``
+of an empty window in the ``windows`` run, and requires that each run fails
+with that word named.
+
+Findings
+--------
+
+Every word that reaches an output matches the model. The RTL differs from
+the specification (section Enable and valid tag) in the reset window, so
+every run fails:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Case
+     - Seen at the ports
+     - Cause in the RTL
+   * - ``stream``, reset of 37 cycles at cycle 750 with words inside, after
+       edge 752 (the second enabled edge of the reset). The same after the
+       reset of two cycles at cycle 427 (0x2fb), where the value stays until
+       the next enabled edge.
+     - ``seedraw_data`` is 0x3a7 (valid bit 0, raw seed 0x3a7) for one
+       edge, where the specification gives 0.
+     - The raw seed register of ``cpr_seed_angle`` has no reset and loads
+       from the valid line as it stood before the clearing edge.
+   * - ``stream``, power-up reset, cycles 42 and 43, and the same after
+       nearly every reset of every run. The counts depend on the random
+       ``raw_data`` of the reset cycles.
+     - ``part_data`` shows ring counts of 2 and 2 in the two enabled edges
+       before the first word after the reset reaches rank 5, where the
+       specification gives 0.
+     - The ``raw_data`` taken at the last two reset edges waits in the rank 1
+       and rank 2 registers, which the reset does not reach, and is
+       classified by the first words' edges. In the top, ``raw_data`` holds
+       the feeder's last word through the reset, so the same counts appear
+       there.
+
+Neither reaches the top's ports, because the combiner and the unwrap ignore
+ranks without a valid tag. Either the RTL or the specification must change.
+Until then sign-off's coverage and mutant checks of ``cpr_tile`` stop at the
+first failing run, and both are listed in ``signoff/pending``.
+
+To see what the testbench would give once the two agree, a copy of it that
+sets aside exactly these two checks (the raw data taken at the last two reset
+edges is not judged, and only the valid bit of ``seedraw_data`` at the second
+enabled edge of a reset) was run through sign-off with the same
+configuration. It passes on the RTL, brings lines and branches to 100% by
+the tile's own testbench alone, and catches every mutant of the draw: 30 of
+30 over all modules and 6 of 6 in control logic. The three tile mutants that
+survive the top's testbench alone (see Mutants) are caught by the ``windows``
+run.
+
 Coverage
 ========
 
@@ -401,39 +563,34 @@ comparisons of the phase select. Such a fault can only let a test phase win
 against higher ones, and the encoder gives the highest winner, which is the
 true one, so it has no effect either.
 
-The three survivors of the tile change only the tile's own ports, which the
-testbench cannot observe, because sign-off's design check refuses a testbench
-that reaches inside the design (``bench/inside``). The top's valid tags and
-the unwrap hide them at the top's ports:
+The three survivors of the tile in that draw change only the tile's own
+ports, which the top's testbench cannot observe, because sign-off's design
+check refuses a testbench that reaches inside the design (``bench/inside``).
+The top's valid tags and the unwrap hide them at the top's ports. The tile
+testbench (see Tile testbench) judges those ports:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Survivor
-     - Effect at the tile's ports
+     - Effect at the tile's ports, and the run of the tile testbench that
+       catches it
    * - ``cpr_tile.sv``: ``tile_reset_n`` stuck at 1 (control)
-     - During a core reset the ring counts in ``part_data`` and the valid
-       bit of ``seedraw_data`` come from whatever the tile held or sampled,
-       where the RTL shows 0, and the ring counts keep such values until the
-       first words reach rank 5. After the power-up reset of the ``windows``
-       run both counts of tile 0 read 2 where the RTL gives 0.
+     - The reset clears nothing, so the ring counts in ``part_data`` and the
+       valid bit of ``seedraw_data`` after a reset come from the words that
+       were inside. Caught by ``windows``.
    * - ``cpr_seed_angle.sv``: the reset of the valid line held off (control)
-     - ``seedraw_data[9:0]`` is not 0 in the first cycles of a core reset,
-       while the valid bit is 0.
+     - After a short reset the valid bits of the words that were inside
+       reach ``seedraw_data``. Caught by ``windows``.
    * - ``cpr_seed_angle.sv``: bit 3 of the raw seed of an invalid window
        set (all modules)
-     - ``seedraw_data`` reads 0x008 instead of 0 for every invalid window,
-       also for accepted words (word 15 of the first ``windows`` stream in
-       tile 0, an empty window).
+     - ``seedraw_data`` reads 0x008 instead of 0 for every window without a
+       seed. Caught by ``windows``.
 
-The specification fixes neither the tile's ports in a rank that holds no
-word nor what the tile's reset clears, so the first two survivors would stay
-even with a testbench that sees the tile's ports. The third breaks the rule
-that a window without a seed gives a raw seed of 0 with a valid bit of 0, and
-only a check at the tile's ports can catch it. These effects were found by
-running the ``core_reset`` and ``windows`` runs on a copy of the RTL and on
-each mutant made by hand in it, comparing the tile's ports cycle by cycle.
+These three were measured with the copy of the tile testbench that sets aside
+the two checks that the RTL fails (see Findings). With the testbench as
+committed, sign-off's mutant check of ``cpr_tile`` stops at the clean run.
 
 Vector files
 ============
@@ -486,9 +643,11 @@ Not covered
   shift simulation, not by this testbench.
 * Gate-level runs from random and all-ones start states are made by
   sign-off's gate simulation with the same runs.
-* The tile's own ports (``part_data``, ``seedraw_data`` and ``out_data`` of
-  each tile) are not checked, because the testbench may not reach inside
-  the design. Only their effect at the top's ports is judged (see
-  Mutants).
+* The top's testbench does not judge the tile's own ports, because it may
+  not reach inside the design. The tile testbench judges them with
+  ``dl1_data`` and ``dl2_data`` always carrying the word of ``raw_data``, and
+  leaves free what the specification leaves free: the ports before the
+  first reset, ``out_data`` for words inside at a reset, and the sums beside
+  a zero ring count in the reset window.
 * Only the clock ratio of 0.941 ns to 10 ns is simulated. The reset offsets
   cover every cycle of both handshakes at that ratio.

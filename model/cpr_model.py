@@ -262,6 +262,49 @@ def tile_estimate(dl1_lanes, seed, step, num_test_phases):
     return (seed - search_angle(step, m) + rho) % TURN, m, rho
 
 
+# Tile ports of one word
+
+PARTIAL_BITS = 18
+TOTAL_BITS = 21
+
+
+def pack_partial(partial):
+    real, imag, count = partial
+    mask = (1 << PARTIAL_BITS) - 1
+    return (count << (2 * PARTIAL_BITS)) | ((real & mask) << PARTIAL_BITS) | (imag & mask)
+
+
+def pack_total(total):
+    real, imag, count = total
+    mask = (1 << TOTAL_BITS) - 1
+    return (count << (2 * TOTAL_BITS)) | ((real & mask) << TOTAL_BITS) | (imag & mask)
+
+
+@dataclass
+class TilePorts:
+    part_data: int
+    seedraw_data: int
+    out_data: int
+
+
+def tile_ports(raw_lanes, settings, total, seed, dl1_lanes, dl2_lanes, num_test_phases):
+    """Values of part_data, seedraw_data and out_data that one word gives at a tile's ports.
+
+    settings gives the word's thresholds and step, total its window total and seed its
+    unwrapped seed, as they reach the tile at total_data and seed_data.
+    """
+    lanes = [ring_lane(symbol, settings) for symbol in raw_lanes]
+    part_data = 0
+    for pair in range(LANES_PER_TILE // 2):
+        first, second = lanes[2 * pair], lanes[2 * pair + 1]
+        partial = (first[0] + second[0], first[1] + second[1], first[2] + second[2])
+        part_data |= pack_partial(partial) << ((2 * PARTIAL_BITS + 2) * pair)
+    valid, raw = raw_seed(total)
+    angle, _, _ = tile_estimate(dl1_lanes, seed, settings.step, num_test_phases)
+    out_data = pack_word([derotate(symbol, angle) for symbol in dl2_lanes])
+    return TilePorts(part_data, (valid << 10) | raw, out_data)
+
+
 # Whole block
 
 @dataclass
