@@ -98,3 +98,47 @@ check-skew-bad: $(HIERARCHY_CASES)/clean/cpr_top.v
 
 check-vt-mix-bad: $(HIERARCHY_CASES)/clean/cpr_top.v
 	$(call expect_failure,check-vt-mix-bad,slvt_heavy,python3 scripts/vt_mix.py --tile $(HIERARCHY_CASES)/slvt_heavy/cpr_tile.v --top $(HIERARCHY_CASES)/slvt_heavy/cpr_top.v,FAIL cpr_tile: SLVT is .* above 32%)
+
+# Tile testbench, built with Verilator outside sign-off
+TILE_BENCH_DIR ?= $(CHECKS_DIR)/tile_bench
+TILE_BENCH_RUNS = stream windows resets
+TILE_BENCH = $(TILE_BENCH_DIR)/obj/cpr_tile_tb
+
+.PHONY: check-tile-bench check-tile-bench-bad
+
+$(TILE_BENCH): tests/tb/cpr_tile_tb.sv $(wildcard $(RTL_DIR)/tile/*) $(RTL_DIR)/lib/cpr_clock_gate.sv
+	@mkdir -p $(TILE_BENCH_DIR)
+	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --Mdir $(TILE_BENCH_DIR)/obj \
+		-I$(RTL_DIR)/tile --top-module cpr_tile_tb -o cpr_tile_tb formal/ICGx1_ASAP7_75t_L.sv \
+		$(RTL_DIR)/lib/cpr_clock_gate.sv $(wildcard $(RTL_DIR)/tile/*.sv) tests/tb/cpr_tile_tb.sv \
+		> $(TILE_BENCH_DIR)/build.log 2>&1 || { tail -20 $(TILE_BENCH_DIR)/build.log; exit 1; }
+
+# Every run must end with BENCH PASS
+check-tile-bench: $(TILE_BENCH)
+	@failed=0; for run in $(TILE_BENCH_RUNS); do \
+		$(TILE_BENCH) +test=$$run +period_ns=0.941 > $(TILE_BENCH_DIR)/$$run.log 2>&1; \
+		if [ "$$(grep -v '^- ' $(TILE_BENCH_DIR)/$$run.log | tail -1)" = "BENCH PASS" ]; then \
+			echo "check-tile-bench: $$run passes"; \
+		else \
+			grep -E '^cycle [0-9]+: [a-z]+_data|^BENCH' $(TILE_BENCH_DIR)/$$run.log | head -8; \
+			echo "check-tile-bench: $$run fails, see $(TILE_BENCH_DIR)/$$run.log"; failed=1; \
+		fi; \
+	done; \
+	test $$failed -eq 0
+
+# Each bad vector file must fail, on the word that it changed
+check-tile-bench-bad: $(TILE_BENCH)
+	@for case in out:stream:out_data empty_seed:windows:seedraw_data; do \
+		name=$${case%%:*}; rest=$${case#*:}; run=$${rest%%:*}; port=$${rest#*:}; \
+		python3 tests/cases/tile_bad_vectors.py $$name $(TILE_BENCH_DIR)/bad_$$name.hex > $(TILE_BENCH_DIR)/bad_$$name.txt || exit 1; \
+		cat $(TILE_BENCH_DIR)/bad_$$name.txt; \
+		word=$$(sed -n 's/.* of word \([0-9]*\) .*/\1/p' $(TILE_BENCH_DIR)/bad_$$name.txt); \
+		$(TILE_BENCH) +test=$$run +vectors=$(TILE_BENCH_DIR)/bad_$$name.hex +period_ns=0.941 \
+			> $(TILE_BENCH_DIR)/bad_$$name.log 2>&1; \
+		if grep -q "^cycle [0-9]*: $$port of word $$word is" $(TILE_BENCH_DIR)/bad_$$name.log \
+			&& grep -q '^BENCH FAIL' $(TILE_BENCH_DIR)/bad_$$name.log; then \
+			echo "check-tile-bench-bad: the $$name case fails on word $$word, as it must"; \
+		else \
+			echo "check-tile-bench-bad: the $$name case did not fail on word $$word"; exit 1; \
+		fi; \
+	done
