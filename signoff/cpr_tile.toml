@@ -49,3 +49,10 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after placement"
+
+# Tile's own testbench, which judges the tile's ports in every cycle
+[[extra_bench]]
+top = "cpr_tile_tb"
+files = ["tests/tb/cpr_tile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=stream", "+test=windows", "+test=resets"]
