@@ -409,7 +409,8 @@ nothing.
      - 800 words in three streams (tiles 3, 5 and 1) of 16QAM with noise, a
        gain from 0.7 to 1.3 and a phase walk, words of random bytes and words
        of middle-ring symbols. Every word takes its own random thresholds and
-       step, and an idle cycle follows about one word in eight. The streams
+       step, and one to three idle cycles come before about one word in
+       eight. The streams
        start after the power-up reset, a reset of two cycles in mid-stream
        (the tile's minimum) with the first word at the earliest edge, and a
        reset of 37 cycles in mid-stream. 1,047 cycles.
