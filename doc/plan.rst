@@ -496,11 +496,12 @@ Inside a tile, ``rst_n`` is registered once on the free clock. While that
 register is low and the tile's clock gates are open, it clears the ring count
 of each pair partial and of the captured window total, and the valid bits of
 the seed angle's pipeline. From the second enabled edge after ``rst_n`` falls
-until the first word after the reset reaches them, the tile's ports therefore
-show both ring counts of ``part_data`` at 0 and ``seedraw_data`` at 0 (its
-valid bit low). The sums beside a zero count are free. ``seedraw_data`` is 0
-whenever its valid bit is low, whether from reset or from a window without a
-seed.
+until that register rises again, the tile's ports therefore show both ring
+counts of ``part_data`` at 0 and the valid bit of ``seedraw_data`` low. The
+other fields are free during the reset. After it, the ranks still hold what
+was captured during the reset, which carries no valid tag, so the ports are
+free until the first word after the reset reaches them. Outside a reset,
+``seedraw_data`` is 0 whenever its valid bit is low.
 
 Ranks and latency
 -----------------
