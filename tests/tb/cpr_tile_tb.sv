@@ -22,7 +22,6 @@ module cpr_tile_tb;
   // Check modes of an output
   localparam int FREE = 0;
   localparam int EXACT = 1;
-  localparam int COUNTS_ZERO = 2;
 
   // Vector file layout
   localparam logic [31:0] VECTOR_MAGIC = 32'h43505254;
@@ -96,6 +95,7 @@ module cpr_tile_tb;
   int word_count;
   int op_count;
   int expected_checks [3];
+  int expected_reset_checks;
   int word_base;
 
   // Bench state: the word held by each rank, and the tile's reset register as the
@@ -103,12 +103,15 @@ module cpr_tile_tb;
   // taken as high before the first edge, so that nothing is judged before a reset has acted.
   int rank [RANK_OUT + 1];
   logic tile_reset_n = 1'b1;
+  logic last_rst_n = 1'b1;
+  int reset_enabled_edges = 0;
+  logic in_reset_window = 1'b0;
   int next_word = 0;
   longint cycle = 0;
   longint reset_cycle = 0;
   int errors = 0;
   int checks [3];
-  int cleared_checks = 0;
+  int reset_checks = 0;
 
   // Expected outputs after the last edge
   int part_mode = FREE;
@@ -191,14 +194,13 @@ module cpr_tile_tb;
       if (!tile_reset_n) for (int r = RANK_RAW; r <= RANK_OUT; r++) rank[r] = CLEARED;
 
       part_word = rank[RANK_PART];
-      part_mode = part_word >= 0 ? EXACT : part_word == CLEARED ? COUNTS_ZERO : FREE;
+      part_mode = part_word >= 0 ? EXACT : FREE;
       if (part_word >= 0) begin
         part_expected = 76'(word_field(part_word, 4));
         checks[0]++;
       end
       seedraw_word = rank[RANK_SEEDRAW];
-      seedraw_mode = seedraw_word == UNKNOWN ? FREE : EXACT;
-      seedraw_expected = '0;
+      seedraw_mode = seedraw_word >= 0 ? EXACT : FREE;
       if (seedraw_word >= 0) begin
         seedraw_expected = 11'(word_field(seedraw_word, 5));
         checks[1]++;
@@ -210,26 +212,35 @@ module cpr_tile_tb;
         checks[2]++;
       end
     end
+
+    // Open the reset window at the second enabled edge after rst_n falls, and close it
+    // at the edge at which the tile's reset register rises
+    if (!rst_n) begin
+      if (last_rst_n) reset_enabled_edges = 0;
+      if (en) reset_enabled_edges++;
+    end
+    last_rst_n = rst_n;
     tile_reset_n = rst_n;
+    in_reset_window = !tile_reset_n && reset_enabled_edges >= 2;
   endtask
 
   // Outputs after the last edge, held through idle cycles
   task automatic check_outputs();
     if (part_mode == EXACT && part_data !== part_expected)
       mismatch($sformatf("part_data of word %0d is %h, expected %h", part_word, part_data, part_expected));
-    if (part_mode == COUNTS_ZERO) begin
-      cleared_checks++;
+    if (seedraw_mode == EXACT && seedraw_data !== seedraw_expected)
+      mismatch($sformatf("seedraw_data of word %0d is %h, expected %h", seedraw_word, seedraw_data,
+                         seedraw_expected));
+
+    // Judge only the ring counts and the seed valid bit inside a reset
+    if (in_reset_window) begin
+      reset_checks++;
       if (part_data[37:36] !== 2'd0 || part_data[75:74] !== 2'd0)
-        mismatch($sformatf("part_data ring counts are %0d and %0d after the reset of cycle %0d, expected 0",
+        mismatch($sformatf("part_data ring counts are %0d and %0d in the reset of cycle %0d, expected 0",
                            part_data[37:36], part_data[75:74], reset_cycle));
-    end
-    if (seedraw_mode == EXACT && seedraw_data !== seedraw_expected) begin
-      if (seedraw_word >= 0)
-        mismatch($sformatf("seedraw_data of word %0d is %h, expected %h", seedraw_word, seedraw_data,
-                           seedraw_expected));
-      else
-        mismatch($sformatf("seedraw_data is %h after the reset of cycle %0d, expected 0", seedraw_data,
-                           reset_cycle));
+      if (seedraw_data[10] !== 1'b0)
+        mismatch($sformatf("seedraw_data is %h in the reset of cycle %0d, expected its valid bit low",
+                           seedraw_data, reset_cycle));
     end
     if (out_mode == EXACT && out_data !== out_expected)
       mismatch($sformatf("out_data of word %0d is %h, expected %h", out_word, out_data, out_expected));
@@ -254,6 +265,7 @@ module cpr_tile_tb;
     word_count = int'(vectors[0][63:32]);
     op_count = int'(vectors[0][95:64]);
     for (int p = 0; p < 3; p++) expected_checks[p] = int'(vectors[1][32 * p +: 32]);
+    expected_reset_checks = int'(vectors[1][127:96]);
     word_base = HEADER_ENTRIES + op_count;
     $display("%s: %0d words in %0d operations from %s, clock %0.3f ns", test_name, word_count, op_count,
              vector_file, period_ns);
@@ -276,13 +288,16 @@ module cpr_tile_tb;
     end
 
     // Summary
-    $display("%s: %0d cycles, words checked at part_data %0d, seedraw_data %0d, out_data %0d, cleared part_data in %0d cycles",
-             test_name, cycle, checks[0], checks[1], checks[2], cleared_checks);
+    $display("%s: %0d cycles, words checked at part_data %0d, seedraw_data %0d, out_data %0d, reset checked in %0d cycles",
+             test_name, cycle, checks[0], checks[1], checks[2], reset_checks);
     if (next_word != word_count) mismatch($sformatf("%0d of %0d words driven", next_word, word_count));
     for (int p = 0; p < 3; p++)
       if (checks[p] != expected_checks[p])
         mismatch($sformatf("%0d words checked at output %0d, the vector file expects %0d", checks[p], p,
                            expected_checks[p]));
+    if (reset_checks != expected_reset_checks)
+      mismatch($sformatf("reset checked in %0d cycles, the vector file expects %0d", reset_checks,
+                         expected_reset_checks));
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d mismatches", test_name, errors);
     $finish;
