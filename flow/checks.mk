@@ -38,10 +38,11 @@ check-scan-shift:
 	python3 scripts/check_scan_shift.py --level cpr_top --netlist $(SCAN_TOP_NETLIST) \
 		--tile-netlist $(SCAN_TILE_NETLIST) --work $(CHECKS_DIR)/scan_shift/cpr_top --threads $(SCAN_THREADS)
 
-# Cut one link of the tile's chain 1, then swap a link between its chains.
-# Each copy must fail the check, with chain 1 seen not to flush.
+# Cut one link of the tile's chain 1, swap a link between its chains, and
+# clock one flop of chain 1 from rst_n. Each copy must fail the check, with
+# chain 1 seen not to flush.
 check-scan-shift-bad:
-	@for mode in cut swap; do \
+	@for mode in cut swap clock; do \
 		work=$(CHECKS_DIR)/scan_shift_bad/$$mode; \
 		python3 tests/cases/scan_bad_netlist.py $$mode $(SCAN_TILE_NETLIST) $$work/cpr_tile.v || exit 1; \
 		{ python3 scripts/check_scan_shift.py --level cpr_tile --netlist $$work/cpr_tile.v \

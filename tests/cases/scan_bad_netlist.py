@@ -15,21 +15,22 @@ def say(message):
     print(f"scan-bad-netlist: {message}", flush=True)
 
 
-def scan_input(text, flop):
-    # Find the SI connection inside the flop's own instance statement
+def connection(text, flop, pin):
+    # Find the pin's net inside the flop's own instance statement
     match = re.search(rf"(?<=\s){re.escape(flop)}\s*\(", text)
     if match is None:
         sys.exit(f"scan-bad-netlist: no instance {flop} in the netlist")
     end = text.index(";", match.end())
-    pin = re.compile(r"\.SI\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)").search(text, match.end(), end)
-    if pin is None:
-        sys.exit(f"scan-bad-netlist: {flop} has no SI connection")
-    return pin
+    found = re.compile(rf"\.{pin}\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)").search(text, match.end(), end)
+    if found is None:
+        sys.exit(f"scan-bad-netlist: {flop} has no {pin} connection")
+    return found
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Copy a cpr_tile netlist with one scan link cut or two swapped")
-    parser.add_argument("mode", choices=("cut", "swap"))
+    parser = argparse.ArgumentParser(description="Copy a cpr_tile netlist with one scan link cut, two links "
+                                                 "swapped, or one chain flop clocked from rst_n")
+    parser.add_argument("mode", choices=("cut", "swap", "clock"))
     parser.add_argument("netlist")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -49,20 +50,24 @@ def main():
             sys.exit(f"scan-bad-netlist: the good netlist's chain {chain.scan_in} is unusable: {chain.error}")
         say(f"{chain.scan_in}: {chain.length} flops in the good netlist")
 
-    # Cut the link into the middle flop of chain 1, or swap it with chain 0's
+    # Cut the link into the middle flop of chain 1, swap it with chain 0's, or move its clock
     second = chains[1].flops[chains[1].length // 2]
+    position = f"flop {chains[1].length // 2 + 1} of scan_in[1]"
     if args.mode == "cut":
-        pin = scan_input(text, second)
+        pin = connection(text, second, "SI")
         text = text[:pin.start(1)] + "1'b0" + text[pin.end(1):]
-        say(f"tied SI of {second} (flop {chains[1].length // 2 + 1} of scan_in[1]) to 0")
+        say(f"tied SI of {second} ({position}) to 0")
+    elif args.mode == "clock":
+        pin = connection(text, second, "CLK")
+        text = text[:pin.start(1)] + "rst_n" + text[pin.end(1):]
+        say(f"clocked {second} ({position}) from rst_n")
     else:
         first = chains[0].flops[chains[0].length // 2]
-        pins = sorted([(scan_input(text, first), first), (scan_input(text, second), second)],
-                      key=lambda item: item[0].start())
-        (early, _), (late, _) = pins
+        pins = sorted([connection(text, first, "SI"), connection(text, second, "SI")], key=lambda item: item.start())
+        early, late = pins
         text = (text[:early.start(1)] + late.group(1) + text[early.end(1):late.start(1)]
                 + early.group(1) + text[late.end(1):])
-        say(f"swapped the SI nets of {first} (scan_in[0]) and {second} (scan_in[1])")
+        say(f"swapped the SI nets of {first} (scan_in[0]) and {second} ({position})")
     Path(args.output).parent.mkdir(parents=True, exist_ok=True)
     Path(args.output).write_text(text)
     say(f"wrote {args.output}")
