@@ -42,7 +42,7 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/post_place.tcl
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cpr_tile/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/lib/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
 
 # Routing
 export SKIP_INCREMENTAL_REPAIR = 0
