@@ -55,11 +55,13 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# No flop captures a scan input in func, so the chains get their budgets in
+# shift and the whole period here
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.4705]
-output_ns = [0.0, 0.4705]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = "scan_*"

@@ -70,16 +70,18 @@ set_output_delay {*}$outside -max 470 [get_ports {soft_out_data[*] soft_out_vali
 set_output_delay {*}$outside -min 0 [get_ports {soft_out_data[*] soft_out_valid}]
 
 # Core scan chains, sixteen through the tiles and two in the top
-set scan_budget [expr {0.5 * $clk_period}]
+# No flop captures a scan input while scan_en is 0, so these ports carry no
+# functional data. Give them the whole period here and their budgets in the
+# shift SDC, to avoid buffering chains across the die for a path never used.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 18} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$outside -max $scan_budget $core_scan_in
+set_input_delay {*}$outside -max 0 $core_scan_in
 set_input_delay {*}$outside -min 0 $core_scan_in
-set_output_delay {*}$outside -max $scan_budget $core_scan_out
+set_output_delay {*}$outside -max 0 $core_scan_out
 set_output_delay {*}$outside -min 0 $core_scan_out
 
 # Budgets at the APB ports
@@ -91,8 +93,8 @@ set_input_delay {*}$bus_side -min 0 [get_ports {apb_psel apb_penable apb_pwrite 
 set_output_delay {*}$bus_side -max 4000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$bus_side -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
-# APB scan chain
-set_input_delay {*}$bus_side -max [expr {0.5 * $apb_period}] [get_ports {scan_in[18]}]
+# APB scan chain, unused in this mode like the core chains
+set_input_delay {*}$bus_side -max 0 [get_ports {scan_in[18]}]
 set_input_delay {*}$bus_side -min 0 [get_ports {scan_in[18]}]
-set_output_delay {*}$bus_side -max [expr {0.5 * $apb_period}] [get_ports {scan_out[18]}]
+set_output_delay {*}$bus_side -max 0 [get_ports {scan_out[18]}]
 set_output_delay {*}$bus_side -min 0 [get_ports {scan_out[18]}]

@@ -4,14 +4,16 @@
 # is nearly three times what M5 gives.
 set_wire_rc -clock -layer M5
 
-# Take the SRAM and tile clock pins off clk before the tree, because the tree
-# builder would put them on a macro tree of their own, clocked far earlier
-# than the registers. They go back onto the register tree afterwards.
+# Take the SRAM clock pins off clk before the tree, because the tree builder
+# would put them on the tiles' macro tree, which it clocks early by the
+# tiles' insertion delay. They go back onto the register tree afterwards.
+# The tiles stay, so that their insertion delay is balanced against the
+# top's registers.
 set block [ord::get_db_block]
 set detached [open $::env(RESULTS_DIR)/macro_clocks.txt w]
 set count 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK"} {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
     continue
   }
   set pin [$inst findITerm clk]
@@ -20,4 +22,4 @@ foreach inst [$block getInsts] {
   incr count
 }
 close $detached
-utl::info FLW 972 "Clock: took $count macro clock pins off the tree"
+utl::info FLW 972 "Clock: took $count SRAM clock pins off the tree"

@@ -1,6 +1,6 @@
 # cpr_top macro clocks
 
-# Hang each SRAM and tile clock pin on the nearest leaf of the ungated
+# Hang each SRAM clock pin on the nearest leaf of the ungated
 # register tree, a buffer that clk reaches through buffers alone
 set block [ord::get_db_block]
 
@@ -57,5 +57,9 @@ foreach line [split [string trim [read $source]] \n] {
   utl::info FLW 974 "Clock: [$inst getName] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }
 close $source
+
+# Allow the hold delay cells for repair, because the SRAM inputs and the
+# boundary paths need thousands of plain buffers otherwise.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 
 source $::env(PROJECT_DIR)/flow/lib/post_cts.tcl

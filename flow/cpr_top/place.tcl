@@ -2,9 +2,11 @@
 
 source $::env(PROJECT_DIR)/flow/cpr_top/setup.tcl
 
-# Move each pass-through stage into its spine strip, keeping the x that global
-# placement chose; legalization then packs them into the rows there. Stage 1
-# goes beside the north tiles and stage 2 beside the south tiles.
+# Move each pass-through flop into its spine strip, straight below its
+# soft_in pin or above its soft_out pin; legalization then packs them into the
+# rows there. Over the tiles the top has only vertical M7, so a flop that
+# global placement left at another x would need a jog in the spine.
+# Stage 1 goes beside the north tiles and stage 2 beside the south tiles.
 set block [ord::get_db_block]
 set rows_bottom [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]
 set rows_top [tcl::mathfunc::max {*}[lmap row [$block getRows] {[$row getBBox] yMax}]]
@@ -21,17 +23,19 @@ set south_y [expr {($rows_bottom + $sram_bottom) / 2}]
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match {u_pass_through/north_data*} $name]} {
+  if {[regexp {^u_pass_through/north_data\[(\d+)\]} $name -> bit]} {
     set y $north_y
-  } elseif {[string match {u_pass_through/soft_out_data*} $name]} {
+    set pin [$block findBTerm "soft_in_data\[$bit\]"]
+  } elseif {[regexp {^u_pass_through/soft_out_data\[(\d+)\]} $name -> bit]} {
     set y $south_y
+    set pin [$block findBTerm "soft_out_data\[$bit\]"]
   } else {
     continue
   }
-  lassign [$inst getLocation] x
+  set x [[$pin getBBox] xMin]
   $inst setLocation $x $y
   incr moved
 }
-utl::info FLW 958 "Pass-through: moved $moved flops into the spine strips"
+utl::info FLW 958 "Pass-through: moved $moved flops into the spine strips, each in line with its pin"
 
 source $::env(PROJECT_DIR)/flow/lib/scan_stitch.tcl

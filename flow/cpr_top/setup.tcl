@@ -15,7 +15,7 @@ set scan_column_width 10.8
 set scan_synchronizer_stages {stage1 stage2}
 
 # Spine plan
-set tile_channel 11.88
+set tile_channel 2.16
 set edge_margin 1.08
 set sram_pin_channel 9.5
 set sram_pairs {dl1_west dl2_west dl1_east dl2_east}
