@@ -4,19 +4,19 @@ NUM_CORES ?= 4
 RTL_DIR ?= rtl
 FLOW = $(MAKE) --no-print-directory -f flow/flow.mk NUM_CORES=$(NUM_CORES) RTL_DIR=$(RTL_DIR)
 
-.PHONY: tile-synth tile-floorplan tile-gpl tile-checks tile-place tile-report tile-views tile-picture tile-cts tile-grt tile-route tile-final tile-handoff
-.PHONY: top-synth top-floorplan top-gpl top-checks top-place top-report top-picture top-cts top-grt top-trial top-route top-final top-views top-handoff
+.PHONY: tile-synth tile-floorplan tile-gpl tile-checks tile-place tile-report tile-views tile-picture tile-routed-picture tile-cts tile-grt tile-route tile-final tile-handoff
+.PHONY: top-synth top-floorplan top-gpl top-checks top-place top-report top-picture top-cts top-grt top-trial top-route top-final top-views top-handoff top-routed-picture
 .PHONY: flow-ci check-floorplan utilization utilization-bad
 
 # Tile flow
-tile-synth tile-floorplan tile-gpl tile-checks tile-place tile-report tile-views tile-picture tile-cts tile-grt tile-route tile-final tile-handoff:
+tile-synth tile-floorplan tile-gpl tile-checks tile-place tile-report tile-views tile-picture tile-routed-picture tile-cts tile-grt tile-route tile-final tile-handoff:
 	$(FLOW) BLOCK=cpr_tile $(@:tile-%=%)
 
 # Top flow, on the tile's views; its GDS takes in the tile's
 top-synth top-floorplan top-gpl top-checks top-place top-report top-picture top-cts top-grt top-trial top-route: tile-views
 	$(FLOW) BLOCK=cpr_top $(@:top-%=%)
 
-top-final top-views top-handoff: tile-views tile-final
+top-final top-views top-handoff top-routed-picture: tile-views tile-final
 	$(FLOW) BLOCK=cpr_top $(@:top-%=%)
 
 # Flow in CI, tile through global placement and its checks

@@ -24,7 +24,7 @@ orfs_value = $(shell $(ORFS) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
 stamp = python3 flow/stamp.py $(STAMPS)/$(1) --config $(CONFIG) --sections $(2) --files $(3)
 timed = start=$$(date +%s) && $(1) && echo "$(BLOCK) $(2): $$(( $$(date +%s) - start )) s"
 
-.PHONY: synth floorplan gpl checks place cts grt route final trial views handoff report picture FORCE
+.PHONY: synth floorplan gpl checks place cts grt route final trial views handoff report picture routed-picture FORCE
 .DELETE_ON_ERROR:
 
 FORCE:
@@ -155,10 +155,17 @@ $(REPORTS)/place_summary.txt: $(RESULTS)/3_place.odb
 	@python3 flow/unit_cells.py $(RESULTS)/1_2_yosys.v $(BLOCK) --placed $(REPORTS)/place_instances.txt > $(REPORTS)/place_units.txt
 	@cat $@ $(REPORTS)/place_units.txt
 
-# Placement picture
+# Layout pictures, placed and routed
 picture: $(REPORTS)/place.png
 
 $(REPORTS)/place.png: $(RESULTS)/3_place.odb
 	@PICTURE_ODB=$(abspath $<) PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 		openroad -gui -exit -no_init -no_splash -threads $(NUM_CORES) flow/lib/picture.tcl
 	@convert $@ -resize 360x -colors 16 PNG8:$(REPORTS)/place_small.png
+
+routed-picture: $(REPORTS)/final.png
+
+$(REPORTS)/final.png: $(RESULTS)/6_final.odb
+	@PICTURE_ODB=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_ROUTING=1 QT_QPA_PLATFORM=offscreen \
+		openroad -gui -exit -no_init -no_splash -threads $(NUM_CORES) flow/lib/picture.tcl
+	@convert $@ -resize 360x -colors 32 PNG8:$(REPORTS)/final_small.png
