@@ -24,10 +24,19 @@ signoff-tile: tile-handoff
 signoff-top: top-handoff
 	signoff run signoff/cpr_top.toml -j $(SIGNOFF_JOBS)
 
-# Own checks on the routed levels and the RTL
+# Own checks on the routed levels and the RTL, each also shown to fail on a
+# bad input
+OWN_CHECKS := utilization check-floorplan check-scan-shift check-flat-timing check-skew check-vt-mix \
+	check-xprop check-slip-proof check-tile-bench
+BAD_CHECKS := utilization-bad check-scan-shift-bad check-flat-timing-bad check-skew-bad check-vt-mix-bad \
+	check-tile-bench-bad
+
 signoff-checks: tile-final top-final
-	python3 scripts/utilization.py cpr_tile
-	python3 scripts/utilization.py cpr_top
-	python3 scripts/check_floorplan.py cpr_tile
-	python3 scripts/check_floorplan.py cpr_top
-	$(MAKE) --no-print-directory check-xprop check-slip-proof
+	@rm -f build/signoff/checks.txt
+	@for check in $(OWN_CHECKS) $(BAD_CHECKS); do \
+		echo "== $$check"; \
+		if $(MAKE) --no-print-directory $$check; then verdict=passed; else verdict=failed; fi; \
+		echo "$$check $$verdict" | tee -a build/signoff/checks.txt; \
+	done
+	@cat build/signoff/checks.txt
+	@! grep -q ' failed$$' build/signoff/checks.txt
