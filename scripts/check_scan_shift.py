@@ -24,7 +24,7 @@ TILE_COUNT = 8
 TILE_INSTANCE = "u_tile{}"
 TILE_CHAINS = 2
 RESETS = ("rst_n", "apb_presetn")
-# Shift clock periods of the shift mode, in ps
+# Clock periods in the shift mode, in ps
 PERIODS = {"clk": 5000, "apb_pclk": 10000}
 LIBERTY_KINDS = ("SIMPLE", "AO", "OA", "INVBUF", "SEQ")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP)")
@@ -996,7 +996,8 @@ def main():
     parser.add_argument("--level", choices=(TILE, "cpr_top"), required=True)
     parser.add_argument("--netlist", help="netlist of the level; default: its final netlist")
     parser.add_argument("--tile-netlist", help="netlist of cpr_tile, for cpr_top; default: its final netlist")
-    parser.add_argument("--work", help="directory for the models, bench and logs; default: build/h_scan/LEVEL")
+    parser.add_argument("--work", help="directory for the models, bench and logs; "
+                                           "default: build/checks/scan_shift/LEVEL")
     parser.add_argument("--extra", type=int, default=256, help="cycles compared beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--resets", choices=("0", "1"), default="1", help="level of rst_n and apb_presetn")
@@ -1020,7 +1021,7 @@ def main():
     for path in inputs:
         if not path.is_file():
             finish(False, f"missing file {path}")
-    work = Path(args.work or f"build/h_scan/{args.level}")
+    work = Path(args.work or f"build/checks/scan_shift/{args.level}")
     work.mkdir(parents=True, exist_ok=True)
 
     # Read the netlists

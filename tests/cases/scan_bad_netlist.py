@@ -27,28 +27,46 @@ def connection(text, flop, pin):
     return found
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Copy a cpr_tile netlist with one scan link cut, two links "
-                                                 "swapped, or one chain flop clocked from rst_n")
-    parser.add_argument("mode", choices=("cut", "swap", "clock"))
-    parser.add_argument("netlist")
-    parser.add_argument("output")
-    args = parser.parse_args()
-
-    # Trace both chains of the good netlist
-    text = Path(args.netlist).read_text()
-    module = scan.Parser(scan.tokenize(text)).modules()[scan.TILE]
+def trace(text, level, chains):
+    module = scan.Parser(scan.tokenize(text)).modules()[level]
     used = {instance.cell for instance in module.instances}
     groups, _ = scan.read_liberty(scan.liberty_files(), used)
-    cells = {name: scan.classify(name, group) for name, group in groups.items()}
+    cells = {name: scan.classify(name, group) for name, group in groups.items() if name in used}
     for name in used - set(cells):
         cells[name] = scan.Cell(name, "physical")
     design = scan.Design(module, cells, {})
-    chains = [scan.trace(design, f"scan_in[{part}]", "clk", {}, "clk") for part in range(2)]
-    for chain in chains:
-        if chain.error or chain.length < 4:
+    traced = [scan.trace(design, scan_in, clock, {}, "clk") for scan_in, clock in chains]
+    for chain in traced:
+        if chain.error or chain.length < 2:
             sys.exit(f"scan-bad-netlist: the good netlist's chain {chain.scan_in} is unusable: {chain.error}")
         say(f"{chain.scan_in}: {chain.length} flops in the good netlist")
+    return traced
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Copy a cpr_tile netlist with one scan link cut, two links "
+                                                 "swapped, or one chain flop clocked from rst_n, or a cpr_top "
+                                                 "netlist with one flop of the APB chain clocked from clk")
+    parser.add_argument("mode", choices=("cut", "swap", "clock", "apb"))
+    parser.add_argument("netlist")
+    parser.add_argument("output")
+    args = parser.parse_args()
+    text = Path(args.netlist).read_text()
+
+    # Move the middle flop of the top's APB chain onto clk
+    if args.mode == "apb":
+        chain = trace(text, "cpr_top", [("scan_in[18]", "apb_pclk")])[0]
+        flop = chain.flops[chain.length // 2]
+        pin = connection(text, flop, "CLK")
+        text = text[:pin.start(1)] + "clk" + text[pin.end(1):]
+        say(f"clocked {flop} (flop {chain.length // 2 + 1} of scan_in[18]) from clk")
+        Path(args.output).parent.mkdir(parents=True, exist_ok=True)
+        Path(args.output).write_text(text)
+        say(f"wrote {args.output}")
+        return
+
+    # Trace both chains of the good tile netlist
+    chains = trace(text, scan.TILE, [("scan_in[0]", "clk"), ("scan_in[1]", "clk")])
 
     # Cut the link into the middle flop of chain 1, swap it with chain 0's, or move its clock
     second = chains[1].flops[chains[1].length // 2]
