@@ -38,21 +38,25 @@ check-scan-shift:
 	python3 scripts/check_scan_shift.py --level cpr_top --netlist $(SCAN_TOP_NETLIST) \
 		--tile-netlist $(SCAN_TILE_NETLIST) --work $(CHECKS_DIR)/scan_shift/cpr_top --threads $(SCAN_THREADS)
 
-# Cut one link of the tile's chain 1, swap a link between its chains, and
-# clock one flop of chain 1 from rst_n. Each copy must fail the check, with
-# chain 1 seen not to flush.
+# Cut one link of the tile's chain 1, swap a link between its chains, clock
+# one flop of chain 1 from rst_n, and clock one flop of the top's APB chain
+# from clk. Each copy must fail the check, with the broken chain seen not to
+# flush.
 check-scan-shift-bad:
-	@for mode in cut swap clock; do \
+	@for case in cut:cpr_tile:1 swap:cpr_tile:1 clock:cpr_tile:1 apb:cpr_top:18; do \
+		mode=$${case%%:*}; level=$$(echo $$case | cut -d: -f2); chain=$${case##*:}; \
 		work=$(CHECKS_DIR)/scan_shift_bad/$$mode; \
-		python3 tests/cases/scan_bad_netlist.py $$mode $(SCAN_TILE_NETLIST) $$work/cpr_tile.v || exit 1; \
-		{ python3 scripts/check_scan_shift.py --level cpr_tile --netlist $$work/cpr_tile.v \
-			--work $$work --threads $(SCAN_THREADS); echo $$? > $$work/status; } | tee $$work/check.log; \
+		if [ $$level = cpr_tile ]; then source=$(SCAN_TILE_NETLIST); else source=$(SCAN_TOP_NETLIST); fi; \
+		python3 tests/cases/scan_bad_netlist.py $$mode $$source $$work/$$level.v || exit 1; \
+		{ python3 scripts/check_scan_shift.py --level $$level --netlist $$work/$$level.v \
+			--tile-netlist $(SCAN_TILE_NETLIST) --work $$work --threads $(SCAN_THREADS); \
+			echo $$? > $$work/status; } | tee $$work/check.log; \
 		status=$$(cat $$work/status); \
 		if [ "$$status" = 1 ] && grep -q '^SCAN SHIFT FAIL$$' $$work/check.log \
-			&& grep -q '^scan_in\[1\] .*does not flush *FAIL$$' $$work/check.log; then \
-			echo "check-scan-shift-bad: the $$mode copy fails the check, as it must"; \
+			&& grep -q "^scan_in\[$$chain\] .*does not flush *FAIL$$" $$work/check.log; then \
+			echo "check-scan-shift-bad: the $$mode copy of $$level fails the check, as it must"; \
 		else \
-			echo "check-scan-shift-bad: the $$mode copy did not fail the check (exit $$status)"; \
+			echo "check-scan-shift-bad: the $$mode copy of $$level did not fail the check (exit $$status)"; \
 			exit 1; \
 		fi; \
 	done; \
