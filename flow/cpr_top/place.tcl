@@ -23,10 +23,10 @@ set south_y [expr {($rows_bottom + $sram_bottom) / 2}]
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^u_pass_through/north_data\[(\d+)\]} $name -> bit]} {
+  if {[regexp {^u_pass_through/north_data\\?\[(\d+)\\?\]} $name -> bit]} {
     set y $north_y
     set pin [$block findBTerm "soft_in_data\[$bit\]"]
-  } elseif {[regexp {^u_pass_through/soft_out_data\[(\d+)\]} $name -> bit]} {
+  } elseif {[regexp {^u_pass_through/soft_out_data\\?\[(\d+)\\?\]} $name -> bit]} {
     set y $south_y
     set pin [$block findBTerm "soft_out_data\[$bit\]"]
   } else {
@@ -37,5 +37,8 @@ foreach inst [$block getInsts] {
   incr moved
 }
 utl::info FLW 958 "Pass-through: moved $moved flops into the spine strips, each in line with its pin"
+if {$moved != 1152} {
+  utl::error FLW 959 "Pass-through: expected 1152 flops, found $moved"
+}
 
 source $::env(PROJECT_DIR)/flow/lib/scan_stitch.tcl
