@@ -500,8 +500,8 @@ until that register rises again, the tile's ports therefore show both ring
 counts of ``part_data`` at 0 and the valid bit of ``seedraw_data`` low. The
 other fields are free during the reset. After it, the ranks still hold what
 was captured during the reset, which carries no valid tag, so the ports are
-free until the first word after the reset reaches them. Outside a reset,
-``seedraw_data`` is 0 whenever its valid bit is low.
+free until the first word after the reset reaches them. For a word whose
+window gives no seed, ``seedraw_data`` is 0 with its valid bit low.
 
 Ranks and latency
 -----------------
