@@ -6,6 +6,7 @@ import concurrent.futures
 import os
 import pathlib
 import re
+import shutil
 import signal
 import subprocess
 import sys
@@ -144,10 +145,13 @@ def run_sta(task, corner, args, out, threads):
         "FLAT_ENABLE_REGISTERS": ENABLE_REGISTERS,
         "FLAT_LOOP_REGISTERS": LOOP_REGISTERS,
     })
+    # Run a copy of the script, because sta reads it as it goes and an edit during a run would break the session.
+    script = out / SCRIPT.name
+    shutil.copyfile(SCRIPT, script)
     log_path = out / f"{task}.log"
     print(f"{task}: starting sta at the {corner} corner, log {log_path}", flush=True)
     with open(log_path, "w") as log:
-        process = subprocess.Popen(["sta", "-no_init", "-no_splash", "-exit", str(SCRIPT)], cwd=ROOT, env=environment,
+        process = subprocess.Popen(["sta", "-no_init", "-no_splash", "-exit", str(script)], cwd=ROOT, env=environment,
                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         SESSIONS.append(process)
         try:

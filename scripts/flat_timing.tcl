@@ -22,6 +22,23 @@ proc names {objects} {
   return $found
 }
 
+# The pin or port that a report names, as {pin|port object}
+# Reports escape brackets inside instance names but not bus bits, so both spellings are tried.
+proc find_reported {name} {
+  set plain [string map {\\ ""} $name]
+  set escaped [string map {\\\[ \\\[ \\\] \\\] \[ \\\[ \] \\\]} $name]
+  foreach pattern [list $name $escaped] {
+    foreach kind {pin port} {
+      foreach object [get_${kind}s -quiet $pattern] {
+        if {[plain_name $object] eq $plain} {
+          return [list $kind $object]
+        }
+      }
+    }
+  }
+  return {}
+}
+
 proc in_tile {object} {
   return [regexp {^u_tile\d+/} [plain_name $object]]
 }
@@ -81,17 +98,23 @@ foreach line [split [read $listed] "\n"] {
   if {![regexp {^\s+(\S+)$} $line -> name]} {
     continue
   }
-  set pattern [string map {\\\[ \\\[ \\\] \\\] \[ \\\[ \] \\\]} $name]
-  set pin [get_pins -quiet $pattern]
-  set port [get_ports -quiet $pattern]
+  lassign [find_reported $name] kind object
   set net unknown
-  if {[llength $pin] == 1} {
-    set net [$pin net]
-  } elseif {[llength $port] == 1} {
-    set net [get_nets -quiet $pattern]
+  if {$kind eq "pin"} {
+    set net [$object net]
+  } elseif {$kind eq "port"} {
+    set net [get_nets -quiet [get_full_name $object]]
   }
-  if {$net ne "unknown" && ($net in {NULL ""} || ![llength [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
-      [get_ports -quiet -of_objects $net -filter "direction == output"]]])} {
+  set loads 0
+  if {$net ni {unknown NULL ""}} {
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {![$load is_top_level_port]} {
+        incr loads
+      }
+    }
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  }
+  if {$net ne "unknown" && !$loads} {
     incr unloaded
   } else {
     incr loaded
@@ -154,11 +177,10 @@ foreach line [split [read $listed] "\n"] {
   if {![regexp {^\s+(\S+)$} $line -> name]} {
     continue
   }
-  set pattern [string map {\\\[ \\\[ \\\] \\\] \[ \\\[ \] \\\]} $name]
-  set pin [concat [get_pins -quiet $pattern] [get_ports -quiet $pattern]]
+  lassign [find_reported $name] kind object
   set ends {}
-  if {[llength $pin] == 1} {
-    set ends [find_timing_paths -to $pin -path_delay max]
+  if {$kind ne ""} {
+    set ends [find_timing_paths -to $object -path_delay max]
   }
   if {[llength $ends] && ![[lindex $ends 0] is_unconstrained] && [[lindex $ends 0] is_path_delay]} {
     incr bounded
