@@ -1,0 +1,292 @@
+=================================================
+Flat timing, clock skew and Vt mix across levels
+=================================================
+
+The block is timed flat in OpenSTA: the tile's netlist and the top's netlist
+are read together, ``cpr_top`` is linked with its eight ``cpr_tile`` copies
+and its eight SRAMs, and each tile copy gets the tile's SPEF by
+``read_spef -path u_tileN``. One session is run for each corner, with the
+kit's Liberty of that corner alone (``WC_NLDM_LIB_FILES`` at SS,
+``BC_NLDM_LIB_FILES`` at FF, LVT, RVT and SLVT), the SRAM's typical Liberty,
+the top's functional SDC and propagated clocks. The session sets the sign-off
+derates again after the SDC (5% on cells and nets, 10% on the SRAM, which has
+only a typical view) and takes the uncertainty of ``clk`` (28 ps setup, 8 ps
+hold) from the top's sign-off limits.
+
+You run the checks on the final netlists and SPEF of both levels with:
+
+.. code-block:: text
+
+   make check-flat-timing     # scripts/flat_timing.py, sessions of scripts/flat_timing.tcl
+   make check-skew            # scripts/clock_skew.py, the same Tcl in its skew task
+   make check-vt-mix          # scripts/vt_mix.py
+
+Each script takes ``--tile-netlist``, ``--top-netlist``, ``--tile-spef`` and
+``--top-spef`` (``--tile`` and ``--top`` for the Vt count), and defaults to
+the ``6_final`` files of ``build/cpr_tile`` and ``build/cpr_top``. A run
+without a SPEF ends in ``ESTIMATE`` and exits with 2, and a clean run on other
+files than the final ones says so on its last line.
+
+Path groups
+===========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - From
+     - To
+     - Expected endpoints
+   * - ``enable``
+     - ``u_core_control`` registers ``en`` and ``core_reset``, which are ORed
+       into the enable
+     - ``ENA`` of every clock gate inside ``u_tile*`` and ``ce_in`` of every
+       SRAM
+     - 128 (15 gates in each tile, 8 SRAMs)
+   * - ``total``
+     - top registers
+     - through ``u_tile*/total_data``; every bit of every copy must be reached
+     - 376
+   * - ``seed``
+     - top registers
+     - through ``u_tile*/seed_data``; every bit of every copy must be reached
+     - 96
+   * - ``loop``
+     - ``u_unwrap`` registers ``carried_seed`` and ``carried_valid``
+     - the same registers
+     - 13
+   * - ``into_tiles``
+     - any
+     - through every tile input but ``clk``
+     - not fixed
+   * - ``out_of_tiles``
+     - any
+     - through every tile output
+     - not fixed
+
+Setup and hold are reported at SS, hold at FF. A group fails on negative
+slack, on an unconstrained endpoint, on an expected pin or tile bit that no
+path reaches, on a path of ``total`` or ``seed`` that does not start at a top
+register, and when it matches nothing. A session fails on an instance without
+a cell (taps, fill and decaps aside), on a loaded driver without parasitics,
+on any ``check_setup`` finding, and on any OpenSTA error. ``check_setup``
+lists the first stage of both reset synchronizers as unconstrained, because
+only a ``set_max_delay`` from an unclocked port bounds them. Such an endpoint
+is timed once more and passes when that bound is met.
+
+The skew check writes the late and early arrival of the rising ``clk`` edge at
+every register clock pin of the core domain: the top's registers, the eight
+SRAM clock pins and every register of every tile. It judges the larger of the
+late and the early spread (latest minus earliest arrival) against 100 ps at SS
+and at FF. The worst skew between launching and capturing registers from
+``report_clock_skew`` is printed but not judged.
+
+The Vt count reads both netlists, expands their own modules, and counts the
+cells by the suffix of their names (``_SL``, ``_L``, ``_R``). Taps, fill and
+decaps are left out, and SRAMs are counted apart. The block figure is the top
+plus eight times the tile. Any level or the block above 32% SLVT fails, and so
+does an instance that is neither a kit cell, an SRAM nor a tile.
+
+Runs on the inputs that exist
+=============================
+
+None of the figures below is a sign-off figure, because the top has not been
+routed. The top's netlist and SPEF come from its clock-tree database
+(``4_cts.odb``) with parasitics estimated from placement, and the SRAM figures
+rest on its typical-only Liberty. Read them as early warnings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tile
+     - Top
+     - Output under ``build/h_sta/dev``
+   * - 1
+     - ``3_place.odb``, placement estimate
+     - own Yosys synthesis of ``rtl/top``, no tree and no SPEF
+     - ``run2``, ``skew2``
+   * - 2
+     - ``5_1_grt.odb``, global-route estimate
+     - ``build/top_early`` ``4_cts.odb`` (built on the tile's clock-tree views)
+     - ``run3``, ``skew3``
+   * - 3
+     - final ``6_final.v`` and ``6_final.spef`` (OpenRCX)
+     - ``build/top_early`` ``4_cts.odb``
+     - ``run4``, ``skew4``
+   * - 4
+     - final ``6_final.v`` and ``6_final.spef``
+     - ``build/cpr_top`` ``4_cts.odb`` (built on the final tile's views)
+     - ``run5``, ``skew5``
+
+Run 1 only served to bring up the sessions. The estimated netlists and SPEF
+were written in OpenROAD sessions that read the database with the SS Liberty,
+sourced the platform's ``setRC.tcl``, and ran ``estimate_parasitics
+-global_routing`` (tile) or ``-placement`` (top) with ``-spef_file``, then
+``write_verilog``. A session took about six minutes at 530,000 cells, of which
+reading the SPEF took about two, the SDC's ``at_mean_arrival`` about two and
+``check_setup`` about one and a half.
+
+Flat timing
+-----------
+
+Run 4 is the nearest to the final block:
+
+.. code-block:: text
+
+   python3 scripts/flat_timing.py --top-netlist build/h_sta/dev/topmain_cts.v \
+       --top-spef build/h_sta/dev/topmain_cts.spef --out build/h_sta/dev/run5
+
+.. list-table:: Worst slack (ps) in run 4, with run 3 in parentheses
+   :header-rows: 1
+
+   * - Group
+     - SS setup
+     - SS hold
+     - FF hold
+     - Endpoints
+   * - ``enable``
+     - **-143.3** (43.4)
+     - 102.0 (144.3)
+     - 8.7 (49.5)
+     - 128 of 128
+   * - ``total``
+     - 278.3 (327.6)
+     - 40.9 (84.9)
+     - **-20.1** (-10.2)
+     - 376 of 376
+   * - ``seed``
+     - 387.6 (419.9)
+     - 23.4 (83.1)
+     - **-28.6** (0.5)
+     - 96 of 96
+   * - ``loop``
+     - 179.5 (227.8)
+     - 156.9 (112.9)
+     - 70.1 (51.3)
+     - 13 of 13
+   * - ``into_tiles``
+     - **-143.3** (41.4)
+     - 23.3 (83.1)
+     - **-48.7** (-10.2)
+     - 2,432
+   * - ``out_of_tiles``
+     - 122.6 (279.0)
+     - **-1.9** (15.0)
+     - **-88.6** (-59.7)
+     - 1,224
+
+Every group found every expected endpoint, no endpoint was unconstrained, no
+instance was left without a cell, and every loaded driver had parasitics. The
+reference loop meets timing at both corners, and the broadcast paths meet
+setup by more than 270 ps.
+
+The enable path misses setup at SS by 143 ps in run 4. The top's tree clocks
+the ``en`` register behind eight delay buffers, at 768 ps, while the tile's
+root clock gate sees the next edge at 431 ps after its own period. The path
+from ``en`` to ``u_tile2/g_gate[13].u_gate/u_icg/ENA`` itself takes 682 ps:
+
+.. code-block:: text
+
+   19   19.3   32.3  149.0  764.6 ^ clkbuf_leaf_4_clk_regs/Y (BUFx24_ASAP7_75t_L)
+                33.6    3.5  768.1 ^ u_core_control/en$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                76.5   24.1 1449.6 v u_tile2/g_gate[13].u_gate/u_icg/ENA (ICGx1_ASAP7_75t_L)
+                19.7    2.9 1371.9 ^ u_tile2/g_gate[13].u_gate/u_icg/CLK (ICGx1_ASAP7_75t_L)
+                            -143.3   slack (VIOLATED)
+
+This follows from the clock plan. The top's tree delays the top's registers to
+meet the tile's registers, which sit deep in the tile's tree, but the tile's
+clock gates sit at its root. The ``en`` register therefore launches about
+340 ps after the gates that capture it. To fix this, clock the ``en`` and
+core reset registers from an early branch of the tree, near the arrival at
+the tile's clock gates, and check the enable path flat again.
+
+Hold at FF fails on the window totals, the seeds and the tile outputs, by up
+to 89 ps. On ``u_combiner/total_data[201]`` to ``u_tile4/total_imag[13]`` the
+tile's register sees the edge 137 ps after the top's register. The same
+spread shows in the skew check below.
+
+Clock skew
+----------
+
+.. list-table:: Run 4, late clock arrival in ps
+   :header-rows: 1
+
+   * - Registers
+     - SS earliest
+     - SS latest
+     - FF earliest
+     - FF latest
+   * - SRAM clock pins (8)
+     - 375.3
+     - 739.1
+     - 283.4
+     - 539.3
+   * - Top registers (5,938)
+     - 535.1
+     - 819.3
+     - 378.9
+     - 642.5
+   * - Tile registers (3,478 a copy)
+     - 607.4
+     - 714.9
+     - 423.6
+     - 515.7
+
+The spread is 444.0 ps at SS and 359.1 ps at FF, against 100 ps, so the
+check fails. Runs 2 and 3 gave 456.5 and 458.4 ps at SS. Inside one tile copy
+the registers spread by about 32 ps, within the tile's share of 40 ps, and
+the copies differ by up to 75 ps. The top's own registers spread by 284 ps
+and the SRAM clock pins by 364 ps, so most of the miss lies in the top's
+tree, as the placement estimate gives it.
+
+Vt mix
+------
+
+.. list-table:: SLVT share of cells
+   :header-rows: 1
+
+   * - Netlists
+     - Tile
+     - Top
+     - Block
+   * - ``1_synth.v`` of both levels
+     - 39.43% of 60,951
+     - 27.47% of 22,547
+     - 38.90%
+   * - final tile, ``build/cpr_top`` ``4_cts`` (run 4)
+     - 33.74% of 61,914
+     - 18.39% of 35,364
+     - 32.72%
+
+The final tile is 1.74 points above the limit of 32%, about 1,080 cells, and
+the block is above it too. The tile's SLVT count fell from 24,035 after
+synthesis to 20,890 in the final netlist, while the cell count grew by 963.
+The top's share will change with routing.
+
+Bad cases
+=========
+
+``tests/cases/hierarchy/generate.py`` writes small netlists of both levels with
+the real port lists, named like the real ones, under ``build/h_sta/cases``.
+The clean pair passes every group, ending in ``ESTIMATE`` because it has no
+SPEF. ``make check-flat-timing-bad``, ``check-skew-bad`` and
+``check-vt-mix-bad`` run the scripts on the bad pairs and pass only when each
+fails for its own reason:
+
+.. code-block:: text
+
+   flat-timing: FAIL slow: enable setup: worst slack -1616.1 ps      (80 buffers on the enable)
+   flat-timing: FAIL slow: loop setup: matches no path               (carried_seed renamed)
+   flat-timing: FAIL slow: unlinked module cpr_spare_cell            (a cell of no library)
+   clock-skew: FAIL slow: clock arrivals spread over 731.2 ps, above 100 ps   (30 buffers on a tile's clock)
+   vt-mix: FAIL cpr_tile: SLVT is 42.11% of cells, above 32%         (120 SLVT buffers)
+
+Open
+====
+
+The routed top does not exist yet, so no figure above judges the block. The
+top's SDC was read as it stood in the working tree at the time of the runs.
+Paths inside a tile that do not cross its boundary are timed in the session
+but not judged, so hold inside the tiles was not compared with the tile's own
+sign-off.
