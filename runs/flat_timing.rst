@@ -116,8 +116,14 @@ rest on its typical-only Liberty. Read them as early warnings.
      - ``run4``, ``skew4``
    * - 4
      - final ``6_final.v`` and ``6_final.spef``
-     - ``build/cpr_top`` ``4_cts.odb`` (built on the final tile's views)
+     - ``build/cpr_top`` ``4_cts.odb`` (built on the final tile's views), a
+       tree that was rebuilt later
      - ``run5``, ``skew5``
+   * - 5
+     - final ``6_final.v`` and ``6_final.spef``
+     - ``build/cpr_top`` ``4_cts.odb`` after its placement and tree were
+       rebuilt
+     - ``run6``, ``skew6``
 
 Run 1 only served to bring up the sessions. The estimated netlists and SPEF
 were written in OpenROAD sessions that read the database with the SS Liberty,
@@ -130,14 +136,14 @@ reading the SPEF took about two, the SDC's ``at_mean_arrival`` about two and
 Flat timing
 -----------
 
-Run 4 is the nearest to the final block:
+Run 5 is the nearest to the final block:
 
 .. code-block:: text
 
-   python3 scripts/flat_timing.py --top-netlist build/h_sta/dev/topmain_cts.v \
-       --top-spef build/h_sta/dev/topmain_cts.spef --out build/h_sta/dev/run5
+   python3 scripts/flat_timing.py --top-netlist build/h_sta/dev/topmain2_cts.v \
+       --top-spef build/h_sta/dev/topmain2_cts.spef --out build/h_sta/dev/run6
 
-.. list-table:: Worst slack (ps) in run 4, with run 3 in parentheses
+.. list-table:: Worst slack (ps) in run 5, with run 4 in parentheses
    :header-rows: 1
 
    * - Group
@@ -146,70 +152,74 @@ Run 4 is the nearest to the final block:
      - FF hold
      - Endpoints
    * - ``enable``
-     - **-143.3** (43.4)
-     - 102.0 (144.3)
-     - 8.7 (49.5)
+     - **-73.6** (-143.3)
+     - 114.3 (102.0)
+     - 15.2 (8.7)
      - 128 of 128
    * - ``total``
-     - 278.3 (327.6)
-     - 40.9 (84.9)
-     - **-20.1** (-10.2)
+     - 207.7 (278.3)
+     - 62.8 (40.9)
+     - **-17.0** (-20.1)
      - 376 of 376
    * - ``seed``
-     - 387.6 (419.9)
-     - 23.4 (83.1)
-     - **-28.6** (0.5)
+     - 323.0 (387.6)
+     - 115.7 (23.4)
+     - 13.9 (-28.6)
      - 96 of 96
    * - ``loop``
-     - 179.5 (227.8)
-     - 156.9 (112.9)
-     - 70.1 (51.3)
+     - 195.6 (179.5)
+     - 156.6 (156.9)
+     - 69.9 (70.1)
      - 13 of 13
    * - ``into_tiles``
-     - **-143.3** (41.4)
-     - 23.3 (83.1)
-     - **-48.7** (-10.2)
+     - **-73.6** (-143.3)
+     - 27.2 (23.3)
+     - **-46.3** (-48.7)
      - 2,432
    * - ``out_of_tiles``
-     - 122.6 (279.0)
-     - **-1.9** (15.0)
-     - **-88.6** (-59.7)
+     - 46.4 (122.6)
+     - **-14.5** (-1.9)
+     - **-74.1** (-88.6)
      - 1,224
 
 Every group found every expected endpoint, no endpoint was unconstrained, no
 instance was left without a cell, and every loaded driver had parasitics. The
 reference loop meets timing at both corners, and the broadcast paths meet
-setup by more than 270 ps.
+setup by more than 200 ps. With the tile at global route and the earlier top
+of ``build/top_early`` (runs 2 and 3), the enable path met setup by 43 to
+61 ps and FF hold failed at the boundary by up to 60 ps.
 
-The enable path misses setup at SS by 143 ps in run 4. The top's tree clocks
-the ``en`` register behind eight delay buffers, at 768 ps, while the tile's
-root clock gate sees the next edge at 431 ps after its own period. The path
-from ``en`` to ``u_tile2/g_gate[13].u_gate/u_icg/ENA`` itself takes 682 ps:
+The enable path misses setup at SS by 74 ps in run 5 (143 ps in run 4). The
+top's tree clocks the ``en`` register behind eight delay buffers, at 736 ps,
+while the tile's root clock gate sees the next edge 447 ps into its period.
+The path from ``en`` to ``u_tile3/g_gate[8].u_gate/u_icg/ENA`` itself takes
+658 ps:
 
 .. code-block:: text
 
-   19   19.3   32.3  149.0  764.6 ^ clkbuf_leaf_4_clk_regs/Y (BUFx24_ASAP7_75t_L)
-                33.6    3.5  768.1 ^ u_core_control/en$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
-                76.5   24.1 1449.6 v u_tile2/g_gate[13].u_gate/u_icg/ENA (ICGx1_ASAP7_75t_L)
-                19.7    2.9 1371.9 ^ u_tile2/g_gate[13].u_gate/u_icg/CLK (ICGx1_ASAP7_75t_L)
-                            -143.3   slack (VIOLATED)
+   17   22.5   39.7  209.2  729.5 ^ clkbuf_leaf_3_clk_regs/Y (BUFx24_ASAP7_75t_L)
+                43.0    6.4  736.0 ^ u_core_control/en$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                75.8   23.5 1393.7 ^ u_tile3/g_gate[8].u_gate/u_icg/ENA (ICGx1_ASAP7_75t_L)
+                19.6    2.2 1388.1 ^ u_tile3/g_gate[8].u_gate/u_icg/CLK (ICGx1_ASAP7_75t_L)
+                             -73.6   slack (VIOLATED)
 
 This follows from the clock plan. The top's tree delays the top's registers to
 meet the tile's registers, which sit deep in the tile's tree, but the tile's
 clock gates sit at its root. The ``en`` register therefore launches about
-340 ps after the gates that capture it. To fix this, clock the ``en`` and
+290 ps after the gates that capture it. To fix this, clock the ``en`` and
 core reset registers from an early branch of the tree, near the arrival at
 the tile's clock gates, and check the enable path flat again.
 
-Hold at FF fails on the window totals, the seeds and the tile outputs, by up
-to 89 ps. On ``u_combiner/total_data[201]`` to ``u_tile4/total_imag[13]`` the
-tile's register sees the edge 137 ps after the top's register. The same
-spread shows in the skew check below.
+Hold at FF fails on the window totals, on other tile inputs and on the tile
+outputs, by up to 74 ps, and hold at SS fails on the tile outputs by 15 ps.
+On ``u_combiner/total_data[242]`` to ``u_tile5/total_imag[7]`` the tile's
+register sees the edge 116 ps after the top's register. The same spread shows
+in the skew check below.
 
 Clock skew
 ----------
 
-.. list-table:: Run 4, late clock arrival in ps
+.. list-table:: Run 5, late clock arrival in ps
    :header-rows: 1
 
    * - Registers
@@ -218,27 +228,27 @@ Clock skew
      - FF earliest
      - FF latest
    * - SRAM clock pins (8)
-     - 375.3
-     - 739.1
-     - 283.4
-     - 539.3
+     - 373.4
+     - 746.8
+     - 278.7
+     - 555.4
    * - Top registers (5,938)
-     - 535.1
-     - 819.3
-     - 378.9
-     - 642.5
+     - 577.6
+     - 853.6
+     - 403.8
+     - 637.5
    * - Tile registers (3,478 a copy)
-     - 607.4
-     - 714.9
-     - 423.6
-     - 515.7
+     - 626.6
+     - 739.4
+     - 444.4
+     - 548.3
 
-The spread is 444.0 ps at SS and 359.1 ps at FF, against 100 ps, so the
-check fails. Runs 2 and 3 gave 456.5 and 458.4 ps at SS. Inside one tile copy
-the registers spread by about 32 ps, within the tile's share of 40 ps, and
-the copies differ by up to 75 ps. The top's own registers spread by 284 ps
-and the SRAM clock pins by 364 ps, so most of the miss lies in the top's
-tree, as the placement estimate gives it.
+The spread is 480.2 ps at SS and 358.9 ps at FF, against 100 ps, so the
+check fails. Runs 2, 3 and 4 gave 456.5, 458.4 and 444.0 ps at SS. Inside one
+tile copy the registers spread by about 32 ps, within the tile's share of
+40 ps, and the copies differ by up to 80 ps. The top's own registers spread
+by 276 ps and the SRAM clock pins by 373 ps, so most of the miss lies in the
+top's tree, as the placement estimate gives it.
 
 Vt mix
 ------
@@ -254,10 +264,10 @@ Vt mix
      - 39.43% of 60,951
      - 27.47% of 22,547
      - 38.90%
-   * - final tile, ``build/cpr_top`` ``4_cts`` (run 4)
+   * - final tile, ``build/cpr_top`` ``4_cts`` (run 5)
      - 33.74% of 61,914
-     - 18.39% of 35,364
-     - 32.72%
+     - 17.75% of 35,412
+     - 32.67%
 
 The final tile is 1.74 points above the limit of 32%, about 1,080 cells, and
 the block is above it too. The tile's SLVT count fell from 24,035 after
