@@ -131,6 +131,9 @@ def main():
     if omitted:
         print(f"CLOCK SKEW ESTIMATE: within {args.limit:g} ps, but run without the {' and '.join(omitted)}, which is no pass")
         return 2
+    if set(args.corners) != set(flat_timing.CORNER_LIBS):
+        print(f"CLOCK SKEW PARTIAL: within {args.limit:g} ps at {' and '.join(args.corners)} only, which is no pass")
+        return 2
     if flat_timing.non_final(args):
         print(f"CLOCK SKEW PASS on non-final inputs (the {', '.join(flat_timing.non_final(args))} given)")
         return 0

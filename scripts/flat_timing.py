@@ -296,6 +296,9 @@ def main():
     if omitted:
         print(f"FLAT TIMING ESTIMATE: clean, but run without the {' and '.join(omitted)}, which is no pass")
         return 2
+    if set(args.corners) != set(CORNER_LIBS):
+        print(f"FLAT TIMING PARTIAL: clean at {' and '.join(args.corners)} only, which is no pass")
+        return 2
     if non_final(args):
         print(f"FLAT TIMING PASS on non-final inputs (the {', '.join(non_final(args))} given)")
         return 0
