@@ -103,6 +103,11 @@ final netlist is the flow's own ``6_final.v``.
      - 94 to 104 through the tiles, 481, 567 and 24 in the top's own chains
      - pass
      - 449 s
+   * - cpr_top ``4_cts`` of a later run, with the tile's ``6_final.v``
+     - released
+     - 94 to 104 through the tiles, 489, 464 and 25 in the top's own chains
+     - pass
+     - 467 s
    * - cpr_top ``6_final.v``
      -
      -
@@ -198,7 +203,9 @@ shared with the place-and-route run.
 
 The top's netlist after its clock tree gives the same lengths and polarities
 and passes in 7 min 30 s. Its hold repair put 481 and 567 buffers into the two
-core chains, against 56 each after placement.
+core chains, against 56 each after placement. A later run of the top's flow,
+whose netlist holds 3,088 HB4xp67 hold cells, passes the same way with 489
+and 464 buffers in the core chains.
 
 With ``scan_mode`` held at 0 in a copy of the tile's bench, neither chain
 flushes and both outputs stay constant, because the flops behind the clock
