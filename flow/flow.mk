@@ -80,10 +80,16 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts
 grt: $(RESULTS)/5_1_grt.odb
 
 $(STAMPS)/grt: FORCE
-	@$(call stamp,grt,Routing,$(wildcard flow/$(BLOCK)/route.tcl))
+	@$(call stamp,grt,Routing,$(wildcard flow/$(BLOCK)/global_route.tcl))
+
+# A block with a global route script of its own runs it in place of the
+# stock stage
+GRT_SCRIPT := $(wildcard flow/$(BLOCK)/global_route.tcl)
+GRT_STAGE = $(if $(GRT_SCRIPT),run RUN_SCRIPT=$(abspath $(GRT_SCRIPT)) RUN_LOG_NAME_STEM=5_1_grt,do-5_1_grt)
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt
-	@$(call timed,$(ORFS) do-5_1_grt,global route)
+	@$(call timed,$(ORFS) $(GRT_STAGE),global route)
+	@test -f $@
 
 # Detailed route and fill cells
 route: $(RESULTS)/5_route.odb
@@ -95,7 +101,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 final: $(RESULTS)/6_final.gds
 
 $(STAMPS)/final: FORCE
-	@$(call stamp,final,Routing,$(wildcard flow/$(BLOCK)/final.tcl) $(call orfs_value,ADDITIONAL_GDS))
+	@$(call stamp,final,Finishing,$(wildcard flow/$(BLOCK)/final.tcl) $(call orfs_value,ADDITIONAL_GDS))
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final
 	@$(call timed,$(ORFS) do-finish,final report)

@@ -6,7 +6,7 @@ import hashlib
 import pathlib
 import sys
 
-STAGES = ("Design", "Synthesis", "Floorplan", "Placement", "CTS", "Routing", "Views")
+STAGES = ("Design", "Synthesis", "Floorplan", "Placement", "CTS", "Routing", "Finishing", "Views")
 
 
 def config_sections(path, names):

@@ -46,3 +46,5 @@ export HOLD_SLACK_MARGIN = 20
 
 # Routing
 export SKIP_INCREMENTAL_REPAIR = 0
+# Finishing
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/cpr_tile/final.tcl

@@ -28,8 +28,8 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 
 # Floorplan
-export DIE_AREA = 0 0 357.48 432.54
-export CORE_AREA = 0 0 357.48 432.54
+export DIE_AREA = 0 0 357.48 452.52
+export CORE_AREA = 0 0 357.48 452.52
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/cpr_top/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/lib/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 2
@@ -58,3 +58,5 @@ export SKIP_INCREMENTAL_REPAIR = 1
 TILE_GDS ?= $(PROJECT_DIR)/build/cpr_tile/results/asap7/cpr_tile/base/6_final.gds
 export ADDITIONAL_GDS = $(TILE_GDS)
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/cpr_top/final.tcl
+# Finishing
+# The top has no finishing step of its own beyond the final report hook above.

@@ -1,0 +1,22 @@
+# cpr_top global route
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+
+# Find pin access, then route
+log_cmd pin_access
+
+# Allow the overflow left after twelve rounds, because it lies at the pins in
+# the die's corners and along the soft-bit edges, where detailed routing
+# reaches them through the edge margins. The stock stage stops on it.
+log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
+  -congestion_iterations 12 -congestion_report_iter_step 4 -verbose -allow_congestion
+
+# Save the guides and the database
+set_propagated_clock [all_clocks]
+log_cmd estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
