@@ -27,10 +27,10 @@ ci-model:
 
 # Check both levels' sources, bench and mutants
 ci-top:
-	signoff run signoff/cpr_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_DIR)/top
+	signoff run signoff/cpr_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/top
 
 ci-tile:
-	signoff run signoff/cpr_tile.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_DIR)/tile
+	signoff run signoff/cpr_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/tile
 
 # Build the tile through global placement with its flow checks
 ci-flow:
