@@ -49,7 +49,7 @@ foreach candidate [lsort -real -decreasing -index 0 $candidates] {
   if {$slack < $slack_floor} {
     break
   }
-  replace_cell [get_cells $inst_name] [get_lib_cells */$twin_name]
+  replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$twin_name] 0]
   incr swapped
 }
 utl::info FLW 982 "Vt mix: swapped $swapped to LVT, [expr {$slvt - $swapped}] SLVT of $cells cells left"
