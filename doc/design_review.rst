@@ -105,19 +105,20 @@ Review of the plan
      - serious
      - The spine's height comes from a cut count (about 70 um), and delay
        line 2 is written from the feeder, which removes 256 nets from the cut.
-     - trial global route of the top (``runs/top-trial.rst``): fails at
-       69.66 um, with 1,028 nets in the spine and 455 routed over the tiles
-       at the worst cut; an 80 um spine is proposed in the specification and
-       awaits its own trial route
+     - global routes of the top (``runs/top-trial.rst``,
+       ``runs/top-route.rst``): 69,793 overflow at 69.66 um, 7,260 at 80 um
+       and 10,222 at 90 um after ten rounds, about 1,700 at 110.16 um, all
+       at the pins in the die's corners; the spine is frozen at 110.16 um
    * - DR-8
      - The SRAM row with 12 um pin channels set a die of 324 x 322 um and
        left the top at 45%. Widening the tiles to the row dropped them to 50%.
      - serious
      - The tile rows set the width, the pin channels narrow to 9.5 um, and
        the die is about 306 x 331 um at about 50% in the top.
-     - utilization script at each level's placement: the tiles grew to
-       85.05 x 170.1 um (54.2%), and the top reads 39.3% of its own area
-       against 52% (``runs/top-trial.rst``), which stays open
+     - utilization script on each level's routed database: the tiles grew
+       to 85.05 x 170.1 um (56 to 58% of the core); the top's wiring sets its
+       spine, so it reads about 39% of its own area against 52%, which stays
+       open (``runs/top-route.rst``)
    * - DR-9
      - A 12 um pin channel had to hold the read registers, the read
        multiplexer and about 2,640 hold buffers, which filled it to 86 to

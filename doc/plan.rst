@@ -994,26 +994,49 @@ therefore 61,000 cells and 7,500 um², and that of the top 23,000 cells.
 NUM_TEST_PHASES is 3, the legal size nearest the estimate. The run records
 under runs/ give the commands and the reports.
 
-Proposed spine and outline
---------------------------
+Outline at RTL freeze
+---------------------
 
-The trial global route of the top counted about 1,480 nets across the worst
-cut, of which 1,028 found room in the 69.66 um spine and 455 were routed over
-the tiles, where the top has no horizontal track. At the cut left of the
-centre 1,211 nets used 73% of the 1,650 adjusted tracks. Holding 1,480 nets at
-75% of the adjusted tracks needs about 1,980 of them, which is 2,640 tracks
-before the 25% adjustment. The SRAM row gives 731 tracks on M6, so the strips
-must give about 1,910 tracks at 64.2 tracks per um, or 29.7 um of strip.
+The RTL is frozen at commit d68f7ec, and the outline below is fixed with it.
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test.
 
-The proposed spine is therefore 80 um tall (46.8 um of SRAM row and about
-16.6 um of strip above and below it), which leaves some room for the local
-wiring of the strip cells. With the tiles at 85.05 x 170.1 um and channels of
-11.88 um, the proposed die is 386.64 um wide and about 422.5 um tall
-(``2 x 170.1 + 80 + 2 x 1.08``). The top's utilization is then about 36%
-(17,254 um² of top cells and SRAMs over 47,620 um²), below the 52% of the
-specification, because the tile row sets the width and the wiring sets the
-spine. The outline is fixed at RTL freeze, after a trial route on this
-spine.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen outline
+   * - Tile
+     - 85.05 x 170.1 um (1:2), core 82.89 x 167.94 um
+   * - Tile channels
+     - 2.16 um (plain, at most 12 um)
+   * - Tile rows
+     - ``4 x 85.05 + 3 x 2.16`` = 346.68 um, with 5.4 um margins at the west
+       and east edges
+   * - Spine
+     - 110.16 um, the 46.8 um SRAM row with a cell strip of 31.68 um above and
+       below it
+   * - Die
+     - 357.48 x 452.52 um (``2 x 170.1 + 110.16 + 2 x 1.08``, rounded to the
+       rows)
+
+The tile keeps the outline on which it was first placed. The routed tile
+holds its cells at about 56 to 58% of the core, against the 58% of the
+specification (runs/tile-route.rst), so the tile's outline is the one that
+its utilization target gives.
+
+The top's outline is set by wiring, not by its cells. A first trial on a
+69.66 um spine overflowed by 69,793 (runs/top-trial.rst). On 80 um the
+overflow after ten rounds was 7,260, on 90 um 10,222, both across the
+spine's width at the centre and at the feeder (runs/top-route.rst). On
+110.16 um it fell to about 1,700, all at the pins in the die's corners and
+along the soft-bit edges, which detailed routing reaches through the edge
+margins. With that spine the top's own area is 46,031 um² (die less tiles),
+and its cells and SRAMs fill about 39% of it, against the 52% of the
+specification. A spine short enough for 52% (about 60 um) cannot carry the
+east-west wiring, so the utilization target is not met and stays open with
+this figure. The tile channels were narrowed from 11.88 to 2.16 um, since
+nothing runs in them, which brings the top's own area down by 10,200 um².
 
 Power grid and IR drop
 ======================

@@ -138,3 +138,39 @@ typical only, so top figures are estimates.
      -
      - 7,485 um², 54.2%
      - tile-place-l45.rst
+   * - Tile, first routed (d329b3f)
+     - GDS, whole sign-off run
+     - +17.7 ps (sign-off, SS)
+     - 0
+     - +4.0 ps (FF)
+     - 0
+     - 0
+     - 7,763 um², 56.2%
+     - tile-route.rst
+   * - Top, 80 um spine, tiles on the tree, HB hold cells
+     - global route, stopped after 10 rounds
+     - -181 ps (after the tree)
+     -
+     - met, 2,334 buffers
+     - 7,260 after round 10
+     -
+     -
+     - top-route.rst
+   * - Top, 90 um spine
+     - global route, stopped after 10 rounds
+     - -188 ps (after the tree)
+     -
+     - met, 2,926 buffers
+     - 10,222 after round 10
+     -
+     - 5,322 um²
+     - top-route.rst
+   * - Tile, straps every 2.7 um, 20 ps hold margin, Vt swap (f3fa3ef)
+     - GDS, whole sign-off run passes (only a stale pending row failed)
+     - +14.7 ps (sign-off, SS)
+     - 0
+     - +16.9 ps (FF)
+     - 0
+     - 0
+     - 7,938 um², 57.5%
+     - tile-route.rst
