@@ -165,7 +165,7 @@ typical only, so top figures are estimates.
      -
      - 5,322 um²
      - top-route.rst
-   * - Tile, straps every 2.7 um, 20 ps hold margin, Vt swap (f3fa3ef)
+   * - Tile, straps every 2.7 um, 20 ps hold margin, Vt swap (9ee4d31)
      - GDS, whole sign-off run passes (only a stale pending row failed)
      - +14.7 ps (sign-off, SS)
      - 0
