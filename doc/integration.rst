@@ -5,8 +5,11 @@ Integration notes
 FRANCOLIN-CPR is delivered as one hardened macro, ``cpr_top``, which contains
 eight placed instances of the hardened tile ``cpr_tile`` and eight SRAMs. The
 DSP uses eight instances of ``cpr_top``, one per subcarrier polarization. The
-macro is about 306 x 331 um and uses M1 to M7 for signals and M8 and M9 for
-power.
+macro is 357.48 x 452.52 um (the outline frozen with the RTL) and uses M1 to
+M7 for signals and M8 and M9 for power. ``make top-handoff`` writes its GDS,
+abstract LEF, Liberty for the slow, fast and typical corners, netlist, SPEF
+and flat SDC for each mode under build/cpr_top/handoff, and ``make
+tile-handoff`` the same for the tile.
 
 Instantiation
 =============

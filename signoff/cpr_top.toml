@@ -56,12 +56,12 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 # No flop captures a scan input in func, so the chains get their budgets in
-# shift and the whole period here
+# shift and a nominal 100 ps here
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = "scan_*"

@@ -71,17 +71,19 @@ set_output_delay {*}$outside -min 0 [get_ports {soft_out_data[*] soft_out_valid}
 
 # Core scan chains, sixteen through the tiles and two in the top
 # No flop captures a scan input while scan_en is 0, so these ports carry no
-# functional data. Give them the whole period here and their budgets in the
-# shift SDC, to avoid buffering chains across the die for a path never used.
+# functional data. Give them a nominal 100 ps here and their real budgets in
+# the shift SDC, to avoid buffering chains across the die for a path never
+# used in this mode.
+set scan_budget 100
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 18} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$outside -max 0 $core_scan_in
+set_input_delay {*}$outside -max $scan_budget $core_scan_in
 set_input_delay {*}$outside -min 0 $core_scan_in
-set_output_delay {*}$outside -max 0 $core_scan_out
+set_output_delay {*}$outside -max $scan_budget $core_scan_out
 set_output_delay {*}$outside -min 0 $core_scan_out
 
 # Budgets at the APB ports
@@ -94,7 +96,7 @@ set_output_delay {*}$bus_side -max 4000 [get_ports {apb_prdata[*] apb_pready apb
 set_output_delay {*}$bus_side -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # APB scan chain, unused in this mode like the core chains
-set_input_delay {*}$bus_side -max 0 [get_ports {scan_in[18]}]
+set_input_delay {*}$bus_side -max $scan_budget [get_ports {scan_in[18]}]
 set_input_delay {*}$bus_side -min 0 [get_ports {scan_in[18]}]
-set_output_delay {*}$bus_side -max 0 [get_ports {scan_out[18]}]
+set_output_delay {*}$bus_side -max $scan_budget [get_ports {scan_out[18]}]
 set_output_delay {*}$bus_side -min 0 [get_ports {scan_out[18]}]
