@@ -109,8 +109,18 @@ Detailed routing again ended without violations. Its whole sign-off run
    SIGNOFF FAIL cpr_tile (not signed off): 25 passed; failed: ir; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
 The only failure was the pending row for the drop, which the new grid had
-cleared. With the row removed, the run was made again to give the verdict
-that the top's ``levels`` check reads.
+cleared. With the row removed, the whole run was made again on the same
+database (``signoff run signoff/cpr_tile.toml -j 4``, commit 0a97bb7) and
+signed the tile off:
+
+.. code-block:: text
+
+   PASS  gatesim      22 of 22 items passed, 1464 s
+   PASS  drc          3 of 3 items passed, 1485 s
+   PASS  mutants      2 of 2 items passed, 1535 s
+   PASS  rtl          6 of 6 items passed, 1631 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cpr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
 .. list-table::
    :header-rows: 1
