@@ -9,61 +9,66 @@ four lanes each) around a top level (`cpr_top`) that holds the feeder, two
 SRAM delay lines, the window combiner, the unwrap, the APB register file, the
 output register and a 576-bit pass-through bus.
 
-![Placed tile, 85.05 x 170.1 um](runs/tile-place-l45.png)
+![Routed tile, 85.05 x 170.1 um](runs/tile-final.png)
 
-The design is not signed off. The RTL, model, testbench and constraints are
-complete at full size, and both levels have been placed. The top's trial
-route overflows on the planned 69.66 um spine, so an 80 um spine is proposed.
-Clock trees, routing, GDS and the whole sign-off run are still open (see
-below). The top's placement and route records rest on the RTL at ee623f3,
-before the four ranks that the tile's timing called for.
+The design is not signed off. The tile is: its whole `signoff run` gives
+SIGNOFF PASS. The top is placed, clocked and globally routed on a 110 um
+spine, and its detailed route and whole sign-off run are the open work, with
+the skew of its clock tree and the enable path across the boundary (see
+signoff/pending). The RTL is frozen at commit d68f7ec, and the
+outline with it (doc/plan.rst, section Outline at RTL freeze).
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, sustained workload with resampler gaps | 32 symbols per enabled cycle | 32 | bench `test=workload` (3,440 words, 26 gaps), dd2b3a7 |
-| Latency, input port to output port | at most 64 enabled cycles | 45 on every word | bench, every run, dd2b3a7 |
-| Bit-exact against the model | every word | 11 of 11 runs pass at both levels | `signoff run --only lock,design,bench`, 8840a9e |
-| Mutants, all modules / control logic | 26 of 30 / 14 of 20 | top: 28 of 30 / 19 of 20; tile: passes all modules, 4 of 6 in control (pending) | `signoff run --only mutants`, cdb09a8 (see doc/test_plan.rst) |
-| Tile setup at SS, placed (scan, clock gates, 5% OCV, 28 ps) | within about 5% of 941 ps | WNS -26.3 ps, TNS -277 ps | runs/tile-place-l45.rst, fb6d8e0 |
-| Tile size | 30,000 cells (estimate) | 60,951 cells after synthesis, NUM_TEST_PHASES = 3 | runs/tile-place-l45.rst, fb6d8e0 |
-| Tile utilization (cells over core) | 58% | 54.2% on 85.05 x 170.1 um | runs/tile-place-l45.rst |
-| Top setup at SS, placed with the tiles as blocks | within about 5% of 941 ps | WNS -58.0 ps, TNS -96 ps | runs/top-trial.rst, ee623f3 |
-| Top size | 18,000 cells (estimate) | 22,581 cells after synthesis, 8 SRAMs | runs/top-trial.rst, ee623f3 |
-| Top utilization ((cells + SRAMs) over die less tiles) | 52% | 39.3% on 386.64 x 412.02 um; about 36% on the proposed 80 um spine | runs/top-trial.rst, doc/plan.rst |
-| Spine cut, trial global route | nets within 75% of the adjusted tracks | 1,028 in the spine (62%) and 455 over the tiles; overflow 69,793 | runs/top-trial.rst, ee623f3 |
-| Top hold after its clock tree | met | met with 10,198 hold buffers, setup -298 ps | runs/top-trial.rst, ee623f3 |
-| Setup and hold at SS and FF, routed | non-negative | not run | open |
-| Clock skew through the hierarchy | 100 ps | not run | open |
-| Static IR drop | 0.5% tile, 2.5% top | not run | open |
-| SLVT share | at most 32% of cells | not run | open |
+| Throughput, sustained workload with resampler gaps | 32 symbols per enabled cycle | 32 | bench `test=workload` (3,440 words, 26 gaps), whole tile run, 0a97bb7 |
+| Latency, input port to output port | at most 64 enabled cycles | 45 on every word | bench, every run, 0a97bb7 |
+| Bit-exact against the model | every word | 11 of 11 top runs and 3 of 3 tile runs pass; gate-level simulation of the routed tile passes (22 of 22) | whole tile run, runs/tile-route.rst, 0a97bb7 |
+| Coverage, lines and branches | 90% | top 100% and 99.3%; tile 100% and 100% | `signoff run --only coverage`, doc/test_plan.rst |
+| Mutants, all modules / control logic | 26 of 30 / 14 of 20 (85% / 70%) | top 28 of 30 / 19 of 20; tile 30 of 30 / 5 of 6 | `signoff run --only mutants`, doc/test_plan.rst |
+| Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/tile-route.rst, 0a97bb7 |
+| Tile setup and hold, routed, 5% OCV | non-negative | setup +14.7 ps at SS; hold +44.7 ps at SS, +16.9 ps at FF; shift setup +2.2 ns | runs/tile-route.rst, 0a97bb7 |
+| Tile size | 30,000 cells (estimate) | 60,951 cells after synthesis, 64,315 placed, NUM_TEST_PHASES = 3 | runs/tile-route.rst |
+| Tile utilization (cells over core) | 58% | 57.5% on 85.05 x 170.1 um | runs/tile-route.rst, `make utilization` |
+| Tile static IR drop | 0.5% | 0.25% | runs/tile-route.rst |
+| Tile DRC, router | no violation | 0 and 0 | runs/tile-route.rst |
+| Tile clock skew (own registers) | within the 100 ps budget | 32 ps at SS, latency 258 ps | runs/tile-route.rst |
+| SLVT share | at most 32% of cells | tile 29.9% after its Vt swap (33.7% before); top 17.8% on its clocked netlist, not final | `make check-vt-mix`, runs/tile-route.rst |
+| Scan shift, every chain | every chain flushes | tile: 2 chains of 1,739, both flush; top: 19 chains flush on its clocked netlist | runs/scan_shift.rst |
+| Top global route | no overflow | 1,699 after twelve rounds on the 110.16 um spine, all at the pins in the die's corners | runs/top-route.rst |
+| Top size | 18,000 cells (estimate) | 22,581 cells after synthesis, 8 SRAMs, about 5,300 um² | runs/top-route.rst |
+| Top utilization ((cells + SRAMs) over die less tiles) | 52% | about 39% on 357.48 x 452.52 um (wiring sets the spine) | runs/top-route.rst, doc/plan.rst |
+| Clock skew in the core domain through the hierarchy | 100 ps | 480 ps at SS on the top's clocked database (not final) | runs/flat_timing.rst |
+| Flat timing, enable and broadcast paths | non-negative at SS and FF | enable -73.6 ps at SS, totals -17.0 ps hold at FF, on the top's clocked database (not final) | runs/flat_timing.rst |
+| Top setup and hold | non-negative | after global route (estimated parasitics): setup -181 ps, hold -88 ps; routed figures open | runs/top-route.rst |
 
 A figure names the run record under runs/ that made it. runs/runs.rst holds
-the table of runs.
+the table of runs, and runs/signoff.csv the figures of the last recorded
+whole run of each level.
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst), the interface (doc/interface.rst),
-the review table (doc/design_review.rst, DR-1 to DR-17 and R2-1 to R2-3), the
-bit-exact model and its checks (model/), the RTL of both levels, the
-self-checking testbench with its vectors (tests/), constraints for `func` and
-`shift` at both levels (constraints/), the flow through placement at both
-levels with scan flops, stitched chains and clock gates (flow/), the four-state
-check after reset and the proof of the slip counter's saturation (runs/).
+the review table (doc/design_review.rst), the bit-exact model and its checks
+(model/), the RTL of both levels (frozen at d68f7ec), the top-level and tile
+testbenches with their vectors (tests/), constraints for `func` and `shift`
+at both levels (constraints/), the flow of both levels to GDS and hand-off
+views (flow/), and the tile, which is signed off.
 
-Open, each with its figure in signoff/pending: clock trees, routing, antennas,
-fill and GDS of both levels, the whole sign-off run in both modes at both
-corners, flat timing across the hierarchy, the skew and Vt-mix checks, the
-scan shift simulation of the routed netlists, coverage, and the outline, which
-is fixed at RTL freeze.
+Open, each with its figure and cause in signoff/pending: the top's whole
+sign-off run, the clock skew through the hierarchy (gated branches of the
+top's tree that span the whole spine), flat timing of the enable path (the
+`en` register is clocked late against the tiles' root clock gates) and of
+the tile boundary, and the top's utilization, which the spine's wiring holds
+below the target.
 
 ## Tools
 
 The project needs the `signoff` command (the project's sign-off; only
 SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with the ASAP7
-platform, Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog,
-SymbiYosys with Yices, and Python 3 with pytest.
+platform, Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus
+Verilog, SymbiYosys with Yices, KLayout, and Python 3 with pytest.
 
 ## Use
 
@@ -71,22 +76,30 @@ The test command, which CI runs from `.ci/run`:
 
     make ci
 
-It checks the model, runs `signoff run --only lock,design,bench,mutants` on
-both levels, builds the tile through global placement with the flow's checks,
-runs `signoff run --early` on the tile's placed database and the top's
-synthesized netlist, and runs the floorplan check, the four-state check and the
-slip counter proof. It ends with a line `N passed, N failed`.
+It checks the model, runs `signoff run --only lock,design,bench,coverage,mutants`
+on both levels, builds the tile through global placement with the flow's
+checks, runs `signoff run --early` on the tile's placed database and the top's
+synthesized netlist, and runs the floorplan check, the four-state check and
+the slip counter proof. It ends with a line `N passed, N failed`.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS and their
+hand-off views, runs a whole `signoff run` on each, and then every own check
+of the project with its bad-input twin. It takes several hours.
 
 Other targets:
 
 | Target | Result |
 |---|---|
-| `make tile-place`, `make tile-report`, `make tile-views` | tile through detailed placement, its report, its LEF and Liberty per corner |
-| `make top-place`, `make top-trial` | top through placement, and its trial clock tree and global route |
-| `make check-floorplan`, `make utilization` | the project's floorplan, scan and utilization checks |
+| `make tile-final`, `make top-final` | a level through detailed route, fill, final report and GDS |
+| `make tile-handoff`, `make top-handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and flat SDC per mode, under build/LEVEL/handoff |
+| `make tile-views` | the tile's LEF and Liberty per corner, each corner in a session of its own, from the routed tile |
+| `make tile-routed-picture`, `make top-routed-picture` | layout pictures |
+| `make check-floorplan`, `make utilization`, `make utilization-bad` | floorplan, scan and utilization checks |
+| `make check-scan-shift`, `make check-scan-shift-bad` | scan shift through every chain of both final netlists |
+| `make check-flat-timing`, `make check-skew`, `make check-vt-mix` and their `-bad` twins | flat timing, clock skew and Vt mix across the hierarchy |
 | `make check-xprop`, `make check-slip-proof` | four-state check after reset, slip counter proof |
-| `make check-scan-shift`, `make check-scan-shift-bad` | scan shift through every chain of both final netlists, and its failure on a tile netlist with a chain cut or crossed |
-| `python3 model/gen_vectors.py` | regenerates tests/cases/ |
+| `make check-tile-bench`, `make check-tile-bench-bad` | the tile testbench outside sign-off |
+| `python3 model/gen_vectors.py`, `python3 model/gen_tile_vectors.py` | regenerate tests/cases/ |
 
 build/ is a link to a folder outside the checkout. Every stage is redone when
 the content of its inputs changes.
