@@ -174,3 +174,21 @@ typical only, so top figures are estimates.
      - 0
      - 7,938 um², 57.5%
      - tile-route.rst
+   * - Top, 90 um spine, pass-through flops in line with their pins
+     - global route, stopped after 5 rounds
+     - -137 ps (after the tree)
+     -
+     - met, 3,126 buffers
+     - 23,360 after round 5
+     -
+     -
+     - top-route.rst
+   * - Top, 110.16 um spine (2cd7ea8 and the route fixes to 03c3496)
+     - detailed route, still running at about 90 violations after 25 passes
+     - -181 ps (global-route parasitics, no repair)
+     -
+     - -88 ps (same)
+     - 1,699 after 12 rounds
+     - about 90 (router)
+     - about 5,300 um², about 39%
+     - top-route.rst

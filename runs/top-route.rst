@@ -123,3 +123,8 @@ The slack is from global-route parasitics with no repair at this stage (the
 top skips the incremental repair). Detailed routing went from 22,584
 violations after the first pass to 2,160 after the third and about 100 after
 25 passes.
+
+.. figure:: top-cts.png
+
+   The top after its clock tree on the 110.16 um spine: eight tiles, the SRAM
+   row in four facing pairs and the cell strips above and below it.
