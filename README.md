@@ -25,8 +25,8 @@ outline with it (doc/plan.rst, section Outline at RTL freeze).
 | Throughput, sustained workload with resampler gaps | 32 symbols per enabled cycle | 32 | bench `test=workload` (3,440 words, 26 gaps), whole tile run, 0a97bb7 |
 | Latency, input port to output port | at most 64 enabled cycles | 45 on every word | bench, every run, 0a97bb7 |
 | Bit-exact against the model | every word | 11 of 11 top runs and 3 of 3 tile runs pass; gate-level simulation of the routed tile passes (22 of 22) | whole tile run, runs/tile-route.rst, 0a97bb7 |
-| Coverage, lines and branches | 90% | top 100% and 99.3%; tile 100% and 100% | `signoff run --only coverage`, doc/test_plan.rst |
-| Mutants, all modules / control logic | 26 of 30 / 14 of 20 (85% / 70%) | top 28 of 30 / 19 of 20; tile 30 of 30 / 5 of 6 | `signoff run --only mutants`, doc/test_plan.rst |
+| Coverage, lines and branches | 90% | top 100% and 99.3%; tile 100% and 100% | `make ci` in a clean clone, 13570a1 |
+| Mutants, all modules / control logic | 26 of 30 / 14 of 20 (85% / 70%) | top 28 of 30 / 19 of 20; tile 30 of 30 / 5 of 6 (the tile testbench counts; the top bench alone gives 4 of 6) | `make ci` in a clean clone, 13570a1; survivors in doc/test_plan.rst |
 | Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/tile-route.rst, 0a97bb7 |
 | Tile setup and hold, routed, 5% OCV | non-negative | setup +14.7 ps at SS; hold +44.7 ps at SS, +16.9 ps at FF; shift setup +2.2 ns | runs/tile-route.rst, 0a97bb7 |
 | Tile size | 30,000 cells (estimate) | 60,951 cells after synthesis, 64,315 placed, NUM_TEST_PHASES = 3 | runs/tile-route.rst |
