@@ -192,3 +192,12 @@ typical only, so top figures are estimates.
      - about 90 (router)
      - about 5,300 um², about 39%
      - top-route.rst
+   * - Top, 110.16 um spine, detailed route capped at 8 passes
+     - GDS (dirty), final report; no whole sign-off run
+     - -203 ps (extracted, flow's report)
+     - -18.5 ns
+     - 283 endpoints violate
+     - 1,699 after 12 rounds
+     - 383 (router)
+     - about 5,300 um², about 39%
+     - top-route.rst

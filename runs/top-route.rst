@@ -120,9 +120,30 @@ rounds and the overflow allowed:
    worst slack min -87.52
 
 The slack is from global-route parasitics with no repair at this stage (the
-top skips the incremental repair). Detailed routing went from 22,584
-violations after the first pass to 2,160 after the third and about 100 after
-25 passes.
+top skips the incremental repair). Detailed routing with the stock 64 passes
+went from 22,584 violations after the first pass to 2,160 after the third and
+about 90 after 25 passes, at about 3 minutes a pass. It was stopped after
+72 minutes, because its remaining passes would not end within the session.
+
+A second detailed route of the same global route, capped at eight passes
+(``DETAILED_ROUTE_END_ITERATION=8`` on the command line of the ORFS stages
+``do-5_2_route`` to ``do-gds``, not in the project's settings), gave a dirty
+routed database, its final report and a GDS with the signed-off tile merged
+in. It rests on the top's func SDC before the nominal 100 ps scan budgets.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 383.
+   finish report_wns
+   wns max -203.35
+   tns max -18454.63
+   setup violation count 370
+   hold violation count 283
+
+No whole sign-off run of the top was made on it. The next run needs detailed
+routing to converge (the edge pins), timing repair after global route or an
+ECO on the routed database for setup and hold at the tile boundary, and the
+clock-tree fixes listed in signoff/pending.
 
 .. figure:: top-cts.png
 

@@ -12,10 +12,10 @@ output register and a 576-bit pass-through bus.
 ![Routed tile, 85.05 x 170.1 um](runs/tile-final.png)
 
 The design is not signed off. The tile is: its whole `signoff run` gives
-SIGNOFF PASS. The top is placed, clocked and globally routed on a 110 um
-spine, and its detailed route and whole sign-off run are the open work, with
-the skew of its clock tree and the enable path across the boundary (see
-signoff/pending). The RTL is frozen at commit d68f7ec, and the
+SIGNOFF PASS. The top is routed on a 110 um spine only to a dirty
+database (383 router violations after a route capped at eight passes, setup
+-203 ps), and its whole sign-off run is the open work, with the skew of its
+clock tree and the enable path across the boundary (see signoff/pending). The RTL is frozen at commit d68f7ec, and the
 outline with it (doc/plan.rst, section Outline at RTL freeze).
 
 ## Targets and measured results
@@ -41,7 +41,8 @@ outline with it (doc/plan.rst, section Outline at RTL freeze).
 | Top utilization ((cells + SRAMs) over die less tiles) | 52% | about 39% on 357.48 x 452.52 um (wiring sets the spine) | runs/top-route.rst, doc/plan.rst |
 | Clock skew in the core domain through the hierarchy | 100 ps | 480 ps at SS on the top's clocked database (not final) | runs/flat_timing.rst |
 | Flat timing, enable and broadcast paths | non-negative at SS and FF | enable -73.6 ps at SS, totals -17.0 ps hold at FF, on the top's clocked database (not final) | runs/flat_timing.rst |
-| Top setup and hold | non-negative | after global route (estimated parasitics): setup -181 ps, hold -88 ps; routed figures open | runs/top-route.rst |
+| Top setup and hold | non-negative | dirty route capped at 8 passes, flow report: setup -203 ps (370 endpoints), 283 hold violations; no sign-off run | runs/top-route.rst |
+| Top detailed route | no violation | 383 after 8 passes; about 90 after 25 of 64 passes (stopped) | runs/top-route.rst |
 
 A figure names the run record under runs/ that made it. runs/runs.rst holds
 the table of runs, and runs/signoff.csv the figures of the last recorded
