@@ -45,7 +45,7 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth
 floorplan: $(RESULTS)/2_floorplan.odb
 
 $(STAMPS)/floorplan: FORCE
-	@$(call stamp,floorplan,Floorplan,$(wildcard flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl) flow/lib/scan_swap.tcl $(call orfs_value,ADDITIONAL_LEFS))
+	@$(call stamp,floorplan,Floorplan,$(wildcard flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/floorplan.tcl flow/$(BLOCK)/pdn.tcl flow/$(BLOCK)/fastroute.tcl) flow/lib/scan_swap.tcl $(call orfs_value,ADDITIONAL_LEFS))
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan
 	@$(call timed,$(ORFS) do-floorplan,floorplan)

@@ -37,6 +37,7 @@ export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(PROJECT_DIR)/flow/cpr_top/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/cpr_top/fastroute.tcl
 
 # Placement
 export PLACE_DENSITY = 0.80

@@ -3,6 +3,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 
+# Layers and adjustments as at the floorplan: M8 given at no capacity, so
+# that M7 stays free over the tiles (flow/cpr_top/fastroute.tcl)
+source $::env(FASTROUTE_TCL)
+
 # Find pin access, then route
 log_cmd pin_access
 
@@ -11,6 +15,11 @@ log_cmd pin_access
 # reaches them through the edge margins. The stock stage stops on it.
 log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   -congestion_iterations 12 -congestion_report_iter_step 4 -verbose -allow_congestion
+
+# Detailed routing takes its layers from the database: end them at M7, the
+# top's highest signal layer
+log_cmd set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+log_cmd set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Save the guides and the database
 set_propagated_clock [all_clocks]
