@@ -74,9 +74,56 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# Every register of the APB port holds at most 16 bits; the interface
+# specification (APB port) has writes to undefined bits ignored
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+  "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
+  "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+  "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register defines bits 31:16, whose writes the APB port ignores"
+
 # Scan chains are stitched by the flow after placement
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after placement"
+
+# Clock-domain crossings between clk and apb_pclk (architecture, Clocks and
+# resets): settings by a level request and acknowledge, the slip count by a
+# snapshot handshake, each reset synchronized in its own domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_bus.settings_request", "u_register_bus.snapshot_request", "u_register_core.core_ready", "u_register_core.settings_ack", "u_register_core.snapshot_ack"]
+reason = "levels of the settings and snapshot handshakes and the core-ready flag, each into a two-stage synchroniser in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_register_bus.u_reset_sync.stage1"]
+reason = "APB reset, synchronized in the apb_pclk domain and used synchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_control.u_reset_sync.stage1"]
+reason = "core reset input, synchronized in the clk domain and used synchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_control.core_reset"]
+reason = "the registered core reset, synchronized into the apb_pclk domain so that the bus side marks the settings as not loaded"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bus.transfer_step", "u_register_bus.transfer_ring_outer", "u_register_bus.transfer_ring_inner"]
+to = ["u_register_core.cfg_step", "u_register_core.cfg_ring_outer", "u_register_core.cfg_ring_inner"]
+reason = "settings held on the bus side while the request is up; the core loads them on its synchronised request and then acknowledges"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_core.snapshot_count"]
+to = ["u_register_bus.slip_data"]
+reason = "slip count held in the core's snapshot while the acknowledge is up; the bus side loads it on its synchronised acknowledge"
