@@ -292,10 +292,58 @@ fails for its own reason:
    clock-skew: FAIL slow: clock arrivals spread over 731.2 ps, above 100 ps   (30 buffers on a tile's clock)
    vt-mix: FAIL cpr_tile: SLVT is 42.11% of cells, above 32%         (120 SLVT buffers)
 
+On the routed top (881e957)
+===========================
+
+``make check-vt-mix``, ``make check-flat-timing`` and ``make check-skew`` on
+the final netlists and SPEF of the routed top (runs/top-route.rst, 881e957)
+and of the routed tile:
+
+.. code-block:: text
+
+   group         corner  check  worst ps  endpoints  starts  expected  missing
+   enable        slow    setup  -4.4      128        1       128       0        FAIL
+   total         slow    setup  355.8     376        376     376       0        pass
+   seed          slow    setup  354.5     96         96      96        0        pass
+   loop          slow    setup  137.0     13         11      13        0        pass
+   into_tiles    slow    setup  -102.3    2432       2060    0         0        FAIL
+   out_of_tiles  slow    setup  138.5     1224       1224    0         0        pass
+   enable        slow    hold   178.1     128        1       128       0        pass
+   total         fast    hold   7.8       376        376     376       0        pass
+   seed          fast    hold   28.5      96         96      96        0        pass
+   loop          fast    hold   54.9      13         13      13        0        pass
+   into_tiles    fast    hold   7.8       2432       2061    0         0        pass
+   out_of_tiles  fast    hold   -29.4     1224       1224    0         0        FAIL
+
+   corner     pins  late spread  early spread  limit  earliest (late) / latest (late)
+   slow      33770        178.5         164.5    100  u_combiner/pair[13]$_SDFF_PN0_/CLK / u_core_control/en$_DFF_P_/CLK
+   fast      33770        131.3         118.6    100  u_combiner/group[32]$_DFF_P_/CLK / u_core_control/en$_DFF_P_/CLK
+
+   cpr_top                     34505     5819    14407    14279   16.86   41.75   41.38      8         0
+   block (top + 8 x tile)     549025   159571   118303   271151   29.06   21.55   49.39      8         0
+   VT MIX PASS
+
+The enable path now misses by 4.4 ps (73.6 ps on the clocked database),
+from the core reset register, which the top's tree clocks with its other
+registers while the tiles' root clock gates see the edge early; the next run
+clocks that register from a tile pin's clock net. The worst into-tile setup
+path is ``scan_in[4]`` to the scan input of ``u_tile2/total_count[1]``
+(-102.3 ps): the functional SDC gives the scan inputs a nominal 100 ps budget
+and the script times the scan input of the tile's flops in the functional
+mode; it was not traced further. The worst functional one is the feeder to
+``u_tile5/raw_symbols[51]`` (-23.4 ps). Hold at FF misses by 29.4 ps from the
+tiles' final derotators to ``u_output/collected``. The clock arrivals spread
+over 178.5 ps at SS, down from 480 ps on the clocked database, with the
+``en`` register latest. SLVT is 16.9% of the top's cells and 29.1% of the
+whole block's.
+
+``make check-scan-shift`` on the final netlists passes (runs/scan_shift.rst).
+
 Open
 ====
 
-The routed top does not exist yet, so no figure above judges the block. The
+The figures before the section on the routed top rest on the top's clocked
+database, not its final one. The
 top's SDC was read as it stood in the working tree at the time of the runs.
 Paths inside a tile that do not cross its boundary are timed in the session
 but not judged, so hold inside the tiles was not compared with the tile's own

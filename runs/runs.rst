@@ -201,3 +201,12 @@ typical only, so top figures are estimates.
      - 383 (router)
      - about 5,300 um², about 39%
      - top-route.rst
+   * - Top, 110.16 um spine, M7 free over the tiles (881e957)
+     - GDS, whole sign-off run (FAIL on pending rows; slack, electrical, clocks, ir, drc open)
+     - -247 ps (sign-off, output setup at SS; -151 ps register setup)
+     - 14.0 ns (flow's report)
+     - -69 ps at SS, -56 ps at FF (sign-off)
+     - 0 after 12 rounds
+     - 0 (router); 42 M4.S.2 in the deck
+     - 5,428 um², about 39%
+     - top-route.rst

@@ -145,6 +145,118 @@ routing to converge (the edge pins), timing repair after global route or an
 ECO on the routed database for setup and hold at the tile boundary, and the
 clock-tree fixes listed in signoff/pending.
 
+Route with M7 free over the tiles (881e957)
+==========================================
+
+The soft-bit and control nets had jogged along the tiles' edges because the
+global router, given M7 as its highest layer, counted no M7 over the tiles.
+A probe that routed every fiftieth ``soft_in_data`` bit alone showed it:
+``soft_in_data[100]`` left its pin on M7, jogged on M6 into the 1 um ring of
+``u_tile1`` and ran down M5 there. Given M8 as well, at an adjustment of 1.0
+(no capacity), the router counted twice the M7 resources (2.32 M against
+1.16 M) and the same net ran straight down M7. The top now routes globally
+that way (flow/cpr_top/fastroute.tcl); detailed routing still ends at M7, and
+no guide lies on M8. The whole top was rebuilt from synthesis with
+``make top-final NUM_CORES=8`` on the routed tile's views:
+
+.. code-block:: text
+
+   cpr_top clock tree: 156 s         (3,067 hold buffers inserted, setup -28.8 ps at u_tile3/en)
+   Total  6765735  1868043  27.61%  0 /  0 /  0     (global route: no overflow)
+   worst slack max -151.13   worst slack min -55.12   (global-route parasitics)
+   [INFO DRT-0199]   Number of violations = 14265.  (pass 0)
+   [INFO DRT-0199]   Number of violations = 0.      (detailed route, 4,971 s)
+   wns max -235.34   tns max -13950.50   setup violation count 275   hold violation count 259
+   max slew violation count 424
+
+Detailed routing ended clean, with antennas, fill and a GDS with the tile
+merged in. The timing misses, the slew misses and the drop are what the
+whole sign-off run below reads.
+
+Whole sign-off of the top
+=========================
+
+``signoff run signoff/cpr_top.toml -j 7`` on that database (commit 881e957,
+logs in build/signoff/top_run1) took about 46 minutes; the DRC deck, the
+last check to end, ended at 2,752 s.
+It passed lock, size, design, bench, coverage, mutants, gatesim, equiv, rtl,
+placement, macros, grid, routing, antenna, power, lvs, corners, parasitics,
+levels, sdc, constrained and exceptions, of which thirteen still had a
+pending row from before the route (so the verdict was FAIL until the rows
+went). It failed structure on ``apb_pwdata[31:16]``, which no register reads,
+and crossings on six crossings with no entry; both are listed now and pass
+(``--only crossings,structure``). What fails is pending with its cause:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.15114 ns, soft_in_data[483] to u_pass_through/north_data[483]$_DFF_P_/D; 135 of 16564 endpoints miss
+   fail output_setup/func/SS: -0.24706 ns, u_pass_through/soft_out_data[171]$_DFF_P_/QN to soft_out_data[171]; 146 of 1143 endpoints miss
+   fail hold/func/SS: -0.068718 ns, soft_in_data[130] to u_pass_through/north_data[130]$_DFF_P_/D; 165 of 16524 endpoints miss
+   fail hold/func/FF: -0.05597 ns, soft_in_data[542] to u_pass_through/north_data[542]$_DFF_P_/D; 332 of 16524 endpoints miss
+   fail slew/func/SS: 424 pins over; worst wire5443/A 0.971 ns (at most 0.32)
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[18]
+   fail drop/VDD: 17.032 % (at most 2.5), 119 mV at delaybuf_14_clk (181.278, 251.37)
+   fail drop/VSS: 25.884 % (at most 2.5), 181 mV at clkbuf_0_u_combiner/capture_clk (180.468, 251.1)
+   fail port_skew/func/SS/clk: 0.10126 ns (at most 0.04705), u_core_control/en$_DFF_P_/CLK at 0.6039, mean 0.5026
+   fail slew/func/TT: 110.07 ps (at most 60), u_pass_through/soft_out_data[339]$_DFF_P_/CLK; 75 of 6054 pins over
+   fail rule/M4.S.2: 42 of 'Min. horizontal spacing between M4 : 40nm' at (356.94, 275.67) in cpr_top and 41 more
+   figures: synth_cells=22547 cell_area_um2=5428.4 wire_length_um=1.0697e+06 power_mw=391.06
+
+With the two listings and the pending rows in place (commit 599f228), a
+second whole run on the same database, ``signoff run signoff/cpr_top.toml -j 8
+--record``, wrote the top's figures to runs/signoff.csv:
+
+.. code-block:: text
+
+   N/A   antenna      the kit has no antenna rules
+   OPEN  slack        25 of 36 items passed, 138 s
+   OPEN  clocks       11 of 16 items passed, 591 s
+   OPEN  drc          3 of 4 items passed, 2655 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN cpr_top (not signed off): 24 passed; open: ir, drc, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Reading the misses:
+
+- Timing and slew: the soft bits still ran down the tiles' rings. In the
+  global route of this run 299 of the 1,152 soft-bit nets had a vertical run
+  of more than 50 um on M3 or M5 (a probe routing only those nets on the same
+  placement). The router counts about 40% of the M7 tracks over the tiles
+  (3.3 a routing cell against 8.0 in the spine), and the flow's 25% derating
+  left too few. With no derating on M7 the same probe left 48, all at pins
+  within 3 um of the tile channels. ``soft_out_data[171]``, for example, ran 30 um east
+  along the die edge on M4 and 170 um up ``u_tile5``'s ring on M3, and its
+  port saw a slew of 949 ps. No buffer can stand over a tile, so only the
+  route can mend these nets.
+- Drop: the SRAM grid's halo of 2 um above and below the SRAM row cut the
+  core M5 straps there; the rails of the rows at 250.8 and 251.4 um had no
+  via to M5 between x 170 and 190 um (read from the database), and reach a
+  strap only past the 304 um row.
+- Port skew: ``en`` registers ``sym_in_valid``, so it is a port register, and
+  it was clocked 101 ps after the mean of the port registers. The tile pins
+  see the edge at 355 to 394 ps at SS, so moving ``en`` onto a tile pin's
+  clock net would clock it more than 47 ps before the mean; it must stay on
+  the register tree.
+
+The next run of the top carries a fix for each (the commit after this record):
+no M7 derating over the tiles, the SRAM grid's halo beside the pin edges
+only, and the core reset register at the spine centre, clocked from the
+nearest tile pin's clock net. Two trials on the way, stopped after their
+clock trees, shaped the last: with ``en`` and the core reset register both at
+the centre and ``en`` on a tile pin's net, the tree's repair still missed
+``u_tile3/en`` by 21 ps on the path from the core reset register; with both
+at the centre and only the core reset register moved to a tile pin's net,
+the register tree clocked ``en`` at 737 ps and the repair missed
+``u_tile3/en`` by 181 ps. ``en`` is therefore left where global placement
+puts it, beside the feeder. That run was not finished in this record.
+
+.. figure:: top-final.png
+
+   The routed top on the 110.16 um spine (881e957), from
+   ``make top-routed-picture``, scaled to half with ImageMagick's ``convert``:
+   eight tiles, the SRAM row in four facing pairs and the cell strips above
+   and below it.
+
 .. figure:: top-cts.png
 
    The top after its clock tree on the 110.16 um spine: eight tiles, the SRAM

@@ -12,11 +12,17 @@ output register and a 576-bit pass-through bus.
 ![Routed tile, 85.05 x 170.1 um](runs/tile-final.png)
 
 The design is not signed off. The tile is: its whole `signoff run` gives
-SIGNOFF PASS. The top is routed on a 110 um spine only to a dirty
-database (383 router violations after a route capped at eight passes, setup
--203 ps), and its whole sign-off run is the open work, with the skew of its
-clock tree and the enable path across the boundary (see signoff/pending). The RTL is frozen at commit d68f7ec, and the
-outline with it (doc/plan.rst, section Outline at RTL freeze).
+SIGNOFF PASS. The top is routed clean to GDS on a 110 um spine (0 router
+violations) and had its whole sign-off runs: the recorded one ends SIGNOFF
+OPEN with 24 checks passed, and slack, electrical, clocks, IR drop and DRC
+open with their causes in signoff/pending (runs/top-route.rst, database of
+commit 881e957, run at 599f228). The RTL is frozen at
+commit d68f7ec, and the outline with it (doc/plan.rst, section Outline at RTL
+freeze). The flow settings at the head of main carry the fixes for the top's
+open items and have not yet been run to a routed top (see What is closed and
+what is open).
+
+![Routed top, 357.48 x 452.52 um](runs/top-final.png)
 
 ## Targets and measured results
 
@@ -28,21 +34,23 @@ outline with it (doc/plan.rst, section Outline at RTL freeze).
 | Coverage, lines and branches | 90% | top 100% and 99.3%; tile 100% and 100% | `make ci` in a clean clone, 13570a1 |
 | Mutants, all modules / control logic | 26 of 30 / 14 of 20 (85% / 70%) | top 28 of 30 / 19 of 20; tile 30 of 30 / 5 of 6 (the tile testbench counts; the top bench alone gives 4 of 6) | `make ci` in a clean clone, 13570a1; survivors in doc/test_plan.rst |
 | Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/tile-route.rst, 0a97bb7 |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 24 passed; slack, electrical, clocks, ir, drc open | runs/top-route.rst, runs/signoff.csv, 599f228 on the database of 881e957 |
+| Top static IR drop | 2.5% | 17.0% on VDD, 25.9% on VSS beside the SRAM row (rows cut off from the straps by the SRAM grid's halo) | runs/top-route.rst, 881e957 |
 | Tile setup and hold, routed, 5% OCV | non-negative | setup +14.7 ps at SS; hold +44.7 ps at SS, +16.9 ps at FF; shift setup +2.2 ns | runs/tile-route.rst, 0a97bb7 |
 | Tile size | 30,000 cells (estimate) | 60,951 cells after synthesis, 64,315 placed, NUM_TEST_PHASES = 3 | runs/tile-route.rst |
 | Tile utilization (cells over core) | 58% | 57.5% on 85.05 x 170.1 um | runs/tile-route.rst, `make utilization` |
 | Tile static IR drop | 0.5% | 0.25% | runs/tile-route.rst |
 | Tile DRC, router | no violation | 0 and 0 | runs/tile-route.rst |
 | Tile clock skew (own registers) | within the 100 ps budget | 32 ps at SS, latency 258 ps | runs/tile-route.rst |
-| SLVT share | at most 32% of cells | tile 29.9% after its Vt swap (33.7% before); top 17.8% on its clocked netlist, not final | `make check-vt-mix`, runs/tile-route.rst |
-| Scan shift, every chain | every chain flushes | tile: 2 chains of 1,739, both flush; top: 19 chains flush on its clocked netlist | runs/scan_shift.rst |
-| Top global route | no overflow | 1,699 after twelve rounds on the 110.16 um spine, all at the pins in the die's corners | runs/top-route.rst |
-| Top size | 18,000 cells (estimate) | 22,581 cells after synthesis, 8 SRAMs, about 5,300 um² | runs/top-route.rst |
+| SLVT share | at most 32% of cells | tile 29.9% after its Vt swap (33.7% before); routed top 16.9%; whole block 29.1% | `make check-vt-mix`, runs/flat_timing.rst, 881e957 |
+| Scan shift, every chain | every chain flushes | tile: 2 chains of 1,739; routed top: all 19 chains (16 through the tiles, two core chains of 2,969, the APB chain of 116) flush | `make check-scan-shift`, runs/scan_shift.rst, 881e957 |
+| Top global route | no overflow | 0 after twelve rounds on the 110.16 um spine, with M7 free over the tiles | runs/top-route.rst, 881e957 |
+| Top size | 18,000 cells (estimate) | 22,547 cells after synthesis, 34,505 in the routed netlist, 8 SRAMs, 5,428 um² of cells | runs/top-route.rst, 881e957 |
 | Top utilization ((cells + SRAMs) over die less tiles) | 52% | about 39% on 357.48 x 452.52 um (wiring sets the spine) | runs/top-route.rst, doc/plan.rst |
-| Clock skew in the core domain through the hierarchy | 100 ps | 480 ps at SS on the top's clocked database (not final) | runs/flat_timing.rst |
-| Flat timing, enable and broadcast paths | non-negative at SS and FF | enable -73.6 ps at SS, totals -17.0 ps hold at FF, on the top's clocked database (not final) | runs/flat_timing.rst |
-| Top setup and hold | non-negative | dirty route capped at 8 passes, flow report: setup -203 ps (370 endpoints), 283 hold violations; no sign-off run | runs/top-route.rst |
-| Top detailed route | no violation | 383 after 8 passes; about 90 after 25 of 64 passes (stopped) | runs/top-route.rst |
+| Clock skew in the core domain through the hierarchy | 100 ps | 178.5 ps at SS, 131.3 ps at FF on the routed top and tiles | `make check-skew`, runs/flat_timing.rst, 881e957 |
+| Flat timing, enable and broadcast paths | non-negative at SS and FF | enable -4.4 ps at SS; totals, seeds and loop met; into-tile setup -23.4 ps (feeder) and -102.3 ps (a scan input in the functional mode); out-of-tile hold -29.4 ps at FF | `make check-flat-timing`, runs/flat_timing.rst, 881e957 |
+| Top setup and hold | non-negative | whole sign-off run: setup -151 ps, output setup -247 ps at SS; hold -69 ps at SS, -56 ps at FF, the worst of each on the soft-bit ports | runs/top-route.rst, 881e957 |
+| Top detailed route | no violation | 0 (router); deck: 42 M4.S.2 markers at the east pins | runs/top-route.rst, 881e957 |
 
 A figure names the run record under runs/ that made it. runs/runs.rst holds
 the table of runs, and runs/signoff.csv the figures of the last recorded
@@ -57,12 +65,17 @@ testbenches with their vectors (tests/), constraints for `func` and `shift`
 at both levels (constraints/), the flow of both levels to GDS and hand-off
 views (flow/), and the tile, which is signed off.
 
-Open, each with its figure and cause in signoff/pending: the top's whole
-sign-off run, the clock skew through the hierarchy (gated branches of the
-top's tree that span the whole spine), flat timing of the enable path (the
-`en` register is clocked late against the tiles' root clock gates) and of
-the tile boundary, and the top's utilization, which the spine's wiring holds
-below the target.
+Open, each with its figure and cause in signoff/pending: the top's slack,
+slew, port skew, IR drop and DRC, the clock skew through the hierarchy, flat
+timing of the enable and boundary paths, and the top's utilization, which
+the spine's wiring holds below the target.
+
+The flow at the head of main changes the top for its next run, which has not
+been routed yet: the global router keeps all of M7 over the tiles (the soft
+bits ran down the tiles' edge rings, with slews to 0.97 ns), the SRAM power
+grid's halo stands only beside the pin edges (the rows above and below the
+SRAM row had no straps), and the core reset register sits at the spine
+centre, clocked from a tile pin's clock net.
 
 ## Tools
 
