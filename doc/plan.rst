@@ -1067,6 +1067,17 @@ gives, so that tile registers and top registers see the edge together.
 ``apb_pclk`` enters in the south-west corner and clocks only the bus side of
 the register file and the APB scan chain, both placed near the APB pins.
 
+One register of the top is clocked early on purpose: the core reset
+register, whose OR with ``en`` enables every clock gate. The tiles' root clock
+gates see the edge early by the tiles' own insertion delay, so from the
+register tree the OR would have to cross the die in that much less than a
+period. The core reset register sits at the spine centre and hangs on the
+clock net of the nearest tile pin, so it sees the edge with the
+tiles' root gates; its paths into the top's registers carry hold delay, which
+the flow's hold repair inserts. ``en`` stays on the register tree, because it
+registers ``sym_in_valid`` and must see the edge with the other port
+registers (within the port skew that sign-off allows).
+
 Flops and clock buffers use LVT. SLVT is at most 32% of the cells.
 
 Skew budget

@@ -58,6 +58,28 @@ foreach line [split [string trim [read $source]] \n] {
 }
 close $source
 
+# Clock the core reset register from the net of the nearest tile clock pin,
+# so that it sees the edge with the tiles' root clock gates that its OR with
+# en enables
+set register [$block findInst {u_core_control/core_reset$_DFF_P_}]
+lassign [[$register findITerm CLK] getAvgXY] found x y
+set best ""
+set best_distance 1e18
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "cpr_tile"} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found px py
+  set distance [expr {abs($px - $x) + abs($py - $y)}]
+  if {$distance < $best_distance} {
+    set best_distance $distance
+    set best $pin
+  }
+}
+[$register findITerm CLK] connect [$best getNet]
+utl::info FLW 977 "Clock: core reset register on [[$best getNet] getName], the net of [[$best getInst] getName]/clk, [format %.1f [expr {$best_distance / 1000.0}]] um away"
+
 # Allow the hold delay cells for repair, because the SRAM inputs and the
 # boundary paths need thousands of plain buffers otherwise.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]

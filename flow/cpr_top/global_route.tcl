@@ -10,9 +10,10 @@ source $::env(FASTROUTE_TCL)
 # Find pin access, then route
 log_cmd pin_access
 
-# Allow the overflow left after twelve rounds, because it lies at the pins in
-# the die's corners and along the soft-bit edges, where detailed routing
-# reaches them through the edge margins. The stock stage stops on it.
+# Allow what overflow is left after twelve rounds, because the stock stage
+# stops on any: with M7 free over the tiles the route on the 110 um spine
+# ended with none (881e957), and a trial with no M7 derating over the tiles
+# with 49 (its detailed route was not finished).
 log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   -congestion_iterations 12 -congestion_report_iter_step 4 -verbose -allow_congestion
 

@@ -30,8 +30,11 @@ define_pdn_grid -name tiles -voltage_domains CORE -macro -cells cpr_tile -halo {
 # Space the M6 to M7 cuts at 78 nm, as in the spine.
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
-# SRAMs: M5 straps onto the M4 rails
-define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram7_64x256 -halo {2 2 2 2}
+# SRAMs: M5 straps onto the M4 rails. The halo stands only beside the pin
+# edges: with a 2 um halo above and below, the rows there lost their core
+# straps over the whole 304 um SRAM row, and the first whole sign-off run read
+# 17% of drop on VDD and 26% on VSS at (180.5, 251.1), 1.5 um above the row.
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeram7_64x256 -halo {2 0 2 0}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}

@@ -41,4 +41,21 @@ if {$moved != 1152} {
   utl::error FLW 959 "Pass-through: expected 1152 flops, found $moved"
 }
 
+# Put the core reset register at the spine centre, in the south strip
+# between the south tiles' pins and the SRAM row, since its OR with en drives
+# a tree to all eight tile pins and every clock gate. Global placement had
+# drawn it 34 um from the west edge, 260 um from the east tiles. The en
+# register stays where global placement puts it, beside the feeder that
+# computes its input: at the centre, on the register tree, a trial clocked it
+# at 737 ps and missed u_tile3/en by 181 ps after the tree's repair.
+set register [$block findInst {u_core_control/core_reset$_DFF_P_}]
+if {$register eq "NULL"} {
+  utl::error FLW 960 "Placement: no core reset register u_core_control/core_reset"
+}
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set centre_y [expr {round(($rows_bottom + $sram_bottom) / 2)}]
+$register setLocation $centre_x $centre_y
+utl::info FLW 961 "Placement: core reset register at [format {%.2f %.2f} [expr {$centre_x / 1000.0}] [expr {$centre_y / 1000.0}]] um"
+
 source $::env(PROJECT_DIR)/flow/lib/scan_stitch.tcl
