@@ -238,17 +238,45 @@ Reading the misses:
   clock net would clock it more than 47 ps before the mean; it must stay on
   the register tree.
 
-The next run of the top carries a fix for each (the commit after this record):
-no M7 derating over the tiles, the SRAM grid's halo beside the pin edges
-only, and the core reset register at the spine centre, clocked from the
-nearest tile pin's clock net. Two trials on the way, stopped after their
-clock trees, shaped the last: with ``en`` and the core reset register both at
-the centre and ``en`` on a tile pin's net, the tree's repair still missed
-``u_tile3/en`` by 21 ps on the path from the core reset register; with both
-at the centre and only the core reset register moved to a tile pin's net,
-the register tree clocked ``en`` at 737 ps and the repair missed
-``u_tile3/en`` by 181 ps. ``en`` is therefore left where global placement
-puts it, beside the feeder. That run was not finished in this record.
+The next run of the top carries a fix for each (the commits after this
+record): no M7 derating over the tiles, the SRAM grid's halo beside the pin
+edges only, and the core reset register at the spine centre, clocked from the
+nearest tile pin's clock net, with ``en`` left on the register tree where
+placement puts it. Trials on the way, each stopped after its clock tree,
+weighed the last fix (setup at ``u_tile3/en`` after the tree's repair,
+placement parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``en`` register
+     - core reset register
+     - ``u_tile3/en``
+   * - at the centre, on a tile pin's clock net
+     - where placement puts it, on the register tree
+     - -21 ps (from the core reset register)
+   * - at the centre, on a tile pin's clock net
+     - at the centre, on a tile pin's net
+     - met (worst endpoint -36.5 ps, soft_out_data[107])
+   * - at the centre, on the register tree (737 ps)
+     - at the centre, on a tile pin's net
+     - -181 ps
+   * - where placement puts it, on the register tree
+     - at the centre, on a tile pin's net
+     - -51 ps
+   * - where placement puts it, on the leaf within 150 um whose clock arrives
+       closest to 30 ps before the port registers' mean
+     - at the centre, on a tile pin's net
+     - -59 ps
+   * - at the centre, on such a leaf (arrival 532 ps against a mean of 552 ps)
+     - at the centre, on a tile pin's net
+     - -81 ps
+
+The first two would clock ``en`` more than 47 ps before the port registers
+(port skew); none of the others meets the path, and the one at -51 ps is
+the configuration committed. Why ``en`` at the centre on a leaf 20 ps before the
+mean still misses by 81 ps was not traced. No run of this configuration was
+finished in this record.
 
 .. figure:: top-final.png
 
