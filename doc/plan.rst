@@ -1076,7 +1076,15 @@ clock net of the nearest tile pin, so it sees the edge with the
 tiles' root gates; its paths into the top's registers carry hold delay, which
 the flow's hold repair inserts. ``en`` stays on the register tree, because it
 registers ``sym_in_valid`` and must see the edge with the other port
-registers (within the port skew that sign-off allows).
+registers (within the port skew that sign-off allows, 5% of the period of the
+registers' mean). It sits beside the core reset register at the spine
+centre, in the north strip where the register tree's upper branches run, and
+the flow clocks it about 20 ps before the mean: after the tree, each
+register-tree net within 60 um is tried, directly and through a buffer of its
+own, and the one whose arrival at SS comes nearest that target is kept. The
+early side of the window leaves the most of the period for the path into the
+tiles' root gates; the tree builder had given ``en`` a leaf 100 ps after the
+mean.
 
 Flops and clock buffers use LVT. SLVT is at most 32% of the cells.
 

@@ -296,8 +296,16 @@ set loop_registers [top_registers $::env(FLAT_LOOP_REGISTERS)]
 set loop_end [get_pins -of_objects $loop_registers -filter "direction == input && name == D"]
 puts "FLAT startpoints loop [llength $loop_registers] [names $loop_registers]"
 
-# Every tile pin but the clock, each way
-set into_tiles [get_pins -filter "direction == input && name != clk" u_tile*/*]
+# Every tile pin but the clock and the scan pins, each way. In func the SDC
+# holds scan_en at 0, so every tile flop loads D and no path into a scan
+# input is captured; the scan inputs' SI checks are left out here. Shift-mode
+# paths across the boundary are not timed by this script.
+set into_tiles {}
+foreach pin [get_pins -filter "direction == input && name != clk" u_tile*/*] {
+  if {![regexp {/scan_(in|en|mode)(\[\d+\])?$} [plain_name $pin]]} {
+    lappend into_tiles $pin
+  }
+}
 set out_of_tiles [get_pins -filter "direction == output" u_tile*/*]
 
 set checks [expr {$corner eq "slow" ? {setup hold} : {hold}}]

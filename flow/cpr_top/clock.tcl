@@ -24,16 +24,22 @@ foreach inst [$block getInsts] {
 close $detached
 utl::info FLW 972 "Clock: took $count SRAM clock pins off the tree"
 
-# Take the core reset register's clock pin off too. Its OR with en enables
-# every clock gate of every tile, whose root gates see the edge early by the
-# tiles' insertion delay; from the register tree, with en at the spine
-# centre, core_reset to u_tile3/en missed setup by 21 ps at SS. It goes onto
-# the clock net of the nearest tile pin after the tree (clock_leaves.tcl).
-# The en register stays on the register tree, because it registers
-# sym_in_valid and so must see the edge with the other port registers.
-set core_reset_reg [$block findInst {u_core_control/core_reset$_DFF_P_}]
-if {$core_reset_reg eq "NULL"} {
-  utl::error FLW 975 "Clock: no core reset register u_core_control/core_reset"
+# Take the clock pins of the en and core reset registers off too. Their OR
+# enables every clock gate of every tile, and the tiles' root gates see the
+# edge with the tiles' clock pins, a tile's insertion delay (about 260 ps at
+# SS) before the registers. en registers sym_in_valid, so it stays on the
+# register tree, within 5% of the period of the mean, but on a net that
+# clock_leaves.tcl picks, and the core reset register goes with it: the tree
+# builder gave en a leaf at 753 ps, 100 ps after the mean and 385 ps after
+# u_tile3's pin, and u_tile3/en missed by 29 ps at SS after the tree's
+# repair. Clocked from a tile pin's net, the core reset register needed hold
+# delay into the top's registers, which the repair put on the OR's output,
+# shared with en.
+foreach name {u_core_control/core_reset$_DFF_P_ u_core_control/en$_DFF_P_} {
+  set register [$block findInst $name]
+  if {$register eq "NULL"} {
+    utl::error FLW 975 "Clock: no register $name"
+  }
+  [$register findITerm CLK] disconnect
+  utl::info FLW 976 "Clock: took $name's clock pin off the tree"
 }
-[$core_reset_reg findITerm CLK] disconnect
-utl::info FLW 976 "Clock: took the core reset register's clock pin off the tree"

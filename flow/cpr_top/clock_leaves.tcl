@@ -58,27 +58,107 @@ foreach line [split [string trim [read $source]] \n] {
 }
 close $source
 
-# Clock the core reset register from the net of the nearest tile clock pin,
-# so that it sees the edge with the tiles' root clock gates that its OR with
-# en enables
-set register [$block findInst {u_core_control/core_reset$_DFF_P_}]
-lassign [[$register findITerm CLK] getAvgXY] found x y
-set best ""
-set best_distance 1e18
+# Clock the en and core reset registers about 20 ps before the registers'
+# mean at SS. en registers sym_in_valid, so sign-off holds it within 5% of
+# the period of the mean, and the early side of that window leaves the most
+# of the period for the path into the tiles' root clock gates. The tree
+# builder had put it on a leaf 100 ps after the mean. Each register-tree net
+# within 60 um is tried, directly and through one or two buffers of its own
+# beside the register (sizes for seven delays), and the one whose arrival
+# (midway between early and late, as sign-off counts it) comes nearest the
+# target is kept.
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set mean [mean_clock_arrival clk slow]
+set target [expr {$mean - 20.0}]
+set register [$block findInst {u_core_control/en$_DFF_P_}]
+set clock_pin [$register findITerm CLK]
+lassign [$clock_pin getAvgXY] found x y
+set dbu [$block getDbUnitsPerMicron]
+proc en_arrival {} {
+  estimate_parasitics -placement
+  set pin [get_pins {u_core_control/en$_DFF_P_/CLK}]
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk slow]} {
+    return 1e9
+  }
+  return [sta::time_sta_ui [dict get $times clk slow]]
+}
+set candidates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "cpr_tile"} {
+  set name [$inst getName]
+  if {!([string match clkbuf*_clk_regs $name] || [string match clkbuf_regs_* $name]) || ![ungated $inst]} {
     continue
   }
-  set pin [$inst findITerm clk]
-  lassign [$pin getAvgXY] found px py
-  set distance [expr {abs($px - $x) + abs($py - $y)}]
-  if {$distance < $best_distance} {
-    set best_distance $distance
-    set best $pin
+  lassign [$inst getLocation] lx ly
+  set distance [expr {(abs($lx - $x) + abs($ly - $y)) / double($dbu)}]
+  if {$distance <= 60.0} {
+    lappend candidates [list [[$inst findITerm Y] getNet] $distance]
   }
 }
-[$register findITerm CLK] connect [$best getNet]
-utl::info FLW 977 "Clock: core reset register on [[$best getNet] getName], the net of [[$best getInst] getName]/clk, [format %.1f [expr {$best_distance / 1000.0}]] um away"
+# A chain of buffers from a register-tree net to the en register's clock pin
+proc en_chain {net masters x y} {
+  set block [ord::get_db_block]
+  set previous $net
+  set index 0
+  foreach master $masters {
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] en_clock_buffer_$index]
+    $cell setLocation [expr {$x + 1080 * $index}] $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $previous
+    set previous [odb::dbNet_create $block en_clock_$index]
+    $previous setSigType CLOCK
+    [$cell findITerm Y] connect $previous
+    incr index
+  }
+  [[$block findInst {u_core_control/en$_DFF_P_}] findITerm CLK] connect $previous
+}
+proc en_unchain {masters} {
+  set block [ord::get_db_block]
+  [[$block findInst {u_core_control/en$_DFF_P_}] findITerm CLK] disconnect
+  for {set index 0} {$index < [llength $masters]} {incr index} {
+    odb::dbInst_destroy [$block findInst en_clock_buffer_$index]
+    odb::dbNet_destroy [$block findNet en_clock_$index]
+  }
+}
+set chains {
+  {} {BUFx2_ASAP7_75t_L} {BUFx3_ASAP7_75t_L} {BUFx4_ASAP7_75t_L} {BUFx6f_ASAP7_75t_L}
+  {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L} {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+  {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+}
+set best ""
+set best_error 1e18
+foreach candidate $candidates {
+  lassign $candidate net distance
+  foreach masters $chains {
+    en_chain $net $masters $x $y
+    set arrival [en_arrival]
+    set error [expr {abs($arrival - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best [list $net $masters $arrival $distance]
+    }
+    en_unchain $masters
+  }
+}
+if {$best eq ""} {
+  utl::error FLW 978 "Clock: no register-tree net within 60 um of the en register"
+}
+lassign $best net masters arrival distance
+en_chain $net $masters $x $y
+set clock_pin [$register findITerm CLK]
+
+# The core reset register, whose OR with en drives the same tree, is clocked
+# with it
+[[$block findInst {u_core_control/core_reset$_DFF_P_}] findITerm CLK] connect [$clock_pin getNet]
+set arrival [en_arrival]
+utl::info FLW 977 "Clock: core reset register on [[$clock_pin getNet] getName], with en"
+utl::info FLW 979 "Clock: en register on [$net getName] through [llength $masters] buffers of its own ($masters), [format %.1f $distance] um away; clocked at [format %.0f $arrival] ps at SS against the registers' mean of [format %.0f $mean] ps"
+if {abs($arrival - $mean) > 30.0} {
+  utl::error FLW 980 "Clock: the en register is clocked [format %.0f [expr {$arrival - $mean}]] ps from the mean"
+}
 
 # Allow the hold delay cells for repair, because the SRAM inputs and the
 # boundary paths need thousands of plain buffers otherwise.

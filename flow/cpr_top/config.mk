@@ -55,7 +55,9 @@ export HOLD_SLACK_MARGIN = 10
 export REPAIR_MAX_BUFFER_PERCENT = 40
 
 # Routing
-export SKIP_INCREMENTAL_REPAIR = 1
+# The top runs its own global route stage, which repairs on the global
+# route's parasitics (flow/cpr_top/global_route.tcl)
+export SKIP_INCREMENTAL_REPAIR = 0
 TILE_GDS ?= $(PROJECT_DIR)/build/cpr_tile/results/asap7/cpr_tile/base/6_final.gds
 export ADDITIONAL_GDS = $(TILE_GDS)
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/cpr_top/final.tcl

@@ -89,6 +89,11 @@ proc bits {bus first count} {
 
 # Spread pins evenly over the free tracks of one edge, clear of the power
 # straps; each segment is {layer from to}
+# Pins reach 0.5 um into the die, and 0.3 um on the east edge: there the
+# core grid's last M5 strap pair ends at 356.952 um, and the M4 pads of its
+# via stacks stood 36 nm from the inner ends of 0.5 um pins (M4.S.2 asks 40
+# nm; 42 markers in the routed top, 881e957). On the west edge the pins cover
+# both straps of the first pair, so the grid puts no via under them.
 proc edge_pins {names edge segments straps} {
   set tracks {M4 {0.012 0.048 0.024} M6 {0.016 0.064 0.032} M7 {0.016 0.064 0.032}}
   set free {}
@@ -124,7 +129,7 @@ proc edge_pins {names edge segments straps} {
     lassign [lindex $free [expr {int(($index + 0.5) * [llength $free] / $count)}]] track layer width
     switch $edge {
       west {set location [list 0 $track]; set size [list 0.5 $width]}
-      east {set location [list [expr {[$die xMax] / double($dbu)}] $track]; set size [list 0.5 $width]}
+      east {set location [list [expr {[$die xMax] / double($dbu)}] $track]; set size [list 0.3 $width]}
       north {set location [list $track [expr {[$die yMax] / double($dbu)}]]; set size [list $width 0.5]}
       south {set location [list $track 0]; set size [list $width 0.5]}
     }

@@ -41,21 +41,73 @@ if {$moved != 1152} {
   utl::error FLW 959 "Pass-through: expected 1152 flops, found $moved"
 }
 
-# Put the core reset register at the spine centre, in the south strip
-# between the south tiles' pins and the SRAM row, since its OR with en drives
-# a tree to all eight tile pins and every clock gate. Global placement had
-# drawn it 34 um from the west edge, 260 um from the east tiles. The en
-# register stays where global placement puts it, beside the feeder that
-# computes its input: at the centre, on the register tree, a trial clocked it
-# at 737 ps and missed u_tile3/en by 181 ps after the tree's repair.
-set register [$block findInst {u_core_control/core_reset$_DFF_P_}]
-if {$register eq "NULL"} {
-  utl::error FLW 960 "Placement: no core reset register u_core_control/core_reset"
-}
+# Put the core control at the spine centre, where the architecture has en:
+# the en and core reset registers, the OR that drives a tree to all eight
+# tile pins and every clock gate, and the gates beside them (the reset
+# synchronizer stays where placement puts it). In the north strip between
+# the SRAM row and the north tiles' pins the register tree's upper branches
+# run. Global placement had drawn them beside the feeder, 34 to 37 um from
+# the west edge and 260 um from the east tiles.
+set block [ord::get_db_block]
 set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
-set centre_y [expr {round(($rows_bottom + $sram_bottom) / 2)}]
-$register setLocation $centre_x $centre_y
-utl::info FLW 961 "Placement: core reset register at [format {%.2f %.2f} [expr {$centre_x / 1000.0}] [expr {$centre_y / 1000.0}]] um"
+set centre_y [expr {round(($rows_top + $sram_top) / 2)}]
+set offset 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match u_core_control/* $name] || [string match u_core_control/u_reset_sync/* $name]} {
+    continue
+  }
+  $inst setLocation [expr {$centre_x + $offset}] $centre_y
+  utl::info FLW 961 "Placement: $name at [format {%.2f %.2f} [expr {($centre_x + $offset) / 1000.0}] [expr {$centre_y / 1000.0}]] um"
+  incr offset 540
+}
+foreach name {u_core_control/core_reset$_DFF_P_ u_core_control/en$_DFF_P_} {
+  if {[$block findInst $name] eq "NULL"} {
+    utl::error FLW 960 "Placement: no register $name"
+  }
+}
 
 source $::env(PROJECT_DIR)/flow/lib/scan_stitch.tcl
+
+# Buffer each stitched scan port that meets logic directly. The chains are
+# stitched after the flow's port buffering, so a port whose chain starts or
+# ends on a flop near it kept no buffer: scan_in[18], the APB chain's input,
+# met its first flop's SI pin directly in the routed top (881e957). The
+# buffer goes in by odb, since the resizer's insert_buffer stops on the
+# parasitics that timing-driven placement leaves behind (EST-0104).
+set dbu [$block getDbUnitsPerMicron]
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach chain $scan_chains {
+  foreach port [lrange $chain 0 1] {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set direct 0
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set direct 1
+      }
+    }
+    if {!$direct} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max([$box xMin], [$die xMin] + 2 * $dbu), [$die xMax] - 2 * $dbu)}]
+    set y [expr {min(max([$box yMin], $rows_bottom + $dbu), $rows_top - $dbu)}]
+    set buffer [odb::dbInst_create $block $port_buffer "scan_port_buffer_[string map {[ _ ] {}} $port]"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block "scan_port_[string map {[ _ ] {}} $port]"]
+    $bterm disconnect
+    $bterm connect $port_net
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $net
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+    }
+    utl::info FLW 962 "Scan: buffered $port at [format {%.2f %.2f} [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] um"
+  }
+}
+global_connect
