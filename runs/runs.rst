@@ -210,3 +210,12 @@ typical only, so top figures are estimates.
      - 0 (router); 42 M4.S.2 in the deck
      - 5,428 um², about 39%
      - top-route.rst
+   * - Top, core control at the spine centre, repair at global route (970e2fc)
+     - GDS; sign-off in part (slack, clocks, electrical, ir, routing)
+     - -327 ps (sign-off, setup at SS; output setup -64 ps)
+     - 6.50 ns (flow's report)
+     - -16 ps at SS, -18 ps at FF (sign-off)
+     - 31 after 12 rounds
+     - 4 (router; two shorts to VDD)
+     - 5,770 um², 39.6%
+     - top-route.rst

@@ -278,9 +278,117 @@ the configuration committed. Why ``en`` at the centre on a leaf 20 ps before the
 mean still misses by 81 ps was not traced. No run of this configuration was
 finished in this record.
 
+Run with the core control at the spine centre (970e2fc)
+=======================================================
+
+``make top-final NUM_CORES=8`` from the floorplan on the routed tile's views,
+with the fixes of 48fbe91 and 970e2fc: M7 without derating over the tiles,
+the SRAM grid's halo beside the pin edges only, the core control (``en``,
+core reset, their OR and the gates beside them) moved to the north strip at
+the spine centre after global placement, both registers clocked from one
+register-tree net picked after the tree, a buffer at each stitched scan
+port, east pins 0.3 um long, and repair on the global route's parasitics.
+
+Stages (log lines of the run):
+
+.. code-block:: text
+
+   [INFO FLW-0979] Clock: en register on clknet_1_1_0_clk_regs through 2 buffers of its own
+                   (BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L), 52.2 um away; clocked at 490 ps at SS
+                   against the registers' mean of 509 ps
+   cpr_top clock tree: 822 s
+   Total         13016538       1919367           14.75%             2 /  1 / 31
+   Took 720 seconds: repair_design -verbose
+   [INFO RSZ-0032] Inserted 579 hold buffers.
+   Took 2478 seconds: repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 100 -max_buffer_percent 40 -verbose
+   worst slack max -170.75
+   worst slack min -18.83
+   cpr_top global route: 4011 s
+   [INFO DRT-0199]   Number of violations = 14159.     (after the first pass)
+   [INFO DRT-0199]   Number of violations = 4.
+   cpr_top detailed route: 4942 s
+
+After the clock tree (placement parasitics, clock wires on M5, a probe of
+our own in OpenROAD) the register clock pins arrived at 436 to 623 ps at SS
+and the tiles' pins at 299 to 308 ps; ``u_tile3/en`` missed by 5 ps and
+``u_tile2/en`` by 0.7 ps, the others met (+9 to +137 ps), and the worst
+setup endpoint was -10.9 ps. The enable path's worst stage was a buffer of
+the OR's tree that global placement had left west of the centre
+(``place15446``, 140 ps), since only the core control's own cells move.
+
+The repair at global route fixed setup first (58 endpoints, no miss left),
+then 1,171 hold misses with 579 hold cells; after it the global route's
+estimate read -170.75 ps of setup. The hold cells went onto paths that
+setup needs: HB4xp67 delay cells inside the combiner's window adders
+(``quad`` to ``total_data``, up to 255 ps each) and at the ``soft_in``
+ports, where one drives a 170 um M7 net.
+
+The detailed route ended with 4 violations: two shorts to VDD on M6 where
+``soft_in_data[152]`` and ``[172]`` cross the west edge ring of ``u_tile1``
+(94.1 to 94.7 um, y 441.2 to 441.4 um). The global route had left 31 of
+overflow at the north edge.
+
+Sign-off, in part (``signoff run signoff/cpr_top.toml --only
+slack,clocks,electrical,ir,routing -j 4 --out build/signoff/top_part``; the
+deck ran on its own with ``--only drc`` and had not ended when this record
+was written):
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 188 s
+        fail slew/func/SS: 394 pins over; worst hold22409/A 0.8212 ns (at most 0.32), hold21084/A 0.8157 ns (at most 0.32)
+   OPEN  slack        26 of 36 items passed, 188 s
+        fail setup/func/SS: -0.32687 ns (at least 0), soft_in_data[337] to u_pass_through/north_data[337]$_DFF_P_/D; 97 of 16564 endpoints miss, by 6.344 ns in all
+        fail output_setup/func/SS: -0.063828 ns (at least 0), u_pass_through/soft_out_data[551]$_DFF_P_/QN to soft_out_data[551]; 18 of 1143 endpoints miss, by 0.4992 ns in all
+        fail hold/func/SS: -0.01571 ns (at least 0), soft_in_data[552] to u_pass_through/north_data[552]$_DFF_P_/D; 3 of 16524 endpoints miss, by 0.0363 ns in all
+        fail hold/func/FF: -0.017864 ns (at least 0), soft_in_data[552] to u_pass_through/north_data[552]$_DFF_P_/D; 12 of 16524 endpoints miss, by 0.07331 ns in all
+   OPEN  clocks       11 of 16 items passed, 707 s
+        fail port_skew/func/SS/clk: 0.1186 ns (at most 0.04705), u_feeder/feeder_data[501]$_DFF_P_/CLK at 0.402, mean 0.5206; 665 of 2184 port registers over
+        fail slew/func/TT: 130.46 ps (at most 60), u_pass_through/soft_out_data[15]$_DFF_P_/CLK; 88 of 6054 pins over
+   FAIL  routing      4 of 6 items passed, 595 s
+        fail shorts: 2 shorts: VDD to soft_in_data[172] on M6 at 94.116 441.233 um, VDD to soft_in_data[152] on M6 at 94.180 441.360 um
+   FAIL  ir           2 of 3 items passed, 650 s
+        fail pending/*: nothing fails under the pending row cpr_top:ir: remove the row
+
+Against the run of 881e957:
+
+- Closed: IR drop, 2.20% on VDD and 2.27% on VSS against 2.5% (the ir
+  logs; 17.0% and 25.9% before), with the SRAM grid's halo beside the pin
+  edges only; its pending row is gone. The port buffer of ``scan_in[18]``
+  (port_buffers passes).
+- Better: output setup -64 ps (-247 ps), hold -16 ps at SS and -18 ps at
+  FF on 3 and 12 endpoints (-69 ps and -56 ps on 165 and 332).
+- Worse: setup -327 ps (-151 ps), from the hold cells at the ``soft_in``
+  ports (``soft_in_data[337]``: 283 ps in the port's wire, then 371 ps in
+  ``hold22409``); slew 394 pins, the worst at those hold cells; port skew
+  119 ps, now spread over the register tree (665 port registers over, the
+  feeder's the earliest), where ``en`` itself is no longer the worst; two
+  shorts.
+- Own checks on this database: skew through the hierarchy 386.5 ps at SS and
+  279.8 ps at FF (``make check-skew``; earliest an SRAM on a level-2 net of
+  the register tree, latest ``u_output/collected[89]``); flat timing
+  (``make check-flat-timing``) enable setup -3.8 ps at SS from the core
+  reset register to a clock gate of ``u_tile7``, hold at FF -9.4 ps on the
+  window totals and -12.9 ps on the seeds, six scan nets without
+  parasitics; Vt mix passes (top 15.94% SLVT, block 28.96%); utilization
+  of the top's own area 39.6% (``scripts/utilization.py --odb`` on
+  6_final.odb: 5,770 um2 of cells, 12,449 um2 of SRAMs); the scan shift
+  did not run on the top: the netlist has the three scan input buffers
+  drive their ports (Verilator ASSIGNIN), because ``place.tcl`` renamed the
+  nets against the ports. ``place.tcl`` is fixed since (the port keeps a
+  net of its own name; checked with ``write_verilog`` on a placed
+  database, not rerun).
+
+What the next run needs, from these readings: hold repair at global route
+that keeps off setup paths and long nets (or none there, with a scripted
+repair after detailed routing), the OR's whole buffer tree moved or rebuilt
+with the core control, the SRAM clock pins on leaves rather than level-2
+nets, and a way through the north edge for the soft bits that keeps out of
+the tiles' rings.
+
 .. figure:: top-final.png
 
-   The routed top on the 110.16 um spine (881e957), from
+   The routed top on the 110.16 um spine (970e2fc), from
    ``make top-routed-picture``, scaled to half with ImageMagick's ``convert``:
    eight tiles, the SRAM row in four facing pairs and the cell strips above
    and below it.

@@ -97,7 +97,10 @@ foreach chain $scan_chains {
     set buffer [odb::dbInst_create $block $port_buffer "scan_port_buffer_[string map {[ _ ] {}} $port]"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set port_net [odb::dbNet_create $block "scan_port_[string map {[ _ ] {}} $port]"]
+    # The port keeps a net of its own name, which the netlist writer takes
+    # for the port; the logic side gets a new name
+    $net rename "scan_port_[string map {[ _ ] {}} $port]"
+    set port_net [odb::dbNet_create $block $port]
     $bterm disconnect
     $bterm connect $port_net
     if {[$bterm getIoType] eq "INPUT"} {

@@ -12,15 +12,16 @@ output register and a 576-bit pass-through bus.
 ![Routed tile, 85.05 x 170.1 um](runs/tile-final.png)
 
 The design is not signed off. The tile is: its whole `signoff run` gives
-SIGNOFF PASS. The top is routed clean to GDS on a 110 um spine (0 router
-violations) and had its whole sign-off runs: the recorded one ends SIGNOFF
-OPEN with 24 checks passed, and slack, electrical, clocks, IR drop and DRC
-open with their causes in signoff/pending (runs/top-route.rst, database of
-commit 881e957, run at 599f228). The RTL is frozen at
-commit d68f7ec, and the outline with it (doc/plan.rst, section Outline at RTL
-freeze). The flow settings at the head of main carry the fixes for the top's
-open items and have not yet been run to a routed top (see What is closed and
-what is open).
+SIGNOFF PASS. The top has two routed runs. The first (database of commit
+881e957) routed clean and had whole sign-off runs: the recorded one ends
+SIGNOFF OPEN with 24 checks passed (run at 599f228). The second, from the
+flow of commit 970e2fc, closed the IR drop (2.20% and 2.27% against 2.5%)
+and the missing scan port buffer, and improved output setup and hold, but
+its repair at global route put hold delay cells on setup paths (setup -327
+ps) and the router left two shorts; it had sign-off in part (slack, clocks,
+electrical, ir, routing). What stays open is in signoff/pending with its
+cause (runs/top-route.rst). The RTL is frozen at commit d68f7ec, and the
+outline with it (doc/plan.rst, section Outline at RTL freeze).
 
 ![Routed top, 357.48 x 452.52 um](runs/top-final.png)
 
@@ -35,22 +36,22 @@ what is open).
 | Mutants, all modules / control logic | 26 of 30 / 14 of 20 (85% / 70%) | top 28 of 30 / 19 of 20; tile 30 of 30 / 5 of 6 (the tile testbench counts; the top bench alone gives 4 of 6) | `make ci` in a clean clone, 13570a1; survivors in doc/test_plan.rst |
 | Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/tile-route.rst, 0a97bb7 |
 | Top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 24 passed; slack, electrical, clocks, ir, drc open | runs/top-route.rst, runs/signoff.csv, 599f228 on the database of 881e957 |
-| Top static IR drop | 2.5% | 17.0% on VDD, 25.9% on VSS beside the SRAM row (rows cut off from the straps by the SRAM grid's halo) | runs/top-route.rst, 881e957 |
+| Top static IR drop | 2.5% | 2.20% on VDD, 2.27% on VSS (17.0% and 25.9% on 881e957, before the SRAM grid's halo moved beside the pin edges) | `signoff run --only ...,ir`, runs/top-route.rst, 970e2fc |
 | Tile setup and hold, routed, 5% OCV | non-negative | setup +14.7 ps at SS; hold +44.7 ps at SS, +16.9 ps at FF; shift setup +2.2 ns | runs/tile-route.rst, 0a97bb7 |
 | Tile size | 30,000 cells (estimate) | 60,951 cells after synthesis, 64,315 placed, NUM_TEST_PHASES = 3 | runs/tile-route.rst |
 | Tile utilization (cells over core) | 58% | 57.5% on 85.05 x 170.1 um | runs/tile-route.rst, `make utilization` |
 | Tile static IR drop | 0.5% | 0.25% | runs/tile-route.rst |
 | Tile DRC, router | no violation | 0 and 0 | runs/tile-route.rst |
 | Tile clock skew (own registers) | within the 100 ps budget | 32 ps at SS, latency 258 ps | runs/tile-route.rst |
-| SLVT share | at most 32% of cells | tile 29.9% after its Vt swap (33.7% before); routed top 16.9%; whole block 29.1% | `make check-vt-mix`, runs/flat_timing.rst, 881e957 |
-| Scan shift, every chain | every chain flushes | tile: 2 chains of 1,739; routed top: all 19 chains (16 through the tiles, two core chains of 2,969, the APB chain of 116) flush | `make check-scan-shift`, runs/scan_shift.rst, 881e957 |
-| Top global route | no overflow | 0 after twelve rounds on the 110.16 um spine, with M7 free over the tiles | runs/top-route.rst, 881e957 |
+| SLVT share | at most 32% of cells | tile 29.9% after its Vt swap (33.7% before); routed top 15.9%; whole block 29.0% | `make check-vt-mix`, runs/top-route.rst, 970e2fc |
+| Scan shift, every chain | every chain flushes | tile: 2 chains of 1,739; routed top of 881e957: all 19 chains flush; the top of 970e2fc was not shifted (its netlist has the scan input buffers drive their ports; fixed in the flow since) | `make check-scan-shift`, runs/scan_shift.rst, runs/top-route.rst |
+| Top global route | no overflow | 0 after twelve rounds (881e957); 31 at the north edge (970e2fc, M7 without derating over the tiles) | runs/top-route.rst |
 | Top size | 18,000 cells (estimate) | 22,547 cells after synthesis, 34,505 in the routed netlist, 8 SRAMs, 5,428 um² of cells | runs/top-route.rst, 881e957 |
-| Top utilization ((cells + SRAMs) over die less tiles) | 52% | about 39% on 357.48 x 452.52 um (wiring sets the spine) | runs/top-route.rst, doc/plan.rst |
-| Clock skew in the core domain through the hierarchy | 100 ps | 178.5 ps at SS, 131.3 ps at FF on the routed top and tiles | `make check-skew`, runs/flat_timing.rst, 881e957 |
-| Flat timing, enable and broadcast paths | non-negative at SS and FF | enable -4.4 ps at SS; totals, seeds and loop met; into-tile setup -23.4 ps (feeder) and -102.3 ps (a scan input in the functional mode); out-of-tile hold -29.4 ps at FF | `make check-flat-timing`, runs/flat_timing.rst, 881e957 |
-| Top setup and hold | non-negative | whole sign-off run: setup -151 ps, output setup -247 ps at SS; hold -69 ps at SS, -56 ps at FF, the worst of each on the soft-bit ports | runs/top-route.rst, 881e957 |
-| Top detailed route | no violation | 0 (router); deck: 42 M4.S.2 markers at the east pins | runs/top-route.rst, 881e957 |
+| Top utilization ((cells + SRAMs) over die less tiles) | 52% | 39.6% on 357.48 x 452.52 um (wiring sets the spine) | `scripts/utilization.py` on the routed top, runs/top-route.rst, 970e2fc |
+| Clock skew in the core domain through the hierarchy | 100 ps | 386.5 ps at SS, 279.8 ps at FF (970e2fc; 178.5 and 131.3 ps on 881e957) | `make check-skew`, runs/top-route.rst |
+| Flat timing, enable and broadcast paths | non-negative at SS and FF | 970e2fc: enable -3.8 ps at SS; totals, seeds and loop met at SS; hold at FF -9.4 ps (totals), -12.9 ps (seeds, into the tiles), -10.8 ps (out of the tiles) | `make check-flat-timing`, runs/top-route.rst |
+| Top setup and hold | non-negative | 970e2fc, sign-off in part: setup -327 ps, output setup -64 ps at SS; hold -16 ps at SS, -18 ps at FF. 881e957, whole run: setup -151 ps, output setup -247 ps; hold -69 ps, -56 ps | runs/top-route.rst |
+| Top detailed route | no violation | 881e957: 0 (router), 42 M4.S.2 markers in the deck at the east pins; 970e2fc: 4 (router), two shorts to VDD on M6 at u_tile1's west edge | runs/top-route.rst |
 
 A figure names the run record under runs/ that made it. runs/runs.rst holds
 the table of runs, and runs/signoff.csv the figures of the last recorded
@@ -66,16 +67,18 @@ at both levels (constraints/), the flow of both levels to GDS and hand-off
 views (flow/), and the tile, which is signed off.
 
 Open, each with its figure and cause in signoff/pending: the top's slack,
-slew, port skew, IR drop and DRC, the clock skew through the hierarchy, flat
-timing of the enable and boundary paths, and the top's utilization, which
-the spine's wiring holds below the target.
+slew, port skew, routing shorts and DRC, the scan shift of the top's
+netlist, the clock skew through the hierarchy, flat timing of the enable and
+boundary paths, and the top's utilization, which the spine's wiring holds
+below the target.
 
-The flow at the head of main changes the top for its next run, which has not
-been routed yet: the global router keeps all of M7 over the tiles (the soft
-bits ran down the tiles' edge rings, with slews to 0.97 ns), the SRAM power
-grid's halo stands only beside the pin edges (the rows above and below the
-SRAM row had no straps), and the core reset register sits at the spine
-centre, clocked from a tile pin's clock net.
+The flow at the head of main gives the scan port buffers' nets the right
+names (the second run's netlist had the buffers drive the scan input ports,
+which stopped the scan shift check); that fix has been checked on a placed
+database, not routed. The next run also needs a hold repair at global route
+that keeps off setup paths and long nets, the enable OR's whole buffer tree
+at the spine centre, and the SRAM clock pins on register-tree leaves
+(runs/top-route.rst, section Run with the core control at the spine centre).
 
 ## Tools
 
