@@ -216,6 +216,6 @@ typical only, so top figures are estimates.
      - 6.50 ns (flow's report)
      - -16 ps at SS, -18 ps at FF (sign-off)
      - 31 after 12 rounds
-     - 4 (router; two shorts to VDD)
+     - 4 (router; two shorts to VDD); deck clean on 332 windows
      - 5,770 um², 39.6%
      - top-route.rst

@@ -329,9 +329,8 @@ The detailed route ended with 4 violations: two shorts to VDD on M6 where
 overflow at the north edge.
 
 Sign-off, in part (``signoff run signoff/cpr_top.toml --only
-slack,clocks,electrical,ir,routing -j 4 --out build/signoff/top_part``; the
-deck ran on its own with ``--only drc`` and had not ended when this record
-was written):
+slack,clocks,electrical,ir,routing -j 4 --out build/signoff/top_part``, and
+the deck on its own, ``--only drc -j 12 --out build/signoff/top_drc2``):
 
 .. code-block:: text
 
@@ -349,12 +348,18 @@ was written):
         fail shorts: 2 shorts: VDD to soft_in_data[172] on M6 at 94.116 441.233 um, VDD to soft_in_data[152] on M6 at 94.180 441.360 um
    FAIL  ir           2 of 3 items passed, 650 s
         fail pending/*: nothing fails under the pending row cpr_top:ir: remove the row
+   FAIL  drc          3 of 4 items passed, 1803 s
+        fail pending/*: nothing fails under the pending row cpr_top:drc: remove the row
+        note: the deck ran on 332 of the die's 1656 windows; --seed draws others
+        note: 211609 markers lie in 18 rules that stock blocks break too, and are not judged
 
 Against the run of 881e957:
 
 - Closed: IR drop, 2.20% on VDD and 2.27% on VSS against 2.5% (the ir
   logs; 17.0% and 25.9% before), with the SRAM grid's halo beside the pin
-  edges only; its pending row is gone. The port buffer of ``scan_in[18]``
+  edges only; its pending row is gone. The deck's M4.S.2 markers at the
+  east pins, with the pins 0.3 um long (the deck judged 332 of 1,656
+  windows; its row is gone too). The port buffer of ``scan_in[18]``
   (port_buffers passes).
 - Better: output setup -64 ps (-247 ps), hold -16 ps at SS and -18 ps at
   FF on 3 and 12 endpoints (-69 ps and -56 ps on 165 and 332).

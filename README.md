@@ -15,11 +15,11 @@ The design is not signed off. The tile is: its whole `signoff run` gives
 SIGNOFF PASS. The top has two routed runs. The first (database of commit
 881e957) routed clean and had whole sign-off runs: the recorded one ends
 SIGNOFF OPEN with 24 checks passed (run at 599f228). The second, from the
-flow of commit 970e2fc, closed the IR drop (2.20% and 2.27% against 2.5%)
-and the missing scan port buffer, and improved output setup and hold, but
+flow of commit 970e2fc, closed the IR drop (2.20% and 2.27% against 2.5%),
+the DRC deck's markers at the east pins and the missing scan port buffer, and improved output setup and hold, but
 its repair at global route put hold delay cells on setup paths (setup -327
 ps) and the router left two shorts; it had sign-off in part (slack, clocks,
-electrical, ir, routing). What stays open is in signoff/pending with its
+electrical, ir, routing, drc). What stays open is in signoff/pending with its
 cause (runs/top-route.rst). The RTL is frozen at commit d68f7ec, and the
 outline with it (doc/plan.rst, section Outline at RTL freeze).
 
@@ -51,7 +51,7 @@ outline with it (doc/plan.rst, section Outline at RTL freeze).
 | Clock skew in the core domain through the hierarchy | 100 ps | 386.5 ps at SS, 279.8 ps at FF (970e2fc; 178.5 and 131.3 ps on 881e957) | `make check-skew`, runs/top-route.rst |
 | Flat timing, enable and broadcast paths | non-negative at SS and FF | 970e2fc: enable -3.8 ps at SS; totals, seeds and loop met at SS; hold at FF -9.4 ps (totals), -12.9 ps (seeds, into the tiles), -10.8 ps (out of the tiles) | `make check-flat-timing`, runs/top-route.rst |
 | Top setup and hold | non-negative | 970e2fc, sign-off in part: setup -327 ps, output setup -64 ps at SS; hold -16 ps at SS, -18 ps at FF. 881e957, whole run: setup -151 ps, output setup -247 ps; hold -69 ps, -56 ps | runs/top-route.rst |
-| Top detailed route | no violation | 881e957: 0 (router), 42 M4.S.2 markers in the deck at the east pins; 970e2fc: 4 (router), two shorts to VDD on M6 at u_tile1's west edge | runs/top-route.rst |
+| Top detailed route | no violation | 970e2fc: 4 (router), two shorts to VDD on M6 at u_tile1's west edge; the deck passes on 332 of 1,656 windows (881e957: 42 M4.S.2 markers at the east pins) | `signoff run --only drc`, runs/top-route.rst |
 
 A figure names the run record under runs/ that made it. runs/runs.rst holds
 the table of runs, and runs/signoff.csv the figures of the last recorded
@@ -67,7 +67,7 @@ at both levels (constraints/), the flow of both levels to GDS and hand-off
 views (flow/), and the tile, which is signed off.
 
 Open, each with its figure and cause in signoff/pending: the top's slack,
-slew, port skew, routing shorts and DRC, the scan shift of the top's
+slew, port skew and routing shorts, the scan shift of the top's
 netlist, the clock skew through the hierarchy, flat timing of the enable and
 boundary paths, and the top's utilization, which the spine's wiring holds
 below the target.
