@@ -1,7 +1,10 @@
 # cpr_top macro clocks
 
 # Hang each SRAM clock pin on the nearest leaf of the ungated
-# register tree, a buffer that clk reaches through buffers alone
+# register tree, a buffer that clk reaches through buffers alone and that
+# clocks flops. A buffer that drives only clock gates is a level of the tree
+# above its leaves: the run of 970e2fc hung an SRAM on such a net, about
+# 100 ps before the registers (the earliest clock pin of the core domain).
 set block [ord::get_db_block]
 
 proc ungated {inst} {
@@ -31,7 +34,9 @@ foreach inst [$block getInsts] {
   }
   set output [[$inst findITerm Y] getNet]
   foreach iterm [$output getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "CLK"
+        && ![string match BUF* $master] && ![string match ICG* $master]} {
       lappend leaves [list $inst $output]
       break
     }

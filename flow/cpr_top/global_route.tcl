@@ -31,6 +31,25 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 log_cmd estimate_parasitics -global_routing
+
+# Keep the repair off the soft bits' port nets, each about 170 um of M7
+# over a tile with no room for a cell on the way: no buffer can mend their
+# slew, and a delay cell at their far end, where the slew is 0.8 ns, took
+# 371 ps against the resizer's estimate (soft_in_data[337] in the run of
+# 970e2fc, -327 ps of setup at sign-off). Held untouched, the hold repair
+# puts its delay cells behind the long-wire buffers in the spine.
+set port_nets {}
+foreach port [get_ports {soft_in_data[*] soft_in_valid soft_out_data[*] soft_out_valid}] {
+  set net [[ord::get_db_block] findNet [get_full_name $port]]
+  if {$net ne "NULL"} {
+    lappend port_nets [get_nets [$net getName]]
+  }
+}
+utl::info FLW 983 "Repair leaves [llength $port_nets] soft-bit port nets untouched"
+if {[llength $port_nets] != 1154} {
+  utl::error FLW 984 "Expected 1154 soft-bit port nets, found [llength $port_nets]"
+}
+set_dont_touch $port_nets
 repair_design_helper
 log_cmd global_route -start_incremental
 log_cmd detailed_placement
@@ -41,7 +60,15 @@ set limits {}
 if {[info exists ::env(REPAIR_MAX_BUFFER_PERCENT)]} {
   set limits [list -max_buffer_percent $::env(REPAIR_MAX_BUFFER_PERCENT)]
 }
-repair_timing_helper {*}$limits
+# Setup first; then hold, kept 40 ps clear of setup, since the resizer's
+# setup guard misjudged delay cells by up to 170 ps on the global route
+# (the run of 970e2fc read -170.75 ps after a hold pass that set out with no
+# setup miss); then setup again, without removing the new delay cells.
+repair_timing_helper -setup {*}$limits
+log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 40 \
+  {*}$limits -verbose
+repair_timing_helper -setup -skip_buffer_removal {*}$limits
+unset_dont_touch $port_nets
 log_cmd global_route -start_incremental
 log_cmd detailed_placement
 log_cmd global_route -end_incremental -allow_congestion \
