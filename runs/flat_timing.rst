@@ -339,6 +339,48 @@ whole block's.
 
 ``make check-scan-shift`` on the final netlists passes (runs/scan_shift.rst).
 
+Routed top of 3c05aee
+=====================
+
+``make check-flat-timing``, ``make check-skew`` and ``make check-vt-mix`` on
+the final netlists and parasitics of the routed tile and the routed top of
+3c05aee (runs/top-route.rst), about 6 minutes a corner:
+
+.. code-block:: text
+
+   group         corner  check  worst ps  endpoints  starts  expected  missing
+   enable        slow    setup  46.0      128        2       128       0        pass
+   total         slow    setup  231.4     376        376     376       0        pass
+   seed          slow    setup  287.9     96         96      96        0        pass
+   loop          slow    setup  235.1     13         11      13        0        pass
+   into_tiles    slow    setup  -37.1     2416       2045    0         0        FAIL
+   out_of_tiles  slow    setup  27.1      1224       1224    0         0        pass
+   enable        fast    hold   24.8      128        1       128       0        pass
+   total         fast    hold   6.1       376        376     376       0        pass
+   seed          fast    hold   47.1      96         96      96        0        pass
+   loop          fast    hold   51.8      13         13      13        0        pass
+   into_tiles    fast    hold   6.1       2416       2045    0         0        pass
+   out_of_tiles  fast    hold   2.8       1224       1224    0         0        pass
+   flat-timing: FAIL slow: into_tiles setup: worst slack -37.1 ps
+
+   corner     pins  late spread  early spread  limit  earliest (late) / latest (late)
+   slow      33770        191.9         165.1    100  u_feeder/feeder_data[501]$_DFF_P_/CLK / u_output/collected[507]$_DFF_P_/CLK
+   fast      33770        168.0         141.5    100  u_combiner/quad[287]$_DFF_P_/CLK / u_combiner/quad[38]$_DFF_P_/CLK
+
+   cpr_top                     36699     5877    14590    16232   16.01   39.76   44.23      8         0
+   block (top + 8 x tile)     551219   159629   118486   273104   28.96   21.50   49.55      8         0
+   VT MIX PASS
+
+Every hold group at SS and FF and the enable, totals, seeds and loop groups
+at SS now meet (the run of 970e2fc missed the enable by 3.8 ps and hold at FF
+by up to 12.9 ps). The one miss is into the tiles at SS: the feeder, at the
+west end of the spine, to ``u_tile6/raw_symbols[55]`` (-37.1 ps from
+``u_feeder/feeder_data[439]``), then ``u_tile1/raw_symbols[52]`` (-29.0 ps).
+The SRAMs now hang on leaves that clock flops, and the core domain's spread
+fell from 386.5 ps to 191.9 ps at SS (279.8 to 168.0 ps at FF); its earliest
+pin is a feeder register, its latest an output register, both on gated
+branches of the register tree.
+
 Open
 ====
 

@@ -219,3 +219,12 @@ typical only, so top figures are estimates.
      - 4 (router; two shorts to VDD); deck clean on 332 windows
      - 5,770 um², 39.6%
      - top-route.rst
+   * - Top, repair kept off the soft-bit nets, SRAMs on flop leaves (3c05aee)
+     - GDS; whole sign-off, recorded
+     - -263 ps (sign-off, setup at SS; output setup -78 ps)
+     - 5.79 ns (sign-off, 130 endpoints)
+     - -38 ps at SS, -23 ps at FF (sign-off)
+     - 247 after 12 rounds
+     - 30 (router; shorts of soft_in nets at the tiles' edges); 4 M6.AUX.3 in the deck
+     - 5,790 um², 39.6%
+     - top-route.rst

@@ -391,14 +391,181 @@ with the core control, the SRAM clock pins on leaves rather than level-2
 nets, and a way through the north edge for the soft bits that keeps out of
 the tiles' rings.
 
-.. figure:: top-final.png
-
-   The routed top on the 110.16 um spine (970e2fc), from
-   ``make top-routed-picture``, scaled to half with ImageMagick's ``convert``:
-   eight tiles, the SRAM row in four facing pairs and the cell strips above
-   and below it.
+Its layout picture was replaced by that of the next run.
 
 .. figure:: top-cts.png
 
    The top after its clock tree on the 110.16 um spine: eight tiles, the SRAM
    row in four facing pairs and the cell strips above and below it.
+
+Run with the repair kept off the soft-bit nets (3c05aee)
+========================================================
+
+``make top-final NUM_CORES=8`` from placement on the routed tile's views, with
+the changes of 3c05aee: the SRAM clock pins on the nearest leaf that clocks
+flops (the run of 970e2fc had hung one on a net that drives only clock
+gates), the soft-bit port nets held untouched by the repair at global route,
+and that repair split into setup, hold kept 40 ps clear of setup, and setup
+again without buffer removal.
+
+Stages (log lines of the run):
+
+.. code-block:: text
+
+   [INFO FLW-0974] Clock: u_dl1_east_even/u_macro on clknet_leaf_13_clk_regs, 22.1 um away
+   [INFO FLW-0979] Clock: en register on clknet_1_0_0_clk_regs through 2 buffers of its own
+                   (BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L), 47.9 um away; clocked at 488 ps at SS
+                   against the registers' mean of 507 ps
+   [INFO FLW-0971] Clock tree repair: 2192 hold buffers
+   cpr_top clock tree: 815 s
+   Total         13016538       1948655           14.97%             4 /  2 / 247
+   [INFO FLW-0983] Repair leaves 1154 soft-bit port nets untouched
+   Took 83 seconds: repair_timing ... -setup ...        (-17.2 ps left, u_tile3/en)
+   [INFO RSZ-0046] Found 1304 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 33 hold buffers.
+   Took 2116 seconds: repair_timing -hold -hold_margin 10 -setup_margin 40 -max_buffer_percent 40 -verbose
+   Took 12 seconds: repair_timing ... -setup -skip_buffer_removal ...   (+0.17 ps)
+   worst slack max -164.29
+   worst slack min -30.93
+   cpr_top global route: 2983 s
+   [INFO DRT-0199]   Number of violations = 14829.     (after the first pass)
+   [INFO DRT-0199]   Number of violations = 30.
+   cpr_top detailed route: 7189 s
+   cpr_top final report: 245 s          (setup -266.56 ps, 152 endpoints; hold -38.8 ps, 10; 567 slew pins)
+
+The global route overflowed by 247 after twelve rounds (31 in the run of
+970e2fc), and the hold pass, kept 40 ps clear of setup, put in 33 cells
+where the run of 970e2fc had put 579. Setup met in the resizer's own view
+before the last incremental route (+0.17 ps), and read -164.29 ps after it.
+A probe (a full global route of the saved database with the stage's layer
+settings, then ``estimate_parasitics -global_routing``) read -200.5 ps on
+``soft_out_data[204]``: its flop, moved by ``place.tcl`` into the south
+strip, drives a QN net of 31 fF at 410 ps of slew, because its output
+inverter ``u_pass_through/_1526_`` stayed where global placement had drawn
+it, 64 um to the north. ``place.tcl`` moves the flops, not the cells between
+them and their pins.
+
+The detailed route ended with 30 violations, all shorts of ``soft_in`` nets
+on M6 to VDD, VSS and the tiles: short jogs into the tiles' edge rings within
+30 um of the north edge, every one within 7.5 um of a tile's edge (x 85.9 to
+93.7, 170.4 to 181.8, 258.7 to 269.6 and 344.6 um; the tiles span 5.4 to
+90.45, 92.61 to 177.66, 179.82 to 264.87 and 267.03 to 352.08 um). The pins
+were spread over all free M7 tracks from 40 um to the east end, some within
+1 um of a tile's edge.
+
+Whole sign-off (``signoff run signoff/cpr_top.toml -j 10 --record --out
+build/signoff/top_run5``), which wrote runs/signoff.csv:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   OPEN  electrical   1 of 13 items passed, 100 s
+        fail slew/func/SS: 567 pins over; worst hold21334/A 0.9697 ns (at most 0.32), wire11660/A 0.8938 ns (at most 0.32)
+        fail capacitance/func/SS: 1 pins over; worst hold18698/Y 23.77 fF (at most 23.04)
+        fail slew/func/TT: 485 pins over; worst hold21334/A 0.9179 ns (at most 0.32), wire11660/A 0.848 ns (at most 0.32)
+        fail capacitance/func/TT: 1 pins over; worst hold18698/Y 23.8 fF (at most 23.04)
+        fail slew/func/FF: 500 pins over; worst hold21334/A 0.8907 ns (at most 0.32), wire11660/A 0.8267 ns (at most 0.32)
+        fail capacitance/func/FF: 1 pins over; worst hold18698/Y 23.84 fF (at most 23.04)
+        fail slew/shift/SS: 567 pins over; worst hold21334/A 0.9697 ns (at most 0.32), wire11660/A 0.8938 ns (at most 0.32)
+        fail capacitance/shift/SS: 1 pins over; worst hold18698/Y 23.77 fF (at most 23.04)
+        fail slew/shift/TT: 485 pins over; worst hold21334/A 0.9179 ns (at most 0.32), wire11660/A 0.848 ns (at most 0.32)
+        fail capacitance/shift/TT: 1 pins over; worst hold18698/Y 23.8 fF (at most 23.04)
+        fail slew/shift/FF: 500 pins over; worst hold21334/A 0.8907 ns (at most 0.32), wire11660/A 0.8267 ns (at most 0.32)
+        fail capacitance/shift/FF: 1 pins over; worst hold18698/Y 23.84 fF (at most 23.04)
+   OPEN  slack        26 of 36 items passed, 102 s
+        fail setup/func/SS: -0.26346 ns (at least 0), soft_in_data[171] to u_pass_through/north_data[171]$_DFF_P_/D; 130 of 16564 endpoints miss, by 5.79 ns in all
+        fail output_setup/func/SS: -0.077943 ns (at least 0), u_pass_through/soft_out_data[551]$_DFF_P_/QN to soft_out_data[551]; 12 of 1143 endpoints miss, by 0.4022 ns in all
+        fail hold/func/SS: -0.038159 ns (at least 0), soft_in_data[34] to u_pass_through/north_data[34]$_DFF_P_/D; 1 of 16524 endpoints miss, by 0.03816 ns in all
+        fail setup/func/TT: -0.1542 ns (at least 0), soft_in_data[171] to u_pass_through/north_data[171]$_DFF_P_/D; 15 of 16564 endpoints miss, by 0.2998 ns in all
+        fail hold/func/TT: -0.028659 ns (at least 0), soft_in_data[34] to u_pass_through/north_data[34]$_DFF_P_/D; 2 of 16524 endpoints miss, by 0.03564 ns in all
+        fail setup/func/FF: -0.07912 ns (at least 0), soft_in_data[171] to u_pass_through/north_data[171]$_DFF_P_/D; 1 of 16564 endpoints miss, by 0.07912 ns in all
+        fail hold/func/FF: -0.02304 ns (at least 0), u_combiner/total_data[193]$_DFF_P_/QN to u_combiner/total_data[35]$_DFF_P_/SI; 9 of 16524 endpoints miss, by 0.07084 ns in all
+        fail hold/shift/SS: -0.038159 ns (at least 0), soft_in_data[34] to u_pass_through/north_data[34]$_DFF_P_/D; 1 of 16524 endpoints miss, by 0.03816 ns in all
+        fail hold/shift/TT: -0.028659 ns (at least 0), soft_in_data[34] to u_pass_through/north_data[34]$_DFF_P_/D; 2 of 16524 endpoints miss, by 0.03564 ns in all
+        fail hold/shift/FF: -0.02304 ns (at least 0), u_combiner/total_data[193]$_DFF_P_/QN to u_combiner/total_data[35]$_DFF_P_/SI; 9 of 16524 endpoints miss, by 0.07084 ns in all
+   OPEN  clocks       11 of 16 items passed, 539 s
+        fail port_skew/func/SS/clk: 0.090323 ns (at most 0.04705), u_feeder/feeder_data[501]$_DFF_P_/CLK at 0.4223, mean 0.5126; 334 of 2184 port registers over
+        fail slew/func/TT: 126.77 ps (at most 60), u_pass_through/soft_out_data[15]$_DFF_P_/CLK; 99 of 6054 pins over
+        fail port_skew/func/TT/clk: 0.067978 ns (at most 0.04705), u_feeder/feeder_data[501]$_DFF_P_/CLK at 0.3352, mean 0.4032; 203 of 2184 port registers over
+        fail port_skew/func/FF/clk: 0.065122 ns (at most 0.04705), u_output/sym_out_data[217]$_DFF_P_/CLK at 0.4081, mean 0.343; 196 of 2184 port registers over
+        fail slew/shift/TT: 126.77 ps (at most 60), u_pass_through/soft_out_data[15]$_DFF_P_/CLK; 99 of 6054 pins over
+   FAIL  lvs          6 of 7 items passed, 659 s
+        fail shorts: 1 shorts: VDD to VSS to soft_in_data[102] to soft_in_data[144]
+   OPEN  routing      4 of 6 items passed, 668 s
+        fail rules/Short/M6: 34 in /var/cache/francolin-build/signoff/top_run5/routing/violations.txt: VDD and soft_in_data[102] at 94.697 443.928 um, VDD and soft_in_data[144] at 95.881 443.984 um, VDD and soft_in_data[155] at 95.977 441.360 um and 31 more
+        fail shorts: 12 shorts: VSS to soft_in_data[31] on V6 at 85.968 428.240 um, VSS to soft_in_data[183] on M6 at 173.584 447.248 um, VDD to soft_in_data[189] on V6 at 173.904 441.296 um, VSS to soft_in_data[310] on M6 at 182.260 436.432 um, VSS to soft_in_data[312] on V6 at 181.840 422.928 u...
+   FAIL  drc          3 of 4 items passed, 2222 s
+        fail rule/M6.AUX.3: 4 of 'M6 may not bend' at (95.72, 443.92) in cpr_top, (93.67, 443.94) in cpr_top, (93.67, 443.97) in cpr_top and 1 more; stock blocks have none
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_symbols_per_enabled_cycle=32 bench_latency_cycles=45 bench_cycles=3609 synth_cells=22547 die_area_um2=1.6177e+05 core_area_um2=1.6177e+05 cell_area_um2=5667.3 wire_length_um=1.1176e+06 power_mw=392.98 period_ns=0.941 setup_slack_ns=-0.26346 hold_slack_ns=-0.038159 timed_endpoints=3...
+   SIGNOFF FAIL cpr_top (not signed off): 23 passed; failed: drc, lvs; open: routing, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The lines of the 23 checks that passed are left out above; among them ir
+(2.20% on VDD, 2.30% on VSS against 2.5%), gatesim, equiv, bench, coverage
+and mutants. drc and lvs fail without a pending row at the time of the run;
+both are listed now, with the routing shorts as their cause.
+
+Reading the misses:
+
+- Setup at SS, -263 ps on ``soft_in_data[171]``: 330 ps in the port's 170 um
+  M7 net, then ``hold21334``, a BUFx2 that the clock tree's hold repair (in
+  the tree stage, where the port nets were not held) put at the far end of
+  that net (170 ps at 0.97 ns of input slew, the worst slew pin of the run),
+  the long-wire buffer, and an HB4xp67 behind it (122 ps). The hold cell at
+  global route now stands behind the long-wire buffer, as intended; the one
+  from the tree's repair does not.
+- Output setup -78 ps (12 endpoints): the stage-2 output inverters above.
+- Hold: -38 ps at SS on one ``soft_in`` bit, -23 ps at FF on nine
+  endpoints, the worst the combiner's scan path ``total_data[193]`` to
+  ``total_data[35]/SI``; the 40 ps setup guard left the hold repair short.
+- Port skew 90 ps at SS (119 ps on 970e2fc), 334 port registers over (665):
+  the feeder's earliest leaves at 422 ps against a mean of 513 ps, the
+  output's latest late.
+- LVS fails on the routing shorts: VDD meets VSS through ``soft_in_data[102]``
+  and ``[144]`` at ``u_tile1``'s west edge ring.
+
+Own checks on this database: skew through the hierarchy 191.9 ps at SS and
+168.0 ps at FF (386.5 and 279.8 ps on 970e2fc); flat timing meets every
+group but into-tile setup at SS (-37.1 ps, the feeder to ``u_tile6``);
+every scan chain of the top flushes (runs/scan_shift.rst); Vt mix passes
+(top 16.01% SLVT, block 28.96%); utilization of the top's own area 39.6%
+(``scripts/utilization.py --odb`` on 6_final.odb: 5,790 um2 of cells,
+12,449 um2 of SRAMs).
+
+Trials of this session that did not go into the flow:
+
+- A route ECO on the routed database of 970e2fc (wires of the two short nets
+  destroyed, then ``detailed_route``): its first passes each swept the whole
+  die (30 minutes a pass, 14 GB) and left 194 violations after the first, so
+  it was stopped. A timing repair on that database crashed in the global
+  router's callback (``swapMaster``, signal 11) without an incremental global
+  route, and stopped with RSZ-0074 (a route that reached one of its net's two
+  pins) with one, seeded either with the stage's guides or with a fresh global
+  route.
+- Port-register leaves moved toward the registers' mean after the tree (a
+  probe on this run's clock-tree database: a chain of BUFx4 ahead of each
+  early leaf, a late leaf fed from one level up, each change timed and kept
+  only where it helped): the port registers' arrivals went from 407 to 591 ps
+  to 487 to 595 ps against a mean of 511 ps, farthest 85 ps from it (100
+  before), in 1,505 s. The spread inside the leaves and the late gated
+  branches of the output remain, so this was not put into the flow.
+
+For the next run, in the flow at the head of main since (not yet routed):
+the soft pins at least 8 um inside a tile's edge (``floorplan.tcl``; checked
+by running the floorplan stage: 577 pins on each edge, 3,180 free tracks),
+the inverters and buffers between each pass-through flop and its pin moved
+with the flop (``place.tcl``; checked at global placement: 2,394 cells moved,
+``soft_out_data[204]``'s inverter 0.27 um from its flop), and the soft-bit
+port nets held untouched by the tree's repair as well
+(``clock_leaves.tcl``; not run).
+
+.. figure:: top-final.png
+
+   The routed top on the 110.16 um spine (3c05aee), from
+   ``make top-routed-picture``, scaled to half with ImageMagick's ``convert``:
+   eight tiles, the SRAM row in four facing pairs and the cell strips above
+   and below it.
+

@@ -12,14 +12,16 @@ output register and a 576-bit pass-through bus.
 ![Routed tile, 85.05 x 170.1 um](runs/tile-final.png)
 
 The design is not signed off. The tile is: its whole `signoff run` gives
-SIGNOFF PASS. The top has two routed runs. The first (database of commit
-881e957) routed clean and had whole sign-off runs: the recorded one ends
-SIGNOFF OPEN with 24 checks passed (run at 599f228). The second, from the
-flow of commit 970e2fc, closed the IR drop (2.20% and 2.27% against 2.5%),
-the DRC deck's markers at the east pins and the missing scan port buffer, and improved output setup and hold, but
-its repair at global route put hold delay cells on setup paths (setup -327
-ps) and the router left two shorts; it had sign-off in part (slack, clocks,
-electrical, ir, routing, drc). What stays open is in signoff/pending with its
+SIGNOFF PASS. The top has three routed runs. The first (database of commit
+881e957) routed clean and ended SIGNOFF OPEN with 24 checks passed (recorded
+at 599f228). The second (970e2fc) closed the IR drop, the DRC deck's markers
+at the east pins and the missing scan port buffer. The third (3c05aee), with
+the SRAMs on flop leaves and the repair kept off the soft-bit nets, halved
+the skew through the hierarchy (191.9 ps at SS), met every flat-timing group
+but into-tile setup, flushed every scan chain, and had a whole recorded
+sign-off: SIGNOFF FAIL with 23 checks passed, drc and lvs failing on 30
+routing shorts of soft_in nets at the tiles' edges, and setup -263 ps, hold
+-38 ps, port skew 90 ps and 567 slew pins open. What stays open is in signoff/pending with its
 cause (runs/top-route.rst). The RTL is frozen at commit d68f7ec, and the
 outline with it (doc/plan.rst, section Outline at RTL freeze).
 
@@ -35,23 +37,23 @@ outline with it (doc/plan.rst, section Outline at RTL freeze).
 | Coverage, lines and branches | 90% | top 100% and 99.3%; tile 100% and 100% | `make ci` in a clean clone, 13570a1 |
 | Mutants, all modules / control logic | 26 of 30 / 14 of 20 (85% / 70%) | top 28 of 30 / 19 of 20; tile 30 of 30 / 5 of 6 (the tile testbench counts; the top bench alone gives 4 of 6) | `make ci` in a clean clone, 13570a1; survivors in doc/test_plan.rst |
 | Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/tile-route.rst, 0a97bb7 |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 24 passed; slack, electrical, clocks, ir, drc open | runs/top-route.rst, runs/signoff.csv, 599f228 on the database of 881e957 |
-| Top static IR drop | 2.5% | 2.20% on VDD, 2.27% on VSS (17.0% and 25.9% on 881e957, before the SRAM grid's halo moved beside the pin edges) | `signoff run --only ...,ir`, runs/top-route.rst, 970e2fc |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 23 passed; drc and lvs fail on the routing shorts (now pending); routing, slack, clocks, electrical open | runs/top-route.rst, runs/signoff.csv, 3c05aee |
+| Top static IR drop | 2.5% | 2.20% on VDD, 2.30% on VSS (17.0% and 25.9% on 881e957, before the SRAM grid's halo moved beside the pin edges) | whole `signoff run`, runs/top-route.rst, 3c05aee |
 | Tile setup and hold, routed, 5% OCV | non-negative | setup +14.7 ps at SS; hold +44.7 ps at SS, +16.9 ps at FF; shift setup +2.2 ns | runs/tile-route.rst, 0a97bb7 |
 | Tile size | 30,000 cells (estimate) | 60,951 cells after synthesis, 64,315 placed, NUM_TEST_PHASES = 3 | runs/tile-route.rst |
 | Tile utilization (cells over core) | 58% | 57.5% on 85.05 x 170.1 um | runs/tile-route.rst, `make utilization` |
 | Tile static IR drop | 0.5% | 0.25% | runs/tile-route.rst |
 | Tile DRC, router | no violation | 0 and 0 | runs/tile-route.rst |
 | Tile clock skew (own registers) | within the 100 ps budget | 32 ps at SS, latency 258 ps | runs/tile-route.rst |
-| SLVT share | at most 32% of cells | tile 29.9% after its Vt swap (33.7% before); routed top 15.9%; whole block 29.0% | `make check-vt-mix`, runs/top-route.rst, 970e2fc |
-| Scan shift, every chain | every chain flushes | tile: 2 chains of 1,739; routed top of 881e957: all 19 chains flush; the top of 970e2fc was not shifted (its netlist has the scan input buffers drive their ports; fixed in the flow since) | `make check-scan-shift`, runs/scan_shift.rst, runs/top-route.rst |
-| Top global route | no overflow | 0 after twelve rounds (881e957); 31 at the north edge (970e2fc, M7 without derating over the tiles) | runs/top-route.rst |
-| Top size | 18,000 cells (estimate) | 22,547 cells after synthesis, 34,505 in the routed netlist, 8 SRAMs, 5,428 um² of cells | runs/top-route.rst, 881e957 |
-| Top utilization ((cells + SRAMs) over die less tiles) | 52% | 39.6% on 357.48 x 452.52 um (wiring sets the spine) | `scripts/utilization.py` on the routed top, runs/top-route.rst, 970e2fc |
-| Clock skew in the core domain through the hierarchy | 100 ps | 386.5 ps at SS, 279.8 ps at FF (970e2fc; 178.5 and 131.3 ps on 881e957) | `make check-skew`, runs/top-route.rst |
-| Flat timing, enable and broadcast paths | non-negative at SS and FF | 970e2fc: enable -3.8 ps at SS; totals, seeds and loop met at SS; hold at FF -9.4 ps (totals), -12.9 ps (seeds, into the tiles), -10.8 ps (out of the tiles) | `make check-flat-timing`, runs/top-route.rst |
-| Top setup and hold | non-negative | 970e2fc, sign-off in part: setup -327 ps, output setup -64 ps at SS; hold -16 ps at SS, -18 ps at FF. 881e957, whole run: setup -151 ps, output setup -247 ps; hold -69 ps, -56 ps | runs/top-route.rst |
-| Top detailed route | no violation | 970e2fc: 4 (router), two shorts to VDD on M6 at u_tile1's west edge; the deck passes on 332 of 1,656 windows (881e957: 42 M4.S.2 markers at the east pins) | `signoff run --only drc`, runs/top-route.rst |
+| SLVT share | at most 32% of cells | tile 29.9% after its Vt swap (33.7% before); routed top 16.0%; whole block 29.0% | `make check-vt-mix`, runs/flat_timing.rst, 3c05aee |
+| Scan shift, every chain | every chain flushes | tile: 2 chains of 1,739; routed top of 3c05aee: all 19 chains flush | `make check-scan-shift`, runs/scan_shift.rst |
+| Top global route | no overflow | 0 after twelve rounds (881e957); 247 at the north edge (3c05aee, M7 without derating over the tiles) | runs/top-route.rst |
+| Top size | 18,000 cells (estimate) | 22,547 cells after synthesis, 36,699 in the routed netlist, 8 SRAMs, 5,790 um² of cells | `make check-vt-mix`, `scripts/utilization.py`, runs/top-route.rst, 3c05aee |
+| Top utilization ((cells + SRAMs) over die less tiles) | 52% | 39.6% on 357.48 x 452.52 um (wiring sets the spine) | `scripts/utilization.py` on the routed top, runs/top-route.rst, 3c05aee |
+| Clock skew in the core domain through the hierarchy | 100 ps | 191.9 ps at SS, 168.0 ps at FF (3c05aee; 386.5 and 279.8 ps on 970e2fc) | `make check-skew`, runs/flat_timing.rst |
+| Flat timing, enable and broadcast paths | non-negative at SS and FF | 3c05aee: enable +46.0 ps, totals +231.4 ps, seeds +287.9 ps, loop +235.1 ps at SS; every hold group met at FF (worst +2.8 ps out of the tiles); into-tile setup -37.1 ps at SS (feeder to u_tile6) | `make check-flat-timing`, runs/flat_timing.rst |
+| Top setup and hold | non-negative | 3c05aee, whole run: setup -263 ps, output setup -78 ps at SS; hold -38 ps at SS, -23 ps at FF. 970e2fc: setup -327 ps, hold -16 / -18 ps | runs/top-route.rst |
+| Top detailed route | no violation | 3c05aee: 30 (router), shorts of soft_in nets jogging into the tiles' edge rings near the north edge; the deck: 4 M6.AUX.3 on 332 of 1,656 windows. 881e957: 0 | whole `signoff run`, runs/top-route.rst |
 
 A figure names the run record under runs/ that made it. runs/runs.rst holds
 the table of runs, and runs/signoff.csv the figures of the last recorded
@@ -67,18 +69,18 @@ at both levels (constraints/), the flow of both levels to GDS and hand-off
 views (flow/), and the tile, which is signed off.
 
 Open, each with its figure and cause in signoff/pending: the top's slack,
-slew, port skew and routing shorts, the scan shift of the top's
-netlist, the clock skew through the hierarchy, flat timing of the enable and
-boundary paths, and the top's utilization, which the spine's wiring holds
-below the target.
+slew, port skew, and routing shorts (with the LVS short and DRC markers they
+cause), the clock skew through the hierarchy, flat timing into the tiles, and
+the top's utilization, which the spine's wiring holds below the target.
 
-The flow at the head of main gives the scan port buffers' nets the right
-names (the second run's netlist had the buffers drive the scan input ports,
-which stopped the scan shift check); that fix has been checked on a placed
-database, not routed. The next run also needs a hold repair at global route
-that keeps off setup paths and long nets, the enable OR's whole buffer tree
-at the spine centre, and the SRAM clock pins on register-tree leaves
-(runs/top-route.rst, section Run with the core control at the spine centre).
+The flow at the head of main has three changes after the run of 3c05aee,
+not yet routed: the soft-bit pins stand at least 8 um inside a tile's edge
+(the cause of the routing shorts), the inverters and buffers between each
+pass-through flop and its pin move with the flop (the output setup misses),
+and the clock tree's repair, like the one at global route, keeps off the
+soft-bit port nets (the worst setup and slew pin). The floorplan and
+placement changes were checked by running those stages, the tree's change
+not.
 
 ## Tools
 
