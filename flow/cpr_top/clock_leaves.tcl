@@ -169,4 +169,20 @@ if {abs($arrival - $mean) > 30.0} {
 # boundary paths need thousands of plain buffers otherwise.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 
+# Keep the repair off the soft bits' port nets, as at global route: the
+# tree's hold repair in the run of 3c05aee put a BUFx2 at the far end of
+# soft_in_data[171]'s 170 um net (0.97 ns of input slew, the worst slew
+# pin, and 170 ps of the -263 ps setup miss at sign-off)
+set port_nets {}
+foreach port [get_ports {soft_in_data[*] soft_in_valid soft_out_data[*] soft_out_valid}] {
+  set net [$block findNet [get_full_name $port]]
+  if {$net ne "NULL"} {
+    lappend port_nets [get_nets [$net getName]]
+  }
+}
+if {[llength $port_nets] != 1154} {
+  utl::error FLW 970 "Clock: expected 1154 soft-bit port nets, found [llength $port_nets]"
+}
+set_dont_touch $port_nets
 source $::env(PROJECT_DIR)/flow/lib/post_cts.tcl
+unset_dont_touch $port_nets

@@ -153,11 +153,25 @@ edge_pins [bits sym_in_data 0 256] west $north_half $power_straps
 edge_pins [concat [bits sym_out_data 256 256] sym_out_valid] east $south_half $power_straps
 edge_pins [bits sym_out_data 0 256] east $north_half $power_straps
 
-# Soft bits in on the north edge and out on the south edge, on M7 over the tiles
+# Soft bits in on the north edge and out on the south edge, on M7 over the
+# tiles, each at least 8 um inside a tile's edge: in the run of 3c05aee the
+# detailed router's 38 last violations were soft_in nets that jogged on M6
+# into the tiles' edge rings within 30 um of the north edge, all within
+# 7.5 um of a tile's edge (shorts to VDD and VSS at x 85.9 to 93.7, 170.4 to
+# 181.8, 258.7 to 269.6 and 344.6 um; the tiles span 5.4 to 90.45, 92.61 to
+# 177.66, 179.82 to 264.87 and 267.03 to 352.08 um)
 set control_end 40.0
 set far_end [expr {$die_width - 2.0}]
-edge_pins [concat [bits soft_in_data 0 576] soft_in_valid] north [list [list M7 $control_end $far_end]] $power_straps
-edge_pins [concat [bits soft_out_data 0 576] soft_out_valid] south [list [list M7 $control_end $far_end]] $power_straps
+set soft_keepout 8.0
+set soft_segments {}
+for {set column 0} {$column < 4} {incr column} {
+  set west [expr {$tile_west + $column * ($tile_width + $tile_channel)}]
+  set from [expr {max($west + $soft_keepout, $control_end)}]
+  set to [expr {min($west + $tile_width - $soft_keepout, $far_end)}]
+  lappend soft_segments [list M7 $from $to]
+}
+edge_pins [concat [bits soft_in_data 0 576] soft_in_valid] north $soft_segments $power_straps
+edge_pins [concat [bits soft_out_data 0 576] soft_out_valid] south $soft_segments $power_straps
 
 # Resets, APB and scan on the south edge at the west corner
 set control [list rst_n apb_presetn apb_pclk apb_psel apb_penable apb_pwrite \

@@ -41,6 +41,66 @@ if {$moved != 1152} {
   utl::error FLW 959 "Pass-through: expected 1152 flops, found $moved"
 }
 
+# Move with each flop the inverters and buffers between it and its pin: for
+# stage 2 those that its QN drives on the way to soft_out, for stage 1 those
+# that drive its D from soft_in. Global placement had left them where it
+# drew the flops: in the run of 3c05aee the output inverter of
+# soft_out_data[204] stood 64 um north of its flop, whose QN then drove
+# 31 fF at 410 ps of slew (-200 ps of output setup at global route).
+proc pass_single_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+    return "NULL"
+  }
+  return [[lindex $loads 0] getInst]
+}
+proc pass_driver {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return "NULL"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+set followers 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  if {[regexp {^u_pass_through/soft_out_data\\?\[\d+\\?\]} $name]} {
+    # Stage 2: from QN toward the soft_out pin, which lies south
+    set net [[$inst findITerm QN] getNet]
+    set step -270
+    while {[set cell [pass_single_load $net]] ne "NULL"
+           && [regexp {^(INV|BUF)} [[$cell getMaster] getName]]} {
+      set y [expr {$y + $step}]
+      $cell setLocation $x $y
+      incr followers
+      set net [[$cell findITerm Y] getNet]
+    }
+  } elseif {[regexp {^u_pass_through/north_data\\?\[\d+\\?\]} $name]} {
+    # Stage 1: from D back toward the soft_in pin, which lies north
+    set net [[$inst findITerm D] getNet]
+    set step 270
+    while {[set cell [pass_driver $net]] ne "NULL"
+           && [regexp {^(INV|BUF)} [[$cell getMaster] getName]]
+           && [pass_single_load [[$cell findITerm Y] getNet]] ne "NULL"} {
+      set y [expr {$y + $step}]
+      $cell setLocation $x $y
+      incr followers
+      set net [[$cell findITerm A] getNet]
+    }
+  }
+}
+utl::info FLW 963 "Pass-through: moved $followers inverters and buffers with their flops"
+
 # Put the core control at the spine centre, where the architecture has en:
 # the en and core reset registers, the OR that drives a tree to all eight
 # tile pins and every clock gate, and the gates beside them (the reset
