@@ -506,7 +506,10 @@ build/signoff/top_run5``), which wrote runs/signoff.csv:
 The lines of the 23 checks that passed are left out above; among them ir
 (2.20% on VDD, 2.30% on VSS against 2.5%), gatesim, equiv, bench, coverage
 and mutants. drc and lvs fail without a pending row at the time of the run;
-both are listed now, with the routing shorts as their cause.
+both are listed now, with the routing shorts as their cause: ``signoff run
+signoff/cpr_top.toml --only lock,design,lvs -j 6 --out build/signoff/top_lvs5``
+on the same database then gave ``OPEN  lvs  6 of 7 items passed`` (the deck's
+row was not rerun).
 
 Reading the misses:
 
