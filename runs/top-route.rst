@@ -556,14 +556,43 @@ Trials of this session that did not go into the flow:
   before), in 1,505 s. The spread inside the leaves and the late gated
   branches of the output remain, so this was not put into the flow.
 
-For the next run, in the flow at the head of main since (not yet routed):
-the soft pins at least 8 um inside a tile's edge (``floorplan.tcl``; checked
-by running the floorplan stage: 577 pins on each edge, 3,180 free tracks),
-the inverters and buffers between each pass-through flop and its pin moved
-with the flop (``place.tcl``; checked at global placement: 2,394 cells moved,
-``soft_out_data[204]``'s inverter 0.27 um from its flop), and the soft-bit
-port nets held untouched by the tree's repair as well
-(``clock_leaves.tcl``; not run).
+For the next run, in the flow of aaa402f: the soft pins at least 8 um inside
+a tile's edge (``floorplan.tcl``; 577 pins on each edge over 3,180 free
+tracks), the inverters and buffers between each pass-through flop and its
+pin moved with the flop (``place.tcl``; ``soft_out_data[204]``'s inverter
+0.27 um from its flop on a trial global placement), and the soft-bit port
+nets held untouched by the tree's repair as well (``clock_leaves.tcl``).
+
+Global route of aaa402f
+=======================
+
+``make -f flow/flow.mk BLOCK=cpr_top WORK=build/cpr_top_next NUM_CORES=8
+grt`` from the floorplan, on the same synthesis, judged at global route
+before any detailed route:
+
+.. code-block:: text
+
+   [INFO FLW-0963] Pass-through: moved 2384 inverters and buffers with their flops
+   [INFO FLW-0979] Clock: en register on clknet_1_1_0_clk_regs through 2 buffers of its own
+                   (BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L), 49.4 um away; clocked at 499 ps at SS
+                   against the registers' mean of 520 ps
+   [INFO FLW-0971] Clock tree repair: 2195 hold buffers
+   cpr_top clock tree: 883 s
+   Total         13016451       1866217           14.34%             3 /  1 / 97
+   [INFO RSZ-0094] Found 32 endpoints with setup violations.      (worst -115.8 ps, u_tile7/raw_data[49])
+   [INFO RSZ-0046] Found 830 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 5 hold buffers.
+   worst slack max -10.71
+   worst slack min -19.22
+   cpr_top global route: 1931 s
+
+Against the global route of 3c05aee: overflow 97 after twelve rounds (247;
+74 of them on M6, 16 on M7), 32 setup endpoints before the repair (173), 830
+hold endpoints (1,304), and after the repair and the last incremental route
+-10.71 ps of setup and -19.22 ps of hold on the global route's estimate
+(-164.29 and -30.93 ps). This run was not routed in detail; where its
+overflow lies and whether the router keeps out of the tiles' rings is for the
+routed run to show.
 
 .. figure:: top-final.png
 

@@ -78,9 +78,10 @@ not yet routed: the soft-bit pins stand at least 8 um inside a tile's edge
 (the cause of the routing shorts), the inverters and buffers between each
 pass-through flop and its pin move with the flop (the output setup misses),
 and the clock tree's repair, like the one at global route, keeps off the
-soft-bit port nets (the worst setup and slew pin). The floorplan and
-placement changes were checked by running those stages, the tree's change
-not.
+soft-bit port nets (the worst setup and slew pin). A run of that flow
+through global route (runs/top-route.rst) left 97 of overflow (247 before)
+and -10.7 ps of setup and -19.2 ps of hold on the global route's estimate
+(-164.3 and -30.9 ps before); it was not routed in detail.
 
 ## Tools
 
