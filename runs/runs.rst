@@ -228,3 +228,12 @@ typical only, so top figures are estimates.
      - 30 (router; shorts of soft_in nets at the tiles' edges); 4 M6.AUX.3 in the deck
      - 5,790 um², 39.6%
      - top-route.rst
+   * - Top, soft pins inside the tiles' edges, pass-through cells with their flops (aaa402f)
+     - global route
+     - -10.7 ps (global route estimate, after repair)
+     -
+     - -19.2 ps (global route estimate)
+     - 97 after 12 rounds
+     -
+     -
+     - top-route.rst
