@@ -100,11 +100,25 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 # Metal fill, final report with extraction, netlist and GDS
 final: $(RESULTS)/6_final.gds
 
+# A block with a routed ECO script runs it on the filled database, and its
+# result takes the filled database's place ahead of the final report; the
+# stage always starts again from 5_route.odb
+ECO_SCRIPT := $(wildcard flow/$(BLOCK)/eco.tcl)
+
 $(STAMPS)/final: FORCE
-	@$(call stamp,final,Finishing,$(wildcard flow/$(BLOCK)/final.tcl) $(call orfs_value,ADDITIONAL_GDS))
+	@$(call stamp,final,Finishing,$(wildcard flow/$(BLOCK)/final.tcl) $(ECO_SCRIPT) $(call orfs_value,ADDITIONAL_GDS))
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final
+ifeq ($(ECO_SCRIPT),)
 	@$(call timed,$(ORFS) do-finish,final report)
+else
+	@rm -f $(RESULTS)/6_1_eco.odb
+	@$(call timed,$(ORFS) do-6_1_fill do-6_1_fill.sdc,metal fill)
+	@$(call timed,$(ORFS) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco,routed ECO)
+	@test -f $(RESULTS)/6_1_eco.odb
+	@mv $(RESULTS)/6_1_eco.odb $(RESULTS)/6_1_fill.odb
+	@$(call timed,$(ORFS) do-6_final.sdc do-6_report elapsed,final report)
+endif
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	@$(call timed,$(ORFS) do-gds,GDS)

@@ -1,0 +1,271 @@
+# cpr_top routed ECO: threshold-voltage swaps only
+#
+# Swaps among the LVT, RVT and SLVT flavours of a cell keep its footprint,
+# pins and obstructions (the kit's three libraries differ only in the
+# implant layers), so the routed wires stand and only the GDS is new.
+# Reads the filled database (6_1_fill.odb), extracts it, times it at SS,
+# FF and TT in one session, and writes 6_1_eco.odb, which the Makefile
+# puts in the filled database's place ahead of the final report. Three
+# rounds:
+#   clock: tree buffers above port registers that sit more than 38 ps
+#          from the registers' mean arrival (sign-off allows 47 ps) go to
+#          RVT (early) or SLVT (late), the deepest first, where every port
+#          register below leans the same way;
+#   hold:  on each hold-failing path, the cell with the most setup slack
+#          goes one step slower (SLVT to LVT, LVT to RVT) while that slack
+#          is over 25 ps;
+#   setup: on each setup-failing path, the cell with the most hold slack
+#          goes one step faster (RVT to LVT, LVT to SLVT) while that slack
+#          is over 12 ps and SLVT stays under 30% of the cells.
+# Every swap is listed in the report eco.txt.
+
+utl::info FLW 989 "ECO: threshold-voltage swaps on $::env(RESULTS_DIR)/6_1_fill.odb"
+define_corners slow fast typical
+foreach corner {slow fast typical} {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(RESULTS_DIR)/6_1_fill.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/6_1_eco.spef
+write_spef $spef
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $spef
+}
+file delete $spef
+set swap_log [open $::env(REPORTS_DIR)/eco.txt w]
+puts $swap_log "# Threshold-voltage swaps of the routed ECO (flow/cpr_top/eco.tcl): round instance from to"
+
+set corners {slow fast typical}
+set db [ord::get_db]
+set limit [expr {0.05 * 941.0}]
+set clock_target 38.0
+set setup_guard 25.0
+set hold_guard 12.0
+set slvt_cap 0.30
+
+proc eco_info {text} { utl::info FLW 990 "ECO: $text" }
+
+proc variant {master vt} {
+  if {![regsub {_ASAP7_75t_(L|R|SL)$} $master "_ASAP7_75t_$vt" name]} { return "" }
+  return $name
+}
+proc vt_of {master} {
+  if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt]} { return "" }
+  return $vt
+}
+proc swappable {inst} {
+  set m [[$inst getMaster] getName]
+  if {[vt_of $m] eq ""} { return 0 }
+  if {[regexp {^(DFF|SDF|ICG|DHL|DLL|TAP|FILL|DECAP|TIE)} $m]} { return 0 }
+  return 1
+}
+proc swap {round inst vt} {
+  global db swap_log
+  set old [[$inst getMaster] getName]
+  set new [variant $old $vt]
+  set master [$db findMaster $new]
+  if {$master eq "NULL"} { return 0 }
+  $inst swapMaster $master
+  puts $swap_log "$round [$inst getName] $old $new"
+  return 1
+}
+proc slvt_share {} {
+  set all 0; set sl 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set m [$inst getMaster]
+    if {[$m getType] ne "CORE"} continue
+    incr all
+    if {[string match *_ASAP7_75t_SL [$m getName]]} { incr sl }
+  }
+  return [expr {double($sl) / $all}]
+}
+proc slack_text {} {
+  return "setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps, hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+}
+
+# ---------------------------------------------------------------- clock
+set inputs {}
+foreach p [get_ports * -filter "direction == input"] {
+  if {[get_full_name $p] ni {clk apb_pclk}} { lappend inputs $p }
+}
+set port_regs [dict create]
+foreach inst [get_fanout -from $inputs -endpoints_only -only_cells -flat] { dict set port_regs [get_full_name $inst] $inst }
+foreach inst [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] { dict set port_regs [get_full_name $inst] $inst }
+
+proc clock_path {inst} {
+  set path {}
+  set pin [$inst findITerm CLK]
+  for {set d 0} {$d < 40} {incr d} {
+    if {$pin eq "NULL"} break
+    set net [$pin getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} break
+    set drv NULL
+    foreach it [$net getITerms] { if {[$it getIoType] eq "OUTPUT"} { set drv [$it getInst] } }
+    if {$drv eq "NULL"} break
+    lappend path $drv
+    if {[string match ICG* [[$drv getMaster] getName]]} { set pin [$drv findITerm CLK] } else { set pin [$drv findITerm A] }
+  }
+  return $path
+}
+# deviation of each port register of clk from the registers' mean, at each corner, in ps
+proc port_deviations {} {
+  global port_regs corners
+  lassign [::clock_arrival::measure clk] name pins means
+  set devs [dict create]
+  dict for {pin c} $pins {
+    set inst [get_full_name [$pin instance]]
+    if {![dict exists $port_regs $inst]} continue
+    set d {}
+    foreach corner $corners { lappend d [expr {([dict get $c $corner] - [dict get $means $corner]) * 1e12}] }
+    dict set devs $inst $d
+  }
+  return $devs
+}
+proc port_text {devs} {
+  global corners limit
+  set text {}
+  set i 0
+  foreach corner $corners {
+    set lo 1e9; set hi -1e9; set over 0
+    dict for {inst d} $devs {
+      set v [lindex $d $i]
+      set lo [expr {min($lo, $v)}]; set hi [expr {max($hi, $v)}]
+      if {abs($v) > $limit} { incr over }
+    }
+    lappend text "$corner [format %.1f $lo] to [format %.1f $hi] ps ($over over)"
+    incr i
+  }
+  return [join $text {, }]
+}
+
+set paths [dict create]
+dict for {name sinst} $port_regs {
+  set inst [sta::sta_to_db_inst $sinst]
+  if {$inst eq "NULL" || $inst eq "" || [$inst findITerm CLK] eq "NULL"} continue
+  dict set paths $name [clock_path $inst]
+}
+eco_info "before: [slack_text]; SLVT [format %.1f [expr {100 * [slvt_share]}]]%"
+set devs [port_deviations]
+eco_info "port registers before: [port_text $devs]"
+set clock_swaps 0
+for {set pass 0} {$pass < 8} {incr pass} {
+  array unset lo_e; array unset hi_e; array unset lo_l; array unset hi_l; array unset obj
+  dict for {name d} $devs {
+    if {![dict exists $paths $name]} continue
+    set e [tcl::mathfunc::min {*}$d]; set l [tcl::mathfunc::max {*}$d]
+    foreach node [dict get $paths $name] {
+      set n [$node getName]
+      set obj($n) $node
+      if {![info exists lo_e($n)]} { set lo_e($n) $e; set hi_e($n) $e; set lo_l($n) $l; set hi_l($n) $l; continue }
+      set lo_e($n) [expr {min($lo_e($n), $e)}]; set hi_e($n) [expr {max($hi_e($n), $e)}]
+      set lo_l($n) [expr {min($lo_l($n), $l)}]; set hi_l($n) [expr {max($hi_l($n), $l)}]
+    }
+  }
+  set picks [dict create]
+  dict for {name d} $devs {
+    if {![dict exists $paths $name]} continue
+    set e [tcl::mathfunc::min {*}$d]; set l [tcl::mathfunc::max {*}$d]
+    if {$e < -$clock_target} {
+      set want R
+    } elseif {$l > $clock_target} {
+      set want SL
+    } else {
+      continue
+    }
+    # the deepest cell still in LVT whose port registers all lean the same way
+    foreach node [dict get $paths $name] {
+      set n [$node getName]
+      set vt [vt_of [[$node getMaster] getName]]
+      if {$vt ne "L" || [string match ICG* [[$node getMaster] getName]]} continue
+      if {$want eq "R" && $hi_l($n) < $limit - 12 && $hi_e($n) < -5} { dict set picks $n R; break }
+      if {$want eq "SL" && $lo_e($n) > -$limit + 12 && $lo_l($n) > 5} { dict set picks $n SL; break }
+      break
+    }
+  }
+  if {![dict size $picks]} break
+  set count 0
+  dict for {n vt} $picks { incr count [swap clock $obj($n) $vt] }
+  incr clock_swaps $count
+  set devs [port_deviations]
+  eco_info "clock pass $pass: $count tree cells swapped; [port_text $devs]"
+}
+eco_info "clock round: $clock_swaps tree cells swapped; [slack_text]"
+
+# ---------------------------------------------------------------- data paths
+# The output pins and cells on the worst path to each failing endpoint,
+# collected before any property is asked, since a new search invalidates
+# the path ends
+proc failing_paths {side} {
+  set lists {}
+  foreach end [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set cells {}
+    foreach pin [[$end path] pins] {
+      if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} continue
+      lappend cells [list $pin [sta::sta_to_db_inst [$pin instance]]]
+    }
+    lappend lists $cells
+  }
+  return $lists
+}
+# One cell a failing path a pass, the one with the most slack on the other
+# side, one Vt step slower (hold) or faster (setup), while that slack stays
+# above the guard
+proc data_round {side guard passes} {
+  global slvt_cap
+  set total 0
+  set other [expr {$side eq "min" ? "slack_max" : "slack_min"}]
+  set steps [expr {$side eq "min" ? {SL L L R} : {R L L SL}}]
+  set stalled 0
+  set last -1e9
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set lists [failing_paths $side]
+    if {![llength $lists]} break
+    if {$side eq "max" && [slvt_share] > $slvt_cap} {
+      eco_info "setup: SLVT at [format %.1f [expr {100 * [slvt_share]}]]%, no more swaps"
+      break
+    }
+    set picks [dict create]
+    foreach cells $lists {
+      set best ""
+      set best_slack $guard
+      foreach pair $cells {
+        lassign $pair pin inst
+        if {[dict exists $picks [$inst getName]] || ![swappable $inst]} continue
+        set vt [vt_of [[$inst getMaster] getName]]
+        if {![dict exists $steps $vt]} continue
+        set slack [get_property $pin $other]
+        if {$slack > $best_slack} { set best_slack $slack; set best [list $inst [dict get $steps $vt]] }
+      }
+      if {$best ne ""} { dict set picks [[lindex $best 0] getName] $best }
+    }
+    set count 0
+    dict for {n pick} $picks { incr count [swap [expr {$side eq "min" ? "hold" : "setup"}] {*}$pick] }
+    incr total $count
+    eco_info "[expr {$side eq "min" ? "hold" : "setup"}] pass $pass: [llength $lists] failing endpoints, $count cells swapped; [slack_text]"
+    if {!$count} break
+    # stop after two passes that gained less than half a picosecond
+    set worst [expr {[sta::worst_slack_cmd $side] * 1e12}]
+    if {$pass > 0 && $worst < $last + 0.5} {
+      incr stalled
+      if {$stalled >= 2} break
+    } else {
+      set stalled 0
+    }
+    set last $worst
+  }
+  return $total
+}
+set hold_swaps [data_round min $setup_guard 6]
+set setup_swaps [data_round max $hold_guard 10]
+set hold_swaps2 [data_round min $setup_guard 3]
+eco_info "data rounds: [expr {$hold_swaps + $hold_swaps2}] cells slower for hold, $setup_swaps faster for setup"
+set devs [port_deviations]
+eco_info "after: [slack_text]; SLVT [format %.1f [expr {100 * [slvt_share]}]]%; port registers [port_text $devs]"
+close $swap_log
+write_db $::env(RESULTS_DIR)/6_1_eco.odb
