@@ -1088,6 +1088,17 @@ mean.
 
 Flops and clock buffers use LVT. SLVT is at most 32% of the cells.
 
+The top's last timing fixes are threshold-voltage swaps on the routed
+database (``flow/cpr_top/eco.tcl``, run by ``make top-final`` between the
+metal fill and the final report). The kit's LVT, RVT and SLVT flavours of a
+cell share footprint, pins and obstructions, so a swap leaves every wire in
+place. Timed at SS, FF and TT on the extracted parasitics, the stage moves
+clock-tree buffers above port registers that sit more than 38 ps from the
+registers' mean to RVT (early) or SLVT (late), slows one cell a pass on each
+hold-failing path where setup keeps 25 ps, and speeds one cell a pass on each
+setup-failing path where hold keeps 12 ps, with SLVT held under 30% of the
+top's cells.
+
 Skew budget
 -----------
 

@@ -3,10 +3,16 @@
 # Swaps among the LVT, RVT and SLVT flavours of a cell keep its footprint,
 # pins and obstructions (the kit's three libraries differ only in the
 # implant layers), so the routed wires stand and only the GDS is new.
-# Reads the filled database (6_1_fill.odb), extracts it, times it at SS,
-# FF and TT in one session, and writes 6_1_eco.odb, which the Makefile
-# puts in the filled database's place ahead of the final report. Three
-# rounds:
+# Runs twice, each session extracting its database and timing it at SS,
+# FF and TT: ECO_ROUND=clock reads the filled database (6_1_fill.odb) and
+# writes 6_1_eco_clock.odb; ECO_ROUND=data reads that and writes
+# 6_1_eco.odb, which the Makefile puts in the filled database's place
+# ahead of the final report. The data rounds start in a session of their
+# own because the SDC's port delays count from the register nearest the
+# mean clock arrival, chosen when the SDC is read: after the clock swaps a
+# fresh read picks another (the run of f042357, all rounds in one session,
+# reported 22 hold endpoints failing that a fresh session counted as 214).
+# Three rounds:
 #   clock: tree buffers above port registers that sit more than 38 ps
 #          from the registers' mean arrival (sign-off allows 47 ps) go to
 #          RVT (early) or SLVT (late), the deepest first, where every port
@@ -19,14 +25,24 @@
 #          is over 12 ps and SLVT stays under 30% of the cells.
 # Every swap is listed in the report eco.txt.
 
-utl::info FLW 989 "ECO: threshold-voltage swaps on $::env(RESULTS_DIR)/6_1_fill.odb"
+set round $::env(ECO_ROUND)
+if {$round eq "clock"} {
+  set source_db 6_1_fill.odb
+  set result_db 6_1_eco_clock.odb
+} elseif {$round eq "data"} {
+  set source_db 6_1_eco_clock.odb
+  set result_db 6_1_eco.odb
+} else {
+  utl::error FLW 988 "ECO: ECO_ROUND must be clock or data, not '$round'"
+}
+utl::info FLW 989 "ECO: $round round on $::env(RESULTS_DIR)/$source_db"
 define_corners slow fast typical
 foreach corner {slow fast typical} {
   foreach lib $::env([string toupper $corner]_LIB_FILES) {
     read_liberty -corner $corner $lib
   }
 }
-read_db $::env(RESULTS_DIR)/6_1_fill.odb
+read_db $::env(RESULTS_DIR)/$source_db
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -38,8 +54,12 @@ foreach corner {slow fast typical} {
   read_spef -corner $corner $spef
 }
 file delete $spef
-set swap_log [open $::env(REPORTS_DIR)/eco.txt w]
-puts $swap_log "# Threshold-voltage swaps of the routed ECO (flow/cpr_top/eco.tcl): round instance from to"
+if {$round eq "clock"} {
+  set swap_log [open $::env(REPORTS_DIR)/eco.txt w]
+  puts $swap_log "# Threshold-voltage swaps of the routed ECO (flow/cpr_top/eco.tcl): round instance from to"
+} else {
+  set swap_log [open $::env(REPORTS_DIR)/eco.txt a]
+}
 
 set corners {slow fast typical}
 set db [ord::get_db]
@@ -154,7 +174,8 @@ eco_info "before: [slack_text]; SLVT [format %.1f [expr {100 * [slvt_share]}]]%"
 set devs [port_deviations]
 eco_info "port registers before: [port_text $devs]"
 set clock_swaps 0
-for {set pass 0} {$pass < 8} {incr pass} {
+set last_over 1000000
+for {set pass 0} {$round eq "clock" && $pass < 8} {incr pass} {
   array unset lo_e; array unset hi_e; array unset lo_l; array unset hi_l; array unset obj
   dict for {name d} $devs {
     if {![dict exists $paths $name]} continue
@@ -194,8 +215,20 @@ for {set pass 0} {$pass < 8} {incr pass} {
   incr clock_swaps $count
   set devs [port_deviations]
   eco_info "clock pass $pass: $count tree cells swapped; [port_text $devs]"
+  # stop once a pass leaves as many port registers over as the one before
+  set over 0
+  dict for {inst d} $devs {
+    foreach v $d { if {abs($v) > $limit} { incr over; break } }
+  }
+  if {$pass > 0 && $over >= $last_over} break
+  set last_over $over
 }
-eco_info "clock round: $clock_swaps tree cells swapped; [slack_text]"
+if {$round eq "clock"} {
+  eco_info "clock round: $clock_swaps tree cells swapped; [slack_text]"
+  close $swap_log
+  write_db $::env(RESULTS_DIR)/$result_db
+  exit 0
+}
 
 # ---------------------------------------------------------------- data paths
 # The output pins and cells on the worst path to each failing endpoint,
@@ -206,7 +239,8 @@ proc failing_paths {side} {
   foreach end [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
     set cells {}
     foreach pin [[$end path] pins] {
-      if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} continue
+      # the data path only: a propagated clock's path holds the tree too
+      if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output" || [sta::is_clock $pin]} continue
       lappend cells [list $pin [sta::sta_to_db_inst [$pin instance]]]
     }
     lappend lists $cells
@@ -268,4 +302,4 @@ eco_info "data rounds: [expr {$hold_swaps + $hold_swaps2}] cells slower for hold
 set devs [port_deviations]
 eco_info "after: [slack_text]; SLVT [format %.1f [expr {100 * [slvt_share]}]]%; port registers [port_text $devs]"
 close $swap_log
-write_db $::env(RESULTS_DIR)/6_1_eco.odb
+write_db $::env(RESULTS_DIR)/$result_db
