@@ -112,13 +112,15 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final
 ifeq ($(ECO_SCRIPT),)
 	@$(call timed,$(ORFS) do-finish,final report)
 else
-	@rm -f $(RESULTS)/6_1_eco_clock.odb $(RESULTS)/6_1_eco.odb
+	@rm -f $(RESULTS)/6_1_eco.spef $(RESULTS)/6_1_eco_clock.odb $(RESULTS)/6_1_eco.odb
 	@$(call timed,$(ORFS) do-6_1_fill do-6_1_fill.sdc,metal fill)
+	@$(call timed,$(ORFS) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco_extract ECO_ROUND=extract,routed ECO extraction)
+	@test -f $(RESULTS)/6_1_eco.spef
 	@$(call timed,$(ORFS) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco_clock ECO_ROUND=clock,routed ECO clock round)
 	@test -f $(RESULTS)/6_1_eco_clock.odb
 	@$(call timed,$(ORFS) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco_data ECO_ROUND=data,routed ECO data rounds)
 	@test -f $(RESULTS)/6_1_eco.odb
-	@rm -f $(RESULTS)/6_1_eco_clock.odb
+	@rm -f $(RESULTS)/6_1_eco_clock.odb $(RESULTS)/6_1_eco.spef
 	@mv $(RESULTS)/6_1_eco.odb $(RESULTS)/6_1_fill.odb
 	@$(call timed,$(ORFS) do-6_final.sdc do-6_report elapsed,final report)
 endif

@@ -3,8 +3,9 @@
 # Swaps among the LVT, RVT and SLVT flavours of a cell keep its footprint,
 # pins and obstructions (the kit's three libraries differ only in the
 # implant layers), so the routed wires stand and only the GDS is new.
-# Runs twice, each session extracting its database and timing it at SS,
-# FF and TT: ECO_ROUND=clock reads the filled database (6_1_fill.odb) and
+# Runs three times: ECO_ROUND=extract writes the filled database's SPEF
+# (6_1_eco.spef); then each round reads it and times at SS, FF and TT:
+# ECO_ROUND=clock reads the filled database (6_1_fill.odb) and
 # writes 6_1_eco_clock.odb; ECO_ROUND=data reads that and writes
 # 6_1_eco.odb, which the Makefile puts in the filled database's place
 # ahead of the final report. The data rounds start in a session of their
@@ -26,14 +27,27 @@
 # Every swap is listed in the report eco.txt.
 
 set round $::env(ECO_ROUND)
-if {$round eq "clock"} {
+if {$round eq "extract"} {
+  # Extraction drops the detailed router's patches (min-area and the like)
+  # from the database it runs on, so it runs in a session of its own that
+  # writes only the SPEF: the run of a7cd9ce extracted and then wrote the
+  # database, and sign-off's routing check found 22,221 M2 min-area and
+  # 2,696 M3 corner-spacing markers in it. Swaps leave every wire, so one
+  # SPEF serves both rounds.
+  read_db $::env(RESULTS_DIR)/6_1_fill.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/6_1_eco.spef
+  utl::info FLW 987 "ECO: wrote 6_1_eco.spef"
+  exit 0
+} elseif {$round eq "clock"} {
   set source_db 6_1_fill.odb
   set result_db 6_1_eco_clock.odb
 } elseif {$round eq "data"} {
   set source_db 6_1_eco_clock.odb
   set result_db 6_1_eco.odb
 } else {
-  utl::error FLW 988 "ECO: ECO_ROUND must be clock or data, not '$round'"
+  utl::error FLW 988 "ECO: ECO_ROUND must be extract, clock or data, not '$round'"
 }
 utl::info FLW 989 "ECO: $round round on $::env(RESULTS_DIR)/$source_db"
 define_corners slow fast typical
@@ -46,14 +60,9 @@ read_db $::env(RESULTS_DIR)/$source_db
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/6_1_eco.spef
-write_spef $spef
 foreach corner {slow fast typical} {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_1_eco.spef
 }
-file delete $spef
 if {$round eq "clock"} {
   set swap_log [open $::env(REPORTS_DIR)/eco.txt w]
   puts $swap_log "# Threshold-voltage swaps of the routed ECO (flow/cpr_top/eco.tcl): round instance from to"
