@@ -199,7 +199,10 @@ for {set pass 0} {$round eq "clock" && $pass < 8} {incr pass} {
   }
   set picks [dict create]
   dict for {name d} $devs {
-    if {![dict exists $paths $name]} continue
+    # The en register's clock is placed on purpose (clock_leaves.tcl): the
+    # run of b885f59 put its two buffers of its own in RVT, and the enable
+    # path into u_tile7's root clock gates missed by 62.8 ps in flat timing
+    if {![dict exists $paths $name] || $name eq {u_core_control/en$_DFF_P_}} continue
     set e [tcl::mathfunc::min {*}$d]; set l [tcl::mathfunc::max {*}$d]
     if {$e < -$clock_target} {
       set want R
