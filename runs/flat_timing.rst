@@ -381,6 +381,52 @@ fell from 386.5 ps to 191.9 ps at SS (279.8 to 168.0 ps at FF); its earliest
 pin is a feeder register, its latest an output register, both on gated
 branches of the register tree.
 
+Routed top of b885f59
+=====================
+
+``make check-flat-timing``, ``make check-skew`` and ``make check-vt-mix`` on
+the final netlists and parasitics of the routed tile and the routed top of
+b885f59 (the flow of aaa402f with the routed ECO; runs/top-route.rst):
+
+.. code-block:: text
+
+   group         corner  check  worst ps  endpoints  starts  expected  missing
+   enable        slow    setup  -62.8     128        1       128       0        FAIL
+   total         slow    setup  249.3     376        376     376       0        pass
+   seed          slow    setup  278.5     96         96      96        0        pass
+   loop          slow    setup  221.8     13         11      13        0        pass
+   into_tiles    slow    setup  -62.8     2416       2045    0         0        FAIL
+   out_of_tiles  slow    setup  167.9     1224       1224    0         0        pass
+   enable        fast    hold   53.5      128        1       128       0        pass
+   total         fast    hold   31.9      376        376     376       0        pass
+   seed          fast    hold   77.8      96         96      96        0        pass
+   loop          fast    hold   56.1      13         13      13        0        pass
+   into_tiles    fast    hold   25.2      2416       2044    0         0        pass
+   out_of_tiles  fast    hold   -6.7      1224       1224    0         0        FAIL
+   flat-timing: FAIL slow: enable setup: worst slack -62.8 ps
+   flat-timing: FAIL slow: into_tiles setup: worst slack -62.8 ps
+   flat-timing: FAIL fast: out_of_tiles hold: worst slack -6.7 ps
+
+   corner     pins  late spread  early spread  limit  earliest (late) / latest (late)
+   slow      33770        184.3         154.6    100  u_dl2_east_read/read_data[178]$_DFF_P_/CLK / u_combiner/quad[81]$_DFF_P_/CLK
+   fast      33770        142.5         118.5    100  u_dl2_east_read/read_data[178]$_DFF_P_/CLK / u_combiner/quad[81]$_DFF_P_/CLK
+
+   cpr_top                     35295     5815    13950    15530   16.48   39.52   44.00      8         0
+   block (top + 8 x tile)     549815   159567   117846   272402   29.02   21.43   49.54      8         0
+   VT MIX PASS
+
+The enable group misses at SS by 62.8 ps (it met by 46.0 ps on 3c05aee):
+``u_core_control/en`` to the root clock gates of ``u_tile7``, in the
+south-east corner, with 215 ps in the tile's input buffer ``input415``. The
+routed ECO's clock round had counted the en register among the port
+registers that sat early and put its two clock buffers of its own in RVT
+(49.8 and 36.3 ps at SS on this path); 343f65c keeps the round off that
+register, not yet run to a final database. Into-tile setup misses on the
+same paths (the enable crosses into the tiles), and out-of-tile hold misses
+at FF by 6.7 ps. The totals, seeds and loop groups meet. The core domain's
+spread fell from 191.9 to 184.3 ps at SS and from 168.0 to 142.5 ps at FF;
+its earliest pin is now an SRAM read register of ``u_dl2_east_read``.
+
 Open
 ====
 

@@ -319,3 +319,21 @@ top.
    SCAN SHIFT PASS
 
 Chains 0 to 15 (through the tiles, 1,739 flops each) flush as well.
+
+Routed top of b885f59
+=====================
+
+``make check-scan-shift SCAN_THREADS=3`` on the final netlists of the routed
+tile and the routed top of b885f59 (the flow of aaa402f with the routed ECO;
+runs/top-route.rst): 70 s for the tile and 382 s for the top.
+
+.. code-block:: text
+
+   scan_in[15]  scan_out[15] clk          1739 inverted  flushes after 1739, inverted pass
+   scan_in[16]  scan_out[16] clk          2969 inverted  flushes after 2969, inverted pass
+   scan_in[17]  scan_out[17] clk          2969 inverted  flushes after 2969, inverted pass
+   scan_in[18]  scan_out[18] apb_pclk      116 true      flushes after 116, true      pass
+   check-scan-shift: every chain of cpr_top flushes with its traced length and polarity, 382 s in all
+   SCAN SHIFT PASS
+
+Chains 0 to 15 (through the tiles, 1,739 flops each) flush as well.

@@ -594,9 +594,169 @@ hold endpoints (1,304), and after the repair and the last incremental route
 overflow lies and whether the router keeps out of the tiles' rings is for the
 routed run to show.
 
+Routed run of the flow of aaa402f, with the routed ECO (b885f59)
+===============================================================
+
+The database of the global route above, routed in detail by ``make
+top-final NUM_CORES=8`` (the global route stage was reused: its inputs were
+unchanged), then the final stage again with the routed ECO of b885f59
+(``flow/cpr_top/eco.tcl``: metal fill, extraction in a session of its own,
+the clock round, the data rounds in a new session, final report, GDS).
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 14000.     (after the first pass)
+   [INFO DRT-0199]   Number of violations = 4.
+   cpr_top detailed route: 4735 s
+   cpr_top final report: 201 s                          (without the ECO: setup -104.01 ps, TNS -5.80 ns, 446 slew pins)
+   cpr_top routed ECO extraction: 18 s
+   [INFO FLW-0990] ECO: before: setup -175.4 ps, hold -46.0 ps; SLVT 16.2%
+   [INFO FLW-0990] ECO: port registers before: slow -94.7 to 73.8 ps (371 over), fast -61.8 to 68.0 ps (113 over), typical -73.0 to 70.2 ps (154 over)
+   [INFO FLW-0990] ECO: clock round: 53 tree cells swapped; setup -165.2 ps, hold -36.4 ps
+   cpr_top routed ECO clock round: 72 s
+   [INFO FLW-0990] ECO: before: setup -92.8 ps, hold -20.2 ps; SLVT 16.3%
+   [INFO FLW-0990] ECO: data rounds: 180 cells slower for hold, 217 faster for setup
+   [INFO FLW-0990] ECO: after: setup -51.0 ps, hold -20.2 ps; SLVT 16.5%; port registers slow -79.4 to 62.1 ps (145 over),
+                   fast -55.3 to 63.3 ps (69 over), typical -62.1 to 62.4 ps (112 over)
+   cpr_top routed ECO data rounds: 77 s
+   cpr_top final report: 182 s                          (setup -62.24 ps, TNS -1.20 ns, 449 slew pins)
+
+The ECO's figures are its own, over SS, FF and TT in one session with the
+committed SDC; the final report's are the flow's, at SS with the flow's
+SDC. The detailed route took 4,735 s (7,189 s on 3c05aee) and ended with 4
+violations (30), all on one net: ``soft_in_data[330]`` runs on M6 inside
+``u_tile2``'s west edge band (x 180.85 to 188.14 um, y 433.7 to 444.0 um)
+and shorts its rings. Its global route guides took it from its long-wire
+buffer in the spine (220.0, 266.6 um) west along the spine, up the 2.16 um
+channel between ``u_tile1`` and ``u_tile2`` on M5, along the north margin
+on M2 to M6, and up to its pin (x 220.69 um) on M7; the tile's abstract
+leaves a band of about 1 um inside its edge unobstructed. The layout
+picture shows routing in the channels between the north tiles.
+
+Whole sign-off (``signoff run signoff/cpr_top.toml -j 10 --record --out
+build/signoff/top_run6``), which wrote runs/signoff.csv:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   OPEN  electrical   7 of 13 items passed, 94 s
+           fail slew/func/SS: 446 pins over; worst wire5318/A 0.9051 ns (at most 0.32), wire5183/A 0.9026 ns (at most 0.32)
+           fail slew/func/TT: 381 pins over; worst wire5318/A 0.8596 ns (at most 0.32), wire5183/A 0.8579 ns (at most 0.32)
+           fail slew/func/FF: 372 pins over; worst wire5318/A 0.8395 ns (at most 0.32), wire5183/A 0.8379 ns (at most 0.32)
+           fail slew/shift/SS: 446 pins over; worst wire5318/A 0.9051 ns (at most 0.32), wire5183/A 0.9026 ns (at most 0.32)
+           fail slew/shift/TT: 381 pins over; worst wire5318/A 0.8596 ns (at most 0.32), wire5183/A 0.8579 ns (at most 0.32)
+           fail slew/shift/FF: 372 pins over; worst wire5318/A 0.8395 ns (at most 0.32), wire5183/A 0.8379 ns (at most 0.32)
+   OPEN  slack        28 of 36 items passed, 97 s
+           fail setup/func/SS: -0.0558 ns (at least 0), soft_in_data[167] to u_pass_through/north_data[167]$_DFF_P_/D; 63 of 16564 endpoints miss, by 0.7083 ns in all
+           fail hold/func/SS: -0.006215 ns (at least 0), soft_in_data[164] to u_pass_through/north_data[164]$_DFF_P_/D; 4 of 16524 endpoints miss, by 0.01652 ns in all
+           fail setup/func/TT: -0.009933 ns (at least 0), soft_in_data[324] to u_pass_through/north_data[324]$_DFF_P_/D; 4 of 16564 endpoints miss, by 0.02971 ns in all
+           fail hold/func/TT: -0.002322 ns (at least 0), soft_in_data[164] to u_pass_through/north_data[164]$_DFF_P_/D; 3 of 16524 endpoints miss, by 0.003446 ns in all
+           fail hold/func/FF: -0.011667 ns (at least 0), u_pass_through/north_data[256]$_DFF_P_/QN to u_pass_through/soft_out_data[256]$_DFF_P_/D; 16 of 16524 endpoints miss, by 0.04959 ns in all
+           fail hold/shift/SS: -0.006215 ns (at least 0), soft_in_data[164] to u_pass_through/north_data[164]$_DFF_P_/D; 4 of 16524 endpoints miss, by 0.01652 ns in all
+           fail hold/shift/TT: -0.002322 ns (at least 0), soft_in_data[164] to u_pass_through/north_data[164]$_DFF_P_/D; 3 of 16524 endpoints miss, by 0.003446 ns in all
+           fail hold/shift/FF: -0.011667 ns (at least 0), u_pass_through/north_data[256]$_DFF_P_/QN to u_pass_through/soft_out_data[256]$_DFF_P_/D; 16 of 16524 endpoints miss, by 0.04959 ns in all
+   OPEN  clocks       11 of 16 items passed, 462 s
+           fail port_skew/func/SS/clk: 0.079394 ns (at most 0.04705), u_output/sym_out_data[27]$_DFF_P_/CLK at 0.4556, mean 0.535; 145 of 2184 port registers over
+           fail slew/func/TT: 129.57 ps (at most 60), u_pass_through/soft_out_data[11]$_DFF_P_/CLK; 60 of 6054 pins over
+           fail port_skew/func/TT/clk: 0.06237 ns (at most 0.04705), u_feeder/feeder_data[71]$_DFF_P_/CLK at 0.4838, mean 0.4214; 112 of 2184 port registers over
+           fail port_skew/func/FF/clk: 0.06332 ns (at most 0.04705), u_feeder/feeder_data[71]$_DFF_P_/CLK at 0.4208, mean 0.3575; 69 of 2184 port registers over
+           fail slew/shift/TT: 129.57 ps (at most 60), u_pass_through/soft_out_data[11]$_DFF_P_/CLK; 60 of 6054 pins over
+   OPEN  lvs          6 of 7 items passed, 566 s
+           fail shorts: 1 shorts: VSS to soft_in_data[330]
+   OPEN  routing      4 of 6 items passed, 651 s
+           fail rules/Short/M6: 4 in /var/cache/francolin-build/signoff/top_run6/routing/violations.txt: VSS and soft_in_data[330] at 183.418 436.432 um, VSS and soft_in_data[330] at 186.992 433.744 um, inst:u_tile2 and soft_in_data[330] at 183.376 436.432 um and 1 more
+           fail shorts: 1 shorts: VSS to soft_in_data[330] on M6 at 183.412 436.432 um
+   FAIL  drc          3 of 4 items passed, 1928 s
+           fail pending/*: nothing fails under the pending row cpr_top:drc: remove the row
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_symbols_per_enabled_cycle=32 bench_latency_cycles=45 bench_cycles=3609 synth_cells=22547 die_area_um2=1.6177e+05 core_area_um2=1.6177e+05 cell_area_um2=5501 wire_length_um=1.0701e+06 power_mw=392.05 period_ns=0.941 setup_slack_ns=-0.0558 hold_slack_ns=-0.011667 timed_endpoints=35414 e...
+   SIGNOFF FAIL cpr_top (not signed off): 23 passed; failed: drc; open: routing, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The pending reasons that the tool prints after each failing item (the rows
+of the run of 3c05aee, then in signoff/pending) are left out above, as are
+the lines of the 23 checks that passed; among them ir, gatesim, equiv,
+bench, coverage and mutants. drc fails only on its stale pending row: the
+deck found nothing under it on this layout (332 of 1,656 windows), and the
+row is now removed.
+
+Reading the misses:
+
+- Setup at SS, -55.8 ps on ``soft_in_data[167]`` (63 endpoints, 130 on
+  3c05aee at -263 ps): the 470 ps input budget, then 282 ps in the port's
+  54 fF net, 170 um of M7 over the north tiles, and 108 ps in the long-wire
+  buffer at its far end. No hold cell from the tree's repair stands on these
+  nets any more.
+- Hold: -6.2 ps at SS and -2.3 ps at TT on ``soft_in_data[164]`` into
+  ``north_data[164]``, -11.7 ps at FF on 16 endpoints, the worst the
+  pass-through's stage path ``north_data[256]`` to ``soft_out_data[256]``.
+  The ECO's hold round found no cell on these paths with 25 ps of setup to
+  spare.
+- Slew: 446 pins at SS (567 on 3c05aee); 387 are the inputs of the
+  long-wire buffers at the far ends of the soft_in nets.
+- Port skew 79.4 ps at SS (90.3 ps on 3c05aee), 145 port registers over
+  (334); at FF and TT the feeder's latest registers, 63.3 and 62.4 ps after
+  the mean, are the farthest.
+- Routing and LVS: the one short net above.
+
+Own checks on this database: skew through the hierarchy 184.3 ps at SS and
+142.5 ps at FF (191.9 and 168.0 ps on 3c05aee; ``make check-skew``); flat
+timing (``make check-flat-timing``) meets the totals (+249.3 ps), seeds
+(+278.5 ps) and loop (+221.8 ps) at SS and every hold group but one, and
+misses the enable group by -62.8 ps at SS (``u_core_control/en`` to
+``u_tile7/g_gate[8].u_gate/u_icg/ENA``: the ECO's clock round had put the
+en register's two clock buffers of its own in RVT, 49.8 and 36.3 ps at SS
+in the flat report, and the path crosses
+to ``u_tile7`` in the south-east corner through 215 ps of the tile's input
+buffer), into-tile setup by -62.8 ps (the same paths) and out-of-tile hold
+by -6.7 ps at FF; Vt mix passes (``make check-vt-mix``: top 16.48% SLVT,
+whole block 29.02%); utilization of the top's own area 39.3%
+(``scripts/utilization.py --odb`` on 6_final.odb: 5,815 um2 of cells and
+12,449 um2 of SRAMs over 46,031 um2). All 19 scan
+chains of the top flush (``make check-scan-shift SCAN_THREADS=3``: sixteen
+through the tiles' chains of 1,739 flops, the top's two core chains of
+2,969 and its APB chain of 116), and both chains of the tile; SCAN SHIFT
+PASS.
+
+Trials of this session that did not go into the flow:
+
+- The routed ECO on the database of 3c05aee before this run (67 clock, 16
+  hold and 557 setup swaps; setup -301.0 to -196.3 ps, hold -23.0 to
+  -14.9 ps, port registers over 47 ps at SS 335 to 4, at FF 196 to 178, in
+  one session); a variant whose clock round needed no port register below
+  a cell to lean its way ended with 142 over at FF and 16 ps more setup
+  miss, so it was dropped. A variant with the clock round's late side only
+  on this run's database: 370 port registers over at SS against 145, the
+  same slack.
+- A route ECO for ``soft_in_data[330]``: its wires destroyed, new guides
+  straight down its pin's M7 track to its buffer's row and a stack down to
+  the buffer, then ``detailed_route`` on ``5_2_route.odb`` with six threads.
+  The first pass swept the whole die (28 minutes) and left 210 violations;
+  the kernel's out-of-memory killer ended it in the second pass (15 GB,
+  beside a sign-off run), so no result.
+- Routing obstructions on M1 to M6 over the channels between neighbouring
+  tiles (with the 1 um bands beside them) and over the margins between the
+  tile rows and the die's north and south edges, on this run's clock-tree
+  database, global route only: overflow 14,902 (12,924 with the south
+  margin open west of 40 um for the control pins), almost all horizontal on
+  M6, against 97 without; ``soft_in_data[330]`` then went straight up. The
+  margins carry the access to the soft pins; channels alone were not tried.
+- The clock slew misses at TT (60 pins over 60 ps) stand on leaves of the
+  pass-through's south clock that span one cell row: one such leaf drives
+  44 flops over 148 um (x 48 to 196 um). A tree with
+  ``-sink_clustering_max_diameter 40`` left leaves of 152 um and 188 ps of
+  slew at SS on a trial of this run's placement. Splitting every leaf wider
+  than 60 um into 45 um groups, each on a BUFx12f sibling of the leaf's
+  buffer, took the worst clock pin slew at SS from 108.7 to 51.8 ps with
+  none over 60 ps (placement estimate), but moved the port registers from
+  -84.2..96.0 ps (282 over) to -97.9..74.4 ps (629 over): the split leaves
+  arrive earlier. Not put into the flow.
+
 .. figure:: top-final.png
 
-   The routed top on the 110.16 um spine (3c05aee), from
+   The routed top on the 110.16 um spine (b885f59), from
    ``make top-routed-picture``, scaled to half with ImageMagick's ``convert``:
    eight tiles, the SRAM row in four facing pairs and the cell strips above
    and below it.
