@@ -427,6 +427,11 @@ at FF by 6.7 ps. The totals, seeds and loop groups meet. The core domain's
 spread fell from 191.9 to 184.3 ps at SS and from 168.0 to 142.5 ps at FF;
 its earliest pin is now an SRAM read register of ``u_dl2_east_read``.
 
+The same three checks on the final stage of 343f65c (the ECO's clock round
+off the en register): enable and into-tile setup -44.8 ps at SS (the same
+``u_tile7`` gates), out-of-tile hold -6.7 ps at FF, every other group as
+above; skew 184.3 and 142.5 ps; top 16.48% SLVT, block 29.02%, VT MIX PASS.
+
 Open
 ====
 

@@ -237,11 +237,11 @@ typical only, so top figures are estimates.
      -
      -
      - top-route.rst
-   * - The same run routed, with the routed ECO of threshold-voltage swaps (b885f59)
-     - GDS; whole sign-off, recorded
-     - -55.8 ps (sign-off, setup at SS; -104.0 ps in the flow's report before the ECO)
-     - 0.71 ns (sign-off, 63 endpoints)
-     - -6.2 ps at SS, -11.7 ps at FF (sign-off)
+   * - The same run routed, with the routed ECO of threshold-voltage swaps (b885f59, then 343f65c)
+     - GDS; whole sign-off of each final stage, the second recorded (SIGNOFF OPEN, 24 passed)
+     - -55.4 ps (sign-off, setup at SS; -55.8 ps on b885f59, -104.0 ps in the flow's report before the ECO)
+     - 0.67 ns (sign-off, 60 endpoints)
+     - -5.8 ps at SS, -11.7 ps at FF (sign-off)
      - 97 after 12 rounds
      - 4 (router; one soft_in net in a tile's edge band); deck clean on 332 windows
      - 5,815 um², 39.3%

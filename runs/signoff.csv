@@ -22,11 +22,11 @@ cpr_top,core_area_um2,161767
 cpr_top,die_area_um2,161767
 cpr_top,excepted_endpoints,300
 cpr_top,exceptions,20
-cpr_top,hold_slack_ns,-0.011667
+cpr_top,hold_slack_ns,-0.011654
 cpr_top,max_delays_ns,15.941
 cpr_top,period_ns,0.941
-cpr_top,power_mw,392.046
-cpr_top,setup_slack_ns,-0.0558
+cpr_top,power_mw,392.047
+cpr_top,setup_slack_ns,-0.055417
 cpr_top,synth_cells,22547
 cpr_top,timed_endpoints,35414
 cpr_top,wire_length_um,1.07012e+06

@@ -594,14 +594,20 @@ hold endpoints (1,304), and after the repair and the last incremental route
 overflow lies and whether the router keeps out of the tiles' rings is for the
 routed run to show.
 
-Routed run of the flow of aaa402f, with the routed ECO (b885f59)
-===============================================================
+Routed run of the flow of aaa402f, with the routed ECO (b885f59, 343f65c)
+=========================================================================
 
 The database of the global route above, routed in detail by ``make
 top-final NUM_CORES=8`` (the global route stage was reused: its inputs were
 unchanged), then the final stage again with the routed ECO of b885f59
 (``flow/cpr_top/eco.tcl``: metal fill, extraction in a session of its own,
-the clock round, the data rounds in a new session, final report, GDS).
+the clock round, the data rounds in a new session, final report, GDS), and
+once more with that of 343f65c, whose clock round leaves the en register's
+clock alone. The ECO lines below are of b885f59; those of 343f65c differ
+only in 51 tree cells swapped (53), 216 cells faster for setup (217), 146,
+70 and 113 port registers over at SS, FF and TT after the ECO (145, 69,
+112), and its times (73, 67 and 175 s). Both final stages had a whole
+sign-off; the second is recorded.
 
 .. code-block:: text
 
@@ -633,75 +639,77 @@ on M2 to M6, and up to its pin (x 220.69 um) on M7; the tile's abstract
 leaves a band of about 1 um inside its edge unobstructed. The layout
 picture shows routing in the channels between the north tiles.
 
-Whole sign-off (``signoff run signoff/cpr_top.toml -j 10 --record --out
-build/signoff/top_run6``), which wrote runs/signoff.csv:
+Whole sign-off of the last final stage, 343f65c (``signoff run
+signoff/cpr_top.toml -j 10 --record --out build/signoff/top_run7``), which
+wrote runs/signoff.csv:
 
 .. code-block:: text
 
-   N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   antenna      the kit has no antenna rules
-   OPEN  electrical   7 of 13 items passed, 94 s
+   OPEN  electrical   7 of 13 items passed, 75 s
            fail slew/func/SS: 446 pins over; worst wire5318/A 0.9051 ns (at most 0.32), wire5183/A 0.9026 ns (at most 0.32)
            fail slew/func/TT: 381 pins over; worst wire5318/A 0.8596 ns (at most 0.32), wire5183/A 0.8579 ns (at most 0.32)
            fail slew/func/FF: 372 pins over; worst wire5318/A 0.8395 ns (at most 0.32), wire5183/A 0.8379 ns (at most 0.32)
            fail slew/shift/SS: 446 pins over; worst wire5318/A 0.9051 ns (at most 0.32), wire5183/A 0.9026 ns (at most 0.32)
            fail slew/shift/TT: 381 pins over; worst wire5318/A 0.8596 ns (at most 0.32), wire5183/A 0.8579 ns (at most 0.32)
            fail slew/shift/FF: 372 pins over; worst wire5318/A 0.8395 ns (at most 0.32), wire5183/A 0.8379 ns (at most 0.32)
-   OPEN  slack        28 of 36 items passed, 97 s
-           fail setup/func/SS: -0.0558 ns (at least 0), soft_in_data[167] to u_pass_through/north_data[167]$_DFF_P_/D; 63 of 16564 endpoints miss, by 0.7083 ns in all
-           fail hold/func/SS: -0.006215 ns (at least 0), soft_in_data[164] to u_pass_through/north_data[164]$_DFF_P_/D; 4 of 16524 endpoints miss, by 0.01652 ns in all
-           fail setup/func/TT: -0.009933 ns (at least 0), soft_in_data[324] to u_pass_through/north_data[324]$_DFF_P_/D; 4 of 16564 endpoints miss, by 0.02971 ns in all
+   OPEN  slack        28 of 36 items passed, 79 s
+           fail setup/func/SS: -0.055417 ns (at least 0), soft_in_data[167] to u_pass_through/north_data[167]$_DFF_P_/D; 60 of 16564 endpoints miss, by 0.6681 ns in all
+           fail hold/func/SS: -0.005833 ns (at least 0), soft_in_data[164] to u_pass_through/north_data[164]$_DFF_P_/D; 4 of 16524 endpoints miss, by 0.01499 ns in all
+           fail setup/func/TT: -0.009921 ns (at least 0), soft_in_data[324] to u_pass_through/north_data[324]$_DFF_P_/D; 4 of 16564 endpoints miss, by 0.02969 ns in all
            fail hold/func/TT: -0.002322 ns (at least 0), soft_in_data[164] to u_pass_through/north_data[164]$_DFF_P_/D; 3 of 16524 endpoints miss, by 0.003446 ns in all
-           fail hold/func/FF: -0.011667 ns (at least 0), u_pass_through/north_data[256]$_DFF_P_/QN to u_pass_through/soft_out_data[256]$_DFF_P_/D; 16 of 16524 endpoints miss, by 0.04959 ns in all
-           fail hold/shift/SS: -0.006215 ns (at least 0), soft_in_data[164] to u_pass_through/north_data[164]$_DFF_P_/D; 4 of 16524 endpoints miss, by 0.01652 ns in all
+           fail hold/func/FF: -0.011654 ns (at least 0), u_pass_through/north_data[256]$_DFF_P_/QN to u_pass_through/soft_out_data[256]$_DFF_P_/D; 16 of 16524 endpoints miss, by 0.04948 ns in all
+           fail hold/shift/SS: -0.005833 ns (at least 0), soft_in_data[164] to u_pass_through/north_data[164]$_DFF_P_/D; 4 of 16524 endpoints miss, by 0.01499 ns in all
            fail hold/shift/TT: -0.002322 ns (at least 0), soft_in_data[164] to u_pass_through/north_data[164]$_DFF_P_/D; 3 of 16524 endpoints miss, by 0.003446 ns in all
-           fail hold/shift/FF: -0.011667 ns (at least 0), u_pass_through/north_data[256]$_DFF_P_/QN to u_pass_through/soft_out_data[256]$_DFF_P_/D; 16 of 16524 endpoints miss, by 0.04959 ns in all
-   OPEN  clocks       11 of 16 items passed, 462 s
-           fail port_skew/func/SS/clk: 0.079394 ns (at most 0.04705), u_output/sym_out_data[27]$_DFF_P_/CLK at 0.4556, mean 0.535; 145 of 2184 port registers over
+           fail hold/shift/FF: -0.011654 ns (at least 0), u_pass_through/north_data[256]$_DFF_P_/QN to u_pass_through/soft_out_data[256]$_DFF_P_/D; 16 of 16524 endpoints miss, by 0.04948 ns in all
+   OPEN  clocks       11 of 16 items passed, 403 s
+           fail port_skew/func/SS/clk: 0.079389 ns (at most 0.04705), u_output/sym_out_data[27]$_DFF_P_/CLK at 0.4556, mean 0.535; 146 of 2184 port registers over
            fail slew/func/TT: 129.57 ps (at most 60), u_pass_through/soft_out_data[11]$_DFF_P_/CLK; 60 of 6054 pins over
-           fail port_skew/func/TT/clk: 0.06237 ns (at most 0.04705), u_feeder/feeder_data[71]$_DFF_P_/CLK at 0.4838, mean 0.4214; 112 of 2184 port registers over
-           fail port_skew/func/FF/clk: 0.06332 ns (at most 0.04705), u_feeder/feeder_data[71]$_DFF_P_/CLK at 0.4208, mean 0.3575; 69 of 2184 port registers over
+           fail port_skew/func/TT/clk: 0.062373 ns (at most 0.04705), u_feeder/feeder_data[71]$_DFF_P_/CLK at 0.4838, mean 0.4214; 113 of 2184 port registers over
+           fail port_skew/func/FF/clk: 0.063322 ns (at most 0.04705), u_feeder/feeder_data[71]$_DFF_P_/CLK at 0.4208, mean 0.3575; 70 of 2184 port registers over
            fail slew/shift/TT: 129.57 ps (at most 60), u_pass_through/soft_out_data[11]$_DFF_P_/CLK; 60 of 6054 pins over
-   OPEN  lvs          6 of 7 items passed, 566 s
-           fail shorts: 1 shorts: VSS to soft_in_data[330]
-   OPEN  routing      4 of 6 items passed, 651 s
-           fail rules/Short/M6: 4 in /var/cache/francolin-build/signoff/top_run6/routing/violations.txt: VSS and soft_in_data[330] at 183.418 436.432 um, VSS and soft_in_data[330] at 186.992 433.744 um, inst:u_tile2 and soft_in_data[330] at 183.376 436.432 um and 1 more
+   OPEN  routing      4 of 6 items passed, 486 s
+           fail rules/Short/M6: 4 in /var/cache/francolin-build/signoff/top_run7/routing/violations.txt: VSS and soft_in_data[330] at 183.418 436.432 um, VSS and soft_in_data[330] at 186.992 433.744 um, inst:u_tile2 and soft_in_data[330] at 183.376 436.432 um and 1 more
            fail shorts: 1 shorts: VSS to soft_in_data[330] on M6 at 183.412 436.432 um
-   FAIL  drc          3 of 4 items passed, 1928 s
-           fail pending/*: nothing fails under the pending row cpr_top:drc: remove the row
+   OPEN  lvs          6 of 7 items passed, 505 s
+           fail shorts: 1 shorts: VSS to soft_in_data[330]
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       16 figures were written to runs/signoff.csv, not compared
-   figures: bench_symbols_per_enabled_cycle=32 bench_latency_cycles=45 bench_cycles=3609 synth_cells=22547 die_area_um2=1.6177e+05 core_area_um2=1.6177e+05 cell_area_um2=5501 wire_length_um=1.0701e+06 power_mw=392.05 period_ns=0.941 setup_slack_ns=-0.0558 hold_slack_ns=-0.011667 timed_endpoints=35414 e...
-   SIGNOFF FAIL cpr_top (not signed off): 23 passed; failed: drc; open: routing, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: bench_symbols_per_enabled_cycle=32 bench_latency_cycles=45 bench_cycles=3609 synth_cells=22547 die_area_um2=1.6177e+05 core_area_um2=1.6177e+05 cell_area_um2=5501 wire_length_um=1.0701e+06 power_mw=392.05 period_ns=0.941 setup_slack_ns=-0.055417 hold_slack_ns=-0.011654 timed_endpoints=35414...
+   SIGNOFF OPEN cpr_top (not signed off): 24 passed; open: routing, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
-The pending reasons that the tool prints after each failing item (the rows
-of the run of 3c05aee, then in signoff/pending) are left out above, as are
-the lines of the 23 checks that passed; among them ir, gatesim, equiv,
-bench, coverage and mutants. drc fails only on its stale pending row: the
-deck found nothing under it on this layout (332 of 1,656 windows), and the
-row is now removed.
+The pending reasons that the tool prints after each failing item are left
+out above, as are the lines of the 24 checks that passed; among them ir
+(2.37% on VDD, 2.42% on VSS), drc (clean on 332 of 1,656 windows), gatesim,
+equiv, bench, coverage and mutants. The whole sign-off of b885f59's final
+stage (``--out build/signoff/top_run6``) ended SIGNOFF FAIL with 23 passed:
+drc failed there only on its stale pending row (the deck found nothing under
+it), which was then removed; its other checks gave the same items within
+the figures quoted below.
 
 Reading the misses:
 
-- Setup at SS, -55.8 ps on ``soft_in_data[167]`` (63 endpoints, 130 on
-  3c05aee at -263 ps): the 470 ps input budget, then 282 ps in the port's
+- Setup at SS, -55.4 ps on ``soft_in_data[167]`` (60 endpoints; -55.8 ps
+  and 63 on b885f59, 130 on 3c05aee at -263 ps): the 470 ps input budget, then 282 ps in the port's
   54 fF net, 170 um of M7 over the north tiles, and 108 ps in the long-wire
   buffer at its far end. No hold cell from the tree's repair stands on these
   nets any more.
-- Hold: -6.2 ps at SS and -2.3 ps at TT on ``soft_in_data[164]`` into
-  ``north_data[164]``, -11.7 ps at FF on 16 endpoints, the worst the
+- Hold: -5.8 ps at SS (-6.2 ps on b885f59) and -2.3 ps at TT on
+  ``soft_in_data[164]`` into ``north_data[164]``, -11.7 ps at FF on 16
+  endpoints, the worst the
   pass-through's stage path ``north_data[256]`` to ``soft_out_data[256]``.
   The ECO's hold round found no cell on these paths with 25 ps of setup to
   spare.
 - Slew: 446 pins at SS (567 on 3c05aee); 387 are the inputs of the
   long-wire buffers at the far ends of the soft_in nets.
-- Port skew 79.4 ps at SS (90.3 ps on 3c05aee), 145 port registers over
-  (334); at FF and TT the feeder's latest registers, 63.3 and 62.4 ps after
+- Port skew 79.4 ps at SS (90.3 ps on 3c05aee), 146 port registers over
+  (145 on b885f59, 334 on 3c05aee); at FF and TT the feeder's latest registers, 63.3 and 62.4 ps after
   the mean, are the farthest.
 - Routing and LVS: the one short net above.
 
-Own checks on this database: skew through the hierarchy 184.3 ps at SS and
+Own checks on the database of b885f59: skew through the hierarchy 184.3 ps at SS and
 142.5 ps at FF (191.9 and 168.0 ps on 3c05aee; ``make check-skew``); flat
 timing (``make check-flat-timing``) meets the totals (+249.3 ps), seeds
 (+278.5 ps) and loop (+221.8 ps) at SS and every hold group but one, and
@@ -719,6 +727,12 @@ chains of the top flush (``make check-scan-shift SCAN_THREADS=3``: sixteen
 through the tiles' chains of 1,739 flops, the top's two core chains of
 2,969 and its APB chain of 116), and both chains of the tile; SCAN SHIFT
 PASS.
+
+On the database of 343f65c the same checks gave the same skew (184.3 and
+142.5 ps), Vt mix (top 16.48%, block 29.02%), utilization (39.3%) and scan
+result (SCAN SHIFT PASS), and flat timing missed the enable group and
+into-tile setup by 44.8 ps at SS (62.8 ps on b885f59; the same
+``u_tile7`` gates) and out-of-tile hold by 6.7 ps at FF.
 
 Trials of this session that did not go into the flow:
 
@@ -741,8 +755,15 @@ Trials of this session that did not go into the flow:
   tile rows and the die's north and south edges, on this run's clock-tree
   database, global route only: overflow 14,902 (12,924 with the south
   margin open west of 40 um for the control pins), almost all horizontal on
-  M6, against 97 without; ``soft_in_data[330]`` then went straight up. The
-  margins carry the access to the soft pins; channels alone were not tried.
+  M6, against 97 without; ``soft_in_data[330]`` then went straight up. With
+  the channels alone (stopped 2 um short of both ends): overflow 453, and
+  ``soft_in_data[330]`` ran up M7 at x 192.7 um and east on M6 inside
+  ``u_tile2``'s north band (y 450.3 to 450.9 um), the same kind of short.
+  With the channels and each tile's 1 um band along its die-facing edge,
+  the margins open: overflow 2,022, and ``soft_in_data[330]`` ran up M7 at
+  x 249.7 um and on M6 in the margin above the tile, outside it. None of
+  the three went into the flow; the APB and control nets at the south-west
+  corner were among those whose guides met the obstructions.
 - The clock slew misses at TT (60 pins over 60 ps) stand on leaves of the
   pass-through's south clock that span one cell row: one such leaf drives
   44 flops over 148 um (x 48 to 196 um). A tree with

@@ -18,12 +18,11 @@ at 599f228). The second (970e2fc) closed the IR drop, the DRC deck's markers
 at the east pins and the missing scan port buffer. The third (3c05aee)
 halved the skew through the hierarchy and flushed every scan chain, but 30
 routing shorts of soft_in nets at the tiles' edges failed drc and lvs. The
-fourth (b885f59), with the soft-bit pins 8 um inside the tiles' edges, the
+fourth (343f65c), with the soft-bit pins 8 um inside the tiles' edges, the
 pass-through cells moved with their flops and a routed ECO of
-threshold-voltage swaps, has a whole recorded sign-off: SIGNOFF FAIL with 23
-checks passed, drc failing only on its stale pending row (the deck is clean
-on its windows; the row is removed), and routing and lvs open on one short
-net, setup -55.8 ps, hold -11.7 ps, port skew 79.4 ps, clock slew 129.6 ps
+threshold-voltage swaps, has a whole recorded sign-off: SIGNOFF OPEN with 24
+checks passed (drc clean, IR drop 2.42%), and routing and lvs open on one
+short net, setup -55.4 ps, hold -11.7 ps, port skew 79.4 ps, clock slew 129.6 ps
 and 446 slew pins. What stays open is in signoff/pending with its cause
 (runs/top-route.rst). The RTL is frozen at commit d68f7ec, and the outline
 with it (doc/plan.rst, section Outline at RTL freeze).
@@ -40,23 +39,23 @@ with it (doc/plan.rst, section Outline at RTL freeze).
 | Coverage, lines and branches | 90% | top 100% and 99.3%; tile 100% and 100% | `make ci` in a clean clone, 13570a1 |
 | Mutants, all modules / control logic | 26 of 30 / 14 of 20 (85% / 70%) | top 28 of 30 / 19 of 20; tile 30 of 30 / 5 of 6 (the tile testbench counts; the top bench alone gives 4 of 6) | `make ci` in a clean clone, 13570a1; survivors in doc/test_plan.rst |
 | Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/tile-route.rst, 0a97bb7 |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 23 passed; drc fails only on its stale pending row (removed since); routing, lvs, slack, clocks, electrical open | runs/top-route.rst, runs/signoff.csv, b885f59 |
-| Top static IR drop | 2.5% | 2.37% on VDD, 2.42% on VSS (17.0% and 25.9% on 881e957, before the SRAM grid's halo moved beside the pin edges) | whole `signoff run`, runs/top-route.rst, b885f59 |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 24 passed; routing, lvs, slack, clocks, electrical open | runs/top-route.rst, runs/signoff.csv, 343f65c |
+| Top static IR drop | 2.5% | 2.37% on VDD, 2.42% on VSS (17.0% and 25.9% on 881e957, before the SRAM grid's halo moved beside the pin edges) | whole `signoff run`, runs/top-route.rst, 343f65c |
 | Tile setup and hold, routed, 5% OCV | non-negative | setup +14.7 ps at SS; hold +44.7 ps at SS, +16.9 ps at FF; shift setup +2.2 ns | runs/tile-route.rst, 0a97bb7 |
 | Tile size | 30,000 cells (estimate) | 60,951 cells after synthesis, 64,315 placed, NUM_TEST_PHASES = 3 | runs/tile-route.rst |
 | Tile utilization (cells over core) | 58% | 57.5% on 85.05 x 170.1 um | runs/tile-route.rst, `make utilization` |
 | Tile static IR drop | 0.5% | 0.25% | runs/tile-route.rst |
 | Tile DRC, router | no violation | 0 and 0 | runs/tile-route.rst |
 | Tile clock skew (own registers) | within the 100 ps budget | 32 ps at SS, latency 258 ps | runs/tile-route.rst |
-| SLVT share | at most 32% of cells | tile 29.9% after its Vt swap (33.7% before); routed top 16.5% after its routed ECO; whole block 29.0% | `make check-vt-mix`, runs/flat_timing.rst, b885f59 |
-| Scan shift, every chain | every chain flushes | tile: 2 chains of 1,739; routed top of b885f59: all 19 chains flush | `make check-scan-shift`, runs/scan_shift.rst |
+| SLVT share | at most 32% of cells | tile 29.9% after its Vt swap (33.7% before); routed top 16.5% after its routed ECO; whole block 29.0% | `make check-vt-mix`, runs/flat_timing.rst, 343f65c |
+| Scan shift, every chain | every chain flushes | tile: 2 chains of 1,739; routed top of 343f65c: all 19 chains flush | `make check-scan-shift`, runs/scan_shift.rst |
 | Top global route | no overflow | 0 after twelve rounds (881e957); 247 at the north edge (3c05aee, M7 without derating over the tiles); 97 (aaa402f, soft pins 8 um inside the tiles) | runs/top-route.rst |
-| Top size | 18,000 cells (estimate) | 22,547 cells after synthesis, 35,295 in the routed netlist, 8 SRAMs, 5,815 um² of cells | `make check-vt-mix`, `scripts/utilization.py`, runs/top-route.rst, b885f59 |
-| Top utilization ((cells + SRAMs) over die less tiles) | 52% | 39.3% on 357.48 x 452.52 um (wiring sets the spine) | `scripts/utilization.py` on the routed top, runs/top-route.rst, b885f59 |
-| Clock skew in the core domain through the hierarchy | 100 ps | 184.3 ps at SS, 142.5 ps at FF (b885f59; 191.9 and 168.0 ps on 3c05aee) | `make check-skew`, runs/flat_timing.rst |
-| Flat timing, enable and broadcast paths | non-negative at SS and FF | b885f59: totals +249.3 ps, seeds +278.5 ps, loop +221.8 ps at SS; enable -62.8 ps at SS (en to u_tile7's root clock gates, its clock buffers put in RVT by the routed ECO, since stopped); into-tile setup -62.8 ps (same paths); out-of-tile hold -6.7 ps at FF. 3c05aee: enable +46.0 ps | `make check-flat-timing`, runs/flat_timing.rst |
-| Top setup and hold | non-negative | b885f59, whole run: setup -55.8 ps at SS, -9.9 ps at TT; hold -6.2 ps at SS, -11.7 ps at FF. 3c05aee: setup -263 ps, hold -38 / -23 ps | runs/top-route.rst |
-| Top detailed route | no violation | b885f59: 4 (router), all on soft_in_data[330] inside u_tile2's edge band; the deck: clean on 332 of 1,656 windows. 3c05aee: 30. 881e957: 0 | whole `signoff run`, runs/top-route.rst |
+| Top size | 18,000 cells (estimate) | 22,547 cells after synthesis, 35,295 in the routed netlist, 8 SRAMs, 5,815 um² of cells | `make check-vt-mix`, `scripts/utilization.py`, runs/top-route.rst, 343f65c |
+| Top utilization ((cells + SRAMs) over die less tiles) | 52% | 39.3% on 357.48 x 452.52 um (wiring sets the spine) | `scripts/utilization.py` on the routed top, runs/top-route.rst, 343f65c |
+| Clock skew in the core domain through the hierarchy | 100 ps | 184.3 ps at SS, 142.5 ps at FF (343f65c; 191.9 and 168.0 ps on 3c05aee) | `make check-skew`, runs/flat_timing.rst |
+| Flat timing, enable and broadcast paths | non-negative at SS and FF | 343f65c: totals +249.3 ps, seeds +278.5 ps, loop +221.8 ps at SS; enable -44.8 ps at SS (en to u_tile7's root clock gates; -62.8 ps on b885f59, whose ECO slowed en's clock); into-tile setup -44.8 ps (same paths); out-of-tile hold -6.7 ps at FF. 3c05aee: enable +46.0 ps | `make check-flat-timing`, runs/flat_timing.rst |
+| Top setup and hold | non-negative | 343f65c, whole run: setup -55.4 ps at SS, -9.9 ps at TT; hold -5.8 ps at SS, -11.7 ps at FF. 3c05aee: setup -263 ps, hold -38 / -23 ps | runs/top-route.rst |
+| Top detailed route | no violation | 343f65c: 4 (router), all on soft_in_data[330] inside u_tile2's edge band; the deck: clean on 332 of 1,656 windows. 3c05aee: 30. 881e957: 0 | whole `signoff run`, runs/top-route.rst |
 
 A figure names the run record under runs/ that made it. runs/runs.rst holds
 the table of runs, and runs/signoff.csv the figures of the last recorded
@@ -80,9 +79,7 @@ the spine's wiring holds below the target.
 The top's last timing fixes are threshold-voltage swaps on the routed
 database (flow/cpr_top/eco.tcl, run by `make top-final`): the kit's LVT,
 RVT and SLVT cells share their layout but for the implant layers, so the
-wires stand. The flow at the head of main has one change after the recorded
-run, not yet run to a final database: the ECO's clock round leaves the en
-register's clock alone (343f65c).
+wires stand. The flow at the head of main is the one of the recorded run (343f65c).
 
 ## Tools
 
