@@ -1094,10 +1094,13 @@ metal fill and the final report). The kit's LVT, RVT and SLVT flavours of a
 cell share footprint, pins and obstructions, so a swap leaves every wire in
 place. Timed at SS, FF and TT on the extracted parasitics, the stage moves
 clock-tree buffers above port registers that sit more than 38 ps from the
-registers' mean to RVT (early) or SLVT (late), slows one cell a pass on each
-hold-failing path where setup keeps 25 ps, and speeds one cell a pass on each
-setup-failing path where hold keeps 12 ps, with SLVT held under 30% of the
-top's cells.
+registers' mean to RVT (early) or SLVT (late), the en register's own clock
+excepted, slows one cell a pass on each hold-failing path where setup keeps
+25 ps, and speeds one cell a pass on each setup-failing path where hold
+keeps 12 ps, with SLVT held under 30% of the top's cells. Extraction, the
+clock round and the data rounds run in sessions of their own: extraction
+drops the router's patches from the database it runs on, and the port
+delays count from a reference register that the SDC picks when it is read.
 
 Skew budget
 -----------
