@@ -26,3 +26,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline fixed at RTL freeze: 85.05 x 170.1 um, the 1:2 tile that holds its
+# cells at the 58% utilization of the specification
+[[goal]]
+figure = "die_area_um2"
+max = 14470

@@ -77,3 +77,10 @@ min = 32.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 64
+
+# outline fixed at RTL freeze: eight tiles of 14,467 um2 and the top's own
+# area at the 52% utilization of the specification, for 18,264 um2 of top
+# cells and SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 150860
