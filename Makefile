@@ -6,7 +6,7 @@ FLOW = $(MAKE) --no-print-directory -f flow/flow.mk NUM_CORES=$(NUM_CORES) RTL_D
 
 .PHONY: tile-synth tile-floorplan tile-gpl tile-checks tile-place tile-report tile-views tile-picture tile-routed-picture tile-cts tile-grt tile-route tile-final tile-handoff
 .PHONY: top-synth top-floorplan top-gpl top-checks top-place top-report top-picture top-cts top-grt top-trial top-route top-final top-views top-handoff top-routed-picture
-.PHONY: flow-ci check-floorplan utilization utilization-bad
+.PHONY: handoff flow-ci check-floorplan utilization utilization-bad
 
 # Tile flow
 tile-synth tile-floorplan tile-gpl tile-checks tile-place tile-report tile-views tile-picture tile-routed-picture tile-cts tile-grt tile-route tile-final tile-handoff:
@@ -18,6 +18,12 @@ top-synth top-floorplan top-gpl top-checks top-place top-report top-picture top-
 
 top-final top-views top-handoff top-routed-picture: tile-views tile-final
 	$(FLOW) BLOCK=cpr_top $(@:top-%=%)
+
+# Hand-off views of both levels from their final databases, one level after
+# the other, because both levels' rules may rebuild the tile
+handoff:
+	$(MAKE) --no-print-directory tile-handoff
+	$(MAKE) --no-print-directory top-handoff
 
 # Flow in CI, tile through global placement and its checks
 flow-ci: tile-checks

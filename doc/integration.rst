@@ -3,20 +3,366 @@ Integration notes
 =================
 
 FRANCOLIN-CPR is delivered as one hardened macro, ``cpr_top``, which contains
-eight placed instances of the hardened tile ``cpr_tile`` and eight SRAMs. The
-DSP uses eight instances of ``cpr_top``, one per subcarrier polarization. The
-macro is 357.48 x 452.52 um (the outline frozen with the RTL) and uses M1 to
-M7 for signals and M8 and M9 for power. ``make top-handoff`` writes its GDS,
-abstract LEF, Liberty for the slow, fast and typical corners, netlist, SPEF
-and flat SDC for each mode under build/cpr_top/handoff, and ``make
-tile-handoff`` the same for the tile.
+eight placed copies of the hardened tile ``cpr_tile`` and eight SRAMs
+(``fakeram7_64x256``). The DSP uses eight instances of ``cpr_top``, one per
+subcarrier polarization. The macro is 357.48 x 452.52 um, routes its signals on
+M1 to M7 and carries its supply on M8 and M9. The tile is 85.05 x 170.1 um and
+routes on M1 to M6.
+
+The tile is signed off: its whole sign-off run gave SIGNOFF PASS with 27 checks
+(runs/tile-route.rst, database of 9ee4d31, run at 0a97bb7). The top is not
+signed off. Its last whole run, on the database of 343f65c, gave SIGNOFF OPEN
+with 24 checks passed (runs/top-route.rst, runs/signoff.csv). The figures in
+these notes are those of the two databases, and the items left open are
+listed in `What was not checked or is open`_. A hand-off built after a change
+to the flow is of a new database, whose figures stand in its own run record.
+
+Hand-off views
+==============
+
+You build the views of both levels from their final databases with:
+
+.. code-block:: sh
+
+   make handoff            # make tile-handoff and make top-handoff
+
+The views land in build/cpr_tile/handoff and build/cpr_top/handoff. Each
+folder is written afresh, and its GDS is copied last, so a folder without a
+GDS is incomplete. The rule refuses to run when the timing views were not
+written from the final database. For a level ``L`` the folder holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content and how it is built
+   * - ``L.gds``
+     - Layout of the final database (``6_final.gds`` of the flow's GDS stage).
+       The top's GDS has the tile's layout merged in. The kit has no layout of
+       the SRAM, so each SRAM is an empty cell that you must fill from your
+       own SRAM library.
+   * - ``L.lef``
+     - Abstract of the final database, written by ``write_abstract_lef
+       -bloat_occupied_layers`` (flow/lib/write_views.tcl), so every layer
+       that the macro uses is blocked over its whole area.
+   * - ``L_slow.lib``, ``L_typical.lib``, ``L_fast.lib``
+     - Timing models at SS, TT and FF, written by ``write_timing_model``
+       (flow/lib/write_views.tcl) in one session for each corner, with only
+       that corner's Liberty loaded, the extracted SPEF, propagated clocks and
+       the ``func`` SDC read without its driving cells. The top's models take
+       the tiles in through the tile's model of the same corner.
+   * - ``L.v``
+     - Netlist of the final database, without fill, tap and other physical
+       cells. The top's netlist instantiates ``cpr_tile`` and
+       ``fakeram7_64x256`` as cells, so you take the tile's netlist from the
+       tile's folder.
+   * - ``L.spef``
+     - Parasitics of the final database, extracted by OpenRCX in the flow's
+       final report. The top's SPEF covers the top's own nets, and each tile
+       copy takes the tile's SPEF.
+   * - ``L_func.sdc``, ``L_shift.sdc``
+     - Constraints of each mode, written flat by flow/lib/write_mode_sdc.tcl.
+       The mode's SDC is read on the final database after the clock tree, with
+       the extracted SPEF and the SS, TT and FF libraries loaded, and written
+       back by ``write_sdc``. Every port delay names its reference pin, the
+       clock pin of the register nearest the mean clock arrival at all three
+       corners, and the file needs none of the project's Tcl. Sign-off reads
+       the mode's SDC in one session per corner and picks that register for
+       each corner on its own, so port timing with the flat SDC can differ
+       slightly from sign-off's.
+   * - ``L_pins.csv``
+     - Pin order, generated from the final database by scripts/pin_order.py
+       (see `Pins`_).
+   * - ``floorplan/L_floorplan.def``
+     - The floorplan stage's database (``2_floorplan.odb``) as DEF, written by
+       flow/lib/write_floorplan.tcl: outline, rows, tracks, placed macros,
+       placed pins and power grid, with the synthesized cells unplaced.
+   * - ``floorplan/sources.txt`` and ``floorplan/flow/``
+     - The project's scripts and settings that built the floorplan, copied by
+       scripts/floorplan_sources.py. Each is checked against the digest in the
+       floorplan stage's stamp, and taken from the working tree or else from
+       the latest commit that holds it. Kit files and the tile's abstract are
+       listed with their digests. The rule fails when an input cannot be
+       found as it was built.
+   * - ``contents.txt``
+     - Every file above with its size and SHA-256, written by
+       scripts/handoff_contents.py, which fails when a view is missing or
+       empty.
+
+Extraction corners
+------------------
+
+The installed ASAP7 platform gives OpenRCX one rule file,
+``rcx_patterns.rules``, with one process corner (``DensityModel 0``). The
+command ``extract_parasitics`` can therefore produce one extraction only, and
+each folder holds one SPEF. It serves SS, TT and FF alike, as it does in
+sign-off, which reads one set of parasitics for every corner of ASAP7. No SS or
+FF SPEF is made by scaling, because a scaled copy would stand for an
+extraction that was never run. The resistance and capacitance spread of the
+wires between corners is therefore not in any figure of this block.
+
+Timing corners
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Conditions
+     - Timing model
+     - Signed for
+   * - SS
+     - 0.63 V, 100 C
+     - ``L_slow.lib``
+     - setup, and hold
+   * - TT
+     - 0.70 V, 25 C
+     - ``L_typical.lib``
+     - power and IR drop, and checked for setup and hold
+   * - FF
+     - 0.77 V, 0 C
+     - ``L_fast.lib``
+     - hold
+
+Every corner is timed with 5% OCV on cells and nets (10% on the SRAM), 28 ps
+of setup uncertainty and 8 ps of hold uncertainty.
+
+Pins
+====
+
+The pin order of each level is generated from its final database into
+``L_pins.csv``: the edge, the position along it, the pin, its direction, its
+layer and the x and y of its centre in um. West and east pins are ordered
+from south to north, north and south pins from west to east. The supply pins
+are the power grid and are not listed (see `Power`_). That file is the pin
+order that you design against. The table and the paragraph below summarize
+it for the databases of 343f65c and 9ee4d31.
+
+.. list-table:: ``cpr_top`` pins
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+     - Span along the edge
+   * - West
+     - ``sym_in_data[511:256]`` from south to north, then ``sym_in_valid``
+       and ``clk``, then ``sym_in_data[255:0]``
+     - M4 and M6
+     - y 171.2 to 281.2 um, ``clk`` at y 225.9 um
+   * - East
+     - ``sym_out_data[511:256]``, ``sym_out_valid``,
+       ``sym_out_data[255:0]``, in the rows of the west pins
+     - M4 and M6
+     - y 171.2 to 281.2 um
+   * - North
+     - ``soft_in_data[0]`` to ``[575]`` from west to east, then
+       ``soft_in_valid``
+     - M7
+     - x 40.1 to 343.9 um
+   * - South
+     - ``rst_n``, ``apb_presetn``, ``apb_pclk``, ``apb_psel``,
+       ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``,
+       ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``scan_en``,
+       ``scan_mode``, ``scan_in``, ``scan_out``
+     - M7
+     - x 4.6 to 37.9 um
+   * - South
+     - ``soft_out_data[0]`` to ``[575]``, then ``soft_out_valid``, below the
+       north pins of the same bit
+     - M7
+     - x 40.1 to 343.9 um
+
+The symbol pins sit at the spine's height so that the equalizer and the
+demapper can abut the block. The soft-bit bus crosses the block from north to
+south through two register stages in the spine, each bit on one M7 track, so
+you can route it straight across.
+
+All 446 signal pins of ``cpr_tile`` are on its north edge, on M3 and M5. The
+top places the north row of tiles mirrored (MX), so that every tile faces the
+spine. From west to east the tile's pins hold lanes 0 and 1 (for each lane
+16 bits of ``raw_data``, ``dl1_data``, ``dl2_data`` and ``out_data`` in turn),
+the first pair partial, the window total, the settings, the scan, reset,
+``en`` and ``clk`` pins (``clk`` at x 44.56 um), the seeds, the second pair
+partial, and lanes 2 and 3.
+
+Clocks and budgets
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Uncertainty
+     - Reaches
+   * - ``clk``
+     - 941 ps (1.0625 GHz)
+     - 5 ns (200 MHz)
+     - 28 ps setup, 8 ps hold
+     - the whole datapath, both delay lines, the pass-through bus and the
+       core side of the register file
+   * - ``apb_pclk``
+     - 10 ns (100 MHz)
+     - 10 ns
+     - 28 ps setup, 8 ps hold
+     - the bus side of the register file and the APB scan chain
+
+The two clocks are asynchronous. Every crossing between them is synchronized
+inside the block and bounded in the SDC by one ``clk`` period, so you treat
+them as asynchronous at chip level.
+
+The port delays below are the external budgets that sign-off assumes in
+``func``. Each counts from the clock's arrival at the register nearest the
+mean clock arrival of the block's registers, not from the clock pin. The
+sign-off run of 343f65c put the mean of ``clk`` at 535 ps at SS, 421 ps at TT
+and 358 ps at FF after the ``clk`` pin (runs/top-route.rst). The budgets therefore
+hold when your clock tree brings the edge to the registers on the other side
+of each port at that time. The timing models carry the insertion delay in
+their arcs, so timing at chip level with them needs no such assumption.
+
+.. list-table:: ``cpr_top`` port budgets in ``func``
+   :header-rows: 1
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - ``sym_in_data``, ``sym_in_valid``
+     - 425 ps max, 0 min
+     -
+   * - ``sym_out_data``, ``sym_out_valid``
+     -
+     - 375 ps max, 0 min
+   * - ``soft_in_data``, ``soft_in_valid``
+     - 470 ps max, 0 min
+     -
+   * - ``soft_out_data``, ``soft_out_valid``
+     -
+     - 470 ps max, 0 min
+   * - APB inputs and outputs, on ``apb_pclk``
+     - 4 ns max, 0 min
+     - 4 ns max, 0 min
+   * - ``scan_in``, ``scan_out``
+     - 100 ps (no flop captures them in ``func``)
+     - 100 ps
+
+In ``shift`` the functional ports keep these budgets. The core chains
+(``scan_in[17:0]``, ``scan_out[17:0]``) get half the shift period, 2.5 ns,
+and the APB chain (bit 18) half the ``apb_pclk`` period, 5 ns.
+
+The tile's budgets stand between the tile and the top and are checked by the
+flat timing of the whole block. Every tile port but ``en`` is registered on
+both sides and gets half the period, 470.5 ps, on each side. ``en`` must
+reach the tile pin within 30% of the period, 282.3 ps, from the ``en``
+register at the spine centre. In ``shift`` these are 2.5 ns and 1.5 ns.
+
+Port drivers and loads
+----------------------
+
+Both levels are signed off with every input driven by ``BUFx4_ASAP7_75t_R``
+(the clock inputs too) and every output loaded with 4 fF, as the sign-off
+configurations and the SDCs of both modes set. Your drivers must be no weaker
+and your loads no larger, or you must time the ports again with your own.
+
+Resets
+======
+
+Both resets are active low and are synchronized inside the block by two flops
+in their own domain, so you can assert and release them at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - After release
+   * - ``rst_n``
+     - 37 ``clk`` cycles (34.8 ns)
+     - the core reloads the settings held on the bus side and sets core ready
+       26 to 40 ``clk`` cycles after the release, and the first word is
+       accepted in the cycle after that
+   * - ``apb_presetn``
+     - 4 ``apb_pclk`` cycles (40 ns)
+     - the bus side leaves reset at the second ``apb_pclk`` edge and sends the
+       defaults to the core, which loads them 20 to 30 ns plus two to three
+       ``clk`` cycles after the release
+
+The lengths are derived in the specification (section Reset lengths). A core
+reset shorter than 11 cycles can be missed by the bus side, and the core then
+stays not ready until the next settings write. When you apply both resets
+together, each must meet its own minimum. What each reset clears, and what an
+access sees around it, is given in the interface description (sections Resets
+and Requests that meet).
+
+Power
+=====
+
+The top's supply pins are its M9 straps: 16 straps of VDD and 16 of VSS, each
+1.6 um wide over the whole height of the die, every 21.6 um for each rail.
+Below them lie an M8 mesh and M7 straps down to the tiles' M6 straps and the
+spine's M5 and M6 straps. The tile's supply pins are its M6 straps, 62 of VDD
+and 63 of VSS, 0.288 um wide and 2.7 um apart for each rail, which the top's
+M7 straps land on.
+
+The static IR-drop limit of 3% per rail is shared between the levels, because
+their drops add: 2.5% (17.5 mV of 0.7 V) in the top, whose mesh carries the
+current of the whole block, and 0.5% (3.5 mV) in the tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured
+     - Power on the workload
+     - Run
+   * - ``cpr_top``
+     - 2.5%
+     - 2.37% on VDD, 2.42% on VSS
+     - 392.0 mW, tiles and SRAMs included
+     - runs/top-route.rst, runs/signoff.csv, 343f65c
+   * - ``cpr_tile``
+     - 0.5%
+     - 0.25% on VDD, both rails within 0.5%
+     - 34.5 mW
+     - runs/tile-route.rst, 9ee4d31
+
+On VDD the two levels add to 2.62% against the 3% limit. Sign-off feeds each
+rail over the block's pins on their highest layer, so the top's figures hold
+every M9 strap at the supply along its whole length, and the tile's figures
+hold its M6 straps. The specification plans bumps at most 50 um apart on each
+rail, over the M9 straps. Feeding the top from such discrete bumps, and the
+drop from your bumps to the straps, were not analysed, so you must keep the
+bumps on the straps and add their drop to these figures. Each SRAM is taken as
+5 mW, and the power is taken at TT on the activity of the sustained workload.
+
+SRAM model and estimates
+========================
+
+The SRAM ``fakeram7_64x256`` (33.25 x 46.8 um, all pins on M4 on one edge) is
+the kit's placeholder. It has an abstract LEF, one Liberty at TT (0.70 V,
+25 C), an empty layout cell and, for simulation, the project's behavioural
+model (rtl/sim/fakeram7_64x256.sv). The top reads the TT Liberty at every
+corner, with a 10% derate in place of the 5% of the other cells, and takes
+each SRAM as 5 mW. The following figures rest on that view and are estimates:
+
+* Every timing figure of the top (setup and hold at every corner, port skew,
+  the top's timing models, flat timing and the clock skew through the
+  hierarchy), because the SRAM's arcs and pin capacitances are typical only.
+* The top's power and static IR drop, because the SRAMs' 40 mW are assumed.
+* The top's DRC and LVS, which cannot see inside the empty SRAM cells.
+
+The top's figures hold only for an SRAM whose arcs at SS and FF lie within
+10% of the TT view and which draws at most 5 mW.
 
 Instantiation
 =============
 
 The macro has no parameters. It is built with ``NUM_TEST_PHASES`` = 3, which
-you can read back from the CONFIG register. The scan ports are tied off in
-functional use.
+you can read back from the CONFIG register. In functional use you tie
+``scan_en`` and ``scan_mode`` low.
 
 .. code-block:: systemverilog
 
@@ -41,43 +387,23 @@ functional use.
      .apb_prdata     (apb_rdata_cpr_x0),
      .apb_pready     (apb_ready_cpr_x0),
      .apb_pslverr    (apb_slverr_cpr_x0),
-     .scan_en        (scan_en),
-     .scan_mode      (scan_mode),
-     .scan_in        (scan_in_cpr_x0),
-     .scan_out       (scan_out_cpr_x0)
+     .scan_en        (1'b0),
+     .scan_mode      (1'b0),
+     .scan_in        (19'd0),
+     .scan_out       ()
    );
 
 The symbol input has no ready signal. The block accepts a word in every cycle
-in which ``sym_in_valid`` is high and the core is ready, and the equalizer must
-not present words before that (see `Bring-up`_). The derotated word leaves a
-fixed 45 enabled cycles later. Because every instance counts latency in its
-own accepted words, the eight instances stay aligned ahead of the FEC when they
-are fed the same valid pattern.
+in which ``sym_in_valid`` is high and the core is ready, and drops words
+presented before that. The derotated word leaves 45 enabled cycles later.
+Because every instance counts latency in its own accepted words, the eight
+instances stay aligned ahead of the FEC when they are fed the same valid
+pattern.
 
-Clocks and resets
-=================
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Frequency
-     - Used by
-   * - ``clk``
-     - 1.0625 GHz (941 ps) in ``func``, 200 MHz in ``shift``
-     - the whole datapath, both delay lines, the pass-through bus and the core
-       side of the register file
-   * - ``apb_pclk``
-     - 100 MHz, asynchronous to ``clk``
-     - the bus side of the register file only
-
-Both resets are active low. Each is synchronized inside the block in its own
-domain, so you can assert and release them at any time. Each must stay low for
-at least the length given in the specification (section Reset lengths). A core
-reset alone stops the symbol stream and the pass-through bus and keeps the
-settings written over APB, which reach the core again by themselves. An APB
-reset alone returns the settings to their defaults and leaves both streams
-running.
+For scan, the top has 19 chains: two through each tile on ``scan_in[2t+1:2t]``,
+two core chains on bits 16 and 17, and the APB chain on bit 18, which is
+clocked by ``apb_pclk``. Every scan flop has only an inverting output, so a
+chain of an odd number of flops inverts (specification, section Scan).
 
 Bring-up
 ========
@@ -91,67 +417,36 @@ After power-up, or after any core reset:
 #. Read STATUS until bit 0 (settings loaded) is 1.
 #. Start the symbol stream.
 
-Words presented before the core is ready are not accepted. Settings may also
-be changed while the stream runs. The new settings then take effect at one
-word boundary within the window given in the specification (section Settings
-boundary window).
+Settings may also be changed while the stream runs. The new settings then
+take effect at one word boundary, within the window that the specification
+gives (section Settings boundary window).
 
-Pin placement
-=============
+What was not checked or is open
+===============================
 
-.. list-table::
-   :header-rows: 1
+The following were not checked, or are open on the top's database of 343f65c
+(runs/top-route.rst and signoff/pending):
 
-   * - Edge
-     - Pins
-   * - West, at the spine
-     - ``sym_in_data``, ``sym_in_valid``, ``clk``
-   * - East, at the spine
-     - ``sym_out_data``, ``sym_out_valid``
-   * - North
-     - ``soft_in_data``, ``soft_in_valid``
-   * - South
-     - ``soft_out_data``, ``soft_out_valid``
-   * - South, near the west corner
-     - ``apb_*``, ``scan_*``, ``rst_n``, ``apb_pclk``, ``apb_presetn``
-
-The symbol pins sit at the spine's height so that the equalizer and the
-demapper can abut the block. The soft-bit bus crosses the block from north to
-south through two register stages in the spine, about 130 um of M7 from each
-edge, so you can route it straight across.
-
-Timing views
-============
-
-The hand-off holds, for the top and for the tile, the LEF, the netlist, the
-SPEF, the GDS, the SDC of each mode (``func`` and ``shift``) and a Liberty
-timing model for each corner.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Conditions
-     - Used for
-   * - SS
-     - 0.63 V, 100 C, 5% OCV, 28 ps setup uncertainty
-     - setup, and hold with 8 ps
-   * - FF
-     - 0.77 V, 0 C, 5% OCV, 8 ps hold uncertainty
-     - hold
-
-The port budgets inside the block assume the following external delays in
-``func``: 425 ps on the symbol input, 375 ps on the symbol output, 470 ps each
-way on the soft-bit bus and 4 ns each way on APB. Your timing at chip level
-must leave at least these. The static IR drop inside the block is held to 3%
-per rail when the supply reaches it through bumps at most 50 um apart on each
-rail.
-
-Estimates
-=========
-
-The SRAM views (``fakeram7_64x256``) are typical-only. Timing at the SRAM pins
-is derated by 10% at every corner, and the SRAM power is taken as 5 mW per
-macro, so every figure that rests on an SRAM is an estimate. The floorplan
-sizes in the specification are first estimates until the trial synthesis and
-placement set them.
+* The top is not signed off. Setup misses by 55.4 ps at SS and 9.9 ps at TT,
+  and hold by 5.8 ps at SS, 2.3 ps at TT and 11.7 ps at FF, the worst path
+  of each on the pass-through bus. The port registers spread 79.4 ps from their mean at SS
+  against 47 ps, 446 pins exceed the 320 ps slew limit at SS, and the
+  pass-through's clock pins reach 129.6 ps of slew at TT against 60 ps.
+* One routing short, ``soft_in_data[330]`` to VSS inside ``u_tile2``'s west
+  edge band, which also fails LVS.
+* The clock skew through the hierarchy is 184.3 ps at SS and 142.5 ps at FF
+  against 100 ps, and flat timing misses the enable paths by 44.8 ps at SS
+  and the paths out of the tiles by 6.7 ps of hold at FF
+  (runs/flat_timing.rst).
+* The DRC deck judged 332 of the top's 1,656 windows and 36 of the tile's
+  162, drawn at random. The kit has no antenna rules.
+* The top's utilization is 39.3% of its own area against 52%, and its die is
+  161,770 um² against the goal of 150,860 um².
+* Parasitics at SS and FF (one rule set, see `Extraction corners`_), the
+  SRAM at any corner but TT (see `SRAM model and estimates`_), current
+  density and electromigration, and the IR drop with discrete bumps.
+* The timing models were not compared against timing of the full netlist,
+  and the hand-off SDCs were not run through sign-off again.
+* Nothing was checked at chip level, such as the abutment to the equalizer
+  and the demapper, the route of the soft-bit bus outside the block, or the
+  chip's clock tree at the ``clk`` pin.

@@ -206,7 +206,8 @@ write changes nothing:
 * a read of SLIP_COUNT while the core is in reset.
 
 Bits that a register does not define read as 0, and writes to them are
-ignored.
+ignored. A refused read of an unmapped address returns 0, and a refused read
+of SLIP_COUNT returns no defined value.
 
 Registers
 =========
@@ -347,8 +348,14 @@ first word is accepted in the cycle after that.
 Requests that meet
 ==================
 
-The table gives the outcome wherever two requests can meet on one address or
-resource.
+The tables give the outcome wherever two requests can meet on one address or
+resource. Requests that are not listed are independent, and their order is
+free: the symbol stream, the soft-bit bus and APB accesses never wait for one
+another, and a read of a settings register or CONFIG never depends on the
+core.
+
+Settings
+--------
 
 .. list-table::
    :header-rows: 1
@@ -360,37 +367,120 @@ resource.
      - The core loads the new settings at one ``clk`` edge. Each word takes
        the thresholds and the step that the specification assigns to it
        (section Settings boundary window).
+   * - A settings write while a transfer is in flight
+     - The register and its read-back change at once, and STATUS bit 0 goes
+       to 0. The transfer in flight keeps the values that it started with,
+       because the transfer register loads only when a transfer starts. The
+       core loads those values, and the write goes in the next transfer,
+       which starts once the bus side sees the running transfer's
+       acknowledge low.
+   * - A settings write at the ``apb_pclk`` edge at which a transfer starts
+     - The transfer carries the values from before the write, and the write
+       goes in the next transfer.
    * - Two settings writes close together
      - The core loads the values of the first write, then those of the
        second, or the second alone if the first had not yet started its
-       transfer. It never loads a mix that was not held on the bus side.
-   * - A read of SLIP_COUNT against counting and clearing
-     - The snapshot and the clear happen in one ``clk`` cycle. The slips of
-       that cycle go into the new count.
+       transfer. It never loads a mix that was not held on the bus side, and
+       it always ends with the last values written.
+   * - A read of a settings register or STATUS while a transfer is in flight
+     - A settings register returns the last value written (or the default
+       after an APB reset), whether or not the core has loaded it. STATUS
+       bit 0 reads 0 until the transfer that carries the last values has been
+       acknowledged.
+   * - A write of an illegal step (0 to 4)
+     - ``apb_pslverr``, and nothing changes, also while a transfer is in
+       flight.
+   * - A settings write, or a read of SLIP_COUNT, while the stream is stopped
+     - Completes as usual, because the core side of the register file sees
+       every ``clk`` edge. The words that take the new settings follow the
+       rule of a running stream (specification, section Settings boundary
+       window).
+
+Slip counter
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - A read of SLIP_COUNT while slips are counted
+     - The snapshot and the clear happen at one ``clk`` edge. The slips of
+       the word that passes rank 21 at that edge go into the new count, so no
+       slip is lost or counted twice.
    * - A read of SLIP_COUNT while the count is saturated
      - The read returns 0xFFFF_FFFF and the count restarts from the slips of
-       the snapshot cycle.
-   * - A write of an illegal step (0 to 4)
-     - ``apb_pslverr``, and nothing changes.
+       the snapshot edge.
+   * - Two reads of SLIP_COUNT back to back
+     - The second returns the slips counted since the first one's snapshot,
+       with the usual wait states. Its snapshot is requested once the bus side
+       sees the first one's acknowledge low, which it does by the edge that
+       ends the second read's first access cycle.
    * - A core reset while a read of SLIP_COUNT waits
      - The read ends with ``apb_pslverr`` once the bus side sees the reset,
-       unless its snapshot was already captured on the bus side, in which
-       case it returns that snapshot (the count, or 0 if the core had already
-       cleared it). The count restarts from 0 at the reset, so no slip is
+       unless the bus side has already captured the snapshot, in which case
+       it ends without error with the captured value. The core reloads its
+       snapshot with the cleared count two ``clk`` cycles after its reset
+       register rises, while the bus side may still see the acknowledge, so
+       the captured value is the snapshot, or 0 when the capture comes after
+       the clearing. A capture at the ``apb_pclk`` edge that meets the
+       clearing can return any value whose set bits are among the
+       snapshot's. The count restarts from 0 at the reset, so no slip is
        returned twice.
    * - An APB reset while a read of SLIP_COUNT waits
      - The access is held through the reset and then takes a new snapshot.
-       A snapshot that the core took before the reset is lost with the bus
-       side, so the held read and the next read together return either the
-       slips counted or none of them.
+       If the core had taken a snapshot for it before the reset, the slips in
+       that snapshot are lost and the held read returns only the slips
+       counted since. Otherwise it returns every slip since the previous
+       read.
+
+Around the resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - A core reset while a settings transfer is in flight, or at its load
+       edge
+     - The core takes the defaults, and a load at the same edge as the reset
+       is overridden by it. The bus side withdraws the request when it sees
+       the reset, marks the settings not loaded, and sends the bus-side
+       values again after the reset.
+   * - An APB reset while a settings transfer is in flight
+     - The request stays up for at least one ``apb_pclk`` period before the
+       reset drops it, and the core loads within three ``clk`` cycles of a
+       rising request, so at the functional ``clk`` rate the core loads the
+       values of that transfer. It then loads the defaults in the reload
+       after the reset.
    * - A settings write during a core reset
      - The write completes at once and reaches the core in the reload after
        the reset, or in the transfer after it.
    * - An APB access during a core reset
-     - Settings registers, STATUS and CONFIG complete as usual. A read of
-       SLIP_COUNT ends with ``apb_pslverr``.
+     - Settings registers and CONFIG complete as usual. A read of SLIP_COUNT
+       ends with ``apb_pslverr`` without wait states once the bus side sees
+       the reset. Both STATUS bits read 0 by the fourth ``apb_pclk`` edge
+       after the core reset register rises.
    * - An APB access during an APB reset
-     - The access is held with ``apb_pready`` low until the reset ends.
+     - The access is held with ``apb_pready`` low until the reset ends, and
+       a write in it lands only then.
+   * - A write that completes at the ``apb_pclk`` edge at which the bus side
+       enters its reset (the second edge that samples ``apb_presetn`` low)
+     - The write lands, and the reset returns the register to its default at
+       the next edge.
+   * - Both resets at once, or overlapping
+     - Each must meet its own minimum length. Both sides return to the
+       defaults, the count restarts from 0 and an APB access is held while
+       the APB reset lasts. The core becomes ready only after the later
+       release, because the bus side starts the reload of the defaults once
+       it is out of reset and sees the core out of reset. If ``rst_n`` is
+       released last, core ready is set 26 to 40 ``clk`` cycles after its
+       release, as after a core reset alone. If ``apb_presetn`` is released
+       last, the core loads the defaults and sets core ready 20 to 30 ns plus
+       two to three ``clk`` cycles after that release.
    * - A symbol word during a core reset
      - Not accepted.
    * - A soft-bit word during a core reset

@@ -154,22 +154,31 @@ $(VIEWS)/$(BLOCK).lef: $(RESULTS)/$(VIEW_SOURCE).odb $(STAMPS)/views
 	done
 	@echo $(VIEW_SOURCE) > $(VIEWS)/source.txt
 
-# Hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF and SDC
+# Hand-off views of the final database: GDS, LEF, Liberty at SS, TT and FF,
+# netlist, SPEF, SDC by mode, pin order and the floorplan with its scripts.
+# The platform has one extraction rule set, so one SPEF serves every corner.
 HANDOFF := $(WORK)/handoff
+HANDOFF_MODES := func shift
 
 handoff: $(HANDOFF)/$(BLOCK).gds
 
-$(HANDOFF)/$(BLOCK).gds: $(RESULTS)/6_final.gds $(VIEWS)/$(BLOCK).lef
+$(HANDOFF)/$(BLOCK).gds: $(RESULTS)/6_final.gds $(VIEWS)/$(BLOCK).lef $(RESULTS)/2_floorplan.odb
 	@test "$$(cat $(VIEWS)/source.txt)" = 6_final || { echo "handoff: views are not from 6_final"; exit 1; }
+	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
-	@cp $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK)_slow.lib $(VIEWS)/$(BLOCK)_fast.lib $(VIEWS)/$(BLOCK)_typical.lib $(HANDOFF)/
+	@cp $(VIEWS)/$(BLOCK).lef $(VIEWS)/$(BLOCK)_slow.lib $(VIEWS)/$(BLOCK)_typical.lib $(VIEWS)/$(BLOCK)_fast.lib $(HANDOFF)/
 	@cp $(RESULTS)/6_final.v $(HANDOFF)/$(BLOCK).v
 	@cp $(RESULTS)/6_final.spef $(HANDOFF)/$(BLOCK).spef
-	@for mode in func shift; do \
-		$(ORFS) run RUN_SCRIPT=$(abspath flow/lib/write_mode_sdc.tcl) RUN_LOG_NAME_STEM=handoff_$$mode \
-			SDC_MODE=$$mode HANDOFF_DIR=$(abspath $(HANDOFF)) > /dev/null || exit 1; \
+	@for mode in $(HANDOFF_MODES); do \
+		$(call timed,$(ORFS) run RUN_SCRIPT=$(abspath flow/lib/write_mode_sdc.tcl) RUN_LOG_NAME_STEM=handoff_$$mode \
+			SDC_MODE=$$mode HANDOFF_DIR=$(abspath $(HANDOFF)) > /dev/null,$$mode SDC) || exit 1; \
 	done
+	@python3 scripts/pin_order.py $(RESULTS)/6_final.odb $(HANDOFF)/$(BLOCK)_pins.csv
+	@$(ORFS) run RUN_SCRIPT=$(abspath flow/lib/write_floorplan.tcl) RUN_LOG_NAME_STEM=handoff_floorplan \
+		HANDOFF_DIR=$(abspath $(HANDOFF)) > /dev/null
+	@python3 scripts/floorplan_sources.py $(STAMPS)/floorplan $(HANDOFF)/floorplan
 	@cp $(RESULTS)/6_final.gds $@
+	@python3 scripts/handoff_contents.py $(BLOCK) $(HANDOFF)
 	@ls -l $(HANDOFF)
 
 # Placement report
