@@ -76,6 +76,7 @@
       "+test=reset_length",
       "+test=reset_settings",
       "+test=reset_slip",
+      "+test=reset_release +verilator+rand+reset+2",
       "+test=settings",
       "+test=slips",
       "+test=windows",

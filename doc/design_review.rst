@@ -34,10 +34,13 @@ Review of the plan
      - serious
      - Every ``en`` clock gate is also enabled by the registered core reset,
        and the tile's reset register runs on the ungated clock.
-     - ``test=core_reset`` (mid-traffic and with the stream stopped) and
-       ``test=reset_length`` (passes), gate-level runs from random and
-       all-ones start states (planned), and the four-state check after reset
-       (passes, ``runs/xprop_check.rst``)
+     - ``test=core_reset`` (mid-traffic and with the stream stopped),
+       ``test=reset_length`` and ``test=reset_release``, the last from a
+       random start state (pass), gate-level runs of the reset runs from
+       three random starts and from all ones on the routed top with its
+       routed tiles (``make check-gate-resets``, passes,
+       ``runs/gate_workload.rst``), and
+       the four-state check after reset (passes, ``runs/xprop_check.rst``)
    * - DR-2
      - Registers that must see every edge were behind ``en``. A self-gated
        ``en`` never leaves 0, a gated feeder drops the first word after each
@@ -58,9 +61,12 @@ Review of the plan
        set. The core copies reset to the defaults, and the feeder waits for
        the first reload after a core reset.
      - ``test=reset_settings`` and ``test=reset_slip`` (each reset started
-       in every cycle of both handshakes), ``test=core_reset``,
-       ``test=apb_reset``, ``test=reset_length`` and ``test=registers``
-       (passes)
+       in every ``clk`` cycle to 85 and every ``apb_pclk`` cycle to 8 after
+       the write or the read, which covers both handshakes),
+       ``test=reset_release`` (writes in the first cycles after each reset),
+       ``test=core_reset``, ``test=apb_reset``, ``test=reset_length`` and
+       ``test=registers`` (passes), and the reset runs on the routed netlist
+       (``make check-gate-resets``, passes)
    * - DR-4
      - An empty window gave a seed of 0 from the CORDIC. With seeds of +500,
        an empty window and -510, the third tile took no jump where it needed
@@ -166,7 +172,11 @@ Review of the plan
      - minor
      - The feeder accepts words only once the tiles are out of reset.
      - ``test=core_reset`` and ``test=reset_length``, with words in the
-       first cycles after each reset (passes)
+       first cycles after each reset, and ``test=reset_release``, with words
+       in every cycle from the release so that the first word is accepted in
+       the first cycle in which the core can take it, judged bit-exactly
+       (passes), also on the routed top with its routed tiles
+       (``make check-gate-resets``, passes)
    * - DR-15
      - A block of about 1.5 W/mm² needs its IR margin in the top's mesh, not
        in the tile.

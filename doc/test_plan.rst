@@ -25,9 +25,14 @@ A run is selected with ``+test=NAME`` and takes the clock period from
 with a phase of 3.37 ns, so the two clocks never share an edge. Each run
 reports its progress as it goes, ends with ``BENCH PASS`` or ``BENCH FAIL``,
 and stops with ``BENCH FAIL`` when its watchdog (a cycle budget for each run)
-expires. All eleven runs together take about 1.2 s of simulation on the RTL,
-and the bench check of sign-off took 69 s with the Verilator build at
-commit d329b3f.
+expires. All twelve runs together take about 2 s of simulation on the RTL,
+and the bench check of sign-off took 48 to 69 s with the Verilator build
+(runs/reset_tests.rst).
+
+Three plusargs serve the failure runs of ``make check-reset-bench-bad``:
+``+vectors=FILE`` reads another vector file, and ``+core_reset_cycles=N`` and
+``+apb_reset_cycles=N`` replace the minimum reset lengths in every reset that
+the run applies.
 
 After a change to the model or to the stimulus, you regenerate the vectors and
 commit them with the generator:
@@ -95,8 +100,13 @@ The only other figures are the testbench's own wait limits (16 ``apb_pclk``
 cycles for an access and for STATUS bit 0), which end a hung run.
 
 Every run applies both resets at their minimum length from the simulator's
-start state, waits for STATUS to read 0x3 and then runs its own sequence. The
-following checks are always on:
+start state, waits for STATUS to read 0x3 and then runs its own sequence
+(``reset_release`` offers words from the release instead of waiting). The
+start state is all zeros, because sign-off runs the testbench without a
+``+verilator+rand+reset`` option, except in ``reset_release``, whose
+plusargs entry adds ``+verilator+rand+reset+2`` for a random start. The
+testbench cannot set the design's state itself. The following checks are
+always on:
 
 .. list-table::
    :header-rows: 1
@@ -211,13 +221,13 @@ Runs
      - 0.1 s
    * - ``reset_settings``
      - A STEP write, then ``rst_n``, ``apb_presetn`` or both at their minimum
-       length, started at each ``clk`` cycle from 0 to 11 after the write
-       and every 5 cycles up to 67 (``rst_n``, both), or at each
-       ``apb_pclk`` cycle from 0 to 6 (``apb_presetn``). After each, STEP
-       reads the expected value, STATUS reads 0x3 and a burst shows that the
-       core holds the same step.
+       length, started at each ``clk`` cycle from 0 to 85 after the write
+       (``rst_n``, both) or at each ``apb_pclk`` cycle from 0 to 8
+       (``apb_presetn``), 181 trials, which covers every cycle of the
+       transfer. After each, STEP reads the expected value, STATUS reads 0x3
+       and a burst shows that the core holds the same step.
      - DR-3
-     - 0.3 s
+     - 0.6 s
    * - ``reset_slip``
      - A SLIP_COUNT read of 4 counted slips, with the same reset offsets
        across its snapshot handshake. After a core reset the held read gives
@@ -226,7 +236,28 @@ Runs
        count or 0, because a snapshot taken before the APB reset is lost
        with the bus side.
      - DR-3, DR-5
-     - 0.3 s
+     - 0.6 s
+   * - ``reset_release``
+     - From a random start state. Words in every cycle from the release of
+       ``rst_n``, after both resets at their minimum from the start state,
+       after ``rst_n`` alone at its minimum in mid-traffic and after both
+       together in mid-traffic. The first word accepted is found from the
+       first output (every word offered more than 45 cycles before it was
+       dropped), judged bit-exactly against the model run that starts at
+       it, and its load edge must lie 26 to 40 cycles after the first edge
+       that samples the release of ``rst_n``, or, after an APB reset, 20 to
+       30 ns plus two to three ``clk`` periods after its release. The core
+       reset alone is repeated at eleven phases against ``apb_pclk``, which
+       moves the load edge from 26 to 36 cycles. STATUS reads 0 in the first
+       ``apb_pclk`` cycle after each core reset. Then
+       ``apb_presetn`` alone at its minimum in a gap-free stream with STEP
+       read in the first cycle after it, STEP 5 written in each of the first
+       four ``apb_pclk`` cycles after an APB reset with the stream stopped at
+       step 7 (the resumed stream must take step 5 from word 22, not the
+       reloaded default), and STEP written in each of the first four cycles
+       after a core reset, shown by a burst. Soft-bit words in every cycle.
+     - DR-1, DR-3, DR-14
+     - 0.2 s
    * - ``settings``
      - RING_OUTER and then STEP written in a gap-free stream, each boundary
        found and both sides checked bit-exactly, then every test phase at
@@ -596,6 +627,31 @@ Note that ``[[extra_bench]]`` does not count at a release. There the tile
 stands at the top's testbench alone, with 29 of 30 over all modules and 4 of
 6 in control logic (67%, against the bar of 70%).
 
+Gate-level runs
+===============
+
+The same testbench runs on the routed top with its eight routed tiles, which
+no level of sign-off simulates together. ``make check-gate-workload`` and
+``make check-gate-resets`` compile the top's and the tile's final netlists
+with Verilator (the tile once, as a module of its own), with cell models that
+Yosys writes from the kit's typical Liberty, the latch model of ICGx1 and the
+SRAM's behavioural model, and run the testbench from random starts
+(``seedN``) and from all ones:
+
+.. code-block:: sh
+
+   make check-gate-workload                          # workload from seed 1 and from all ones
+   make check-gate-resets                            # the reset runs and pass_through, seeds 1 to 3 and all ones
+   make check-gate-bad                               # a tile netlist with one gate inverted must fail both
+   make check-gate-resets GATE_TOP_DIR=build/NAME GATE_RESET_RUNS="core_reset.seed2 windows.ones"
+
+``GATE_TOP_DIR`` and ``GATE_TILE_DIR`` (or ``GATE_TOP_NETLIST`` and
+``GATE_TILE_NETLIST``) select another routed database, ``GATE_DIR`` the
+build folder. A run passes on ``BENCH PASS`` as its last line, and the
+workload also needs 32.00 symbols per enabled cycle and a latency of 45. The
+compile takes 17 to 20 minutes at three threads, and the runs of both targets
+together take about 90 s. The results are in runs/gate_workload.rst.
+
 Vector files
 ============
 
@@ -635,6 +691,11 @@ core reset) has two descriptor entries of sixteen 32-bit slots each:
        with the new settings throughout, and the new RING_INNER and
        RING_OUTER with STEP
 
+In ``reset_release.hex``, segment 0 holds the words offered from a core
+reset's release, with the first word that may be accepted and the number of
+candidates in slots 11 and 12. Each of the following segments holds, without
+inputs, the outputs of the model run that starts at one candidate word.
+
 Not covered
 ===========
 
@@ -645,8 +706,11 @@ Not covered
   testbench does not override parameters. CONFIG is checked for 3.
 * Scan (``scan_en`` and ``scan_mode`` are held at 0) is covered by the scan
   shift simulation, not by this testbench.
-* Gate-level runs from random and all-ones start states are made by
-  sign-off's gate simulation with the same runs.
+* Sign-off's gate simulation runs every run from three random starts and
+  from all ones on the top's netlists with the tiles as RTL, and on the
+  tile's netlists inside the top's RTL. The routed top with its eight routed
+  tiles is run by ``make check-gate-workload`` and ``make
+  check-gate-resets`` (see Gate-level runs).
 * The top's testbench does not judge the tile's own ports, because it may
   not reach inside the design. The tile testbench judges them with
   ``dl1_data`` and ``dl2_data`` always carrying the word of ``raw_data``, and

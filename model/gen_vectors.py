@@ -358,6 +358,60 @@ def reset_slip():
     return [segment]
 
 
+# Words offered in every cycle from a core reset's release, the first of them
+# accepted anywhere from word FIRST_CANDIDATE on
+FIRST_WORDS = 140
+FIRST_CANDIDATE = 24
+FIRST_CANDIDATES = 28
+
+
+def reset_release():
+    stimulus = Stimulus(707)
+    words, _ = qam_stream(stimulus, FIRST_WORDS, 800.0, per_symbol=0.03, noise=6.0, walk=1.0, wander=20.0)
+    offered = finish(Segment("first words", words, mark_word=FIRST_CANDIDATE, mark_slips=FIRST_CANDIDATES,
+                             stop_word=FIRST_WORDS))
+
+    # Run the model from each word that can be the first one accepted
+    candidates = []
+    for first in range(FIRST_CANDIDATE, FIRST_CANDIDATE + FIRST_CANDIDATES):
+        candidate = finish(Segment(f"first word {first}", words[first:]))
+        candidate.words = []
+        candidate.mark_word = first
+        candidates.append(candidate)
+    firsts = {tuple(candidate.outputs[0]) for candidate in candidates}
+    require(len(firsts) == FIRST_CANDIDATES, "first words: two candidates give the same first output")
+    require(all(len(c.outputs) > BURST_WORDS for c in candidates), "first words: too few outputs")
+
+    running = burst("running stream", 708, count=120)
+    bursts = [burst(f"burst step {k}", 709, Settings(step=k)) for k in (5, 6, 7)]
+    require_distinct(bursts)
+    return [offered] + candidates + [running] + bursts + [resumed_stream()]
+
+
+# A write that reaches the core while the stream is stopped takes effect from
+# word w - 24 for the step, with w the first word after the stop
+STEP_BOUNDARY = -24
+
+
+def resumed_stream():
+    """Step 7, then step 5 from the words that pass rank 25 after the stream resumes."""
+    words, _ = qam_stream(Stimulus(710), 2 * BURST_WORDS, 300.0, noise=6.0, wander=30.0)
+    stop = BURST_WORDS
+    segment = Segment("step 5 written after an APB reset", words, Settings(step=7), mark_word=stop)
+    changed = [Settings(step=7 if n < stop + STEP_BOUNDARY else 5) for n in range(len(words))]
+    segment.results = run_model(words, changed)
+    segment.outputs = [result.output for result in segment.results]
+    segment.stop_word = len(words)
+    settle_check(segment)
+
+    # Require that the checked outputs tell the written step from the defaults
+    lost = [Settings(step=7 if n < stop + STEP_BOUNDARY else 6) for n in range(len(words))]
+    defaults = [result.output for result in run_model(words, lost)]
+    require(checked_outputs(segment) != defaults[:len(checked_outputs(segment))],
+            "resumed stream: step 5 and the defaults give the same checked outputs")
+    return segment
+
+
 def settings_change():
     return [settings_stream()] + search_streams()
 
@@ -905,6 +959,7 @@ CASE_BUILDERS = {
     "reset_length": reset_length,
     "reset_settings": reset_settings,
     "reset_slip": reset_slip,
+    "reset_release": reset_release,
     "settings": settings_change,
     "slips": slips,
     "windows": windows,

@@ -464,6 +464,66 @@ module cpr_top_tb;
     checked_words++;
   endfunction
 
+  // First words after a core reset
+  // Words are offered in every cycle from the release, and the core accepts
+  // them from the cycle after its load edge on. The first output tells which
+  // word was accepted first: every word offered more than a latency before it
+  // was dropped. The rest are then judged against the model run that starts
+  // at that word, so a wrong pick fails on the data.
+  localparam int FIRST_SEGMENT = 0;
+
+  bit first_search = 1'b0;
+  longint first_release_cycle = 0;
+  int first_word = -1;
+  longint first_load_edge = -1;
+
+  function automatic void find_first_word(longint t_out);
+    int dropped;
+    int earliest;
+    int candidates;
+    first_search = 1'b0;
+    dropped = 0;
+    while (pending.size() > 0 && pending[0].segment == FIRST_SEGMENT && pending[0].t_in + LATENCY < t_out) begin
+      void'(pending.pop_front());
+      dropped++;
+    end
+    first_word = dropped;
+    first_load_edge = pending.size() > 0 ? pending[0].t_in : -1;
+    earliest = slot(FIRST_SEGMENT, 11);
+    candidates = slot(FIRST_SEGMENT, 12);
+    if (dropped < earliest || dropped >= earliest + candidates) begin
+      fail($sformatf("first word accepted after the reset is word %0d, outside the vectors' words %0d to %0d",
+                     dropped, earliest, earliest + candidates - 1));
+      forget_pending();
+      return;
+    end
+
+    // Judge the accepted words against the model run from the first of them
+    foreach (pending[i]) begin
+      if (pending[i].segment == FIRST_SEGMENT) begin
+        pending[i].segment = 1 + dropped - earliest;
+        pending[i].index -= dropped;
+      end
+    end
+  endfunction
+
+  // Record a word of the first-word stream, on its candidate once the first word is known
+  function automatic record_t first_record(int index);
+    record_t record;
+    int earliest;
+    earliest = slot(FIRST_SEGMENT, 11);
+    record = '{FIRST_SEGMENT, index, cycle};
+    if (!first_search) begin
+      if (first_word >= earliest && first_word < earliest + slot(FIRST_SEGMENT, 12)) begin
+        record.segment = 1 + first_word - earliest;
+        record.index = index - first_word;
+      end else begin
+        record.segment = -1;
+      end
+    end
+    return record;
+  endfunction
+
   // Output monitor
   // Words accepted before the core reset register rises still move the pipeline,
   // so each pushes one held word out, and no word leaves after that.
@@ -498,6 +558,7 @@ module cpr_top_tb;
     end
     if (monitor_armed) begin
       if (sym_out_valid === 1'b1) begin
+        if (first_search) find_first_word(cycle);
         if (pending.size() == 0) begin
           fail("sym_out_valid with no accepted word inside");
         end else begin
@@ -764,8 +825,17 @@ module cpr_top_tb;
   endtask
 
   // Resets
+  // Both lengths stay at the specification's minimum unless +core_reset_cycles
+  // or +apb_reset_cycles shortens them, which every run must then notice.
+  int core_reset_cycles = CORE_RESET_MIN_CYCLES;
+  int apb_reset_cycles = APB_RESET_MIN_APB;
+
   function automatic int core_reset_min();
-    return CORE_RESET_MIN_CYCLES;
+    return core_reset_cycles;
+  endfunction
+
+  function automatic int apb_reset_min();
+    return apb_reset_cycles;
   endfunction
 
   task automatic stop_stream();
@@ -824,7 +894,7 @@ module cpr_top_tb;
         core_release_time = $realtime;
       end
       begin
-        repeat (APB_RESET_MIN_APB) @(posedge apb_pclk);
+        repeat (apb_reset_min()) @(posedge apb_pclk);
         @(negedge apb_pclk);
         apb_presetn = 1'b1;
         apb_release_time = $realtime;
@@ -836,7 +906,7 @@ module cpr_top_tb;
       end
     join
     note($sformatf("both resets released after their minimum length (%0d clk cycles, %0d apb_pclk cycles)",
-                   core_reset_min(), APB_RESET_MIN_APB));
+                   core_reset_min(), apb_reset_min()));
     wait_core_ready();
     wait_settings_loaded();
   endtask
@@ -903,6 +973,11 @@ module cpr_top_tb;
   // Stop checking the data of held words, whose settings are about to change
   function automatic void forget_pending();
     foreach (pending[i]) pending[i].segment = -1;
+  endfunction
+
+  // Stop checking the last held word, whose window needs a word of the next stream
+  function automatic void forget_last();
+    if (pending.size() > 0) pending[pending.size() - 1].segment = -1;
   endfunction
 
   function automatic void require_resolved(int segment);
@@ -1029,7 +1104,7 @@ module cpr_top_tb;
     wait_offered(slot(0, 11));
     note($sformatf("apb_presetn asserted at word %0d, an access held across it", offered));
     fork
-      reset_apb(APB_RESET_MIN_APB);
+      reset_apb(apb_reset_min());
       begin
         @(posedge apb_pclk);
         @(posedge apb_pclk);
@@ -1043,7 +1118,7 @@ module cpr_top_tb;
     expect_read(STEP, 32'd5);
     wait_event_word(boundary_slot(0, 1, 1));
     note($sformatf("apb_presetn asserted at word %0d with step 5 loaded", offered));
-    reset_apb(APB_RESET_MIN_APB);
+    reset_apb(apb_reset_min());
     mark_release(1);
     // Start the setup phase at the release, so the bus side holds the access until it leaves reset
     apb_access(1'b0, STEP, '0, data, error, 1'b1);
@@ -1089,7 +1164,7 @@ module cpr_top_tb;
     expect_write(STEP, 32'd5);
     wait_settings_loaded();
     note("apb_presetn alone at its minimum with written settings");
-    reset_apb(APB_RESET_MIN_APB);
+    reset_apb(apb_reset_min());
     wait_settings_loaded();
     expect_settings(DEFAULT_RING_INNER, DEFAULT_RING_OUTER, DEFAULT_STEP);
     burst(0, "burst with the defaults reloaded after the APB reset");
@@ -1105,7 +1180,7 @@ module cpr_top_tb;
         note("both resets together at their minimum in mid-traffic");
         fork
           reset_core(core_reset_min(), 1'b1);
-          reset_apb(APB_RESET_MIN_APB);
+          reset_apb(apb_reset_min());
         join
       end
     join
@@ -1118,7 +1193,7 @@ module cpr_top_tb;
     expect_write(STEP, 32'd5);
     note("both resets at their minimum, apb_presetn first, stream stopped");
     fork
-      reset_apb(APB_RESET_MIN_APB);
+      reset_apb(apb_reset_min());
       begin
         repeat (2) @(posedge apb_pclk);
         reset_core(core_reset_min(), 1'b0);
@@ -1131,11 +1206,15 @@ module cpr_top_tb;
   endtask
 
   // Reset offsets across a transfer between the clocks
-  localparam int CLK_OFFSETS = 23;
-  localparam int APB_OFFSETS = 7;
+  // A settings transfer ends when the bus side sees the acknowledge fall,
+  // seven apb_pclk edges after the write, and a slip read's handshake about as
+  // long after its setup phase, so the offsets run one clk cycle or one
+  // apb_pclk cycle apart to past 80 ns.
+  localparam int CLK_OFFSETS = 86;
+  localparam int APB_OFFSETS = 9;
 
   function automatic int clk_offset(int trial);
-    return trial < 12 ? trial : 12 + 5 * (trial - 11);
+    return trial;
   endfunction
 
   task automatic wait_offset(input int kind, input int trial, input longint start);
@@ -1149,10 +1228,10 @@ module cpr_top_tb;
   task automatic reset_kind(input int kind);
     case (kind)
       0: reset_core(core_reset_min(), 1'b0);
-      1: reset_apb(APB_RESET_MIN_APB);
+      1: reset_apb(apb_reset_min());
       default: fork
         reset_core(core_reset_min(), 1'b0);
-        reset_apb(APB_RESET_MIN_APB);
+        reset_apb(apb_reset_min());
       join
     endcase
   endtask
@@ -1233,6 +1312,241 @@ module cpr_top_tb;
         note($sformatf("%s into a SLIP_COUNT read: read %s, then %0d", kind_name(kind, trial), outcome, later));
       end
     end
+  endtask
+
+  // Offer the first-word stream in every cycle from the release of a core reset
+  task automatic offer_first_words();
+    first_release_cycle = cycle;
+    first_search = 1'b1;
+    stream_active = 1'b1;
+    for (int index = 0; index < slot(FIRST_SEGMENT, 13); index++) begin
+      sym_in_valid = 1'b1;
+      sym_in_data = vectors[input_base(FIRST_SEGMENT) + index];
+      pending.push_back(first_record(index));
+      offered = index + 1;
+      @(negedge clk);
+    end
+    sym_in_valid = 1'b0;
+    stream_active = 1'b0;
+  endtask
+
+  // Pulse rst_n at its minimum with junk words in every cycle, alone or with
+  // apb_presetn, then offer the first-word stream from the release
+  task automatic reset_into_first_words(input bit both);
+    stop_stream();
+    @(negedge clk);
+    rst_n = 1'b0;
+    entry_ready = core_accepting;
+    core_accepting = 1'b0;
+    core_fall_time = $realtime;
+    if (both) begin
+      fork
+        reset_apb(apb_reset_min());
+      join_none
+    end
+    for (int i = 0; i < core_reset_min(); i++) begin
+      sym_in_valid = 1'b1;
+      sym_in_data = {16{$urandom}};
+      @(negedge clk);
+    end
+    rst_n = 1'b1;
+    core_release_time = $realtime;
+    offer_first_words();
+  endtask
+
+  // Judge the first accepted word against the load edge window of the specification
+  // A core reset alone loads 26 to 40 cycles after the first edge that samples
+  // the release. With an APB reset the bus side's reload can come later, 20 to
+  // 30 ns plus two to three clk periods after the release of apb_presetn.
+  task automatic check_first_words(input string what, input bit after_apb);
+    longint offset;
+    realtime load_time;
+    realtime earliest;
+    realtime latest;
+    settle();
+    core_accepting = 1'b1;
+    if (first_search || first_load_edge < 0) begin
+      fail($sformatf("%s: no word left the block", what));
+      first_search = 1'b0;
+      return;
+    end
+    offset = first_load_edge - first_release_cycle - 1;
+    load_time = edge_time[first_load_edge % HISTORY];
+    note($sformatf("%s: word %0d accepted first, load edge %0d cycles after the release of rst_n", what,
+                   first_word, offset));
+    if (offset < CORE_READY_FIRST)
+      fail($sformatf("%s: load edge %0d cycles after the release, before %0d", what, offset, CORE_READY_FIRST));
+    if (after_apb) begin
+      earliest = apb_release_time + LOAD_AFTER_RELEASE_MIN_NS + LOAD_AFTER_RELEASE_MIN_CYCLES * period_ns;
+      latest = apb_release_time + LOAD_AFTER_RELEASE_MAX_NS + LOAD_AFTER_RELEASE_MAX_CYCLES * period_ns;
+      note($sformatf("%s: load edge %0.1f ns after the release of apb_presetn", what,
+                     load_time - apb_release_time));
+      if (load_time < earliest - 0.01)
+        fail($sformatf("%s: load edge %0.1f ns after the release of apb_presetn, before its window", what,
+                       load_time - apb_release_time));
+      if (offset > CORE_READY_LAST && load_time > latest + 0.01)
+        fail($sformatf("%s: load edge after both windows", what));
+    end else if (offset > CORE_READY_LAST) begin
+      fail($sformatf("%s: load edge %0d cycles after the release, after %0d", what, offset, CORE_READY_LAST));
+    end
+    expect_slips(slip_total(1 + first_word - slot(FIRST_SEGMENT, 11)), what);
+    expect_read(STATUS, STATUS_READY);
+  endtask
+
+  // Accesses in the first cycle after each reset, and the first word accepted
+  // An apb_pclk period is 10.6 clk periods, so eleven trials cover its phases.
+  localparam int RELEASE_PHASES = 11;
+
+  task automatic run_reset_release();
+    logic [31:0] data;
+    logic error;
+    int running;
+    int bursts;
+    int resumed;
+    int step;
+    longint load;
+    longint earliest_load;
+    longint latest_load;
+    running = 1 + slot(FIRST_SEGMENT, 12);
+    bursts = running + 1;
+    resumed = bursts + 3;
+    soft_enable = 1'b1;
+    soft_valid_percent = 100;
+
+    // Release both resets at their minimum from the start state, into words in every cycle
+    clear_boundaries();
+    fork
+      begin
+        repeat (core_reset_min()) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+        core_release_time = $realtime;
+        offer_first_words();
+      end
+      begin
+        repeat (apb_reset_min()) @(posedge apb_pclk);
+        @(negedge apb_pclk);
+        apb_presetn = 1'b1;
+        apb_release_time = $realtime;
+      end
+      begin
+        repeat (CORE_RESET_EDGE + 2) @(posedge clk);
+        monitor_armed = 1'b1;
+        soft_armed = 1'b1;
+      end
+    join
+    check_first_words("both resets at their minimum from the start state", 1'b1);
+
+    // Reset the core alone at its minimum in mid-traffic, and read STATUS in the first cycle after it
+    // Each trial starts the reset one clk cycle later after an apb_pclk edge,
+    // so the release meets the bus side's synchronizer in every phase.
+    for (int trial = 0; trial < RELEASE_PHASES; trial++) begin
+      forget_last();
+      fork
+        offer_stream(-1, 0, 100, 0);
+        begin
+          repeat (60) @(posedge clk);
+          @(posedge apb_pclk);
+          repeat (trial) @(negedge clk);
+          note($sformatf("rst_n alone at its minimum in mid-traffic, %0d clk cycles after an apb_pclk edge", trial));
+          fork
+            reset_into_first_words(1'b0);
+            begin
+              wait (rst_n === 1'b0);
+              wait (rst_n === 1'b1);
+              expect_read(STATUS, 32'd0);
+              if (apb_waits != 0) fail("STATUS read after the core reset waits");
+              apb_read(SLIP_COUNT, data, error);
+              if (error === 1'b1 ? apb_waits != 0 : data !== 0 || apb_waits < SLIP_READ_WAITS_MIN || apb_waits > SLIP_READ_WAITS_MAX)
+                fail($sformatf("SLIP_COUNT read after the core reset gives 0x%08h, pslverr %b, %0d wait states", data,
+                               error, apb_waits));
+            end
+          join
+        end
+      join
+      check_first_words($sformatf("rst_n alone at its minimum, phase %0d", trial), 1'b0);
+      load = first_load_edge - first_release_cycle - 1;
+      if (trial == 0 || load < earliest_load) earliest_load = load;
+      if (trial == 0 || load > latest_load) latest_load = load;
+    end
+    note($sformatf("load edges %0d to %0d cycles after the release of rst_n alone", earliest_load, latest_load));
+
+    // Reset both together at their minimum in mid-traffic
+    forget_last();
+    fork
+      offer_stream(-1, 0, 100, 0);
+      begin
+        repeat (60) @(posedge clk);
+        note("both resets together at their minimum in mid-traffic");
+        reset_into_first_words(1'b1);
+      end
+    join
+    check_first_words("both resets together at their minimum in mid-traffic", 1'b1);
+
+    // Reset the bus side alone at its minimum in a gap-free stream, and read STEP in the first cycle after it
+    reset_core(core_reset_min(), 1'b0);
+    wait_core_ready();
+    clear_boundaries();
+    fork
+      offer_stream(running, 0, word_count(running), 0);
+      begin
+        wait_offered(40);
+        note($sformatf("apb_presetn alone at its minimum at word %0d, STEP read in the first cycle after it", offered));
+        reset_apb_then_read(apb_reset_min(), STEP, DEFAULT_STEP);
+      end
+    join
+    settle();
+    wait_settings_loaded();
+    expect_settings(DEFAULT_RING_INNER, DEFAULT_RING_OUTER, DEFAULT_STEP);
+    expect_slips(slip_total(running), "after the stream across the APB reset");
+
+    // Write STEP 5 in the first cycles after an APB reset, with the stream stopped at step 7
+    // The first write's setup phase starts at the release, so the bus side holds it.
+    // The words still short of rank 25 must take step 5 when the stream resumes,
+    // not the default that the reload brings.
+    for (int trial = 0; trial < 4; trial++) begin
+      expect_write(STEP, 32'd7);
+      reset_core(core_reset_min(), 1'b0);
+      wait_core_ready();
+      wait_settings_loaded();
+      clear_boundaries();
+      offer_stream(resumed, 0, slot(resumed, 11), 0);
+      reset_apb(apb_reset_min());
+      if (trial > 0) repeat (trial) @(posedge apb_pclk);
+      apb_access(1'b1, STEP, 32'd5, data, error, trial == 0);
+      note($sformatf("STEP 5 written %0d apb_pclk edges after the APB reset, %0d wait states", trial, apb_waits));
+      if (error !== 1'b0 || apb_waits > APB_HOLD_UNTIL_EDGE - 1)
+        fail($sformatf("write after the APB reset ends with pslverr %b after %0d wait states", error, apb_waits));
+      wait_settings_loaded();
+      expect_read(STEP, 32'd5);
+      offer_stream(resumed, slot(resumed, 11), word_count(resumed), 0);
+      settle();
+      expect_slips(slip_total(resumed), "after the resumed stream");
+    end
+
+    // Write STEP in the first cycles after a core reset, which the reload or the next transfer must carry
+    for (int trial = 0; trial < 4; trial++) begin
+      step = trial % 2 == 0 ? 7 : 5;
+      fork
+        reset_core(core_reset_min(), 1'b0);
+        begin
+          wait (rst_n === 1'b0);
+          wait (rst_n === 1'b1);
+          repeat (trial) @(posedge apb_pclk);
+          apb_write(STEP, step, error);
+          note($sformatf("STEP %0d written %0d apb_pclk edges after the core reset, %0d wait states", step, trial,
+                         apb_waits));
+          if (error !== 1'b0 || apb_waits != 0)
+            fail($sformatf("write after the core reset ends with pslverr %b after %0d wait states", error, apb_waits));
+        end
+      join
+      wait_core_ready();
+      wait_settings_loaded();
+      expect_read(STEP, step);
+      burst(bursts + step - 5, $sformatf("burst with step %0d written after the core reset", step));
+    end
+    if (soft_dropped == 0) fail("no soft-bit word was dropped around the core resets");
+    note($sformatf("%0d pass-through words passed, %0d dropped in reset", soft_passed, soft_dropped));
   endtask
 
   // Settings changes in mid-stream
@@ -1393,7 +1707,7 @@ module cpr_top_tb;
     expect_read(STATUS, STATUS_READY);
 
     note("APB reset alone returns the defaults");
-    reset_apb_then_read(APB_RESET_MIN_APB, RING_OUTER, DEFAULT_RING_OUTER);
+    reset_apb_then_read(apb_reset_min(), RING_OUTER, DEFAULT_RING_OUTER);
     expect_settings(DEFAULT_RING_INNER, DEFAULT_RING_OUTER, DEFAULT_STEP);
     wait_settings_loaded();
     expect_read(STATUS, STATUS_READY);
@@ -1403,7 +1717,7 @@ module cpr_top_tb;
     expect_write(RING_OUTER, 32'd15000);
     fork
       reset_core(core_reset_min(), 1'b0);
-      reset_apb(APB_RESET_MIN_APB);
+      reset_apb(apb_reset_min());
     join
     wait_core_ready();
     wait_settings_loaded();
@@ -1440,7 +1754,7 @@ module cpr_top_tb;
     wait_core_ready();
     soft_valid_percent = 70;
     note("apb_presetn with pass-through words running");
-    reset_apb(APB_RESET_MIN_APB);
+    reset_apb(apb_reset_min());
     wait_settings_loaded();
     offer_segment(0, 5);
     settle();
@@ -1466,7 +1780,10 @@ module cpr_top_tb;
     string path;
     $timeformat(-9, 1, " ns", 10);
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
+    void'($value$plusargs("apb_reset_cycles=%d", apb_reset_cycles));
     path = {"tests/cases/", test_name, ".hex"};
+    void'($value$plusargs("vectors=%s", path));
     $readmemh(path, vectors);
     if (vectors[0][31:0] !== VECTOR_MAGIC) begin
       $display("ERROR %s holds no vectors", path);
@@ -1479,8 +1796,9 @@ module cpr_top_tb;
       "core_reset": begin watchdog_cycles = 6000; run_core_reset(); end
       "apb_reset": begin watchdog_cycles = 3000; run_apb_reset(); end
       "reset_length": begin watchdog_cycles = 8000; run_reset_length(); end
-      "reset_settings": begin watchdog_cycles = 40000; run_reset_settings(); end
-      "reset_slip": begin watchdog_cycles = 40000; run_reset_slip(); end
+      "reset_settings": begin watchdog_cycles = 80000; run_reset_settings(); end
+      "reset_slip": begin watchdog_cycles = 110000; run_reset_slip(); end
+      "reset_release": begin watchdog_cycles = 12000; run_reset_release(); end
       "settings": begin watchdog_cycles = 6000; run_settings(); end
       "slips": begin watchdog_cycles = 4000; run_slips(); end
       "windows": begin watchdog_cycles = 4000; run_windows(); end
