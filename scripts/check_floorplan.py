@@ -225,7 +225,7 @@ def check_top(block, plan, check):
         want = "MX" if t < 4 else "R0"
         check(tile.getOrient() == want and tile.getPlacementStatus() in ("FIRM", "LOCKED", "FIXED", "COVER"),
               f"macros: u_tile{t} {tile.getOrient()} {tile.getPlacementStatus()} at ({boxes[t][0]:.2f}, {boxes[t][1]:.2f}), plan {want} fixed")
-    for row in (range(0, 4), range(4, 8)):
+    for row in ((0, 1, 2, 3), (7, 6, 5, 4)):
         row = list(row)
         check(all(boxes[a][2] <= boxes[b][0] for a, b in zip(row, row[1:])), f"macros: tiles {row} west to east")
         gaps = [boxes[b][0] - boxes[a][2] for a, b in zip(row, row[1:])]
@@ -249,7 +249,7 @@ def check_top(block, plan, check):
 
     macros = [box(block, i.getBBox()) for i in insts.values() if i.getMaster().getType() == "BLOCK"]
     channels = []
-    for row in ((0, 1, 2, 3), (4, 5, 6, 7)):
+    for row in ((0, 1, 2, 3), (7, 6, 5, 4)):
         for a, b in zip(row, row[1:]):
             channels.append((boxes[a][2], boxes[a][1], boxes[b][0], boxes[a][3]))
     crowded = channel_cells = 0

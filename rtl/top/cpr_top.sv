@@ -137,9 +137,12 @@ module cpr_top (
     .dl2_odd_address  (dl2_odd_address)
   );
 
-  // Split the word into the west tiles 0, 1, 4, 5 and the east tiles 2, 3, 6, 7
-  assign west_write = {tile_raw[5], tile_raw[4], tile_raw[1], tile_raw[0]};
-  assign east_write = {tile_raw[7], tile_raw[6], tile_raw[3], tile_raw[2]};
+  // Split the word by tile column: west tiles 0, 1, 6, 7 and east tiles 2, 3, 4, 5
+  // The tiles stand in lane order around the spine (north row 0 to 3, south
+  // row 7 to 4, both from west to east), so each half serves the two columns
+  // beside it.
+  assign west_write = {tile_raw[7], tile_raw[6], tile_raw[1], tile_raw[0]};
+  assign east_write = {tile_raw[5], tile_raw[4], tile_raw[3], tile_raw[2]};
 
   // Delay line 1, west pair
   cpr_sram_64x256 u_dl1_west_even (
@@ -258,8 +261,8 @@ module cpr_top (
   );
 
   // Return the delayed lanes to their tiles
-  assign tile_dl1 = {dl1_east_read[3:2], dl1_west_read[3:2], dl1_east_read[1:0], dl1_west_read[1:0]};
-  assign tile_dl2 = {dl2_east_read[3:2], dl2_west_read[3:2], dl2_east_read[1:0], dl2_west_read[1:0]};
+  assign tile_dl1 = {dl1_west_read[3:2], dl1_east_read[3:0], dl1_west_read[1:0]};
+  assign tile_dl2 = {dl2_west_read[3:2], dl2_east_read[3:0], dl2_west_read[1:0]};
 
   // Window combiner
   cpr_combiner u_combiner (
