@@ -420,14 +420,10 @@ Slip counter
    * - A core reset while a read of SLIP_COUNT waits
      - The read ends with ``apb_pslverr`` once the bus side sees the reset,
        unless the bus side has already captured the snapshot, in which case
-       it ends without error with the captured value. The core reloads its
-       snapshot with the cleared count two ``clk`` cycles after its reset
-       register rises, while the bus side may still see the acknowledge, so
-       the captured value is the snapshot, or 0 when the capture comes after
-       the clearing. A capture at the ``apb_pclk`` edge that meets the
-       clearing can return any value whose set bits are among the
-       snapshot's. The count restarts from 0 at the reset, so no slip is
-       returned twice.
+       it ends without error with the captured value. The core takes no
+       snapshot while it is in reset, so the snapshot that the bus side
+       captures is the one taken for the read. The count restarts from 0 at
+       the reset, so no slip is returned twice.
    * - An APB reset while a read of SLIP_COUNT waits
      - The access is held through the reset and then takes a new snapshot.
        If the core had taken a snapshot for it before the reset, the slips in

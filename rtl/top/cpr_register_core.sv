@@ -53,7 +53,9 @@ module cpr_register_core (
 
   // Act once on each new request level
   assign settings_load = settings_request_seen && !settings_ack;
-  assign snapshot_take = snapshot_request_seen && !snapshot_ack;
+  // Take no snapshot in reset, because the reset clears the acknowledge while
+  // the bus side may still be capturing the snapshot that it acknowledged
+  assign snapshot_take = snapshot_request_seen && !snapshot_ack && !core_reset;
 
   // Follow the request levels, and mark the core ready at the first load after reset
   always_ff @(posedge clk) begin
