@@ -1038,6 +1038,150 @@ east-west wiring, so the utilization target is not met and stays open with
 this figure. The tile channels were narrowed from 11.88 to 2.16 um, since
 nothing runs in them, which brings the top's own area down by 10,200 um².
 
+Outline at the die-area goal
+----------------------------
+
+The specification holds the top's outline to at most 150,860 um², which is
+the eight tiles (115,736 um²) and the top's own 18,264 um² of cells and SRAMs
+at 52%. The outline of the freeze (161,770 um²) spent 4,900 um² on west and
+east margins that held no cells and 35 um of spine height that the
+east-west wiring needed only because of where the tiles stood. The outline
+below keeps the tile and the SRAM row and changes the order of the tiles, the
+grouping of the delay lines, the margins and the strips.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Outline at the goal
+   * - Tile order
+     - north row tiles 0 to 3, south row tiles 7 to 4, both from west to east
+   * - Delay-line halves
+     - west pairs hold the lanes of tiles 0, 1, 6 and 7, east pairs those of
+       tiles 2, 3, 4 and 5
+   * - Tile channels
+     - 3.186 um (59 sites, plain)
+   * - West and east margins
+     - 1.08 um, plain
+   * - Edge strips
+     - 1.62 um at the north and south edges, three rows of port buffers and a
+       0.54 um gap to the tiles
+   * - Spine
+     - 85.05 um, the 46.8 um SRAM row with a cell strip of 19.1 um above and
+       below it
+   * - SRAM row
+     - the west and east pairs 40 um apart at the centre, 3.96 um from the
+       west and east edges
+   * - Die
+     - ``4 x 85.05 + 3 x 3.186 + 2 x 1.08`` = 351.918 um wide and
+       ``2 x 170.1 + 85.05 + 2 x 1.62`` = 428.49 um tall, 150,793 um²
+   * - Top's own area
+     - 35,057 um², 52.1% at 18,264 um² of cells and SRAMs
+
+Tile order
+~~~~~~~~~~
+
+Tile t's window reads the pair partials of tiles t-2 to t+2, and the window
+wraps across words between tiles 7 and 0. With the tiles in lane order around
+the spine every neighbour at distance 1 stands in its own column or the next,
+the wrap included, which now joins the two tiles of the west column. Four of
+the eight neighbours at distance 2 stand two columns apart (0 and 2, 1 and 3,
+4 and 6, 5 and 7). In the order of the freeze (south row 4 to 7 from west to
+east) tiles 3 and 4, and tiles 7 and 0, stood at opposite corners. The delay
+lines follow the columns, so each half is read by the four tiles on its side
+and no read lane crosses the centre.
+
+The order changes only the combiner's nets at a cut. The least number of them
+that any placement of its capture, group, quad and total registers can leave
+at a cut, with the pair inputs and totals fixed at their tiles, is computed
+from ``cpr_combiner.sv`` as a minimum cut:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Order of the freeze
+     - Lane order
+   * - Columns 0 and 1
+     - 246
+     - 211
+   * - Centre
+     - 422
+     - 334
+   * - Columns 2 and 3
+     - 246
+     - 211
+
+The other nets at a cut do not depend on the order: 512, 256 and 256 feeder
+lanes, 256, 0 and 256 delay-line read lanes, and 128, 256 and 384 tile output
+lanes going east, with the settings bus and control.
+
+Cut counts
+~~~~~~~~~~
+
+The table counts the nets whose global route crosses each cut between tile
+columns (``flow/spine_report.py``), with the spine's horizontal tracks after
+the router's 25% adjustment (M2 and M4 beside the SRAM row, M6 over it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Freeze outline, routed run of aaa402f (110.16 um spine, 3,601 tracks)
+     - Goal outline, trial route of the placed top (85.05 um spine, 2,391 tracks)
+   * - Columns 0 and 1
+     - 1,428 (40%)
+     - 1,355 (57%)
+   * - Left of the centre
+     - 1,462 (41%)
+     - 1,329 (56%)
+   * - Centre
+     - 1,682 (47%)
+     - 1,140 (48%)
+   * - Columns 2 and 3
+     - 1,449 (40%)
+     - 1,298 (54%)
+
+The freeze outline's figures include the clock tree and about 2,800 hold
+buffers, and the goal outline's are from placement, so the two columns are
+not at the same stage.
+
+Centre of the SRAM row
+~~~~~~~~~~~~~~~~~~~~~~
+
+Over an SRAM only M6 runs east and west, and the pin channels carry the
+SRAMs' own pins. On the 85.05 um spine with the SRAM row closed up at the
+centre, the global route left most of its overflow within 10 um of the two
+inner pin channels, where the combiner, the unwrap and the core control
+cross between the north and south strips (runs/top-goal.rst, run ``top_d``,
+859 overflow). The row's 47.9 um of spare width is therefore put between its
+west and east halves as a gap of 40 um, which gives the centre's logic every
+horizontal and vertical layer across the whole spine (run ``top_e``, 278
+overflow at the same stage).
+
+Edge strips and the pass-through
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Over a tile the top has only M7, and no cell site. Each soft-bit net of the
+freeze ran 170 um of M7 from its pin to its stage in the spine, driven by the
+port's own driver (BUFx4 in the sign-off's port model), which gave 282 ps of
+wire delay at SS and up to 0.9 ns of slew at the far end. The edge strips
+give every north and south pin a buffer straight beside it, so that the
+port sees a few fF and a sized cell drives the long wire: each soft_in pin
+gets a BUFx6f, whose output runs 170 um of M7 down to stage 1 in the north
+spine strip, and each soft_out pin is driven by its output buffer, whose
+input comes down 170 um of M7 from stage 2 in the south spine strip. The
+APB, reset and scan pins at the south-west corner get their buffers in the
+south strip in the same way. The strips hold port buffers only: every
+other cell is moved into the spine after global placement, and the strips
+are blocked during global placement, which would otherwise draw the
+register file's logic toward the APB pins. Each soft_in wire ends on a
+BUFx2 beside its stage-1 flop, and the repair after the tree and at global
+route keeps off the port nets and the 170 um wires, so that hold delay goes
+on the short net into the flop. Each strip holds one pair of M6 straps
+(at 0.513 and 427.113 um), which connect its rails to the M7 mesh. No clock
+runs in the strips.
+
 Power grid and IR drop
 ======================
 
@@ -1064,27 +1208,33 @@ spine and reaches the eight tile clock pins, the top's registers and the SRAM
 clock pins, which hang on the register tree. The top's tree balances each tile
 pin against the tile's own insertion delay, which the tile's timing model
 gives, so that tile registers and top registers see the edge together.
-``apb_pclk`` enters in the south-west corner and clocks only the bus side of
-the register file and the APB scan chain, both placed near the APB pins.
 
-One register of the top is clocked early on purpose: the core reset
-register, whose OR with ``en`` enables every clock gate. The tiles' root clock
-gates see the edge early by the tiles' own insertion delay, so from the
-register tree the OR would have to cross the die in that much less than a
-period. The core reset register sits at the spine centre and hangs on the
-clock net of the nearest tile pin, so it sees the edge with the
-tiles' root gates; its paths into the top's registers carry hold delay, which
-the flow's hold repair inserts. ``en`` stays on the register tree, because it
-registers ``sym_in_valid`` and must see the edge with the other port
-registers (within the port skew that sign-off allows, 5% of the period of the
-registers' mean). It sits beside the core reset register at the spine
-centre, in the north strip where the register tree's upper branches run, and
-the flow clocks it about 20 ps before the mean: after the tree, each
-register-tree net within 60 um is tried, directly and through a buffer of its
-own, and the one whose arrival at SS comes nearest that target is kept. The
-early side of the window leaves the most of the period for the path into the
-tiles' root gates; the tree builder had given ``en`` a leaf 100 ps after the
-mean.
+The ``en`` and core reset registers sit side by side at the spine centre
+and share one clock net. ``en`` registers ``sym_in_valid``, so it must see
+the edge with the other port registers, within the port skew that sign-off
+allows (5% of the period of the registers' mean). The flow clocks both about
+20 ps before that mean at SS, because the early side of the window leaves the
+most of the period for the OR into the tiles' root clock gates, which see the
+edge early by the tiles' own insertion delay. After the tree, the clock-tree
+nets within 150 um of the register that arrive before the target are read,
+and the six nearest the target are tried directly (when within 30 um) and
+through chains of one to three buffers, the first beside the net's driver.
+The one whose arrival comes nearest the target is kept. The tree builder had
+given ``en`` a leaf 100 ps after the mean, and on the outline at the
+die-area goal the leaves near the centre came 46 ps after it.
+
+``apb_pclk`` enters in the south-west corner and clocks only the bus side of
+the register file and the APB scan chain.
+
+Each clock gate of the top is cloned by tile column before the tree is
+built. A gate's sinks are sorted into the four columns (bounded by the
+middles of the channels), the original keeps the column with the most sinks,
+and each other column gets a clone of the gate at the middle of its own
+sinks, with the same clock, enable and test enable. So no gated branch spans
+more than one column, about 88 um, and the tree builder balances branches of
+one column's size. In the routed run of 343f65c the combiner's capture gate
+alone clocked its flops along the whole spine. The clones add fanout to the
+enable (``en`` or the core reset), which the enable's buffer tree carries.
 
 Flops and clock buffers use LVT. SLVT is at most 32% of the cells.
 
@@ -1108,7 +1258,7 @@ Skew budget
 Clock skew in the core domain is at most 100 ps across the hierarchy. It is
 shared as 40 ps inside a tile and 60 ps for the top's tree, which includes the
 error of the balance at the tile pins. The top's share is the larger because
-its tree spans the 306 um die and the SRAM clock pins.
+its tree spans the 352 um die and the SRAM clock pins.
 
 Budgets at the boundaries
 -------------------------
@@ -1123,8 +1273,8 @@ Budgets at the boundaries
    * - ``sym_out_data``, ``sym_out_valid``
      - output delay 375 ps
    * - ``soft_in_*``, ``soft_out_*``
-     - 470 ps in and 470 ps out, about 130 um of M7 from each edge to its
-       stage in the spine
+     - 470 ps in and 470 ps out, a buffer in the edge strip at each pin and
+       about 180 um of M7 from it to its stage in the spine
    * - APB
      - 4 ns each way
    * - Tile ports other than ``en``

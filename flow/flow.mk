@@ -71,7 +71,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 cts: $(RESULTS)/4_cts.odb
 
 $(STAMPS)/cts: FORCE
-	@$(call stamp,cts,CTS,flow/lib/post_cts.tcl $(wildcard flow/$(BLOCK)/clock*.tcl))
+	@$(call stamp,cts,CTS,flow/lib/post_cts.tcl $(wildcard flow/$(BLOCK)/clock*.tcl flow/$(BLOCK)/strip_wires.tcl))
 
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts
 	@$(call timed,$(ORFS) do-cts,clock tree)
@@ -80,7 +80,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts
 grt: $(RESULTS)/5_1_grt.odb
 
 $(STAMPS)/grt: FORCE
-	@$(call stamp,grt,Routing,$(wildcard flow/$(BLOCK)/global_route.tcl))
+	@$(call stamp,grt,Routing,$(wildcard flow/$(BLOCK)/global_route.tcl flow/$(BLOCK)/strip_wires.tcl))
 
 # A block with a global route script of its own runs it in place of the
 # stock stage

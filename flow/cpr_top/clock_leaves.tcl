@@ -67,11 +67,10 @@ close $source
 # mean at SS. en registers sym_in_valid, so sign-off holds it within 5% of
 # the period of the mean, and the early side of that window leaves the most
 # of the period for the path into the tiles' root clock gates. The tree
-# builder had put it on a leaf 100 ps after the mean. Each register-tree net
-# within 60 um is tried, directly and through one or two buffers of its own
-# beside the register (sizes for seven delays), and the one whose arrival
-# (midway between early and late, as sign-off counts it) comes nearest the
-# target is kept.
+# builder had put it on a leaf 100 ps after the mean. The nets below are
+# tried directly and through up to three buffers of its own, and the one
+# whose arrival (midway between early and late, as sign-off counts it) comes
+# nearest the target is kept.
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -91,26 +90,47 @@ proc en_arrival {} {
   }
   return [sta::time_sta_ui [dict get $times clk slow]]
 }
+# Read every ungated clock-tree net's arrival once, then try the chains on
+# the few nets whose arrival lies nearest before the target. On the outline
+# at the die-area goal the register tree's leaves near the centre came at
+# 601 ps against a mean of 555 ps, so upper levels of both trees are searched
+# too, and a chain's first buffer stands beside the net's driver when that
+# is far from the register.
+proc net_arrival {inst} {
+  set pin [get_pins [$inst getName]/Y]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk slow]} {
+    return 1e9
+  }
+  return [sta::time_sta_ui [dict get $times clk slow]]
+}
+sta::worst_slack_cmd max
 set candidates {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {!([string match clkbuf*_clk_regs $name] || [string match clkbuf_regs_* $name]) || ![ungated $inst]} {
+  if {![string match clkbuf* [$inst getName]] || ![ungated $inst]} {
     continue
   }
   lassign [$inst getLocation] lx ly
   set distance [expr {(abs($lx - $x) + abs($ly - $y)) / double($dbu)}]
-  if {$distance <= 60.0} {
-    lappend candidates [list [[$inst findITerm Y] getNet] $distance]
+  set arrival [net_arrival $inst]
+  if {$distance <= 150.0 && $arrival < $target} {
+    lappend candidates [list [[$inst findITerm Y] getNet] $distance [expr {$target - $arrival}] $lx $ly]
   }
 }
-# A chain of buffers from a register-tree net to the en register's clock pin
-proc en_chain {net masters x y} {
+set candidates [lrange [lsort -real -index 2 $candidates] 0 5]
+utl::info FLW 981 "Clock: [llength $candidates] register-tree nets tried for the en register, the nearest [format %.0f [lindex $candidates 0 2]] ps before the target"
+# A chain of buffers from a clock-tree net to the en register's clock pin
+proc en_chain {net masters x y near_x near_y} {
   set block [ord::get_db_block]
   set previous $net
   set index 0
   foreach master $masters {
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] en_clock_buffer_$index]
-    $cell setLocation [expr {$x + 1080 * $index}] $y
+    if {$index == 0} {
+      $cell setLocation $near_x $near_y
+    } else {
+      $cell setLocation [expr {$x + 1080 * $index}] $y
+    }
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $previous
     set previous [odb::dbNet_create $block en_clock_$index]
@@ -129,30 +149,38 @@ proc en_unchain {masters} {
   }
 }
 set chains {
-  {} {BUFx2_ASAP7_75t_L} {BUFx3_ASAP7_75t_L} {BUFx4_ASAP7_75t_L} {BUFx6f_ASAP7_75t_L}
-  {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L} {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-  {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+  {} {BUFx2_ASAP7_75t_L} {BUFx4_ASAP7_75t_L} {BUFx6f_ASAP7_75t_L}
+  {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L} {BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+  {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 }
 set best ""
 set best_error 1e18
 foreach candidate $candidates {
-  lassign $candidate net distance
+  lassign $candidate net distance lead near_x near_y
   foreach masters $chains {
-    en_chain $net $masters $x $y
+    # Join a far net only through a buffer beside its driver
+    if {$distance > 30.0 && [llength $masters] == 0} {
+      continue
+    }
+    if {$distance <= 30.0} {
+      set near_x $x
+      set near_y $y
+    }
+    en_chain $net $masters $x $y $near_x $near_y
     set arrival [en_arrival]
     set error [expr {abs($arrival - $target)}]
     if {$error < $best_error} {
       set best_error $error
-      set best [list $net $masters $arrival $distance]
+      set best [list $net $masters $arrival $distance $near_x $near_y]
     }
     en_unchain $masters
   }
 }
 if {$best eq ""} {
-  utl::error FLW 978 "Clock: no register-tree net within 60 um of the en register"
+  utl::error FLW 978 "Clock: no clock-tree net within 150 um of the en register arrives before the target"
 }
-lassign $best net masters arrival distance
-en_chain $net $masters $x $y
+lassign $best net masters arrival distance near_x near_y
+en_chain $net $masters $x $y $near_x $near_y
 set clock_pin [$register findITerm CLK]
 
 # The core reset register, whose OR with en drives the same tree, is clocked
@@ -183,6 +211,8 @@ foreach port [get_ports {soft_in_data[*] soft_in_valid soft_out_data[*] soft_out
 if {[llength $port_nets] != 1154} {
   utl::error FLW 970 "Clock: expected 1154 soft-bit port nets, found [llength $port_nets]"
 }
+source $::env(PROJECT_DIR)/flow/cpr_top/strip_wires.tcl
+set port_nets [concat $port_nets [strip_wires]]
 set_dont_touch $port_nets
 source $::env(PROJECT_DIR)/flow/lib/post_cts.tcl
 unset_dont_touch $port_nets

@@ -28,12 +28,25 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 
 # Floorplan
-export DIE_AREA = 0 0 357.48 452.52
-export CORE_AREA = 0 0 357.48 452.52
+# The outline of the die-area goal (85.05 um spine), or the outline whose
+# 106.65 um spine the top's wiring needs (doc/plan.rst, Outline at the
+# die-area goal); each is built in a work folder of its own
+TOP_OUTLINE ?= goal
+ifeq ($(TOP_OUTLINE),goal)
+export DIE_AREA = 0 0 351.918 428.49
+export TOP_TILE_CHANNEL = 3.186
+else ifeq ($(TOP_OUTLINE),wiring)
+export DIE_AREA = 0 0 348.84 450.09
+export TOP_TILE_CHANNEL = 2.16
+else
+$(error TOP_OUTLINE must be goal or wiring)
+endif
+export CORE_AREA = $(DIE_AREA)
+export TOP_SRAM_GAP ?= 40.0
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/cpr_top/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/lib/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 1
+export MACRO_ROWS_HALO_Y = 0.3
 export PDN_TCL = $(PROJECT_DIR)/flow/cpr_top/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

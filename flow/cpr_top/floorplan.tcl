@@ -40,10 +40,13 @@ set north_y [on_row [expr {$die_height - $edge_margin - $tile_height}]]
 if {$tile_west < 0 || $north_y < $south_y + $tile_height} {
   utl::error FLW 951 "The die does not hold two rows of four tiles"
 }
+# Stand the tiles in lane order around the spine, north row 0 to 3 and south
+# row 7 to 4 from west to east, so that every window's neighbours and the
+# wrap from tile 7 to tile 0 sit in the same or the next column
 for {set column 0} {$column < 4} {incr column} {
   set x [on_site [expr {$tile_west + $column * ($tile_width + $tile_channel)}]]
   place_macro -macro_name u_tile$column -location [list $x $north_y] -orientation MX
-  place_macro -macro_name u_tile[expr {$column + 4}] -location [list $x $south_y] -orientation R0
+  place_macro -macro_name u_tile[expr {7 - $column}] -location [list $x $south_y] -orientation R0
 }
 set spine_bottom [expr {$south_y + $tile_height}]
 set spine_top $north_y
@@ -51,32 +54,63 @@ utl::info FLW 952 "Tiles: [format %.2f $tile_width] x [format %.2f $tile_height]
 
 # Place the SRAM row at the middle of the spine, each facing pair with its
 # pins toward a shared channel: the even SRAM mirrored on the west, the odd
-# one upright on the east
-set sram_row_width [expr {8 * $sram_width + 4 * $sram_pin_channel}]
+# one upright on the east. The west and east halves stand apart by
+# sram_centre_gap, which leaves every horizontal layer free across the spine
+# at its centre for the combiner, the unwrap and the core control.
+set sram_row_width [expr {8 * $sram_width + 4 * $sram_pin_channel + $sram_centre_gap}]
 set sram_x [expr {($die_width - $sram_row_width) / 2}]
 set sram_y [on_row [expr {($spine_bottom + $spine_top - $sram_height) / 2}]]
 if {$sram_x < 0} {
   utl::error FLW 953 "The die is narrower than the SRAM row"
 }
 set sram_x [next_site $sram_x]
+set pair_index 0
 foreach pair $sram_pairs {
+  if {$pair_index == 2} {
+    set sram_x [next_site [expr {$sram_x + $sram_centre_gap}]]
+  }
   place_macro -macro_name u_${pair}_even/u_macro -location [list $sram_x $sram_y] -orientation MY
   set sram_x [next_site [expr {$sram_x + $sram_width + $sram_pin_channel}]]
   place_macro -macro_name u_${pair}_odd/u_macro -location [list $sram_x $sram_y] -orientation R0
   set sram_x [next_site [expr {$sram_x + $sram_width}]]
+  incr pair_index
 }
 
-# Keep standard cells in the spine by removing every row outside it, which
-# leaves the tile channels and edge margins plain
+# Keep standard cells in the spine and in the edge strips by removing every
+# row beside the tiles, which leaves the tile channels and margins plain
 set removed 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < round($spine_bottom * $dbu) || [$box yMax] > round($spine_top * $dbu)} {
+  set in_spine [expr {[$box yMin] >= round($spine_bottom * $dbu) && [$box yMax] <= round($spine_top * $dbu)}]
+  set in_strip [expr {[$box yMax] <= round($south_y * $dbu) || [$box yMin] >= round(($north_y + $tile_height) * $dbu)}]
+  # Leave out the row at each die edge, whose outer rail has no vias
+  if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
+    set in_strip 0
+  }
+  if {!$in_spine && !$in_strip} {
     odb::dbRow_destroy $row
     incr removed
   }
 }
-utl::info FLW 955 "Rows: removed $removed outside the spine, [llength [$block getRows]] left"
+utl::info FLW 955 "Rows: removed $removed beside the tiles, [llength [$block getRows]] left in the spine and the edge strips"
+
+# Block the edge strips for global placement, which would otherwise draw
+# logic toward the pins there; the placement script clears the blockages
+# and moves the port buffers in. In the first placement of this outline the
+# register file had followed the APB pins into the south strip.
+odb::dbBlockage_create $block 0 0 [expr {round($die_width * $dbu)}] [expr {round($south_y * $dbu)}]
+odb::dbBlockage_create $block 0 [expr {round(($north_y + $tile_height) * $dbu)}] [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
+
+# Check that each edge strip holds a pair of M6 straps, because its rails
+# reach the M7 mesh only through them
+lassign [dict get $power_straps M6] strap_width strap_spacing strap_pitch strap_offset
+set pair_height [expr {2 * $strap_width + $strap_spacing}]
+foreach {strip_bottom strip_top} [list 0 $south_y [expr {$north_y + $tile_height}] $die_height] {
+  set first [expr {$strap_offset + ceil(($strip_bottom - $strap_offset) / $strap_pitch) * $strap_pitch}]
+  if {$first + $pair_height > $strip_top} {
+    utl::error FLW 964 "The edge strip from [format %.2f $strip_bottom] to [format %.2f $strip_top] um holds no pair of M6 straps"
+  }
+}
 
 # Pins
 proc bits {bus first count} {

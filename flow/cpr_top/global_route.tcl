@@ -7,6 +7,16 @@ load_design 4_cts.odb 4_cts.sdc
 # that M7 stays free over the tiles (flow/cpr_top/fastroute.tcl)
 source $::env(FASTROUTE_TCL)
 
+# Route the clock nets at the default width and spacing. On the outline of
+# the die-area goal the router took the tree's non-default rules off one net
+# at a time and began its rounds again each time (top_c: three restarts in
+# 40 min, runs/top-goal.rst).
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Find pin access, then route
 log_cmd pin_access
 
@@ -45,10 +55,12 @@ foreach port [get_ports {soft_in_data[*] soft_in_valid soft_out_data[*] soft_out
     lappend port_nets [get_nets [$net getName]]
   }
 }
-utl::info FLW 983 "Repair leaves [llength $port_nets] soft-bit port nets untouched"
 if {[llength $port_nets] != 1154} {
   utl::error FLW 984 "Expected 1154 soft-bit port nets, found [llength $port_nets]"
 }
+source $::env(PROJECT_DIR)/flow/cpr_top/strip_wires.tcl
+set port_nets [concat $port_nets [strip_wires]]
+utl::info FLW 983 "Repair leaves [llength $port_nets] soft-bit port nets and strip wires untouched"
 set_dont_touch $port_nets
 repair_design_helper
 log_cmd global_route -start_incremental

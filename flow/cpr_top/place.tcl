@@ -8,18 +8,29 @@ source $::env(PROJECT_DIR)/flow/cpr_top/setup.tcl
 # global placement left at another x would need a jog in the spine.
 # Stage 1 goes beside the north tiles and stage 2 beside the south tiles.
 set block [ord::get_db_block]
-set rows_bottom [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]
-set rows_top [tcl::mathfunc::max {*}[lmap row [$block getRows] {[$row getBBox] yMax}]]
-set sram_bottom $rows_top
-set sram_top $rows_bottom
+set die [$block getDieArea]
+set spine_bottom [$die yMin]
+set spine_top [$die yMax]
+set sram_bottom [$die yMax]
+set sram_top [$die yMin]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
-    set sram_bottom [expr {min($sram_bottom, [[$inst getBBox] yMin])}]
-    set sram_top [expr {max($sram_top, [[$inst getBBox] yMax])}]
+  set box [$inst getBBox]
+  switch [[$inst getMaster] getName] {
+    fakeram7_64x256 {
+      set sram_bottom [expr {min($sram_bottom, [$box yMin])}]
+      set sram_top [expr {max($sram_top, [$box yMax])}]
+    }
+    cpr_tile {
+      if {[$box yMin] > [$die yMax] / 2} {
+        set spine_top [expr {min($spine_top, [$box yMin])}]
+      } else {
+        set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+      }
+    }
   }
 }
-set north_y [expr {($rows_top + $sram_top) / 2}]
-set south_y [expr {($rows_bottom + $sram_bottom) / 2}]
+set north_y [expr {($spine_top + $sram_top) / 2}]
+set south_y [expr {($spine_bottom + $sram_bottom) / 2}]
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -57,7 +68,13 @@ proc pass_single_load {net} {
   if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
     return "NULL"
   }
-  return [[lindex $loads 0] getInst]
+  set load [[lindex $loads 0] getInst]
+  # Leave the port buffer to the edge strip
+  set output [$load findITerm Y]
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [llength [[$output getNet] getBTerms]] > 0} {
+    return "NULL"
+  }
+  return $load
 }
 proc pass_driver {net} {
   if {[llength [$net getBTerms]] > 0} {
@@ -91,7 +108,8 @@ foreach inst [$block getInsts] {
     set step 270
     while {[set cell [pass_driver $net]] ne "NULL"
            && [regexp {^(INV|BUF)} [[$cell getMaster] getName]]
-           && [pass_single_load [[$cell findITerm Y] getNet]] ne "NULL"} {
+           && [pass_single_load [[$cell findITerm Y] getNet]] ne "NULL"
+           && [llength [[[$cell findITerm A] getNet] getBTerms]] == 0} {
       set y [expr {$y + $step}]
       $cell setLocation $x $y
       incr followers
@@ -101,6 +119,110 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 963 "Pass-through: moved $followers inverters and buffers with their flops"
 
+# Move every port buffer of the north and south edges into its edge strip,
+# straight below or above its pin. The soft-bit buffers then drive the
+# 170 um of M7 over a tile, which the port's own driver could not: in the
+# run of 343f65c that wire took 282 ps of the soft_in budget and left the
+# far end at up to 0.9 ns of slew.
+proc port_buffer {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return "NULL"
+  }
+  set cells {}
+  foreach iterm [$net getITerms] {
+    lappend cells [$iterm getInst]
+  }
+  if {[llength $cells] != 1 || ![string match BUF* [[[lindex $cells 0] getMaster] getName]]} {
+    return "NULL"
+  }
+  return [lindex $cells 0]
+}
+set strip_height [expr {round($edge_margin * [$block getDbUnitsPerMicron])}]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box yMax] <= [$die yMin] + $strip_height || [$box yMin] >= [$die yMax] - $strip_height} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+set strip_moved 0
+set strip_left {}
+set strip_buffers [dict create]
+set input_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  set box [$bterm getBBox]
+  if {[$box yMin] <= [$die yMin]} {
+    set y [expr {[$die yMin] + $strip_height / 3}]
+  } elseif {[$box yMax] >= [$die yMax]} {
+    set y [expr {[$die yMax] - $strip_height / 3}]
+  } else {
+    continue
+  }
+  if {[$bterm getSigType] eq "CLOCK" || [set buffer [port_buffer $bterm]] eq "NULL"} {
+    lappend strip_left [$bterm getName]
+    continue
+  }
+  $buffer setLocation [$box xMin] $y
+  dict set strip_buffers [$buffer getName] 1
+  incr strip_moved
+  # Size each input buffer for its 170 um of M7
+  if {[$bterm getIoType] eq "INPUT"} {
+    $buffer swapMaster $input_buffer
+  }
+}
+utl::info FLW 965 "Edge strips: moved $strip_moved port buffers below or above their pins, [llength $strip_left] ports without one ([lrange $strip_left 0 9])"
+
+# End each soft_in wire on a buffer beside its stage-1 flop, so that the
+# hold repair, which must keep off the 170 um wire, has a short net to work
+# on. The tree's hold repair in the run top_e put an HB4xp67 at the strip
+# end of soft_in_data[152]'s wire (1.2 ns of slew, -595 ps of setup).
+set landing_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set landed 0
+foreach bterm [$block getBTerms] {
+  if {![string match soft_in* [$bterm getName]] || [set buffer [port_buffer $bterm]] eq "NULL"} {
+    continue
+  }
+  set wire [[$buffer findITerm Y] getNet]
+  foreach iterm [$wire getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || ![[[$iterm getInst] getMaster] isSequential]} {
+      continue
+    }
+    set flop [$iterm getInst]
+    set landing [odb::dbInst_create $block $landing_master "soft_landing_[incr landed]"]
+    set net [odb::dbNet_create $block "soft_landing_net_$landed"]
+    $iterm disconnect
+    $iterm connect $net
+    [$landing findITerm A] connect $wire
+    [$landing findITerm Y] connect $net
+    lassign [$flop getLocation] x y
+    $landing setLocation $x $y
+    $landing setPlacementStatus PLACED
+  }
+}
+utl::info FLW 970 "Edge strips: $landed soft_in wires end on a buffer beside their flop"
+
+# Move every other cell that global placement left in an edge strip to the
+# middle of the spine strip at its x, so that the edge strips hold the port
+# buffers alone.
+# The register file's logic had followed the APB pins into the south strip
+# and crowded it, and legalization then pushed port buffers 170 um away.
+set evicted 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock] || [dict exists $strip_buffers [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$y < [$die yMin] + $strip_height} {
+    $inst setLocation $x [expr {($spine_bottom + $sram_bottom) / 2}]
+    incr evicted
+  } elseif {$y > [$die yMax] - $strip_height} {
+    $inst setLocation $x [expr {($spine_top + $sram_top) / 2}]
+    incr evicted
+  }
+}
+utl::info FLW 966 "Edge strips: moved $evicted other cells into the spine"
+
+
 # Put the core control at the spine centre, where the architecture has en:
 # the en and core reset registers, the OR that drives a tree to all eight
 # tile pins and every clock gate, and the gates beside them (the reset
@@ -108,10 +230,8 @@ utl::info FLW 963 "Pass-through: moved $followers inverters and buffers with the
 # the SRAM row and the north tiles' pins the register tree's upper branches
 # run. Global placement had drawn them beside the feeder, 34 to 37 um from
 # the west edge and 260 um from the east tiles.
-set block [ord::get_db_block]
-set die [$block getDieArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
-set centre_y [expr {round(($rows_top + $sram_top) / 2)}]
+set centre_y [expr {round(($spine_top + $sram_top) / 2)}]
 set offset 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -153,7 +273,7 @@ foreach chain $scan_chains {
     }
     set box [$bterm getBBox]
     set x [expr {min(max([$box xMin], [$die xMin] + 2 * $dbu), [$die xMax] - 2 * $dbu)}]
-    set y [expr {min(max([$box yMin], $rows_bottom + $dbu), $rows_top - $dbu)}]
+    set y [expr {min(max([$box yMin], [$die yMin] + $dbu), [$die yMax] - $dbu)}]
     set buffer [odb::dbInst_create $block $port_buffer "scan_port_buffer_[string map {[ _ ] {}} $port]"]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -171,6 +291,53 @@ foreach chain $scan_chains {
       [$buffer findITerm Y] connect $port_net
     }
     utl::info FLW 962 "Scan: buffered $port at [format {%.2f %.2f} [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] um"
+    if {[$box yMin] <= [$die yMin] || [$box yMax] >= [$die yMax]} {
+      dict set strip_buffers [$buffer getName] 1
+    }
   }
 }
 global_connect
+
+# Legalize and fix the port buffers where they stand, because the
+# resizer's wire repair had moved the output buffer of apb_prdata[3] from
+# its strip to the spine, 172 um from its pin. An exclusive region over the
+# strips, and a hard blockage, both failed the legalization (cells west of
+# the die, and every strip cell inside the blockage).
+# The port buffers are legalized first, with every other cell held where
+# it stands, then fixed.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $strip_buffers [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+set strays {}
+foreach name [dict keys $strip_buffers] {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  if {$y >= [$die yMin] + $strip_height && $y <= [$die yMax] - $strip_height} {
+    lappend strays $name
+  }
+  $inst setPlacementStatus FIRM
+}
+if {[llength $strays] > 0} {
+  utl::error FLW 969 "Edge strips: [llength $strays] port buffers legalized outside their strip ([lrange $strays 0 4])"
+}
+detailed_placement
+set strays {}
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  if {![[$inst getMaster] isBlock] && ![dict exists $strip_buffers [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"
+      && ($y < [$die yMin] + $strip_height || $y > [$die yMax] - $strip_height)} {
+    lappend strays "[$inst getName] [[$inst getMaster] getName] [format {%.2f %.2f} [expr {$x / 1000.0}] [expr {$y / 1000.0}]]"
+  }
+}
+utl::info FLW 967 "Edge strips: [dict size $strip_buffers] port buffers fixed, [llength $strays] other cells left in them"
+foreach stray [lrange $strays 0 19] {
+  utl::warn FLW 968 "Edge strips: $stray"
+}

@@ -1,0 +1,105 @@
+====================================
+Top on the outline of the area goal
+====================================
+
+These runs build the top on the outline of the die-area goal
+(doc/plan.rst, Outline at the die-area goal): 351.918 x 428.49 um, tiles in
+lane order around an 85.05 um spine, delay-line halves grouped by tile
+column, 3.186 um channels, 1.08 um west and east margins, and a 1.62 um edge
+strip of port buffers at the north and south edges. Each ran with
+``make -f flow/flow.mk BLOCK=cpr_top WORK=build/top_X`` on the tile's views
+of the routed tile of 9ee4d31. The SRAM view is typical only, so every top
+figure is an estimate.
+
+Trial route of the first placement
+==================================
+
+The first placement (``top_a``) put every port buffer of the north and
+south edges below or above its pin, and left the rest to global placement.
+Its trial route (``make ... trial TRIAL_SOURCE=3_place``, 15 rounds, 28 min
+on 4 threads) overflowed:
+
+.. code-block:: text
+
+   M2              716778        321406           44.84%             3 /  0 / 262
+   M4              684365        293441           42.88%             3 /  0 / 365
+   M6              615701        239642           38.92%             5 /  0 / 5546
+   Total         11368316       1831708           16.11%            13 / 11 / 6339
+
+Of the 6,339, 5,005 were horizontal overflow over the south tiles, where the
+top has no horizontal track. Global placement had drawn about 200 cells of
+the register file toward the APB pins into the south strip, and some of the
+delay-line read multiplexers toward the tile pins, so their nets ran east and
+west over the tiles (``u_register_core/slip_total``, ``dl1_east_even_data``).
+The worst setup path at the trial (-226.9 ps) was the slip snapshot crossing
+from the spine into the south strip. The port buffers also moved: the
+resizer's wire repair left the output buffer of ``apb_prdata[3]`` in the
+spine, 172 um from its pin.
+
+The cut counts of that trial, against the spine's 2,391 adjusted tracks, were
+1,355 (57%), 1,329 (56%), 1,140 (48%) and 1,298 (54%) from west to east.
+
+Fixes in the placement script, each tried on the next placement:
+
+- Every cell that global placement leaves in a strip, other than the port
+  buffers, is moved to the nearest spine row at its x (``top_b``: 212
+  cells). Legalization then sent part of the register file back into the
+  south strip, because the west end of the spine is crowded.
+- The port buffers are legalized with every other cell held, then fixed, and
+  the strips are fenced off as an exclusive region that holds only them and
+  the tap cells. A hard placement blockage did the same for the other cells,
+  but then the detailed placement check failed on every cell inside it
+  (``[WARNING DPL-0004] Placed in rows check failed (1337)``, the 1,255 port
+  buffers and the strips' tap cells).
+- The soft_in buffers are BUFx6f, for their 170 um of M7.
+
+Clock tree of the first placements
+==================================
+
+The clock tree of ``top_a`` and ``top_b`` stopped in the flow's own check of
+the ``en`` register (``[ERROR FLW-0980] Clock: the en register is clocked 47
+ps from the mean``, then 60 ps): every register-tree net within 60 um, and
+then 100 um, of the spine centre arrived after the target, and a chain of
+buffers can only add delay. The search now reads every ungated clock-tree net
+within 150 um once, and tries chains of one to three buffers on the six that
+arrive nearest before the target, with the first buffer beside the net's
+driver. The clock gates are cloned by tile column before the tree
+(``top_a``: 24 gates, 21 clones), and each original now moves to the middle
+of the sinks that it keeps, since six of them had stayed in another column.
+
+Global route of the goal outline
+================================
+
+With the strips holding only the port buffers (47 to 107 cells of the
+register file's bus side were still legalized into the south strip at the
+APB corner, where the spine's west end is crowded), the clock tree built:
+``en`` on a net of its own at 557 to 567 ps against a mean of 574 to 586 ps
+at SS, 1,965 to 4,037 hold buffers from the tree's repair. The global route
+did not converge on the 85.05 um spine:
+
+- ``top_c`` (the register file's bus side in the south strip, 107 cells),
+  the flow's global route stage: after 4 rounds 1,373 overflow and after 8
+  rounds 1,688, then the router disabled the clock nets' non-default rules
+  one by one and began the rounds again (``[WARNING GRT-0273] Disabled NDR
+  (to reduce congestion) for net: delaynet_80_clk``). It was stopped after
+  three such restarts. At the tree stage its worst setup path was -809 ps,
+  the slip counter split between the spine and the south strip.
+- ``top_d`` (the strips blocked during global placement, 47 cells left),
+  a judging route of the clocked database with the clock nets' non-default
+  rules removed and 8 rounds:
+
+.. code-block:: text
+
+   M2              716739        308814           43.09%             3 /  1 / 139
+   M4              684365        291265           42.56%             3 /  2 / 184
+   M6              615701        256382           41.64%             6 /  1 / 323
+   Total         11368277       1780447           15.66%            14 / 22 / 859
+   [INFO FLW-0993] Judge: setup WNS -225.0 ps, hold WNS -90.1 ps
+
+Of ``top_d``'s 840 reported overflow, 462 lie over the SRAM row and 343 in
+the spine strips, almost all within 10 um of the two inner pin channels
+(x 133 to 143 um, delay line 2's west pair, and x 209 to 219 um, delay line
+1's east pair), where the centre's logic crosses between the north and south
+strips. The routed runs of the freeze outline ended their global route with
+97 (aaa402f) and detailed routing left 4 violations; 247 left 30, and 1,699
+did not converge. An overflow of 859 is therefore not routable.
