@@ -230,11 +230,16 @@ Runs
      - 0.6 s
    * - ``reset_slip``
      - A SLIP_COUNT read of 4 counted slips, with the same reset offsets
-       across its snapshot handshake. After a core reset the held read gives
-       ``apb_pslverr``, the count or 0, and the next read gives 0. After an
-       APB reset alone the held read and the next read together give the
-       count or 0, because a snapshot taken before the APB reset is lost
-       with the bus side.
+       across its snapshot handshake. A read that ends without
+       ``apb_pslverr`` and that no APB reset held must return 4, and one
+       that ends with it is accepted only after a core reset. The run counts
+       the reads that captured the snapshot after the core reset register
+       rose (22 of 86 with ``rst_n``, 12 of 86 with both resets), and fails
+       if either kind has none. After both resets a read held by the APB
+       reset must return 0. After an APB reset alone the held read and the
+       next read together give the count or 0, because a snapshot taken
+       before the APB reset is lost with the bus side. After a core reset
+       the next read gives 0.
      - DR-3, DR-5
      - 0.6 s
    * - ``reset_release``

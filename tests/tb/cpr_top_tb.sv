@@ -659,6 +659,7 @@ module cpr_top_tb;
   longint apb_end_cycle = 0;
   realtime apb_end_time = 0;
   int apb_waits = 0;
+  bit apb_was_held = 1'b0;
 
   // Edges that a reset must leave alone before an access, for its wait states to be checked
   localparam int QUIET_EDGES = 6;
@@ -679,10 +680,12 @@ module cpr_top_tb;
     @(negedge apb_pclk);
     apb_penable = 1'b1;
     waits = 0;
+    apb_was_held = 1'b0;
     forever begin
       @(posedge apb_pclk);
       if (apb_held()) begin
         if (apb_pready !== 1'b0) fail($sformatf("apb_pready is %b while the APB reset holds the bus side", apb_pready));
+        apb_was_held = 1'b1;
         waits++;
         continue;
       end
@@ -1274,18 +1277,29 @@ module cpr_top_tb;
   endtask
 
   // Resets in each cycle of a slip snapshot transfer
+  // A read that ends without pslverr and that no APB reset held must return
+  // the burst's slips, also when the core reset took effect before the bus
+  // side captured the snapshot. The trials that capture after the core reset
+  // register rises are counted, and every core reset kind must have some.
   task automatic run_reset_slip();
     logic [31:0] held;
     logic held_error;
+    bit held_over;
     string outcome;
+    string reset_name;
     int later;
     int expected;
     int trials;
+    int captured_in_reset [3];
+    realtime reset_edge;
+    realtime capture_edge;
     power_up();
     soft_enable = 1'b1;
     expected = slip_total(0);
+    if (expected == 0) fail("the slip burst counts no slip, so no SLIP_COUNT value is checked");
     for (int kind = 0; kind < 3; kind++) begin
       trials = kind == 1 ? APB_OFFSETS : CLK_OFFSETS;
+      captured_in_reset[kind] = 0;
       for (int trial = 0; trial < trials; trial++) begin
         reset_core(core_reset_min(), 1'b0);
         wait_core_ready();
@@ -1298,18 +1312,55 @@ module cpr_top_tb;
             reset_kind(kind);
           end
         join
-        if (kind != 1 && held_error === 1'b1) held = 0;
-        else if (held_error !== 1'b0) fail("SLIP_COUNT read across an APB reset ends with pslverr");
-        if (held != 0 && held != expected)
-          fail($sformatf("SLIP_COUNT read across the reset gives %0d, expected %0d or 0", held, expected));
+        held_over = apb_was_held;
+
+        // Find the core reset register's rising edge and the edge that captured the snapshot
+        reset_edge = core_fall_time + (CORE_RESET_EDGE - 0.5) * period_ns;
+        capture_edge = apb_end_time - APB_PERIOD_NS;
+        outcome = held_error === 1'b1 ? "pslverr" : $sformatf("%0d", held);
+
+        // Judge the read that the reset met
+        if (kind != 1 && held_error === 1'b1) begin
+          held = 0;
+        end else if (held_error !== 1'b0) begin
+          fail($sformatf("SLIP_COUNT read across the reset ends with pslverr %b", held_error));
+        end else if (!held_over) begin
+          if (held != expected)
+            fail($sformatf("%s: SLIP_COUNT read gives %0d without pslverr, expected its snapshot of %0d",
+                           kind_name(kind, trial), held, expected));
+          if (kind != 1 && reset_edge < capture_edge) begin
+            captured_in_reset[kind]++;
+            outcome = $sformatf("%0d, captured %0.1f ns after the core reset register rose", held,
+                                capture_edge - reset_edge);
+          end
+        end else if (kind == 2) begin
+          if (held != 0)
+            fail($sformatf("%s: SLIP_COUNT read held by the APB reset gives %0d, expected 0 after both resets",
+                           kind_name(kind, trial), held));
+          outcome = $sformatf("%0d, held by the APB reset", held);
+        end else begin
+          if (held != 0 && held != expected)
+            fail($sformatf("SLIP_COUNT read held by the APB reset gives %0d, expected %0d or 0", held, expected));
+          outcome = $sformatf("%0d, held by the APB reset", held);
+        end
+
+        // Read the count that the reset left
         wait_core_ready();
         read_slips(later);
         if (kind != 1 && later != 0) fail($sformatf("SLIP_COUNT %0d after a core reset", later));
         if (kind == 1 && held + later != expected && held + later != 0)
           fail($sformatf("SLIP_COUNT reads %0d and %0d across an APB reset, expected %0d in all", held, later,
                          expected));
-        outcome = held_error === 1'b1 ? "pslverr" : $sformatf("%0d", held);
         note($sformatf("%s into a SLIP_COUNT read: read %s, then %0d", kind_name(kind, trial), outcome, later));
+      end
+
+      // Require reads that captured their snapshot with the core in reset
+      if (kind != 1) begin
+        reset_name = kind == 0 ? "rst_n" : "both resets";
+        note($sformatf("%0d of %0d trials with %s captured the snapshot after the core reset register rose",
+                       captured_in_reset[kind], trials, reset_name));
+        if (captured_in_reset[kind] == 0)
+          fail("no read captured its snapshot with the core in reset, so that case is not checked");
       end
     end
   endtask
