@@ -242,3 +242,108 @@ Review of the specification
        ``test_unwrap_empty_tiles_before_first_seed_get_carried``, and
        ``test=slips`` (a first seed from 257 to 767 after a core reset)
        (pass)
+
+Review of the outline at the die-area goal
+==========================================
+
+The outline at the die-area goal, the lane order of the tiles, the delay-line
+grouping, the edge strips and the cloned clock gates were reviewed against
+the requirements and the revised plan by a reviewer with no part in them,
+on the trial placements ``top_a`` and ``top_b`` (runs/top-goal.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GO-1
+     - The trial route behind the first cut table overflowed by 6,339, 5,102
+       of it horizontal over u_tile7, where the top has no horizontal track,
+       so the table did not describe a routable outline.
+     - serious
+     - The strips are blocked during global placement and cleared after
+       it, other cells found in them are moved to the spine, and the SRAM
+       row is split at the centre.
+     - global routes of ``top_d`` (859 overflow) and ``top_e`` (278),
+       runs/top-goal.rst; the outline does not route yet (open, in
+       signoff/pending)
+   * - GO-2
+     - The port buffers were set fixed before they were legal (577 BUFx6f
+       at about 0.34 um pin pitch in one row, the scan port buffers off the
+       rows), so the detailed placement check failed.
+     - serious
+     - The port buffers are legalized first, with every other cell held,
+       then fixed.
+     - placement of ``top_g`` (``FLW-0967``, detailed placement check
+       passes)
+   * - GO-3
+     - On the goal outline the clock tree stopped in the flow's en check: en
+       at 601 ps against a mean of 555 ps at SS, and a buffer chain can only
+       add delay.
+     - serious
+     - Every ungated clock-tree net within 150 um is read once, and chains
+       of one to three buffers are tried on the six that arrive nearest
+       before the target.
+     - clock trees of ``top_c`` to ``top_g`` (``FLW-0979``: en at 557 to
+       567 ps against means of 574 to 586 ps at SS)
+   * - GO-4
+     - Cloning left six original clock gates outside the column that they
+       keep, the combiner's capture gate at x 260.7 um driving 250 flops of
+       column 1.
+     - serious
+     - The original moves to the middle of the sinks that it keeps.
+     - clock tree of ``top_g`` (``FLW-0978``); a check of every gated
+       branch's span is planned
+   * - GO-5
+     - Expected enable slack on the goal outline about -100 ps at SS: the
+       far tile pins 206 to 209 um from en, en clocked late (GO-3), and 215
+       ps in the tile's own input buffer.
+     - serious (estimate)
+     - en clocked before the mean (GO-3); the tile's root clock gates by its
+       en and clk pins with en driven for their load.
+     - flat timing of a routed top on this outline (planned); the tile's
+       side is in runs/tile-route.rst
+   * - GO-6
+     - Each clone's enable joined its original's enable net, a leaf of the
+       enable's buffer tree, so one BUFx2 net spanned 303 um with 16 gates
+       (781 ps of slew at SS by estimate).
+     - minor
+     - The enables are buffered again by repair_design right after the
+       cloning, before the tree.
+     - electrical check at sign-off of a routed top on this outline
+       (planned)
+   * - GO-7
+     - The plan said every window neighbour stands in its own column or the
+       next, but four of the eight neighbours at distance 2 stand two
+       columns apart, and its figure of 542 fewer nets compared a placed
+       trial with a routed run.
+     - minor
+     - The plan states the claim for distance 1 and gives the combiner's
+       least cut for both orders (211, 334, 211 against 246, 422, 246).
+     - doc/plan.rst, Tile order
+   * - GO-8
+     - At the cut left of the centre M4 carried 489 of 598 adjusted tracks
+       (82%), over the 75% rule; M6 loses 32% to the router and the straps,
+       not 25%.
+     - minor
+     - The cut report is read per layer against the router's derated
+       resources.
+     - a per-layer cut report (planned)
+   * - GO-9
+     - With the strong strip buffer the soft_in hold slack at FF is about
+       +31.6 ps at the mean clock, less than the 47 ps that a port register
+       may stand from the mean.
+     - minor
+     - Each soft_in wire ends on a buffer beside its flop, and the repair
+       keeps off the wire, so hold delay goes on the net into the flop.
+     - hold at FF at sign-off of a routed top on this outline (planned)
+   * - GO-10
+     - The plan still gave 130 um of M7 for the pass-through, the core reset
+       register on a tile pin's net, a 60 um search and a 306 um die.
+     - minor
+     - The plan's text follows the scripts.
+     - doc/plan.rst

@@ -246,3 +246,30 @@ typical only, so top figures are estimates.
      - 4 (router; one soft_in net in a tile's edge band); deck clean on 332 windows
      - 5,815 um², 39.3%
      - top-route.rst
+   * - Top on the outline of the die-area goal, first placement (top_a; RTL of 18662db, flow before 894a4a5)
+     - trial global route of the placement
+     - -226.9 ps (trial route estimate, the slip snapshot into the south strip)
+     - -5.66 ns
+     -
+     - 6,339 after 15 rounds (5,005 over the south tiles)
+     -
+     -
+     - top-goal.rst
+   * - Top on the goal outline, strips blocked during placement (top_d; RTL of f375f0c, flow before 894a4a5)
+     - judging global route of the clocked top, 8 rounds
+     - -225.0 ps (global route estimate, before repair)
+     -
+     - -90.1 ps (same)
+     - 859 (most within 10 um of the two inner SRAM pin channels)
+     -
+     -
+     - top-goal.rst
+   * - Top on the goal outline, SRAM row split by a 40 um gap at the centre (top_e; RTL of f375f0c, flow before 894a4a5)
+     - judging global route of the clocked top, 8 rounds
+     - -595.3 ps (global route estimate, before repair; a hold cell at the strip end of a soft_in wire)
+     -
+     - -54.7 ps (same)
+     - 278
+     -
+     -
+     - top-goal.rst

@@ -103,3 +103,45 @@ the spine strips, almost all within 10 um of the two inner pin channels
 strips. The routed runs of the freeze outline ended their global route with
 97 (aaa402f) and detailed routing left 4 violations; 247 left 30, and 1,699
 did not converge. An overflow of 859 is therefore not routable.
+
+SRAM row split at the centre
+============================
+
+The overflow of ``top_d`` sat at the two inner pin channels, where the
+centre's logic crosses between the north and south strips and, over the
+SRAMs, only M6 runs east and west. ``top_e`` put the row's 47.9 um of spare
+width between its west and east halves (a 40 um gap at the centre, 3.96 um
+at each end) and left everything else as in ``top_d``. The same judging
+route:
+
+.. code-block:: text
+
+   M2              718354        290009           40.37%             3 /  0 / 71
+   M4              684093        302783           44.26%             5 /  0 / 99
+   M6              615701        267132           43.39%             2 /  0 / 31
+   Total         11369392       1787130           15.72%            10 / 11 / 278
+   [INFO FLW-0993] Judge: setup WNS -595.3 ps, hold WNS -54.7 ps
+
+The overflow fell from 859 to 278. What is left lies in the spine strips at
+the mouths of the pin channels (x 40 to 60, 100 to 120 and 240 to 280 um) and
+east of the gap (x 200 to 220 um), on the combiner's group and window nets.
+Each channel mouth carries about 512 nets north and south (256 of write
+data in, 256 of read data out) through 9.5 um, whose M3, M5 and M7 give
+about 457 tracks after the 25% adjustment.
+
+The setup figure is one fault of the flow, not of the outline:
+
+.. code-block:: text
+
+     1    0.91    7.59   18.07 1144.06 ^ wire11310/Y (BUFx6f_ASAP7_75t_L)
+     1   49.98 1210.34  458.95 1603.02 ^ hold20851/Y (HB4xp67_ASAP7_75t_R)
+     1    2.03   66.81  492.55 2095.56 ^ hold19384/Y (BUFx2_ASAP7_75t_R)
+                 66.83    0.57 2096.13 ^ u_pass_through/north_data[152]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                               -595.30   slack (VIOLATED)
+
+The tree's hold repair had put a delay cell at the strip end of
+``soft_in_data[152]``'s 170 um wire, which it then drove at 1.2 ns of slew.
+Each soft_in wire now ends on a BUFx2 beside its flop, and the repair after
+the tree and at global route keeps off the wires between the strips and the
+spine (``flow/cpr_top/strip_wires.tcl``), so that hold delay goes on the
+short net into the flop.

@@ -28,20 +28,13 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 
 # Floorplan
-# The outline of the die-area goal (85.05 um spine), or the outline whose
-# 106.65 um spine the top's wiring needs (doc/plan.rst, Outline at the
-# die-area goal); each is built in a work folder of its own
-TOP_OUTLINE ?= goal
-ifeq ($(TOP_OUTLINE),goal)
 export DIE_AREA = 0 0 351.918 428.49
-export TOP_TILE_CHANNEL = 3.186
-else ifeq ($(TOP_OUTLINE),wiring)
-export DIE_AREA = 0 0 348.84 450.09
-export TOP_TILE_CHANNEL = 2.16
-else
-$(error TOP_OUTLINE must be goal or wiring)
-endif
 export CORE_AREA = $(DIE_AREA)
+export TOP_TILE_CHANNEL = 3.186
+# Set the SRAM pin channel and the gap at the row's centre on the command
+# line only for a trial in a work folder of its own, because the stages'
+# stamps read this file, not the command line
+export TOP_SRAM_CHANNEL ?= 9.5
 export TOP_SRAM_GAP ?= 40.0
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/cpr_top/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/lib/scan_swap.tcl

@@ -18,7 +18,7 @@ set scan_synchronizer_stages {stage1 stage2}
 # The edge strips hold the soft-bit and control port buffers, three rows each
 set tile_channel $::env(TOP_TILE_CHANNEL)
 set edge_margin 1.62
-set sram_pin_channel 9.5
+set sram_pin_channel $::env(TOP_SRAM_CHANNEL)
 set sram_centre_gap $::env(TOP_SRAM_GAP)
 set sram_pairs {dl1_west dl2_west dl1_east dl2_east}
 

@@ -9,25 +9,32 @@ four lanes each) around a top level (`cpr_top`) that holds the feeder, two
 SRAM delay lines, the window combiner, the unwrap, the APB register file, the
 output register and a 576-bit pass-through bus.
 
-![Routed tile, 85.05 x 170.1 um](runs/tile-final.png)
-
 The design is not signed off. The tile is: its whole `signoff run` gives
-SIGNOFF PASS. The top has four routed runs. The first (database of commit
-881e957) routed clean and ended SIGNOFF OPEN with 24 checks passed (recorded
-at 599f228). The second (970e2fc) closed the IR drop, the DRC deck's markers
-at the east pins and the missing scan port buffer. The third (3c05aee)
-halved the skew through the hierarchy and flushed every scan chain, but 30
-routing shorts of soft_in nets at the tiles' edges failed drc and lvs. The
-fourth (343f65c), with the soft-bit pins 8 um inside the tiles' edges, the
-pass-through cells moved with their flops and a routed ECO of
-threshold-voltage swaps, has a whole recorded sign-off: SIGNOFF OPEN with 24
-checks passed (drc clean, IR drop 2.42%), and routing and lvs open on one
-short net, setup -55.4 ps, hold -11.7 ps, port skew 79.4 ps, clock slew 129.6 ps
-and 446 slew pins. What stays open is in signoff/pending with its cause
-(runs/top-route.rst). The RTL is frozen at commit d68f7ec, and the outline
-with it (doc/plan.rst, section Outline at RTL freeze).
+SIGNOFF PASS. The top has four routed runs on the outline fixed at RTL freeze
+(357.48 x 452.52 um). The last of them (database of 343f65c, before the
+changes below) has a whole recorded sign-off: SIGNOFF OPEN with 24 checks
+passed (drc clean, IR drop 2.42%), and routing and lvs open on one short net,
+setup -55.4 ps, hold -11.7 ps, port skew 79.4 ps, clock slew 129.6 ps and 446
+slew pins (runs/top-route.rst).
 
-![Routed top, 357.48 x 452.52 um](runs/top-final.png)
+The specification now also holds the top's outline to at most 150,860 um².
+The flow at the head of main builds the top on an outline of 150,793 um²
+(351.918 x 428.49 um, an 85.05 um spine), with the tiles in lane order around
+the spine, edge strips of port buffers at the north and south edges, the
+SRAM row split at the centre and the clock gates cloned by tile column
+(doc/plan.rst, Outline at the die-area goal). That outline has been taken to
+global route but not routed in detail: its global route leaves 226
+overflow, 76 of it in the spine (runs/top-goal.rst), so `make top-final` at
+the head is not yet a routed, signed-off top, and the die area stays pending.
+The RTL changed after the freeze in two places, each with its reason in its
+commit: the delay-line halves follow the new tile order (18662db), and the
+register file takes no slip snapshot during a core reset (f375f0c). What
+stays open is in signoff/pending with its cause.
+
+![Placed top on the outline of the die-area goal, 351.918 x 428.49 um](runs/top-goal-place.png)
+
+The routed tile (85.05 x 170.1 um) is pictured in runs/tile-final.png, and the
+routed top of 343f65c on the outline of the freeze in runs/top-final.png.
 
 ## Targets and measured results
 
@@ -35,7 +42,7 @@ with it (doc/plan.rst, section Outline at RTL freeze).
 |---|---|---|---|
 | Throughput, sustained workload with resampler gaps | 32 symbols per enabled cycle | 32 | bench `test=workload` (3,440 words, 26 gaps), whole tile run, 0a97bb7 |
 | Latency, input port to output port | at most 64 enabled cycles | 45 on every word | bench, every run, 0a97bb7 |
-| Bit-exact against the model | every word | 11 of 11 top runs and 3 of 3 tile runs pass; gate-level simulation of the routed tile passes (22 of 22) | whole tile run, runs/tile-route.rst, 0a97bb7 |
+| Bit-exact against the model | every word | 12 of 12 top runs and 3 of 3 tile runs pass on the RTL; the sustained workload on the routed top with the eight routed tiles (gate level, 550,000 cells): 3,397 words, 26 gaps, 32 symbols per enabled cycle, latency 45 on every word, bit-exact | bench, de82f17; `make check-gate-workload` on the netlists of 343f65c, runs/gate_workload.rst |
 | Coverage, lines and branches | 90% | top 100% and 99.3%; tile 100% and 100% | `make ci` in a clean clone, 13570a1 |
 | Mutants, all modules / control logic | 26 of 30 / 14 of 20 (85% / 70%) | top 28 of 30 / 19 of 20; tile 30 of 30 / 5 of 6 (the tile testbench counts; the top bench alone gives 4 of 6) | `make ci` in a clean clone, 13570a1; survivors in doc/test_plan.rst |
 | Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 27 checks | runs/tile-route.rst, 0a97bb7 |
@@ -49,7 +56,8 @@ with it (doc/plan.rst, section Outline at RTL freeze).
 | Tile clock skew (own registers) | within the 100 ps budget | 32 ps at SS, latency 258 ps | runs/tile-route.rst |
 | SLVT share | at most 32% of cells | tile 29.9% after its Vt swap (33.7% before); routed top 16.5% after its routed ECO; whole block 29.0% | `make check-vt-mix`, runs/flat_timing.rst, 343f65c |
 | Scan shift, every chain | every chain flushes | tile: 2 chains of 1,739; routed top of 343f65c: all 19 chains flush | `make check-scan-shift`, runs/scan_shift.rst |
-| Top global route | no overflow | 0 after twelve rounds (881e957); 247 at the north edge (3c05aee, M7 without derating over the tiles); 97 (aaa402f, soft pins 8 um inside the tiles) | runs/top-route.rst |
+| Top global route | no overflow | 0 after twelve rounds (881e957); 247 at the north edge (3c05aee, M7 without derating over the tiles); 97 (aaa402f, soft pins 8 um inside the tiles); on the outline at the goal 859 (top_d), 278 (top_e, SRAM row split), 226 (top_g, 76 of it in the spine) | runs/top-route.rst, runs/top-goal.rst |
+| Top die area | at most 150,860 um² | 161,770 um² routed (343f65c); 150,793 um² on the outline at the goal, global route only (226 overflow, top_g) | runs/top-goal.rst |
 | Top size | 18,000 cells (estimate) | 22,547 cells after synthesis, 35,295 in the routed netlist, 8 SRAMs, 5,815 um² of cells | `make check-vt-mix`, `scripts/utilization.py`, runs/top-route.rst, 343f65c |
 | Top utilization ((cells + SRAMs) over die less tiles) | 52% | 39.3% on 357.48 x 452.52 um (wiring sets the spine) | `scripts/utilization.py` on the routed top, runs/top-route.rst, 343f65c |
 | Clock skew in the core domain through the hierarchy | 100 ps | 184.3 ps at SS, 142.5 ps at FF (343f65c; 191.9 and 168.0 ps on 3c05aee) | `make check-skew`, runs/flat_timing.rst |
@@ -65,21 +73,23 @@ whole run of each level.
 
 Closed: the specification (doc/plan.rst), the interface (doc/interface.rst),
 the review table (doc/design_review.rst), the bit-exact model and its checks
-(model/), the RTL of both levels (frozen at d68f7ec), the top-level and tile
-testbenches with their vectors (tests/), constraints for `func` and `shift`
-at both levels (constraints/), the flow of both levels to GDS and hand-off
-views (flow/), and the tile, which is signed off.
+(model/), the RTL of both levels (frozen at d68f7ec, with the two changes
+above), the top-level and tile testbenches with their vectors (tests/),
+including every reset test that the requirements name, constraints for
+`func` and `shift` at both levels (constraints/), the flow of both levels to
+GDS and hand-off views (flow/), and the tile, which is signed off.
 
-Open, each with its figure and cause in signoff/pending: the top's slack,
-slew, port skew and clock slew, one routing short (with the LVS short it
-causes), the clock skew through the hierarchy, flat timing (enable and into
-the tiles at SS, out of the tiles at FF), and the top's utilization, which
-the spine's wiring holds below the target.
+Open, each with its figure and cause in signoff/pending: the top's die area
+(the outline at the goal does not route yet), the top's slack, slew, port
+skew and clock slew, one routing short (with the LVS short it causes), the
+clock skew through the hierarchy, flat timing (enable and into the tiles at
+SS, out of the tiles at FF), and the top's utilization. These figures are of
+the routed top of 343f65c, whose flow the head of main has since changed.
 
 The top's last timing fixes are threshold-voltage swaps on the routed
 database (flow/cpr_top/eco.tcl, run by `make top-final`): the kit's LVT,
 RVT and SLVT cells share their layout but for the implant layers, so the
-wires stand. The flow at the head of main is the one of the recorded run (343f65c).
+wires stand.
 
 ## Tools
 
@@ -98,7 +108,8 @@ It checks the model, runs `signoff run --only lock,design,bench,coverage,mutants
 on both levels, builds the tile through global placement with the flow's
 checks, runs `signoff run --early` on the tile's placed database and the top's
 synthesized netlist, and runs the floorplan check, the four-state check and
-the slip counter proof. It ends with a line `N passed, N failed`.
+the slip counter proof. Independent steps run together, each with its log
+in build/ci/STEP.log. It ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and their
 hand-off views, runs a whole `signoff run` on each, and then every own check
@@ -109,7 +120,8 @@ Other targets:
 | Target | Result |
 |---|---|
 | `make tile-final`, `make top-final` | a level through detailed route, fill, final report and GDS |
-| `make tile-handoff`, `make top-handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and flat SDC per mode, under build/LEVEL/handoff |
+| `make handoff`, `make tile-handoff`, `make top-handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and flat SDC per mode, pin order and the floorplan DEF with its scripts, under build/LEVEL/handoff (doc/integration.rst) |
+| `make check-gate-workload`, `make check-gate-resets`, `make check-gate-bad` | the sustained workload and the reset runs on the routed top with the routed tiles, at gate level |
 | `make tile-views` | the tile's LEF and Liberty per corner, each corner in a session of its own, from the routed tile |
 | `make tile-routed-picture`, `make top-routed-picture` | layout pictures |
 | `make check-floorplan`, `make utilization`, `make utilization-bad` | floorplan, scan and utilization checks |
