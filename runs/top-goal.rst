@@ -145,3 +145,32 @@ Each soft_in wire now ends on a BUFx2 beside its flop, and the repair after
 the tree and at global route keeps off the wires between the strips and the
 spine (``flow/cpr_top/strip_wires.tcl``), so that hold delay goes on the
 short net into the flop.
+
+Global route with the landing buffers
+=====================================
+
+``top_g`` is the flow of 894a4a5 with the SRAM pin channel and the gap as
+settings (e61e079): ``top_e``'s outline, 320 soft_in wires ending on a
+landing buffer beside their flop (the rest already ended on a buffer of
+placement's), 2,584 hold buffers from the tree's repair, and the flow's own
+global route stage with the clock nets at the default width and spacing.
+After 12 rounds:
+
+.. code-block:: text
+
+   M2              718365        307573           42.82%             2 /  0 / 18
+   M4              684093        306488           44.80%             2 /  0 / 38
+   M6              615701        257279           41.79%             2 /  0 / 145
+   Total         11369403       1815820           15.97%             6 /  5 / 226
+
+Of the 231 reported, 76 lie in the spine (37 horizontal and 25 vertical in
+the spine strips, 14 over the SRAM row) and 150 are horizontal over the
+tiles, 130 of them over the north tiles at x 160 to 200 and 260 to 280 um.
+Those are the soft_in wires themselves (``net11037``, ``net11029``,
+``net11287`` and more): each runs from its BUFx6f in the north strip to its
+landing buffer in the spine, 0.1 to 0.7 um apart in x after legalization,
+and the router puts the jog in the routing cells at the tile's north edge,
+where no horizontal track is free. The spine itself is within 76 of
+routing on the 85.05 um height. The next change is to line each landing
+buffer up with its port buffer, so that the wire needs no jog, and to
+judge the route again.
