@@ -201,9 +201,12 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 970 "Edge strips: $landed soft_in wires end on a buffer beside their flop"
 
-# Move every other cell that global placement left in an edge strip to the
+# Move every other cell that global placement left outside the spine to the
 # middle of the spine strip at its x, so that the edge strips hold the port
-# buffers alone.
+# buffers alone. Global placement had left about 100 cells of the register
+# file over u_tile7's south edge, drawn by the APB pins, and legalization
+# then put them in the south strip, where the slip snapshot's clock came
+# 350 ps late (top_g: -180.9 ps of hold at global route).
 # The register file's logic had followed the APB pins into the south strip
 # and crowded it, and legalization then pushed port buffers 170 um away.
 set evicted 0
@@ -212,10 +215,10 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
-  if {$y < [$die yMin] + $strip_height} {
+  if {$y < $spine_bottom} {
     $inst setLocation $x [expr {($spine_bottom + $sram_bottom) / 2}]
     incr evicted
-  } elseif {$y > [$die yMax] - $strip_height} {
+  } elseif {$y > $spine_top} {
     $inst setLocation $x [expr {($spine_top + $sram_top) / 2}]
     incr evicted
   }
