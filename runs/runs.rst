@@ -273,3 +273,21 @@ typical only, so top figures are estimates.
      -
      -
      - top-goal.rst
+   * - Top on the goal outline with the landing buffers, the flow's global route stage (top_g; flow of e61e079)
+     - global route with repair
+     - -237.2 ps (global route estimate after repair; -145.9 ps on soft_out_data[330] before the hold pass)
+     -
+     - -180.9 ps (the slip snapshot, clocked late from the south strip)
+     - 226 after 12 rounds (76 in the spine, 150 of soft_in wires jogging at the tiles' edges)
+     -
+     -
+     - top-goal.rst
+   * - Top on the goal outline, 12 um SRAM pin channels and a 28 um gap (top_h; flow of e61e079)
+     - judging global route of the clocked top, 8 rounds
+     - -616.0 ps (global route estimate, before repair)
+     -
+     - -139.8 ps (same)
+     - 168 (159 in the spine)
+     -
+     -
+     - top-goal.rst

@@ -174,3 +174,45 @@ where no horizontal track is free. The spine itself is within 76 of
 routing on the 85.05 um height. The next change is to line each landing
 buffer up with its port buffer, so that the wire needs no jog, and to
 judge the route again.
+
+After the stage's repairs the global route's estimate read -237.2 ps of
+setup and -180.9 ps of hold at SS:
+
+.. code-block:: text
+
+   u_register_core/snapshot_count[19]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  936.31  755.41 -180.90 (VIOLATED)
+   u_register_core/snapshot_count[21]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  992.91  889.19 -103.72 (VIOLATED)
+   u_pass_through/north_data[338]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  726.03  652.13  -73.90 (VIOLATED)
+
+The slip snapshot's clock arrived about 350 ps after the registers' mean,
+because about 100 cells of the register file, its snapshot gate's clone
+among them, stood in the south strip: global placement, with the strips
+blocked, had left them over u_tile7's south edge, drawn by the APB pins,
+and legalization put them in the strip. The placement now moves every cell
+that global placement leaves outside the spine into it (0c000b1): on
+``top_i`` 186 cells were moved and none was left in a strip.
+
+Wider SRAM pin channels
+=======================
+
+Each pin channel's mouth carries about 512 nets north and south through
+9.5 um. ``top_h`` widened the four channels to 12 um, the plan's upper
+bound, and narrowed the gap at the centre to 28 um to keep the row inside
+the die (``make ... TOP_SRAM_CHANNEL=12.0 TOP_SRAM_GAP=28.0``, flow of
+e61e079). Global placement diverged twice first, at a gap of 30 um on 4 and
+on 6 threads (``[ERROR GPL-0305] RePlAce diverged during gradient descent
+calculation``), and went through at 28 um. The judging route of the clocked
+top (8 rounds, clock nets at the default rules):
+
+.. code-block:: text
+
+   M2              716530        292107           40.77%             2 /  0 / 39
+   M4              683939        303869           44.43%             3 /  0 / 57
+   M6              615701        261220           42.43%             2 /  0 / 38
+   Total         11365427       1787739           15.73%             7 /  6 / 168
+   [INFO FLW-0993] Judge: setup WNS -616.0 ps, hold WNS -139.8 ps
+
+Of the 163 reported, 159 lie in the spine (126 in its strips, 33 over the
+SRAM row) and 4 over the tiles. This placement still had 96 cells of the
+register file in the south strip, so its slack before repair is not a
+figure of the outline.
