@@ -291,3 +291,12 @@ typical only, so top figures are estimates.
      -
      -
      - top-goal.rst
+   * - Top on the goal outline, the register file kept in the spine (top_i; flow of 0c000b1)
+     - judging global route of the clocked top, 8 rounds
+     - -101.6 ps (global route estimate, before repair)
+     -
+     - -66.1 ps (same)
+     - 239 (216 in the spine)
+     -
+     -
+     - top-goal.rst

@@ -216,3 +216,53 @@ Of the 163 reported, 159 lie in the spine (126 in its strips, 33 over the
 SRAM row) and 4 over the tiles. This placement still had 96 cells of the
 register file in the south strip, so its slack before repair is not a
 figure of the outline.
+
+The register file kept in the spine
+===================================
+
+``top_i`` is the flow of 0c000b1 with the default settings (9.5 um pin
+channels, 40 um gap): no cell but the port buffers in the strips. The same
+judging route:
+
+.. code-block:: text
+
+   M2              718265        297654           41.44%             2 /  0 / 42
+   M4              684093        300746           43.96%             4 /  0 / 84
+   M6              615701        254136           41.28%             2 /  0 / 43
+   Total         11369303       1761330           15.49%             8 / 12 / 239
+   [INFO FLW-0993] Judge: setup WNS -101.6 ps, hold WNS -66.1 ps
+
+Setup before repair came from -595.3 ps (``top_e``) to -101.6 ps. Of the
+overflow, 216 lie in the spine and 24 over the tiles. The wider channels of
+``top_h`` left 159 in the spine, so the next run on this outline takes the
+12 um channels together with the register file kept in the spine and the
+landing buffers lined up with their port buffers, and is routed in detail
+once its global route is near the 97 that the freeze outline routed from.
+
+.. list-table:: Attempts at the outline of the die-area goal
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Overflow
+     - In the spine
+   * - ``top_d``
+     - lane order, edge strips, SRAM row closed up
+     - 859
+     - about 800
+   * - ``top_e``
+     - SRAM row split by a 40 um gap at the centre
+     - 278
+     - 241
+   * - ``top_g``
+     - landing buffers, the flow's own global route stage
+     - 226
+     - 76
+   * - ``top_h``
+     - 12 um pin channels, 28 um gap
+     - 168
+     - 159
+   * - ``top_i``
+     - register file kept in the spine
+     - 239
+     - 216

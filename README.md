@@ -23,9 +23,10 @@ The flow at the head of main builds the top on an outline of 150,793 um²
 the spine, edge strips of port buffers at the north and south edges, the
 SRAM row split at the centre and the clock gates cloned by tile column
 (doc/plan.rst, Outline at the die-area goal). That outline has been taken to
-global route but not routed in detail: its global route leaves 226
-overflow, 76 of it in the spine (runs/top-goal.rst), so `make top-final` at
-the head is not yet a routed, signed-off top, and the die area stays pending.
+global route but not routed in detail: its global route leaves 168
+overflow at best (with 12 um SRAM pin channels), against the 97 that the
+freeze outline routed from (runs/top-goal.rst). So `make top-final` at the
+head is not yet a routed, signed-off top, and the die area stays pending.
 The RTL changed after the freeze in two places, each with its reason in its
 commit: the delay-line halves follow the new tile order (18662db), and the
 register file takes no slip snapshot during a core reset (f375f0c). What
@@ -56,8 +57,8 @@ routed top of 343f65c on the outline of the freeze in runs/top-final.png.
 | Tile clock skew (own registers) | within the 100 ps budget | 32 ps at SS, latency 258 ps | runs/tile-route.rst |
 | SLVT share | at most 32% of cells | tile 29.9% after its Vt swap (33.7% before); routed top 16.5% after its routed ECO; whole block 29.0% | `make check-vt-mix`, runs/flat_timing.rst, 343f65c |
 | Scan shift, every chain | every chain flushes | tile: 2 chains of 1,739; routed top of 343f65c: all 19 chains flush | `make check-scan-shift`, runs/scan_shift.rst |
-| Top global route | no overflow | 0 after twelve rounds (881e957); 247 at the north edge (3c05aee, M7 without derating over the tiles); 97 (aaa402f, soft pins 8 um inside the tiles); on the outline at the goal 859 (top_d), 278 (top_e, SRAM row split), 226 (top_g, 76 of it in the spine) | runs/top-route.rst, runs/top-goal.rst |
-| Top die area | at most 150,860 um² | 161,770 um² routed (343f65c); 150,793 um² on the outline at the goal, global route only (226 overflow, top_g) | runs/top-goal.rst |
+| Top global route | no overflow | 0 after twelve rounds (881e957); 247 at the north edge (3c05aee, M7 without derating over the tiles); 97 (aaa402f, soft pins 8 um inside the tiles); on the outline at the goal 859 (top_d), 278 (top_e, SRAM row split), 226 (top_g), 168 (top_h, 12 um pin channels), 239 (top_i) | runs/top-route.rst, runs/top-goal.rst |
+| Top die area | at most 150,860 um² | 161,770 um² routed (343f65c); 150,793 um² on the outline at the goal, global route only (168 overflow at best, top_h) | runs/top-goal.rst |
 | Top size | 18,000 cells (estimate) | 22,547 cells after synthesis, 35,295 in the routed netlist, 8 SRAMs, 5,815 um² of cells | `make check-vt-mix`, `scripts/utilization.py`, runs/top-route.rst, 343f65c |
 | Top utilization ((cells + SRAMs) over die less tiles) | 52% | 39.3% on 357.48 x 452.52 um (wiring sets the spine) | `scripts/utilization.py` on the routed top, runs/top-route.rst, 343f65c |
 | Clock skew in the core domain through the hierarchy | 100 ps | 184.3 ps at SS, 142.5 ps at FF (343f65c; 191.9 and 168.0 ps on 3c05aee) | `make check-skew`, runs/flat_timing.rst |
