@@ -43,9 +43,13 @@ written from the final database. For a level ``L`` the folder holds:
        the SRAM, so each SRAM is an empty cell that you must fill from your
        own SRAM library.
    * - ``L.lef``
-     - Abstract of the final database, written by ``write_abstract_lef
-       -bloat_occupied_layers`` (flow/lib/write_views.tcl), so every layer
-       that the macro uses is blocked over its whole area.
+     - Abstract of the final database (flow/lib/write_views.tcl). Every
+       routing layer of the level (M1 to M6 for the tile, M1 to M7 for the
+       top) is obstructed over the whole outline, with an opening around
+       each signal pin on its own layer that keeps two tracks of clearance
+       and reaches the edge. The stock abstract obstructed only the extent
+       of the core's cells, and the top's router had run a wire into the
+       band between it and the tile's edge.
    * - ``L_slow.lib``, ``L_typical.lib``, ``L_fast.lib``
      - Timing models at SS, TT and FF, written by ``write_timing_model``
        (flow/lib/write_views.tcl) in one session for each corner, with only
