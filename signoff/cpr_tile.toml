@@ -2,10 +2,14 @@
 include = "signoff/cpr_tile.limits.toml"
 design = "designs/cpr_tile.json"
 
+# Build folder of the tile that is judged; -D work=build/NAME judges another
+[vars]
+work = "build/cpr_tile"
+
 [files]
-synth = "build/cpr_tile/results/asap7/cpr_tile/base/1_synth.v"
-odb = "build/cpr_tile/results/asap7/cpr_tile/base/6_final.odb"
-gds = "build/cpr_tile/results/asap7/cpr_tile/base/6_final.gds"
+synth = "$work/results/asap7/cpr_tile/base/1_synth.v"
+odb = "$work/results/asap7/cpr_tile/base/6_final.odb"
+gds = "$work/results/asap7/cpr_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"
