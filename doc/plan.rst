@@ -1176,7 +1176,8 @@ south strip in the same way. The strips hold port buffers only: every
 other cell is moved into the spine after global placement, and the strips
 are blocked during global placement, which would otherwise draw the
 register file's logic toward the APB pins. Each soft_in wire ends on a
-BUFx2 beside its stage-1 flop, and the repair after the tree and at global
+BUFx2 beside its stage-1 flop (lined up with its port buffer where its row
+leaves room), and the repair after the tree and at global
 route keeps off the port nets and the 170 um wires, so that hold delay goes
 on the short net into the flop. Each strip holds one pair of M6 straps
 (at 0.513 and 427.113 um), which connect its rails to the M7 mesh. No clock

@@ -266,3 +266,13 @@ once its global route is near the 97 that the freeze outline routed from.
      - register file kept in the spine
      - 239
      - 216
+
+Soft_in wires lined up
+======================
+
+The placement now moves the buffer at the spine end of each soft_in wire to
+its port buffer's x and fixes it there, skipping any whose place comes
+within two sites of a fixed cell in its row (a first try had set two of them
+on tap cells, ``[WARNING DPL-0005] Overlap check failed (2)``). On ``top_k``
+(flow of this commit) 438 wires were lined up and the detailed placement
+check passed. Its global route has not been judged yet.

@@ -341,6 +341,57 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 967 "Edge strips: [dict size $strip_buffers] port buffers fixed, [llength $strays] other cells left in them"
+
+# Line up the buffer at the spine end of each soft_in wire with its port
+# buffer, then fix it, so that the wire runs straight down its M7 track.
+# Legalization had left the two ends up to 0.7 um apart, and the global
+# route put the jog at the tiles' north edge, where no horizontal track is
+# free (top_g: 130 of its 226 overflow).
+set aligned {}
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "PLACED"} {
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [$box xMin] [$box xMax]
+  }
+}
+set site [expr {round(0.054 * $dbu)}]
+foreach bterm [$block getBTerms] {
+  if {![string match soft_in* [$bterm getName]] || [set buffer [port_buffer $bterm]] eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+    continue
+  }
+  set load [lindex $loads 0]
+  lassign [$buffer getLocation] x_port y_port
+  lassign [$load getLocation] x y
+  set x [expr {round(double($x_port) / $site) * $site}]
+  set width [[$load getMaster] getWidth]
+  # Skip a buffer whose place comes within two sites of a fixed cell in its
+  # row, which the legalizer's padding would reject
+  set free 1
+  foreach {left right} [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
+    if {$x - 2 * $site < $right && $x + $width + 2 * $site > $left} {
+      set free 0
+    }
+  }
+  if {!$free} {
+    continue
+  }
+  dict lappend taken $y $x [expr {$x + $width}]
+  $load setLocation $x $y
+  $load setPlacementStatus FIRM
+  lappend aligned $load
+}
+detailed_placement
+utl::info FLW 971 "Edge strips: [llength $aligned] soft_in wires end on a buffer lined up with their port buffer"
 foreach stray [lrange $strays 0 19] {
   utl::warn FLW 968 "Edge strips: $stray"
 }
