@@ -156,3 +156,204 @@ signed the tile off:
 The DRC deck ran on 36 of the die's 162 windows, which sign-off draws at
 random. Antenna rules do not exist in the kit, so that check is not
 applicable.
+
+Enable path and abstract for the top
+====================================
+
+The routed top of 343f65c left two faults that lie in the tile. Flat timing
+missed the enable group by 44.8 ps at SS, from ``u_core_control/en`` to the
+root clock gates of ``u_tile7``, and 215 ps of that path was the tile's own
+input buffer. The top's router also ran ``soft_in_data[330]`` into the band
+of about 1 um between the tile's core and its edge, which the abstract left
+open on M1 to M6, and shorted it to the tile's rails.
+
+Cause
+-----
+
+The placer had spread the 15 root clock gates over the whole tile, each near
+its registers, so ``en`` crossed the tile from its pin at the north edge. The
+farthest gate, ``g_gate[8]`` at y = 30.8 um, was reached through
+``input415`` (BUFx2) and three repair buffers:
+
+.. code-block:: text
+
+   282.3  561.6 ^ input external delay
+     2.4  564.0 ^ en (in)
+    53.7  617.7 ^ input415/Y (BUFx2_ASAP7_75t_L)
+    84.2  701.9 ^ place9777/Y (BUFx2_ASAP7_75t_L)
+    50.3  752.3 ^ load_slew13306/Y (BUFx16f_ASAP7_75t_R)
+    52.7  805.0 ^ wire13305/Y (BUFx16f_ASAP7_75t_R)
+    20.0  825.0 ^ g_gate[8].u_gate/u_icg/ENA (ICGx1_ASAP7_75t_L)
+
+``write_abstract_lef -bloat_occupied_layers`` obstructs only the extent of
+the placed cells (0.997 to 84.047 um by 1.021 to 170.1 um). Read back into
+OpenROAD, the old LEF leaves 425 um² of the 546.5 um² band within 1.08 um of
+the edge free on each of M1 to M6.
+
+Fix
+---
+
+``flow/cpr_tile/place.tcl`` runs before global placement. It finds the gates
+whose ``ENA`` is on the ``en`` port's net, fixes them in three rows of five
+beside the ``en`` and ``clk`` pins, and drives them from one BUFx4f
+(``en_driver``) in the edge row. The port net and the driver are marked
+do-not-touch, so port buffering and repair leave ``en`` with that one stage.
+
+With the gates at the pins, each gated branch starts at the north edge. In
+the first tree the ICGx1 drove runs of up to 135 um to its branch's first
+buffer itself (139 ps at SS), and the tree builder balanced every branch to
+the slowest, so the clock latency at the tree stage rose from 309 to 428 ps.
+The builder's long-wire repair takes its limit from the signal wire RC, which
+gives 151 um on the platform's figures. ``flow/cpr_tile/clock.tcl`` now raises
+the signal resistance to 90 ohm/um for the tree step (a limit of 90 um), and
+``flow/cpr_tile/clock_repair.tcl`` restores the platform's figures before
+timing repair:
+
+.. code-block:: text
+
+   [INFO FLW-0954] Root clock gates: 15 gates and en_driver fixed at x 44.46 um beside the en and clk pins
+   [INFO RSZ-0047] Found 8 long wires.
+   [INFO RSZ-0048] Inserted 21 buffers in 8 nets.
+   [INFO CTS-0036]  inserted 16 delay buffers
+
+``flow/lib/write_views.tcl`` now replaces the stock obstructions of every
+routing layer up to the block's top layer with rectangles that cover the
+whole outline, less one opening for each signal pin on its own layer. The
+opening keeps two tracks of clearance beside the pin and beyond its inner end
+and reaches the edge. The top's views get the same treatment on M1 to M7.
+
+.. code-block:: text
+
+   [INFO FLW-0933] Views: M3 obstructed by 225 rectangles around 223 pin openings
+   [INFO FLW-0933] Views: M5 obstructed by 225 rectangles around 223 pin openings
+   [INFO FLW-0933] Views: M6 obstructed by 1 rectangles around 0 pin openings
+
+Read back into OpenROAD, the new LEF leaves nothing free in the band on M1,
+M2, M4 and M6, and on M3 and M5 only the pin openings (13.4 um² for 223 pins
+and 19.1 um² for 223 pins). The same count on the top's views, written from
+the routed top of 343f65c, found nothing free in its band but the openings of
+its 448 pins on M4, 579 on M6 and 1,274 on M7.
+
+Builds and sign-off
+-------------------
+
+Three builds were made with ``make -f flow/flow.mk BLOCK=cpr_tile WORK=...
+NUM_CORES=6 final views`` and judged whole with ``signoff run
+signoff/cpr_tile.toml -D work=... -j 6``. The configuration's ``work``
+variable names the build folder and defaults to ``build/cpr_tile``.
+
+``build/tile_next`` was built from synthesis with the fixes above and no setup
+margin. Detailed routing took 3,216 s on six threads and ended without
+violations. Sign-off failed on one endpoint:
+
+.. code-block:: text
+
+   FAIL  slack        29 of 30 items passed, 482 s
+           fail setup/func/SS: -0.002834 ns (at least 0), total_imag[5]$_DFF_P_/QN to u_seed_angle/u_cordic/g_step[1].x_after[20]$_DFF_P_/D; 1 of 6957 endpoints miss, by 0.002834 ns in all
+
+The path launches on root gate 0's branch at 313.8 ps and captures on gate
+4's at 246.9 ps. Repair had ended at +0.1 ps after the tree, and at -7.7 ps
+on this path after global route. With every gate at the pins the branches spread over
+61 ps at SS instead of 32 ps, so setup is now repaired to 20 ps above zero
+(``SETUP_SLACK_MARGIN``, which the flow also applies in its floorplan repair).
+
+``build/tile_next_margin`` was built from the floorplan with that margin. It
+met setup (+15.0 ps) but failed ``electrical``:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 193 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[0]
+
+Chain stitching removes the scan output's port buffer and connects the port
+to the last flop of the chain, whose output also drives an inverter. On the
+earlier builds a repair buffer happened to sit on that net. The tile's
+repair step after the tree now puts a BUFx2 between each such flop and its
+port.
+
+``build/tile_next2`` reuses the placement of ``build/tile_next_margin`` and
+was built from the tree on. Its whole sign-off run passed:
+
+.. code-block:: text
+
+   [INFO FLW-0955] Scan output scan_out[0]: buffered from u_final_symbol_delay/_058_
+   [INFO DRT-0199]   Number of violations = 0.
+   SIGNOFF PASS cpr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The enable figures below come from the final database and the flow's SPEF at
+SS with the tile's functional SDC. Clock arrivals are the late arrivals of the
+rising edge at the 3,478 register clock pins. Sign-off's clock latency is the
+mean of the early and late arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second routed tile
+     - ``build/tile_next``
+     - ``build/tile_next2``
+   * - ``en`` pin to the last root gate, SS
+     - 261.0 ps
+     - 29.0 ps
+     - 29.2 ps
+   * - ``en`` setup slack against its 282.3 ps budget, SS
+     - +160.4 ps
+     - +324.7 ps
+     - +326.4 ps
+   * - Root gate clock arrival, SS
+     - 140.1 to 147.9 ps
+     - 95.6 to 148.4 ps
+     - 96.3 to 175.5 ps
+   * - Register clock arrival at SS, mean (least, most)
+     - 279.3 (259.7, 290.5) ps
+     - 309.9 (286.6, 346.6) ps
+     - 309.7 (287.1, 347.9) ps
+   * - Register clock arrival at FF, mean (least, most)
+     - 171.4 (157.4, 180.7) ps
+     - 186.1 (164.6, 212.0) ps
+     - 185.9 (166.1, 213.0) ps
+   * - Sign-off clock latency at SS, TT and FF
+     - 258.0, 194.1, 158.9 ps
+     - 287.8, 214.2, 173.4 ps
+     - 287.6, 213.9, 173.2 ps
+   * - Clock skew, port skew
+     - 32.3, 13.5 ps
+     - 60.7, 38.4 ps
+     - 61.3, 39.8 ps
+   * - Setup slack, func at SS
+     - +14.7 ps
+     - -2.8 ps
+     - +13.2 ps
+   * - Hold slack, func at SS and FF
+     - +44.7, +16.9 ps
+     - +23.0, +7.9 ps
+     - +25.8, +8.6 ps
+   * - Cells placed, cells over core
+     - 64,315, 57.5%
+     - 64,357, 57.5%
+     - 64,480, 57.6%
+   * - Static drop on VDD, power
+     - 0.25%, 34.5 mW
+     - 0.35%, 34.8 mW
+     - 0.33%, 34.8 mW
+   * - Free area in the 1.08 um edge band, each of M1 to M6
+     - 425 um²
+     - only the pin openings on M3 and M5
+     - only the pin openings on M3 and M5
+   * - Sign-off
+     - PASS
+     - FAIL (setup)
+     - PASS
+
+The tile's insertion delay is 29.6 ps later at SS and 14.3 ps at FF, and the
+registers spread over 61 ps instead of 32 ps, so the top's tree must be
+balanced again on the views of ``build/tile_next2``. The ``en`` path inside
+the tile gains 166 ps of slack against the same budget.
+
+Not checked here: flat timing of the enable group with the top (the top must
+first be built on these views), whether the top's router reaches every tile
+pin through the new openings (the abstract was only read back and counted),
+and the top's views beyond that count. The DRC deck ran on sign-off's
+randomly drawn windows. The sign-off runs read a working tree that also held
+uncommitted changes to the top's RTL and testbench, through which the tile's
+bench runs; all bench and gate simulation items passed.

@@ -34,6 +34,7 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 export PLACE_DENSITY = 0.66
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/cpr_tile/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/lib/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/post_place.tcl
@@ -41,8 +42,13 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/lib/post_place.tcl
 # CTS
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cpr_tile/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/lib/post_cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cpr_tile/clock_repair.tcl
 export HOLD_SLACK_MARGIN = 20
+# Repair setup to 20 ps above zero after the tree and at global route,
+# because the root clock gates at the pins spread the branches over 60 ps
+# and a seed CORDIC path between two of them ended 2.8 ps short after
+# routing when it was repaired to zero.
+export SETUP_SLACK_MARGIN = 20
 
 # Routing
 export SKIP_INCREMENTAL_REPAIR = 0
