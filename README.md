@@ -46,7 +46,7 @@ routed top of 343f65c on the outline of the freeze in runs/top-final.png.
 | Bit-exact against the model | every word | 12 of 12 top runs and 3 of 3 tile runs pass on the RTL; the sustained workload on the routed top with the eight routed tiles (gate level, 550,000 cells): 3,397 words, 26 gaps, 32 symbols per enabled cycle, latency 45 on every word, bit-exact | bench, de82f17; `make check-gate-workload` on the netlists of 343f65c, runs/gate_workload.rst |
 | Coverage, lines and branches | 90% | top 100% and 99.3%; tile 100% and 100% | `make ci` in a clean clone, 13570a1 |
 | Mutants, all modules / control logic | 26 of 30 / 14 of 20 (85% / 70%) | top 28 of 30 / 19 of 20; tile 30 of 30 / 5 of 6 (the tile testbench counts; the top bench alone gives 4 of 6) | `make ci` in a clean clone, 13570a1; survivors in doc/test_plan.rst |
-| Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with the root clock gates beside the en pin (en pin to gates 261 -> 29 ps at SS; build run at the commit that lands it, not yet recorded in runs/signoff.csv); 27 checks on 9ee4d31 | runs/tile-route.rst |
+| Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with the root clock gates beside the en pin (en pin to gates 261 -> 29 ps at SS), 8ba2c2e, not yet recorded in runs/signoff.csv; 27 checks on 9ee4d31 | runs/tile-route.rst |
 | Top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 24 passed; routing, lvs, slack, clocks, electrical open | runs/top-route.rst, runs/signoff.csv, 343f65c |
 | Top static IR drop | 2.5% | 2.37% on VDD, 2.42% on VSS (17.0% and 25.9% on 881e957, before the SRAM grid's halo moved beside the pin edges) | whole `signoff run`, runs/top-route.rst, 343f65c |
 | Tile setup and hold, routed, 5% OCV | non-negative | setup +13.2 ps at SS; hold +25.8 ps at SS, +8.6 ps at FF (9ee4d31: +14.7, +44.7, +16.9 ps) | runs/tile-route.rst |
