@@ -2,18 +2,18 @@ name,figure,value
 cpr_tile,bench_cycles,3609
 cpr_tile,bench_latency_cycles,45
 cpr_tile,bench_symbols_per_enabled_cycle,32
-cpr_tile,cell_area_um2,7938.02
+cpr_tile,cell_area_um2,7960.11
 cpr_tile,core_area_um2,13920.5
 cpr_tile,die_area_um2,14467
 cpr_tile,excepted_endpoints,0
 cpr_tile,exceptions,4
-cpr_tile,hold_slack_ns,0.016903
+cpr_tile,hold_slack_ns,0.008567
 cpr_tile,period_ns,0.941
-cpr_tile,power_mw,34.5114
-cpr_tile,setup_slack_ns,0.014683
+cpr_tile,power_mw,34.8411
+cpr_tile,setup_slack_ns,0.013159
 cpr_tile,synth_cells,60951
 cpr_tile,timed_endpoints,14220
-cpr_tile,wire_length_um,195460
+cpr_tile,wire_length_um,197361
 cpr_top,bench_cycles,3609
 cpr_top,bench_latency_cycles,45
 cpr_top,bench_symbols_per_enabled_cycle,32

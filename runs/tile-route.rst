@@ -357,3 +357,21 @@ and the top's views beyond that count. The DRC deck ran on sign-off's
 randomly drawn windows. The sign-off runs read a working tree that also held
 uncommitted changes to the top's RTL and testbench, through which the tile's
 bench runs; all bench and gate simulation items passed.
+
+Recorded sign-off of the third routed tile
+==========================================
+
+The database of ``build/tile_next2`` became the tile's build folder
+(``build/cpr_tile``), its views were written again from ``6_final`` one corner
+a session, and a whole ``signoff run signoff/cpr_tile.toml -j 5 --record`` on
+the flow of 8ba2c2e wrote its figures to runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 994 s
+   PASS  mutants      2 of 2 items passed, 1027 s
+   figures: ... setup_slack_ns=0.013159 hold_slack_ns=0.008567 timed_endpoints=14220 ...
+   SIGNOFF PASS cpr_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The count of passed checks is one lower than in the unrecorded run above
+because ``record`` counts as not applicable once figures are written.
