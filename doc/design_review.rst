@@ -38,9 +38,9 @@ Review of the plan
        ``test=reset_length`` and ``test=reset_release``, the last from a
        random start state (pass), gate-level runs of the reset runs from
        three random starts and from all ones on the routed top with its
-       routed tiles (``make check-gate-resets``, passes,
-       ``runs/gate_workload.rst``), and
-       the four-state check after reset (passes, ``runs/xprop_check.rst``)
+       routed tiles (``make check-gate-resets``, passes, run record
+       *Gate-level runs on the routed netlist*), and the four-state check
+       after reset (passes, run record *Four-state check after reset*)
    * - DR-2
      - Registers that must see every edge were behind ``en``. A self-gated
        ``en`` never leaves 0, a gated feeder drops the first word after each
@@ -48,7 +48,7 @@ Review of the plan
        idle cycle.
      - serious
      - The registers that see every edge are listed in the specification
-       (section Pipeline) and are never behind ``en``.
+       (section Pipeline) and are not behind ``en``.
      - ``test=workload`` (no word lost or repeated), ``test=settings`` (a
        write and a slip read with the stream stopped) and
        ``test=pass_through`` (passes)
@@ -70,7 +70,7 @@ Review of the plan
    * - DR-4
      - An empty window gave a seed of 0 from the CORDIC. With seeds of +500,
        an empty window and -510, the third tile took no jump where it needed
-       one, so every later tile and word was a quarter turn off. Empty windows
+       one, and every later tile and word was a quarter turn off. Empty windows
        occur about a thousand times a second.
      - serious
      - Ring counts travel with the partials and totals. An empty or zero
@@ -84,16 +84,16 @@ Review of the plan
        alternate (3, 1022), and almost every tile boundary counted a slip. A
        read followed by a clearing write lost the slips in between.
      - serious
-     - A slip is a residual above a quarter of a quarter turn (256 units). The counter
-       saturates, and a read returns the count and clears it in one core
-       cycle.
+     - A slip is a residual above a quarter of a quarter turn (256 units).
+       The counter saturates, and a read returns the count and clears it in
+       one core cycle.
      - ``test=slips`` (zero phase and slow drift count nothing, forced
        ambiguous cases count, reads while slips occur), ``test=reset_slip``
        and the model checks
        ``test_unwrap_zero_phase_alternation_counts_nothing`` and
        ``test_slow_drift_counts_no_slip`` (pass). Saturation needs 2^32-1
-       slips, so it is proved instead by k-induction on the counter
-       (``runs/slip_counter_proof.rst``, passes).
+       slips and is proved instead by k-induction on the counter (run record
+       *Slip counter proof*, passes).
    * - DR-6
      - The shift-and-add rotation at ``k = 1`` and ``m = -2`` turns by -45.0°
        but the search reported -57.3°, an error of 140 LSB that the
@@ -111,20 +111,21 @@ Review of the plan
      - serious
      - The spine's height comes from a cut count (about 70 um), and delay
        line 2 is written from the feeder, which removes 256 nets from the cut.
-     - global routes of the top (``runs/top-trial.rst``,
-       ``runs/top-route.rst``): 69,793 overflow at 69.66 um, 7,260 at 80 um
-       and 10,222 at 90 um after ten rounds, about 1,700 at 110.16 um, all
-       at the pins in the die's corners; the spine is frozen at 110.16 um
+     - global routes of the top (run records *Trial placement and route of
+       the top* and *Routed top and its sign-off*). They overflow by 69,793
+       at 69.66 um, 7,260 at 80 um and 10,222 at 90 um after ten rounds, and
+       by about 1,700 at 110.16 um, all at the pins in the die corners. The
+       spine is frozen at 110.16 um.
    * - DR-8
      - The SRAM row with 12 um pin channels set a die of 324 x 322 um and
        left the top at 45%. Widening the tiles to the row dropped them to 50%.
      - serious
      - The tile rows set the width, the pin channels narrow to 9.5 um, and
        the die is about 306 x 331 um at about 50% in the top.
-     - utilization script on each level's routed database: the tiles grew
-       to 85.05 x 170.1 um (56 to 58% of the core); the top's wiring sets its
-       spine, so it reads about 39% of its own area against 52%, which stays
-       open (``runs/top-route.rst``)
+     - utilization script on the routed database of each level. The tiles
+       grew to 85.05 x 170.1 um (56 to 58% of the core). The wiring of the top
+       sets its spine, and the top reads about 39% of its own area against
+       52%, which stays open (run record *Routed top and its sign-off*).
    * - DR-9
      - A 12 um pin channel had to hold the read registers, the read
        multiplexer and about 2,640 hold buffers, which filled it to 86 to
@@ -133,9 +134,10 @@ Review of the plan
      - Hold buffers are placed once per write bit before the fork, only the
        multiplexer sits in the channel, the read registers sit at its mouth,
        and the SRAM clocks hang on the register tree.
-     - trial top placement (``runs/top-trial.rst``): the pin channels are
-       20 to 30% full; hold needed 10,198 buffers after the tree, about 275 of
-       them on SRAM write data, which stays within the plan
+     - trial top placement (run record *Trial placement and route of the
+       top*). The pin channels are 20 to 30% full. Hold needed 10,198 buffers
+       after the tree, about 275 of them on SRAM write data, which stays
+       within the plan.
    * - DR-10
      - The pass-through stages were placed at the north and south edges,
        whose margins of about 1.4 um hold no rows for 577 flops per stage.
@@ -143,15 +145,15 @@ Review of the plan
      - Both stages sit in the spine strips, about 130 um of M7 from each
        edge.
      - floorplan check script on the placed top (passes, all 576 flops of
-       each stage in its strip, ``runs/top-trial.rst``); port budgets at
-       sign-off (planned)
+       each stage in its strip, run record *Trial placement and route of the
+       top*), and port budgets at sign-off (planned)
    * - DR-11
      - "Pair" meant both a bank and the two SRAMs of one pin channel.
      - minor
      - A facing pair is the even and the odd SRAM of one delay line and one
        half.
      - floorplan check of macro orientation and pairing on the placed top
-       (passes, ``runs/top-trial.rst``)
+       (passes, run record *Trial placement and route of the top*)
    * - DR-12
      - A latency figure in clock cycles grows with idle cycles and could pass
        64.
@@ -249,7 +251,8 @@ Review of the outline at the die-area goal
 The outline at the die-area goal, the lane order of the tiles, the delay-line
 grouping, the edge strips and the cloned clock gates were reviewed against
 the requirements and the revised plan by a reviewer with no part in them,
-on the trial placements ``top_a`` and ``top_b`` (runs/top-goal.rst).
+on the trial placements ``top_a`` and ``top_b`` (run record *Top on the
+outline of the area goal*).
 
 .. list-table::
    :header-rows: 1
@@ -262,55 +265,55 @@ on the trial placements ``top_a`` and ``top_b`` (runs/top-goal.rst).
      - Covered by
    * - GO-1
      - The trial route behind the first cut table overflowed by 6,339, 5,102
-       of it horizontal over u_tile7, where the top has no horizontal track,
-       so the table did not describe a routable outline.
+       of it horizontal over u_tile7, where the top has no horizontal track.
+       The table therefore did not describe a routable outline.
      - serious
      - The strips are blocked during global placement and cleared after
        it, other cells found in them are moved to the spine, and the SRAM
        row is split at the centre.
-     - global routes of ``top_d`` (859 overflow) and ``top_e`` (278),
-       runs/top-goal.rst; the outline does not route yet (open, in
-       signoff/pending)
+     - global routes of ``top_d`` (859 overflow) and ``top_e`` (278) in the
+       run record *Top on the outline of the area goal*. The outline does not
+       route yet (open, in signoff/pending).
    * - GO-2
      - The port buffers were set fixed before they were legal (577 BUFx6f
        at about 0.34 um pin pitch in one row, the scan port buffers off the
-       rows), so the detailed placement check failed.
+       rows), and the detailed placement check failed.
      - serious
      - The port buffers are legalized first, with every other cell held,
        then fixed.
      - placement of ``top_g`` (``FLW-0967``, detailed placement check
        passes)
    * - GO-3
-     - On the goal outline the clock tree stopped in the flow's en check: en
-       at 601 ps against a mean of 555 ps at SS, and a buffer chain can only
-       add delay.
+     - On the goal outline the clock tree stopped in the en check of the
+       flow, with en at 601 ps against a mean of 555 ps at SS. A buffer chain
+       can only add delay.
      - serious
      - Every ungated clock-tree net within 150 um is read once, and chains
        of one to three buffers are tried on the six that arrive nearest
        before the target.
-     - clock trees of ``top_c`` to ``top_g`` (``FLW-0979``: en at 557 to
+     - clock trees of ``top_c`` to ``top_g`` (``FLW-0979``, en at 557 to
        567 ps against means of 574 to 586 ps at SS)
    * - GO-4
      - Cloning left six original clock gates outside the column that they
-       keep, the combiner's capture gate at x 260.7 um driving 250 flops of
-       column 1.
+       keep. The capture gate of the combiner at x 260.7 um drove 250 flops
+       of column 1.
      - serious
      - The original moves to the middle of the sinks that it keeps.
-     - clock tree of ``top_g`` (``FLW-0978``); a check of every gated
-       branch's span is planned
+     - clock tree of ``top_g`` (``FLW-0978``). A check of the span of each
+       gated branch is planned.
    * - GO-5
-     - Expected enable slack on the goal outline about -100 ps at SS: the
-       far tile pins 206 to 209 um from en, en clocked late (GO-3), and 215
-       ps in the tile's own input buffer.
+     - The expected enable slack on the goal outline is about -100 ps at SS.
+       The far tile pins are 206 to 209 um from en, en is clocked late
+       (GO-3), and the input buffer of the tile takes 215 ps.
      - serious (estimate)
-     - en clocked before the mean (GO-3); the tile's root clock gates by its
-       en and clk pins with en driven for their load.
-     - flat timing of a routed top on this outline (planned); the tile's
-       side is in runs/tile-route.rst
+     - en is clocked before the mean (GO-3). The root clock gates of the tile
+       are placed by its en and clk pins, with en driven for their load.
+     - flat timing of a routed top on this outline (planned). The tile side
+       is in the run record *Routed tile and its sign-off*.
    * - GO-6
-     - Each clone's enable joined its original's enable net, a leaf of the
-       enable's buffer tree, so one BUFx2 net spanned 303 um with 16 gates
-       (781 ps of slew at SS by estimate).
+     - The enable of each clone joined the enable net of its original, a leaf
+       of the enable buffer tree. One BUFx2 net then spanned 303 um with 16
+       gates (781 ps of slew at SS by estimate).
      - minor
      - The enables are buffered again by repair_design right after the
        cloning, before the tree.
@@ -324,10 +327,10 @@ on the trial placements ``top_a`` and ``top_b`` (runs/top-goal.rst).
      - minor
      - The plan states the claim for distance 1 and gives the combiner's
        least cut for both orders (211, 334, 211 against 246, 422, 246).
-     - doc/plan.rst, Tile order
+     - specification, section Tile order
    * - GO-8
      - At the cut left of the centre M4 carried 489 of 598 adjusted tracks
-       (82%), over the 75% rule; M6 loses 32% to the router and the straps,
+       (82%), over the 75% rule. M6 loses 32% to the router and the straps,
        not 25%.
      - minor
      - The cut report is read per layer against the router's derated
@@ -345,5 +348,5 @@ on the trial placements ``top_a`` and ``top_b`` (runs/top-goal.rst).
      - The plan still gave 130 um of M7 for the pass-through, the core reset
        register on a tile pin's net, a 60 um search and a 306 um die.
      - minor
-     - The plan's text follows the scripts.
-     - doc/plan.rst
+     - The text of the plan follows the scripts.
+     - specification

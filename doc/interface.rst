@@ -73,7 +73,7 @@ sampled or driven on the rising edge of its clock.
      - out
      - ``clk``
      - output 375 ps
-     - high for exactly one cycle per derotated word
+     - high for one cycle per derotated word
    * - ``soft_in_data``
      - 576
      - in
@@ -162,21 +162,21 @@ sampled or driven on the rising edge of its clock.
 Symbol stream
 =============
 
-The input has no ready signal. The block accepts a word in every cycle in
+The input has no ready signal. The block accepts a word in each cycle in
 which ``sym_in_valid`` is high and the core is ready (STATUS bit 1). A word
-presented while the core is not ready is dropped. Accepted words may follow
-each other in every cycle or with any number of idle cycles between them.
+presented while the core is not ready is dropped. You can present words in
+consecutive cycles or with any number of idle cycles between them.
 
 The pipeline advances by one rank for each accepted word and holds while no
 word arrives. Word ``n`` of a stream therefore appears on ``sym_out_data``
 with ``sym_out_valid`` high in the cycle after the enabled edge that follows
 the acceptance of word ``n + 43``. In a gap-free stretch this is 45 cycles
-after the cycle in which it was presented, and every idle input cycle while it
+after the cycle in which it was presented, and each idle input cycle while it
 is inside adds one cycle. The last 43 words of a burst stay inside until later
 words push them out. ``sym_out_data`` changes only on enabled edges and is
 meaningful only while ``sym_out_valid`` is high.
 
-Each output word equals the model's output for the same stream of accepted
+Each output word equals the output of the model for the same stream of accepted
 words since the core reset, with the settings that the specification assigns
 to each word (section Settings boundary window).
 
@@ -186,19 +186,18 @@ Soft-bit pass-through
 A soft-bit word presented with ``soft_in_valid`` high leaves on
 ``soft_out_data`` with ``soft_out_valid`` high two cycles later, unchanged. The
 first register stage loads in every cycle and the second only when the first
-holds a valid word. Neither depends on ``en``, so the pass-through runs while
-the symbol stream is stopped.
-``soft_out_data`` holds the last word between valid cycles.
+holds a valid word. Neither depends on ``en``, and the pass-through runs while
+the symbol stream is stopped. ``soft_out_data`` holds the last word between
+valid cycles.
 
 APB port
 ========
 
 The port follows the AMBA APB protocol with ``apb_pready`` and
-``apb_pslverr``. Every access completes without wait states, except a read of
+``apb_pslverr``. An access completes without wait states, except a read of
 SLIP_COUNT, which waits for the snapshot handshake (see `SLIP_COUNT`_), and an
-access held by an APB reset (see `Resets`_). An
-access is refused with ``apb_pslverr`` in the following cases, and a refused
-write changes nothing:
+access held by an APB reset (see `Resets`_). An access is refused with
+``apb_pslverr`` in the following cases, and a refused write changes nothing:
 
 * an address that is not in the register table below,
 * a write to SLIP_COUNT, STATUS or CONFIG,
@@ -258,16 +257,16 @@ Settings registers
 RING_INNER, RING_OUTER and STEP are held on the bus side and read back the
 last value written, or the default after an APB reset, whether or not the core
 has loaded it yet. A symbol is a ring symbol when ``I^2 + Q^2`` is at most
-RING_INNER or at least RING_OUTER. Every 16-bit value is legal in both
-thresholds. If RING_INNER is not below RING_OUTER, every symbol is a ring
-symbol.
+RING_INNER or at least RING_OUTER. Any 16-bit value is legal in both
+thresholds. If RING_INNER is not below RING_OUTER, all symbols are ring
+symbols.
 
 A write completes at once and marks the settings not loaded (STATUS bit 0
 goes to 0). The bus side then sends all three settings to the core in one
 transfer, and the core loads them at one ``clk`` edge, 12 to 13 ``clk`` cycles
 after the write when no transfer is running. A write that lands while a
-transfer is running is sent in the next transfer, so the core always ends
-with the last values written. The words that take the new settings are given
+transfer is running is sent in the next transfer, and the core ends with
+the last values written. The words that take the new settings are given
 in the specification (section Settings boundary window).
 
 A write to STEP with a value of 0 to 4 in bits 2:0 ends with ``apb_pslverr``
@@ -281,13 +280,13 @@ SLIP_COUNT or since the core reset, saturating at 0xFFFF_FFFF, and clears the
 count. The count is held on the core side. A read raises a snapshot request to
 the core, which copies the count into a snapshot register and restarts the
 count in the same ``clk`` cycle. The slips counted in that cycle go into the
-new count, so no slip is lost or counted twice. The access then completes
+new count, and no slip is lost or counted twice. The access then completes
 with the snapshot, after four wait states (five when a synchronizer samples a
 changing level late).
 
 The slips of a word are counted at the enabled edge that moves it into rank 21
-(specification, section Ranks and latency), so a read returns the slips of the
-words that passed rank 21 before its snapshot.
+(specification, section Ranks and latency). A read therefore returns the slips
+of the words that passed rank 21 before its snapshot.
 
 STATUS
 ------
@@ -310,14 +309,14 @@ Resets
      - Core reset (``rst_n``)
      - APB reset (``apb_presetn``)
    * - Clears
-     - the pipeline's valid tags, the combiner history, the carried seed and
-       its valid flag, the delay-line word count, the slip counter, the core
+     - the valid tags of the pipeline, the combiner history, the carried seed
+       and its valid flag, the delay-line word count, the slip counter, the core
        copies of the settings (to the defaults) and core ready
      - the bus-side settings (to the defaults), both handshakes, and the APB
        port
    * - Keeps
      - the bus-side settings, which reach the core again by a reload
-     - the core's state, the symbol stream and the pass-through
+     - the core state, the symbol stream and the pass-through
    * - Symbol input during the reset
      - no word is accepted
      - words are accepted as usual
@@ -325,7 +324,7 @@ Resets
      - ``sym_out_valid`` and ``soft_out_valid`` are low
      - as usual
    * - Words inside at the reset
-     - lost, they never leave
+     - lost, and they do not leave
      - unaffected
    * - Soft-bit input during the reset
      - no word is accepted, and words inside are dropped
@@ -334,24 +333,25 @@ Resets
      - settings registers, STATUS and CONFIG work as usual, and a read of
        SLIP_COUNT ends with ``apb_pslverr``
      - ``apb_pready`` is low from the second ``apb_pclk`` edge after
-       ``apb_presetn`` falls until the second edge after it rises, so an
+       ``apb_presetn`` falls until the second edge after it rises, and an
        access in that time is held
    * - Minimum length
      - 37 ``clk`` cycles
      - 4 ``apb_pclk`` cycles
 
-The minimum lengths are derived in the specification (section Reset
-lengths). After ``rst_n`` rises the core reloads the settings held on the bus
-side and sets core ready 26 to 40 ``clk`` cycles after the release, and the
-first word is accepted in the cycle after that.
+You must hold each reset for at least its minimum length, which the
+specification derives (section Reset lengths). After ``rst_n`` rises the core
+reloads the settings held on the bus side and sets core ready 26 to 40 ``clk``
+cycles after the release, and the first word is accepted in the cycle after
+that.
 
 Requests that meet
 ==================
 
 The tables give the outcome wherever two requests can meet on one address or
 resource. Requests that are not listed are independent, and their order is
-free: the symbol stream, the soft-bit bus and APB accesses never wait for one
-another, and a read of a settings register or CONFIG never depends on the
+free. The symbol stream, the soft-bit bus and APB accesses do not wait for one
+another, and a read of a settings register or CONFIG does not depend on the
 core.
 
 Settings
@@ -372,16 +372,16 @@ Settings
        to 0. The transfer in flight keeps the values that it started with,
        because the transfer register loads only when a transfer starts. The
        core loads those values, and the write goes in the next transfer,
-       which starts once the bus side sees the running transfer's
-       acknowledge low.
+       which starts once the bus side sees the acknowledge of the running
+       transfer low.
    * - A settings write at the ``apb_pclk`` edge at which a transfer starts
      - The transfer carries the values from before the write, and the write
        goes in the next transfer.
    * - Two settings writes close together
      - The core loads the values of the first write, then those of the
        second, or the second alone if the first had not yet started its
-       transfer. It never loads a mix that was not held on the bus side, and
-       it always ends with the last values written.
+       transfer. It does not load a mix that was not held on the bus side,
+       and it ends with the last values written.
    * - A read of a settings register or STATUS while a transfer is in flight
      - A settings register returns the last value written (or the default
        after an APB reset), whether or not the core has loaded it. STATUS
@@ -407,28 +407,28 @@ Slip counter
      - Outcome
    * - A read of SLIP_COUNT while slips are counted
      - The snapshot and the clear happen at one ``clk`` edge. The slips of
-       the word that passes rank 21 at that edge go into the new count, so no
+       the word that passes rank 21 at that edge go into the new count, and no
        slip is lost or counted twice.
    * - A read of SLIP_COUNT while the count is saturated
      - The read returns 0xFFFF_FFFF and the count restarts from the slips of
        the snapshot edge.
    * - Two reads of SLIP_COUNT back to back
-     - The second returns the slips counted since the first one's snapshot,
+     - The second returns the slips counted since the snapshot of the first,
        with the usual wait states. Its snapshot is requested once the bus side
-       sees the first one's acknowledge low, which it does by the edge that
-       ends the second read's first access cycle.
+       sees the acknowledge of the first read low, which it does by the edge
+       that ends the first access cycle of the second read.
    * - A core reset while a read of SLIP_COUNT waits
      - The read ends with ``apb_pslverr`` once the bus side sees the reset,
        unless the bus side has already captured the snapshot, in which case
        it ends without error with the captured value. The core takes no
        snapshot while it is in reset, so the snapshot that the bus side
-       captures is the one taken for the read. The count restarts from 0 at
-       the reset, so no slip is returned twice.
+       captures is the one taken for the read. Because the count restarts
+       from 0 at the reset, no slip is returned twice.
    * - An APB reset while a read of SLIP_COUNT waits
      - The access is held through the reset and then takes a new snapshot.
        If the core had taken a snapshot for it before the reset, the slips in
        that snapshot are lost and the held read returns only the slips
-       counted since. Otherwise it returns every slip since the previous
+       counted since. Otherwise it returns all slips since the previous
        read.
 
 Around the resets
@@ -449,8 +449,8 @@ Around the resets
    * - An APB reset while a settings transfer is in flight
      - The request stays up for at least one ``apb_pclk`` period before the
        reset drops it, and the core loads within three ``clk`` cycles of a
-       rising request, so at the functional ``clk`` rate the core loads the
-       values of that transfer. It then loads the defaults in the reload
+       rising request. At the functional ``clk`` rate the core therefore loads
+       the values of that transfer. It then loads the defaults in the reload
        after the reset.
    * - A settings write during a core reset
      - The write completes at once and reaches the core in the reload after
@@ -468,10 +468,10 @@ Around the resets
      - The write lands, and the reset returns the register to its default at
        the next edge.
    * - Both resets at once, or overlapping
-     - Each must meet its own minimum length. Both sides return to the
-       defaults, the count restarts from 0 and an APB access is held while
-       the APB reset lasts. The core becomes ready only after the later
-       release, because the bus side starts the reload of the defaults once
+     - You must hold each reset for at least its minimum length. Both sides
+       return to the defaults, the count restarts from 0 and an APB access is
+       held while the APB reset lasts. The core becomes ready only after the
+       later release, because the bus side starts the reload of the defaults once
        it is out of reset and sees the core out of reset. If ``rst_n`` is
        released last, core ready is set 26 to 40 ``clk`` cycles after its
        release, as after a core reset alone. If ``apb_presetn`` is released
@@ -485,7 +485,7 @@ Around the resets
      - A word accepted in the first cycle in which the synchronizer holds the
        reset is dropped. Words accepted before it are lost with the pipeline.
    * - A symbol word in the first cycle after the core reset ends
-     - Not accepted. Every word is dropped until core ready is set, 26 to 40
+     - Not accepted. Words are dropped until core ready is set, 26 to 40
        cycles after the release.
    * - A symbol word in the first cycle after the APB reset ends
      - Accepted as usual. The stream is not affected by an APB reset.
@@ -506,7 +506,7 @@ Around the resets
        synchronizer samples the release one edge late. A read of a setting
        returns its default. A write lands at once. If it completes at the
        edge at which the reload of the defaults starts, a second transfer
-       follows, so the core holds the defaults briefly and then the written
+       follows, and the core holds the defaults briefly and then the written
        value. SLIP_COUNT reads work as usual.
 
 cpr_tile ports
@@ -515,8 +515,8 @@ cpr_tile ports
 The tile is hardened once and placed eight times. All its pins are on the
 spine edge. Every port except ``clk``, ``rst_n``, ``en`` and the scan ports
 is registered inside the tile, and each side of the boundary gets half the
-period. The tile's clock gates are enabled by ``en``, so every register of the
-tile moves only on enabled edges, except the reset register.
+period. The clock gates of the tile are enabled by ``en``. All registers of
+the tile except the reset register move only on enabled edges.
 
 .. list-table::
    :header-rows: 1
@@ -547,7 +547,7 @@ tile moves only on enabled edges, except the reset register.
      - 64
      - in
      - 470 ps
-     - the tile's four lanes of the current word, lane ``j`` of the tile at
+     - the four lanes of the tile in the current word, lane ``j`` of the tile at
        bits ``16j+15..16j`` (rank 1)
    * - ``dl1_data``
      - 64
@@ -575,7 +575,8 @@ tile moves only on enabled edges, except the reset register.
      - 47
      - in
      - 470 ps
-     - window total: count [46:42], real [41:21], imaginary [20:0] (rank 10)
+     - window total with count [46:42], real [41:21] and imaginary [20:0]
+       (rank 10)
    * - ``seed_data``
      - 12
      - in
@@ -592,7 +593,7 @@ tile moves only on enabled edges, except the reset register.
      - 11
      - out
      - 470 ps
-     - raw seed: valid [10], ``r`` [9:0] (rank 18)
+     - raw seed with valid [10] and ``r`` [9:0] (rank 18)
    * - ``out_data``
      - 64
      - out

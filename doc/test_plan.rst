@@ -5,7 +5,7 @@ Test plan
 The self-checking testbench ``tests/tb/cpr_top_tb.sv`` drives ``cpr_top``
 through its ports only and judges every symbol word, every soft-bit word and
 every APB access against the specification and the interface description. The
-vectors come from the bit-exact model: ``model/gen_vectors.py`` builds the
+vectors come from the bit-exact model. ``model/gen_vectors.py`` builds the
 stimulus, runs ``model/cpr_model.py`` and writes one file per run to
 ``tests/cases/``. The testbench reads that file with ``$readmemh`` and knows
 nothing of the datapath rules itself.
@@ -14,7 +14,7 @@ Running the testbench
 =====================
 
 Sign-off builds the testbench with Verilator and runs it once for each run in
-the bench entry of ``designs/cpr_top.json``, from the project's root:
+the bench entry of ``designs/cpr_top.json``. You run it from the project root:
 
 .. code-block:: sh
 
@@ -22,16 +22,16 @@ the bench entry of ``designs/cpr_top.json``, from the project's root:
 
 A run is selected with ``+test=NAME`` and takes the clock period from
 ``+period_ns``, which sign-off appends (0.941 ns). ``apb_pclk`` runs at 10 ns
-with a phase of 3.37 ns, so the two clocks never share an edge. Each run
-reports its progress as it goes, ends with ``BENCH PASS`` or ``BENCH FAIL``,
+with a phase of 3.37 ns, which keeps the two clocks from sharing an edge. Each
+run reports its progress as it goes, ends with ``BENCH PASS`` or ``BENCH FAIL``,
 and stops with ``BENCH FAIL`` when its watchdog (a cycle budget for each run)
 expires. All twelve runs together take about 2 s of simulation on the RTL,
 and the bench check of sign-off took 48 to 69 s with the Verilator build
-(runs/reset_tests.rst).
+(run record *Reset tests*).
 
-Three plusargs serve the failure runs of ``make check-reset-bench-bad``:
+Three plusargs serve the failure runs of ``make check-reset-bench-bad``.
 ``+vectors=FILE`` reads another vector file, and ``+core_reset_cycles=N`` and
-``+apb_reset_cycles=N`` replace the minimum reset lengths in every reset that
+``+apb_reset_cycles=N`` replace the minimum reset lengths in each reset that
 the run applies.
 
 After a change to the model or to the stimulus, you regenerate the vectors and
@@ -44,12 +44,12 @@ commit them with the generator:
 
 The generator constructs the words of each special case and checks in the
 model that the case is really there (for example that a window is empty, that
-a seed is exactly 1000, or that the search chooses every test phase), and it
+a seed is 1000, or that the search chooses every test phase), and it
 stops with the failed condition if a case is missed. A full run of the
 generator takes about three minutes, most of it for the search corners.
 
-What every run checks
-=====================
+Checks in all runs
+==================
 
 The figures that the testbench takes from the specification and the
 interface description stand once, as localparams at the top of the
@@ -96,16 +96,16 @@ testbench. None of them is measured on the RTL:
      - 3
      - Registers
 
-The only other figures are the testbench's own wait limits (16 ``apb_pclk``
+The only other figures are the wait limits of the testbench (16 ``apb_pclk``
 cycles for an access and for STATUS bit 0), which end a hung run.
 
-Every run applies both resets at their minimum length from the simulator's
-start state, waits for STATUS to read 0x3 and then runs its own sequence
+Each run applies both resets at their minimum length from the start state of
+the simulator, waits for STATUS to read 0x3 and then runs its sequence
 (``reset_release`` offers words from the release instead of waiting). The
 start state is all zeros, because sign-off runs the testbench without a
 ``+verilator+rand+reset`` option, except in ``reset_release``, whose
 plusargs entry adds ``+verilator+rand+reset+2`` for a random start. The
-testbench cannot set the design's state itself. The following checks are
+testbench cannot set the state of the design. The following checks are
 always on:
 
 .. list-table::
@@ -116,17 +116,17 @@ always on:
      - Rule
    * - Output data
      - Each word with ``sym_out_valid`` high is the next accepted word, and
-       its 512 bits equal the model's output for that word. A failure prints
-       the word and the first differing lanes, expected and seen.
+       its 512 bits equal the output of the model for that word. A failure
+       prints the word and the first differing lanes, expected and seen.
    * - Latency
      - For every word, ``t_out - t_in`` minus the idle input cycles ``t`` with
-       ``t_in < t < t_out - 1`` is exactly 45.
+       ``t_in < t < t_out - 1`` is 45.
    * - No extra output
-     - ``sym_out_valid`` is never high without an accepted word inside, so
-       words offered while the core is not ready, and words inside at a core
-       reset, must never appear.
+     - ``sym_out_valid`` is not high without an accepted word inside. Words
+       offered while the core is not ready, and words inside at a core reset,
+       must not appear.
    * - Held words
-     - When a stream stops, exactly 43 words stay inside (words ``N-43`` to
+     - When a stream stops, 43 words stay inside (words ``N-43`` to
        ``N-1``), and they leave only when later words push them out.
    * - Core reset entry
      - Each word offered at the first two edges that sample ``rst_n`` low
@@ -143,29 +143,29 @@ always on:
    * - Pass-through
      - A soft-bit word leaves two cycles later, unchanged, with
        ``soft_out_valid`` high, and ``soft_out_valid`` is low otherwise.
-       ``soft_out_data`` holds between valid cycles. Every word is judged
-       exactly around a core reset: a word sampled at the first two edges
+       ``soft_out_data`` holds between valid cycles. Each word around a
+       core reset is judged exactly. A word sampled at the first two edges
        that sample ``rst_n`` low passes, and a word sampled from the third
        edge, while the core reset register is high, or in the first three
-       cycles after the release never leaves. With words in every cycle, both
+       cycles after the release does not leave. With words in every cycle, both
        stages hold a word as the reset takes effect.
    * - APB
      - ``apb_pready`` is low at every edge at which the APB reset holds the
        bus side. Accesses that no reset comes near complete without wait
-       states, except SLIP_COUNT reads, which take 4 or 5. Every access checks
+       states, except SLIP_COUNT reads, which take 4 or 5. Each access checks
        ``apb_pslverr``.
 
 A settings change in a running stream takes effect at one word boundary
-inside a window. The generator writes the expected output for every candidate
+inside a window. The generator writes the expected output for each candidate
 boundary, and the testbench drops each candidate that an output word
-contradicts, so both sides of the boundary are checked bit-exactly and the
-boundary is found from the outputs. Where two neighbouring candidates give
+contradicts. Both sides of the boundary are therefore checked bit-exactly, and
+the boundary is found from the outputs. Where two neighbouring candidates give
 identical outputs (at most three, which the generator enforces), the
 testbench reports the range. The testbench records the ``clk`` edge at which
 each word is accepted and turns the specification's load edge window (after
 the edge that completes the write, or after the release of the APB reset)
-into the words ``w - 1`` (thresholds) and ``w - 24`` (step), so the window
-holds with idle cycles too. The boundary found must overlap it.
+into the words ``w - 1`` (thresholds) and ``w - 24`` (step), which keeps the
+window valid with idle cycles too. The boundary found must overlap it.
 
 Runs
 ====
@@ -189,7 +189,7 @@ Runs
      - DR-2, DR-12
      - 0.2 s
    * - ``core_reset``
-     - ``rst_n`` alone in mid-traffic after slips were counted: junk words
+     - ``rst_n`` alone in mid-traffic after slips were counted. Junk words
        during the reset and in its first cycles are dropped, SLIP_COUNT ends
        with ``apb_pslverr`` and STATUS reads 0 during the reset, STEP is
        written during the reset, a read in the first ``apb_pclk`` cycle
@@ -197,7 +197,7 @@ Runs
        ``apb_pslverr`` at once or returns 0 after 4 or 5 wait states. The
        count restarts from 0. Then 120 words at ``k = 7`` (every test phase
        chosen), and a core reset with the stream stopped, whose 43 held words
-       never leave, followed by a burst that shows that step 7 was
+       do not leave, followed by a burst that shows that step 7 was
        reloaded.
      - DR-1, DR-3, DR-6, DR-14
      - 0.1 s
@@ -207,15 +207,16 @@ Runs
        leaves the stream bit-exact. A write of step 5 is found at its
        boundary, then the second reset returns step 6, which is found at its
        boundary too. A read whose setup phase starts at the release is held
-       for exactly one wait state.
+       for one wait state.
      - DR-3, DR-13
      - 0.1 s
    * - ``reset_length``
-     - Both resets at their minimum length, alone and together: from the
-       start state, ``rst_n`` alone in mid-traffic (written step 7 kept and
-       reloaded), ``apb_presetn`` alone with written settings (defaults
-       reloaded), both together in mid-traffic, and both with the bus side
-       first and the stream stopped. A burst after each is checked
+     - Both resets at their minimum length, alone and together. The run
+       applies them from the start state, then ``rst_n`` alone in
+       mid-traffic (written step 7 kept and reloaded), ``apb_presetn`` alone
+       with written settings (defaults reloaded), both together in
+       mid-traffic, and both with the bus side first and the stream
+       stopped. A burst after each is checked
        bit-exactly.
      - DR-1, DR-3, DR-14
      - 0.1 s
@@ -223,7 +224,7 @@ Runs
      - A STEP write, then ``rst_n``, ``apb_presetn`` or both at their minimum
        length, started at each ``clk`` cycle from 0 to 85 after the write
        (``rst_n``, both) or at each ``apb_pclk`` cycle from 0 to 8
-       (``apb_presetn``), 181 trials, which covers every cycle of the
+       (``apb_presetn``), 181 trials, which cover each cycle of the
        transfer. After each, STEP reads the expected value, STATUS reads 0x3
        and a burst shows that the core holds the same step.
      - DR-3
@@ -274,8 +275,8 @@ Runs
    * - ``slips``
      - A zero-phase stream whose raw seeds straddle the quarter turn and a
        slow drift across a quarter turn count nothing. Then 120 words whose
-       phase moves by an eighth of a quarter turn each word count exactly
-       the model's 117 slips, summed over reads taken while they occur (a
+       phase moves by an eighth of a quarter turn each word count the 117
+       slips of the model, summed over reads taken while they occur (a
        write to SLIP_COUNT in between is refused and loses nothing). After a
        core reset, a first seed between 257 and 767 counts no slip.
      - DR-5, R2-3
@@ -321,14 +322,14 @@ from middle-ring symbols only, which no window counts, so the seeds of the
 first model run stay exact, and the generator requires that they do.
 
 Each built tile puts one lane, at one test phase, on a corner of a decision
-threshold (0 or ±64): exactly on it, within 8 LSB above or below, in the
+threshold (0 or ±64), either on it, within 8 LSB above or below, in the
 1/8 LSB just below it where the quarter-LSB error saturates (drawn twice as
 often), or on a rounding tie of that error. The other lanes are then chosen
 near the thresholds and nudged until the distance of that test phase is
-exactly a given gap from its best rival. The gaps run from -8 to 8 in every
+a given gap from its best rival. The gaps run from -8 to 8 in every
 tile, exact ties included, and out to ±300 for the slicing corners. The
-generator requires that its own distances choose the model's test phase in
-every tile, that every tile has each gap from -4 to 4 at least twice and
+generator requires that its distances choose the test phase of the model in
+each tile, that each tile has every gap from -4 to 4 at least twice and
 chooses every test phase, and that most kinds of corner were built (some
 cannot bring their phase close to a rival with middle-ring lanes, mostly the
 slivers at ``k = 7``).
@@ -360,8 +361,8 @@ slivers at ``k = 7``).
 Tile testbench
 ==============
 
-The tile is placed eight times in the top, where its own ports are hidden
-behind the top's valid tags. The testbench ``tests/tb/cpr_tile_tb.sv`` drives
+The tile is placed eight times in the top, where its ports are hidden behind
+the valid tags of the top. The testbench ``tests/tb/cpr_tile_tb.sv`` drives
 ``cpr_tile`` directly, as the top drives each tile, and judges ``part_data``,
 ``seedraw_data`` and ``out_data`` after every edge. ``model/gen_tile_vectors.py``
 builds 32-lane streams, runs the model over them and writes, for one tile of
@@ -407,9 +408,9 @@ The testbench drives ``en`` high in every reset cycle, because the top ORs it
 with the core reset, and offers the first word one edge after the tile's
 reset register has risen, or later. In each enabled cycle every input carries
 the word that its rank takes next (``dl1_data`` and ``dl2_data`` carry the
-same lanes as ``raw_data``, as the delay lines do). Every other input value is
-random in every cycle: in idle cycles, in reset cycles and for ranks without a
-word, with ``cfg_step`` kept to the legal steps 5 to 7. The one exception is
+same lanes as ``raw_data``, as the delay lines do). All other inputs are
+random in each cycle (idle cycles, reset cycles and ranks without a word),
+with ``cfg_step`` kept to the legal steps 5 to 7. The one exception is
 ``total_data`` for a rank that a reset has emptied, which carries an empty
 window (count and sums 0), as the combiner forms for a word without a valid
 tag. ``scan_en`` and ``scan_mode`` are 0 and ``scan_in`` is random.
@@ -436,8 +437,8 @@ ranks then hold what they captured during the reset. The edge at which
 ``rst_n`` is first sampled low is an ordinary edge, so a word that it moves
 onto a port is judged bit-exactly. At the end of a run the number of words
 judged at each output, and the number of cycles judged in reset windows, must
-equal the numbers that the generator computed from the schedule, so a run
-cannot pass by judging nothing.
+equal the numbers that the generator computed from the schedule. A run
+therefore cannot pass by judging nothing.
 
 .. list-table::
    :header-rows: 1
@@ -450,7 +451,7 @@ cannot pass by judging nothing.
    * - ``stream``
      - 800 words in three streams (tiles 3, 5 and 1) of 16QAM with noise, a
        gain from 0.7 to 1.3 and a phase walk, words of random bytes and words
-       of middle-ring symbols. Every word takes its own random thresholds and
+       of middle-ring symbols. Each word takes random thresholds and a random
        step, and one to three idle cycles come before about one word in
        eight. The streams
        start after the power-up reset, a reset of two cycles in mid-stream
@@ -508,16 +509,16 @@ cleared, and holds it until the next enabled edge:
    * - ``resets``, resets of two cycles at cycles 447 and 681
      - 0x10c in cycle 450, 0x1e1 in cycles 684 and 685
 
-A reset of three cycles or more clears the angle as well, so a core reset of
-the top (at least 37 cycles) never shows it, and the top ignores the tile's
-ports in that interval anyway.
+A reset of three cycles or more clears the angle as well. A core reset of the
+top (at least 37 cycles) therefore does not show it, and the top ignores the
+ports of the tile in that interval anyway.
 
 Coverage
 ========
 
 Sign-off's coverage check counts the lines and branches that all runs reach
 together. The tile is counted where it stands, in its eight instances under
-the top's testbench, and through the three runs of its own testbench. The top
+the top's testbench, and through the three runs of the tile testbench. The top
 was run at commit d329b3f, whose RTL, testbench and vectors are those of
 a1c2a80. The tile was run with the RTL, testbenches and vectors of commit
 76a1f47:
@@ -582,8 +583,8 @@ effect at the ports:
   count is only compared with zero, and a count of zero comes with a sum of
   zero (non-ring lanes and untagged pairs add nothing), which gives no seed
   either way.
-* ``cpr_register_core.sv``: ``!settings_ack`` stuck at 1, so the core loads
-  the settings in every cycle while it sees the request. The transfer
+* ``cpr_register_core.sv``: ``!settings_ack`` stuck at 1. The core then loads
+  the settings in each cycle while it sees the request. The transfer
   register that it loads changes only when a new transfer starts, which
   needs the acknowledge seen low on the bus side, and by then the core has
   seen the request low for at least an ``apb_pclk`` cycle. Both resets at
@@ -593,9 +594,9 @@ effect at the ports:
 An earlier draw also left a bit of one distance stuck at 0 in the
 comparisons of the phase select. Such a fault can only let a test phase win
 against higher ones, and the encoder gives the highest winner, which is the
-true one, so it has no effect either.
+true one, and the fault has no effect either.
 
-Three mutants of the tile change only the tile's own ports, which the top's
+Three mutants of the tile change only the ports of the tile, which the top's
 testbench cannot observe, because sign-off's design check refuses a testbench
 that reaches inside the design (``bench/inside``). The top's valid tags and
 the unwrap hide them at the top's ports. The tile testbench (see Tile
@@ -622,8 +623,8 @@ testbench) judges those ports:
        inside stay in the seed angle's valid line and reach ``seedraw_data``
        after the reset, before the first word does.
        The valid bit of ``seedraw_data`` itself is still cleared in the reset
-       window, and the specification leaves the port free after it, so no
-       test of the specified behaviour can catch it. A copy of the testbench
+       window, and the specification leaves the port free after it. No test
+       of the specified behaviour can therefore catch it. A copy of the testbench
        that also required the valid bit low in that interval caught it in the
        ``stream`` run (0x6e9 in cycle 431, after the reset of two cycles at
        cycle 427).
@@ -638,7 +639,7 @@ Gate-level runs
 The same testbench runs on the routed top with its eight routed tiles, which
 no level of sign-off simulates together. ``make check-gate-workload`` and
 ``make check-gate-resets`` compile the top's and the tile's final netlists
-with Verilator (the tile once, as a module of its own), with cell models that
+with Verilator (the tile once, as a separate module), with cell models that
 Yosys writes from the kit's typical Liberty, the latch model of ICGx1 and the
 SRAM's behavioural model, and run the testbench from random starts
 (``seedN``) and from all ones:
@@ -655,7 +656,8 @@ SRAM's behavioural model, and run the testbench from random starts
 build folder. A run passes on ``BENCH PASS`` as its last line, and the
 workload also needs 32.00 symbols per enabled cycle and a latency of 45. The
 compile takes 17 to 20 minutes at three threads, and the runs of both targets
-together take about 90 s. The results are in runs/gate_workload.rst.
+together take about 90 s. The results are in the run record *Gate-level runs
+on the routed netlist*.
 
 Vector files
 ============
@@ -716,7 +718,7 @@ Not covered
   tile's netlists inside the top's RTL. The routed top with its eight routed
   tiles is run by ``make check-gate-workload`` and ``make
   check-gate-resets`` (see Gate-level runs).
-* The top's testbench does not judge the tile's own ports, because it may
+* The top's testbench does not judge the ports of the tile, because it may
   not reach inside the design. The tile testbench judges them with
   ``dl1_data`` and ``dl2_data`` always carrying the word of ``raw_data``, and
   leaves free what the specification leaves free: the ports before the

@@ -40,9 +40,9 @@ class Check:
             self.failed += 1
 
 
-def config_settings(block):
+def config_settings(path):
     settings = {}
-    for line in (ROOT / "flow" / block / "config.mk").read_text().splitlines():
+    for line in pathlib.Path(path).read_text().splitlines():
         found = re.match(r"^export\s+(\w+)\s*:?=\s*(.*)$", line)
         if found:
             settings[found.group(1)] = found.group(2).strip()
@@ -113,6 +113,7 @@ def source_port(net, depth=0):
 
 
 def check_scan(block, plan, check):
+    # Check scan flops and clock gates
     flops = [inst for inst in block.getInsts() if is_flop(inst.getMaster())]
     scan = [inst for inst in flops if inst.getMaster().getName() == SCAN_FLOP]
     check(len(flops) > 0 and len(scan) == len(flops), f"scan: {len(scan)} of {len(flops)} registers are {SCAN_FLOP}")
@@ -125,6 +126,7 @@ def check_scan(block, plan, check):
     tied = [g for g in gates if source_port(g.findITerm("SE").getNet()) == "scan_mode"]
     check(len(gates) > 0 and len(tied) == len(gates), f"scan: SE of {len(tied)} of {len(gates)} clock gates comes from scan_mode")
 
+    # Follow each chain from its scan input
     on_chain = {}
     lengths = collections.defaultdict(list)
     for bterm in block.getBTerms():
@@ -151,6 +153,8 @@ def check_scan(block, plan, check):
         check(reached, f"chain {name}: {len(members)} flops, ends at {out_name}")
         check(len(clocks) == 1, f"chain {name}: one clock ({', '.join(sorted(str(c) for c in clocks))})")
         lengths[next(iter(clocks))].append(len(members))
+
+    # Check chain counts and balance
     for clock, count in plan["chains"].items():
         check(len(lengths.get(clock, [])) == count, f"scan: {count} chains on {clock} (found {len(lengths.get(clock, []))})")
         if lengths.get(clock):
@@ -200,6 +204,7 @@ def check_pins(block, plan, check, rules):
 
 
 def check_tile(block, plan, check):
+    # Check cells against the core
     core = box(block, block.getCoreArea())
     outside = []
     for inst in block.getInsts():
@@ -207,6 +212,8 @@ def check_tile(block, plan, check):
         if not (core[0] - 1e-3 <= cell[0] and cell[2] <= core[2] + 1e-3 and core[1] - 1e-3 <= cell[1] and cell[3] <= core[3] + 1e-3):
             outside.append(inst.getName())
     check(not outside, f"keep-out: every cell inside the core ({len(outside)} outside)")
+
+    # Check the 1:2 outline and pins
     die = box(block, block.getDieArea())
     ratio = (die[3] - die[1]) / (die[2] - die[0])
     check(abs(ratio - 2.0) < 0.02, f"outline: {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, 1:{ratio:.3f}")
@@ -214,6 +221,7 @@ def check_tile(block, plan, check):
 
 
 def check_top(block, plan, check):
+    # Check tile placement and channels
     die = box(block, block.getDieArea())
     insts = {i.getName(): i for i in block.getInsts()}
     tiles = [insts.get(f"u_tile{t}") for t in range(8)]
@@ -233,6 +241,7 @@ def check_top(block, plan, check):
     spine = (die[0], max(b[3] for b in boxes[4:]), die[2], min(b[1] for b in boxes[:4]))
     check(spine[3] > spine[1], f"spine: {spine[1]:.2f} to {spine[3]:.2f} um high between the rows")
 
+    # Check the SRAM pairs
     srams = {n: i for n, i in insts.items() if i.getMaster().getName().startswith("fakeram")}
     check(len(srams) == 8, f"macros: {len(srams)} SRAMs")
     for pair in ("dl1_west", "dl2_west", "dl1_east", "dl2_east"):
@@ -240,13 +249,14 @@ def check_top(block, plan, check):
         if not even or not odd:
             check(False, f"macros: pair {pair} has both SRAMs")
             continue
-        e, o = box(block, even.getBBox()), box(block, odd.getBBox())
-        channel = o[0] - e[2]
-        check(even.getOrient() == "MY" and odd.getOrient() == "R0" and abs(e[1] - o[1]) < 1e-3,
+        even_box, odd_box = box(block, even.getBBox()), box(block, odd.getBBox())
+        channel = odd_box[0] - even_box[2]
+        check(even.getOrient() == "MY" and odd.getOrient() == "R0" and abs(even_box[1] - odd_box[1]) < 1e-3,
               f"macros: pair {pair} even {even.getOrient()}, odd {odd.getOrient()}, facing, plan MY and R0")
         check(SRAM_PIN_CHANNEL[0] <= channel <= SRAM_PIN_CHANNEL[1], f"channels: pair {pair} pin channel {channel:.2f} um")
-        check(all(spine[1] <= b[1] and b[3] <= spine[3] for b in (e, o)), f"spine: pair {pair} inside the spine")
+        check(all(spine[1] <= b[1] and b[3] <= spine[3] for b in (even_box, odd_box)), f"spine: pair {pair} inside the spine")
 
+    # Check keep-outs over macros and channels
     macros = [box(block, i.getBBox()) for i in insts.values() if i.getMaster().getType() == "BLOCK"]
     channels = []
     for row in ((0, 1, 2, 3), (7, 6, 5, 4)):
@@ -265,6 +275,7 @@ def check_top(block, plan, check):
     check(crowded == 0, f"keep-out: {crowded} cells over a tile or SRAM")
     check(channel_cells == 0, f"keep-out: {channel_cells} cells in the channels between tiles")
 
+    # Check the pass-through stages in the spine strips
     for prefix, strip in PASS_THROUGH.items():
         flops = [i for n, i in insts.items() if n.startswith(prefix) and is_flop(i.getMaster())]
         sram_rows = [box(block, s.getBBox()) for s in srams.values()]
@@ -273,6 +284,7 @@ def check_top(block, plan, check):
                   and spine[1] <= box(block, i.getBBox())[1] <= spine[3]]
         check(flops and len(inside) == len(flops), f"spine: {len(inside)} of {len(flops)} {prefix} flops in the {strip} strip")
 
+    # Check pin sides
     corner = (die[0], die[0] + 0.2 * (die[2] - die[0]))
     check_pins(block, plan, check, [
         (r"sym_in_.*", "west", (spine[1], spine[3])),
@@ -291,6 +303,7 @@ def main():
     parser.add_argument("--config", help="flow settings (default: flow/BLOCK/config.mk)")
     args = parser.parse_args()
 
+    # Read the placed database
     plan = PLAN[args.block]
     check = Check()
     path = args.odb or utilization.default_odb(args.block)
@@ -298,12 +311,8 @@ def main():
     block = utilization.load(path)
     check(block.getName() == args.block, f"design: {block.getName()}")
 
-    settings = config_settings(args.block) if not args.config else {}
-    if args.config:
-        for line in pathlib.Path(args.config).read_text().splitlines():
-            found = re.match(r"^export\s+(\w+)\s*:?=\s*(.*)$", line)
-            if found:
-                settings[found.group(1)] = found.group(2).strip()
+    # Check routing and power grid layers
+    settings = config_settings(args.config or ROOT / "flow" / args.block / "config.mk")
     layers = (settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER"))
     check(layers == plan["layers"], f"layers: flow routes {layers[0]} to {layers[1]}, plan {plan['layers'][0]} to {plan['layers'][1]}")
     supply = collections.Counter()
@@ -317,10 +326,12 @@ def main():
     order = [f"M{n}" for n in range(1, 10)]
     check(supply and max(supply, key=order.index) == top_supply, f"layers: power grid on {sorted(supply, key=order.index)}, top {top_supply}")
 
+    # Check utilization
     figures = utilization.measure(block)
     check(figures["utilization_pct"] <= figures["target_pct"],
           f"utilization: {figures['utilization_pct']:.1f}% ({figures['rule']}), plan at most {figures['target_pct']:.0f}%")
 
+    # Check the level and its scan chains
     if args.block == "cpr_tile":
         check_tile(block, plan, check)
     else:

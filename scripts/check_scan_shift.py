@@ -24,7 +24,7 @@ TILE_COUNT = 8
 TILE_INSTANCE = "u_tile{}"
 TILE_CHAINS = 2
 RESETS = ("rst_n", "apb_presetn")
-# Clock periods in the shift mode, in ps
+# Shift clock periods in ps
 PERIODS = {"clk": 5000, "apb_pclk": 10000}
 LIBERTY_KINDS = ("SIMPLE", "AO", "OA", "INVBUF", "SEQ")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP)")
@@ -456,7 +456,7 @@ def classify(name, group):
     inputs = [pin for pin, direction in directions.items() if direction == "input"]
     outputs = [pin for pin, direction in directions.items() if direction == "output"]
 
-    # Clock gates
+    # Classify clock gates
     if "clock_gating_integrated_cell" in group.attributes:
         cell = Cell(name, "gate")
         cell.directions = directions
@@ -475,7 +475,7 @@ def classify(name, group):
             cell.reason = f"clock gate of style {cell.style} without the four usual pins"
         return cell
 
-    # Flops
+    # Classify flops
     flops = group.find("ff")
     if flops:
         cell = Cell(name, "flop")
@@ -515,7 +515,7 @@ def classify(name, group):
         cell.directions = directions
         return cell
 
-    # Combinational cells
+    # Classify combinational cells
     cell = Cell(name, "logic")
     cell.directions = directions
     if not inputs and not outputs:
@@ -792,7 +792,7 @@ def check_structure(level, design, chains, plan, problems):
     if unchained:
         problems.add(f"{len(unchained)} scan flops of {level} are in no chain, for example {', '.join(unchained[:3])}")
 
-    # Split each clock's flops evenly between its own chains
+    # Check an even split per clock
     for clock in sorted({item[2] for item in plan}):
         planned = {item[0] for item in plan if item[2] == clock}
         lengths = [chain.length for chain in chains if chain.scan_in in planned]
@@ -908,8 +908,8 @@ def verilog_name(bit):
 
 
 def join_block_pins(netlist, module, blocks, work):
-    # Give the simulator whole bus pins on each block instance, because a netlist
-    # written from the block's LEF alone names every bit as a pin of its own.
+    # Join the bit pins of block instances into buses
+    # A netlist written from the LEF of a block alone names each bus bit as a separate pin.
     split = [instance for instance in module.instances
              if instance.cell in blocks and any("[" in pin for pin in instance.pins)]
     if not split:
@@ -935,7 +935,7 @@ def join_block_pins(netlist, module, blocks, work):
                 continue
             names = []
             for bit in bits:
-                # Leave an open bit on an implicit net of its own
+                # Tie an open bit to a new implicit net
                 if bit is None:
                     open_bits += 1
                     bit = f"scan_shift_open_{open_bits}"
@@ -957,7 +957,7 @@ def run_logged(command, log, timeout, cwd=None, echo=False):
                                    start_new_session=True)
         expired = threading.Event()
 
-        # Stop the tool with every process that it started
+        # Kill the whole process group
         def stop():
             expired.set()
             os.killpg(process.pid, signal.SIGKILL)
@@ -1099,7 +1099,7 @@ def main():
             if chain.clocks and chain.clocks != {clock}:
                 problems.add(f"{module.name} {scan_in}: flops on {', '.join(sorted(chain.clocks))}, planned {clock}")
 
-            # Hold each tile chain to its own tile
+            # Check each tile chain stays in its tile
             if module.name != TILE and (scan_in, scan_out, clock) not in own:
                 tile, part = divmod(bit_index(scan_in), TILE_CHAINS)
                 planned = [f"{TILE_INSTANCE.format(tile)}/scan_in[{part}]"]
@@ -1131,8 +1131,7 @@ def main():
     # Compile with Verilator
     sources = [work / "scan_shift_tb.sv", models]
     if tile_netlist:
-        # Keep the tile a module of its own, so that it is compiled once and not
-        # eight times over inside the top.
+        # Keep the tile a separate module to avoid compiling it eight times inside the top.
         (work / "scan_shift.vlt").write_text(f'`verilator_config\nno_inline -module "{TILE}"\n')
         sources += [work / "scan_shift.vlt", ROOT / SRAM_MODEL, tile_netlist]
     sources.append(join_block_pins(netlist, top, blocks, work) if blocks else netlist)
@@ -1165,7 +1164,7 @@ def main():
     if expired or status != 0 or "SHIFT DONE" not in output:
         finish(False, "simulation timed out" if expired else f"simulation failed (exit {status})")
 
-    # Compare every chain's output with its input
+    # Compare chain outputs with inputs
     seen = {phase["clock"]: [] for phase in phases}
     for line in (work / "shift_out.txt").read_text().splitlines():
         clock, _, value = line.split()
@@ -1207,7 +1206,7 @@ def main():
                         f"{'inverted' if other_polarity else 'true'}")
         rows.append((chain, result, "pass" if passed else "FAIL"))
 
-    # Report
+    # Print the chain table
     print()
     header = f"{'chain':<12} {'scan_out':<12} {'clock':<9} {'length':>7} {'polarity':<9} {'simulation':<28} result"
     print(header)

@@ -32,7 +32,7 @@ def rtl_list(rtl_dir):
     design = json.loads((ROOT / "designs/cpr_top.json").read_text())
     entries = []
 
-    # Take the design's own files, moved to another RTL directory if asked
+    # Map design files to another RTL directory
     def moved(path):
         if rtl_dir and path.startswith("rtl/"):
             return str(Path(rtl_dir) / path[len("rtl/"):])
@@ -43,7 +43,7 @@ def rtl_list(rtl_dir):
     for source in design["files"]:
         entries.append(moved(source))
 
-    # Add the SRAM behaviour and the clock gate cell
+    # Add the SRAM and clock gate models
     entries.append(moved("rtl/sim/fakeram7_64x256.sv"))
     entries.append("tests/xprop/ICGx1_ASAP7_75t_L.v")
     return entries
@@ -64,7 +64,7 @@ def expand(entries):
     includes = []
     missing = []
 
-    # Resolve variables and patterns, and note every path that does not exist
+    # Resolve variables and patterns
     def resolve(text):
         text = os.path.expandvars(text)
         path = text if os.path.isabs(text) else str(ROOT / text)
@@ -100,8 +100,7 @@ def main():
             finish(False, f"{tool} is not installed")
 
     # Collect the sources
-    # The bench goes first, so that its timescale also covers the sources that
-    # have none.
+    # Put the bench first, because its timescale must also cover the sources that have none.
     entries = read_list(args.filelist) if args.filelist else rtl_list(args.rtl_dir)
     sources, libraries, includes, missing = expand([BENCH] + entries)
     for path in missing:
@@ -111,7 +110,7 @@ def main():
     what = args.filelist or f"RTL in {args.rtl_dir or 'rtl'}"
     say(f"{what}: {len(sources) - 1} sources, {len(libraries)} libraries, {len(includes)} include directories")
 
-    # Compile
+    # Compile with Icarus
     work = ROOT / args.work
     work.mkdir(parents=True, exist_ok=True)
     image = work / "cpr_top_xprop.vvp"
@@ -136,7 +135,7 @@ def main():
     if compiled.returncode != 0 or not image.exists():
         finish(False, f"compilation failed (exit {compiled.returncode})")
 
-    # Simulate, echoing the bench as it runs, and stop a run that hangs
+    # Simulate with a watchdog
     say("simulating")
     output = []
     with open(log, "w") as log_file:
@@ -161,7 +160,7 @@ def main():
     if expired.is_set():
         finish(False, f"simulation stopped after {args.timeout} s")
 
-    # Judge the run by the bench's own verdict
+    # Read the bench verdict
     verdicts = [line for line in output if line in ("XPROP PASS", "XPROP FAIL")]
     if process.returncode != 0:
         finish(False, f"simulator exited with {process.returncode}")

@@ -56,6 +56,7 @@ def main():
     parser.add_argument("--limit", type=float, default=SKEW_LIMIT_PS, help="largest spread in ps")
     args = parser.parse_args()
 
+    # Check the inputs
     problems, omitted = flat_timing.check_inputs(args)
     for problem in problems:
         print(f"clock-skew: FAIL {problem}")
@@ -65,6 +66,7 @@ def main():
     for name in omitted:
         print(f"clock-skew: running without the {name}, so the figures are estimates")
 
+    # Run one sta session per corner
     signal.signal(signal.SIGTERM, flat_timing.stop_sessions)
     threads = max(1, args.threads // len(args.corners))
     with concurrent.futures.ThreadPoolExecutor(max_workers=len(args.corners)) as pool:
@@ -72,6 +74,7 @@ def main():
                 for corner in args.corners}
         results = {corner: run.result() for corner, run in runs.items()}
 
+    # Print arrivals by register group
     failures = []
     print()
     print(f"{'corner':<7} {'registers':<14} {'pins':>6} {'late min':>9} {'late max':>9} {'early min':>9} {'early max':>9}")
@@ -115,6 +118,7 @@ def main():
                     print(f"{corner:<7} worst {check} skew of clk between launching and capturing registers: "
                           f"{worst.group(1)} ps (report_clock_skew, not judged)")
 
+    # Judge the spread
     print()
     print(f"{'corner':<7} {'pins':>7} {'late spread':>12} {'early spread':>13} {'limit':>6}  earliest (late) / latest (late)")
     for corner, (pins, late, early, earliest, latest) in judged.items():
@@ -123,6 +127,7 @@ def main():
             failures.append(f"{corner}: clock arrivals spread over {max(late, early):.1f} ps, above {args.limit:g} ps")
     print()
 
+    # Report the verdict
     for failure in failures:
         print(f"clock-skew: FAIL {failure}")
     if failures:

@@ -25,7 +25,8 @@ CHECKS = {"slow": ("setup", "hold"), "fast": ("hold",)}
 GROUPS = ("enable", "total", "seed", "loop", "into_tiles", "out_of_tiles")
 TILES = 8
 
-# Sign-off's rule: 5% on cells and nets early and late, 10% on a macro that has only a typical view
+# Derate as sign-off does
+# A macro that has only a typical view gets 10% instead of 5%.
 DERATE = 0.05
 MACRO_DERATE = 0.10
 
@@ -227,6 +228,7 @@ def main():
     parser.add_argument("--out", type=pathlib.Path, default=DEFAULT_OUT)
     args = parser.parse_args()
 
+    # Check the inputs
     problems, omitted = check_inputs(args)
     for problem in problems:
         print(f"flat-timing: FAIL {problem}")
@@ -236,12 +238,14 @@ def main():
     for name in omitted:
         print(f"flat-timing: running without the {name}, so the figures are estimates")
 
+    # Run one sta session per corner
     signal.signal(signal.SIGTERM, stop_sessions)
     threads = max(1, args.threads // len(args.corners))
     with concurrent.futures.ThreadPoolExecutor(max_workers=len(args.corners)) as pool:
         runs = {corner: pool.submit(run_sta, "timing", corner, args, args.out / corner, threads) for corner in args.corners}
         results = {corner: run.result() for corner, run in runs.items()}
 
+    # Judge each group and check
     failures = []
     rows = []
     for corner, (code, log) in results.items():
@@ -278,6 +282,7 @@ def main():
             if line.startswith("FLAT missing"):
                 print(f"flat-timing: {corner}: {line}")
 
+    # Print and save the summary
     print()
     header = ("group", "corner", "check", "worst ps", "endpoints", "starts", "expected", "missing", "")
     widths = (13, 7, 6, 9, 10, 7, 9, 8, 5)
@@ -288,6 +293,7 @@ def main():
     (args.out / "summary.txt").write_text(
         "\n".join(" ".join(f"{str(text):<{width}}" for text, width in zip(row, widths)) for row in [header, *rows]) + "\n")
 
+    # Report the verdict
     for failure in failures:
         print(f"flat-timing: FAIL {failure}")
     if failures:

@@ -5,6 +5,7 @@ set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
 set started [clock seconds]
 
+# Print progress with the elapsed time
 proc progress {text} {
   puts "flat-timing: [expr {[clock seconds] - $::started}] s, $text"
   flush stdout
@@ -22,8 +23,8 @@ proc names {objects} {
   return $found
 }
 
-# The pin or port that a report names, as {pin|port object}
-# Reports escape brackets inside instance names but not bus bits, so both spellings are tried.
+# Find the pin or port that a report names
+# Try both spellings, because reports escape brackets inside instance names but not in bus bits.
 proc find_reported {name} {
   set plain [string map {\\ ""} $name]
   set escaped [string map {\\\[ \\\[ \\\] \\\] \[ \\\[ \] \\\]} $name]
@@ -57,7 +58,7 @@ link_design cpr_top
 progress "linked cpr_top"
 
 # Count instances left without a cell
-# Taps, fill and decaps have no Liberty view and no timing, so they are counted apart.
+# Count taps, fill and decaps apart, because they have no Liberty view and no timing.
 set unlinked 0
 set physical 0
 foreach cell [get_cells -hierarchical *] {
@@ -75,7 +76,7 @@ foreach cell [get_cells -hierarchical *] {
 }
 puts "FLAT link unlinked $unlinked physical_only $physical"
 
-# Parasitics of the top and of each tile copy
+# Read the parasitics of the top and of each tile copy
 if {$::env(FLAT_TOP_SPEF) ne ""} {
   read_spef $::env(FLAT_TOP_SPEF)
   puts "FLAT spef top $::env(FLAT_TOP_SPEF)"
@@ -88,6 +89,7 @@ if {$::env(FLAT_TILE_SPEF) ne ""} {
     puts "FLAT spef $tile $::env(FLAT_TILE_SPEF)"
   }
 }
+
 # Count the unannotated drivers that have loads
 # Drivers without a load (dummy clock loads of the tree, unread inputs) have no net to extract.
 report_parasitic_annotation -report_unannotated > $out/annotation.rpt
@@ -127,13 +129,14 @@ close $listed
 puts "FLAT annotation unannotated_loaded $loaded unannotated_unloaded $unloaded"
 progress "read the parasitics"
 
-# Constraints of the top in functional mode, clocks propagated
-# The SDC places its port delays at the mean clock arrival only once the tree counts as built.
+# Read the functional constraints
+# Mark the tree as built, because the SDC places its port delays at the mean clock arrival only then.
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
-# Sign-off derates and uncertainty, set again so that the session matches sign-off even if the SDC drifts
+# Set the sign-off derates and uncertainty
+# Set them here again to keep the session matched to sign-off if the SDC changes.
 set derate $::env(FLAT_DERATE)
 set macro_derate $::env(FLAT_MACRO_DERATE)
 set_timing_derate -early -cell_delay [expr {1.0 - $derate}]
@@ -148,7 +151,7 @@ set_clock_uncertainty -hold $::env(FLAT_HOLD_UNCERTAINTY) [get_clocks clk]
 puts "FLAT constraints $::env(FLAT_SDC) derate $derate macro_derate $macro_derate setup_uncertainty $::env(FLAT_SETUP_UNCERTAINTY) hold_uncertainty $::env(FLAT_HOLD_UNCERTAINTY)"
 progress "read the constraints"
 
-# Clock arrival at every register of the core domain
+# Write the clock arrivals of the core registers
 if {$::env(FLAT_TASK) eq "skew"} {
   set arrivals [open $out/clock_arrivals.txt w]
   puts $arrivals "# pin late_ps early_ps"
@@ -165,9 +168,9 @@ if {$::env(FLAT_TASK) eq "skew"} {
   exit
 }
 
-# Every endpoint of the flat design is constrained
+# Check that endpoints are constrained
 # check_setup also lists endpoints that only a set_max_delay from an unclocked port bounds (the reset
-# synchronizers), so each listed endpoint is timed again and counted apart when a bound path reaches it.
+# synchronizers). Time each listed endpoint again, and count it apart when a bound path reaches it.
 check_setup -verbose -no_clock -loops -generated_clocks > $out/check_setup.rpt
 check_setup -verbose -unconstrained_endpoints > $out/unconstrained.rpt
 set listed [open $out/unconstrained.rpt]
@@ -196,7 +199,8 @@ close $listed
 puts "FLAT constrained unconstrained $unconstrained bounded_by_max_delay $bounded"
 progress "checked the constraints"
 
-# Worst slack, endpoints and the pins or tile bits that no path reached, for one group and check
+# Time one group for one check
+# Report the worst slack, the endpoints, and the pins or tile bits that no path reached.
 # A startpoint inside a tile or at a port counts as foreign where the group must start at the top's registers.
 proc measure {group check arguments expected {bits {}} {top_start 0}} {
   set delay [expr {$check eq "setup" ? "max" : "min"}]
@@ -253,7 +257,7 @@ proc measure {group check arguments expected {bits {}} {top_start 0}} {
   progress "timed $group $check"
 }
 
-# The launching register's clock pin, or the port where the path starts
+# Find the launching clock pin or start port
 # The pins run from the endpoint back through the launching clock's tree.
 proc launch_pin {path_pins} {
   for {set index [expr {[llength $path_pins] - 1}]} {$index >= 0} {incr index -1} {
@@ -265,6 +269,7 @@ proc launch_pin {path_pins} {
   return [lindex $path_pins end]
 }
 
+# Find top registers by name
 proc top_registers {pattern} {
   set found {}
   foreach cell [all_registers -cells] {
@@ -275,7 +280,7 @@ proc top_registers {pattern} {
   return $found
 }
 
-# Enable, from the en and core reset registers to every tile clock gate and every SRAM chip enable
+# Collect enable paths to tile gates and SRAMs
 set enable_start [top_registers $::env(FLAT_ENABLE_REGISTERS)]
 set tile_gates {}
 foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
@@ -287,19 +292,19 @@ set enable_end [concat [get_pins -of_objects $tile_gates -filter "name == ENA"] 
   [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == ce_in"]]
 puts "FLAT startpoints enable [llength $enable_start] [names $enable_start]"
 
-# Window totals and seeds, from the spine registers into the tiles
+# Collect the window total and seed pins
 set total_pins [get_pins -filter "direction == input" u_tile*/total_data*]
 set seed_pins [get_pins -filter "direction == input" u_tile*/seed_data*]
 
-# Quarter-turn reference loop, the unwrap's carried state back to itself
+# Collect the quarter-turn reference loop
 set loop_registers [top_registers $::env(FLAT_LOOP_REGISTERS)]
 set loop_end [get_pins -of_objects $loop_registers -filter "direction == input && name == D"]
 puts "FLAT startpoints loop [llength $loop_registers] [names $loop_registers]"
 
-# Every tile pin but the clock and the scan pins, each way. In func the SDC
-# holds scan_en at 0, so every tile flop loads D and no path into a scan
-# input is captured; the scan inputs' SI checks are left out here. Shift-mode
-# paths across the boundary are not timed by this script.
+# Collect the tile pins in both directions
+# Leave out the clock and scan pins. Because the functional SDC holds scan_en at 0,
+# the tile flops load D and no path into a scan input is captured. Shift-mode paths
+# across the boundary are not timed here.
 set into_tiles {}
 foreach pin [get_pins -filter "direction == input && name != clk" u_tile*/*] {
   if {![regexp {/scan_(in|en|mode)(\[\d+\])?$} [plain_name $pin]]} {
@@ -308,6 +313,7 @@ foreach pin [get_pins -filter "direction == input && name != clk" u_tile*/*] {
 }
 set out_of_tiles [get_pins -filter "direction == output" u_tile*/*]
 
+# Time each group
 set checks [expr {$corner eq "slow" ? {setup hold} : {hold}}]
 file delete $out/paths.rpt
 foreach check $checks {

@@ -58,9 +58,8 @@ def main():
         sys.exit(f"floorplan_sources: {stamp_path} lists no input")
     print(f"floorplan_sources: {len(entries)} inputs in {stamp_path}")
 
-    # Find each input as it was stamped, because only the file that built
-    # the floorplan is worth handing off. A project file that has changed
-    # since is taken from the latest commit that holds the stamped version.
+    # Find each input as it was stamped
+    # A project file that has changed since is taken from the latest commit that holds the stamped version.
     output = pathlib.Path(args.output)
     rows = []
     missing = []
@@ -95,6 +94,7 @@ def main():
         rows.append(f"{value}  {what}  (copied from the {origin})")
         print(f"floorplan_sources: {what}: copied from the {origin}")
 
+    # Stop on inputs that cannot be found
     if missing:
         for text in missing:
             print(f"floorplan_sources: {text}")

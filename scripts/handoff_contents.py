@@ -40,7 +40,7 @@ def main():
     parser.add_argument("folder")
     args = parser.parse_args()
 
-    # Check that every view is there
+    # Check the views
     folder = pathlib.Path(args.folder)
     missing = []
     rows = []

@@ -45,6 +45,7 @@ def pin_row(block, bterm):
     }
     edge = min(EDGES, key=lambda name: gaps[name])
 
+    # Describe the pin
     layers = sorted({box.getTechLayer().getName() for box in boxes})
     return {
         "edge": edge,
@@ -89,8 +90,7 @@ def main():
         if row["gap"] > 0:
             print(f"pin_order: warning, {row['pin']} is {row['gap']:.3f} um inside the {row['edge']} edge")
 
-    # Order along each edge, west and east from south to north, north and
-    # south from west to east
+    # Sort the pins along each edge
     by_edge = collections.defaultdict(list)
     for row in rows:
         by_edge[row["edge"]].append(row)

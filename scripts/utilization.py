@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Utilization by the plan's definitions
+# Utilization of a placed level
 
 import argparse
 import os
@@ -23,9 +23,9 @@ def default_odb(block, stage="3_place"):
 def load(path):
     if not pathlib.Path(path).is_file():
         sys.exit(f"utilization: {path} does not exist")
-    db = odb.dbDatabase.create()
-    odb.read_db(db, str(path))
-    return db.getChip().getBlock()
+    database = odb.dbDatabase.create()
+    odb.read_db(database, str(path))
+    return database.getChip().getBlock()
 
 
 def area_um2(block, rect):
@@ -34,7 +34,9 @@ def area_um2(block, rect):
 
 
 def measure(block):
-    """Return the plan's figures for a placed tile or top."""
+    """Return the planned figures for a placed tile or top."""
+
+    # Sum the areas by kind
     scale = block.getDbUnitsPerMicron()
     cells = macros = tiles = 0.0
     counts = {"cells": 0, "srams": 0, "tiles": 0}
@@ -50,6 +52,8 @@ def measure(block):
         elif not master.isFiller():
             cells += area
             counts["cells"] += 1
+
+    # Apply the rule of the level
     die = area_um2(block, block.getDieArea())
     core = area_um2(block, block.getCoreArea())
     name = block.getName()
@@ -84,6 +88,7 @@ def main():
                         help="largest distance from the target, in points")
     args = parser.parse_args()
 
+    # Measure the database
     path = args.odb or default_odb(args.block, args.stage)
     print(f"utilization: reading {path}")
     figures = measure(load(path))
@@ -96,6 +101,8 @@ def main():
     print(f"utilization: die {figures['die_area_um2']:.1f} um2, core {figures['core_area_um2']:.1f} um2")
     print(f"utilization {args.block}: {figures['used_um2']:.1f} / {figures['free_um2']:.1f} um2 = "
           f"{figures['utilization_pct']:.1f}% ({figures['rule']}; plan {figures['target_pct']:.0f}%)")
+
+    # Compare with the target
     distance = figures["utilization_pct"] - figures["target_pct"]
     if abs(distance) > args.tolerance:
         print(f"UTILIZATION FAIL {args.block}: {distance:+.1f} points from the plan, more than {args.tolerance}")

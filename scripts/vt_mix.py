@@ -60,7 +60,7 @@ def classify(cell):
 
 
 def count_level(modules, top, stop=()):
-    """Count leaf cells below top by class, expanding the netlist's own modules except those in stop."""
+    """Count leaf cells below top by class, expanding the modules of the netlist except those in stop."""
     counts = collections.Counter()
     unknown = collections.Counter()
 
@@ -92,6 +92,7 @@ def main():
     parser.add_argument("--limit", type=float, default=SLVT_LIMIT_PCT, help="largest SLVT share in percent")
     args = parser.parse_args()
 
+    # Count the cells of each level
     failures = []
     levels = {}
     for block, path in ((TILE, args.tile), (TOP, args.top)):
@@ -108,6 +109,7 @@ def main():
             failures.append(f"{block}: {number} instances of {cell}, which is neither a kit cell, an SRAM nor a tile")
         levels[block] = counts
 
+    # Add the tiles into the whole block
     if TILE in levels and TOP in levels:
         tiles = levels[TOP]["tile"]
         if tiles != 8:
@@ -117,6 +119,7 @@ def main():
             whole[name] = levels[TOP][name] + tiles * levels[TILE][name]
         levels[f"block (top + {tiles} x tile)"] = whole
 
+    # Print the table and judge the SLVT share
     if levels:
         print()
         print(f"{'level':<24} {'cells':>8} {'SLVT':>8} {'LVT':>8} {'RVT':>8} {'SLVT %':>7} {'LVT %':>7} {'RVT %':>7} {'SRAMs':>6} {'physical':>9}")
@@ -132,6 +135,7 @@ def main():
         print()
         print("Physical-only cells (taps, fill, decaps) and SRAMs are left out of the cell counts.")
 
+    # Report the verdict
     for failure in failures:
         print(f"vt-mix: FAIL {failure}")
     print("VT MIX FAIL" if failures else "VT MIX PASS")

@@ -27,6 +27,8 @@ def main(netlist, output):
     # Put an inverter of the same threshold voltage in its place
     inverter = f"INVx2_ASAP7_75t_{found.group(2)}"
     text = text[:found.start(1)] + inverter + text[found.end(2):]
+
+    # Write the changed netlist
     Path(output).parent.mkdir(parents=True, exist_ok=True)
     Path(output).write_text(text)
     say(f"replaced {cell} {name}, which drives {PORT}, by {inverter} in {output}")

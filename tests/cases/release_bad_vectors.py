@@ -8,7 +8,7 @@ SOURCE = "reset_release.hex"
 SLOT_BITS = 32
 FIRST_SEGMENT = 0
 
-# The word of every candidate run whose expected output is changed
+# Changed output word of each candidate
 WORD = 2
 FLIP = 1 << 0
 
@@ -27,8 +27,8 @@ def main(output):
     lines = (Path(__file__).resolve().parent / SOURCE).read_text().splitlines()
     places = entries(lines)
 
-    # Change one expected word of every candidate, so that whichever word the
-    # block accepts first, the run meets the changed word
+    # Change one expected word of each candidate
+    # The run then meets a changed word whichever word the block accepts first.
     candidates = slot(lines, places, FIRST_SEGMENT, 12)
     for segment in range(1 + FIRST_SEGMENT, 1 + FIRST_SEGMENT + candidates):
         place = places[slot(lines, places, segment, 2) + WORD]

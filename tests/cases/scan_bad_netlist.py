@@ -16,7 +16,7 @@ def say(message):
 
 
 def connection(text, flop, pin):
-    # Find the pin's net inside the flop's own instance statement
+    # Find the pin net in the flop instance
     match = re.search(rf"(?<=\s){re.escape(flop)}\s*\(", text)
     if match is None:
         sys.exit(f"scan-bad-netlist: no instance {flop} in the netlist")
@@ -28,12 +28,15 @@ def connection(text, flop, pin):
 
 
 def trace(text, level, chains):
+    # Model the cells of the level
     module = scan.Parser(scan.tokenize(text)).modules()[level]
     used = {instance.cell for instance in module.instances}
     groups, _ = scan.read_liberty(scan.liberty_files(), used)
     cells = {name: scan.classify(name, group) for name, group in groups.items() if name in used}
     for name in used - set(cells):
         cells[name] = scan.Cell(name, "physical")
+
+    # Trace the chains
     design = scan.Design(module, cells, {})
     traced = [scan.trace(design, scan_in, clock, {}, "clk") for scan_in, clock in chains]
     for chain in traced:
@@ -68,7 +71,7 @@ def main():
     # Trace both chains of the good tile netlist
     chains = trace(text, scan.TILE, [("scan_in[0]", "clk"), ("scan_in[1]", "clk")])
 
-    # Cut the link into the middle flop of chain 1, swap it with chain 0's, or move its clock
+    # Break chain 1 at its middle flop
     second = chains[1].flops[chains[1].length // 2]
     position = f"flop {chains[1].length // 2 + 1} of scan_in[1]"
     if args.mode == "cut":
@@ -86,6 +89,8 @@ def main():
         text = (text[:early.start(1)] + late.group(1) + text[early.end(1):late.start(1)]
                 + early.group(1) + text[late.end(1):])
         say(f"swapped the SI nets of {first} (scan_in[0]) and {second} ({position})")
+
+    # Write the broken netlist
     Path(args.output).parent.mkdir(parents=True, exist_ok=True)
     Path(args.output).write_text(text)
     say(f"wrote {args.output}")

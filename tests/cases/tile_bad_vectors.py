@@ -8,7 +8,7 @@ HEADER_ENTRIES = 2
 WORD_ENTRIES = 7
 FIELDS = {"part": 4, "seedraw": 5, "out": 6}
 
-# Each case changes one expected value of one word, which the testbench must report
+# One changed expected value per case
 CASES = {
     "out": ("tile_stream.hex", 100, "out", 1 << 0),
     "empty_seed": ("tile_windows.hex", None, "seedraw", 1 << 3),
@@ -33,6 +33,7 @@ def main(case, output):
                     if int(lines[places[base + WORD_ENTRIES * n + 1]], 16) >> 35 & 1
                     and int(lines[places[base + WORD_ENTRIES * n + 2]], 16) >> 42 == 0)
 
+    # Flip one bit of the expected value
     place = places[base + WORD_ENTRIES * word + FIELDS[port]]
     lines[place] = f"{int(lines[place], 16) ^ flip:x}"
     Path(output).parent.mkdir(parents=True, exist_ok=True)

@@ -11,7 +11,7 @@ except ImportError:
 
 source, target = sys.argv[1:3]
 
-# Remove every second standard cell, which halves the tile's utilization
+# Remove every second standard cell
 db = odb.dbDatabase.create()
 odb.read_db(db, source)
 block = db.getChip().getBlock()
