@@ -266,6 +266,22 @@ once its global route is near the 97 that the freeze outline routed from.
      - register file kept in the spine
      - 239
      - 216
+   * - ``top_k``
+     - landing buffers lined up by origin
+     - 230
+     - 222
+   * - ``build/cpr_top``
+     - tile views obstructed edge to edge, 12 um channels, 28 um gap
+     - 2,748
+     - about 60
+   * - judging route of the same
+     - pins lined up, 8 rounds
+     - 3,460
+     - 137
+   * - judging route of the same
+     - channels between the tiles closed to M2 to M6
+     - 185
+     - 181
 
 Soft_in wires lined up
 ======================
@@ -274,5 +290,50 @@ The placement now moves the buffer at the spine end of each soft_in wire to
 its port buffer's x and fixes it there, skipping any whose place comes
 within two sites of a fixed cell in its row (a first try had set two of them
 on tap cells, ``[WARNING DPL-0005] Overlap check failed (2)``). On ``top_k``
-(flow of this commit) 438 wires were lined up and the detailed placement
-check passed. Its global route has not been judged yet.
+(flow of 4184a30, tile views of 9ee4d31) 438 wires were lined up and the
+detailed placement check passed. Its judging route (8 rounds) left 230
+overflow, 222 of them in the spine, most at the corners of the
+``dl2_west`` pin channel (x 110 to 113 um, y 190 and 235 um) and at the east
+side of the centre gap.
+
+Views that obstruct the whole tile
+==================================
+
+The next build (``build/cpr_top``, flow of this commit) took the third
+routed tile's views, whose abstract obstructs M1 to M6 over the whole tile
+with an opening at each pin, and the SRAM row at 12 um pin channels and a
+28 um gap. The flow's global route stage (12 rounds) overflowed at the north
+edge:
+
+.. code-block:: text
+
+   M2              605568        301318           49.76%             1 /  0 / 80
+   M4              587380        297757           50.69%             2 /  0 / 118
+   M6              557513        239111           42.89%             3 /  0 / 2509
+   Total         10974225       1758662           16.03%             6 /  3 / 2748
+
+Of these, 2,575 lay over the north tiles within 37 um of their north edge.
+The spine held about 60. Two causes were found, one after the other.
+
+First, the landing buffers were lined up by cell origin, which left each
+one's input pin 0.32 um west of its port buffer's output, in the next
+routing cell for 307 of the 577 wires. The placement now matches the pins,
+not the origins, and moves a buffer whose row has no room to the nearest
+row that has: all 577 lined up, 568 with both ends in one routing cell.
+The same route then left 3,460 (judging route, 8 rounds).
+
+Second, the guides showed that the soft-bit wires were straight after the
+router's first rounds and bent in its later ones. The router's reports at
+rounds 4, 8 and 12 read 333, 2,968 and 2,823, with the north edge at 95,
+2,817 and 2,694. A judging route of 2 rounds left 465, all in the spine.
+In the later rounds the router sent soft-bit wires from the north strip
+along the strip and down the channels between the tiles (``net9790``: M2
+along the strip from x 77 to 87.5 um, M3 down the channel, M2 back in the
+spine), and the strip's 20 horizontal tracks a routing cell overflowed, so
+more wires went into the tiles' routing cells, which have no horizontal
+track. The channels carry nothing else of the top's, since the tiles' pins
+face the spine. With M2 to M6 closed in the six channels for the global
+route (``flow/cpr_top/global_route.tcl``), the same clocked database routed
+with 185 overflow (judging route, 8 rounds), none at the north or south
+edge and 181 in the spine. 335 of the 577 soft-bit wires still take a jog
+in the strip to another M7 track, which was not traced further.

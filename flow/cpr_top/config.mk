@@ -34,8 +34,10 @@ export TOP_TILE_CHANNEL = 3.186
 # Set the SRAM pin channel and the gap at the row's centre on the command
 # line only for a trial in a work folder of its own, because the stages'
 # stamps read this file, not the command line
-export TOP_SRAM_CHANNEL ?= 9.5
-export TOP_SRAM_GAP ?= 40.0
+# The odd SRAM's place rounds up to the site grid, so 11.9 gives 11.948 um
+# and 12 would give 12.002 um, over the 12 um channel bound
+export TOP_SRAM_CHANNEL ?= 11.9
+export TOP_SRAM_GAP ?= 28.0
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/cpr_top/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/lib/scan_swap.tcl
 export MACRO_ROWS_HALO_X = 2

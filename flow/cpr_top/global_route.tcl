@@ -7,6 +7,36 @@ load_design 4_cts.odb 4_cts.sdc
 # that M7 stays free over the tiles (flow/cpr_top/fastroute.tcl)
 source $::env(FASTROUTE_TCL)
 
+# Close M2 to M6 in the channels between the tiles of each row to the global
+# route. With the tiles obstructed to M6 from edge to edge, the router's later
+# rounds sent the soft-bit wires from the edge strips down these channels and
+# back along the strips, and the strips' few horizontal tracks then overflowed
+# (2,717 overflow, 2,575 of them at the north edge). Nothing of the top's
+# needs the channels: the tiles' pins face the spine and the strips hold only
+# port buffers. With them closed the same clocked database routed with 185
+# overflow, none at the edges (runs/top-goal.rst).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tile_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cpr_tile"} {
+    lappend tile_boxes [$inst getBBox]
+  }
+}
+foreach west $tile_boxes {
+  foreach east $tile_boxes {
+    set gap [expr {[$east xMin] - [$west xMax]}]
+    if {[$west yMin] == [$east yMin] && $gap > 0 && $gap < 5 * $dbu} {
+      set channel [list [expr {[$west xMax] / double($dbu)}] [expr {[$west yMin] / double($dbu)}] \
+        [expr {[$east xMin] / double($dbu)}] [expr {[$west yMax] / double($dbu)}]]
+      foreach layer {M2 M3 M4 M5 M6} {
+        set_global_routing_region_adjustment $channel -layer $layer -adjustment 1.0
+      }
+      utl::info FLW 994 "Global route: M2 to M6 closed in the channel [format {%.2f %.2f %.2f %.2f} {*}$channel]"
+    }
+  }
+}
+
 # Route the clock nets at the default width and spacing. On the outline of
 # the die-area goal the router took the tree's non-default rules off one net
 # at a time and began its rounds again each time (top_c: three restarts in

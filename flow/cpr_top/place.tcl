@@ -346,7 +346,12 @@ utl::info FLW 967 "Edge strips: [dict size $strip_buffers] port buffers fixed, [
 # buffer, then fix it, so that the wire runs straight down its M7 track.
 # Legalization had left the two ends up to 0.7 um apart, and the global
 # route put the jog at the tiles' north edge, where no horizontal track is
-# free (top_g: 130 of its 226 overflow).
+# free (top_g: 130 of its 226 overflow). The pins are matched, not the cell
+# origins: matched origins left the input pin 0.32 um west of the port
+# buffer's output, in the next routing cell for half of the wires, and with
+# the tiles obstructed to M6 the jogs overflowed 2,509 times on M6 over the
+# north tiles. A buffer whose row has no room goes to the nearest row that
+# has.
 set aligned {}
 set taken [dict create]
 foreach inst [$block getInsts] {
@@ -355,7 +360,13 @@ foreach inst [$block getInsts] {
     dict lappend taken [$box yMin] [$box xMin] [$box xMax]
   }
 }
+set rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
 set site [expr {round(0.054 * $dbu)}]
+set row_height [expr {round(0.27 * $dbu)}]
 foreach bterm [$block getBTerms] {
   if {![string match soft_in* [$bterm getName]] || [set buffer [port_buffer $bterm]] eq "NULL"} {
     continue
@@ -363,29 +374,51 @@ foreach bterm [$block getBTerms] {
   set loads {}
   foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
     if {[$iterm getIoType] eq "INPUT"} {
-      lappend loads [$iterm getInst]
+      lappend loads $iterm
     }
   }
-  if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     continue
   }
-  set load [lindex $loads 0]
-  lassign [$buffer getLocation] x_port y_port
-  lassign [$load getLocation] x y
-  set x [expr {round(double($x_port) / $site) * $site}]
+  set input [lindex $loads 0]
+  set load [$input getInst]
+  lassign [$load getLocation] x_load y_load
+  set output_box [[$buffer findITerm Y] getBBox]
+  set input_box [$input getBBox]
+  set input_offset [expr {([$input_box xMin] + [$input_box xMax]) / 2 - $x_load}]
+  set x [expr {round((([$output_box xMin] + [$output_box xMax]) / 2 - $input_offset) / double($site)) * $site}]
   set width [[$load getMaster] getWidth]
-  # Skip a buffer whose place comes within two sites of a fixed cell in its
-  # row, which the legalizer's padding would reject
-  set free 1
-  foreach {left right} [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
-    if {$x - 2 * $site < $right && $x + $width + 2 * $site > $left} {
-      set free 0
+
+  # Take the nearest row with room, keeping two sites from any fixed cell
+  set placed 0
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+    set y [expr {$y_load + $step * $row_height}]
+    set orient ""
+    foreach span [expr {[dict exists $rows $y] ? [dict get $rows $y] : {}}] {
+      lassign $span row_left row_right row_orient
+      if {$x >= $row_left && $x + $width <= $row_right} {
+        set orient $row_orient
+      }
+    }
+    if {$orient eq ""} {
+      continue
+    }
+    set free 1
+    foreach {left right} [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}] {
+      if {$x - 2 * $site < $right && $x + $width + 2 * $site > $left} {
+        set free 0
+      }
+    }
+    if {$free} {
+      set placed 1
+      break
     }
   }
-  if {!$free} {
+  if {!$placed} {
     continue
   }
   dict lappend taken $y $x [expr {$x + $width}]
+  $load setOrient $orient
   $load setLocation $x $y
   $load setPlacementStatus FIRM
   lappend aligned $load
