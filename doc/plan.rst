@@ -1070,8 +1070,8 @@ grouping of the delay lines, the margins and the strips.
      - 85.05 um, the 46.8 um SRAM row with a cell strip of 19.1 um above and
        below it
    * - SRAM row
-     - the west and east pairs 40 um apart at the centre, 3.96 um from the
-       west and east edges
+     - pin channels of 11.948 um, the west and east pairs 28.04 um apart at
+       the centre, 4.97 and 4.87 um from the west and east edges
    * - Die
      - ``4 x 85.05 + 3 x 3.186 + 2 x 1.08`` = 351.918 um wide and
        ``2 x 170.1 + 85.05 + 2 x 1.62`` = 428.49 um tall, 150,793 um²
@@ -1153,11 +1153,16 @@ Over an SRAM only M6 runs east and west, and the pin channels carry the
 SRAMs' own pins. On the 85.05 um spine with the SRAM row closed up at the
 centre, the global route left most of its overflow within 10 um of the two
 inner pin channels, where the combiner, the unwrap and the core control
-cross between the north and south strips (runs/top-goal.rst, run ``top_d``,
-859 overflow). The row's 47.9 um of spare width is therefore put between its
-west and east halves as a gap of 40 um, which gives the centre's logic every
-horizontal and vertical layer across the whole spine (run ``top_e``, 278
-overflow at the same stage).
+cross between the north and south strips (run record *Top on the outline
+of the area goal*, run ``top_d``, 859 overflow). The row's spare width is
+therefore put between its west and east halves as a gap, which gives the
+centre's logic every horizontal and vertical layer across the whole spine
+(run ``top_e``, a 40 um gap with 9.5 um pin channels, 278 overflow at the
+same stage). Each pin channel's mouth carries about 512 nets, so the
+channels were then widened to the 12 um bound and the gap narrowed to 28
+um, which keeps the row inside the die (``top_h``, 168). The odd SRAM's
+place rounds up to the site grid, so the flow asks for 11.9 um and gets
+11.948 um.
 
 Edge strips and the pass-through
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1176,8 +1181,12 @@ south strip in the same way. The strips hold port buffers only: every
 other cell is moved into the spine after global placement, and the strips
 are blocked during global placement, which would otherwise draw the
 register file's logic toward the APB pins. Each soft_in wire ends on a
-BUFx2 beside its stage-1 flop (lined up with its port buffer where its row
-leaves room), and the repair after the tree and at global
+BUFx2 beside its stage-1 flop, placed so that its input pin lies on the
+x of the port buffer's output pin (in the nearest row with room), and the
+global route keeps M2 to M6 closed in the channels between the tiles, so
+that the router cannot send the wires down a channel and along the strip
+(run record *Top on the outline of the area goal*, Views that obstruct the
+whole tile). The repair after the tree and at global
 route keeps off the port nets and the 170 um wires, so that hold delay goes
 on the short net into the flop. Each strip holds one pair of M6 straps
 (at 0.513 and 427.113 um), which connect its rails to the M7 mesh. No clock

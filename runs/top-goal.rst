@@ -302,7 +302,8 @@ Views that obstruct the whole tile
 The next build (``build/cpr_top``, flow of this commit) took the third
 routed tile's views, whose abstract obstructs M1 to M6 over the whole tile
 with an opening at each pin, and the SRAM row at 12 um pin channels and a
-28 um gap. The flow's global route stage (12 rounds) overflowed at the north
+28 um gap (12.002 um after rounding to the site grid in this build, 11.948 um
+in the later ones, which ask for 11.9 um). The flow's global route stage (12 rounds) overflowed at the north
 edge:
 
 .. code-block:: text
@@ -337,3 +338,49 @@ route (``flow/cpr_top/global_route.tcl``), the same clocked database routed
 with 185 overflow (judging route, 8 rounds), none at the north or south
 edge and 181 in the spine. 335 of the 577 soft-bit wires still take a jog
 in the strip to another M7 track, which was not traced further.
+
+Clock arrivals at the port registers
+====================================
+
+Sign-off holds every port register's clock within 47 ps of the mean arrival
+of the top's registers. On the clocked database of ``build/cpr_top`` (flow of
+a1b9a95) the arrivals, read with placement parasitics and the arrival
+measure of the sign-off's SDC helper, were (mean 688.2 ps at SS and 477.7 ps
+at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - From the mean at SS
+     - From the mean at FF
+   * - ``u_feeder/feeder_data`` (``sym_in``)
+     - 512
+     - -66.2 to +46.1 ps
+     - -48.4 to +46.6 ps
+   * - ``u_pass_through/north_data`` (``soft_in``)
+     - 576
+     - -46.0 to +80.4 ps
+     - -37.5 to +84.2 ps
+   * - ``u_pass_through/soft_out_data``
+     - 576
+     - -16.8 to +25.6 ps
+     - -21.5 to +23.0 ps
+   * - ``u_output/sym_out_data``
+     - 512
+     - -24.0 to +21.3 ps
+     - -17.6 to +35.3 ps
+
+The output side meets the bound. The two input stages do not, and the
+spread inside each (112 and 126 ps) comes from the branches of the tree
+below the clock gates and from the ungated register tree's leaves in the
+east of the spine (``clknet_leaf_20_clk_regs`` to ``clknet_leaf_24_clk_regs``,
+50 to 78 ps late). Two trial balancing passes on a copy of that database
+did not close it: moving each late leaf buffer one level up the tree
+overloaded the gates' first nets and diverged (84 -> 70 -> 242 ps worst
+deviation over four rounds), and a buffer before each early leaf with a
+faster threshold voltage on each late leaf buffer left 79.1 ps (84.2 ps
+before), because a leaf buffer already in SLVT has no faster flavour. The
+late leaves need a tree that is built for these registers, which is left
+open (the port skew row in signoff/pending).

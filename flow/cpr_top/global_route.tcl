@@ -92,6 +92,31 @@ source $::env(PROJECT_DIR)/flow/cpr_top/strip_wires.tcl
 set port_nets [concat $port_nets [strip_wires]]
 utl::info FLW 983 "Repair leaves [llength $port_nets] soft-bit port nets and strip wires untouched"
 set_dont_touch $port_nets
+
+# Keep the repair from resizing the landing buffers of the soft_in wires,
+# because legalization cannot move them from their fixed places: one resized
+# to BUFx6f overlapped its neighbour and the placement check stopped the
+# stage (DPL-0033). The fixed port buffers stay free to resize, since the
+# resizer must be able to buffer the nets into them (RSZ-3006 otherwise).
+set fixed_cells {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![string match soft_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach port_iterm [[$bterm getNet] getITerms] {
+    set output [[$port_iterm getInst] findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [[$iterm getInst] getPlacementStatus] eq "FIRM"} {
+        lappend fixed_cells [get_cells [[$iterm getInst] getName]]
+      }
+    }
+  }
+}
+utl::info FLW 995 "Repair leaves [llength $fixed_cells] landing buffers at their size"
+set_dont_touch $fixed_cells
 repair_design_helper
 log_cmd global_route -start_incremental
 log_cmd detailed_placement
@@ -111,6 +136,7 @@ log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin
   {*}$limits -verbose
 repair_timing_helper -setup -skip_buffer_removal {*}$limits
 unset_dont_touch $port_nets
+unset_dont_touch $fixed_cells
 log_cmd global_route -start_incremental
 log_cmd detailed_placement
 log_cmd global_route -end_incremental -allow_congestion \
