@@ -384,3 +384,54 @@ faster threshold voltage on each late leaf buffer left 79.1 ps (84.2 ps
 before), because a leaf buffer already in SLVT has no faster flavour. The
 late leaves need a tree that is built for these registers, which is left
 open (the port skew row in signoff/pending).
+
+Global route stage on the goal outline
+======================================
+
+The flow's own global route stage on that clocked database (flow of this
+commit, 8 threads, 2,943 s) left 139 overflow after its first route, 116 of
+them in the spine and none horizontal at the edges:
+
+.. code-block:: text
+
+   M2              518081        286990           55.39%             1 /  0 /  2
+   M4              513755        293222           57.07%             1 /  0 /  6
+   M6              510247        236973           46.44%             1 /  0 / 22
+   M7             7797670        410923            5.27%             0 /  2 / 93
+   Total         10601164       1722460           16.25%             3 /  5 / 139
+
+Its repairs then read, on the global route's parasitics, -33.5 ps of setup
+and -46.9 ps of hold at SS. The hold repair spent 2,129 s of the stage on
+1,745 endpoints and stopped at the pass-through's north stage
+(``north_data[465]``), whose clock comes up to 80 ps after the mean (Clock
+arrivals at the port registers above), against an input hold budget of 0.
+
+Three stops on the way, each fixed in the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tool line
+     - Cause
+     - Fix
+   * - ``[ERROR DPL-0033] detailed placement checks failed`` (``soft_landing_362
+       (BUFx6f_ASAP7_75t_SL) overlaps soft_landing_286``)
+     - the repair resized two fixed landing buffers, which legalization cannot
+       move
+     - the landing buffers are held at their size during the stage's repairs
+   * - ``[ERROR RSZ-3006] Failed to insert buffer before loads for net
+       net14302``
+     - the first form of that fix held every fixed cell, the port buffers in
+       the strips too, and the resizer could then not buffer the 172 um net
+       into the south strip's ``wire9014``
+     - only the 577 landing buffers are held
+   * - ``[ERROR DRT-0155] Guide in net soft_in_data[419] uses layer M8``
+     - the via stacks of 544 soft_in port nets end on M8 inside the pin's
+       routing cell, although M8 is given at no capacity
+     - the stage drops every guide above M7 before it saves the database
+       (``FLW-0996 ... 544 guides above M7 dropped``)
+
+The last fix was applied to the stage's saved database with the same
+commands that the stage now ends with, and the stage's stamp was written for
+the new script, so that the 49 minutes of the stage were not run again. A
+build from a clean checkout runs the whole stage.

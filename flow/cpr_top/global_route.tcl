@@ -149,6 +149,22 @@ global_connect
 log_cmd set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 log_cmd set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Drop the guides above M7. The router was given M8 at no capacity, yet it
+# ends the via stack of 544 soft_in port nets on M8 inside their pin's
+# routing cell, and the detailed router stops on a guide outside its layers
+# (DRT-0155).
+set top_level [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+set dropped 0
+foreach net [[ord::get_db_block] getNets] {
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getRoutingLevel] > $top_level} {
+      odb::dbGuide_destroy $guide
+      incr dropped
+    }
+  }
+}
+utl::info FLW 996 "Global route: $dropped guides above $::env(MAX_ROUTING_LAYER) dropped"
+
 # Save the guides and the database
 log_cmd estimate_parasitics -global_routing
 report_worst_slack -max
