@@ -300,3 +300,30 @@ typical only, so top figures are estimates.
      -
      -
      - top-goal.rst
+   * - Top on the goal outline, landing buffers lined up by origin (top_k; flow of 4184a30, tile views of 9ee4d31)
+     - judging global route of the clocked top, 8 rounds
+     - -73.0 ps (global route estimate, before repair)
+     -
+     - -76.3 ps (same)
+     - 230 (222 in the spine)
+     -
+     -
+     - top-goal.rst
+   * - Top on the goal outline on the tile views of 8ba2c2e (obstructed edge to edge), 12 um pin channels, 28 um gap (build/cpr_top; flow of a1b9a95 before its channel closure)
+     - global route stage, stopped during repair
+     -
+     -
+     -
+     - 2,748 after 12 rounds (2,575 at the north edge: soft_in wires sent down the tile channels)
+     -
+     -
+     - top-goal.rst
+   * - Same, pins of the landing buffers lined up, M2 to M6 closed in the tile channels (build/cpr_top; flow of e3d7162)
+     - global route stage with repair
+     - -33.5 ps (global route estimate after repair)
+     -
+     - -46.9 ps (same; pass-through north stage, clocked up to 80 ps late)
+     - 139 after 12 rounds (116 in the spine)
+     -
+     -
+     - top-goal.rst

@@ -22,11 +22,15 @@ The flow at the head of main builds the top on an outline of 150,793 um²
 (351.918 x 428.49 um, an 85.05 um spine), with the tiles in lane order around
 the spine, edge strips of port buffers at the north and south edges, the
 SRAM row split at the centre and the clock gates cloned by tile column
-(doc/plan.rst, Outline at the die-area goal). That outline has been taken to
-global route but not routed in detail: its global route leaves 168
-overflow at best (with 12 um SRAM pin channels), against the 97 that the
-freeze outline routed from (runs/top-goal.rst). So `make top-final` at the
-head is not yet a routed, signed-off top, and the die area stays pending.
+(doc/plan.rst, Outline at the die-area goal). On the third tile's views,
+whose abstract obstructs the whole tile, its global route stage leaves 139
+overflow (116 in the spine) once the channels between the tiles are closed
+to M2 to M6 for the global route and the soft_in landing buffers are lined
+up by pin (runs/top-goal.rst, e3d7162). The clock arrivals of the two input
+stages (``feeder_data`` and the pass-through's north stage) spread over 112
+and 126 ps, against the 47 ps that port skew allows, which the clock tree
+does not yet balance (runs/top-goal.rst, Clock arrivals at the port
+registers).
 The RTL changed after the freeze in two places, each with its reason in its
 commit: the delay-line halves follow the new tile order (18662db), and the
 register file takes no slip snapshot during a core reset (f375f0c). What
@@ -46,7 +50,7 @@ routed top of 343f65c on the outline of the freeze in runs/top-final.png.
 | Bit-exact against the model | every word | 12 of 12 top runs and 3 of 3 tile runs pass on the RTL; the sustained workload on the routed top with the eight routed tiles (gate level, 550,000 cells): 3,397 words, 26 gaps, 32 symbols per enabled cycle, latency 45 on every word, bit-exact | bench, de82f17; `make check-gate-workload` on the netlists of 343f65c, runs/gate_workload.rst |
 | Coverage, lines and branches | 90% | top 100% and 99.3%; tile 100% and 100% | `make ci` in a clean clone, 13570a1 |
 | Mutants, all modules / control logic | 26 of 30 / 14 of 20 (85% / 70%) | top 28 of 30 / 19 of 20; tile 30 of 30 / 5 of 6 (the tile testbench counts; the top bench alone gives 4 of 6) | `make ci` in a clean clone, 13570a1; survivors in doc/test_plan.rst |
-| Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with the root clock gates beside the en pin (en pin to gates 261 -> 29 ps at SS), 8ba2c2e, not yet recorded in runs/signoff.csv; 27 checks on 9ee4d31 | runs/tile-route.rst |
+| Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded in runs/signoff.csv, with the root clock gates beside the en pin (en pin to gates 261 -> 29 ps at SS) | runs/tile-route.rst, flow of 8ba2c2e, recorded at 731950a |
 | Top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 24 passed; routing, lvs, slack, clocks, electrical open | runs/top-route.rst, runs/signoff.csv, 343f65c |
 | Top static IR drop | 2.5% | 2.37% on VDD, 2.42% on VSS (17.0% and 25.9% on 881e957, before the SRAM grid's halo moved beside the pin edges) | whole `signoff run`, runs/top-route.rst, 343f65c |
 | Tile setup and hold, routed, 5% OCV | non-negative | setup +13.2 ps at SS; hold +25.8 ps at SS, +8.6 ps at FF (9ee4d31: +14.7, +44.7, +16.9 ps) | runs/tile-route.rst |
@@ -57,7 +61,7 @@ routed top of 343f65c on the outline of the freeze in runs/top-final.png.
 | Tile clock skew (own registers) | within the 100 ps budget | 61.3 ps at SS, latency 287.6 ps (9ee4d31: 32 ps, 258 ps) | runs/tile-route.rst |
 | SLVT share | at most 32% of cells | tile 29.9% after its Vt swap (33.7% before); routed top 16.5% after its routed ECO; whole block 29.0% | `make check-vt-mix`, runs/flat_timing.rst, 343f65c |
 | Scan shift, every chain | every chain flushes | tile: 2 chains of 1,739; routed top of 343f65c: all 19 chains flush | `make check-scan-shift`, runs/scan_shift.rst |
-| Top global route | no overflow | 0 after twelve rounds (881e957); 247 at the north edge (3c05aee, M7 without derating over the tiles); 97 (aaa402f, soft pins 8 um inside the tiles); on the outline at the goal 859 (top_d), 278 (top_e, SRAM row split), 226 (top_g), 168 (top_h, 12 um pin channels), 239 (top_i) | runs/top-route.rst, runs/top-goal.rst |
+| Top global route | no overflow | 0 after twelve rounds (881e957); 247 at the north edge (3c05aee, M7 without derating over the tiles); 97 (aaa402f, soft pins 8 um inside the tiles); on the outline at the goal 859 (top_d), 278 (top_e, SRAM row split), 226 (top_g), 168 (top_h, 12 um pin channels), 239 (top_i), 230 (top_k); on the tile views obstructed edge to edge 2,748, then 139 with the tile channels closed to the global route (e3d7162) | runs/top-route.rst, runs/top-goal.rst |
 | Top die area | at most 150,860 um² | 161,770 um² routed (343f65c); 150,793 um² on the outline at the goal, global route only (168 overflow at best, top_h) | runs/top-goal.rst |
 | Top size | 18,000 cells (estimate) | 22,547 cells after synthesis, 35,295 in the routed netlist, 8 SRAMs, 5,815 um² of cells | `make check-vt-mix`, `scripts/utilization.py`, runs/top-route.rst, 343f65c |
 | Top utilization ((cells + SRAMs) over die less tiles) | 52% | 39.3% on 357.48 x 452.52 um (wiring sets the spine) | `scripts/utilization.py` on the routed top, runs/top-route.rst, 343f65c |
