@@ -5,14 +5,15 @@ Integration notes
 FRANCOLIN-CPR is delivered as one hardened macro, ``cpr_top``, which contains
 eight placed copies of the hardened tile ``cpr_tile`` and eight SRAMs
 (``fakeram7_64x256``). The DSP uses eight instances of ``cpr_top``, one per
-subcarrier polarization. The macro is 357.48 x 452.52 um, routes its signals on
+subcarrier polarization. The macro is 351.918 x 428.49 um, routes its signals on
 M1 to M7 and carries its supply on M8 and M9. The tile is 85.05 x 170.1 um and
 routes on M1 to M6.
 
-The tile is signed off: its whole sign-off run gave SIGNOFF PASS with 27 checks
-(runs/tile-route.rst, database of 9ee4d31, run at 0a97bb7). The top is not
-signed off. Its last whole run, on the database of 343f65c, gave SIGNOFF OPEN
-with 24 checks passed (runs/top-route.rst, runs/signoff.csv). The figures in
+The tile is signed off: its whole recorded sign-off run gave SIGNOFF PASS with
+27 checks (runs/tile-route.rst, flow of 8ba2c2e, recorded at 731950a). The top
+is not signed off. Its last whole run, on the routed database of e3d7162 at
+the outline of the die-area goal, is recorded in runs/top-goal.rst (Routed
+top at the goal outline) and runs/signoff.csv. The figures in
 these notes are those of the two databases, and the items left open are
 listed in `What was not checked or is open`_. A hand-off built after a change
 to the flow is of a new database, whose figures stand in its own run record.
@@ -141,7 +142,7 @@ layer and the x and y of its centre in um. West and east pins are ordered
 from south to north, north and south pins from west to east. The supply pins
 are the power grid and are not listed (see `Power`_). That file is the pin
 order that you design against. The table and the paragraph below summarize
-it for the databases of 343f65c and 9ee4d31.
+it for the databases of e3d7162 and 8ba2c2e.
 
 .. list-table:: ``cpr_top`` pins
    :header-rows: 1
@@ -154,17 +155,17 @@ it for the databases of 343f65c and 9ee4d31.
      - ``sym_in_data[511:256]`` from south to north, then ``sym_in_valid``
        and ``clk``, then ``sym_in_data[255:0]``
      - M4 and M6
-     - y 171.2 to 281.2 um, ``clk`` at y 225.9 um
+     - y 171.8 to 256.7 um, ``clk`` at y 214.2 um
    * - East
      - ``sym_out_data[511:256]``, ``sym_out_valid``,
        ``sym_out_data[255:0]``, in the rows of the west pins
      - M4 and M6
-     - y 171.2 to 281.2 um
+     - y 171.8 to 256.7 um
    * - North
      - ``soft_in_data[0]`` to ``[575]`` from west to east, then
        ``soft_in_valid``
      - M7
-     - x 40.1 to 343.9 um
+     - x 40.1 to 342.7 um
    * - South
      - ``rst_n``, ``apb_presetn``, ``apb_pclk``, ``apb_psel``,
        ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``,
@@ -176,7 +177,7 @@ it for the databases of 343f65c and 9ee4d31.
      - ``soft_out_data[0]`` to ``[575]``, then ``soft_out_valid``, below the
        north pins of the same bit
      - M7
-     - x 40.1 to 343.9 um
+     - x 40.1 to 342.7 um
 
 The symbol pins sit at the spine's height so that the equalizer and the
 demapper can abut the block. The soft-bit bus crosses the block from north to
@@ -221,8 +222,8 @@ them as asynchronous at chip level.
 The port delays below are the external budgets that sign-off assumes in
 ``func``. Each counts from the clock's arrival at the register nearest the
 mean clock arrival of the block's registers, not from the clock pin. The
-sign-off run of 343f65c put the mean of ``clk`` at 535 ps at SS, 421 ps at TT
-and 358 ps at FF after the ``clk`` pin (runs/top-route.rst). The budgets therefore
+sign-off run of e3d7162 put the mean of ``clk`` at 646 ps at SS, 501 ps at TT
+and 421 ps at FF after the ``clk`` pin (runs/top-goal.rst). The budgets therefore
 hold when your clock tree brings the edge to the registers on the other side
 of each port at that time. The timing models carry the insertion delay in
 their arcs, so timing at chip level with them needs no such assumption.
@@ -324,9 +325,9 @@ current of the whole block, and 0.5% (3.5 mV) in the tile.
      - Run
    * - ``cpr_top``
      - 2.5%
-     - 2.37% on VDD, 2.42% on VSS
-     - 392.0 mW, tiles and SRAMs included
-     - runs/top-route.rst, runs/signoff.csv, 343f65c
+     - 2.67% on VDD, over the share
+     - POWER_MW mW, tiles and SRAMs included
+     - runs/top-goal.rst, runs/signoff.csv, e3d7162
    * - ``cpr_tile``
      - 0.5%
      - 0.25% on VDD, both rails within 0.5%
@@ -428,24 +429,22 @@ gives (section Settings boundary window).
 What was not checked or is open
 ===============================
 
-The following were not checked, or are open on the top's database of 343f65c
-(runs/top-route.rst and signoff/pending):
+The following were not checked, or are open on the top's database of e3d7162
+(runs/top-goal.rst and signoff/pending):
 
-* The top is not signed off. Setup misses by 55.4 ps at SS and 9.9 ps at TT,
-  and hold by 5.8 ps at SS, 2.3 ps at TT and 11.7 ps at FF, the worst path
-  of each on the pass-through bus. The port registers spread 79.4 ps from their mean at SS
-  against 47 ps, 446 pins exceed the 320 ps slew limit at SS, and the
-  pass-through's clock pins reach 129.6 ps of slew at TT against 60 ps.
-* One routing short, ``soft_in_data[330]`` to VSS inside ``u_tile2``'s west
-  edge band, which also fails LVS.
-* The clock skew through the hierarchy is 184.3 ps at SS and 142.5 ps at FF
-  against 100 ps, and flat timing misses the enable paths by 44.8 ps at SS
-  and the paths out of the tiles by 6.7 ps of hold at FF
-  (runs/flat_timing.rst).
+* The top is not signed off. Setup misses by 47.1 ps at SS (soft_in_valid
+  into the pass-through) and by 59.9 ps on the soft_out ports, and hold by
+  4.5 ps at SS, 6.2 ps at TT and 26.3 ps at FF at the pass-through's north
+  stage. The port registers spread up to 92.5 ps from their mean against
+  47 ps, 173 pins exceed the 320 ps slew limit at SS, the clock pins reach
+  147.4 ps of slew at TT against 60 ps, and the static drop on VDD is 2.67%
+  against the top's 2.5% share.
+* The clock skew through the hierarchy is 184.4 ps at SS and 161.4 ps at FF
+  against 100 ps, and flat timing misses setup into the tiles by 170.0 ps
+  (the settings bus into ``u_tile3``) and out of them by 34.7 ps at SS. The
+  enable paths and every hold group meet.
 * The DRC deck judged 332 of the top's 1,656 windows and 36 of the tile's
   162, drawn at random. The kit has no antenna rules.
-* The top's utilization is 39.3% of its own area against 52%, and its die is
-  161,770 um² against the goal of 150,860 um².
 * Parasitics at SS and FF (one rule set, see `Extraction corners`_), the
   SRAM at any corner but TT (see `SRAM model and estimates`_), current
   density and electromigration, and the IR drop with discrete bumps.

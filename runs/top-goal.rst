@@ -435,3 +435,79 @@ The last fix was applied to the stage's saved database with the same
 commands that the stage now ends with, and the stage's stamp was written for
 the new script, so that the 49 minutes of the stage were not run again. A
 build from a clean checkout runs the whole stage.
+
+Routed top at the goal outline
+==============================
+
+``make top-final`` on that global route (14 threads) routed the top in
+detail in 2,356 s with no violation left:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 21733.
+   [INFO DRT-0199]   Number of violations = 251.
+   [INFO DRT-0199]   Number of violations = 111.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The routed ECO then swapped 34 tree cells and 1,656 data cells (455 slower
+for hold, 1,201 faster for setup). Its own timing, one corner a session on
+the filled database's SPEF, read -106.8 ps of setup before and -132.5 ps
+after, and the port registers from -41.5 to +82.5 ps of the mean at SS; the
+flow's final report read -58.1 ps of setup at SS.
+
+The whole recorded ``signoff run`` of this database
+(``signoff run signoff/cpr_top.toml -j 12 --record``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Freeze outline, 343f65c
+     - Goal outline, e3d7162
+   * - Die area
+     - 161,770 um²
+     - 150,793 um² (goal 150,860)
+   * - Top utilization, own check
+     - 39.3%
+     - 52.0% (plan 52%)
+   * - Detailed route, LVS
+     - 4 shorts on soft_in_data[330], LVS short
+     - 0 violations, LVS clean
+   * - Setup at SS
+     - -55.4 ps (60 endpoints)
+     - -47.1 ps (6), output -59.9 ps (7)
+   * - Hold at SS, TT, FF
+     - -5.8, -2.3, -11.7 ps
+     - -4.5, -6.2, -26.3 ps (65 at FF)
+   * - Slew pins over 0.32 ns at SS
+     - 446 (0.905 ns)
+     - 173 (0.80 ns at soft_landing_466/A)
+   * - Port skew at SS, TT, FF
+     - 79.4, 62.4, 63.3 ps
+     - 82.5, 86.0, 92.5 ps
+   * - Clock slew at TT
+     - 129.6 ps
+     - 147.4 ps
+   * - Static drop on VDD
+     - 2.37%
+     - 2.67% (limit 2.5%)
+   * - Enable into the tiles, flat, SS
+     - -44.8 ps
+     - +51.1 ps
+   * - Into-tile and out-of-tile setup, flat, SS
+     - -44.8, +167.9 ps
+     - -170.0, -34.7 ps
+   * - Out-of-tile hold, flat, FF
+     - -6.7 ps
+     - +12.7 ps
+   * - Skew through the hierarchy, SS and FF
+     - 184.3, 142.5 ps
+     - 184.4, 161.4 ps
+
+The outline now routes, so the short and the die area are closed. What is
+left comes from the clock tree at the port registers (port skew, the hold
+misses at the north stage, clock slew), from the strip wires (their far-end
+slew and the soft-bit setup misses), from the denser spine (static drop) and
+from the settings bus, which now runs from the register file at the west end
+of the spine to the east tiles (-170.0 ps into u_tile3, not traced beyond
+the report lines). Each stands in signoff/pending.
