@@ -326,7 +326,7 @@ current of the whole block, and 0.5% (3.5 mV) in the tile.
    * - ``cpr_top``
      - 2.5%
      - 2.67% on VDD, over the share
-     - POWER_MW mW, tiles and SRAMs included
+     - 396.6 mW, tiles and SRAMs included
      - runs/top-goal.rst, runs/signoff.csv, e3d7162
    * - ``cpr_tile``
      - 0.5%
@@ -443,7 +443,7 @@ The following were not checked, or are open on the top's database of e3d7162
   against 100 ps, and flat timing misses setup into the tiles by 170.0 ps
   (the settings bus into ``u_tile3``) and out of them by 34.7 ps at SS. The
   enable paths and every hold group meet.
-* The DRC deck judged 332 of the top's 1,656 windows and 36 of the tile's
+* The DRC deck judged 310 of the top's 1,548 windows and 36 of the tile's
   162, drawn at random. The kit has no antenna rules.
 * Parasitics at SS and FF (one rule set, see `Extraction corners`_), the
   SRAM at any corner but TT (see `SRAM model and estimates`_), current

@@ -1192,6 +1192,14 @@ on the short net into the flop. Each strip holds one pair of M6 straps
 (at 0.513 and 427.113 um), which connect its rails to the M7 mesh. No clock
 runs in the strips.
 
+On the routed top of e3d7162 this path does not yet meet its limits. The
+inputs of the landing buffers reach 0.80 ns of slew at SS against 0.32 ns
+(173 pins over the limit), setup misses by 47.1 ps on ``soft_in_valid`` and
+by 59.9 ps on the soft_out ports, and 335 of the 577 soft_in wires took a
+jog in the north strip at global route (run record *Top on the outline of
+the area goal*, Routed top at the goal outline). The wire delays of the
+routed path were not extracted separately.
+
 Power grid and IR drop
 ======================
 

@@ -252,3 +252,25 @@ holds the scan ports at 0, so scan is not exercised here (runs/scan_shift.rst).
 The SRAM model is behavioural. The synthesized netlists were not run together,
 and the gate-level runs are not part of CI, because the compile alone takes
 17 to 20 minutes.
+
+Routed top at the goal outline
+==============================
+
+``make check-gate-workload check-gate-resets`` on the routed netlists of the
+top at the outline of the die-area goal (e3d7162) and of the third routed
+tile (8ba2c2e), which hold the register file's fix of f375f0c, compiled in
+771 s at three threads and passed every run:
+
+.. code-block:: text
+
+   check-gate-workload: workload from seed1 passes in 1 s
+   check-gate-workload: workload from ones passes in 2 s
+   [ 3563.4 ns] workload: 3397 words checked, 26 idle input cycles, 0 slips
+   FIGURE symbols_per_enabled_cycle 32.00
+   FIGURE latency_cycles 45
+   check-gate-resets: reset_slip from seed1 passes in 8 s
+
+The 28 reset runs (``core_reset``, ``apb_reset``, ``reset_length``,
+``reset_release``, ``reset_settings``, ``reset_slip`` and ``pass_through``,
+each from seeds 1 to 3 and from all ones) passed, ``reset_slip`` among them,
+which the netlists of 343f65c predate.

@@ -327,3 +327,12 @@ typical only, so top figures are estimates.
      -
      -
      - top-goal.rst
+   * - Routed top at the goal outline (build/cpr_top; flow of e3d7162), whole recorded sign-off
+     - final, GDS, signoff run
+     - -59.9 ps (sign-off, SS, soft_out port)
+     - -0.31 ns (output group)
+     - -26.3 ps at FF (pass-through north stage)
+     - 139 at global route
+     - 0 (router), deck clean on 310 of 1,548 windows
+     - 5,666 um² (52.0% with the SRAMs)
+     - top-goal.rst

@@ -337,3 +337,18 @@ runs/top-route.rst): 70 s for the tile and 382 s for the top.
    SCAN SHIFT PASS
 
 Chains 0 to 15 (through the tiles, 1,739 flops each) flush as well.
+
+Routed top at the goal outline
+==============================
+
+``make check-scan-shift`` on the final netlists of e3d7162 (top) and
+8ba2c2e (tile) flushed all 21 chains, the top's three own chains among
+them:
+
+.. code-block:: text
+
+   check-scan-shift: cpr_top scan_in[16] -> scan_out[16]: 2969 flops, 413 buffers, 0 inverters, inverting, clocks clk
+   scan_in[16]  scan_out[16] clk          2969 inverted  flushes after 2969, inverted pass
+   scan_in[18]  scan_out[18] apb_pclk      116 true      flushes after 116, true      pass
+   check-scan-shift: every chain of cpr_top flushes with its traced length and polarity, 397 s in all
+   SCAN SHIFT PASS

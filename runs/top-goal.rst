@@ -456,7 +456,21 @@ after, and the port registers from -41.5 to +82.5 ps of the mean at SS; the
 flow's final report read -58.1 ps of setup at SS.
 
 The whole recorded ``signoff run`` of this database
-(``signoff run signoff/cpr_top.toml -j 12 --record``):
+(``signoff run signoff/cpr_top.toml -j 12 --record``). Its first run ended
+``SIGNOFF FAIL cpr_top (not signed off): 22 passed; failed: routing, ir,
+lvs, goals``, because nothing failed any more under the pending rows of the
+routing short, its LVS short and the die area, and the static drop had no
+row. With those rows removed and the drop listed, the second run ended:
+
+.. code-block:: text
+
+   OPEN  ir           1 of 2 items passed, 420 s
+           fail drop/VDD: 2.6679 % (at most 2.5), 18.7 mV at place12431 (48.006, 218.43)
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 310 of the die's 1548 windows; --seed draws others
+   SIGNOFF OPEN cpr_top (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures against the last run on the freeze outline:
 
 .. list-table::
    :header-rows: 1
