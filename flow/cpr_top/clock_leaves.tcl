@@ -193,6 +193,83 @@ if {abs($arrival - $mean) > 30.0} {
   utl::error FLW 980 "Clock: the en register is clocked [format %.0f [expr {$arrival - $mean}]] ps from the mean"
 }
 
+# Give the far sinks of each clock net a buffer beside them. Sign-off limits
+# the clock slew to 60 ps at TT, and on the routed top of e3d7162 the worst
+# clock pins sat 75 to 120 um from their leaf buffers (147 ps at
+# u_output/sym_out_valid, 108 pins over); up to twelve sinks within 25 um
+# of each other share one buffer.
+set reach 40.0
+set reach_master BUFx6f_ASAP7_75t_L
+set dbu [$block getDbUnitsPerMicron]
+set split_nets 0
+set split_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $reach} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  if {[llength $far] == 0 || [llength $far] == [llength [$net getITerms]] - 1} {
+    continue
+  }
+  incr split_nets
+  while {[llength $far] > 0} {
+    lassign [lindex $far 0] seed seed_x seed_y
+    set group {}
+    set rest {}
+    foreach member $far {
+      lassign $member iterm x y
+      if {(abs($x - $seed_x) + abs($y - $seed_y)) / double($dbu) <= 25.0 && [llength $group] < 12} {
+        lappend group $member
+      } else {
+        lappend rest $member
+      }
+    }
+    set far $rest
+    set sum_x 0
+    set sum_y 0
+    foreach member $group {
+      incr sum_x [lindex $member 1]
+      incr sum_y [lindex $member 2]
+    }
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $reach_master] "clock_reach_[incr split_buffers]"]
+    $cell setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $cell setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "clock_reach_$split_buffers"]
+    $output setSigType CLOCK
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $output
+    foreach member $group {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+}
+global_connect
+utl::info FLW 962 "Clock reach: $split_buffers buffers beside the far sinks of $split_nets clock nets"
+
+# Balance the port registers on the platform's clock wire estimate, which
+# the tree builder ran without. Read with it after placement, the port
+# registers of a1b9a95 came within 2 ps of the routed top's worst port skew
+# at SS (80.4 against 82.5 ps); read with M5's, a tree balanced to 36 ps
+# read 57 ps on the platform's and 94 ps on global route parasitics.
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_DIR)/flow/cpr_top/clock_ports.tcl
+
 # Allow the hold delay cells for repair, because the SRAM inputs and the
 # boundary paths need thousands of plain buffers otherwise.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]

@@ -7,34 +7,49 @@ load_design 4_cts.odb 4_cts.sdc
 # that M7 stays free over the tiles (flow/cpr_top/fastroute.tcl)
 source $::env(FASTROUTE_TCL)
 
-# Close M2 to M6 in the channels between the tiles of each row to the global
-# route. With the tiles obstructed to M6 from edge to edge, the router's later
-# rounds sent the soft-bit wires from the edge strips down these channels and
-# back along the strips, and the strips' few horizontal tracks then overflowed
-# (2,717 overflow, 2,575 of them at the north edge). Nothing of the top's
-# needs the channels: the tiles' pins face the spine and the strips hold only
-# port buffers. With them closed the same clocked database routed with 185
-# overflow, none at the edges (runs/top-goal.rst).
+# Close M2 to M6 beside and between the tiles of each row, to the global and
+# the detailed route alike. With the tiles obstructed to M6 from edge to edge,
+# the router's later rounds sent the soft-bit wires from the edge strips down
+# these channels and back along the strips (2,717 overflow, 2,575 of them at
+# the north edge). A region adjustment closed only the channels' inner global
+# route cells: on the routed top of e3d7162, 173 um runs of M3 in a channel
+# and in the 1.1 um west margin still carried soft-bit and strip wires
+# (6.5 to 7 kOhm, 0.5 to 0.8 ns of slew at sign-off). Nothing of the top's
+# needs these columns, since the tiles' pins face the spine and the strips
+# hold only port buffers, so they get routing obstructions and every wire
+# across a tile row takes M7.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set tile_boxes {}
+set die [$block getDieArea]
+set rows [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "cpr_tile"} {
-    lappend tile_boxes [$inst getBBox]
+    set box [$inst getBBox]
+    dict lappend rows "[$box yMin] [$box yMax]" [list [$box xMin] [$box xMax]]
   }
 }
-foreach west $tile_boxes {
-  foreach east $tile_boxes {
-    set gap [expr {[$east xMin] - [$west xMax]}]
-    if {[$west yMin] == [$east yMin] && $gap > 0 && $gap < 5 * $dbu} {
-      set channel [list [expr {[$west xMax] / double($dbu)}] [expr {[$west yMin] / double($dbu)}] \
-        [expr {[$east xMin] / double($dbu)}] [expr {[$west yMax] / double($dbu)}]]
-      foreach layer {M2 M3 M4 M5 M6} {
-        set_global_routing_region_adjustment $channel -layer $layer -adjustment 1.0
+set columns 0
+dict for {span tiles} $rows {
+  lassign $span y_low y_high
+  set edge [$die xMin]
+  foreach tile [concat [lsort -integer -index 0 $tiles] [list [list [$die xMax] [$die xMax]]]] {
+    lassign $tile west east
+    if {$west > $edge} {
+      foreach name {M2 M3 M4 M5 M6} {
+        set layer [[ord::get_db_tech] findLayer $name]
+        odb::dbObstruction_create $block $layer $edge $y_low $west $y_high
+        set_global_routing_region_adjustment [list [expr {$edge / double($dbu)}] [expr {$y_low / double($dbu)}] \
+          [expr {$west / double($dbu)}] [expr {$y_high / double($dbu)}]] -layer $name -adjustment 1.0
       }
-      utl::info FLW 994 "Global route: M2 to M6 closed in the channel [format {%.2f %.2f %.2f %.2f} {*}$channel]"
+      incr columns
+      utl::info FLW 994 "Global route: M2 to M6 obstructed in [format {%.3f %.3f %.3f %.3f} \
+        [expr {$edge / double($dbu)}] [expr {$y_low / double($dbu)}] [expr {$west / double($dbu)}] [expr {$y_high / double($dbu)}]]"
     }
+    set edge $east
   }
+}
+if {$columns != 10} {
+  utl::error FLW 997 "Global route: expected 10 columns beside and between the tiles, found $columns"
 }
 
 # Route the clock nets at the default width and spacing. On the outline of
@@ -117,6 +132,13 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 utl::info FLW 995 "Repair leaves [llength $fixed_cells] landing buffers at their size"
 set_dont_touch $fixed_cells
+
+# Bound the slew at the tiles' pins, which their timing view leaves open.
+# On the routed top of e3d7162 the settings bus reached u_tile3's
+# cfg_ring_inner[12] with 1.2 ns of slew over 404 ps of wire, which flat
+# timing read as -170 ps of setup inside the tile. The bound sits below the
+# 320 ps limit, since these parasitics read lower than sign-off's.
+set_max_transition 250 [current_design]
 repair_design_helper
 log_cmd global_route -start_incremental
 log_cmd detailed_placement

@@ -24,7 +24,7 @@ set sram_pairs {dl1_west dl2_west dl1_east dl2_east}
 
 # Power straps by layer: width, spacing between the pair, pitch, offset
 set power_straps {
-  M5 {0.12 0.072 5.4 0.3}
+  M5 {0.12 0.072 2.7 0.3}
   M6 {0.288 0.096 5.4 0.513}
   M7 {0.544 0.544 10.8 2.7}
   M8 {1.6 1.6 21.6 5.4}
