@@ -35,6 +35,23 @@ if {$round eq "extract"} {
   # 2,696 M3 corner-spacing markers in it. Swaps leave every wire, so one
   # SPEF serves both rounds.
   read_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+  # Rename each net that shares its name with an instance, ahead of any
+  # extraction. The SPEF reader takes such a net's inner nodes (name:index)
+  # for pins of the instance and drops them: the final report of the flow of
+  # af80564 warned STA-1652 on clock_reach_23:61, a far-sink buffer and the
+  # clock net that it drives.
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename "[$net getName]_net"
+      incr renamed
+    }
+  }
+  utl::info FLW 998 "ECO: $renamed nets renamed apart from the instance of the same name"
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/6_1_eco.spef
