@@ -11,9 +11,9 @@ routes on M1 to M6.
 
 The tile is signed off: its whole recorded sign-off run gave SIGNOFF PASS with
 27 checks (runs/tile-route.rst, flow of 8ba2c2e, recorded at 731950a). The top
-is not signed off. Its last whole run, on the routed database of e3d7162 at
+is not signed off. Its last whole run, on the routed database of 8772182 at
 the outline of the die-area goal, is recorded in runs/top-goal.rst (Routed
-top at the goal outline) and runs/signoff.csv. The figures in
+top with balanced port clocks) and runs/signoff.csv. The figures in
 these notes are those of the two databases, and the items left open are
 listed in `What was not checked or is open`_. A hand-off built after a change
 to the flow is of a new database, whose figures stand in its own run record.
@@ -142,7 +142,8 @@ layer and the x and y of its centre in um. West and east pins are ordered
 from south to north, north and south pins from west to east. The supply pins
 are the power grid and are not listed (see `Power`_). That file is the pin
 order that you design against. The table and the paragraph below summarize
-it for the databases of e3d7162 and 8ba2c2e.
+it for the databases of 8772182 and 8ba2c2e (the pin order is the same as
+that of e3d7162).
 
 .. list-table:: ``cpr_top`` pins
    :header-rows: 1
@@ -222,8 +223,8 @@ them as asynchronous at chip level.
 The port delays below are the external budgets that sign-off assumes in
 ``func``. Each counts from the clock's arrival at the register nearest the
 mean clock arrival of the block's registers, not from the clock pin. The
-sign-off run of e3d7162 put the mean of ``clk`` at 646 ps at SS, 501 ps at TT
-and 421 ps at FF after the ``clk`` pin (runs/top-goal.rst). The budgets therefore
+sign-off run of 8772182 put the mean of ``clk`` at 615 ps at SS, 476 ps at TT
+and 401 ps at FF after the ``clk`` pin (runs/top-goal.rst). The budgets therefore
 hold when your clock tree brings the edge to the registers on the other side
 of each port at that time. The timing models carry the insertion delay in
 their arcs, so timing at chip level with them needs no such assumption.
@@ -325,16 +326,16 @@ current of the whole block, and 0.5% (3.5 mV) in the tile.
      - Run
    * - ``cpr_top``
      - 2.5%
-     - 2.67% on VDD, over the share
-     - 396.6 mW, tiles and SRAMs included
-     - runs/top-goal.rst, runs/signoff.csv, e3d7162
+     - 1.57% on VDD (11.0 mV at 47.4, 214.1 um), 1.34% on VSS
+     - 397.7 mW, tiles and SRAMs included
+     - runs/top-goal.rst, runs/signoff.csv, 8772182
    * - ``cpr_tile``
      - 0.5%
      - 0.25% on VDD, both rails within 0.5%
      - 34.5 mW
      - runs/tile-route.rst, 9ee4d31
 
-On VDD the two levels add to 2.62% against the 3% limit. Sign-off feeds each
+On VDD the two levels add to 1.82% against the 3% limit. Sign-off feeds each
 rail over the block's pins on their highest layer, so the top's figures hold
 every M9 strap at the supply along its whole length, and the tile's figures
 hold its M6 straps. The specification plans bumps at most 50 um apart on each
@@ -429,20 +430,20 @@ gives (section Settings boundary window).
 What was not checked or is open
 ===============================
 
-The following were not checked, or are open on the top's database of e3d7162
+The following were not checked, or are open on the top's database of 8772182
 (runs/top-goal.rst and signoff/pending):
 
-* The top is not signed off. Setup misses by 47.1 ps at SS (soft_in_valid
-  into the pass-through) and by 59.9 ps on the soft_out ports, and hold by
-  4.5 ps at SS, 6.2 ps at TT and 26.3 ps at FF at the pass-through's north
-  stage. The port registers spread up to 92.5 ps from their mean against
-  47 ps, 173 pins exceed the 320 ps slew limit at SS, the clock pins reach
-  147.4 ps of slew at TT against 60 ps, and the static drop on VDD is 2.67%
-  against the top's 2.5% share.
-* The clock skew through the hierarchy is 184.4 ps at SS and 161.4 ps at FF
-  against 100 ps, and flat timing misses setup into the tiles by 170.0 ps
-  (the settings bus into ``u_tile3``) and out of them by 34.7 ps at SS. The
-  enable paths and every hold group meet.
+* The top is not signed off. Setup misses by 2.7 ps at SS (``sym_in_valid``
+  into a clock gate enable of the feeder) and by 21.2 ps on one soft_out
+  port, and hold by 33.4 ps at SS, 26.0 ps at TT and 22.4 ps at FF at the
+  pass-through's north stage. The port registers spread up to 79.6 ps from
+  their mean against 47 ps, 44 pins exceed the 320 ps slew limit at SS, and
+  the clock pins reach 111.8 ps of slew at TT against 60 ps.
+* The clock skew through the hierarchy is 238.2 ps at SS and 177.0 ps at FF
+  against 100 ps, and flat timing misses setup into the tiles by 49.7 ps (the
+  feeder's symbols into ``u_tile4``) and on the enable into ``u_tile3``'s
+  root clock gates by 29.3 ps at SS. Out-of-tile setup and every hold group
+  meet.
 * The DRC deck judged 310 of the top's 1,548 windows and 36 of the tile's
   162, drawn at random. The kit has no antenna rules.
 * Parasitics at SS and FF (one rule set, see `Extraction corners`_), the

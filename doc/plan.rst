@@ -1182,23 +1182,29 @@ other cell is moved into the spine after global placement, and the strips
 are blocked during global placement, which would otherwise draw the
 register file's logic toward the APB pins. Each soft_in wire ends on a
 BUFx2 beside its stage-1 flop, placed so that its input pin lies on the
-x of the port buffer's output pin (in the nearest row with room), and the
-global route keeps M2 to M6 closed in the channels between the tiles, so
-that the router cannot send the wires down a channel and along the strip
-(run record *Top on the outline of the area goal*, Views that obstruct the
-whole tile). The repair after the tree and at global
+x of the port buffer's output pin (in the nearest row with room). The
+columns beside and between the tiles of each row (the 1.15 um west margin,
+the three 3.08 to 3.22 um channels and the 1.04 um east margin) carry routing
+obstructions on M2 to M6 from the global route on, so that every wire across
+a tile row takes M7 and the router cannot send a wire down a column and
+along a strip. A region adjustment alone closed only the columns' inner
+global-route cells, and on the routed top of e3d7162 wires still ran 173 um
+of M3 down a channel and the west margin, at 6.5 to 7 kOhm (run record *Top
+on the outline of the area goal*, Wires in the margins and channels). The repair after the tree and at global
 route keeps off the port nets and the 170 um wires, so that hold delay goes
 on the short net into the flop. Each strip holds one pair of M6 straps
 (at 0.513 and 427.113 um), which connect its rails to the M7 mesh. No clock
 runs in the strips.
 
-On the routed top of e3d7162 this path does not yet meet its limits. The
-inputs of the landing buffers reach 0.80 ns of slew at SS against 0.32 ns
-(173 pins over the limit), setup misses by 47.1 ps on ``soft_in_valid`` and
-by 59.9 ps on the soft_out ports, and 335 of the 577 soft_in wires took a
-jog in the north strip at global route (run record *Top on the outline of
-the area goal*, Routed top at the goal outline). The wire delays of the
-routed path were not extracted separately.
+On the routed top of 8772182 the landing buffers no longer appear among the
+slew misses: 44 pins exceed 0.32 ns at SS, the worst (0.55 ns) at the far
+end of a strip wire that crosses ``u_tile4`` on M7 about 30 um east of its
+load and runs back along the south strip on M2. Setup on the soft_out ports
+misses by 21.2 ps on one port, and the north stage misses hold on the
+soft_in paths by up to 33.4 ps at SS, because its clock comes up to 80 ps
+after the registers' mean (run record *Top on the outline of the area
+goal*, Routed top with balanced port clocks). The wire delays of the routed
+path were not extracted separately.
 
 Power grid and IR drop
 ======================
@@ -1214,6 +1220,16 @@ It is shared as 0.5% in the tile and 2.5% in the top (3.5 mV and 17.5 mV of the
 (about 1.5 W/mm², or about 150 mW over the die, of which the eight SRAMs take
 40 mW at 5 mW each), while a tile's grid carries only its own current over at
 most 130 um.
+
+In the spine, the cells' M1 and M2 rails reach the M5 straps every 2.7 um,
+as in the tile. At 5.4 um the routed top of e3d7162 dropped 2.67% on VDD,
+18.7 mV at (48.0, 218.4) um, in the pin channel between the two west SRAMs:
+the SRAM grid's halo leaves that channel one M5 pair in its 7.95 um of rows,
+where the SRAM inputs' hold buffers and the read data flops sit densest.
+The flow's own drop analysis after placement read 7.8 mV at 5.4 um and
+4.2 mV at 2.7 um, and the routed top of 8772182 dropped 1.57% on VDD at
+sign-off (run record *Top on the outline of the area goal*, Power grid of
+the spine).
 
 Clocking and timing
 ===================
@@ -1243,6 +1259,19 @@ die-area goal the leaves near the centre came 46 ps after it.
 
 ``apb_pclk`` enters in the south-west corner and clocks only the bus side of
 the register file and the APB scan chain.
+
+After the tree, every sink more than 40 um from the driver of its clock
+net gets a buffer beside it, shared by at most twelve sinks within 25 um of
+each other, because the tree builder's leaves reached sinks up to 120 um
+away, the worst clock slews of the routed top of e3d7162. Then the port
+registers are balanced against the registers' mean arrival, in rounds read
+at SS and FF with placement parasitics. Early ones get a chain of delay
+buffers beside them, and late ones a buffer of their own fed from the leaf
+net of the same branch within 60 um whose arrival covers the lateness, in
+groups of at most twelve. Feeds are leaves only, because lead buffers on the
+upper nets of the tree loaded them and made every register below them later
+(trial records in *Top on the outline of the area goal*, Port register
+clocks).
 
 Each clock gate of the top is cloned by tile column before the tree is
 built. A gate's sinks are sorted into the four columns (bounded by the

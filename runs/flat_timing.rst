@@ -441,3 +441,67 @@ top's SDC was read as it stood in the working tree at the time of the runs.
 Paths inside a tile that do not cross its boundary are timed in the session
 but not judged, so hold inside the tiles was not compared with the tile's own
 sign-off.
+
+Routed top with balanced port clocks
+====================================
+
+``make check-flat-timing`` and ``make check-skew`` on the routed top of 8772182
+and the tile of 8ba2c2e:
+
+.. code-block:: text
+
+   group         corner  check  worst ps  endpoints  starts  expected  missing       
+   enable        slow    setup  -29.3     128        1       128       0        FAIL 
+   total         slow    setup  326.8     376        376     376       0        pass 
+   seed          slow    setup  304.3     96         96      96        0        pass 
+   loop          slow    setup  288.5     13         11      13        0        pass 
+   into_tiles    slow    setup  -49.7     2416       2045    0         0        FAIL 
+   out_of_tiles  slow    setup  136.9     1224       1224    0         0        pass 
+   enable        slow    hold   181.6     128        2       128       0        pass 
+   total         slow    hold   73.9      376        376     376       0        pass 
+   seed          slow    hold   197.2     96         96      96        0        pass 
+   loop          slow    hold   141.2     13         13      13        0        pass 
+   into_tiles    slow    hold   73.9      2416       2045    0         0        pass 
+   out_of_tiles  slow    hold   50.9      1224       1224    0         0        pass 
+   enable        fast    hold   54.2      128        1       128       0        pass 
+   total         fast    hold   21.6      376        376     376       0        pass 
+   seed          fast    hold   90.8      96         96      96        0        pass 
+   loop          fast    hold   69.3      13         13      13        0        pass 
+   into_tiles    fast    hold   21.6      2416       2045    0         0        pass 
+   out_of_tiles  fast    hold   10.3      1224       1224    0         0        pass 
+
+   flat-timing: FAIL slow: enable setup: worst slack -29.3 ps
+   flat-timing: FAIL slow: into_tiles setup: worst slack -49.7 ps
+   FLAT TIMING FAIL
+   slow    SRAMs               8     620.7     728.1     550.5     643.0
+   slow    top registers    5938     566.9     805.1     496.0     709.7
+   slow    u_tile0          3478     611.0     671.8     533.1     595.0
+   slow    u_tile1          3478     584.7     645.5     510.6     572.5
+   slow    u_tile2          3478     631.1     691.9     551.0     612.9
+   slow    u_tile3          3478     595.5     656.3     518.5     580.4
+   slow    u_tile4          3478     601.3     662.0     524.2     586.1
+   slow    u_tile5          3478     600.5     661.2     523.5     585.4
+   slow    u_tile6          3478     585.3     646.1     509.3     571.2
+   slow    u_tile7          3478     571.9     632.7     497.6     559.5
+   slow    worst setup skew of clk between launching and capturing registers: 353.2 ps (report_clock_skew, not judged)
+   slow    worst hold skew of clk between launching and capturing registers: -256.4 ps (report_clock_skew, not judged)
+   fast    SRAMs               8     398.7     478.8     353.2     422.6
+   fast    top registers    5938     374.9     540.2     329.5     476.3
+   fast    u_tile0          3478     387.4     434.2     339.1     384.6
+   fast    u_tile1          3478     363.2     410.1     317.7     363.2
+   fast    u_tile2          3478     404.8     451.6     354.7     400.2
+   fast    u_tile3          3478     389.4     436.3     340.0     385.5
+   fast    u_tile4          3478     384.5     431.4     336.5     382.1
+   fast    u_tile5          3478     383.9     430.7     336.0     381.5
+   fast    u_tile6          3478     367.5     414.3     320.9     366.4
+   fast    u_tile7          3478     364.3     411.1     317.9     363.4
+   fast    worst setup skew of clk between launching and capturing registers: 249.4 ps (report_clock_skew, not judged)
+   fast    worst hold skew of clk between launching and capturing registers: -194.9 ps (report_clock_skew, not judged)
+   slow      33770        238.2         213.7    100  u_combiner/quad[213]$_DFF_P_/CLK / u_register_core/slip_count[0]$_SDFF_PP0_/CLK
+   fast      33770        177.0         158.6    100  u_tile1/u_seed_angle/u_cordic/g_step[1].x_after[6]$_DFF_P_/CLK / u_register_core/slip_count[0]$_SDFF_PP0_/CLK
+   CLOCK SKEW FAIL
+
+Out-of-tile setup now meets (-34.7 ps on e3d7162). Into-tile setup misses by
+49.7 ps on the symbols from the feeder (48 endpoints) and the enable by 29.3 ps
+into the root clock gates of ``u_tile3`` (18 endpoints). Both stand in
+signoff/pending.

@@ -274,3 +274,20 @@ The 28 reset runs (``core_reset``, ``apb_reset``, ``reset_length``,
 ``reset_release``, ``reset_settings``, ``reset_slip`` and ``pass_through``,
 each from seeds 1 to 3 and from all ones) passed, ``reset_slip`` among them,
 which the netlists of 343f65c predate.
+
+Routed top with balanced port clocks
+====================================
+
+The same runs on the routed netlists of 8772182 (the top with far-sink clock
+buffers, balanced port registers and the denser spine grid) and the tile of
+8ba2c2e compiled in 836 s and passed every run: the workload from seeds and
+from all ones (3,397 words checked, 26 idle input cycles, 32 symbols per
+enabled cycle, latency 45 on every word) and the 28 reset runs.
+
+.. code-block:: text
+
+   check-gate-workload: workload from ones passes in 2 s
+   [ 3563.4 ns] workload: 3397 words checked, 26 idle input cycles, 0 slips
+   FIGURE symbols_per_enabled_cycle 32.00
+   FIGURE latency_cycles 45
+   check-gate-resets: pass_through from ones passes in 0 s

@@ -336,3 +336,30 @@ typical only, so top figures are estimates.
      - 0 (router), deck clean on 310 of 1,548 windows
      - 5,666 um² (52.0% with the SRAMs)
      - top-goal.rst
+   * - Top at the goal outline, far-sink clock buffers and port balancing on M5's clock estimate, columns obstructed, 250 ps slew bound (build/top_r9, first run)
+     - global route stage, stopped in repair
+     -
+     -
+     - port registers 93.5 -> 155 ps from the mean on the global route's parasitics after balancing there again
+     -
+     -
+     -
+     - top-goal.rst
+   * - Same, balancing on the platform's clock estimate, no balancing at global route (build/top_r9, second run)
+     - global route stage (detailed route stopped, the next build taken)
+     - -81.9 ps (global route estimate after repair)
+     -
+     - -13.6 ps (same; north stage)
+     - 189 after 12 rounds
+     -
+     -
+     - top-goal.rst
+   * - Same, M5 straps every 2.7 um in the spine, placed anew (build/top_r9c, now build/cpr_top; flow of af80564, final stage of 8772182), whole recorded sign-off
+     - final, GDS, signoff run
+     - -21.2 ps (sign-off, SS, soft_out port)
+     -
+     - -33.4 ps at SS (north stage, 289 endpoints)
+     - 272 at global route
+     - 0 (router)
+     - 5,795 um² (52.4% with the SRAMs)
+     - top-goal.rst

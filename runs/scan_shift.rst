@@ -352,3 +352,17 @@ them:
    scan_in[18]  scan_out[18] apb_pclk      116 true      flushes after 116, true      pass
    check-scan-shift: every chain of cpr_top flushes with its traced length and polarity, 397 s in all
    SCAN SHIFT PASS
+
+Routed top with balanced port clocks
+====================================
+
+``make check-scan-shift`` on the final netlists of 8772182 (top) and
+8ba2c2e (tile) flushed all 21 chains:
+
+.. code-block:: text
+
+   check-scan-shift: cpr_top scan_in[16] -> scan_out[16]: 2969 flops, 456 buffers, 0 inverters, inverting, clocks clk
+   check-scan-shift: cpr_top scan_in[17] -> scan_out[17]: 2969 flops, 555 buffers, 0 inverters, inverting, clocks clk
+   scan_in[18]  scan_out[18] apb_pclk      116 true      flushes after 116, true      pass
+   check-scan-shift: every chain of cpr_top flushes with its traced length and polarity, 398 s in all
+   SCAN SHIFT PASS

@@ -525,3 +525,252 @@ slew and the soft-bit setup misses), from the denser spine (static drop) and
 from the settings bus, which now runs from the register file at the west end
 of the spine to the east tiles (-170.0 ps into u_tile3, not traced beyond
 the report lines). Each stands in signoff/pending.
+
+Wires in the margins and channels
+=================================
+
+On the routed top of e3d7162, the 173 pins over the slew limit at sign-off
+were mostly the far ends of wires that cross a tile row. Their routes, read
+from the final DEF, did not take M7 over the tile. ``net9789``
+(``soft_in_data[8]``'s wire from ``wire9790`` in the north strip to
+``soft_landing_466``) ran 172 um of M3 down the 1.15 um west margin at
+x = 1.05 um, and ``net14808`` (``wire14809`` in the spine to ``wire8199``
+in the south strip) ran 171 um of M3 down the channel between ``u_tile7``
+and ``u_tile6`` at x = 86.27 um. The extracted resistance of such nets was
+6.1 to 7.0 kOhm (``net9``, ``net11342``, ``net14808``, ``net4883``), against
+about 2.2 kOhm for 180 um of M7, and their far ends saw 0.5 to 0.8 ns of
+slew. The global route had closed M2 to M6 in the channels by a region
+adjustment, which empties only the routing cells that lie wholly inside a
+channel, and it had left the margins open.
+
+The global route stage now puts routing obstructions on M2 to M6 over the
+ten columns beside and between the tiles (``FLW-0994``), which the detailed
+router honours too. A global route of the clocked database of a1b9a95 with
+them (``build/top_j9``, 12 rounds) left 180 overflow (133 on M7) against
+139 with the region adjustment. On its parasitics, 7 landing buffers were
+among the 99 slew violators before repair, the worst at 0.39 ns
+(``soft_landing_80/A``). The routed figures are in Routed top with
+balanced port clocks below.
+
+Slew at the tiles' pins
+=======================
+
+Flat timing of that routed top missed into ``u_tile3`` by 170.0 ps at SS, on
+``u_register_core/cfg_ring_inner[12]`` to ``u_tile3/ring_inner[12]``. The
+top's own timing read the same path at +23.7 ps: ``place10593`` (BUFx5)
+drives four tile pins over 404 ps of wire and reaches
+``u_tile3/cfg_ring_inner[12]`` with 1,205 ps of slew, and the tile's timing
+view has no slew limit on its pins, so no repair saw it. In flat timing
+the first buffer inside the tile switched 197 ps after the pin's arrival.
+The global route stage now sets a design slew
+limit of 250 ps before its repair, which bounds the tiles' pins too.
+
+Port register clocks
+====================
+
+Sign-off holds every port register's clock within 47 ps of the registers'
+mean arrival at SS, TT and FF. The routed top of e3d7162 missed by 82.5,
+86.0 and 92.5 ps, and 108 clock pins were over the 60 ps slew limit at TT,
+the worst (147.4 ps at ``u_output/sym_out_valid``) 118 um from its leaf
+buffer. The trials below ran on the clocked database of that flow
+(``build/top_bal``), each read with placement parasitics and the platform's
+clock wire estimate, after one pass of far-sink buffers (76 buffers on 51
+clock nets). Each trial changed how the late port registers get an earlier
+clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Late registers
+     - Worst from the mean
+     - Clock pins over 55 ps
+   * - bal1
+     - a buffer one level up their own branch, four rounds
+     - 52.5 ps (``sym_out_data``, FF)
+     - not read
+   * - bal4
+     - a lead buffer of an earlier round moved a further level up
+     - 194 ps, diverged (its long input wire)
+     - not read
+   * - bal6
+     - fed from any net of the branch within 120 um
+     - 261 ps, diverged (lead buffers loading the trunk)
+     - not read
+   * - bal8
+     - fed from a leaf net of the branch within 60 um, twelve registers a buffer
+     - 54.2 ps (``north_data``, SS)
+     - 72 (122 before)
+   * - bal9
+     - as bal8, also from nets one level above the leaves
+     - 98.5 ps
+     - 53
+   * - bal10
+     - as bal8, with 89 early leaf buffers delayed to lift the mean
+     - 70.1 ps (``feeder_data``)
+     - 53
+
+Two settings of the tree builder, with far-sink buffers and no balancing,
+left the input stages as spread as before: ``-balance_levels`` gave
+``north_data`` -58.9 to +87.0 ps, and with clusters of twelve within 30 um
+-47.8 to +99.3 ps. The flow keeps the stock settings and the bal8 rounds.
+
+The flow's own tree stage then read, on the same placement in two builds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Clock wire estimate in the rounds
+     - Worst after six rounds
+     - Read again on the platform's estimate
+   * - ``build/top_r9``, first run
+     - M5's (the tree builder's)
+     - 36.1 ps
+     - 56.6 ps (``sym_out_data``); 94 ps on the global route's parasitics
+   * - ``build/top_r9``, second run
+     - the platform's
+     - 53.5 ps
+     - 55.4 ps (``north_data``)
+
+A third trial balanced again in the global route stage, on the global route's
+parasitics with an incremental route after each round. It diverged (93.5,
+174.7, then 155 ps) and stopped in the resizer with ``[ERROR EST-0104]
+inconsistent parasitics state``, so the global route stage does not balance.
+The platform's estimate stays in the rounds, since on the database of
+a1b9a95 it read 80.4 ps where the routed top read 82.5 ps.
+
+Power grid of the spine
+=======================
+
+The routed top of e3d7162 dropped 2.67% on VDD at sign-off (limit 2.5%).
+Binned from sign-off's voltage file, the drop was 18.7 mV in the pin channel
+between ``u_dl1_west_even`` and ``u_dl1_west_odd`` (x 38.4 to 50.4 um, the
+row's middle) and at most 11 mV elsewhere in the spine. The grid there gives
+the channel's 7.95 um of rows one M5 pair (x = 43.6 um), since the SRAM
+grid's 2 um halo cuts the core straps at 38.2 and 49.0 um, and the channel
+holds the SRAM inputs' hold buffers and the read data flops.
+
+The core grid's M5 straps now stand every 2.7 um, as in the tile. The flow's
+own drop analysis on each placement (``analyze_power_grid`` at the slow
+corner, the flow's power estimate, supply over the top straps) read 7.78 mV
+(1.11%) at 5.4 um and 4.17 mV (0.60%) at 2.7 um. The change comes before
+placement, so the build with it (``build/top_r9c``) was placed, clocked and
+routed anew.
+
+Routed top with balanced port clocks
+====================================
+
+``build/top_r9c`` (flow of af80564, final stage of 8772182), which became
+``build/cpr_top``, ran each stage with ``make -f flow/flow.mk BLOCK=cpr_top
+WORK=build/top_r9c``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Threads
+     - Time
+     - Result
+   * - Clock tree
+     - 6
+     - 367 s
+     - 102 far-sink buffers on 76 clock nets; port registers within 102.4 ps
+       of the mean after six rounds (409 outside 25 ps); 3,465 hold buffers
+   * - Global route with repair
+     - 6
+     - 1,565 s
+     - 272 overflow (127 on M7); setup -80.8 ps, hold +9.2 ps on its
+       parasitics
+   * - Detailed route
+     - 12
+     - 2,949 s
+     - 24,232 violations after the first pass, 0 after the 23rd
+   * - Routed ECO
+     - 12
+     - about 5 min
+     - 102 nets renamed apart from their instance (``FLW-0998``); port
+       registers from -53.8 to +99.0 ps at SS before the clock swaps and
+       -35.4 to +79.6 ps after; 158 cells slower for hold, 16 faster for
+       setup
+
+The first final stage of this build read the clock nets of the far-sink
+buffers without their inner nodes (``[WARNING STA-1652] ... pin
+clock_reach_23:61 not found``), because each buffer and its net had the same
+name. The routed ECO now renames such nets before extraction, and the final
+stage ran again.
+
+The whole recorded ``signoff run`` of this database (``-j 12 --record``)
+first ended ``SIGNOFF FAIL cpr_top (not signed off): 25 passed; failed: ir;
+open: slack, clocks, electrical``, because the static drop now passed under
+its pending row:
+
+.. code-block:: text
+
+   FAIL  ir           2 of 3 items passed, 404 s
+           fail pending/*: nothing fails under the pending row cpr_top:ir: remove the row
+
+With the row removed and the other rows rewritten, the second run ended:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 406 s
+   OPEN  clocks       11 of 16 items passed, 457 s
+   PASS  drc          3 of 3 items passed, 1666 s
+           note: the deck ran on 310 of the die's 1548 windows; --seed draws others
+   SIGNOFF OPEN cpr_top (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures against the routed top of e3d7162:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - e3d7162
+     - 8772182
+   * - Die area, top utilization (own check)
+     - 150,793 um², 52.0%
+     - 150,793 um², 52.4%
+   * - Detailed route, LVS, deck
+     - 0 violations, clean, clean on 310 windows
+     - 0 violations, clean, clean on 310 windows
+   * - Static drop on VDD
+     - 2.67% (limit 2.5%)
+     - 1.57% (11.0 mV at 47.4, 214.1 um, in the same
+       channel)
+   * - Setup at SS
+     - -47.1 ps (6), output -59.9 ps (7)
+     - -2.7 ps (1), output -21.2 ps (1)
+   * - Hold at SS, TT, FF
+     - -4.5, -6.2, -26.3 ps
+     - -33.4, -26.0, -22.4 ps (289, 283, 249 endpoints, all at the north
+       stage)
+   * - Slew pins over 0.32 ns at SS, TT, FF
+     - 173, 122, 111 (0.80 ns)
+     - 44, 22, 19 (0.55 ns at ``wire2459/A``)
+   * - Port skew at SS, TT, FF
+     - 82.5, 86.0, 92.5 ps
+     - 79.6, 64.9, 56.3 ps
+   * - Clock slew at TT
+     - 147.4 ps (108 pins over 60 ps)
+     - 111.8 ps (88 pins)
+   * - Skew through the hierarchy, SS and FF
+     - 184.4, 161.4 ps
+     - 238.2, 177.0 ps
+   * - Flat timing at SS: enable, into tiles, out of tiles
+     - +51.1, -170.0, -34.7 ps
+     - -29.3, -49.7, +136.9 ps
+   * - Flat timing, every hold group at SS and FF
+     - met (worst +12.7 ps out of tiles at FF)
+     - met (worst +10.3 ps out of tiles at FF)
+   * - Power (sign-off, workload)
+     - 396.6 mW
+     - 397.7 mW
+
+The obstructed columns, the slew bound and the denser grid closed the
+static drop, the out-of-tile setup and most of the slew and setup misses.
+The port balancing brought the worst port register from 92.5 to 79.6 ps but
+not under 47 ps, and the north stage's late clock now costs hold on the
+soft_in paths at every corner. The enable into ``u_tile3`` and the skew
+through the hierarchy got worse on this tree. Each stands in
+signoff/pending.
