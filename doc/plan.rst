@@ -1285,19 +1285,31 @@ enable (``en`` or the core reset), which the enable's buffer tree carries.
 
 Flops and clock buffers use LVT. SLVT is at most 32% of the cells.
 
-The top's last timing fixes are threshold-voltage swaps on the routed
-database (``flow/cpr_top/eco.tcl``, run by ``make top-final`` between the
-metal fill and the final report). The kit's LVT, RVT and SLVT flavours of a
-cell share footprint, pins and obstructions, so a swap leaves every wire in
-place. Timed at SS, FF and TT on the extracted parasitics, the stage moves
-clock-tree buffers above port registers that sit more than 38 ps from the
-registers' mean to RVT (early) or SLVT (late), the en register's own clock
-excepted, slows one cell a pass on each hold-failing path where setup keeps
-25 ps, and speeds one cell a pass on each setup-failing path where hold
-keeps 12 ps, with SLVT held under 30% of the top's cells. Extraction, the
-clock round and the data rounds run in sessions of their own: extraction
-drops the router's patches from the database it runs on, and the port
-delays count from a reference register that the SDC picks when it is read.
+The top's last fixes are made on the routed database by ``make top-final``,
+between the metal fill and the final report, in two scripts. First a repair
+ECO (``flow/cpr_top/eco_repair.tcl``), timed at SS alone on the filled
+database's extraction: leaf clock buffers that stand more than 20 um from
+their sinks' median, with a sink over 66 ps of slew at SS, move to that
+median; the buffer driving each net with a pin over 300 ps of slew at SS
+grows to BUFx12f (BUFx16f if it is that size already); buffers below BUFx6f
+that drive over 30 fF into a tile pin grow to BUFx12f and the en register's
+clock buffer to BUFx6f, for flat timing into the tiles; and the resizer then
+repairs setup and hold, hold with 12 ps of margin, since sign-off times TT and
+FF in sessions of their own. Only these cells move, the rest stay locked, and
+their nets, with every scan enable net, are routed again by an incremental
+global and detailed route. Then threshold-voltage swaps (``flow/cpr_top/eco.tcl``),
+on a new extraction. The kit's LVT, RVT and SLVT flavours of a cell share
+footprint, pins and obstructions, so a swap leaves every wire in place. Timed
+at SS, FF and TT, the stage moves clock-tree buffers above port registers
+that sit more than 38 ps from the registers' mean to RVT (early) or SLVT
+(late), the en register's own clock excepted, slows one cell a pass on each
+hold-failing path where setup keeps 25 ps, and speeds one cell a pass on each
+setup-failing path where hold keeps 12 ps, with SLVT held under 30% of the
+top's cells. Extraction, the repair, the clock round and the data rounds run
+in sessions of their own: extraction drops the router's patches from the
+database it runs on, and the port delays count from a reference register
+that the SDC picks, when it is read, from the arrivals on the parasitics
+already loaded, so every round reads the SPEF before the SDC.
 
 Skew budget
 -----------

@@ -74,12 +74,16 @@ foreach corner {slow fast typical} {
   }
 }
 read_db $::env(RESULTS_DIR)/$source_db
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+# Parasitics ahead of the SDC, which picks the register that its port
+# budgets count from by the clock arrivals that it finds when it is read:
+# read after it, the rounds of 8772182 timed the port paths from another
+# register and read -2.6 ps of hold where sign-off read -33.4 ps
 foreach corner {slow fast typical} {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_1_eco.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 if {$round eq "clock"} {
   set swap_log [open $::env(REPORTS_DIR)/eco.txt w]
   puts $swap_log "# Threshold-voltage swaps of the routed ECO (flow/cpr_top/eco.tcl): round instance from to"
