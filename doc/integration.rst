@@ -11,9 +11,9 @@ routes on M1 to M6.
 
 The tile is signed off: its whole recorded sign-off run gave SIGNOFF PASS with
 27 checks (runs/tile-route.rst, flow of 8ba2c2e, recorded at 731950a). The top
-is not signed off. Its last whole run, on the routed database of 8772182 at
+is not signed off. Its last whole run, on the routed database of 1f4e366 at
 the outline of the die-area goal, is recorded in runs/top-goal.rst (Routed
-top with balanced port clocks) and runs/signoff.csv. The figures in
+repair ECO) and runs/signoff.csv. The figures in
 these notes are those of the two databases, and the items left open are
 listed in `What was not checked or is open`_. A hand-off built after a change
 to the flow is of a new database, whose figures stand in its own run record.
@@ -142,8 +142,8 @@ layer and the x and y of its centre in um. West and east pins are ordered
 from south to north, north and south pins from west to east. The supply pins
 are the power grid and are not listed (see `Power`_). That file is the pin
 order that you design against. The table and the paragraph below summarize
-it for the databases of 8772182 and 8ba2c2e (the pin order is the same as
-that of e3d7162).
+it for the databases of 1f4e366 and 8ba2c2e (the routed repair ECO moves no
+pin, and the order is that of e3d7162).
 
 .. list-table:: ``cpr_top`` pins
    :header-rows: 1
@@ -223,7 +223,7 @@ them as asynchronous at chip level.
 The port delays below are the external budgets that sign-off assumes in
 ``func``. Each counts from the clock's arrival at the register nearest the
 mean clock arrival of the block's registers, not from the clock pin. The
-sign-off run of 8772182 put the mean of ``clk`` at 615 ps at SS, 476 ps at TT
+sign-off run of 1f4e366 put the mean of ``clk`` at 616 ps at SS, 476 ps at TT
 and 401 ps at FF after the ``clk`` pin (runs/top-goal.rst). The budgets therefore
 hold when your clock tree brings the edge to the registers on the other side
 of each port at that time. The timing models carry the insertion delay in
@@ -327,8 +327,8 @@ current of the whole block, and 0.5% (3.5 mV) in the tile.
    * - ``cpr_top``
      - 2.5%
      - 1.57% on VDD (11.0 mV at 47.4, 214.1 um), 1.34% on VSS
-     - 397.7 mW, tiles and SRAMs included
-     - runs/top-goal.rst, runs/signoff.csv, 8772182
+     - 397.8 mW, tiles and SRAMs included
+     - runs/top-goal.rst, runs/signoff.csv, 1f4e366
    * - ``cpr_tile``
      - 0.5%
      - 0.25% on VDD, both rails within 0.5%
@@ -430,19 +430,19 @@ gives (section Settings boundary window).
 What was not checked or is open
 ===============================
 
-The following were not checked, or are open on the top's database of 8772182
+The following were not checked, or are open on the top's database of 1f4e366
 (runs/top-goal.rst and signoff/pending):
 
-* The top is not signed off. Setup misses by 2.7 ps at SS (``sym_in_valid``
-  into a clock gate enable of the feeder) and by 21.2 ps on one soft_out
-  port, and hold by 33.4 ps at SS, 26.0 ps at TT and 22.4 ps at FF at the
-  pass-through's north stage. The port registers spread up to 79.6 ps from
-  their mean against 47 ps, 44 pins exceed the 320 ps slew limit at SS, and
-  the clock pins reach 111.8 ps of slew at TT against 60 ps.
-* The clock skew through the hierarchy is 238.2 ps at SS and 177.0 ps at FF
-  against 100 ps, and flat timing misses setup into the tiles by 49.7 ps (the
-  feeder's symbols into ``u_tile4``) and on the enable into ``u_tile3``'s
-  root clock gates by 29.3 ps at SS. Out-of-tile setup and every hold group
+* The top is not signed off. Setup misses by 2.5 ps at SS (``sym_in_valid``
+  into a clock gate enable of the feeder), and hold by 24.6 ps at SS (4
+  endpoints), 12.9 ps at TT (5) and 12.2 ps at FF (11), on soft_in and
+  sym_in port paths. The port registers spread up to 79.3 ps from their mean
+  against 47 ps, 8 pins exceed the 320 ps slew limit at each corner, and the
+  clock pins reach 63.0 ps of slew at TT against 60 ps.
+* The clock skew through the hierarchy is 238.5 ps at SS and 177.2 ps at FF
+  against 100 ps, and flat timing misses setup into the tiles by 34.0 ps (the
+  feeder's symbols into ``u_tile4``) and on the enable into ``u_tile4``'s
+  root clock gates by 1.0 ps at SS. Out-of-tile setup and every hold group
   meet.
 * The DRC deck judged 310 of the top's 1,548 windows and 36 of the tile's
   162, drawn at random. The kit has no antenna rules.

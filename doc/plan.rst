@@ -1196,15 +1196,18 @@ on the short net into the flop. Each strip holds one pair of M6 straps
 (at 0.513 and 427.113 um), which connect its rails to the M7 mesh. No clock
 runs in the strips.
 
-On the routed top of 8772182 the landing buffers no longer appear among the
-slew misses: 44 pins exceed 0.32 ns at SS, the worst (0.55 ns) at the far
-end of a strip wire that crosses ``u_tile4`` on M7 about 30 um east of its
-load and runs back along the south strip on M2. Setup on the soft_out ports
-misses by 21.2 ps on one port, and the north stage misses hold on the
-soft_in paths by up to 33.4 ps at SS, because its clock comes up to 80 ps
-after the registers' mean (run record *Top on the outline of the area
-goal*, Routed top with balanced port clocks). The wire delays of the routed
-path were not extracted separately.
+On the routed top of 8772182 44 pins exceeded 0.32 ns at SS, the worst
+(0.55 ns) at the far end of a strip wire driven by a BUFx3 at 63 fF, setup
+on the soft_out ports missed by 21.2 ps on one port, and the north stage
+missed hold on the soft_in paths by up to 33.4 ps at SS, because its clock
+comes up to 80 ps after the registers' mean. The routed repair ECO sizes the
+drivers of such wires up to BUFx12f and adds hold buffers on the short nets
+into the flops: on the routed top of 1f4e366, 8 pins exceed 0.32 ns (the
+worst 0.47 ns at ``wire15508/A`` and 0.45 ns at the soft_in landing buffer
+``soft_landing_332``, both behind BUFx12f or larger), the soft_out ports
+meet setup, and 4 soft_in paths still miss hold at SS by up to 24.6 ps (run
+record *Top on the outline of the area goal*, Routed repair ECO). The wire
+delays of the routed path were not extracted separately.
 
 Power grid and IR drop
 ======================

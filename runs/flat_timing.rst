@@ -505,3 +505,57 @@ Out-of-tile setup now meets (-34.7 ps on e3d7162). Into-tile setup misses by
 49.7 ps on the symbols from the feeder (48 endpoints) and the enable by 29.3 ps
 into the root clock gates of ``u_tile3`` (18 endpoints). Both stand in
 signoff/pending.
+
+Routed repair ECO
+=================
+
+``make check-flat-timing`` and ``make check-skew`` on the routed top of 1f4e366
+(routed repair ECO, then the threshold-voltage rounds) and the tile of
+8ba2c2e:
+
+.. code-block:: text
+
+   group         corner  check  worst ps  endpoints  starts  expected  missing       
+   enable        slow    setup  -1.0      128        1       128       0        FAIL 
+   total         slow    setup  329.6     376        376     376       0        pass 
+   seed          slow    setup  303.8     96         96      96        0        pass 
+   loop          slow    setup  288.5     13         11      13        0        pass 
+   into_tiles    slow    setup  -34.0     2416       2045    0         0        FAIL 
+   out_of_tiles  slow    setup  131.1     1224       1224    0         0        pass 
+   enable        slow    hold   158.4     128        2       128       0        pass 
+   total         slow    hold   73.9      376        376     376       0        pass 
+   seed          slow    hold   197.2     96         96      96        0        pass 
+   loop          slow    hold   141.2     13         13      13        0        pass 
+   into_tiles    slow    hold   73.9      2416       2045    0         0        pass 
+   out_of_tiles  slow    hold   51.0      1224       1224    0         0        pass 
+   enable        fast    hold   45.5      128        1       128       0        pass 
+   total         fast    hold   21.7      376        376     376       0        pass 
+   seed          fast    hold   90.9      96         96      96        0        pass 
+   loop          fast    hold   69.3      13         13      13        0        pass 
+   into_tiles    fast    hold   21.7      2416       2045    0         0        pass 
+   out_of_tiles  fast    hold   8.0       1224       1224    0         0        pass 
+   
+   flat-timing: FAIL slow: enable setup: worst slack -1.0 ps
+   flat-timing: FAIL slow: into_tiles setup: worst slack -34.0 ps
+   slow    SRAMs               8     620.9     728.5     550.7     643.4
+   slow    top registers    5938     567.0     805.5     496.1     710.1
+   slow    worst setup skew of clk between launching and capturing registers: 353.3 ps (report_clock_skew, not judged)
+   slow    worst hold skew of clk between launching and capturing registers: -273.4 ps (report_clock_skew, not judged)
+   fast    SRAMs               8     398.9     479.1     353.4     422.9
+   fast    top registers    5938     374.9     540.4     329.5     476.6
+   fast    worst setup skew of clk between launching and capturing registers: 249.5 ps (report_clock_skew, not judged)
+   fast    worst hold skew of clk between launching and capturing registers: -202.0 ps (report_clock_skew, not judged)
+   slow      33770        238.5         214.0    100  u_combiner/quad[213]$_DFF_P_/CLK / u_register_core/slip_count[0]$_SDFF_PP0_/CLK
+   fast      33770        177.2         158.8    100  u_tile1/u_seed_angle/u_cordic/g_step[1].x_after[6]$_DFF_P_/CLK / u_register_core/slip_count[0]$_SDFF_PP0_/CLK
+
+The enable group's worst slack went from -29.3 to -1.0 ps (its worst
+endpoint is now in u_tile4) with the en register's clock buffer and the
+enable net's weak buffers sized up, and the into-tile group's from -49.7 to
+-34.0 ps with the weak buffers on the feeder's nets sized up. What is left
+into the tiles is the top's own hold delay on the same paths:
+``u_feeder/feeder_data[290]`` reaches ``u_tile4/raw_symbols[34]`` through two
+HB4xp67 hold cells (242 ps) and a BUFx2 and BUFx3 chain, which the top's hold
+repair put in for the hold that the tile's timing view asks at the pin, and
+then through the tile's own input hold buffers. The skew through the
+hierarchy barely moved (238.2 to 238.5 ps at SS): its extremes are not on the
+leaves that the repair moved.

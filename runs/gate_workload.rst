@@ -291,3 +291,20 @@ enabled cycle, latency 45 on every word) and the 28 reset runs.
    FIGURE symbols_per_enabled_cycle 32.00
    FIGURE latency_cycles 45
    check-gate-resets: pass_through from ones passes in 0 s
+
+Routed repair ECO
+=================
+
+The same runs on the routed netlist of 1f4e366 (the top after the routed
+repair ECO, with its 355 hold buffers, moved leaf clock buffers and sized-up
+drivers) and the tile of 8ba2c2e compiled in 1,183 s and passed every run:
+the workload from seeds
+and from all ones (3,397 words checked, 26 idle input cycles, 32 symbols per
+enabled cycle, latency 45 on every word) and the 28 reset runs.
+
+.. code-block:: text
+
+   [ 3563.4 ns] workload: 3397 words checked, 26 idle input cycles, 0 slips
+   FIGURE symbols_per_enabled_cycle 32.00
+   FIGURE latency_cycles 45
+   check-gate-resets: pass_through from ones passes in 0 s

@@ -363,3 +363,30 @@ typical only, so top figures are estimates.
      - 0 (router)
      - 5,795 um² (52.4% with the SRAMs)
      - top-goal.rst
+   * - Routed repair ECO with late clock buffers moved onto earlier nets (build/cpr_top, first run of the final stage with the repair)
+     - final, GDS, own timing
+     - -1.5 ps (Vt data round's own timing, three corners)
+     -
+     - -63.5 ps at SS (own single-corner timing on the final extraction); port registers -36.3 to +104.6 ps of the mean at SS
+     -
+     - 0 (router, 2,278 s)
+     -
+     - top-goal.rst
+   * - Routed repair ECO without the clock rewiring (second run), sign-off stopped after the timing, routing and clock checks
+     - final, GDS, signoff run (partial)
+     - -3.4 ps (sign-off, SS, clock gate enable)
+     -
+     - -25.3 ps at SS (6 endpoints), -12.9 ps at FF (18)
+     -
+     - 0 (router, 2,225 s); 30 nets on M8
+     -
+     - top-goal.rst
+   * - Routed repair ECO ending the route at M7 (build/cpr_top; flow of 1f4e366), whole recorded sign-off
+     - final, GDS, signoff run
+     - -2.5 ps (sign-off, SS, clock gate enable)
+     -
+     - -24.6 ps at SS (4 endpoints), -12.9 ps at TT (5), -12.2 ps at FF (11)
+     - 272 at global route
+     - 0 (router, 2,394 s for the ECO), deck clean on 310 of 1,548 windows
+     - 5,839 um² (52.5% with the SRAMs)
+     - top-goal.rst

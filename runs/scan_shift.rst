@@ -366,3 +366,18 @@ Routed top with balanced port clocks
    scan_in[18]  scan_out[18] apb_pclk      116 true      flushes after 116, true      pass
    check-scan-shift: every chain of cpr_top flushes with its traced length and polarity, 398 s in all
    SCAN SHIFT PASS
+
+Routed repair ECO
+=================
+
+``make check-scan-shift`` on the final netlists of 1f4e366 (top, after the
+routed repair ECO) and 8ba2c2e (tile) flushed all 21 chains; chain 16 now
+holds 457 buffers, one more than on 8772182:
+
+.. code-block:: text
+
+   check-scan-shift: cpr_top scan_in[16] -> scan_out[16]: 2969 flops, 457 buffers, 0 inverters, inverting, clocks clk
+   check-scan-shift: cpr_top scan_in[17] -> scan_out[17]: 2969 flops, 555 buffers, 0 inverters, inverting, clocks clk
+   check-scan-shift: cpr_top scan_in[18] -> scan_out[18]: 116 flops, 5 buffers, 0 inverters, not inverting, clocks apb_pclk
+   check-scan-shift: every chain of cpr_top flushes with its traced length and polarity, 595 s in all
+   SCAN SHIFT PASS

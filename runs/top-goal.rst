@@ -774,3 +774,196 @@ not under 47 ps, and the north stage's late clock now costs hold on the
 soft_in paths at every corner. The enable into ``u_tile3`` and the skew
 through the hierarchy got worse on this tree. Each stands in
 signoff/pending.
+
+Routed repair ECO
+=================
+
+The routed ECO of 8772182 swapped threshold-voltage flavours only, and its
+own timing read -2.6 ps of hold where sign-off read -33.4 ps. The cause was
+the order of its inputs, not the extraction: the SDC counts the port
+budgets from the register nearest the mean clock arrival, which it picks
+from the arrivals that it finds when it is read (``at_mean_arrival``), and
+the ECO read the SDC before the SPEF, so it picked that register from
+ideal wires. On the database of 8772182 with sign-off's own SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup at SS
+     - Hold at SS
+   * - three corners, SDC before SPEF (the ECO rounds of 8772182)
+     - -39.6 ps
+     - -2.6 ps
+   * - three corners, SPEF before SDC
+     - -22.0 ps
+     - -34.5 ps
+   * - SS alone, SPEF before SDC (as sign-off)
+     - -21.2 ps
+     - -33.4 ps
+   * - sign-off, SS
+     - -21.2 ps
+     - -33.4 ps
+
+The ECO rounds now read the SPEF first. The flow's own extraction and
+sign-off's give the same timing: the first row read the same figures on
+either SPEF. With a faithful view, the final stage gained a
+repair ECO that changes cells and routes again (``flow/cpr_top/eco_repair.tcl``,
+one corner, SS, on the filled database): leaf clock buffers that stand away
+from their sinks move to their sinks' median; the buffer driving each net
+with a pin over 300 ps of slew grows to BUFx12f (BUFx16f if it is BUFx12f
+already); weak buffers on nets into the tiles with over 30 fF of load grow
+to BUFx12f, and the en register's clock buffer to BUFx6f; then the resizer
+repairs setup and hold (12 ps of margin at SS). Only those cells move, the
+rest is locked, and their nets are routed again by an incremental global
+and detailed route.
+
+A first version also moved the clock of late port registers: each clock
+buffer whose port registers came more than 30 ps after the mean took its
+input from an earlier net behind the same clock gate within 80 um, chosen
+by the arrival at that net's nearest buffer input plus 0.25 ps a micron.
+That run (58 of 59 late buffers rewired on sign-off's SPEF of 8772182, 66 of
+68 in the flow) made the spread worse: before the Vt rounds the port
+registers read -55.0 to +134.3 ps of the mean at SS (524 over 47 ps),
+against -53.8 to +99.0 ps (438) at the same point of 8772182, and after
+them -36.3 to +104.6 ps. The worst, ``u_output/sym_out_data[57]``, sits
+behind ``port_lead_1_85``, which had been given the net of
+``clkbuf_0_u_output/output_clk_column1`` 60 um away: the routed wire cost
+far more than the estimate, and leads hung on the delay chains' BUFx2 nets
+slowed the early registers too. The rewiring was taken out. The same run
+showed what the other repairs gain, on its final extraction: 11 slew pins
+over 0.32 ns at SS and 8 at TT (44 and 22 on 8772182), and a clock slew of
+65.2 ps at TT (111.8 ps), whose 9 pins over 60 ps were behind rewired
+leads.
+
+Its trial on a copy of the database of 8772182 (``build/eco10``) stopped
+twice in the first pass of the detailed route on a pin without an access
+point (``[ERROR DRT-1231] Pin u_combiner/total_data\[46\]$_DFF_P_/SE does
+not have access point``, then ``u_pass_through/soft_out_data\[346\]``'s SE),
+on scan enable nets that no repair had touched; the second stop came after
+13 minutes of that pass. With that pin's net's wire taken off, the route
+went on past it. The ECO now takes the wires off every scan enable net (291)
+ahead of the route, so that their pins get access points anew, and if the
+router still stops on such a pin it takes that net's wire off and routes
+again. The flow's run of this first version then routed with no stop and
+no violation left (7,915 after the first pass, 0 after the seventh, 2,278 s
+on 12 threads).
+
+The second run (flow with the rewiring taken out) moved six collect and
+read leaves to their sinks, sized up 44 drivers of slew-failing nets, 18
+buffers into the tiles and the en register's clock buffer, and the resizer
+added 355 hold buffers (HB4xp67) and swapped 5 cells for setup; its routed
+ECO took 2,225 s (7,317 violations after the first pass, 0 after the
+eighth). Its whole ``signoff run`` stopped after the slack, electrical,
+routing and clock checks, which is where the next run's fixes come from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 8772182
+     - Second repair run
+   * - Setup at SS
+     - -2.7 ps (1), output -21.2 ps (1)
+     - -3.4 ps (1, ``sym_in_valid`` to the feeder's column-2 clock gate)
+   * - Hold at SS, TT, FF
+     - -33.4 (289), -26.0 (283), -22.4 ps (249)
+     - -25.3 (6), -13.1 (5), -12.9 ps (18; ``sym_in_data`` to the feeder)
+   * - Slew pins over 0.32 ns at SS, TT, FF
+     - 44, 22, 19 (0.55 ns)
+     - 11, 9, 9 (0.47 ns at ``wire15508/A``)
+   * - Port skew at SS, TT, FF
+     - 79.6, 64.9, 56.3 ps
+     - 79.2, 64.5, 56.0 ps
+   * - Clock slew at TT
+     - 111.8 ps (88 pins over 60 ps)
+     - 64.9 ps (7, ``u_combiner/total_data[3]``)
+   * - Routing
+     - pass
+     - 30 nets on M8 (``top_layer``)
+   * - Flat timing at SS: enable, into tiles
+     - -29.3, -49.7 ps
+     - -3.9, -33.8 ps
+   * - Skew through the hierarchy, SS and FF
+     - 238.2, 177.0 ps
+     - 238.2, 177.1 ps
+
+Two faults of the ECO itself showed: the incremental global route ran with
+the global route's M8 (given at no capacity, so that M7 stays free over the
+tiles) and the detailed route then used it for 30 nets, and five BUFx24 on
+nets into the tiles were taken down to BUFx12f, because their size was not
+on the list that the step compared against. The ECO now ends the route at
+M7 and drops the guides above it, as the global route stage does, and
+leaves sizes off its list alone. The combiner's ``total_clk_column0`` leaf
+stood 19.5 um from its sinks' median, under the 20 um at which leaves were
+moved; the bound is now 15 um.
+
+The third run (build/cpr_top, flow of this commit) moved seven leaves,
+sized up the same 44 drivers, 12 buffers into the tiles (the five BUFx24
+now left alone) and the en register's clock buffer, and added the same
+number of hold buffers (355); its routed ECO took 2,394 s (6,468 violations after
+the first pass, 0 after the seventh) and put no net above M7. The Vt rounds
+after it swapped 106 tree cells (port registers -35.4 to +79.3 ps of the
+mean at SS) and a few data cells. Its whole recorded ``signoff run``:
+
+.. code-block:: text
+
+   OPEN  slack        29 of 36 items passed, 114 s
+           fail setup/func/SS: -0.002468 ns (at least 0), sym_in_valid to u_feeder/u_feeder_gate/u_icg_column2/ENA; 1 of 16589 endpoints miss
+           fail hold/func/SS: -0.024573 ns (at least 0), soft_in_data[97] to u_pass_through/north_data[97]$_DFF_P_/D; 4 of 16549 endpoints miss
+           fail hold/func/FF: -0.012176 ns (at least 0), sym_in_data[406] to u_feeder/feeder_data[406]$_DFF_P_/D; 11 of 16549 endpoints miss
+   PASS  routing      6 of 6 items passed, 568 s
+   OPEN  clocks       11 of 16 items passed, 537 s
+           fail port_skew/func/SS/clk: 0.079275 ns (at most 0.04705), u_pass_through/north_data[519]$_DFF_P_/CLK at 0.6948, mean 0.6155; 121 of 2184 port registers over
+           fail slew/func/TT: 63.032 ps (at most 60), u_dl2_east_read/read_data[5]$_DFF_P_/CLK; 7 of 6054 pins over
+   PASS  drc          3 of 3 items passed, 1921 s
+   SIGNOFF OPEN cpr_top (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 8772182
+     - Repair ECO
+   * - Setup at SS
+     - -2.7 ps (1), output -21.2 ps (1)
+     - -2.5 ps (1, ``sym_in_valid`` to the feeder's column-2 clock gate)
+   * - Hold at SS, TT, FF
+     - -33.4 (289), -26.0 (283), -22.4 ps (249)
+     - -24.6 (4), -12.9 (5), -12.2 ps (11)
+   * - Slew pins over 0.32 ns at SS, TT, FF
+     - 44, 22, 19 (0.55 ns)
+     - 8, 8, 8 (0.47 ns at ``wire15508/A``)
+   * - Port skew at SS, TT, FF
+     - 79.6, 64.9, 56.3 ps
+     - 79.3, 64.6, 56.0 ps
+   * - Clock slew at TT
+     - 111.8 ps (88 pins over 60 ps)
+     - 63.0 ps (7, ``u_dl2_east_read/read_data[5]``)
+   * - Flat timing at SS: enable, into tiles
+     - -29.3, -49.7 ps
+     - -1.0, -34.0 ps
+   * - Skew through the hierarchy, SS and FF
+     - 238.2, 177.0 ps
+     - 238.5, 177.2 ps
+   * - Static drop on VDD, VSS
+     - 1.57%, 1.34%
+     - 1.57%, 1.34%
+   * - Power (sign-off, workload)
+     - 397.7 mW
+     - 397.8 mW
+
+The hold misses left are few and of another kind than before. At SS, TT and
+FF the worst is ``soft_in_data[97]`` to ``u_pass_through/north_data[97]``:
+its port buffer (``wire10349``) was one of the 44 that the slew step sized
+up, BUFx6f to BUFx12f, which made the path faster, and the
+path ends with no hold buffer on the landing buffer's net, although the
+repair ECO's own timing read every hold endpoint met at SS (+12.1 ps) after
+its hold pass. The Vt data round then moved the port buffer and its landing
+buffer to RVT, which was not enough. Why the resizer left this endpoint was
+not traced. At FF the rest are ``sym_in_data`` to ``u_feeder/feeder_data``,
+not traced either. The slew pins left are the far ends of long wires already
+driven by BUFx12f or BUFx16f (``wire15508``, the soft_in landing buffer
+``soft_landing_332``), whose routes were not traced. The port skew is
+unchanged: the clock round brings the spread back to about 79 ps, and the
+north stage's east half still has no earlier ungated net within reach.

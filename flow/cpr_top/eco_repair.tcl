@@ -270,11 +270,11 @@ foreach inst [dict values $touched_insts] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched_nets [$net getName] $net }
   }
 }
-# and the scan enable nets. Ripped up for a conflict, an SE pin of SDFHx1
-# lost its access point, and the router stopped (DRT-1231, first on
-# u_combiner/total_data[46], then on u_pass_through/soft_out_data[346],
-# each after 13 minutes); a net whose wire is gone ahead of the route gets
-# its access points anew.
+# and the scan enable nets. The router stopped on SE pins of SDFHx1 on scan
+# enable nets that no repair had touched, for want of an access point
+# (DRT-1231, first on u_combiner/total_data[46], then on
+# u_pass_through/soft_out_data[346], both in the first pass); with the
+# net's wire taken off, the route went on past the pin.
 set scan_nets 0
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue

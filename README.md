@@ -16,18 +16,23 @@ tiles in lane order around an 85.05 um spine, edge strips of port buffers at
 the north and south edges, the SRAM row split at the centre and the clock
 gates cloned by tile column (doc/plan.rst, Outline at the die-area goal).
 Its detailed route ends with no violation, LVS is clean, its utilization is
-52.4% and its static drop now meets the limit. Its whole recorded `signoff
-run` (database of 8772182) is SIGNOFF OPEN with 26 checks passed and slack,
-clocks and electrical open: setup -2.7 ps and output setup -21.2 ps at SS,
-hold -33.4 ps at SS on the soft-bit inputs, port skew 79.6 ps, clock slew
-111.8 ps and 44 slew pins (runs/top-goal.rst, Routed top with balanced port
-clocks). These come from the clock tree at the port registers, whose north
-stage is still clocked up to 80 ps after the registers' mean, and from strip
-wires that run back along the south strip. The RTL changed after the freeze
-in two places, each with its reason in its commit: the delay-line halves
-follow the new tile order (18662db), and the register file takes no slip
-snapshot during a core reset (f375f0c). What stays open is in
-signoff/pending with its cause.
+52.5% and its static drop meets the limit. The final stage now repairs the
+routed database at its causes before the threshold-voltage swaps: leaf clock
+buffers move to their sinks, drivers of slew-failing nets and weak buffers
+into the tiles grow, and the resizer adds hold buffers, all routed again
+incrementally (flow/cpr_top/eco_repair.tcl). Its whole recorded `signoff
+run` (database of the flow of 1f4e366) is SIGNOFF OPEN with 26 checks passed and slack, clocks and electrical open: setup -2.5 ps at
+SS at one clock gate enable, hold -24.6 ps at SS on 4 endpoints (-12.9 ps
+at TT, -12.2 ps at FF), port skew 79.3 ps, clock slew 63.0 ps and 8 slew
+pins (runs/top-goal.rst, Routed repair ECO). Against 8772182 that closes
+the output setup miss, takes the hold misses at SS from 289 to 4, the slew
+pins from 44 to 8 and the clock slew from 111.8 to 63.0 ps. The port skew
+still comes from the north stage's late clock, which a routed rewiring of
+late clock buffers made worse and which stays for a new clock tree. The RTL
+changed after the freeze in two places, each with its reason in its commit:
+the delay-line halves follow the new tile order (18662db), and the register
+file takes no slip snapshot during a core reset (f375f0c). What stays open
+is in signoff/pending with its cause.
 
 ![Routed top on the outline of the die-area goal, 351.918 x 428.49 um](runs/top-goal-final.png)
 
@@ -41,28 +46,28 @@ of 343f65c on the outline of the freeze in runs/top-final.png.
 |---|---|---|---|
 | Throughput, sustained workload with resampler gaps | 32 symbols per enabled cycle | 32 | bench `test=workload` (3,440 words, 26 gaps), whole tile run, 0a97bb7 |
 | Latency, input port to output port | at most 64 enabled cycles | 45 on every word | bench, every run, 0a97bb7 |
-| Bit-exact against the model | every word | 12 of 12 top runs and 3 of 3 tile runs pass on the RTL; the sustained workload on the routed top at the goal outline with the eight routed tiles (gate level): 3,397 words, 26 gaps, 32 symbols per enabled cycle, latency 45 on every word, bit-exact; 28 reset runs from random and all-ones starts pass | bench, de82f17; `make check-gate-workload check-gate-resets` on the netlists of 8772182 and 8ba2c2e, runs/gate_workload.rst |
+| Bit-exact against the model | every word | 12 of 12 top runs and 3 of 3 tile runs pass on the RTL; the sustained workload on the routed top at the goal outline with the eight routed tiles (gate level): 3,397 words, 26 gaps, 32 symbols per enabled cycle, latency 45 on every word, bit-exact; 28 reset runs from random and all-ones starts pass | bench, de82f17; `make check-gate-workload check-gate-resets` on the netlists of 1f4e366 and 8ba2c2e, runs/gate_workload.rst |
 | Coverage, lines and branches | 90% | top 100% and 99.3%; tile 100% and 100% | `make ci` in a clean clone, 13570a1 |
 | Mutants, all modules / control logic | 26 of 30 / 14 of 20 (85% / 70%) | top 28 of 30 / 19 of 20; tile 30 of 30 / 5 of 6 (the tile testbench counts; the top bench alone gives 4 of 6) | `make ci` in a clean clone, 13570a1; survivors in doc/test_plan.rst |
 | Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded in runs/signoff.csv, with the root clock gates beside the en pin (en pin to gates 261 -> 29 ps at SS) | runs/tile-route.rst, flow of 8ba2c2e, recorded at 731950a |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 26 passed; slack, clocks, electrical open | runs/top-goal.rst, 8772182, runs/signoff.csv |
-| Top static IR drop | 2.5% | 1.57% on VDD and 1.34% on VSS with M5 straps every 2.7 um in the spine (2.67% on VDD at 5.4 um on e3d7162) | whole `signoff run`, runs/top-goal.rst, 8772182 |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 26 passed; slack, clocks, electrical open | runs/top-goal.rst, 1f4e366, runs/signoff.csv |
+| Top static IR drop | 2.5% | 1.57% on VDD and 1.34% on VSS with M5 straps every 2.7 um in the spine (2.67% on VDD at 5.4 um on e3d7162) | whole `signoff run`, runs/top-goal.rst, 1f4e366 |
 | Tile setup and hold, routed, 5% OCV | non-negative | setup +13.2 ps at SS; hold +25.8 ps at SS, +8.6 ps at FF (9ee4d31: +14.7, +44.7, +16.9 ps) | runs/tile-route.rst |
 | Tile size | 30,000 cells (estimate) | 60,951 cells after synthesis, 64,315 placed, NUM_TEST_PHASES = 3 | runs/tile-route.rst |
 | Tile utilization (cells over core) | 58% | 57.5% on 85.05 x 170.1 um | runs/tile-route.rst, `make utilization` |
 | Tile static IR drop | 0.5% | 0.25% | runs/tile-route.rst |
 | Tile DRC, router | no violation | 0 and 0 | runs/tile-route.rst |
 | Tile clock skew (own registers) | within the 100 ps budget | 61.3 ps at SS, latency 287.6 ps (9ee4d31: 32 ps, 258 ps) | runs/tile-route.rst |
-| SLVT share | at most 32% of cells | tile 29.9%; routed top 16.3% after its routed ECO; whole block 29.0% | `make check-vt-mix`, runs/top-goal.rst, 8772182 |
-| Scan shift, every chain | every chain flushes | tile: 2 chains of 1,739; routed top at the goal outline: its 3 own chains (2,969, 2,969 and 116 flops) and the 16 through the tiles flush | `make check-scan-shift` on 8772182, runs/scan_shift.rst |
+| SLVT share | at most 32% of cells | tile 29.9%; routed top 16.2% after its routed ECO; whole block 29.0% | `make check-vt-mix`, runs/top-goal.rst, 1f4e366 |
+| Scan shift, every chain | every chain flushes | tile: 2 chains of 1,739; routed top at the goal outline: its 3 own chains (2,969, 2,969 and 116 flops) and the 16 through the tiles flush | `make check-scan-shift` on 1f4e366, runs/scan_shift.rst |
 | Top global route | no overflow | 272 after twelve rounds on the goal outline, with M2 to M6 obstructed beside and between the tiles (8772182); earlier attempts 2,748 to 139 on this outline and 97 to 0 on the freeze outline | runs/top-goal.rst, runs/top-route.rst |
-| Top die area | at most 150,860 um² | 150,793 um², routed (351.918 x 428.49 um) | runs/top-goal.rst, 8772182 |
-| Top size | 18,000 cells (estimate) | 22,547 cells after synthesis, 36,734 in the routed netlist, 8 SRAMs, 5,795 um² of cells | `make check-vt-mix`, `make utilization`, runs/top-goal.rst, 8772182 |
-| Top utilization ((cells + SRAMs) over die less tiles) | 52% | 52.4% on 351.918 x 428.49 um | `make utilization`, runs/top-goal.rst, 8772182 |
-| Clock skew in the core domain through the hierarchy | 100 ps | 238.2 ps at SS, 177.0 ps at FF (e3d7162: 184.4 and 161.4 ps) | `make check-skew`, runs/flat_timing.rst, 8772182 |
-| Flat timing, enable and broadcast paths | non-negative at SS and FF | enable -29.3 ps at SS (into u_tile3's root clock gates) and +54.2 ps hold at FF; totals +326.8 ps, seeds +304.3 ps, loop +288.5 ps at SS; every hold group meets at SS and FF (out of the tiles +10.3 ps at FF); into-tile setup -49.7 ps (the feeder's symbols to u_tile4) and out-of-tile setup +136.9 ps at SS | `make check-flat-timing`, runs/flat_timing.rst, 8772182 |
-| Top setup and hold | non-negative | setup -2.7 ps at SS (1 endpoint), output -21.2 ps (1); hold -33.4 ps at SS (289), -26.0 ps at TT, -22.4 ps at FF, all at the pass-through's north stage | whole `signoff run`, runs/top-goal.rst, 8772182 |
-| Top detailed route | no violation | 0 (router), LVS clean; the deck clean on the 310 of 1,548 windows that it drew (249,192 markers in 18 rules that stock blocks break too, not judged) | whole `signoff run`, runs/top-goal.rst, 8772182 |
+| Top die area | at most 150,860 um² | 150,793 um², routed (351.918 x 428.49 um) | runs/top-goal.rst, 1f4e366 |
+| Top size | 18,000 cells (estimate) | 22,547 cells after synthesis, 37,089 in the routed netlist, 8 SRAMs, 5,839 um² of cells | `make check-vt-mix`, `make utilization`, runs/top-goal.rst, 1f4e366 |
+| Top utilization ((cells + SRAMs) over die less tiles) | 52% | 52.5% on 351.918 x 428.49 um | `make utilization`, runs/top-goal.rst, 1f4e366 |
+| Clock skew in the core domain through the hierarchy | 100 ps | 238.5 ps at SS, 177.2 ps at FF (e3d7162: 184.4 and 161.4 ps) | `make check-skew`, runs/flat_timing.rst, 1f4e366 |
+| Flat timing, enable and broadcast paths | non-negative at SS and FF | enable -1.0 ps at SS (into u_tile4's root clock gates; -29.3 ps on 8772182) and +45.5 ps hold at FF; totals +329.6 ps, seeds +303.8 ps, loop +288.5 ps at SS; every hold group meets at SS and FF (out of the tiles +8.0 ps at FF); into-tile setup -34.0 ps (the feeder's symbols to u_tile4, -49.7 ps on 8772182) and out-of-tile setup +131.1 ps at SS | `make check-flat-timing`, runs/flat_timing.rst, 1f4e366 |
+| Top setup and hold | non-negative | setup -2.5 ps at SS (1 endpoint, a clock gate enable); hold -24.6 ps at SS (4), -12.9 ps at TT (5), -12.2 ps at FF (11) (8772182: setup -2.7 ps and output -21.2 ps, hold -33.4 ps at SS on 289) | whole `signoff run`, runs/top-goal.rst, 1f4e366 |
+| Top detailed route | no violation | 0 (router, after the routed repair ECO's incremental route), LVS clean; the deck clean on the 310 of 1,548 windows that it drew (249,405 markers in 18 rules that stock blocks break too, not judged) | whole `signoff run`, runs/top-goal.rst, 1f4e366 |
 
 A figure names the run record under runs/ that made it. runs/runs.rst holds
 the table of runs, and runs/signoff.csv the figures of the last recorded
@@ -79,19 +84,21 @@ including every reset test that the requirements name, constraints for
 GDS and hand-off views (flow/), and the tile, which is signed off.
 
 Closed on the top at the goal outline: the die area (150,793 um²), the
-utilization (52.4%), the routing short and its LVS short, the static drop,
-flat setup out of the tiles and every hold group of the flat timing.
+utilization (52.5%), the routing short and its LVS short, the static drop,
+flat setup out of the tiles, every hold group of the flat timing and the
+output setup miss.
 
 Open, each with its figure and cause in signoff/pending: the top's setup at
-one clock gate enable and one soft_out port and its hold at the pass-through's
-north stage, 44 slew pins, port skew and clock slew, the clock skew through
-the hierarchy, and flat setup into the tiles (the feeder's symbols and the
-enable into u_tile3). These figures are of the routed top of 8772182.
+one clock gate enable and its hold on 4 to 11 endpoints at each corner, 8
+slew pins, port skew and clock slew, the clock skew through the hierarchy,
+and flat setup into the tiles (the feeder's symbols, and the enable into
+u_tile4 by 1.0 ps). These figures are of the routed top of 1f4e366.
 
-The top's last timing fixes are threshold-voltage swaps on the routed
-database (flow/cpr_top/eco.tcl, run by `make top-final`): the kit's LVT,
-RVT and SLVT cells share their layout but for the implant layers, so the
-wires stand.
+The top's last fixes are made on the routed database by `make top-final`:
+a repair ECO that moves, sizes and adds cells and routes them again
+incrementally (flow/cpr_top/eco_repair.tcl), then threshold-voltage swaps
+(flow/cpr_top/eco.tcl): the kit's LVT, RVT and SLVT cells share their layout
+but for the implant layers, so those swaps leave the wires standing.
 
 ## Tools
 
