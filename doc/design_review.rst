@@ -249,10 +249,10 @@ Review of the outline at the die-area goal
 ==========================================
 
 The outline at the die-area goal, the lane order of the tiles, the delay-line
-grouping, the edge strips and the cloned clock gates were reviewed against
-the requirements and the revised plan by a reviewer with no part in them,
-on the trial placements ``top_a`` and ``top_b`` (run record *Top on the
-outline of the area goal*).
+grouping, the edge strips and the cloned clock gates were reviewed
+independently against the requirements and the revised plan, on the trial
+placements ``top_a`` and ``top_b`` (run record *Top on the outline of the
+area goal*).
 
 .. list-table::
    :header-rows: 1

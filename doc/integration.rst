@@ -9,12 +9,13 @@ subcarrier polarization. The macro is 351.918 x 428.49 um, routes its signals on
 M1 to M7 and carries its supply on M8 and M9. The tile is 85.05 x 170.1 um and
 routes on M1 to M6.
 
-The tile is signed off: its whole recorded sign-off run gave SIGNOFF PASS with
-27 checks (runs/tile-route.rst, flow of 8ba2c2e, recorded at 731950a). The top
-is not signed off. Its last whole run, on the routed database of 1f4e366 at
-the outline of the die-area goal, is recorded in runs/top-goal.rst (Routed
-repair ECO) and runs/signoff.csv. The figures in
-these notes are those of the two databases, and the items left open are
+The tile is signed off. Its whole recorded sign-off run gave SIGNOFF PASS
+with 27 checks (run record *Routed tile and its sign-off*, flow of 8ba2c2e,
+recorded at 731950a). The top is not signed off. Its last whole run, on the
+routed database of 1f4e366 at the outline of the die-area goal, is recorded
+in the run record *Top on the outline of the area goal* (section Routed
+repair ECO) and in runs/signoff.csv. The figures in these notes are those of
+the two databases, and the items left open are
 listed in `What was not checked or is open`_. A hand-off built after a change
 to the flow is of a new database, whose figures stand in its own run record.
 
@@ -53,7 +54,7 @@ written from the final database. For a level ``L`` the folder holds:
        band between it and the tile's edge.
    * - ``L_slow.lib``, ``L_typical.lib``, ``L_fast.lib``
      - Timing models at SS, TT and FF, written by ``write_timing_model``
-       (flow/lib/write_views.tcl) in one session for each corner, with only
+       (flow/lib/write_views.tcl) in a separate OpenROAD run for each corner, with only
        that corner's Liberty loaded, the extracted SPEF, propagated clocks and
        the ``func`` SDC read without its driving cells. The top's models take
        the tiles in through the tile's model of the same corner.
@@ -73,7 +74,7 @@ written from the final database. For a level ``L`` the folder holds:
        back by ``write_sdc``. Every port delay names its reference pin, the
        clock pin of the register nearest the mean clock arrival at all three
        corners, and the file needs none of the project's Tcl. Sign-off reads
-       the mode's SDC in one session per corner and picks that register for
+       the mode's SDC separately for each corner and picks that register for
        each corner on its own, so port timing with the flat SDC can differ
        slightly from sign-off's.
    * - ``L_pins.csv``
@@ -224,7 +225,8 @@ The port delays below are the external budgets that sign-off assumes in
 ``func``. Each counts from the clock's arrival at the register nearest the
 mean clock arrival of the block's registers, not from the clock pin. The
 sign-off run of 1f4e366 put the mean of ``clk`` at 616 ps at SS, 476 ps at TT
-and 401 ps at FF after the ``clk`` pin (runs/top-goal.rst). The budgets therefore
+and 401 ps at FF after the ``clk`` pin (run record *Top on the outline of
+the area goal*). The budgets therefore
 hold when your clock tree brings the edge to the registers on the other side
 of each port at that time. The timing models carry the insertion delay in
 their arcs, so timing at chip level with them needs no such assumption.
@@ -305,16 +307,17 @@ and Requests that meet).
 Power
 =====
 
-The top's supply pins are its M9 straps: 16 straps of VDD and 16 of VSS, each
+The top's supply pins are its M9 straps, 16 of VDD and 16 of VSS, each
 1.6 um wide over the whole height of the die, every 21.6 um for each rail.
 Below them lie an M8 mesh and M7 straps down to the tiles' M6 straps and the
 spine's M5 and M6 straps. The tile's supply pins are its M6 straps, 62 of VDD
 and 63 of VSS, 0.288 um wide and 2.7 um apart for each rail, which the top's
 M7 straps land on.
 
-The static IR-drop limit of 3% per rail is shared between the levels, because
-their drops add: 2.5% (17.5 mV of 0.7 V) in the top, whose mesh carries the
-current of the whole block, and 0.5% (3.5 mV) in the tile.
+The static IR-drop limit of 3% per rail is shared between the levels,
+because their drops add. The top gets 2.5% (17.5 mV of 0.7 V), because its
+mesh carries the current of the whole block, and the tile gets 0.5%
+(3.5 mV).
 
 .. list-table::
    :header-rows: 1
@@ -328,12 +331,12 @@ current of the whole block, and 0.5% (3.5 mV) in the tile.
      - 2.5%
      - 1.57% on VDD (11.0 mV at 47.4, 214.1 um), 1.34% on VSS
      - 397.8 mW, tiles and SRAMs included
-     - runs/top-goal.rst, runs/signoff.csv, 1f4e366
+     - *Top on the outline of the area goal*, runs/signoff.csv, 1f4e366
    * - ``cpr_tile``
      - 0.5%
      - 0.25% on VDD, both rails within 0.5%
      - 34.5 mW
-     - runs/tile-route.rst, 9ee4d31
+     - *Routed tile and its sign-off*, 9ee4d31
 
 On VDD the two levels add to 1.82% against the 3% limit. Sign-off feeds each
 rail over the block's pins on their highest layer, so the top's figures hold
@@ -430,8 +433,9 @@ gives (section Settings boundary window).
 What was not checked or is open
 ===============================
 
-The following were not checked, or are open on the top's database of 1f4e366
-(runs/top-goal.rst and signoff/pending):
+The following items were not checked, or are open on the top's database of
+1f4e366 (run record *Top on the outline of the area goal*, and
+signoff/pending):
 
 * The top is not signed off. Setup misses by 2.5 ps at SS (``sym_in_valid``
   into a clock gate enable of the feeder), and hold by 24.6 ps at SS (4

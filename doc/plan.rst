@@ -1022,13 +1022,14 @@ failing test.
 
 The tile keeps the outline on which it was first placed. The routed tile
 holds its cells at about 56 to 58% of the core, against the 58% of the
-specification (runs/tile-route.rst), so the tile's outline is the one that
+specification (run record *Routed tile and its sign-off*), so the tile's outline is the one that
 its utilization target gives.
 
 The top's outline is set by wiring, not by its cells. A first trial on a
-69.66 um spine overflowed by 69,793 (runs/top-trial.rst). On 80 um the
-overflow after ten rounds was 7,260, on 90 um 10,222, both across the
-spine's width at the centre and at the feeder (runs/top-route.rst). On
+69.66 um spine overflowed by 69,793 (run record *Trial placement and route
+of the top*). On 80 um the overflow after ten rounds was 7,260, on 90 um
+10,222, both across the spine's width at the centre and at the feeder (run
+record *Routed top and its sign-off*). On
 110.16 um it fell to about 1,700, all at the pins in the die's corners and
 along the soft-bit edges, which detailed routing reaches through the edge
 margins. With that spine the top's own area is 46,031 um² (die less tiles),
@@ -1112,9 +1113,10 @@ from ``cpr_combiner.sv`` as a minimum cut:
      - 246
      - 211
 
-The other nets at a cut do not depend on the order: 512, 256 and 256 feeder
-lanes, 256, 0 and 256 delay-line read lanes, and 128, 256 and 384 tile output
-lanes going east, with the settings bus and control.
+The other nets at a cut do not depend on the order. At the three cuts they
+are 512, 256 and 256 feeder lanes, 256, 0 and 256 delay-line read lanes, and
+128, 256 and 384 tile output lanes going east, with the settings bus and
+control.
 
 Cut counts
 ~~~~~~~~~~
@@ -1172,15 +1174,15 @@ freeze ran 170 um of M7 from its pin to its stage in the spine, driven by the
 port's own driver (BUFx4 in the sign-off's port model), which gave 282 ps of
 wire delay at SS and up to 0.9 ns of slew at the far end. The edge strips
 give every north and south pin a buffer straight beside it, so that the
-port sees a few fF and a sized cell drives the long wire: each soft_in pin
+port sees a few fF and a sized cell drives the long wire. Each soft_in pin
 gets a BUFx6f, whose output runs 170 um of M7 down to stage 1 in the north
-spine strip, and each soft_out pin is driven by its output buffer, whose
-input comes down 170 um of M7 from stage 2 in the south spine strip. The
-APB, reset and scan pins at the south-west corner get their buffers in the
-south strip in the same way. The strips hold port buffers only: every
-other cell is moved into the spine after global placement, and the strips
-are blocked during global placement, which would otherwise draw the
-register file's logic toward the APB pins. Each soft_in wire ends on a
+spine strip. Each soft_out pin is driven by its output buffer, whose input
+comes down 170 um of M7 from stage 2 in the south spine strip. The APB,
+reset and scan pins at the south-west corner get their buffers in the south
+strip in the same way. The strips hold port buffers only. Every other cell
+is moved into the spine after global placement, and the strips are blocked
+during global placement, which would otherwise draw the register file's
+logic toward the APB pins. Each soft_in wire ends on a
 BUFx2 beside its stage-1 flop, placed so that its input pin lies on the
 x of the port buffer's output pin (in the nearest row with room). The
 columns beside and between the tiles of each row (the 1.15 um west margin,
@@ -1202,7 +1204,7 @@ on the soft_out ports missed by 21.2 ps on one port, and the north stage
 missed hold on the soft_in paths by up to 33.4 ps at SS, because its clock
 comes up to 80 ps after the registers' mean. The routed repair ECO sizes the
 drivers of such wires up to BUFx12f and adds hold buffers on the short nets
-into the flops: on the routed top of 1f4e366, 8 pins exceed 0.32 ns (the
+into the flops. On the routed top of 1f4e366, 8 pins exceed 0.32 ns (the
 worst 0.47 ns at ``wire15508/A`` and 0.45 ns at the soft_in landing buffer
 ``soft_landing_332``, both behind BUFx12f or larger), the soft_out ports
 meet setup, and 4 soft_in paths still miss hold at SS by up to 24.6 ps (run
@@ -1226,8 +1228,8 @@ most 130 um.
 
 In the spine, the cells' M1 and M2 rails reach the M5 straps every 2.7 um,
 as in the tile. At 5.4 um the routed top of e3d7162 dropped 2.67% on VDD,
-18.7 mV at (48.0, 218.4) um, in the pin channel between the two west SRAMs:
-the SRAM grid's halo leaves that channel one M5 pair in its 7.95 um of rows,
+18.7 mV at (48.0, 218.4) um, in the pin channel between the two west SRAMs.
+The SRAM grid's halo leaves that channel one M5 pair in its 7.95 um of rows,
 where the SRAM inputs' hold buffers and the read data flops sit densest.
 The flow's own drop analysis after placement read 7.8 mV at 5.4 um and
 4.2 mV at 2.7 um, and the routed top of 8772182 dropped 1.57% on VDD at
@@ -1271,8 +1273,8 @@ registers are balanced against the registers' mean arrival, in rounds read
 at SS and FF with placement parasitics. Early ones get a chain of delay
 buffers beside them, and late ones a buffer of their own fed from the leaf
 net of the same branch within 60 um whose arrival covers the lateness, in
-groups of at most twelve. Feeds are leaves only, because lead buffers on the
-upper nets of the tree loaded them and made every register below them later
+groups of at most twelve. Feeds are leaves only, because the added buffers on
+the upper nets of the tree loaded them and made every register below them later
 (trial records in *Top on the outline of the area goal*, Port register
 clocks).
 
@@ -1289,30 +1291,36 @@ enable (``en`` or the core reset), which the enable's buffer tree carries.
 Flops and clock buffers use LVT. SLVT is at most 32% of the cells.
 
 The top's last fixes are made on the routed database by ``make top-final``,
-between the metal fill and the final report, in two scripts. First a repair
-ECO (``flow/cpr_top/eco_repair.tcl``), timed at SS alone on the filled
-database's extraction: leaf clock buffers that stand more than 20 um from
-their sinks' median, with a sink over 66 ps of slew at SS, move to that
-median; the buffer driving each net with a pin over 300 ps of slew at SS
-grows to BUFx12f (BUFx16f if it is that size already); buffers below BUFx6f
-that drive over 30 fF into a tile pin grow to BUFx12f and the en register's
-clock buffer to BUFx6f, for flat timing into the tiles; and the resizer then
-repairs setup and hold, hold with 12 ps of margin, since sign-off times TT and
-FF in sessions of their own. Only these cells move, the rest stay locked, and
-their nets, with every scan enable net, are routed again by an incremental
-global and detailed route. Then threshold-voltage swaps (``flow/cpr_top/eco.tcl``),
-on a new extraction. The kit's LVT, RVT and SLVT flavours of a cell share
+between the metal fill and the final report, in two scripts. The first is a
+repair ECO (``flow/cpr_top/eco_repair.tcl``), timed at SS alone on the filled
+database's extraction. It makes these changes in turn:
+
+* Leaf clock buffers that stand more than 20 um from their sinks' median,
+  with a sink over 66 ps of slew at SS, move to that median.
+* The buffer driving each net with a pin over 300 ps of slew at SS grows to
+  BUFx12f (BUFx16f if it is that size already).
+* Buffers below BUFx6f that drive over 30 fF into a tile pin grow to BUFx12f,
+  and the en register's clock buffer grows to BUFx6f, for flat timing into
+  the tiles.
+* The resizer repairs setup and hold, hold with 12 ps of margin, since
+  sign-off times TT and FF separately.
+
+Only these cells move and the rest stay locked. Their nets, with every scan
+enable net, are routed again by an incremental global and detailed route.
+
+The second script makes threshold-voltage swaps (``flow/cpr_top/eco.tcl``) on
+a new extraction. The kit's LVT, RVT and SLVT flavours of a cell share
 footprint, pins and obstructions, so a swap leaves every wire in place. Timed
 at SS, FF and TT, the stage moves clock-tree buffers above port registers
 that sit more than 38 ps from the registers' mean to RVT (early) or SLVT
-(late), the en register's own clock excepted, slows one cell a pass on each
-hold-failing path where setup keeps 25 ps, and speeds one cell a pass on each
-setup-failing path where hold keeps 12 ps, with SLVT held under 30% of the
-top's cells. Extraction, the repair, the clock round and the data rounds run
-in sessions of their own: extraction drops the router's patches from the
-database it runs on, and the port delays count from a reference register
-that the SDC picks, when it is read, from the arrivals on the parasitics
-already loaded, so every round reads the SPEF before the SDC.
+(late), the en register's own clock excepted. It slows one cell a pass on
+each hold-failing path where setup keeps 25 ps, and speeds one cell a pass on
+each setup-failing path where hold keeps 12 ps, with SLVT held under 30% of
+the top's cells. Extraction, the repair, the clock round and the data rounds
+each run in a separate OpenROAD process, because extraction drops the
+router's patches from the database it runs on. The port delays count from a
+reference register that the SDC picks, when it is read, from the arrivals on
+the parasitics already loaded, so every round reads the SPEF before the SDC.
 
 Skew budget
 -----------
@@ -1401,8 +1409,8 @@ In the ``shift`` mode, ``scan_en`` and ``scan_mode`` are 1, ``clk`` runs at
 Sine and cosine tables
 ======================
 
-``TC[g]`` and ``TS[g]`` for ``g`` = 0 to 512. The row gives the first index of
-a row of 16 and the column its offset.
+The tables list ``TC[g]`` and ``TS[g]`` for ``g`` = 0 to 512. The row gives
+the first index of a row of 16, and the column gives its offset.
 
 Cosine ``TC[g]``, clamped to 127:
 

@@ -3,9 +3,9 @@ Floorplan check on a bad placement
 ==================================
 
 ``scripts/check_floorplan.py`` was run on a copy of the placed tile with three
-faults put in by hand, to see it fail. The copy was made in an OpenROAD Python
-session from ``build/cpr_tile/results/asap7/cpr_tile/base/3_place.odb``: the
-pin ``en`` was moved to the west edge, and the SI pin of one scan flop was
+faults, to see it fail. The copy was made with OpenROAD's Python interface from
+``build/cpr_tile/results/asap7/cpr_tile/base/3_place.odb``. In it the pin
+``en`` was moved to the west edge, and the SI pin of one scan flop was
 disconnected. The flow settings were a copy of ``flow/cpr_tile/config.mk``
 with ``MAX_ROUTING_LAYER = M7``.
 

@@ -2,14 +2,14 @@
 Flat timing, clock skew and Vt mix across levels
 =================================================
 
-The block is timed flat in OpenSTA: the tile's netlist and the top's netlist
+The block is timed flat in OpenSTA. The tile's netlist and the top's netlist
 are read together, ``cpr_top`` is linked with its eight ``cpr_tile`` copies
 and its eight SRAMs, and each tile copy gets the tile's SPEF by
-``read_spef -path u_tileN``. One session is run for each corner, with the
+``read_spef -path u_tileN``. OpenSTA runs once for each corner, with the
 kit's Liberty of that corner alone (``WC_NLDM_LIB_FILES`` at SS,
 ``BC_NLDM_LIB_FILES`` at FF, LVT, RVT and SLVT), the SRAM's typical Liberty,
-the top's functional SDC and propagated clocks. The session sets the sign-off
-derates again after the SDC (5% on cells and nets, 10% on the SRAM, which has
+the top's functional SDC and propagated clocks. Each corner's run sets the
+sign-off derates again after the SDC (5% on cells and nets, 10% on the SRAM, which has
 only a typical view) and takes the uncertainty of ``clk`` (28 ps setup, 8 ps
 hold) from the top's sign-off limits.
 
@@ -17,7 +17,7 @@ You run the checks on the final netlists and SPEF of both levels with:
 
 .. code-block:: text
 
-   make check-flat-timing     # scripts/flat_timing.py, sessions of scripts/flat_timing.tcl
+   make check-flat-timing     # scripts/flat_timing.py, which runs scripts/flat_timing.tcl once a corner
    make check-skew            # scripts/clock_skew.py, the same Tcl in its skew task
    make check-vt-mix          # scripts/vt_mix.py
 
@@ -45,11 +45,11 @@ Path groups
      - 128 (15 gates in each tile, 8 SRAMs)
    * - ``total``
      - top registers
-     - through ``u_tile*/total_data``; every bit of every copy must be reached
+     - through ``u_tile*/total_data``, at every bit of every copy
      - 376
    * - ``seed``
      - top registers
-     - through ``u_tile*/seed_data``; every bit of every copy must be reached
+     - through ``u_tile*/seed_data``, at every bit of every copy
      - 96
    * - ``loop``
      - ``u_unwrap`` registers ``carried_seed`` and ``carried_valid``
@@ -67,7 +67,7 @@ Path groups
 Setup and hold are reported at SS, hold at FF. A group fails on negative
 slack, on an unconstrained endpoint, on an expected pin or tile bit that no
 path reaches, on a path of ``total`` or ``seed`` that does not start at a top
-register, and when it matches nothing. A session fails on an instance without
+register, and when it matches nothing. A corner fails on an instance without
 a cell (taps, fill and decaps aside), on a loaded driver without parasitics,
 on any ``check_setup`` finding, and on any OpenSTA error. ``check_setup``
 lists the first stage of both reset synchronizers as unconstrained, because
@@ -125,11 +125,11 @@ rest on its typical-only Liberty. Read them as early warnings.
        rebuilt
      - ``run6``, ``skew6``
 
-Run 1 only served to bring up the sessions. The estimated netlists and SPEF
-were written in OpenROAD sessions that read the database with the SS Liberty,
+Run 1 only served to bring up the scripts. The estimated netlists and SPEF
+were written by OpenROAD runs that read the database with the SS Liberty,
 sourced the platform's ``setRC.tcl``, and ran ``estimate_parasitics
 -global_routing`` (tile) or ``-placement`` (top) with ``-spef_file``, then
-``write_verilog``. A session took about six minutes at 530,000 cells, of which
+``write_verilog``. A corner took about six minutes at 530,000 cells, of which
 reading the SPEF took about two, the SDC's ``at_mean_arrival`` about two and
 ``check_setup`` about one and a half.
 
@@ -296,8 +296,8 @@ On the routed top (881e957)
 ===========================
 
 ``make check-vt-mix``, ``make check-flat-timing`` and ``make check-skew`` on
-the final netlists and SPEF of the routed top (runs/top-route.rst, 881e957)
-and of the routed tile:
+the final netlists and SPEF of the routed top (run record *Routed top and its
+sign-off*, 881e957) and of the routed tile:
 
 .. code-block:: text
 
@@ -325,26 +325,28 @@ and of the routed tile:
 
 The enable path now misses by 4.4 ps (73.6 ps on the clocked database),
 from the core reset register, which the top's tree clocks with its other
-registers while the tiles' root clock gates see the edge early; the next run
+registers while the tiles' root clock gates see the edge early. The next run
 clocks that register from a tile pin's clock net. The worst into-tile setup
 path is ``scan_in[4]`` to the scan input of ``u_tile2/total_count[1]``
-(-102.3 ps): the functional SDC gives the scan inputs a nominal 100 ps budget
+(-102.3 ps). The functional SDC gives the scan inputs a nominal 100 ps budget,
 and the script times the scan input of the tile's flops in the functional
-mode; it was not traced further. The worst functional one is the feeder to
+mode. This path was not traced further. The worst functional one is the feeder to
 ``u_tile5/raw_symbols[51]`` (-23.4 ps). Hold at FF misses by 29.4 ps from the
 tiles' final derotators to ``u_output/collected``. The clock arrivals spread
 over 178.5 ps at SS, down from 480 ps on the clocked database, with the
 ``en`` register latest. SLVT is 16.9% of the top's cells and 29.1% of the
 whole block's.
 
-``make check-scan-shift`` on the final netlists passes (runs/scan_shift.rst).
+``make check-scan-shift`` on the final netlists passes (run record *Scan
+shift simulation*).
 
 Routed top of 3c05aee
 =====================
 
 ``make check-flat-timing``, ``make check-skew`` and ``make check-vt-mix`` on
 the final netlists and parasitics of the routed tile and the routed top of
-3c05aee (runs/top-route.rst), about 6 minutes a corner:
+3c05aee (run record *Routed top and its sign-off*), about 6 minutes a
+corner:
 
 .. code-block:: text
 
@@ -373,20 +375,21 @@ the final netlists and parasitics of the routed tile and the routed top of
 
 Every hold group at SS and FF and the enable, totals, seeds and loop groups
 at SS now meet (the run of 970e2fc missed the enable by 3.8 ps and hold at FF
-by up to 12.9 ps). The one miss is into the tiles at SS: the feeder, at the
-west end of the spine, to ``u_tile6/raw_symbols[55]`` (-37.1 ps from
-``u_feeder/feeder_data[439]``), then ``u_tile1/raw_symbols[52]`` (-29.0 ps).
-The SRAMs now hang on leaves that clock flops, and the core domain's spread
-fell from 386.5 ps to 191.9 ps at SS (279.8 to 168.0 ps at FF); its earliest
-pin is a feeder register, its latest an output register, both on gated
-branches of the register tree.
+by up to 12.9 ps). The one miss is into the tiles at SS. It runs from the
+feeder, at the west end of the spine, to ``u_tile6/raw_symbols[55]``
+(-37.1 ps from ``u_feeder/feeder_data[439]``), then to
+``u_tile1/raw_symbols[52]`` (-29.0 ps). The SRAMs now hang on leaves that
+clock flops, and the core domain's spread fell from 386.5 ps to 191.9 ps at
+SS (279.8 to 168.0 ps at FF). Its earliest pin is a feeder register and its
+latest an output register, both on gated branches of the register tree.
 
 Routed top of b885f59
 =====================
 
 ``make check-flat-timing``, ``make check-skew`` and ``make check-vt-mix`` on
 the final netlists and parasitics of the routed tile and the routed top of
-b885f59 (the flow of aaa402f with the routed ECO; runs/top-route.rst):
+b885f59, which is the flow of aaa402f with the routed ECO (run record
+*Routed top and its sign-off*):
 
 .. code-block:: text
 
@@ -415,32 +418,24 @@ b885f59 (the flow of aaa402f with the routed ECO; runs/top-route.rst):
    block (top + 8 x tile)     549815   159567   117846   272402   29.02   21.43   49.54      8         0
    VT MIX PASS
 
-The enable group misses at SS by 62.8 ps (it met by 46.0 ps on 3c05aee):
-``u_core_control/en`` to the root clock gates of ``u_tile7``, in the
-south-east corner, with 215 ps in the tile's input buffer ``input415``. The
-routed ECO's clock round had counted the en register among the port
-registers that sat early and put its two clock buffers of its own in RVT
-(49.8 and 36.3 ps at SS on this path); 343f65c keeps the round off that
-register, not yet run to a final database. Into-tile setup misses on the
+The enable group misses at SS by 62.8 ps (it met by 46.0 ps on 3c05aee), on
+the path from ``u_core_control/en`` to the root clock gates of ``u_tile7``,
+in the south-east corner, with 215 ps in the tile's input buffer
+``input415``. The routed ECO's clock round had counted the en register among
+the port registers that sat early and put its two clock buffers of its own
+in RVT (49.8 and 36.3 ps at SS on this path). 343f65c keeps the round off
+that register, and was not yet run to a final database. Into-tile setup misses on the
 same paths (the enable crosses into the tiles), and out-of-tile hold misses
 at FF by 6.7 ps. The totals, seeds and loop groups meet. The core domain's
-spread fell from 191.9 to 184.3 ps at SS and from 168.0 to 142.5 ps at FF;
-its earliest pin is now an SRAM read register of ``u_dl2_east_read``.
+spread fell from 191.9 to 184.3 ps at SS and from 168.0 to 142.5 ps at FF.
+Its earliest pin is now an SRAM read register of ``u_dl2_east_read``.
 
-The same three checks on the final stage of 343f65c (the ECO's clock round
-off the en register): enable and into-tile setup -44.8 ps at SS (the same
-``u_tile7`` gates), out-of-tile hold -6.7 ps at FF, every other group as
-above; skew 184.3 and 142.5 ps; top 16.48% SLVT, block 29.02%, VT MIX PASS.
-
-Open
-====
-
-The figures before the section on the routed top rest on the top's clocked
-database, not its final one. The
-top's SDC was read as it stood in the working tree at the time of the runs.
-Paths inside a tile that do not cross its boundary are timed in the session
-but not judged, so hold inside the tiles was not compared with the tile's own
-sign-off.
+The same three checks were run on the final stage of 343f65c, whose ECO
+clock round keeps off the en register. Enable and into-tile setup read
+-44.8 ps at SS (the same ``u_tile7`` gates), out-of-tile hold -6.7 ps at FF,
+and every other group read as above. The skew was 184.3 and 142.5 ps, SLVT
+was 16.48% of the top and 29.02% of the block, and the Vt check gave VT MIX
+PASS.
 
 Routed top with balanced port clocks
 ====================================
@@ -552,10 +547,19 @@ The enable group's worst slack went from -29.3 to -1.0 ps (its worst
 endpoint is now in u_tile4) with the en register's clock buffer and the
 enable net's weak buffers sized up, and the into-tile group's from -49.7 to
 -34.0 ps with the weak buffers on the feeder's nets sized up. What is left
-into the tiles is the top's own hold delay on the same paths:
+into the tiles is the top's own hold delay on the same paths. For example,
 ``u_feeder/feeder_data[290]`` reaches ``u_tile4/raw_symbols[34]`` through two
 HB4xp67 hold cells (242 ps) and a BUFx2 and BUFx3 chain, which the top's hold
 repair put in for the hold that the tile's timing view asks at the pin, and
 then through the tile's own input hold buffers. The skew through the
-hierarchy barely moved (238.2 to 238.5 ps at SS): its extremes are not on the
-leaves that the repair moved.
+hierarchy barely moved (238.2 to 238.5 ps at SS), because its extremes are
+not on the leaves that the repair moved.
+
+Open
+====
+
+The figures before the section on the routed top of 881e957 rest on the
+top's clocked database, not its final one. The top's SDC was read as it
+stood in the working tree at the time of the runs. Paths inside a tile that
+do not cross its boundary are timed but not judged, so hold inside the tiles
+was not compared with the tile's own sign-off.

@@ -7,9 +7,10 @@ the sustained workload with resampler gaps must give bit-exact output at 32
 symbols per enabled cycle. Sign-off's gate simulation never runs the routed
 top together with its routed tiles, so ``make check-gate-workload`` and
 ``make check-gate-resets`` run the top's testbench (``tests/tb/cpr_top_tb.sv``)
-on the final netlists of both levels: the routed top of 343f65c
-(``build/cpr_top``, runs/top-route.rst) with the routed tile
-(``build/cpr_tile``, runs/tile-route.rst) in all eight places. That is 35,295
+on the final netlists of both levels. The routed top of 343f65c
+(``build/cpr_top``, run record *Routed top and its sign-off*) is run with the
+routed tile (``build/cpr_tile``, run record *Routed tile and its sign-off*)
+in all eight places. That is 35,295
 cells of the top and 64,315 cells in each tile, about 550,000 cells in all,
 and the eight SRAMs.
 
@@ -161,9 +162,9 @@ all of which pass:
      - 0.1 to 0.2 s
 
 On the routed netlist ``reset_release`` finds the same first words as on the
-RTL: after a core reset alone its load edge runs from 26 to 36 cycles after
+RTL. After a core reset alone its load edge runs from 26 to 36 cycles after
 the release over the eleven phases, and after both resets at 27.4 and 27.8 ns
-after the release of ``apb_presetn`` (runs/reset_tests.rst). The other runs
+after the release of ``apb_presetn`` (run record *Reset tests*). The other runs
 (``settings``, ``slips``, ``windows`` and ``registers``) pass as well from seed
 1 and from all ones, and the workload from seeds 2 and 3, ten runs in 8 s
 (``make check-gate-resets GATE_RESET_RUNS="settings.seed1 ..."``).
@@ -172,9 +173,9 @@ Failure on a bad input
 ======================
 
 ``make check-gate-bad`` copies the tile's netlist with one gate changed
-(``tests/cases/gate_bad_netlist.py``): the output buffer of ``out_data[0]`` is
-replaced by an inverter of the same threshold voltage, so bit 0 of I in lane
-0 of every tile inverts. It builds that copy in ``build/checks/gate_bad`` and
+(``tests/cases/gate_bad_netlist.py``). The output buffer of ``out_data[0]``
+is replaced by an inverter of the same threshold voltage, so bit 0 of I in
+lane 0 of every tile inverts. It builds that copy in ``build/checks/gate_bad`` and
 requires both targets to fail on it with a data error:
 
 .. code-block:: text
@@ -248,7 +249,8 @@ Not run
 The simulation has no delays, so it shows the function of the routed
 netlists and not their timing, which the timing sign-off covers. It is
 two-state, from a random or all-ones start, and not four-state. The testbench
-holds the scan ports at 0, so scan is not exercised here (runs/scan_shift.rst).
+holds the scan ports at 0, so scan is not exercised here (run record *Scan
+shift simulation*).
 The SRAM model is behavioural. The synthesized netlists were not run together,
 and the gate-level runs are not part of CI, because the compile alone takes
 17 to 20 minutes.
@@ -280,9 +282,9 @@ Routed top with balanced port clocks
 
 The same runs on the routed netlists of 8772182 (the top with far-sink clock
 buffers, balanced port registers and the denser spine grid) and the tile of
-8ba2c2e compiled in 836 s and passed every run: the workload from seeds and
-from all ones (3,397 words checked, 26 idle input cycles, 32 symbols per
-enabled cycle, latency 45 on every word) and the 28 reset runs.
+8ba2c2e compiled in 836 s and passed every run. These were the workload from
+seeds and from all ones (3,397 words checked, 26 idle input cycles, 32
+symbols per enabled cycle, latency 45 on every word) and the 28 reset runs.
 
 .. code-block:: text
 
@@ -297,10 +299,10 @@ Routed repair ECO
 
 The same runs on the routed netlist of 1f4e366 (the top after the routed
 repair ECO, with its 355 hold buffers, moved leaf clock buffers and sized-up
-drivers) and the tile of 8ba2c2e compiled in 1,183 s and passed every run:
-the workload from seeds
-and from all ones (3,397 words checked, 26 idle input cycles, 32 symbols per
-enabled cycle, latency 45 on every word) and the 28 reset runs.
+drivers) and the tile of 8ba2c2e compiled in 1,183 s and passed every run.
+These were the workload from seeds and from all ones (3,397 words checked,
+26 idle input cycles, 32 symbols per enabled cycle, latency 45 on every
+word) and the 28 reset runs.
 
 .. code-block:: text
 

@@ -2,9 +2,10 @@
 Runs
 ====
 
-One row for each run that decided something. Times are setup slack at SS with
-the 5% derates and the uncertainty, from placement parasitics unless the stage
-says otherwise. Hold is given once there is a clock tree. Area is the cells
+The table has one row for each run that decided something, and names the
+run record that describes it. WNS and TNS are setup slack at SS with the 5%
+derates and the uncertainty, from placement parasitics unless the stage says
+otherwise. Hold is given once there is a clock tree. Area is the cells
 besides taps, and for the top its own cells. Every run rests on the RTL at
 commit ee623f3 unless its row names another, and on a fakeram view that is
 typical only, so top figures are estimates.
@@ -29,7 +30,7 @@ typical only, so top figures are estimates.
      -
      -
      - 7,964 um², 58.3% (fails)
-     - tile-outline.rst
+     - *Tile outline from the first synthesis*
    * - Tile on 85.05 x 170.1 um
      - detailed placement
      - -153 ps
@@ -38,7 +39,7 @@ typical only, so top figures are estimates.
      -
      -
      - 8,039 um², 57.8%
-     - tile-place.rst
+     - *Tile placement at 941 ps*
    * - Tile, clock tree
      - clock tree with repair
      - -127 ps
@@ -47,7 +48,7 @@ typical only, so top figures are estimates.
      -
      -
      - +1.7%
-     - tile-place.rst
+     - *Tile placement at 941 ps*
    * - Tile, clock tree, chains grouped by clock gate
      - clock tree with repair
      - -123 ps
@@ -56,7 +57,7 @@ typical only, so top figures are estimates.
      -
      -
      - +1.2%
-     - tile-place.rst
+     - *Tile placement at 941 ps*
    * - Tile, ``make flow-ci`` in a fresh clone at 1ce17af (8 min 41 s)
      - global placement, flow checks passed
      -
@@ -65,7 +66,7 @@ typical only, so top figures are estimates.
      -
      -
      -
-     - tile-place.rst
+     - *Tile placement at 941 ps*
    * - Top, regions for the pass-through
      - failed in global placement (GPL-0301, GPL-0305)
      -
@@ -74,7 +75,7 @@ typical only, so top figures are estimates.
      -
      -
      -
-     - top-trial.rst
+     - *Trial placement and route of the top*
    * - Top, blockages in the channels
      - failed in detailed placement (DPL-0036, DPL-0033)
      -
@@ -83,7 +84,7 @@ typical only, so top figures are estimates.
      -
      -
      -
-     - top-trial.rst
+     - *Trial placement and route of the top*
    * - Top, rows only in the spine
      - detailed placement
      - -58 ps
@@ -92,7 +93,7 @@ typical only, so top figures are estimates.
      -
      -
      - 4,672 um², 39.3%
-     - top-trial.rst
+     - *Trial placement and route of the top*
    * - Top, trial route
      - global route
      - -1,754 ps
@@ -101,7 +102,7 @@ typical only, so top figures are estimates.
      - 69,793
      -
      - 4,672 um², 39.3%
-     - top-trial.rst
+     - *Trial placement and route of the top*
    * - Top, tree on placed tile views
      - failed in hold repair (RSZ-0060)
      -
@@ -110,7 +111,7 @@ typical only, so top figures are estimates.
      -
      -
      -
-     - top-trial.rst
+     - *Trial placement and route of the top*
    * - Top, tree on clocked tile views
      - failed in hold repair (RSZ-0060)
      - -141 ps
@@ -119,7 +120,7 @@ typical only, so top figures are estimates.
      -
      -
      - 4,805 um², 39.6%
-     - top-trial.rst
+     - *Trial placement and route of the top*
    * - Top, tree, chains grouped, 40% buffer limit
      - clock tree with repair
      - -298 ps
@@ -128,7 +129,7 @@ typical only, so top figures are estimates.
      -
      -
      -
-     - top-trial.rst
+     - *Trial placement and route of the top*
    * - Tile at fb6d8e0 (four added ranks, three test phases)
      - detailed placement
      - -26.3 ps
@@ -137,7 +138,7 @@ typical only, so top figures are estimates.
      -
      -
      - 7,485 um², 54.2%
-     - tile-place-l45.rst
+     - *Tile placement after the added ranks*
    * - Tile, first routed (d329b3f)
      - GDS, whole sign-off run
      - +17.7 ps (sign-off, SS)
@@ -146,7 +147,7 @@ typical only, so top figures are estimates.
      - 0
      - 0
      - 7,763 um², 56.2%
-     - tile-route.rst
+     - *Routed tile and its sign-off*
    * - Top, 80 um spine, tiles on the tree, HB hold cells
      - global route, stopped after 10 rounds
      - -181 ps (after the tree)
@@ -155,7 +156,7 @@ typical only, so top figures are estimates.
      - 7,260 after round 10
      -
      -
-     - top-route.rst
+     - *Routed top and its sign-off*
    * - Top, 90 um spine
      - global route, stopped after 10 rounds
      - -188 ps (after the tree)
@@ -164,7 +165,7 @@ typical only, so top figures are estimates.
      - 10,222 after round 10
      -
      - 5,322 um²
-     - top-route.rst
+     - *Routed top and its sign-off*
    * - Tile, straps every 2.7 um, 20 ps hold margin, Vt swap (9ee4d31)
      - GDS, whole sign-off run passes (only a stale pending row failed)
      - +14.7 ps (sign-off, SS)
@@ -173,7 +174,7 @@ typical only, so top figures are estimates.
      - 0
      - 0
      - 7,938 um², 57.5%
-     - tile-route.rst
+     - *Routed tile and its sign-off*
    * - Top, 90 um spine, pass-through flops in line with their pins
      - global route, stopped after 5 rounds
      - -137 ps (after the tree)
@@ -182,7 +183,7 @@ typical only, so top figures are estimates.
      - 23,360 after round 5
      -
      -
-     - top-route.rst
+     - *Routed top and its sign-off*
    * - Top, 110.16 um spine (2cd7ea8 and the route fixes to 03c3496)
      - detailed route, still running at about 90 violations after 25 passes
      - -181 ps (global-route parasitics, no repair)
@@ -191,7 +192,7 @@ typical only, so top figures are estimates.
      - 1,699 after 12 rounds
      - about 90 (router)
      - about 5,300 um², about 39%
-     - top-route.rst
+     - *Routed top and its sign-off*
    * - Top, 110.16 um spine, detailed route capped at 8 passes
      - GDS (dirty), final report; no whole sign-off run
      - -203 ps (extracted, flow's report)
@@ -200,7 +201,7 @@ typical only, so top figures are estimates.
      - 1,699 after 12 rounds
      - 383 (router)
      - about 5,300 um², about 39%
-     - top-route.rst
+     - *Routed top and its sign-off*
    * - Top, 110.16 um spine, M7 free over the tiles (881e957)
      - GDS, whole sign-off run (FAIL on pending rows; slack, electrical, clocks, ir, drc open)
      - -247 ps (sign-off, output setup at SS; -151 ps register setup)
@@ -209,7 +210,7 @@ typical only, so top figures are estimates.
      - 0 after 12 rounds
      - 0 (router); 42 M4.S.2 in the deck
      - 5,428 um², about 39%
-     - top-route.rst
+     - *Routed top and its sign-off*
    * - Top, core control at the spine centre, repair at global route (970e2fc)
      - GDS; sign-off in part (slack, clocks, electrical, ir, routing)
      - -327 ps (sign-off, setup at SS; output setup -64 ps)
@@ -218,7 +219,7 @@ typical only, so top figures are estimates.
      - 31 after 12 rounds
      - 4 (router; two shorts to VDD); deck clean on 332 windows
      - 5,770 um², 39.6%
-     - top-route.rst
+     - *Routed top and its sign-off*
    * - Top, repair kept off the soft-bit nets, SRAMs on flop leaves (3c05aee)
      - GDS; whole sign-off, recorded
      - -263 ps (sign-off, setup at SS; output setup -78 ps)
@@ -227,7 +228,7 @@ typical only, so top figures are estimates.
      - 247 after 12 rounds
      - 30 (router; shorts of soft_in nets at the tiles' edges); 4 M6.AUX.3 in the deck
      - 5,790 um², 39.6%
-     - top-route.rst
+     - *Routed top and its sign-off*
    * - Top, soft pins inside the tiles' edges, pass-through cells with their flops (aaa402f)
      - global route
      - -10.7 ps (global route estimate, after repair)
@@ -236,7 +237,7 @@ typical only, so top figures are estimates.
      - 97 after 12 rounds
      -
      -
-     - top-route.rst
+     - *Routed top and its sign-off*
    * - The same run routed, with the routed ECO of threshold-voltage swaps (b885f59, then 343f65c)
      - GDS; whole sign-off of each final stage, the second recorded (SIGNOFF OPEN, 24 passed)
      - -55.4 ps (sign-off, setup at SS; -55.8 ps on b885f59, -104.0 ps in the flow's report before the ECO)
@@ -245,7 +246,7 @@ typical only, so top figures are estimates.
      - 97 after 12 rounds
      - 4 (router; one soft_in net in a tile's edge band); deck clean on 332 windows
      - 5,815 um², 39.3%
-     - top-route.rst
+     - *Routed top and its sign-off*
    * - Top on the outline of the die-area goal, first placement (top_a; RTL of 18662db, flow before 894a4a5)
      - trial global route of the placement
      - -226.9 ps (trial route estimate, the slip snapshot into the south strip)
@@ -254,7 +255,7 @@ typical only, so top figures are estimates.
      - 6,339 after 15 rounds (5,005 over the south tiles)
      -
      -
-     - top-goal.rst
+     - *Top on the outline of the area goal*
    * - Top on the goal outline, strips blocked during placement (top_d; RTL of f375f0c, flow before 894a4a5)
      - judging global route of the clocked top, 8 rounds
      - -225.0 ps (global route estimate, before repair)
@@ -263,7 +264,7 @@ typical only, so top figures are estimates.
      - 859 (most within 10 um of the two inner SRAM pin channels)
      -
      -
-     - top-goal.rst
+     - *Top on the outline of the area goal*
    * - Top on the goal outline, SRAM row split by a 40 um gap at the centre (top_e; RTL of f375f0c, flow before 894a4a5)
      - judging global route of the clocked top, 8 rounds
      - -595.3 ps (global route estimate, before repair; a hold cell at the strip end of a soft_in wire)
@@ -272,7 +273,7 @@ typical only, so top figures are estimates.
      - 278
      -
      -
-     - top-goal.rst
+     - *Top on the outline of the area goal*
    * - Top on the goal outline with the landing buffers, the flow's global route stage (top_g; flow of e61e079)
      - global route with repair
      - -237.2 ps (global route estimate after repair; -145.9 ps on soft_out_data[330] before the hold pass)
@@ -281,7 +282,7 @@ typical only, so top figures are estimates.
      - 226 after 12 rounds (76 in the spine, 150 of soft_in wires jogging at the tiles' edges)
      -
      -
-     - top-goal.rst
+     - *Top on the outline of the area goal*
    * - Top on the goal outline, 12 um SRAM pin channels and a 28 um gap (top_h; flow of e61e079)
      - judging global route of the clocked top, 8 rounds
      - -616.0 ps (global route estimate, before repair)
@@ -290,7 +291,7 @@ typical only, so top figures are estimates.
      - 168 (159 in the spine)
      -
      -
-     - top-goal.rst
+     - *Top on the outline of the area goal*
    * - Top on the goal outline, the register file kept in the spine (top_i; flow of 0c000b1)
      - judging global route of the clocked top, 8 rounds
      - -101.6 ps (global route estimate, before repair)
@@ -299,7 +300,7 @@ typical only, so top figures are estimates.
      - 239 (216 in the spine)
      -
      -
-     - top-goal.rst
+     - *Top on the outline of the area goal*
    * - Top on the goal outline, landing buffers lined up by origin (top_k; flow of 4184a30, tile views of 9ee4d31)
      - judging global route of the clocked top, 8 rounds
      - -73.0 ps (global route estimate, before repair)
@@ -308,7 +309,7 @@ typical only, so top figures are estimates.
      - 230 (222 in the spine)
      -
      -
-     - top-goal.rst
+     - *Top on the outline of the area goal*
    * - Top on the goal outline on the tile views of 8ba2c2e (obstructed edge to edge), 12 um pin channels, 28 um gap (build/cpr_top; flow of a1b9a95 before its channel closure)
      - global route stage, stopped during repair
      -
@@ -317,7 +318,7 @@ typical only, so top figures are estimates.
      - 2,748 after 12 rounds (2,575 at the north edge: soft_in wires sent down the tile channels)
      -
      -
-     - top-goal.rst
+     - *Top on the outline of the area goal*
    * - Same, pins of the landing buffers lined up, M2 to M6 closed in the tile channels (build/cpr_top; flow of e3d7162)
      - global route stage with repair
      - -33.5 ps (global route estimate after repair)
@@ -326,7 +327,7 @@ typical only, so top figures are estimates.
      - 139 after 12 rounds (116 in the spine)
      -
      -
-     - top-goal.rst
+     - *Top on the outline of the area goal*
    * - Routed top at the goal outline (build/cpr_top; flow of e3d7162), whole recorded sign-off
      - final, GDS, signoff run
      - -59.9 ps (sign-off, SS, soft_out port)
@@ -335,7 +336,7 @@ typical only, so top figures are estimates.
      - 139 at global route
      - 0 (router), deck clean on 310 of 1,548 windows
      - 5,666 um² (52.0% with the SRAMs)
-     - top-goal.rst
+     - *Top on the outline of the area goal*
    * - Top at the goal outline, far-sink clock buffers and port balancing on M5's clock estimate, columns obstructed, 250 ps slew bound (build/top_r9, first run)
      - global route stage, stopped in repair
      -
@@ -344,7 +345,7 @@ typical only, so top figures are estimates.
      -
      -
      -
-     - top-goal.rst
+     - *Top on the outline of the area goal*
    * - Same, balancing on the platform's clock estimate, no balancing at global route (build/top_r9, second run)
      - global route stage (detailed route stopped, the next build taken)
      - -81.9 ps (global route estimate after repair)
@@ -353,7 +354,7 @@ typical only, so top figures are estimates.
      - 189 after 12 rounds
      -
      -
-     - top-goal.rst
+     - *Top on the outline of the area goal*
    * - Same, M5 straps every 2.7 um in the spine, placed anew (build/top_r9c, now build/cpr_top; flow of af80564, final stage of 8772182), whole recorded sign-off
      - final, GDS, signoff run
      - -21.2 ps (sign-off, SS, soft_out port)
@@ -362,7 +363,7 @@ typical only, so top figures are estimates.
      - 272 at global route
      - 0 (router)
      - 5,795 um² (52.4% with the SRAMs)
-     - top-goal.rst
+     - *Top on the outline of the area goal*
    * - Routed repair ECO with late clock buffers moved onto earlier nets (build/cpr_top, first run of the final stage with the repair)
      - final, GDS, own timing
      - -1.5 ps (Vt data round's own timing, three corners)
@@ -371,7 +372,7 @@ typical only, so top figures are estimates.
      -
      - 0 (router, 2,278 s)
      -
-     - top-goal.rst
+     - *Top on the outline of the area goal*
    * - Routed repair ECO without the clock rewiring (second run), sign-off stopped after the timing, routing and clock checks
      - final, GDS, signoff run (partial)
      - -3.4 ps (sign-off, SS, clock gate enable)
@@ -380,7 +381,7 @@ typical only, so top figures are estimates.
      -
      - 0 (router, 2,225 s); 30 nets on M8
      -
-     - top-goal.rst
+     - *Top on the outline of the area goal*
    * - Routed repair ECO ending the route at M7 (build/cpr_top; flow of 1f4e366), whole recorded sign-off
      - final, GDS, signoff run
      - -2.5 ps (sign-off, SS, clock gate enable)
@@ -389,4 +390,4 @@ typical only, so top figures are estimates.
      - 272 at global route
      - 0 (router, 2,394 s for the ECO), deck clean on 310 of 1,548 windows
      - 5,839 um² (52.5% with the SRAMs)
-     - top-goal.rst
+     - *Top on the outline of the area goal*

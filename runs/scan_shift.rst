@@ -13,10 +13,10 @@ with the chain's polarity.
 How the check works
 ===================
 
-``scripts/check_scan_shift.py`` first traces each chain in the netlist:
-from ``scan_in`` through SI, QN and any buffers or inverters to the next SI,
-and at the top through each tile's own chain, until it reaches a
-``scan_out``. Pin directions and functions come from the kit's typical
+``scripts/check_scan_shift.py`` first traces each chain in the netlist. It
+follows the chain from ``scan_in`` through SI, QN and any buffers or
+inverters to the next SI, and at the top through each tile's own chain,
+until it reaches a ``scan_out``. Pin directions and functions come from the kit's typical
 Liberty, so the polarity of every flop and buffer is read from its function.
 A chain fails the trace when it stops, branches, loops, ends at another
 ``scan_out``, runs through another tile than the specification gives, or holds
@@ -277,8 +277,8 @@ Not run
 The top's final netlist does not exist yet, so ``make check-scan-shift``
 fails at the top, and the top was checked on its placed netlist and on its
 netlist after the clock tree, without the repair after routing. The final run
-of the top is still to be made. The tile's final netlist was read from the flow while its final report
-was still running.
+of the top is still to be made. The tile's final netlist was read from the
+flow while its final report was still running.
 
 The simulation has no delays, so hold on the chain links is left to the
 timing sign-off in the ``shift`` mode. Capture (``scan_en`` at 0) is not
@@ -288,7 +288,8 @@ Routed top (881e957)
 ====================
 
 ``make check-scan-shift`` on the final netlists of the routed tile and the
-routed top (runs/top-route.rst) took 99 s for the tile and 532 s for the top:
+routed top (run record *Routed top and its sign-off*) took 99 s for the tile
+and 532 s for the top:
 
 .. code-block:: text
 
@@ -305,9 +306,9 @@ Routed top of 3c05aee
 =====================
 
 ``make check-scan-shift SCAN_THREADS=3`` on the final netlists of the routed
-tile and the routed top of 3c05aee (runs/top-route.rst), whose scan port
-buffers keep their ports' net names: 103 s for the tile and 477 s for the
-top.
+tile and the routed top of 3c05aee (run record *Routed top and its
+sign-off*), whose scan port buffers keep their ports' net names, took 103 s
+for the tile and 477 s for the top.
 
 .. code-block:: text
 
@@ -324,8 +325,9 @@ Routed top of b885f59
 =====================
 
 ``make check-scan-shift SCAN_THREADS=3`` on the final netlists of the routed
-tile and the routed top of b885f59 (the flow of aaa402f with the routed ECO;
-runs/top-route.rst): 70 s for the tile and 382 s for the top.
+tile and the routed top of b885f59, which is the flow of aaa402f with the
+routed ECO (run record *Routed top and its sign-off*), took 70 s for the tile
+and 382 s for the top.
 
 .. code-block:: text
 
@@ -371,7 +373,7 @@ Routed repair ECO
 =================
 
 ``make check-scan-shift`` on the final netlists of 1f4e366 (top, after the
-routed repair ECO) and 8ba2c2e (tile) flushed all 21 chains; chain 16 now
+routed repair ECO) and 8ba2c2e (tile) flushed all 21 chains. Chain 16 now
 holds 457 buffers, one more than on 8772182:
 
 .. code-block:: text

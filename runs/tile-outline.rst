@@ -55,5 +55,5 @@ tile channels at 11.88 um (220 sites) so that the snapped channels stay under
 
 The tile holds 2.2 times the planned cells. The largest units are the eight
 derotators (16,776 cells), the 48 squarers (12,528) and the two vectoring
-CORDICs (11,209), so the sizes in the plan's floorplan section are out of date
-until the RTL settles. The outline is not frozen.
+CORDICs (11,209), so the sizes in the floorplan section of the
+specification are out of date until the RTL settles. The outline is not frozen.

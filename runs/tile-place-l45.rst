@@ -2,7 +2,7 @@
 Tile placement after the added ranks
 =====================================
 
-The first placement of the tile (see the tile placement record) missed
+The first placement of the tile (run record *Tile placement at 941 ps*) missed
 941 ps by 153 ps at SS. The misses sat in three units: the seed CORDIC, whose
 six ranks forced one stage with three 23-bit micro-rotations (-163 ps in the
 first runs), the test phases, which rotated, sliced and formed the quarter-LSB
@@ -12,11 +12,12 @@ search one and the final derotation one, which keeps D1 = 19 and
 D1 + D2 = 35 odd and moves L from 41 to 45. The same commit sets
 NUM_TEST_PHASES to 3, the size nearest the 30,000-cell estimate.
 
-The run used the flow as committed, in a work folder of its own:
+The run used the flow as committed, in a work folder of its own under
+build/:
 
 .. code-block:: text
 
-   make -f flow/flow.mk BLOCK=cpr_tile WORK=build/lead/cpr_tile NUM_CORES=4 place report picture
+   make -f flow/flow.mk BLOCK=cpr_tile WORK=build/NAME/cpr_tile NUM_CORES=4 place report picture
 
 Synthesis took 198 s, floorplan 92 s, global placement 218 s and repair with
 detailed placement 208 s, on 4 threads.

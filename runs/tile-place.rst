@@ -3,7 +3,8 @@ Tile placement at 941 ps
 ========================
 
 The tile RTL at commit ee623f3 was taken through the flow to detailed
-placement on the 85.05 x 170.1 um outline (see the tile outline record), with
+placement on the 85.05 x 170.1 um outline (run record *Tile outline from the
+first synthesis*), with
 every flop swapped to SDFHx1, the two chains stitched and the sixteen root
 clock gates in place:
 
@@ -106,7 +107,7 @@ The rerun (1,136 s) needed 1,411 hold buffers, 29% fewer, for the same setup
      - -123 ps
 
 With the chains grouped by clock gate (below), the same placement gives
--153.9 ps and -22.0 ns, 66,260 cells and 57.8%; that is the database that
+-153.9 ps and -22.0 ns, 66,260 cells and 57.8%. That is the database that
 ``build/cpr_tile`` now holds.
 
 Cells by unit
@@ -193,4 +194,5 @@ Placed, the tile holds 66,253 cells besides its taps, 3,034 of them SDFHx1 and
 plan's 58%. scripts/check_floorplan.py passes all 19 checks. The picture is
 tile-place.png.
 
-Not checked here: hold before the tree, the shift mode, and any routed figure.
+Hold before the tree, the shift mode and the routed figures were not
+checked here.

@@ -350,20 +350,21 @@ registers spread over 61 ps instead of 32 ps, so the top's tree must be
 balanced again on the views of ``build/tile_next2``. The ``en`` path inside
 the tile gains 166 ps of slack against the same budget.
 
-Not checked here: flat timing of the enable group with the top (the top must
-first be built on these views), whether the top's router reaches every tile
-pin through the new openings (the abstract was only read back and counted),
-and the top's views beyond that count. The DRC deck ran on sign-off's
-randomly drawn windows. The sign-off runs read a working tree that also held
-uncommitted changes to the top's RTL and testbench, through which the tile's
-bench runs; all bench and gate simulation items passed.
+Three things were not checked here. Flat timing of the enable group with
+the top needs the top built on these views first. Whether the top's router
+reaches every tile pin through the new openings is open, because the
+abstract was only read back and counted, and the top's views were not
+checked beyond that count. The DRC deck ran on sign-off's randomly drawn
+windows. The sign-off runs read a working tree that also held uncommitted
+changes to the top's RTL and testbench, through which the tile's bench runs.
+All bench and gate simulation items passed.
 
 Recorded sign-off of the third routed tile
 ==========================================
 
 The database of ``build/tile_next2`` became the tile's build folder
 (``build/cpr_tile``), its views were written again from ``6_final`` one corner
-a session, and a whole ``signoff run signoff/cpr_tile.toml -j 5 --record`` on
+at a time, and a whole ``signoff run signoff/cpr_tile.toml -j 5 --record`` on
 the flow of 8ba2c2e wrote its figures to runs/signoff.csv:
 
 .. code-block:: text

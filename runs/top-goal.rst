@@ -3,10 +3,11 @@ Top on the outline of the area goal
 ====================================
 
 These runs build the top on the outline of the die-area goal
-(doc/plan.rst, Outline at the die-area goal): 351.918 x 428.49 um, tiles in
-lane order around an 85.05 um spine, delay-line halves grouped by tile
-column, 3.186 um channels, 1.08 um west and east margins, and a 1.62 um edge
-strip of port buffers at the north and south edges. Each ran with
+(specification, section Outline at the die-area goal). The outline is
+351.918 x 428.49 um, with the tiles in lane order around an 85.05 um spine,
+delay-line halves grouped by tile column, 3.186 um channels, 1.08 um west
+and east margins, and a 1.62 um edge strip of port buffers at the north and
+south edges. Each ran with
 ``make -f flow/flow.mk BLOCK=cpr_top WORK=build/top_X`` on the tile's views
 of the routed tile of 9ee4d31. The SRAM view is typical only, so every top
 figure is an estimate.
@@ -32,7 +33,7 @@ the register file toward the APB pins into the south strip, and some of the
 delay-line read multiplexers toward the tile pins, so their nets ran east and
 west over the tiles (``u_register_core/slip_total``, ``dl1_east_even_data``).
 The worst setup path at the trial (-226.9 ps) was the slip snapshot crossing
-from the spine into the south strip. The port buffers also moved: the
+from the spine into the south strip. The port buffers also moved. The
 resizer's wire repair left the output buffer of ``apb_prdata[3]`` in the
 spine, 172 um from its pin.
 
@@ -58,7 +59,7 @@ Clock tree of the first placements
 
 The clock tree of ``top_a`` and ``top_b`` stopped in the flow's own check of
 the ``en`` register (``[ERROR FLW-0980] Clock: the en register is clocked 47
-ps from the mean``, then 60 ps): every register-tree net within 60 um, and
+ps from the mean``, then 60 ps). Every register-tree net within 60 um, and
 then 100 um, of the spine centre arrived after the target, and a chain of
 buffers can only add delay. The search now reads every ungated clock-tree net
 within 150 um once, and tries chains of one to three buffers on the six that
@@ -72,19 +73,19 @@ Global route of the goal outline
 
 With the strips holding only the port buffers (47 to 107 cells of the
 register file's bus side were still legalized into the south strip at the
-APB corner, where the spine's west end is crowded), the clock tree built:
-``en`` on a net of its own at 557 to 567 ps against a mean of 574 to 586 ps
-at SS, 1,965 to 4,037 hold buffers from the tree's repair. The global route
-did not converge on the 85.05 um spine:
+APB corner, where the spine's west end is crowded), the clock tree built.
+``en`` sat on a net of its own at 557 to 567 ps against a mean of 574 to
+586 ps at SS, and the tree's repair added 1,965 to 4,037 hold buffers. The
+global route did not converge on the 85.05 um spine:
 
-- ``top_c`` (the register file's bus side in the south strip, 107 cells),
-  the flow's global route stage: after 4 rounds 1,373 overflow and after 8
-  rounds 1,688, then the router disabled the clock nets' non-default rules
+- ``top_c`` (the register file's bus side in the south strip, 107 cells) ran
+  the flow's global route stage. It left 1,373 overflow after 4 rounds and
+  1,688 after 8 rounds, then the router disabled the clock nets' non-default rules
   one by one and began the rounds again (``[WARNING GRT-0273] Disabled NDR
   (to reduce congestion) for net: delaynet_80_clk``). It was stopped after
   three such restarts. At the tree stage its worst setup path was -809 ps,
   the slip counter split between the spine and the south strip.
-- ``top_d`` (the strips blocked during global placement, 47 cells left),
+- ``top_d`` (the strips blocked during global placement, 47 cells left) ran
   a judging route of the clocked database with the clock nets' non-default
   rules removed and 8 rounds:
 
@@ -100,9 +101,9 @@ Of ``top_d``'s 840 reported overflow, 462 lie over the SRAM row and 343 in
 the spine strips, almost all within 10 um of the two inner pin channels
 (x 133 to 143 um, delay line 2's west pair, and x 209 to 219 um, delay line
 1's east pair), where the centre's logic crosses between the north and south
-strips. The routed runs of the freeze outline ended their global route with
-97 (aaa402f) and detailed routing left 4 violations; 247 left 30, and 1,699
-did not converge. An overflow of 859 is therefore not routable.
+strips. On the freeze outline, a global route that ended with 97 (aaa402f)
+left 4 violations after detailed routing, one with 247 left 30, and one with
+1,699 did not converge. An overflow of 859 is therefore not routable.
 
 SRAM row split at the centre
 ============================
@@ -150,11 +151,11 @@ Global route with the landing buffers
 =====================================
 
 ``top_g`` is the flow of 894a4a5 with the SRAM pin channel and the gap as
-settings (e61e079): ``top_e``'s outline, 320 soft_in wires ending on a
-landing buffer beside their flop (the rest already ended on a buffer of
+settings (e61e079). It has ``top_e``'s outline, 320 soft_in wires ending on
+a landing buffer beside their flop (the rest already ended on a buffer of
 placement's), 2,584 hold buffers from the tree's repair, and the flow's own
 global route stage with the clock nets at the default width and spacing.
-After 12 rounds:
+After 12 rounds the route read:
 
 .. code-block:: text
 
@@ -167,7 +168,7 @@ Of the 231 reported, 76 lie in the spine (37 horizontal and 25 vertical in
 the spine strips, 14 over the SRAM row) and 150 are horizontal over the
 tiles, 130 of them over the north tiles at x 160 to 200 and 260 to 280 um.
 Those are the soft_in wires themselves (``net11037``, ``net11029``,
-``net11287`` and more): each runs from its BUFx6f in the north strip to its
+``net11287`` and more). Each runs from its BUFx6f in the north strip to its
 landing buffer in the spine, 0.1 to 0.7 um apart in x after legalization,
 and the router puts the jog in the routing cells at the tile's north edge,
 where no horizontal track is free. The spine itself is within 76 of
@@ -186,10 +187,10 @@ setup and -180.9 ps of hold at SS:
 
 The slip snapshot's clock arrived about 350 ps after the registers' mean,
 because about 100 cells of the register file, its snapshot gate's clone
-among them, stood in the south strip: global placement, with the strips
+among them, stood in the south strip. Global placement, with the strips
 blocked, had left them over u_tile7's south edge, drawn by the APB pins,
 and legalization put them in the strip. The placement now moves every cell
-that global placement leaves outside the spine into it (0c000b1): on
+that global placement leaves outside the spine into it (0c000b1). On
 ``top_i`` 186 cells were moved and none was left in a strip.
 
 Wider SRAM pin channels
@@ -221,8 +222,8 @@ The register file kept in the spine
 ===================================
 
 ``top_i`` is the flow of 0c000b1 with the default settings (9.5 um pin
-channels, 40 um gap): no cell but the port buffers in the strips. The same
-judging route:
+channels, 40 um gap), and no cell but the port buffers stands in the strips.
+The same judging route read:
 
 .. code-block:: text
 
@@ -320,7 +321,7 @@ First, the landing buffers were lined up by cell origin, which left each
 one's input pin 0.32 um west of its port buffer's output, in the next
 routing cell for 307 of the 577 wires. The placement now matches the pins,
 not the origins, and moves a buffer whose row has no room to the nearest
-row that has: all 577 lined up, 568 with both ends in one routing cell.
+row that has. All 577 were lined up, 568 with both ends in one routing cell.
 The same route then left 3,460 (judging route, 8 rounds).
 
 Second, the guides showed that the soft-bit wires were straight after the
@@ -344,9 +345,9 @@ Clock arrivals at the port registers
 
 Sign-off holds every port register's clock within 47 ps of the mean arrival
 of the top's registers. On the clocked database of ``build/cpr_top`` (flow of
-a1b9a95) the arrivals, read with placement parasitics and the arrival
-measure of the sign-off's SDC helper, were (mean 688.2 ps at SS and 477.7 ps
-at FF):
+a1b9a95) the arrivals were read with placement parasitics and the arrival
+measure of the sign-off SDC (``at_mean_arrival``). The mean was 688.2 ps at
+SS and 477.7 ps at FF:
 
 .. list-table::
    :header-rows: 1
@@ -377,11 +378,11 @@ spread inside each (112 and 126 ps) comes from the branches of the tree
 below the clock gates and from the ungated register tree's leaves in the
 east of the spine (``clknet_leaf_20_clk_regs`` to ``clknet_leaf_24_clk_regs``,
 50 to 78 ps late). Two trial balancing passes on a copy of that database
-did not close it: moving each late leaf buffer one level up the tree
+did not close it. Moving each late leaf buffer one level up the tree
 overloaded the gates' first nets and diverged (84 -> 70 -> 242 ps worst
-deviation over four rounds), and a buffer before each early leaf with a
-faster threshold voltage on each late leaf buffer left 79.1 ps (84.2 ps
-before), because a leaf buffer already in SLVT has no faster flavour. The
+deviation over four rounds). A buffer before each early leaf with a faster
+threshold voltage on each late leaf buffer left 79.1 ps (84.2 ps before),
+because a leaf buffer already in SLVT has no faster flavour. The
 late leaves need a tree that is built for these registers, which is left
 open (the port skew row in signoff/pending).
 
@@ -450,13 +451,13 @@ detail in 2,356 s with no violation left:
    [INFO DRT-0199]   Number of violations = 0.
 
 The routed ECO then swapped 34 tree cells and 1,656 data cells (455 slower
-for hold, 1,201 faster for setup). Its own timing, one corner a session on
+for hold, 1,201 faster for setup). Its own timing, one corner at a time on
 the filled database's SPEF, read -106.8 ps of setup before and -132.5 ps
-after, and the port registers from -41.5 to +82.5 ps of the mean at SS; the
+after, and the port registers from -41.5 to +82.5 ps of the mean at SS. The
 flow's final report read -58.1 ps of setup at SS.
 
-The whole recorded ``signoff run`` of this database
-(``signoff run signoff/cpr_top.toml -j 12 --record``). Its first run ended
+The whole recorded ``signoff run`` of this database was made with
+``signoff run signoff/cpr_top.toml -j 12 --record``. Its first run ended
 ``SIGNOFF FAIL cpr_top (not signed off): 22 passed; failed: routing, ir,
 lvs, goals``, because nothing failed any more under the pending rows of the
 routing short, its LVS short and the die area, and the static drop had no
@@ -557,7 +558,7 @@ Slew at the tiles' pins
 
 Flat timing of that routed top missed into ``u_tile3`` by 170.0 ps at SS, on
 ``u_register_core/cfg_ring_inner[12]`` to ``u_tile3/ring_inner[12]``. The
-top's own timing read the same path at +23.7 ps: ``place10593`` (BUFx5)
+top's own timing read the same path at +23.7 ps. ``place10593`` (BUFx5)
 drives four tile pins over 404 ps of wire and reaches
 ``u_tile3/cfg_ring_inner[12]`` with 1,205 ps of slew, and the tile's timing
 view has no slew limit on its pins, so no repair saw it. In flat timing
@@ -590,12 +591,12 @@ clock:
      - 52.5 ps (``sym_out_data``, FF)
      - not read
    * - bal4
-     - a lead buffer of an earlier round moved a further level up
+     - an added buffer of an earlier round moved a further level up
      - 194 ps, diverged (its long input wire)
      - not read
    * - bal6
      - fed from any net of the branch within 120 um
-     - 261 ps, diverged (lead buffers loading the trunk)
+     - 261 ps, diverged (added buffers loading the trunk)
      - not read
    * - bal8
      - fed from a leaf net of the branch within 60 um, twelve registers a buffer
@@ -611,7 +612,7 @@ clock:
      - 53
 
 Two settings of the tree builder, with far-sink buffers and no balancing,
-left the input stages as spread as before: ``-balance_levels`` gave
+left the input stages as spread as before. ``-balance_levels`` gave
 ``north_data`` -58.9 to +87.0 ps, and with clusters of twelve within 30 um
 -47.8 to +99.3 ps. The flow keeps the stock settings and the bal8 rounds.
 
@@ -780,7 +781,7 @@ Routed repair ECO
 
 The routed ECO of 8772182 swapped threshold-voltage flavours only, and its
 own timing read -2.6 ps of hold where sign-off read -33.4 ps. The cause was
-the order of its inputs, not the extraction: the SDC counts the port
+the order of its inputs, not the extraction. The SDC counts the port
 budgets from the register nearest the mean clock arrival, which it picks
 from the arrivals that it finds when it is read (``at_mean_arrival``), and
 the ECO read the SDC before the SPEF, so it picked that register from
@@ -789,7 +790,7 @@ ideal wires. On the database of 8772182 with sign-off's own SPEF:
 .. list-table::
    :header-rows: 1
 
-   * - Session
+   * - Timing run
      - Setup at SS
      - Hold at SS
    * - three corners, SDC before SPEF (the ECO rounds of 8772182)
@@ -806,41 +807,45 @@ ideal wires. On the database of 8772182 with sign-off's own SPEF:
      - -33.4 ps
 
 The ECO rounds now read the SPEF first. The flow's own extraction and
-sign-off's give the same timing: the first row read the same figures on
-either SPEF. With a faithful view, the final stage gained a
-repair ECO that changes cells and routes again (``flow/cpr_top/eco_repair.tcl``,
-one corner, SS, on the filled database): leaf clock buffers that stand away
-from their sinks move to their sinks' median; the buffer driving each net
-with a pin over 300 ps of slew grows to BUFx12f (BUFx16f if it is BUFx12f
-already); weak buffers on nets into the tiles with over 30 fF of load grow
-to BUFx12f, and the en register's clock buffer to BUFx6f; then the resizer
-repairs setup and hold (12 ps of margin at SS). Only those cells move, the
-rest is locked, and their nets are routed again by an incremental global
-and detailed route.
+sign-off's give the same timing, since the first row read the same figures
+on either SPEF. With a faithful view, the final stage gained a repair ECO
+that changes cells and routes again (``flow/cpr_top/eco_repair.tcl``, one
+corner, SS, on the filled database). It makes these changes:
 
-A first version also moved the clock of late port registers: each clock
+- Leaf clock buffers that stand away from their sinks move to their sinks'
+  median.
+- The buffer driving each net with a pin over 300 ps of slew grows to
+  BUFx12f (BUFx16f if it is BUFx12f already).
+- Weak buffers on nets into the tiles with over 30 fF of load grow to
+  BUFx12f, and the en register's clock buffer grows to BUFx6f.
+- The resizer repairs setup and hold (12 ps of margin at SS).
+
+Only those cells move and the rest is locked. Their nets are routed again by
+an incremental global and detailed route.
+
+A first version also moved the clock of late port registers. Each clock
 buffer whose port registers came more than 30 ps after the mean took its
 input from an earlier net behind the same clock gate within 80 um, chosen
 by the arrival at that net's nearest buffer input plus 0.25 ps a micron.
 That run (58 of 59 late buffers rewired on sign-off's SPEF of 8772182, 66 of
-68 in the flow) made the spread worse: before the Vt rounds the port
+68 in the flow) made the spread worse. Before the Vt rounds the port
 registers read -55.0 to +134.3 ps of the mean at SS (524 over 47 ps),
 against -53.8 to +99.0 ps (438) at the same point of 8772182, and after
 them -36.3 to +104.6 ps. The worst, ``u_output/sym_out_data[57]``, sits
 behind ``port_lead_1_85``, which had been given the net of
-``clkbuf_0_u_output/output_clk_column1`` 60 um away: the routed wire cost
-far more than the estimate, and leads hung on the delay chains' BUFx2 nets
-slowed the early registers too. The rewiring was taken out. The same run
-showed what the other repairs gain, on its final extraction: 11 slew pins
-over 0.32 ns at SS and 8 at TT (44 and 22 on 8772182), and a clock slew of
-65.2 ps at TT (111.8 ps), whose 9 pins over 60 ps were behind rewired
-leads.
+``clkbuf_0_u_output/output_clk_column1`` 60 um away. The routed wire cost
+far more than the estimate, and the rewired buffers hung on the delay
+chains' BUFx2 nets slowed the early registers too. The rewiring was taken
+out. On its final extraction the same run showed what the other repairs
+gain. It had 11 slew pins over 0.32 ns at SS and 8 at TT (44 and 22 on
+8772182), and a clock slew of 65.2 ps at TT (111.8 ps), whose 9 pins over
+60 ps were behind rewired buffers.
 
 Its trial on a copy of the database of 8772182 (``build/eco10``) stopped
 twice in the first pass of the detailed route on a pin without an access
 point (``[ERROR DRT-1231] Pin u_combiner/total_data\[46\]$_DFF_P_/SE does
 not have access point``, then ``u_pass_through/soft_out_data\[346\]``'s SE),
-on scan enable nets that no repair had touched; the second stop came after
+on scan enable nets that no repair had touched. The second stop came after
 13 minutes of that pass. With that pin's net's wire taken off, the route
 went on past it. The ECO now takes the wires off every scan enable net (291)
 ahead of the route, so that their pins get access points anew, and if the
@@ -852,7 +857,7 @@ on 12 threads).
 The second run (flow with the rewiring taken out) moved six collect and
 read leaves to their sinks, sized up 44 drivers of slew-failing nets, 18
 buffers into the tiles and the en register's clock buffer, and the resizer
-added 355 hold buffers (HB4xp67) and swapped 5 cells for setup; its routed
+added 355 hold buffers (HB4xp67) and swapped 5 cells for setup. Its routed
 ECO took 2,225 s (7,317 violations after the first pass, 0 after the
 eighth). Its whole ``signoff run`` stopped after the slack, electrical,
 routing and clock checks, which is where the next run's fixes come from:
@@ -888,21 +893,21 @@ routing and clock checks, which is where the next run's fixes come from:
      - 238.2, 177.0 ps
      - 238.2, 177.1 ps
 
-Two faults of the ECO itself showed: the incremental global route ran with
+Two faults of the ECO itself showed. The incremental global route ran with
 the global route's M8 (given at no capacity, so that M7 stays free over the
-tiles) and the detailed route then used it for 30 nets, and five BUFx24 on
+tiles), and the detailed route then used it for 30 nets. Five BUFx24 on
 nets into the tiles were taken down to BUFx12f, because their size was not
 on the list that the step compared against. The ECO now ends the route at
 M7 and drops the guides above it, as the global route stage does, and
 leaves sizes off its list alone. The combiner's ``total_clk_column0`` leaf
 stood 19.5 um from its sinks' median, under the 20 um at which leaves were
-moved; the bound is now 15 um.
+moved, so the bound is now 15 um.
 
 The third run (build/cpr_top, flow of this commit) moved seven leaves,
 sized up the same 44 drivers, 12 buffers into the tiles (the five BUFx24
 now left alone) and the en register's clock buffer, and added the same
-number of hold buffers (355); its routed ECO took 2,394 s (6,468 violations after
-the first pass, 0 after the seventh) and put no net above M7. The Vt rounds
+number of hold buffers (355). Its routed ECO took 2,394 s (6,468 violations
+after the first pass, 0 after the seventh) and put no net above M7. The Vt rounds
 after it swapped 106 tree cells (port registers -35.4 to +79.3 ps of the
 mean at SS) and a few data cells. Its whole recorded ``signoff run``:
 
@@ -954,10 +959,10 @@ mean at SS) and a few data cells. Its whole recorded ``signoff run``:
      - 397.8 mW
 
 The hold misses left are few and of another kind than before. At SS, TT and
-FF the worst is ``soft_in_data[97]`` to ``u_pass_through/north_data[97]``:
-its port buffer (``wire10349``) was one of the 44 that the slew step sized
-up, BUFx6f to BUFx12f, which made the path faster, and the
-path ends with no hold buffer on the landing buffer's net, although the
+FF the worst is ``soft_in_data[97]`` to ``u_pass_through/north_data[97]``.
+Its port buffer (``wire10349``) was one of the 44 that the slew step sized
+up, BUFx6f to BUFx12f, which made the path faster, and the path ends with no
+hold buffer on the landing buffer's net, although the
 repair ECO's own timing read every hold endpoint met at SS (+12.1 ps) after
 its hold pass. The Vt data round then moved the port buffer and its landing
 buffer to RVT, which was not enough. Why the resizer left this endpoint was
@@ -965,5 +970,6 @@ not traced. At FF the rest are ``sym_in_data`` to ``u_feeder/feeder_data``,
 not traced either. The slew pins left are the far ends of long wires already
 driven by BUFx12f or BUFx16f (``wire15508``, the soft_in landing buffer
 ``soft_landing_332``), whose routes were not traced. The port skew is
-unchanged: the clock round brings the spread back to about 79 ps, and the
-north stage's east half still has no earlier ungated net within reach.
+unchanged, because the clock round brings the spread back to about 79 ps,
+and the north stage's east half still has no earlier ungated net within
+reach.

@@ -50,7 +50,7 @@ First run on a 90 um spine
 
 On the taller spine, global route overflowed in both directions after ten
 rounds (10,222, of which about half vertical). The vertical overflow lay over
-the tiles, along ``soft_in_data`` and ``soft_out_data``: global placement had
+the tiles, along ``soft_in_data`` and ``soft_out_data``. Global placement had
 drawn the pass-through flops toward the middle of the strips, and over the
 tiles the top has only vertical M7, so the nets had nowhere to jog. Each
 pass-through flop is now placed in line with its pin. The first attempt at
@@ -123,7 +123,7 @@ The slack is from global-route parasitics with no repair at this stage (the
 top skips the incremental repair). Detailed routing with the stock 64 passes
 went from 22,584 violations after the first pass to 2,160 after the third and
 about 90 after 25 passes, at about 3 minutes a pass. It was stopped after
-72 minutes, because its remaining passes would not end within the session.
+72 minutes, before its remaining passes had run.
 
 A second detailed route of the same global route, capped at eight passes
 (``DETAILED_ROUTE_END_ITERATION=8`` on the command line of the ORFS stages
@@ -146,16 +146,16 @@ ECO on the routed database for setup and hold at the tile boundary, and the
 clock-tree fixes listed in signoff/pending.
 
 Route with M7 free over the tiles (881e957)
-==========================================
+===========================================
 
 The soft-bit and control nets had jogged along the tiles' edges because the
 global router, given M7 as its highest layer, counted no M7 over the tiles.
-A probe that routed every fiftieth ``soft_in_data`` bit alone showed it:
+A probe that routed every fiftieth ``soft_in_data`` bit alone showed it.
 ``soft_in_data[100]`` left its pin on M7, jogged on M6 into the 1 um ring of
 ``u_tile1`` and ran down M5 there. Given M8 as well, at an adjustment of 1.0
 (no capacity), the router counted twice the M7 resources (2.32 M against
 1.16 M) and the same net ran straight down M7. The top now routes globally
-that way (flow/cpr_top/fastroute.tcl); detailed routing still ends at M7, and
+that way (flow/cpr_top/fastroute.tcl). Detailed routing still ends at M7, and
 no guide lies on M8. The whole top was rebuilt from synthesis with
 ``make top-final NUM_CORES=8`` on the routed tile's views:
 
@@ -177,14 +177,13 @@ Whole sign-off of the top
 =========================
 
 ``signoff run signoff/cpr_top.toml -j 7`` on that database (commit 881e957,
-logs in build/signoff/top_run1) took about 46 minutes; the DRC deck, the
-last check to end, ended at 2,752 s.
-It passed lock, size, design, bench, coverage, mutants, gatesim, equiv, rtl,
+logs in build/signoff/top_run1) took about 46 minutes. The DRC deck, the
+last check to end, ended at 2,752 s. It passed lock, size, design, bench, coverage, mutants, gatesim, equiv, rtl,
 placement, macros, grid, routing, antenna, power, lvs, corners, parasitics,
 levels, sdc, constrained and exceptions, of which thirteen still had a
 pending row from before the route (so the verdict was FAIL until the rows
 went). It failed structure on ``apb_pwdata[31:16]``, which no register reads,
-and crossings on six crossings with no entry; both are listed now and pass
+and crossings on six crossings with no entry. Both are listed now and pass
 (``--only crossings,structure``). What fails is pending with its cause:
 
 .. code-block:: text
@@ -216,9 +215,10 @@ second whole run on the same database, ``signoff run signoff/cpr_top.toml -j 8
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN cpr_top (not signed off): 24 passed; open: ir, drc, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
-Reading the misses:
+The misses read as follows.
 
-- Timing and slew: the soft bits still ran down the tiles' rings. In the
+- The timing and slew misses came from soft bits that still ran down the
+  tiles' rings. In the
   global route of this run 299 of the 1,152 soft-bit nets had a vertical run
   of more than 50 um on M3 or M5 (a probe routing only those nets on the same
   placement). The router counts about 40% of the M7 tracks over the tiles
@@ -228,21 +228,21 @@ Reading the misses:
   along the die edge on M4 and 170 um up ``u_tile5``'s ring on M3, and its
   port saw a slew of 949 ps. No buffer can stand over a tile, so only the
   route can mend these nets.
-- Drop: the SRAM grid's halo of 2 um above and below the SRAM row cut the
-  core M5 straps there; the rails of the rows at 250.8 and 251.4 um had no
-  via to M5 between x 170 and 190 um (read from the database), and reach a
-  strap only past the 304 um row.
-- Port skew: ``en`` registers ``sym_in_valid``, so it is a port register, and
-  it was clocked 101 ps after the mean of the port registers. The tile pins
-  see the edge at 355 to 394 ps at SS, so moving ``en`` onto a tile pin's
-  clock net would clock it more than 47 ps before the mean; it must stay on
-  the register tree.
+- The drop came from the SRAM grid's halo of 2 um above and below the SRAM
+  row, which cut the core M5 straps there. The rails of the rows at 250.8
+  and 251.4 um had no via to M5 between x 170 and 190 um (read from the
+  database), and reach a strap only past the 304 um row.
+- The port skew came from ``en``. It registers ``sym_in_valid``, so it is a
+  port register, and it was clocked 101 ps after the mean of the port
+  registers. The tile pins see the edge at 355 to 394 ps at SS, so moving
+  ``en`` onto a tile pin's clock net would clock it more than 47 ps before
+  the mean, and it must stay on the register tree.
 
-The next run of the top carries a fix for each (the commits after this
-record): no M7 derating over the tiles, the SRAM grid's halo beside the pin
-edges only, and the core reset register at the spine centre, clocked from the
-nearest tile pin's clock net, with ``en`` left on the register tree where
-placement puts it. Trials on the way, each stopped after its clock tree,
+The next run of the top carries a fix for each, in the commits after this
+record. M7 has no derating over the tiles, the SRAM grid's halo lies beside
+the pin edges only, and the core reset register sits at the spine centre,
+clocked from the nearest tile pin's clock net, with ``en`` left on the
+register tree where placement puts it. Trials on the way, each stopped after its clock tree,
 weighed the last fix (setup at ``u_tile3/en`` after the tree's repair,
 placement parasitics):
 
@@ -273,7 +273,7 @@ placement parasitics):
      - -81 ps
 
 The first two would clock ``en`` more than 47 ps before the port registers
-(port skew); none of the others meets the path, and the one at -51 ps is
+(port skew). None of the others meets the path, and the one at -51 ps is
 the configuration committed. Why ``en`` at the centre on a leaf 20 ps before the
 mean still misses by 81 ps was not traced. No run of this configuration was
 finished in this record.
@@ -289,7 +289,7 @@ the spine centre after global placement, both registers clocked from one
 register-tree net picked after the tree, a buffer at each stitched scan
 port, east pins 0.3 um long, and repair on the global route's parasitics.
 
-Stages (log lines of the run):
+The log lines of its stages:
 
 .. code-block:: text
 
@@ -308,27 +308,27 @@ Stages (log lines of the run):
    [INFO DRT-0199]   Number of violations = 4.
    cpr_top detailed route: 4942 s
 
-After the clock tree (placement parasitics, clock wires on M5, a probe of
-our own in OpenROAD) the register clock pins arrived at 436 to 623 ps at SS
-and the tiles' pins at 299 to 308 ps; ``u_tile3/en`` missed by 5 ps and
+After the clock tree (placement parasitics, clock wires on M5, a probe in
+OpenROAD) the register clock pins arrived at 436 to 623 ps at SS and the
+tiles' pins at 299 to 308 ps. ``u_tile3/en`` missed by 5 ps and
 ``u_tile2/en`` by 0.7 ps, the others met (+9 to +137 ps), and the worst
 setup endpoint was -10.9 ps. The enable path's worst stage was a buffer of
 the OR's tree that global placement had left west of the centre
 (``place15446``, 140 ps), since only the core control's own cells move.
 
 The repair at global route fixed setup first (58 endpoints, no miss left),
-then 1,171 hold misses with 579 hold cells; after it the global route's
+then 1,171 hold misses with 579 hold cells. After it the global route's
 estimate read -170.75 ps of setup. The hold cells went onto paths that
-setup needs: HB4xp67 delay cells inside the combiner's window adders
+setup needs, as HB4xp67 delay cells inside the combiner's window adders
 (``quad`` to ``total_data``, up to 255 ps each) and at the ``soft_in``
 ports, where one drives a 170 um M7 net.
 
-The detailed route ended with 4 violations: two shorts to VDD on M6 where
+The detailed route ended with 4 violations, which were two shorts to VDD on M6 where
 ``soft_in_data[152]`` and ``[172]`` cross the west edge ring of ``u_tile1``
 (94.1 to 94.7 um, y 441.2 to 441.4 um). The global route had left 31 of
 overflow at the north edge.
 
-Sign-off, in part (``signoff run signoff/cpr_top.toml --only
+Sign-off was run in part (``signoff run signoff/cpr_top.toml --only
 slack,clocks,electrical,ir,routing -j 4 --out build/signoff/top_part``, and
 the deck on its own, ``--only drc -j 12 --out build/signoff/top_drc2``):
 
@@ -353,62 +353,66 @@ the deck on its own, ``--only drc -j 12 --out build/signoff/top_drc2``):
         note: the deck ran on 332 of the die's 1656 windows; --seed draws others
         note: 211609 markers lie in 18 rules that stock blocks break too, and are not judged
 
-Against the run of 881e957:
+Against the run of 881e957, the following closed, improved or got worse.
 
-- Closed: IR drop, 2.20% on VDD and 2.27% on VSS against 2.5% (the ir
-  logs; 17.0% and 25.9% before), with the SRAM grid's halo beside the pin
-  edges only; its pending row is gone. The deck's M4.S.2 markers at the
-  east pins, with the pins 0.3 um long (the deck judged 332 of 1,656
-  windows; its row is gone too). The port buffer of ``scan_in[18]``
-  (port_buffers passes).
-- Better: output setup -64 ps (-247 ps), hold -16 ps at SS and -18 ps at
-  FF on 3 and 12 endpoints (-69 ps and -56 ps on 165 and 332).
-- Worse: setup -327 ps (-151 ps), from the hold cells at the ``soft_in``
-  ports (``soft_in_data[337]``: 283 ps in the port's wire, then 371 ps in
-  ``hold22409``); slew 394 pins, the worst at those hold cells; port skew
-  119 ps, now spread over the register tree (665 port registers over, the
-  feeder's the earliest), where ``en`` itself is no longer the worst; two
-  shorts.
-- Own checks on this database: skew through the hierarchy 386.5 ps at SS and
-  279.8 ps at FF (``make check-skew``; earliest an SRAM on a level-2 net of
-  the register tree, latest ``u_output/collected[89]``); flat timing
-  (``make check-flat-timing``) enable setup -3.8 ps at SS from the core
-  reset register to a clock gate of ``u_tile7``, hold at FF -9.4 ps on the
-  window totals and -12.9 ps on the seeds, six scan nets without
-  parasitics; Vt mix passes (top 15.94% SLVT, block 28.96%); utilization
-  of the top's own area 39.6% (``scripts/utilization.py --odb`` on
-  6_final.odb: 5,770 um2 of cells, 12,449 um2 of SRAMs); the scan shift
-  did not run on the top: the netlist has the three scan input buffers
-  drive their ports (Verilator ASSIGNIN), because ``place.tcl`` renamed the
-  nets against the ports. ``place.tcl`` is fixed since (the port keeps a
-  net of its own name; checked with ``write_verilog`` on a placed
-  database, not rerun).
+- The IR drop closed at 2.20% on VDD and 2.27% on VSS against 2.5% (the ir
+  logs, 17.0% and 25.9% before), with the SRAM grid's halo beside the pin
+  edges only, and its pending row is gone. The deck's M4.S.2 markers at the
+  east pins closed with the pins 0.3 um long (the deck judged 332 of 1,656
+  windows), and their row is gone too. The port buffer of ``scan_in[18]``
+  closed (port_buffers passes).
+- Output setup improved to -64 ps (-247 ps), and hold to -16 ps at SS and
+  -18 ps at FF on 3 and 12 endpoints (-69 ps and -56 ps on 165 and 332).
+- Setup got worse at -327 ps (-151 ps), from the hold cells at the
+  ``soft_in`` ports. On ``soft_in_data[337]`` 283 ps lie in the port's wire,
+  then 371 ps in ``hold22409``. Slew got worse at 394 pins, the worst at
+  those hold cells. Port skew got worse at 119 ps, now spread over the
+  register tree (665 port registers over, the feeder's the earliest), where
+  ``en`` itself is no longer the worst. Two shorts appeared.
 
-What the next run needs, from these readings: hold repair at global route
-that keeps off setup paths and long nets (or none there, with a scripted
-repair after detailed routing), the OR's whole buffer tree moved or rebuilt
-with the core control, the SRAM clock pins on leaves rather than level-2
-nets, and a way through the north edge for the soft bits that keeps out of
-the tiles' rings.
+The project's own checks on this database gave these results.
+
+- Skew through the hierarchy is 386.5 ps at SS and 279.8 ps at FF
+  (``make check-skew``). The earliest pin is an SRAM on a level-2 net of
+  the register tree, and the latest is ``u_output/collected[89]``.
+- Flat timing (``make check-flat-timing``) reads -3.8 ps of enable setup at
+  SS, from the core reset register to a clock gate of ``u_tile7``, and hold
+  at FF of -9.4 ps on the window totals and -12.9 ps on the seeds. Six scan
+  nets have no parasitics.
+- The Vt mix passes (top 15.94% SLVT, block 28.96%).
+- Utilization of the top's own area is 39.6% (``scripts/utilization.py
+  --odb`` on 6_final.odb, with 5,770 um2 of cells and 12,449 um2 of SRAMs).
+- The scan shift did not run on the top. The netlist has the three scan
+  input buffers drive their ports (Verilator ASSIGNIN), because
+  ``place.tcl`` renamed the nets against the ports. ``place.tcl`` has been
+  fixed since, so that the port keeps a net of its own name. This was
+  checked with ``write_verilog`` on a placed database and not rerun.
+
+From these readings, the next run needs four changes. Hold repair at global
+route must keep off setup paths and long nets (or be left out there, with a
+scripted repair after detailed routing). The OR's whole buffer tree must be
+moved or rebuilt with the core control. The SRAM clock pins must hang on
+leaves rather than level-2 nets. The soft bits need a way through the north
+edge that keeps out of the tiles' rings.
 
 Its layout picture was replaced by that of the next run.
 
 .. figure:: top-cts.png
 
-   The top after its clock tree on the 110.16 um spine: eight tiles, the SRAM
-   row in four facing pairs and the cell strips above and below it.
+   The top after its clock tree on the 110.16 um spine, with the eight tiles,
+   the SRAM row in four facing pairs and the cell strips above and below it.
 
 Run with the repair kept off the soft-bit nets (3c05aee)
 ========================================================
 
-``make top-final NUM_CORES=8`` from placement on the routed tile's views, with
-the changes of 3c05aee: the SRAM clock pins on the nearest leaf that clocks
-flops (the run of 970e2fc had hung one on a net that drives only clock
-gates), the soft-bit port nets held untouched by the repair at global route,
-and that repair split into setup, hold kept 40 ps clear of setup, and setup
-again without buffer removal.
+``make top-final NUM_CORES=8`` was run from placement on the routed tile's
+views, with the changes of 3c05aee. These changes put the SRAM clock pins
+on the nearest leaf that clocks flops (the run of 970e2fc had hung one on a
+net that drives only clock gates), hold the soft-bit port nets untouched by
+the repair at global route, and split that repair into setup, hold kept
+40 ps clear of setup, and setup again without buffer removal.
 
-Stages (log lines of the run):
+The log lines of its stages:
 
 .. code-block:: text
 
@@ -439,22 +443,23 @@ where the run of 970e2fc had put 579. Setup met in the resizer's own view
 before the last incremental route (+0.17 ps), and read -164.29 ps after it.
 A probe (a full global route of the saved database with the stage's layer
 settings, then ``estimate_parasitics -global_routing``) read -200.5 ps on
-``soft_out_data[204]``: its flop, moved by ``place.tcl`` into the south
+``soft_out_data[204]``. Its flop, moved by ``place.tcl`` into the south
 strip, drives a QN net of 31 fF at 410 ps of slew, because its output
 inverter ``u_pass_through/_1526_`` stayed where global placement had drawn
 it, 64 um to the north. ``place.tcl`` moves the flops, not the cells between
 them and their pins.
 
 The detailed route ended with 30 violations, all shorts of ``soft_in`` nets
-on M6 to VDD, VSS and the tiles: short jogs into the tiles' edge rings within
-30 um of the north edge, every one within 7.5 um of a tile's edge (x 85.9 to
-93.7, 170.4 to 181.8, 258.7 to 269.6 and 344.6 um; the tiles span 5.4 to
-90.45, 92.61 to 177.66, 179.82 to 264.87 and 267.03 to 352.08 um). The pins
+on M6 to VDD, VSS and the tiles. They are short jogs into the tiles' edge
+rings within 30 um of the north edge, every one within 7.5 um of a tile's
+edge (x 85.9 to 93.7, 170.4 to 181.8, 258.7 to 269.6 and 344.6 um, while the
+tiles span 5.4 to 90.45, 92.61 to 177.66, 179.82 to 264.87 and 267.03 to
+352.08 um). The pins
 were spread over all free M7 tracks from 40 um to the east end, some within
 1 um of a tile's edge.
 
-Whole sign-off (``signoff run signoff/cpr_top.toml -j 10 --record --out
-build/signoff/top_run5``), which wrote runs/signoff.csv:
+The whole sign-off (``signoff run signoff/cpr_top.toml -j 10 --record --out
+build/signoff/top_run5``) wrote runs/signoff.csv:
 
 .. code-block:: text
 
@@ -503,72 +508,75 @@ build/signoff/top_run5``), which wrote runs/signoff.csv:
    figures: bench_symbols_per_enabled_cycle=32 bench_latency_cycles=45 bench_cycles=3609 synth_cells=22547 die_area_um2=1.6177e+05 core_area_um2=1.6177e+05 cell_area_um2=5667.3 wire_length_um=1.1176e+06 power_mw=392.98 period_ns=0.941 setup_slack_ns=-0.26346 hold_slack_ns=-0.038159 timed_endpoints=3...
    SIGNOFF FAIL cpr_top (not signed off): 23 passed; failed: drc, lvs; open: routing, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
-The lines of the 23 checks that passed are left out above; among them ir
-(2.20% on VDD, 2.30% on VSS against 2.5%), gatesim, equiv, bench, coverage
-and mutants. drc and lvs fail without a pending row at the time of the run;
-both are listed now, with the routing shorts as their cause: ``signoff run
+The lines of the 23 checks that passed are left out above. Among them are
+ir (2.20% on VDD, 2.30% on VSS against 2.5%), gatesim, equiv, bench,
+coverage and mutants. drc and lvs failed without a pending row at the time
+of the run. Both are listed now, with the routing shorts as their cause, and
+``signoff run
 signoff/cpr_top.toml --only lock,design,lvs -j 6 --out build/signoff/top_lvs5``
 on the same database then gave ``OPEN  lvs  6 of 7 items passed`` (the deck's
 row was not rerun).
 
-Reading the misses:
+The misses read as follows.
 
-- Setup at SS, -263 ps on ``soft_in_data[171]``: 330 ps in the port's 170 um
-  M7 net, then ``hold21334``, a BUFx2 that the clock tree's hold repair (in
-  the tree stage, where the port nets were not held) put at the far end of
-  that net (170 ps at 0.97 ns of input slew, the worst slew pin of the run),
-  the long-wire buffer, and an HB4xp67 behind it (122 ps). The hold cell at
-  global route now stands behind the long-wire buffer, as intended; the one
-  from the tree's repair does not.
-- Output setup -78 ps (12 endpoints): the stage-2 output inverters above.
-- Hold: -38 ps at SS on one ``soft_in`` bit, -23 ps at FF on nine
+- Setup at SS is -263 ps on ``soft_in_data[171]``. The path spends 330 ps in
+  the port's 170 um M7 net, then passes ``hold21334``, a BUFx2 that the
+  clock tree's hold repair (in the tree stage, where the port nets were not
+  held) put at the far end of that net (170 ps at 0.97 ns of input slew, the
+  worst slew pin of the run), the long-wire buffer, and an HB4xp67 behind it
+  (122 ps). The hold cell at global route now stands behind the long-wire
+  buffer, as intended, but the one from the tree's repair does not.
+- Output setup is -78 ps (12 endpoints), from the stage-2 output inverters
+  above.
+- Hold is -38 ps at SS on one ``soft_in`` bit and -23 ps at FF on nine
   endpoints, the worst the combiner's scan path ``total_data[193]`` to
-  ``total_data[35]/SI``; the 40 ps setup guard left the hold repair short.
-- Port skew 90 ps at SS (119 ps on 970e2fc), 334 port registers over (665):
-  the feeder's earliest leaves at 422 ps against a mean of 513 ps, the
-  output's latest late.
-- LVS fails on the routing shorts: VDD meets VSS through ``soft_in_data[102]``
-  and ``[144]`` at ``u_tile1``'s west edge ring.
+  ``total_data[35]/SI``. The 40 ps setup guard left the hold repair short.
+- Port skew is 90 ps at SS (119 ps on 970e2fc), with 334 port registers over
+  (665). The feeder's earliest leaves arrive at 422 ps against a mean of
+  513 ps, and the output's latest arrive late.
+- LVS fails on the routing shorts, because VDD meets VSS through
+  ``soft_in_data[102]`` and ``[144]`` at ``u_tile1``'s west edge ring.
 
-Own checks on this database: skew through the hierarchy 191.9 ps at SS and
-168.0 ps at FF (386.5 and 279.8 ps on 970e2fc); flat timing meets every
-group but into-tile setup at SS (-37.1 ps, the feeder to ``u_tile6``);
-every scan chain of the top flushes (runs/scan_shift.rst); Vt mix passes
-(top 16.01% SLVT, block 28.96%); utilization of the top's own area 39.6%
-(``scripts/utilization.py --odb`` on 6_final.odb: 5,790 um2 of cells,
-12,449 um2 of SRAMs).
+The project's own checks on this database read a skew through the hierarchy
+of 191.9 ps at SS and 168.0 ps at FF (386.5 and 279.8 ps on 970e2fc). Flat
+timing meets every group but into-tile setup at SS (-37.1 ps, the feeder to
+``u_tile6``). Every scan chain of the top flushes (run record *Scan shift
+simulation*). The Vt mix passes (top 16.01% SLVT, block 28.96%), and the
+utilization of the top's own area is 39.6% (``scripts/utilization.py
+--odb`` on 6_final.odb, with 5,790 um2 of cells and 12,449 um2 of SRAMs).
 
-Trials of this session that did not go into the flow:
+These trials did not go into the flow:
 
 - A route ECO on the routed database of 970e2fc (wires of the two short nets
-  destroyed, then ``detailed_route``): its first passes each swept the whole
-  die (30 minutes a pass, 14 GB) and left 194 violations after the first, so
-  it was stopped. A timing repair on that database crashed in the global
+  destroyed, then ``detailed_route``) was stopped. Its first passes each
+  swept the whole die (30 minutes a pass, 14 GB) and left 194 violations
+  after the first. A timing repair on that database crashed in the global
   router's callback (``swapMaster``, signal 11) without an incremental global
   route, and stopped with RSZ-0074 (a route that reached one of its net's two
   pins) with one, seeded either with the stage's guides or with a fresh global
   route.
-- Port-register leaves moved toward the registers' mean after the tree (a
-  probe on this run's clock-tree database: a chain of BUFx4 ahead of each
-  early leaf, a late leaf fed from one level up, each change timed and kept
-  only where it helped): the port registers' arrivals went from 407 to 591 ps
-  to 487 to 595 ps against a mean of 511 ps, farthest 85 ps from it (100
-  before), in 1,505 s. The spread inside the leaves and the late gated
+- Port-register leaves were moved toward the registers' mean after the
+  tree, in a probe on this run's clock-tree database. Each early leaf got a
+  chain of BUFx4 ahead of it, and each late leaf was fed from one level up,
+  with each change timed and kept only where it helped. The port registers'
+  arrivals went from 407 to 591 ps to 487 to 595 ps against a mean of
+  511 ps, farthest 85 ps from it (100 before), in 1,505 s. The spread inside the leaves and the late gated
   branches of the output remain, so this was not put into the flow.
 
-For the next run, in the flow of aaa402f: the soft pins at least 8 um inside
-a tile's edge (``floorplan.tcl``; 577 pins on each edge over 3,180 free
-tracks), the inverters and buffers between each pass-through flop and its
-pin moved with the flop (``place.tcl``; ``soft_out_data[204]``'s inverter
-0.27 um from its flop on a trial global placement), and the soft-bit port
-nets held untouched by the tree's repair as well (``clock_leaves.tcl``).
+The flow of aaa402f makes three changes for the next run. The soft pins
+stand at least 8 um inside a tile's edge (``floorplan.tcl``, with 577 pins
+on each edge over 3,180 free tracks). The inverters and buffers between each
+pass-through flop and its pin move with the flop (``place.tcl``, which put
+``soft_out_data[204]``'s inverter 0.27 um from its flop on a trial global
+placement). The tree's repair also leaves the soft-bit port nets untouched
+(``clock_leaves.tcl``).
 
 Global route of aaa402f
 =======================
 
 ``make -f flow/flow.mk BLOCK=cpr_top WORK=build/cpr_top_next NUM_CORES=8
-grt`` from the floorplan, on the same synthesis, judged at global route
-before any detailed route:
+grt`` was run from the floorplan, on the same synthesis, and judged at
+global route before any detailed route:
 
 .. code-block:: text
 
@@ -586,28 +594,28 @@ before any detailed route:
    worst slack min -19.22
    cpr_top global route: 1931 s
 
-Against the global route of 3c05aee: overflow 97 after twelve rounds (247;
-74 of them on M6, 16 on M7), 32 setup endpoints before the repair (173), 830
-hold endpoints (1,304), and after the repair and the last incremental route
--10.71 ps of setup and -19.22 ps of hold on the global route's estimate
-(-164.29 and -30.93 ps). This run was not routed in detail; where its
-overflow lies and whether the router keeps out of the tiles' rings is for the
-routed run to show.
+Against the global route of 3c05aee (in parentheses), the overflow was 97
+after twelve rounds (247, of which 74 on M6 and 16 on M7). There were 32
+setup endpoints before the repair (173) and 830 hold endpoints (1,304).
+After the repair and the last incremental route the global route's estimate
+read -10.71 ps of setup and -19.22 ps of hold (-164.29 and -30.93 ps). This
+run was not routed in detail. Where its overflow lies, and whether the
+router keeps out of the tiles' rings, is for the routed run to show.
 
 Routed run of the flow of aaa402f, with the routed ECO (b885f59, 343f65c)
 =========================================================================
 
-The database of the global route above, routed in detail by ``make
-top-final NUM_CORES=8`` (the global route stage was reused: its inputs were
-unchanged), then the final stage again with the routed ECO of b885f59
-(``flow/cpr_top/eco.tcl``: metal fill, extraction in a session of its own,
-the clock round, the data rounds in a new session, final report, GDS), and
-once more with that of 343f65c, whose clock round leaves the en register's
-clock alone. The ECO lines below are of b885f59; those of 343f65c differ
-only in 51 tree cells swapped (53), 216 cells faster for setup (217), 146,
-70 and 113 port registers over at SS, FF and TT after the ECO (145, 69,
-112), and its times (73, 67 and 175 s). Both final stages had a whole
-sign-off; the second is recorded.
+The database of the global route above was routed in detail by ``make
+top-final NUM_CORES=8``. The global route stage was reused, because its
+inputs were unchanged. The final stage then ran again with the routed ECO of
+b885f59 (``flow/cpr_top/eco.tcl``), which runs metal fill, extraction in its
+own OpenROAD process, the clock round, the data rounds in another process,
+the final report and GDS. It ran once more with the ECO of 343f65c, whose
+clock round leaves the en register's clock alone. The ECO lines below are of
+b885f59. Those of 343f65c differ only in 51 tree cells swapped (53), 216
+cells faster for setup (217), 146, 70 and 113 port registers over at SS, FF
+and TT after the ECO (145, 69, 112), and its times (73, 67 and 175 s). Both
+final stages had a whole sign-off, and the second is recorded.
 
 .. code-block:: text
 
@@ -627,21 +635,21 @@ sign-off; the second is recorded.
    cpr_top routed ECO data rounds: 77 s
    cpr_top final report: 182 s                          (setup -62.24 ps, TNS -1.20 ns, 449 slew pins)
 
-The ECO's figures are its own, over SS, FF and TT in one session with the
-committed SDC; the final report's are the flow's, at SS with the flow's
-SDC. The detailed route took 4,735 s (7,189 s on 3c05aee) and ended with 4
-violations (30), all on one net: ``soft_in_data[330]`` runs on M6 inside
+The ECO's figures are its own, over SS, FF and TT in one OpenROAD process
+with the committed SDC. The final report's figures are the flow's, at SS with
+the flow's SDC. The detailed route took 4,735 s (7,189 s on 3c05aee) and
+ended with 4 violations (30), all on one net. ``soft_in_data[330]`` runs on M6 inside
 ``u_tile2``'s west edge band (x 180.85 to 188.14 um, y 433.7 to 444.0 um)
 and shorts its rings. Its global route guides took it from its long-wire
 buffer in the spine (220.0, 266.6 um) west along the spine, up the 2.16 um
 channel between ``u_tile1`` and ``u_tile2`` on M5, along the north margin
-on M2 to M6, and up to its pin (x 220.69 um) on M7; the tile's abstract
+on M2 to M6, and up to its pin (x 220.69 um) on M7. The tile's abstract
 leaves a band of about 1 um inside its edge unobstructed. The layout
 picture shows routing in the channels between the north tiles.
 
-Whole sign-off of the last final stage, 343f65c (``signoff run
-signoff/cpr_top.toml -j 10 --record --out build/signoff/top_run7``), which
-wrote runs/signoff.csv:
+The whole sign-off of the last final stage, 343f65c (``signoff run
+signoff/cpr_top.toml -j 10 --record --out build/signoff/top_run7``), wrote
+runs/signoff.csv:
 
 .. code-block:: text
 
@@ -681,104 +689,108 @@ wrote runs/signoff.csv:
    SIGNOFF OPEN cpr_top (not signed off): 24 passed; open: routing, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
 The pending reasons that the tool prints after each failing item are left
-out above, as are the lines of the 24 checks that passed; among them ir
+out above, as are the lines of the 24 checks that passed. Among them are ir
 (2.37% on VDD, 2.42% on VSS), drc (clean on 332 of 1,656 windows), gatesim,
 equiv, bench, coverage and mutants. The whole sign-off of b885f59's final
-stage (``--out build/signoff/top_run6``) ended SIGNOFF FAIL with 23 passed:
-drc failed there only on its stale pending row (the deck found nothing under
-it), which was then removed; its other checks gave the same items within
-the figures quoted below.
+stage (``--out build/signoff/top_run6``) ended SIGNOFF FAIL with 23 passed.
+There drc failed only on its stale pending row (the deck found nothing under
+it), which was then removed. Its other checks gave the same items within the
+figures quoted below.
 
-Reading the misses:
+The misses read as follows.
 
-- Setup at SS, -55.4 ps on ``soft_in_data[167]`` (60 endpoints; -55.8 ps
-  and 63 on b885f59, 130 on 3c05aee at -263 ps): the 470 ps input budget, then 282 ps in the port's
-  54 fF net, 170 um of M7 over the north tiles, and 108 ps in the long-wire
-  buffer at its far end. No hold cell from the tree's repair stands on these
-  nets any more.
-- Hold: -5.8 ps at SS (-6.2 ps on b885f59) and -2.3 ps at TT on
-  ``soft_in_data[164]`` into ``north_data[164]``, -11.7 ps at FF on 16
-  endpoints, the worst the
-  pass-through's stage path ``north_data[256]`` to ``soft_out_data[256]``.
-  The ECO's hold round found no cell on these paths with 25 ps of setup to
-  spare.
-- Slew: 446 pins at SS (567 on 3c05aee); 387 are the inputs of the
-  long-wire buffers at the far ends of the soft_in nets.
-- Port skew 79.4 ps at SS (90.3 ps on 3c05aee), 146 port registers over
-  (145 on b885f59, 334 on 3c05aee); at FF and TT the feeder's latest registers, 63.3 and 62.4 ps after
-  the mean, are the farthest.
-- Routing and LVS: the one short net above.
+- Setup at SS is -55.4 ps on ``soft_in_data[167]`` (60 endpoints, against
+  -55.8 ps and 63 on b885f59, and 130 on 3c05aee at -263 ps). The path
+  takes the 470 ps input budget, then 282 ps in the port's 54 fF net, 170 um
+  of M7 over the north tiles, and 108 ps in the long-wire buffer at its far
+  end. No hold cell from the tree's repair stands on these nets any more.
+- Hold is -5.8 ps at SS (-6.2 ps on b885f59) and -2.3 ps at TT on
+  ``soft_in_data[164]`` into ``north_data[164]``, and -11.7 ps at FF on 16
+  endpoints, the worst the pass-through's stage path ``north_data[256]`` to
+  ``soft_out_data[256]``. The ECO's hold round found no cell on these paths
+  with 25 ps of setup to spare.
+- Slew fails on 446 pins at SS (567 on 3c05aee), and 387 of them are the
+  inputs of the long-wire buffers at the far ends of the soft_in nets.
+- Port skew is 79.4 ps at SS (90.3 ps on 3c05aee), with 146 port registers
+  over (145 on b885f59, 334 on 3c05aee). At FF and TT the feeder's latest
+  registers, 63.3 and 62.4 ps after the mean, are the farthest.
+- Routing and LVS fail on the one short net above.
 
-Own checks on the database of b885f59: skew through the hierarchy 184.3 ps at SS and
-142.5 ps at FF (191.9 and 168.0 ps on 3c05aee; ``make check-skew``); flat
-timing (``make check-flat-timing``) meets the totals (+249.3 ps), seeds
-(+278.5 ps) and loop (+221.8 ps) at SS and every hold group but one, and
-misses the enable group by -62.8 ps at SS (``u_core_control/en`` to
-``u_tile7/g_gate[8].u_gate/u_icg/ENA``: the ECO's clock round had put the
-en register's two clock buffers of its own in RVT, 49.8 and 36.3 ps at SS
-in the flat report, and the path crosses
-to ``u_tile7`` in the south-east corner through 215 ps of the tile's input
-buffer), into-tile setup by -62.8 ps (the same paths) and out-of-tile hold
-by -6.7 ps at FF; Vt mix passes (``make check-vt-mix``: top 16.48% SLVT,
-whole block 29.02%); utilization of the top's own area 39.3%
-(``scripts/utilization.py --odb`` on 6_final.odb: 5,815 um2 of cells and
-12,449 um2 of SRAMs over 46,031 um2). All 19 scan
-chains of the top flush (``make check-scan-shift SCAN_THREADS=3``: sixteen
-through the tiles' chains of 1,739 flops, the top's two core chains of
-2,969 and its APB chain of 116), and both chains of the tile; SCAN SHIFT
-PASS.
+The project's own checks on the database of b885f59 gave these results.
+
+- Skew through the hierarchy is 184.3 ps at SS and 142.5 ps at FF (191.9
+  and 168.0 ps on 3c05aee, ``make check-skew``).
+- Flat timing (``make check-flat-timing``) meets the totals (+249.3 ps),
+  seeds (+278.5 ps) and loop (+221.8 ps) at SS and every hold group but
+  one. It misses the enable group by -62.8 ps at SS, from
+  ``u_core_control/en`` to ``u_tile7/g_gate[8].u_gate/u_icg/ENA``. The
+  ECO's clock round had put the en register's two clock buffers of its own
+  in RVT (49.8 and 36.3 ps at SS in the flat report), and the path crosses
+  to ``u_tile7`` in the south-east corner through 215 ps of the tile's
+  input buffer. Into-tile setup misses by -62.8 ps (the same paths) and
+  out-of-tile hold by -6.7 ps at FF.
+- The Vt mix passes (``make check-vt-mix``, top 16.48% SLVT, whole block
+  29.02%).
+- Utilization of the top's own area is 39.3% (``scripts/utilization.py
+  --odb`` on 6_final.odb, with 5,815 um2 of cells and 12,449 um2 of SRAMs
+  over 46,031 um2).
+- All 19 scan chains of the top flush (``make check-scan-shift
+  SCAN_THREADS=3``), sixteen through the tiles' chains of 1,739 flops, the
+  top's two core chains of 2,969 and its APB chain of 116. Both chains of
+  the tile flush too, and the check ends with SCAN SHIFT PASS.
 
 On the database of 343f65c the same checks gave the same skew (184.3 and
 142.5 ps), Vt mix (top 16.48%, block 29.02%), utilization (39.3%) and scan
 result (SCAN SHIFT PASS), and flat timing missed the enable group and
-into-tile setup by 44.8 ps at SS (62.8 ps on b885f59; the same
+into-tile setup by 44.8 ps at SS (62.8 ps on b885f59, at the same
 ``u_tile7`` gates) and out-of-tile hold by 6.7 ps at FF.
 
-Trials of this session that did not go into the flow:
+These trials did not go into the flow:
 
-- The routed ECO on the database of 3c05aee before this run (67 clock, 16
-  hold and 557 setup swaps; setup -301.0 to -196.3 ps, hold -23.0 to
-  -14.9 ps, port registers over 47 ps at SS 335 to 4, at FF 196 to 178, in
-  one session); a variant whose clock round needed no port register below
-  a cell to lean its way ended with 142 over at FF and 16 ps more setup
-  miss, so it was dropped. A variant with the clock round's late side only
-  on this run's database: 370 port registers over at SS against 145, the
-  same slack.
-- A route ECO for ``soft_in_data[330]``: its wires destroyed, new guides
-  straight down its pin's M7 track to its buffer's row and a stack down to
-  the buffer, then ``detailed_route`` on ``5_2_route.odb`` with six threads.
-  The first pass swept the whole die (28 minutes) and left 210 violations;
-  the kernel's out-of-memory killer ended it in the second pass (15 GB,
-  beside a sign-off run), so no result.
+- The routed ECO was run on the database of 3c05aee before this run (67
+  clock, 16 hold and 557 setup swaps, setup -301.0 to -196.3 ps, hold -23.0
+  to -14.9 ps, port registers over 47 ps at SS 335 to 4 and at FF 196 to
+  178, in one OpenROAD process). A variant whose clock round needed no port
+  register below a cell to lean its way ended with 142 over at FF and 16 ps
+  more setup miss, so it was dropped. A variant with only the clock round's
+  late side, on this run's database, left 370 port registers over at SS
+  against 145, with the same slack.
+- A route ECO for ``soft_in_data[330]`` destroyed its wires, gave it new
+  guides straight down its pin's M7 track to its buffer's row and a stack
+  down to the buffer, then ran ``detailed_route`` on ``5_2_route.odb`` with
+  six threads. The first pass swept the whole die (28 minutes) and left 210
+  violations, and the kernel's out-of-memory killer ended it in the second pass (15 GB,
+  beside a sign-off run), so it gave no result.
 - Routing obstructions on M1 to M6 over the channels between neighbouring
   tiles (with the 1 um bands beside them) and over the margins between the
   tile rows and the die's north and south edges, on this run's clock-tree
-  database, global route only: overflow 14,902 (12,924 with the south
-  margin open west of 40 um for the control pins), almost all horizontal on
-  M6, against 97 without; ``soft_in_data[330]`` then went straight up. With
-  the channels alone (stopped 2 um short of both ends): overflow 453, and
-  ``soft_in_data[330]`` ran up M7 at x 192.7 um and east on M6 inside
-  ``u_tile2``'s north band (y 450.3 to 450.9 um), the same kind of short.
-  With the channels and each tile's 1 um band along its die-facing edge,
-  the margins open: overflow 2,022, and ``soft_in_data[330]`` ran up M7 at
-  x 249.7 um and on M6 in the margin above the tile, outside it. None of
-  the three went into the flow; the APB and control nets at the south-west
-  corner were among those whose guides met the obstructions.
+  database, were tried in a global route only. The overflow was 14,902
+  (12,924 with the south margin open west of 40 um for the control pins),
+  almost all horizontal on M6, against 97 without, and ``soft_in_data[330]``
+  then went straight up. With the channels alone (stopped 2 um short of both
+  ends) the overflow was 453, and ``soft_in_data[330]`` ran up M7 at
+  x 192.7 um and east on M6 inside ``u_tile2``'s north band (y 450.3 to 450.9 um), the same kind of short.
+  With the channels and each tile's 1 um band along its die-facing edge
+  obstructed and the margins open, the overflow was 2,022, and
+  ``soft_in_data[330]`` ran up M7 at x 249.7 um and on M6 in the margin
+  above the tile, outside it. None of the three went into the flow. The APB
+  and control nets at the south-west corner were among those whose guides
+  met the obstructions.
 - The clock slew misses at TT (60 pins over 60 ps) stand on leaves of the
-  pass-through's south clock that span one cell row: one such leaf drives
+  pass-through's south clock that span one cell row. One such leaf drives
   44 flops over 148 um (x 48 to 196 um). A tree with
   ``-sink_clustering_max_diameter 40`` left leaves of 152 um and 188 ps of
   slew at SS on a trial of this run's placement. Splitting every leaf wider
   than 60 um into 45 um groups, each on a BUFx12f sibling of the leaf's
   buffer, took the worst clock pin slew at SS from 108.7 to 51.8 ps with
-  none over 60 ps (placement estimate), but moved the port registers from
-  -84.2..96.0 ps (282 over) to -97.9..74.4 ps (629 over): the split leaves
-  arrive earlier. Not put into the flow.
+  none over 60 ps (placement estimate). It moved the port registers from
+  -84.2..96.0 ps (282 over) to -97.9..74.4 ps (629 over), because the split
+  leaves arrive earlier, so it was not put into the flow.
 
 .. figure:: top-final.png
 
    The routed top on the 110.16 um spine (b885f59), from
-   ``make top-routed-picture``, scaled to half with ImageMagick's ``convert``:
-   eight tiles, the SRAM row in four facing pairs and the cell strips above
-   and below it.
+   ``make top-routed-picture``, scaled to half with ImageMagick's ``convert``.
+   It shows the eight tiles, the SRAM row in four facing pairs and the cell
+   strips above and below it.
 

@@ -43,7 +43,8 @@ Placement
 The top has 22,581 cells from synthesis (the eight tiles and eight SRAMs among
 them) and 32,241 placed, with 2,275 port buffers and the taps. Its own cells
 take 4,672 um², against the plan's 4,600. Utilization is 39% and not 50%
-because the tiles grew and the die with them (see the tile outline record).
+because the tiles grew and the die with them (run record *Tile outline from
+the first synthesis*).
 
 Global route
 ============
@@ -63,7 +64,7 @@ repair) and finished congested:
    Total          5582339       2245431           40.22%            15 /  8 / 69793
 
 The horizontal overflow lies over the tile rows, where the top has no
-horizontal track: the router sent long east-west nets of the spine (buffer
+horizontal track. The router sent long east-west nets of the spine (buffer
 chains of the feeder and output buses, for example ``net14262`` from x = 77
 to 229 um) across the tiles rather than through the spine. The vertical
 overflow sits at the north and south edges, where the 577 soft-bit pins on M7
@@ -98,21 +99,21 @@ adjustment:
      - 378
 
 At the cut between tile columns 0 and 1, 1,483 nets cross in all, against
-the plan's estimate of 1,243; only 1,028 found room in the spine. The spine
+the plan's estimate of 1,243, and only 1,028 found room in the spine. The spine
 at 69.66 um does not carry the east-west wiring, which is the failure that
 the design review's finding DR-7 feared. A taller spine, or fewer nets across
 it (the feeder lanes and the output lanes each cross every cut), must be
 settled before the outline is frozen.
 
-The SRAM pin channels (9.52 um) are 20 to 30% full: 1,266, 1,160, 1,440 and
-1,016 cells in the pairs dl1 west, dl2 west, dl1 east and dl2 east.
+The SRAM pin channels (9.52 um) are 20 to 30% full, with 1,266, 1,160, 1,440
+and 1,016 cells in the pairs dl1 west, dl2 west, dl1 east and dl2 east.
 
 Setup after the route is -1,753 ps, from the detours over the tiles.
 
 Clock tree and hold
 ===================
 
-The hold-buffer count needs the tree. Three attempts:
+The hold-buffer count needs the tree, which took three attempts:
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +139,7 @@ The hold-buffer count needs the tree. Three attempts:
 
 The last attempt also read the corrected top SDC, in which the eighteen core
 scan ports have their budgets. Setup after its repair is -298 ps, at
-``u_tile3/scan_in[0]``: the chain input on the south edge near the west
+``u_tile3/scan_in[0]``. The chain input on the south edge near the west
 corner is about 400 um from tile 3's pins, which half the period does not
 cover. Of the 10,198 hold buffers inserted, 6,825 remain in the database after
 legalization. Traced from each chain of them to its load, they sit before
@@ -146,7 +147,7 @@ legalization. Traced from each chain of them to its load, they sit before
 counts from the mean clock arrival), 317 output registers, 370 read registers
 behind the SRAMs, 185 combiner registers, 275 SRAM write-data pins and about
 390 tile inputs. The SRAM write data alone stays within the plan's allowance
-of about five buffers a write bit; the rest comes from the skew between the
+of about five buffers a write bit. The rest comes from the skew between the
 top's gated branches and the leaves on which the tiles and SRAMs hang.
 
-Not checked here: detailed routing, the shift mode, and power.
+Detailed routing, the shift mode and power were not checked here.

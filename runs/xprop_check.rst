@@ -4,9 +4,9 @@ Four-state check after reset
 
 ``make check-xprop`` simulates ``cpr_top`` in Icarus Verilog 13.0 from an
 unknown state, with every register and SRAM word at X. Both resets are held
-at their minimum lengths from the interface description (section Resets):
-``rst_n`` for 37 ``clk`` cycles at 941 ps and ``apb_presetn`` for 4
-``apb_pclk`` cycles at 10 ns. The bench then keeps the symbol stream stopped
+at their minimum lengths from the interface description (section Resets),
+which are 37 ``clk`` cycles at 941 ps for ``rst_n`` and 4 ``apb_pclk`` cycles
+at 10 ns for ``apb_presetn``. The bench then keeps the symbol stream stopped
 for 200 cycles, runs it for 300 cycles with one idle cycle in nine, and stops
 it again for 60 cycles. Soft-bit words arrive on a third of the cycles from
 time 0, through the reset. STATUS is read until it shows the core ready, and
@@ -21,9 +21,10 @@ must be 0 or 1. ``sym_out_data`` and ``soft_out_data`` must also be known in
 every cycle in which their valid is high, and the STATUS and SLIP_COUNT reads
 must return known data.
 
-To run it on a netlist, give the script a file list:
-``python3 scripts/check_xprop.py --filelist FILE``, with one path a line,
-``+incdir+DIR`` for an include directory and ``-l FILE`` for a cell library.
+To run it on a netlist, you give the script a file list with
+``python3 scripts/check_xprop.py --filelist FILE``. The list holds one path a
+line, ``+incdir+DIR`` for an include directory and ``-l FILE`` for a cell
+library.
 The kit ships Verilog models of its RVT cells only, so a netlist that uses LVT
 or SLVT cells needs models for them as well.
 
@@ -44,9 +45,9 @@ On the RTL at commit 3ee7eaa the check passes in about 16 s:
    XPROP PASS
    XPROP CHECK PASS
 
-The control outputs are known long before either reset ends: the valids from
-the second ``clk`` edge and ``apb_pready`` once the bus reset synchronizer
-has filled.
+The control outputs are known long before either reset ends. The valids are
+known from the second ``clk`` edge, and ``apb_pready`` once the bus reset
+synchronizer has filled.
 
 Clock gate model
 ================

@@ -9,32 +9,36 @@ four lanes each) around a top level (`cpr_top`) that holds the feeder, two
 SRAM delay lines, the window combiner, the unwrap, the APB register file, the
 output register and a 576-bit pass-through bus.
 
-The design is not signed off. The tile is: its whole recorded `signoff run`
-gives SIGNOFF PASS (27 checks). The top is routed on the outline of the die-
-area goal, 351.918 x 428.49 um (150,793 um², goal 150,860 um²), with the
-tiles in lane order around an 85.05 um spine, edge strips of port buffers at
-the north and south edges, the SRAM row split at the centre and the clock
-gates cloned by tile column (doc/plan.rst, Outline at the die-area goal).
-Its detailed route ends with no violation, LVS is clean, its utilization is
-52.5% and its static drop meets the limit. The final stage now repairs the
-routed database at its causes before the threshold-voltage swaps: leaf clock
-buffers move to their sinks, drivers of slew-failing nets and weak buffers
-into the tiles grow, and the resizer adds hold buffers, all routed again
-incrementally (flow/cpr_top/eco_repair.tcl). Its whole recorded `signoff
-run` (database of the flow of 1f4e366) is SIGNOFF OPEN with 26 checks passed and slack, clocks and electrical open: setup -2.5 ps at
-SS at one clock gate enable, hold -24.6 ps at SS on 4 endpoints (-12.9 ps
-at TT, -12.2 ps at FF), port skew 79.3 ps, clock slew 63.0 ps and 8 slew
-pins (runs/top-goal.rst, Routed repair ECO). Against 8772182 that closes
-the output setup miss, takes the hold misses at SS from 289 to 4, the slew
-pins from 44 to 8 and the clock slew from 111.8 to 63.0 ps. The port skew
-still comes from the north stage's late clock, which a routed rewiring of
-late clock buffers made worse and which stays for a new clock tree. The RTL
-changed after the freeze in two places, each with its reason in its commit:
-the delay-line halves follow the new tile order (18662db), and the register
-file takes no slip snapshot during a core reset (f375f0c). What stays open
-is in signoff/pending with its cause.
-
 ![Routed top on the outline of the die-area goal, 351.918 x 428.49 um](runs/top-goal-final.png)
+
+The design is not signed off. The tile is signed off, because its whole
+recorded `signoff run` gives SIGNOFF PASS (27 checks). The top is routed on
+the outline of the die-area goal, 351.918 x 428.49 um (150,793 um², goal
+150,860 um²), with the tiles in lane order around an 85.05 um spine, edge strips of port buffers at
+the north and south edges, the SRAM row split at the centre and the clock
+gates cloned by tile column (specification, section Outline at the die-area
+goal). Its detailed route ends with no violation, LVS is clean, its
+utilization is 52.5% and its static drop meets the limit. Before the
+threshold-voltage swaps, the final stage repairs the routed database at the
+causes of its misses. Leaf clock buffers move to their sinks, drivers of
+slew-failing nets and weak buffers into the tiles grow, and the resizer adds
+hold buffers. All of these are routed again incrementally
+(flow/cpr_top/eco_repair.tcl).
+
+The whole recorded `signoff run` of the top (database of the flow of
+1f4e366) is SIGNOFF OPEN with 26 checks passed and slack, clocks and
+electrical open. Setup is -2.5 ps at SS at one clock gate enable, and hold
+is -24.6 ps at SS on 4 endpoints (-12.9 ps at TT, -12.2 ps at FF). The port
+skew is 79.3 ps, the clock slew 63.0 ps, and 8 pins exceed the slew limit
+(run record *Top on the outline of the area goal*, section Routed repair
+ECO). Against 8772182 that closes the output setup miss, takes the hold
+misses at SS from 289 to 4, the slew pins from 44 to 8 and the clock slew
+from 111.8 to 63.0 ps. The port skew still comes from the north stage's late
+clock. A routed rewiring of late clock buffers made it worse, and it is left
+for a new clock tree. The RTL changed after the freeze in two places, each
+with its reason in its commit. The delay-line halves follow the new tile
+order (18662db), and the register file takes no slip snapshot during a core
+reset (f375f0c). What stays open is in signoff/pending with its cause.
 
 The routed tile (85.05 x 170.1 um) is pictured in runs/tile-final.png, the
 placed top on the goal outline in runs/top-goal-place.png, and the routed top
@@ -46,70 +50,71 @@ of 343f65c on the outline of the freeze in runs/top-final.png.
 |---|---|---|---|
 | Throughput, sustained workload with resampler gaps | 32 symbols per enabled cycle | 32 | bench `test=workload` (3,440 words, 26 gaps), whole tile run, 0a97bb7 |
 | Latency, input port to output port | at most 64 enabled cycles | 45 on every word | bench, every run, 0a97bb7 |
-| Bit-exact against the model | every word | 12 of 12 top runs and 3 of 3 tile runs pass on the RTL; the sustained workload on the routed top at the goal outline with the eight routed tiles (gate level): 3,397 words, 26 gaps, 32 symbols per enabled cycle, latency 45 on every word, bit-exact; 28 reset runs from random and all-ones starts pass | bench, de82f17; `make check-gate-workload check-gate-resets` on the netlists of 1f4e366 and 8ba2c2e, runs/gate_workload.rst |
+| Bit-exact against the model | every word | 12 of 12 top runs and 3 of 3 tile runs pass on the RTL; the sustained workload on the routed top at the goal outline with the eight routed tiles (gate level): 3,397 words, 26 gaps, 32 symbols per enabled cycle, latency 45 on every word, bit-exact; 28 reset runs from random and all-ones starts pass | bench, de82f17; `make check-gate-workload check-gate-resets` on the netlists of 1f4e366 and 8ba2c2e, *Gate-level runs on the routed netlist* |
 | Coverage, lines and branches | 90% | top 100% and 99.3%; tile 100% and 100% | `make ci` in a clean clone, 13570a1 |
-| Mutants, all modules / control logic | 26 of 30 / 14 of 20 (85% / 70%) | top 28 of 30 / 19 of 20; tile 30 of 30 / 5 of 6 (the tile testbench counts; the top bench alone gives 4 of 6) | `make ci` in a clean clone, 13570a1; survivors in doc/test_plan.rst |
-| Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded in runs/signoff.csv, with the root clock gates beside the en pin (en pin to gates 261 -> 29 ps at SS) | runs/tile-route.rst, flow of 8ba2c2e, recorded at 731950a |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 26 passed; slack, clocks, electrical open | runs/top-goal.rst, 1f4e366, runs/signoff.csv |
-| Top static IR drop | 2.5% | 1.57% on VDD and 1.34% on VSS with M5 straps every 2.7 um in the spine (2.67% on VDD at 5.4 um on e3d7162) | whole `signoff run`, runs/top-goal.rst, 1f4e366 |
-| Tile setup and hold, routed, 5% OCV | non-negative | setup +13.2 ps at SS; hold +25.8 ps at SS, +8.6 ps at FF (9ee4d31: +14.7, +44.7, +16.9 ps) | runs/tile-route.rst |
-| Tile size | 30,000 cells (estimate) | 60,951 cells after synthesis, 64,315 placed, NUM_TEST_PHASES = 3 | runs/tile-route.rst |
-| Tile utilization (cells over core) | 58% | 57.5% on 85.05 x 170.1 um | runs/tile-route.rst, `make utilization` |
-| Tile static IR drop | 0.5% | 0.25% | runs/tile-route.rst |
-| Tile DRC, router | no violation | 0 and 0 | runs/tile-route.rst |
-| Tile clock skew (own registers) | within the 100 ps budget | 61.3 ps at SS, latency 287.6 ps (9ee4d31: 32 ps, 258 ps) | runs/tile-route.rst |
-| SLVT share | at most 32% of cells | tile 29.9%; routed top 16.2% after its routed ECO; whole block 29.0% | `make check-vt-mix`, runs/top-goal.rst, 1f4e366 |
-| Scan shift, every chain | every chain flushes | tile: 2 chains of 1,739; routed top at the goal outline: its 3 own chains (2,969, 2,969 and 116 flops) and the 16 through the tiles flush | `make check-scan-shift` on 1f4e366, runs/scan_shift.rst |
-| Top global route | no overflow | 272 after twelve rounds on the goal outline, with M2 to M6 obstructed beside and between the tiles (8772182); earlier attempts 2,748 to 139 on this outline and 97 to 0 on the freeze outline | runs/top-goal.rst, runs/top-route.rst |
-| Top die area | at most 150,860 um² | 150,793 um², routed (351.918 x 428.49 um) | runs/top-goal.rst, 1f4e366 |
-| Top size | 18,000 cells (estimate) | 22,547 cells after synthesis, 37,089 in the routed netlist, 8 SRAMs, 5,839 um² of cells | `make check-vt-mix`, `make utilization`, runs/top-goal.rst, 1f4e366 |
-| Top utilization ((cells + SRAMs) over die less tiles) | 52% | 52.5% on 351.918 x 428.49 um | `make utilization`, runs/top-goal.rst, 1f4e366 |
-| Clock skew in the core domain through the hierarchy | 100 ps | 238.5 ps at SS, 177.2 ps at FF (e3d7162: 184.4 and 161.4 ps) | `make check-skew`, runs/flat_timing.rst, 1f4e366 |
-| Flat timing, enable and broadcast paths | non-negative at SS and FF | enable -1.0 ps at SS (into u_tile4's root clock gates; -29.3 ps on 8772182) and +45.5 ps hold at FF; totals +329.6 ps, seeds +303.8 ps, loop +288.5 ps at SS; every hold group meets at SS and FF (out of the tiles +8.0 ps at FF); into-tile setup -34.0 ps (the feeder's symbols to u_tile4, -49.7 ps on 8772182) and out-of-tile setup +131.1 ps at SS | `make check-flat-timing`, runs/flat_timing.rst, 1f4e366 |
-| Top setup and hold | non-negative | setup -2.5 ps at SS (1 endpoint, a clock gate enable); hold -24.6 ps at SS (4), -12.9 ps at TT (5), -12.2 ps at FF (11) (8772182: setup -2.7 ps and output -21.2 ps, hold -33.4 ps at SS on 289) | whole `signoff run`, runs/top-goal.rst, 1f4e366 |
-| Top detailed route | no violation | 0 (router, after the routed repair ECO's incremental route), LVS clean; the deck clean on the 310 of 1,548 windows that it drew (249,405 markers in 18 rules that stock blocks break too, not judged) | whole `signoff run`, runs/top-goal.rst, 1f4e366 |
+| Mutants, all modules / control logic | 26 of 30 / 14 of 20 (85% / 70%) | top 28 of 30 / 19 of 20; tile 30 of 30 / 5 of 6 (the tile testbench counts; the top bench alone gives 4 of 6) | `make ci` in a clean clone, 13570a1; survivors in the test plan |
+| Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded in runs/signoff.csv, with the root clock gates beside the en pin (en pin to gates 261 -> 29 ps at SS) | *Routed tile and its sign-off*, flow of 8ba2c2e, recorded at 731950a |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 26 passed; slack, clocks, electrical open | *Top on the outline of the area goal*, 1f4e366, runs/signoff.csv |
+| Top static IR drop | 2.5% | 1.57% on VDD and 1.34% on VSS with M5 straps every 2.7 um in the spine (2.67% on VDD at 5.4 um on e3d7162) | whole `signoff run`, *Top on the outline of the area goal*, 1f4e366 |
+| Tile setup and hold, routed, 5% OCV | non-negative | setup +13.2 ps at SS; hold +25.8 ps at SS, +8.6 ps at FF (9ee4d31: +14.7, +44.7, +16.9 ps) | *Routed tile and its sign-off* |
+| Tile size | 30,000 cells (estimate) | 60,951 cells after synthesis, 64,315 placed, NUM_TEST_PHASES = 3 | *Routed tile and its sign-off* |
+| Tile utilization (cells over core) | 58% | 57.5% on 85.05 x 170.1 um | *Routed tile and its sign-off*, `make utilization` |
+| Tile static IR drop | 0.5% | 0.25% | *Routed tile and its sign-off* |
+| Tile DRC, router | no violation | 0 and 0 | *Routed tile and its sign-off* |
+| Tile clock skew (own registers) | within the 100 ps budget | 61.3 ps at SS, latency 287.6 ps (9ee4d31: 32 ps, 258 ps) | *Routed tile and its sign-off* |
+| SLVT share | at most 32% of cells | tile 29.9%; routed top 16.2% after its routed ECO; whole block 29.0% | `make check-vt-mix`, *Top on the outline of the area goal*, 1f4e366 |
+| Scan shift, every chain | every chain flushes | tile: 2 chains of 1,739; routed top at the goal outline: its 3 own chains (2,969, 2,969 and 116 flops) and the 16 through the tiles flush | `make check-scan-shift` on 1f4e366, *Scan shift simulation* |
+| Top global route | no overflow | 272 after twelve rounds on the goal outline, with M2 to M6 obstructed beside and between the tiles (8772182); earlier attempts 2,748 to 139 on this outline and 97 to 0 on the freeze outline | *Top on the outline of the area goal*, *Routed top and its sign-off* |
+| Top die area | at most 150,860 um² | 150,793 um², routed (351.918 x 428.49 um) | *Top on the outline of the area goal*, 1f4e366 |
+| Top size | 18,000 cells (estimate) | 22,547 cells after synthesis, 37,089 in the routed netlist, 8 SRAMs, 5,839 um² of cells | `make check-vt-mix`, `make utilization`, *Top on the outline of the area goal*, 1f4e366 |
+| Top utilization ((cells + SRAMs) over die less tiles) | 52% | 52.5% on 351.918 x 428.49 um | `make utilization`, *Top on the outline of the area goal*, 1f4e366 |
+| Clock skew in the core domain through the hierarchy | 100 ps | 238.5 ps at SS, 177.2 ps at FF (e3d7162: 184.4 and 161.4 ps) | `make check-skew`, *Flat timing, clock skew and Vt mix across levels*, 1f4e366 |
+| Flat timing, enable and broadcast paths | non-negative at SS and FF | enable -1.0 ps at SS (into u_tile4's root clock gates; -29.3 ps on 8772182) and +45.5 ps hold at FF; totals +329.6 ps, seeds +303.8 ps, loop +288.5 ps at SS; every hold group meets at SS and FF (out of the tiles +8.0 ps at FF); into-tile setup -34.0 ps (the feeder's symbols to u_tile4, -49.7 ps on 8772182) and out-of-tile setup +131.1 ps at SS | `make check-flat-timing`, *Flat timing, clock skew and Vt mix across levels*, 1f4e366 |
+| Top setup and hold | non-negative | setup -2.5 ps at SS (1 endpoint, a clock gate enable); hold -24.6 ps at SS (4), -12.9 ps at TT (5), -12.2 ps at FF (11) (8772182: setup -2.7 ps and output -21.2 ps, hold -33.4 ps at SS on 289) | whole `signoff run`, *Top on the outline of the area goal*, 1f4e366 |
+| Top detailed route | no violation | 0 (router, after the routed repair ECO's incremental route), LVS clean; the deck clean on the 310 of 1,548 windows that it drew (249,405 markers in 18 rules that stock blocks break too, not judged) | whole `signoff run`, *Top on the outline of the area goal*, 1f4e366 |
 
-A figure names the run record under runs/ that made it. runs/runs.rst holds
-the table of runs, and runs/signoff.csv the figures of the last recorded
-whole run of each level.
+Each figure names, by its title, the run record under runs/ that made it.
+The record *Runs* holds the table of runs, and runs/signoff.csv holds the
+figures of the last recorded whole run of each level.
 
 ## What is closed and what is open
 
-Closed: the specification (doc/plan.rst), the interface (doc/interface.rst),
-the review table (doc/design_review.rst), the bit-exact model and its checks
+The following parts are closed: the specification, the interface
+description, the design review table, the bit-exact model and its checks
 (model/), the RTL of both levels (frozen at d68f7ec, with the two changes
 above), the top-level and tile testbenches with their vectors (tests/),
 including every reset test that the requirements name, constraints for
 `func` and `shift` at both levels (constraints/), the flow of both levels to
 GDS and hand-off views (flow/), and the tile, which is signed off.
 
-Closed on the top at the goal outline: the die area (150,793 um²), the
+On the top at the goal outline, the die area (150,793 um²), the
 utilization (52.5%), the routing short and its LVS short, the static drop,
 flat setup out of the tiles, every hold group of the flat timing and the
-output setup miss.
+output setup miss are closed.
 
-Open, each with its figure and cause in signoff/pending: the top's setup at
+The following items stay open, each with its figure and cause in
+signoff/pending: the top's setup at
 one clock gate enable and its hold on 4 to 11 endpoints at each corner, 8
 slew pins, port skew and clock slew, the clock skew through the hierarchy,
 and flat setup into the tiles (the feeder's symbols, and the enable into
 u_tile4 by 1.0 ps). These figures are of the routed top of 1f4e366.
 
-The top's last fixes are made on the routed database by `make top-final`:
-a repair ECO that moves, sizes and adds cells and routes them again
-incrementally (flow/cpr_top/eco_repair.tcl), then threshold-voltage swaps
-(flow/cpr_top/eco.tcl): the kit's LVT, RVT and SLVT cells share their layout
-but for the implant layers, so those swaps leave the wires standing.
+`make top-final` makes the top's last fixes on the routed database in two
+steps. A repair ECO moves, sizes and adds cells and routes them again
+incrementally (flow/cpr_top/eco_repair.tcl). Threshold-voltage swaps follow
+(flow/cpr_top/eco.tcl). The kit's LVT, RVT and SLVT cells share their layout
+except for the implant layers, so those swaps leave the wires standing.
 
 ## Tools
 
-The project needs the `signoff` command (the project's sign-off; only
-SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with the ASAP7
+The project needs the `signoff` command, which is the project's sign-off
+(only SIGNOFF PASS counts as signed off), as well as OpenROAD-flow-scripts with the ASAP7
 platform, Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus
 Verilog, SymbiYosys with Yices, KLayout, and Python 3 with pytest.
 
 ## Use
 
-The test command, which CI runs from `.ci/run`:
+You run the tests with the command that CI runs from `.ci/run`:
 
     make ci
 
@@ -124,14 +129,14 @@ in build/ci/STEP.log. It ends with a line `N passed, N failed`.
 hand-off views, runs a whole `signoff run` on each, and then every own check
 of the project with its bad-input twin. It takes several hours.
 
-Other targets:
+You can also build the following targets.
 
 | Target | Result |
 |---|---|
 | `make tile-final`, `make top-final` | a level through detailed route, fill, final report and GDS |
-| `make handoff`, `make tile-handoff`, `make top-handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and flat SDC per mode, pin order and the floorplan DEF with its scripts, under build/LEVEL/handoff (doc/integration.rst) |
+| `make handoff`, `make tile-handoff`, `make top-handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and flat SDC per mode, pin order and the floorplan DEF with its scripts, under build/LEVEL/handoff (integration notes) |
 | `make check-gate-workload`, `make check-gate-resets`, `make check-gate-bad` | the sustained workload and the reset runs on the routed top with the routed tiles, at gate level |
-| `make tile-views` | the tile's LEF and Liberty per corner, each corner in a session of its own, from the routed tile |
+| `make tile-views` | the tile's LEF and Liberty per corner, each corner in its own OpenROAD run, from the routed tile |
 | `make tile-routed-picture`, `make top-routed-picture` | layout pictures |
 | `make check-floorplan`, `make utilization`, `make utilization-bad` | floorplan, scan and utilization checks |
 | `make check-scan-shift`, `make check-scan-shift-bad` | scan shift through every chain of both final netlists |
