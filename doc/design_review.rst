@@ -10,9 +10,10 @@ settled in the specification and the model.
 
 The last column names the test or run that covers each finding. A bench run is
 written as ``test=NAME``, and a model check by its name in
-``model/test_model.py``. A bench run marked passes has passed on the RTL, and
-its gate-level run is still to come. An entry marked planned has not passed
-yet.
+``model/test_model.py``. A bench run marked passes has passed on the RTL. The
+sustained workload and the reset runs have also passed at gate level on the
+routed netlist (run record *Gate-level runs on the routed netlist*). An entry
+marked planned has not passed yet.
 
 Review of the plan
 ==================
@@ -158,7 +159,7 @@ Review of the plan
      - A latency figure in clock cycles grows with idle cycles and could pass
        64.
      - minor
-     - Latency counts enabled cycles, and L is 41.
+     - Latency counts enabled cycles, and L is 45.
      - latency check of every word in every bench run (passes)
    * - DR-13
      - A window spans two words, so one setting per word did not hold for

@@ -274,11 +274,11 @@ runs, so the APB chain cannot flush, and the trace sees the second clock.
 Not run
 =======
 
-The top's final netlist does not exist yet, so ``make check-scan-shift``
-fails at the top, and the top was checked on its placed netlist and on its
-netlist after the clock tree, without the repair after routing. The final run
-of the top is still to be made. The tile's final netlist was read from the
-flow while its final report was still running.
+The runs above came before the top had a final netlist. They checked the top
+on its placed netlist and on its netlist after the clock tree, without the
+repair after routing, and read the tile's final netlist from the flow while
+its final report was still running. The sections below ran on the final
+netlists of both levels.
 
 The simulation has no delays, so hold on the chain links is left to the
 timing sign-off in the ``shift`` mode. Capture (``scan_en`` at 0) is not
