@@ -391,3 +391,12 @@ typical only, so top figures are estimates.
      - 0 (router, 2,394 s for the ECO), deck clean on 310 of 1,548 windows
      - 5,839 um² (52.5% with the SRAMs)
      - *Top on the outline of the area goal*
+   * - Release run, ``make signoff SIGNOFF_JOBS=12`` in a clean checkout of 9097ac0
+     - both levels to GDS and hand-off views, whole sign-off of each, own checks
+     - tile +13.2 ps; top -2.5 ps (sign-off, SS, clock gate enable)
+     -
+     - tile +8.6 ps at FF; top -24.6 ps at SS (4 endpoints), -12.9 ps at TT (5), -12.2 ps at FF (11)
+     - 272 at global route (top)
+     - 0 (router, both levels)
+     - as the recorded builds, byte for byte
+     - *Release run*

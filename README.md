@@ -1,5 +1,10 @@
 # FRANCOLIN-CPR
 
+The top level is not signed off. Release 1.0 (tag `v1.0`) delivers a
+signed-off tile and a routed top whose whole sign-off run is SIGNOFF OPEN,
+with its misses in signoff/pending (release notes *FRANCOLIN-CPR release
+1.0* in doc/).
+
 FRANCOLIN-CPR is the carrier phase recovery block of one subcarrier
 polarization of an 800G coherent DSP. Each enabled cycle it takes 32 symbols
 of 16QAM, estimates their phase from a fourth-power seed, a blind phase search
@@ -12,7 +17,10 @@ output register and a 576-bit pass-through bus.
 ![Routed top on the outline of the die-area goal, 351.918 x 428.49 um](runs/top-goal-final.png)
 
 The design is not signed off. The tile is signed off, because its whole
-recorded `signoff run` gives SIGNOFF PASS (27 checks). The top is routed on
+`signoff run` in the release run gives SIGNOFF PASS (28 checks). The release
+run is one `make signoff` in a clean checkout of 9097ac0, which rebuilt both
+levels byte for byte as the earlier builds of the same inputs (run record
+*Release run*). The top is routed on
 the outline of the die-area goal, 351.918 x 428.49 um (150,793 um², goal
 150,860 um²), with the tiles in lane order around an 85.05 um spine, edge strips of port buffers at
 the north and south edges, the SRAM row split at the centre and the clock
@@ -25,8 +33,8 @@ slew-failing nets and weak buffers into the tiles grow, and the resizer adds
 hold buffers. All of these are routed again incrementally
 (flow/cpr_top/eco_repair.tcl).
 
-The whole recorded `signoff run` of the top (database of the flow of
-1f4e366) is SIGNOFF OPEN with 26 checks passed and slack, clocks and
+The top's whole `signoff run` in the release run (database of the flow of
+1f4e366) is SIGNOFF OPEN with 27 checks passed and slack, clocks and
 electrical open. Setup is -2.5 ps at SS at one clock gate enable, and hold
 is -24.6 ps at SS on 4 endpoints (-12.9 ps at TT, -12.2 ps at FF). The port
 skew is 79.3 ps, the clock slew 63.0 ps, and 8 pins exceed the slew limit
@@ -53,12 +61,12 @@ of 343f65c on the outline of the freeze in runs/top-final.png.
 | Bit-exact against the model | every word | 12 of 12 top runs and 3 of 3 tile runs pass on the RTL; the sustained workload on the routed top at the goal outline with the eight routed tiles (gate level): 3,397 words, 26 gaps, 32 symbols per enabled cycle, latency 45 on every word, bit-exact; 28 reset runs from random and all-ones starts pass | bench, de82f17; `make check-gate-workload check-gate-resets` on the netlists of 1f4e366 and 8ba2c2e, *Gate-level runs on the routed netlist* |
 | Coverage, lines and branches | 90% | top 100% and 99.3%; tile 100% and 100% | `make ci` in a clean clone, 13570a1 |
 | Mutants, all modules / control logic | 26 of 30 / 14 of 20 (85% / 70%) | top 28 of 30 / 19 of 20; tile 30 of 30 / 5 of 6 (the tile testbench counts; the top bench alone gives 4 of 6) | `make ci` in a clean clone, 13570a1; survivors in the test plan |
-| Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded in runs/signoff.csv, with the root clock gates beside the en pin (en pin to gates 261 -> 29 ps at SS) | *Routed tile and its sign-off*, flow of 8ba2c2e, recorded at 731950a |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 26 passed; slack, clocks, electrical open | *Top on the outline of the area goal*, 1f4e366, runs/signoff.csv |
+| Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks in the release run (27 in the run recorded in runs/signoff.csv), with the root clock gates beside the en pin (en pin to gates 261 -> 29 ps at SS) | *Release run*, *Routed tile and its sign-off*, flow of 8ba2c2e, recorded at 731950a |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 27 passed in the release run (26 in the run recorded in runs/signoff.csv); slack, clocks, electrical open | *Release run*, *Top on the outline of the area goal*, 1f4e366 |
 | Top static IR drop | 2.5% | 1.57% on VDD and 1.34% on VSS with M5 straps every 2.7 um in the spine (2.67% on VDD at 5.4 um on e3d7162) | whole `signoff run`, *Top on the outline of the area goal*, 1f4e366 |
 | Tile setup and hold, routed, 5% OCV | non-negative | setup +13.2 ps at SS; hold +25.8 ps at SS, +8.6 ps at FF (9ee4d31: +14.7, +44.7, +16.9 ps) | *Routed tile and its sign-off* |
 | Tile size | 30,000 cells (estimate) | 60,951 cells after synthesis, 64,315 placed, NUM_TEST_PHASES = 3 | *Routed tile and its sign-off* |
-| Tile utilization (cells over core) | 58% | 57.5% on 85.05 x 170.1 um | *Routed tile and its sign-off*, `make utilization` |
+| Tile utilization (cells over core) | 58% | 57.6% on 85.05 x 170.1 um | *Release run*, `make utilization` |
 | Tile static IR drop | 0.5% | 0.25% | *Routed tile and its sign-off* |
 | Tile DRC, router | no violation | 0 and 0 | *Routed tile and its sign-off* |
 | Tile clock skew (own registers) | within the 100 ps budget | 61.3 ps at SS, latency 287.6 ps (9ee4d31: 32 ps, 258 ps) | *Routed tile and its sign-off* |
