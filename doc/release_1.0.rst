@@ -53,7 +53,7 @@ What is delivered
 The release run
 ===============
 
-The release run took STEP_TOTAL in all, on 12 threads (run record *Release
+The release run took 5 h 12 min in all, on 12 threads (run record *Release
 run*).
 
 .. list-table::
@@ -69,8 +69,9 @@ run*).
      - 11,773 s
      - SIGNOFF OPEN, 27 checks passed, slack, clocks and electrical open
    * - Own checks with their bad-input twins
-     - CHECKS_TIME
-     - CHECKS_VERDICT
+     - 2,451 s
+     - failed: flat timing and skew fail, every other check and each
+       bad-input twin passes
 
 The Makefile of 9097ac0 marks the top's step as passed, because the
 ``signoff`` command ends without an error on SIGNOFF OPEN. The verdict above

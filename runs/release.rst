@@ -11,7 +11,7 @@ command was:
 
    make signoff SIGNOFF_JOBS=12
 
-It started at 08:50 and ended at END_TIME on 26 December 2026. The run
+It started at 08:50 and ended at 14:02 on 26 December 2026, 5 h 12 min in all (18,710 s). The run
 builds each level to GDS and its hand-off views, runs a whole ``signoff
 run`` on each, and then runs every own check of the project with its
 bad-input twin.
@@ -131,7 +131,13 @@ Own checks
      - pass: SLVT 29.88% of the tile, 16.17% of the top, 28.96% of the block
    * - ``make check-xprop``, ``make check-slip-proof``, ``make check-tile-bench``
      - pass
-BAD_TWINS
+   * - the bad-input twins of utilization, scan shift, flat timing, skew,
+       Vt mix and the tile bench
+     - pass: each check failed on its bad input, as it must
+
+The own checks' step took 2,451 s and failed on flat timing and skew, so
+``make signoff`` ended with an error (exit status 2), as it must while the
+top is not signed off.
 
 Sameness with the recorded builds
 =================================
