@@ -105,9 +105,10 @@ final: $(RESULTS)/6_final.gds
 # stage always starts again from 5_route.odb
 ECO_SCRIPT := $(wildcard flow/$(BLOCK)/eco.tcl)
 REPAIR_SCRIPT := $(wildcard flow/$(BLOCK)/eco_repair.tcl)
+HOLD_SCRIPT := $(wildcard flow/$(BLOCK)/eco_hold.tcl)
 
 $(STAMPS)/final: FORCE
-	@$(call stamp,final,Finishing,$(wildcard flow/$(BLOCK)/final.tcl) $(ECO_SCRIPT) $(REPAIR_SCRIPT) $(call orfs_value,ADDITIONAL_GDS))
+	@$(call stamp,final,Finishing,$(wildcard flow/$(BLOCK)/final.tcl) $(ECO_SCRIPT) $(REPAIR_SCRIPT) $(HOLD_SCRIPT) $(wildcard flow/$(BLOCK)/eco_route.tcl) $(call orfs_value,ADDITIONAL_GDS))
 
 # Extraction of the filled database for the ECO rounds (6_1_eco.spef)
 eco_extract = $(call timed,$(ORFS) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco_extract$(1) ECO_ROUND=extract,routed ECO extraction) && test -f $(RESULTS)/6_1_eco.spef
@@ -115,15 +116,23 @@ eco_extract = $(call timed,$(ORFS) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_L
 eco_repair = $(call eco_extract,_repair) && \
 	$(call timed,$(ORFS) run RUN_SCRIPT=$(abspath $(REPAIR_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco_repair,routed repair ECO) && \
 	test -f $(RESULTS)/6_1_eco_repair.odb && mv $(RESULTS)/6_1_eco_repair.odb $(RESULTS)/6_1_fill.odb
+# The hold ECO at every corner on the repaired database's extraction, routed
+# again, in the filled database's place
+eco_hold = $(call eco_extract,_hold) && \
+	$(call timed,$(ORFS) run RUN_SCRIPT=$(abspath $(HOLD_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco_hold,routed hold ECO) && \
+	test -f $(RESULTS)/6_1_eco_hold.odb && mv $(RESULTS)/6_1_eco_hold.odb $(RESULTS)/6_1_fill.odb
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final
 ifeq ($(ECO_SCRIPT),)
 	@$(call timed,$(ORFS) do-finish,final report)
 else
-	@rm -f $(RESULTS)/6_1_eco.spef $(RESULTS)/6_1_eco_clock.odb $(RESULTS)/6_1_eco.odb $(RESULTS)/6_1_eco_repair.odb
+	@rm -f $(RESULTS)/6_1_eco.spef $(RESULTS)/6_1_eco_clock.odb $(RESULTS)/6_1_eco.odb $(RESULTS)/6_1_eco_repair.odb $(RESULTS)/6_1_eco_hold.odb
 	@$(call timed,$(ORFS) do-6_1_fill do-6_1_fill.sdc,metal fill)
 ifneq ($(REPAIR_SCRIPT),)
 	@$(call eco_repair)
+endif
+ifneq ($(HOLD_SCRIPT),)
+	@$(call eco_hold)
 endif
 	@$(call eco_extract,)
 	@$(call timed,$(ORFS) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco_clock ECO_ROUND=clock,routed ECO clock round)

@@ -400,3 +400,12 @@ typical only, so top figures are estimates.
      - 0 (router, both levels)
      - as the recorded builds, byte for byte
      - *Release run*
+   * - Hold pass at every corner tried on the final database of 1f4e366 (copy of the build, three threads)
+     - hold pass with incremental route, own extraction
+     - -2.5 ps (own timing, SS, the same clock gate enable, its nets routed again)
+     -
+     - +7.7 ps at SS, +2.1 ps at FF, +9.7 ps at TT (own timing, one corner a run)
+     -
+     - 0 (router)
+     - +41 cells
+     - *Top on the outline of the area goal*, section Hold pass at every corner

@@ -973,3 +973,70 @@ driven by BUFx12f or BUFx16f (``wire15508``, the soft_in landing buffer
 unchanged, because the clock round brings the spread back to about 79 ps,
 and the north stage's east half still has no earlier ungated net within
 reach.
+
+Hold pass at every corner
+=========================
+
+The routed repair ECO timed SS alone and still left hold misses at each
+corner on the top of 1f4e366. Their causes were traced on its final database
+with sign-off's parasitics, one corner in each OpenROAD run, with the SPEF
+read ahead of the SDC.
+
+- ``soft_in_data[97]`` to ``u_pass_through/north_data[97]`` (-24.6 ps at
+  SS). The repair ECO sized the port buffer ``wire10349`` up by an odb
+  swap before its hold repair. The resizer then estimated that buffer's nets
+  from placement, and the 170 um landing wire read 37 ps slower than its
+  extracted value (hold +12.7 ps estimated, -24.6 ps extracted, with the
+  swap alone in an STA run that keeps the SPEF). So no hold buffer went on
+  the landing buffer's output net.
+- ``sym_in_data[406]`` and ``[400]`` to ``u_feeder/feeder_data`` (-11.7 and
+  -6.1 ps at FF, +63.5 ps at SS). The capture clock reaches these feeder
+  registers 70 ps late at FF through a long leaf wire. The resizer, run with
+  all three corners loaded, left both with RSZ-0064, although they had
+  200 ps of setup to spare.
+- ``u_feeder/u_feeder_gate/u_icg_column2/ENA`` (setup -2.5 ps at SS). The
+  enable runs from ``sym_in_valid``'s AND gate at x = 12 um to the gate at
+  x = 227 um through two repeaters, 35 and 28 ps of wire. BUFx16f in place of
+  the BUFx12f repeater read -5.4 ps, ICGx2 and ICGx3 in LVT read -1.6 and
+  -2.1 ps, and ICGx1 in SLVT read +5.0 ps (worst setup +1.9 ps).
+
+A new pass, flow/cpr_top/eco_hold.tcl, runs after the repair ECO's route on
+a fresh extraction, with SS, FF and TT loaded and the SPEF ahead of the SDC.
+Its three-corner timing read -25.4, -11.7 and -12.4 ps of hold against
+sign-off's -24.6, -12.2 and -12.9 ps. It puts a clock gate whose enable
+misses setup into SLVT. Then the resizer repairs hold with a 5 ps margin,
+and a delay cell goes at each endpoint that the resizer left, the smallest
+of HB1 to HB4 that meets hold with 15 ps of setup left. The legalization and
+incremental route are shared with the repair ECO (flow/cpr_top/eco_route.tcl).
+The repair ECO's clock step also moves more leaves. A clock pin's slew comes
+from its wire and reads nearly the same at SS and TT (64.8 and 63.0 ps at
+``u_dl2_east_read/read_data[5]``), so the step now moves a leaf whose sinks
+see over 55 ps at SS, not 66, and stand over 10 um away, not 15. At SS, 31
+clock pins on nine nets read over 52 ps.
+
+The pass was tried on the final database of 1f4e366 (after its Vt rounds,
+in a copy of the build), on three threads. It put ``u_icg_column2`` into
+SLVT, inserted 39 hold buffers and mended the two feeder endpoints with
+HB4xp67. The detailed route ended with no violation. After a fresh
+extraction, the flow's timing, one corner in each run, read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1f4e366, sign-off
+     - Hold pass tried on it
+   * - Hold at SS, FF, TT
+     - -24.6, -12.2, -12.9 ps
+     - +7.7, +2.1, +9.7 ps
+   * - Setup at SS
+     - -2.5 ps
+     - -2.5 ps (the same enable)
+
+The enable kept its miss because the trial routed the clock gate's nets
+again: the enable's wire delay rose from 28.4 to 33.1 ps, with 103 ps of
+slew, and took the whole gain of the SLVT flavour. A flavour keeps the
+footprint and pins, so the committed pass leaves the gate's nets unrouted.
+That change, the lower clock thresholds of the repair ECO, and the final
+stage as a whole (repair ECO, hold pass, Vt rounds) have not yet been run
+or signed off.

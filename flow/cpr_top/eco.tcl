@@ -1,31 +1,10 @@
-# cpr_top routed ECO: threshold-voltage swaps only
-#
-# Swaps among the LVT, RVT and SLVT flavours of a cell keep its footprint,
-# pins and obstructions (the kit's three libraries differ only in the
-# implant layers), so the routed wires stand and only the GDS is new.
-# Runs three times: ECO_ROUND=extract writes the filled database's SPEF
-# (6_1_eco.spef); then each round reads it and times at SS, FF and TT:
-# ECO_ROUND=clock reads the filled database (6_1_fill.odb) and
-# writes 6_1_eco_clock.odb; ECO_ROUND=data reads that and writes
-# 6_1_eco.odb, which the Makefile puts in the filled database's place
-# ahead of the final report. The data rounds start in a session of their
-# own because the SDC's port delays count from the register nearest the
-# mean clock arrival, chosen when the SDC is read: after the clock swaps a
-# fresh read picks another (the run of f042357, all rounds in one session,
-# reported 22 hold endpoints failing that a fresh session counted as 214).
-# Three rounds:
-#   clock: tree buffers above port registers that sit more than 38 ps
-#          from the registers' mean arrival (sign-off allows 47 ps) go to
-#          RVT (early) or SLVT (late), the deepest first, where every port
-#          register below leans the same way;
-#   hold:  on each hold-failing path, the cell with the most setup slack
-#          goes one step slower (SLVT to LVT, LVT to RVT) while that slack
-#          is over 25 ps;
-#   setup: on each setup-failing path, the cell with the most hold slack
-#          goes one step faster (RVT to LVT, LVT to SLVT) while that slack
-#          is over 12 ps and SLVT stays under 30% of the cells.
-# Every swap is listed in the report eco.txt.
+# cpr_top routed ECO
 
+# Swap threshold-voltage flavours only. The kit's LVT, RVT and SLVT cells
+# differ only in their implant layers, so the wires stand. The data rounds
+# start in a run of their own, because the SDC picks the register that its
+# port budgets count from when it is read, and after the clock swaps a
+# fresh read picks another.
 set round $::env(ECO_ROUND)
 if {$round eq "extract"} {
   # Extraction drops the detailed router's patches (min-area and the like)

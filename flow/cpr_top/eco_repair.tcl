@@ -1,26 +1,10 @@
 # cpr_top routed repair ECO
-#
-# Runs on the filled, routed database (6_1_fill.odb) with the parasitics
-# that ECO_ROUND=extract of eco.tcl wrote (6_1_eco.spef), and writes
-# 6_1_eco_repair.odb, routed again where it changed. Four repairs, each at
-# its cause, then one incremental global and detailed route:
-#   clock slew:  a leaf clock buffer that stands away from its sinks moves
-#                to them;
-#   signal slew: the buffer driving each net over the slew limit grows to a
-#                size that drives its wire;
-#   into tiles:  weak buffers on heavily loaded nets into the tiles, and
-#                the en register's clock buffer, grow;
-#   timing:      setup, then hold, repaired by the resizer.
-# The Vt rounds of eco.tcl run after it, on a fresh extraction. Every
-# change is listed in the report eco_repair.txt.
 
+# Load SS alone, as sign-off times each corner on its own. Read the
+# parasitics ahead of the SDC, which picks the register that its port
+# budgets count from by the clock arrivals it finds. Read before them, it
+# picked another register, and the ECO saw far less hold miss than sign-off.
 set results $::env(RESULTS_DIR)
-# One corner, SS, as sign-off times each corner in a session of its own:
-# the port budgets count from the register nearest the mean clock arrival,
-# which the SDC picks over the corners loaded. Parasitics go ahead of the
-# SDC, which finds that register from the arrivals when it is read: read
-# after it, the routed top of 8772182 timed its port paths from another
-# register and read -5.9 ps of hold where sign-off read -33.4 ps.
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
@@ -79,21 +63,21 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 info_line "before: [slack_text]"
 
 # ---------------------------------------------------------------- clock slew
-# A leaf clock buffer whose sinks see over 66 ps of slew at SS (about 55 ps
-# at TT) and whose sinks' median lies more than 15 um away moves to that
-# median, so that its strong parent drives the long wire. On 8772182 the
-# output stage's collect leaves stood 40 to 50 um west of and below their
-# registers, which gave 111.8 ps at TT at u_output/collected[114] against
-# sign-off's 60 ps; at 20 um the combiner's total_clk_column0 leaf, 19.5 um
-# away, kept 64.9 ps at u_combiner/total_data[3]. The en and core reset
-# registers' clock buffer keeps its place, which the clock leaves stage
-# chose for the enable path.
+# A leaf clock buffer whose sinks see over 55 ps of slew at SS and whose
+# sinks' median lies more than 10 um away moves to that median, so that its
+# strong parent drives the long wire. A clock pin's slew comes from its
+# wire, nearly the same at SS and TT: on the top of 1f4e366,
+# u_dl2_east_read/read_data[5] read 64.8 ps at SS and 63.0 ps at TT,
+# against sign-off's 60 ps at TT, 60 um from a leaf that a threshold of
+# 66 ps at SS had left in place. The en and core reset registers' clock
+# buffer keeps its place, which the clock leaves stage chose for the enable
+# path.
 set far_leaves [dict create]
 foreach inst [$block getInsts] {
   set it [$inst findITerm CLK]
   if {$it eq "NULL" || [$it getNet] eq "NULL"} continue
   set pin [get_pins -quiet "[$inst getName]/CLK"]
-  if {$pin eq "" || [worst_slew $pin] < 66.0} continue
+  if {$pin eq "" || [worst_slew $pin] < 55.0} continue
   dict set far_leaves [[$it getNet] getName] [$it getNet]
 }
 set moved 0
@@ -119,7 +103,7 @@ dict for {name net} $far_leaves {
   set my [lindex $ys [expr {[llength $ys] / 2}]]
   lassign [$driver getLocation] dx dy
   set distance [expr {abs($mx - $dx) + abs($my - $dy)}]
-  if {$distance < 15 * $dbu} {
+  if {$distance < 10 * $dbu} {
     puts $log "clock_slew_skip $name: driver [um $distance] um from its sinks' median"
     continue
   }
@@ -248,98 +232,6 @@ foreach inst [$block getInsts] {
 }
 info_line "timing: $added cells added, $sized sized; [slack_text]"
 
-# ---------------------------------------------------------------- legalize
-# Only new, moved and sized cells move: every other cell is locked while the
-# detailed placer runs
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $touched_insts [$inst getName]]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-# Route again each net whose pins changed or moved
-foreach inst [dict values $touched_insts] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched_nets [$net getName] $net }
-  }
-}
-# and the scan enable nets. The router stopped on SE pins of SDFHx1 on scan
-# enable nets that no repair had touched, for want of an access point
-# (DRT-1231, first on u_combiner/total_data[46], then on
-# u_pass_through/soft_out_data[346], both in the first pass); with the
-# net's wire taken off, the route went on past the pin.
-set scan_nets 0
-foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm SE] getNet]
-  if {$net ne "NULL" && ![dict exists $touched_nets [$net getName]]} {
-    dict set touched_nets [$net getName] $net
-    incr scan_nets
-  }
-}
-info_line "$scan_nets scan enable nets routed again"
-set destroyed 0
-dict for {name net} $touched_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
-}
-info_line "[dict size $touched_insts] cells placed or sized, $destroyed nets to route again"
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt
-
-# End the detailed route at M7 again and drop the guides above it, as the
-# global route stage does: the global router is given M8 at no capacity
-# (fastroute.tcl), and the first routed run of this ECO left 30 nets on M8,
-# which sign-off's routing check failed
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set top_level [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
-set dropped 0
-foreach net [$block getNets] {
-  foreach guide [$net getGuides] {
-    if {[[$guide getLayer] getRoutingLevel] > $top_level} {
-      odb::dbGuide_destroy $guide
-      incr dropped
-    }
-  }
-}
-info_line "$dropped guides above $::env(MAX_ROUTING_LAYER) dropped"
-set_thread_count $::env(NUM_CORES)
-# Route; where the router stops on a pin without an access point (DRT-1231,
-# seen on untouched nets next to none of the changes), take that pin's net's
-# wire off too and route again
-set run_log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_repair_drc.rpt \
-      -droute_end_iter 64 -verbose 1} failure]} break
-  set stuck {}
-  set f [open $run_log]
-  foreach line [split [read $f] \n] {
-    if {[regexp {\[ERROR DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $line -> inst_name pin_name]} {
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} continue
-      set net [[$inst findITerm $pin_name] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} { lappend stuck $net }
-    }
-  }
-  close $f
-  if {$attempt >= 6 || ![llength $stuck]} {
-    utl::error FLW 972 "Repair ECO: detailed route failed ($failure) after $attempt attempts"
-  }
-  foreach net $stuck {
-    info_line "attempt $attempt: [$net getName] routed again for a pin without an access point"
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-close $log
-write_db $results/6_1_eco_repair.odb
+set eco_name "Repair ECO"
+set eco_result 6_1_eco_repair.odb
+source $::env(PROJECT_DIR)/flow/cpr_top/eco_route.tcl

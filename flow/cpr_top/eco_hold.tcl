@@ -1,0 +1,165 @@
+# cpr_top routed hold ECO
+
+# Load the three corners. The repair ECO before this one times SS alone,
+# and estimates each net whose driver it sizes from placement: on the top
+# of 1f4e366 the soft_in_data[97] landing net, whose driver it had grown for
+# slew, read 37 ps slower than extracted, so no hold buffer went in, and
+# sign-off read -24.6 ps at SS. Only the extraction after its route shows
+# that, and hold misses at FF and TT alone (sym_in_data to the feeder).
+set results $::env(RESULTS_DIR)
+define_corners slow fast typical
+foreach corner {slow fast typical} {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $results/6_1_fill.odb
+
+# Read the parasitics ahead of the SDC, which picks the register that its
+# port budgets count from by the clock arrivals it finds
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $results/6_1_eco.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set log [open $::env(REPORTS_DIR)/eco_hold.txt w]
+puts $log "# Routed hold ECO of cpr_top (flow/cpr_top/eco_hold.tcl): step instance detail"
+
+proc info_line {text} { utl::info FLW 975 "Hold ECO: $text" }
+proc ps {v} { return [format %.1f [expr {$v * 1e12}]] }
+proc slack_text {} {
+  set text {}
+  foreach corner {slow fast typical} {
+    set scene [sta::find_scene $corner]
+    lappend text "$corner setup [ps [sta::worst_slack_scene $scene max]] hold [ps [sta::worst_slack_scene $scene min]] ps"
+  }
+  return [join $text ", "]
+}
+
+# Track the cells that move or change, and their nets
+set touched_insts [dict create]
+set touched_nets [dict create]
+proc touch_inst {inst} {
+  dict set ::touched_insts [$inst getName] $inst
+  if {[$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set ::touched_nets [$net getName] $net }
+  }
+}
+
+# Open the incremental global route
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+info_line "before: [slack_text]"
+
+# ---------------------------------------------------------------- clock gate enables
+# A clock gate whose enable misses setup at SS takes the SLVT flavour, whose
+# setup time is shorter. The feeder's column-2 gate stands 215 um east of
+# sym_in_valid's port, two repeaters away, and missed by 2.5 ps; the
+# resizer found no buffering for it (RSZ-0075). A flavour keeps the cell's
+# footprint and pins, so its nets keep their wires: routed again, the
+# enable net came out longer and took the whole gain (-2.5 ps again).
+set gates 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(ICGx[0-9a-z]+)_ASAP7_75t_(L|R)$} $master -> size vt]} continue
+  set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+  if {$slack eq "" || $slack >= 5.0} continue
+  $inst swapMaster [$db findMaster ${size}_ASAP7_75t_SL]
+  incr gates
+  puts $log "gate_enable [$inst getName] $master -> ${size}_ASAP7_75t_SL, ENA setup [format %.1f $slack] ps"
+}
+info_line "clock gate enables: $gates gates to SLVT; [slack_text]"
+
+# ---------------------------------------------------------------- hold
+# Keep the resizer off the soft bits' port nets and strip wires, which cross
+# a tile with no room for a cell (see global_route.tcl)
+source $::env(PROJECT_DIR)/flow/cpr_top/strip_wires.tcl
+set held {}
+foreach port [get_ports {soft_in_data[*] soft_in_valid soft_out_data[*] soft_out_valid}] {
+  set net [$block findNet [get_full_name $port]]
+  if {$net ne "NULL"} { lappend held [get_nets [$net getName]] }
+}
+set held [concat $held [strip_wires]]
+set held_names [dict create]
+foreach net $held { dict set held_names [get_full_name $net] 1 }
+set_dont_touch $held
+set masters [dict create]
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+repair_timing -hold -hold_margin 5 -setup_margin 15 -max_buffer_percent 2 -verbose
+info_line "resizer: [slack_text]"
+
+# Mend what the resizer left (RSZ-0064) with a delay cell at the endpoint,
+# the smallest that meets hold at every corner with 15 ps of setup left.
+# On the top of 1f4e366 it left sym_in_data[406] to the feeder at -11.7 ps
+# at FF with 200 ps of setup to spare.
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set found {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 2.0] {
+  lappend found [get_full_name [get_property $path_end endpoint]]
+}
+set mended 0
+foreach name $found {
+  set pin [get_pins $name]
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {[dict exists $held_names [$net getName]]} {
+    puts $log "hold_skip $name: held net [$net getName]"
+    continue
+  }
+  lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+  incr mended
+  set buffer_name eco_hold_$mended
+  insert_buffer -buffer_cell [lindex $delay_cells 0] -net [get_nets [$net getName]] -load_pins [list $pin] \
+    -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+    -buffer_name $buffer_name -net_name ${buffer_name}_net
+  # the new cell drives the endpoint now, whatever its name became
+  set buffer NULL
+  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} { set buffer [$iterm getInst] }
+  }
+  if {$buffer eq "NULL" || ![string match HB* [[$buffer getMaster] getName]]} {
+    utl::error FLW 976 "Hold ECO: no delay cell drives $name after insert_buffer"
+  }
+  set chosen [lindex $delay_cells 0]
+  foreach cell $delay_cells {
+    $buffer swapMaster [$db findMaster $cell]
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {$setup < 15.0} {
+      $buffer swapMaster [$db findMaster $chosen]
+      break
+    }
+    set chosen $cell
+    if {$hold >= 2.0} break
+  }
+  puts $log "hold_end $name [$buffer getName] $chosen, hold [format %.1f [get_property $pin slack_min]] setup [format %.1f [get_property $pin slack_max]] ps"
+}
+unset_dont_touch $held
+set added 0
+set sized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+    touch_inst $inst
+    puts $log "hold_add $name [[$inst getMaster] getName]"
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr sized
+    touch_inst $inst
+    puts $log "hold_size $name [dict get $masters $name] -> [[$inst getMaster] getName]"
+  }
+}
+info_line "hold: $added cells added ($mended at endpoints), $sized sized; [slack_text]"
+
+set eco_name "Hold ECO"
+set eco_result 6_1_eco_hold.odb
+source $::env(PROJECT_DIR)/flow/cpr_top/eco_route.tcl
