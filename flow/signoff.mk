@@ -18,11 +18,17 @@ signoff:
 	@cat build/signoff/steps.txt
 	@! grep -q ' failed ' build/signoff/steps.txt
 
+# A level's step passes only on SIGNOFF PASS: the command ends without an
+# error on SIGNOFF OPEN too
 signoff-tile: tile-handoff
-	signoff run signoff/cpr_tile.toml -j $(SIGNOFF_JOBS)
+	@mkdir -p build/signoff
+	signoff run signoff/cpr_tile.toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/cpr_tile.log
+	@grep -q '^SIGNOFF PASS cpr_tile' build/signoff/cpr_tile.log
 
 signoff-top: top-handoff
-	signoff run signoff/cpr_top.toml -j $(SIGNOFF_JOBS)
+	@mkdir -p build/signoff
+	signoff run signoff/cpr_top.toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/cpr_top.log
+	@grep -q '^SIGNOFF PASS cpr_top' build/signoff/cpr_top.log
 
 # Own checks on the routed levels and the RTL, each also shown to fail on a
 # bad input
