@@ -107,11 +107,20 @@ slew pins, port skew and clock slew, the clock skew through the hierarchy,
 and flat setup into the tiles (the feeder's symbols, and the enable into
 u_tile4 by 1.0 ps). These figures are of the routed top of 1f4e366.
 
-`make top-final` makes the top's last fixes on the routed database in two
+`make top-final` makes the top's last fixes on the routed database in three
 steps. A repair ECO moves, sizes and adds cells and routes them again
-incrementally (flow/cpr_top/eco_repair.tcl). Threshold-voltage swaps follow
+incrementally (flow/cpr_top/eco_repair.tcl). A hold pass at SS, FF and TT
+on a fresh extraction adds delay cells and routes them
+(flow/cpr_top/eco_hold.tcl). Threshold-voltage swaps follow
 (flow/cpr_top/eco.tcl). The kit's LVT, RVT and SLVT cells share their layout
 except for the implant layers, so those swaps leave the wires standing.
+
+The hold pass and the repair ECO's lower clock slew thresholds came after
+release 1.0, and the final stage with them has not yet been run. Tried alone
+on the final database of 1f4e366, the hold pass took the flow's own hold
+from -24.6, -12.2 and -12.9 ps to +7.7, +2.1 and +9.7 ps at SS, FF and TT
+(run record *Top on the outline of the area goal*, section Hold pass at
+every corner). The figures above are those of release 1.0.
 
 ## Tools
 
