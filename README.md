@@ -1,9 +1,9 @@
 # FRANCOLIN-CPR
 
-The top level is not signed off. Release 1.0 (tag `v1.0`) delivers a
-signed-off tile and a routed top whose whole sign-off run is SIGNOFF OPEN,
-with its misses in signoff/pending (release notes *FRANCOLIN-CPR release
-1.0* in doc/).
+The top level is not signed off. Release 1.0 (tag `v1.0`, commit dde95b2)
+delivers a signed-off tile and a routed top whose whole sign-off run is
+SIGNOFF OPEN, with its misses in signoff/pending (release notes
+*FRANCOLIN-CPR release 1.0* in doc/).
 
 FRANCOLIN-CPR is the carrier phase recovery block of one subcarrier
 polarization of an 800G coherent DSP. Each enabled cycle it takes 32 symbols
