@@ -1,8 +1,14 @@
 # cpr_top port register clocks
 
-# Balance the port registers' clocks to within 5% of the period (47 ps) of
-# the mean register arrival, which the tree builder misses on gated
-# branches. Needs the SDC's at_mean_arrival procedure and propagated clocks.
+# Sign-off holds the clock of every register at a core port within 5% of the
+# period (47 ps) of the mean arrival of the top's registers, at every corner.
+# The tree builder balances the gated branches only coarsely, and on the
+# outline of the die-area goal the input stages spread over 112 and 126 ps.
+# Each round reads the arrivals at the slow and the fast corner, gives the
+# early port registers of a clock net delay buffers of their own, and hangs
+# the late ones on a buffer of their own fed from an earlier leaf of the same
+# branch, never above a clock gate. Needs the sign-off SDC helper and
+# propagated clocks.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set port_window 25.0

@@ -52,9 +52,10 @@ if {$columns != 10} {
   utl::error FLW 997 "Global route: expected 10 columns beside and between the tiles, found $columns"
 }
 
-# Route the clock nets at the default width and spacing. With the tree's
-# non-default rules the router took them off one net at a time and began its
-# rounds again each time.
+# Route the clock nets at the default width and spacing. On the outline of
+# the die-area goal the router took the tree's non-default rules off one net
+# at a time and began its rounds again each time (top_c: three restarts in
+# 40 min, runs/top-goal.rst).
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
