@@ -108,7 +108,7 @@ REPAIR_SCRIPT := $(wildcard flow/$(BLOCK)/eco_repair.tcl)
 HOLD_SCRIPT := $(wildcard flow/$(BLOCK)/eco_hold.tcl)
 
 $(STAMPS)/final: FORCE
-	@$(call stamp,final,Finishing,$(wildcard flow/$(BLOCK)/final.tcl) $(ECO_SCRIPT) $(REPAIR_SCRIPT) $(HOLD_SCRIPT) $(wildcard flow/$(BLOCK)/eco_route.tcl) $(call orfs_value,ADDITIONAL_GDS))
+	@$(call stamp,final,Finishing,$(wildcard flow/$(BLOCK)/final.tcl) $(ECO_SCRIPT) $(REPAIR_SCRIPT) $(HOLD_SCRIPT) $(wildcard flow/$(BLOCK)/eco_route.tcl flow/$(BLOCK)/tile_view_margin.tcl) $(call orfs_value,ADDITIONAL_GDS))
 
 # Extraction of the filled database for the ECO rounds (6_1_eco.spef)
 eco_extract = $(call timed,$(ORFS) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco_extract$(1) ECO_ROUND=extract,routed ECO extraction) && test -f $(RESULTS)/6_1_eco.spef

@@ -63,6 +63,7 @@ foreach corner {slow fast typical} {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+source $::env(PROJECT_DIR)/flow/cpr_top/tile_view_margin.tcl
 if {$round eq "clock"} {
   set swap_log [open $::env(REPORTS_DIR)/eco.txt w]
   puts $swap_log "# Threshold-voltage swaps of the routed ECO (flow/cpr_top/eco.tcl): round instance from to"

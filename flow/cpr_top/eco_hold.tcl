@@ -23,6 +23,7 @@ foreach corner {slow fast typical} {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+source $::env(PROJECT_DIR)/flow/cpr_top/tile_view_margin.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
@@ -80,6 +81,102 @@ foreach inst [$block getInsts] {
 }
 info_line "clock gate enables: $gates gates to SLVT; [slack_text]"
 
+# ---------------------------------------------------------------- long wire slew
+# A soft-bit wire crosses a tile on M7 with no cell site between its ends,
+# and where the router put the crossing away from its driver's column, the
+# jog to it on M2 to M6 sits in series with the whole crossing's load. On the
+# top of 1f4e366 eight such wires reached 0.34 to 0.47 ns of slew at SS
+# (limit 0.32 ns) behind BUFx12f and BUFx16f drivers, with 13 to 51 um from
+# the driver to the crossing. A net whose sink sees over 300 ps at SS, whose
+# longest M7 segment is over 100 um and whose driver stands over 10 um from
+# that segment's near end gets a BUFx16f at that end, which drives the
+# crossing while the old driver drives only the jog.
+proc longest_m7 {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return {} }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set last {}
+  set best {}
+  set best_length 0
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+      set layer [[$decoder getLayer] getName]
+      set last {}
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$layer eq "M7" && [llength $last]} {
+        set length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+        if {$length > $best_length} {
+          set best_length $length
+          set best [list $length $last $point]
+        }
+      }
+      set last $point
+    } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+      set layer ""
+    }
+  }
+  return $best
+}
+set dbu [$block getDbUnitsPerMicron]
+set slow_nets [dict create]
+foreach pin [get_pins *] {
+  if {[get_property $pin direction] ne "input" || [sta::is_clock $pin]} continue
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew < 300.0} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net ne "NULL"} { dict set slow_nets [$net getName] $net }
+}
+set split_nets {}
+set split 0
+dict for {name net} $slow_nets {
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm }
+  }
+  set segment [longest_m7 $net]
+  if {$driver eq "NULL" || ![llength $segment] || [lindex $segment 0] < 100 * $dbu} {
+    puts $log "wire_slew_skip $name: no driver or no M7 crossing over 100 um"
+    continue
+  }
+  lassign [$driver getAvgXY] ok dx dy
+  lassign $segment length a b
+  set da [expr {abs([lindex $a 0] - $dx) + abs([lindex $a 1] - $dy)}]
+  set db_ [expr {abs([lindex $b 0] - $dx) + abs([lindex $b 1] - $dy)}]
+  set near [expr {$da <= $db_ ? $a : $b}]
+  set jog [expr {min($da, $db_)}]
+  if {$jog < 10 * $dbu} {
+    puts $log "wire_slew_skip $name: driver [format %.1f [expr {double($jog) / $dbu}]] um from the crossing"
+    continue
+  }
+  if {![regexp {_ASAP7_75t_(L|R|SL)$} [[[$driver getInst] getMaster] getName] -> vt]} { set vt R }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} { lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }
+  }
+  incr split
+  set buffer_name eco_wire_$split
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_$vt -net [get_nets $name] -load_pins $loads \
+    -location [list [expr {double([lindex $near 0]) / $dbu}] [expr {double([lindex $near 1]) / $dbu}]] \
+    -buffer_name $buffer_name -net_name ${buffer_name}_net
+  set new_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+  set buffer NULL
+  foreach iterm [$new_net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} { set buffer [$iterm getInst] }
+  }
+  if {$buffer eq "NULL" || ![string match BUFx16f* [[$buffer getMaster] getName]]} {
+    utl::error FLW 974 "Hold ECO: no BUFx16f drives the loads of $name after insert_buffer"
+  }
+  touch_inst $buffer
+  lappend split_nets [get_nets [$new_net getName]]
+  puts $log "wire_slew_split $name: BUFx16f_ASAP7_75t_$vt at ([format %.1f [expr {double([lindex $near 0]) / $dbu}]] [format %.1f [expr {double([lindex $near 1]) / $dbu}]]), [format %.1f [expr {double($jog) / $dbu}]] um from the driver, M7 [format %.1f [expr {double($length) / $dbu}]] um"
+}
+info_line "long wire slew: $split of [dict size $slow_nets] nets split at their crossing; [slack_text]"
+
 # ---------------------------------------------------------------- hold
 # Keep the resizer off the soft bits' port nets and strip wires, which cross
 # a tile with no room for a cell (see global_route.tcl)
@@ -89,7 +186,7 @@ foreach port [get_ports {soft_in_data[*] soft_in_valid soft_out_data[*] soft_out
   set net [$block findNet [get_full_name $port]]
   if {$net ne "NULL"} { lappend held [get_nets [$net getName]] }
 }
-set held [concat $held [strip_wires]]
+set held [concat $held [strip_wires] $split_nets]
 set held_names [dict create]
 foreach net $held { dict set held_names [get_full_name $net] 1 }
 set_dont_touch $held

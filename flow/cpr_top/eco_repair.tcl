@@ -13,6 +13,7 @@ read_spef $results/6_1_eco.spef
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+source $::env(PROJECT_DIR)/flow/cpr_top/tile_view_margin.tcl
 # Estimate new and changed nets as the flow's stages do
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -159,7 +160,9 @@ info_line "signal slew: $upsized drivers sized up on [dict size $slew_nets] nets
 # through a BUFx3 at 54 fF; en to u_tile3's root clock gates, through a
 # BUFx4f at 41 fF and the en register's BUFx2 clock buffer). A buffer below
 # BUFx6f that drives a net into a tile pin with over 30 fF of load grows to
-# BUFx12f, and the en register's clock buffer to BUFx6f.
+# BUFx12f, and so does one whose tile pin sees over 120 ps of slew at SS,
+# since the tile view's setup value holds for a sharp slew only (see
+# tile_view_margin.tcl); the en register's clock buffer grows to BUFx6f.
 set into 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "cpr_tile"} continue
@@ -167,22 +170,30 @@ foreach inst [$block getInsts] {
     if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
     set net [$iterm getNet]
     if {[$net getSigType] ne "SIGNAL" || [dict exists $touched_nets [$net getName]]} continue
+    set tile_pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$tile_pin eq "" || [sta::is_clock $tile_pin]} continue
+    set tile_slew [worst_slew $tile_pin]
     set driver [driver_of $net]
     if {$driver eq "NULL"} continue
     set cell [$driver getInst]
-    if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(L|R|SL)$} [[$cell getMaster] getName] -> size vt]} continue
+    if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(L|R|SL)$} [[$cell getMaster] getName] -> size vt]} {
+      if {$tile_slew > 120.0} {
+        puts $log "tile_input_skip [get_full_name $tile_pin]: [format %.1f $tile_slew] ps from [$cell getName], [[$cell getMaster] getName]"
+      }
+      continue
+    }
     # sizes from BUFx6f up, and those off the list (BUFx24), stay
     set i [lsearch $sizes $size]
     if {$i < 0 || $i >= [lsearch $sizes BUFx6f]} continue
     set pin [get_pins -quiet "[$cell getName]/Y"]
     if {$pin eq "" || [sta::is_clock $pin]} continue
     set load [expr {[[get_nets -of_objects $pin] capacitance [sta::cmd_scene] max] * 1e15}]
-    if {$load < 30.0} continue
+    if {$load < 30.0 && $tile_slew <= 120.0} continue
     set master [[$cell getMaster] getName]
     $cell swapMaster [$db findMaster BUFx12f_ASAP7_75t_$vt]
     touch_inst $cell
     incr into
-    puts $log "tile_input_size [$cell getName] $master -> BUFx12f_ASAP7_75t_$vt on [$net getName], [format %.1f $load] fF"
+    puts $log "tile_input_size [$cell getName] $master -> BUFx12f_ASAP7_75t_$vt on [$net getName], [format %.1f $load] fF, [format %.1f $tile_slew] ps at [get_full_name $tile_pin]"
   }
 }
 set en_clock [$block findInst en_clock_buffer_0]
@@ -205,6 +216,16 @@ foreach port [get_ports {soft_in_data[*] soft_in_valid soft_out_data[*] soft_out
   if {$net ne "NULL"} { lappend held [get_nets [$net getName]] }
 }
 set held [concat $held [strip_wires]]
+# and off the en and core reset registers' output nets, which the clock
+# leaves stage balanced and on which the resizer stopped, with the tile view
+# margin, on a global route that reached one of their pins (RSZ-0074)
+foreach name {u_core_control/en$_DFF_P_ u_core_control/core_reset$_DFF_P_} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { utl::error FLW 971 "Repair ECO: no register $name" }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} { lappend held [get_nets [[$iterm getNet] getName]] }
+  }
+}
 set_dont_touch $held
 set masters [dict create]
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
