@@ -311,6 +311,25 @@ proc data_round {side guard passes} {
 set hold_swaps [data_round min $setup_guard 6]
 set setup_swaps [data_round max $hold_guard 10]
 set hold_swaps2 [data_round min $setup_guard 3]
+# The driver of each net whose sink sees over 310 ps of slew (sign-off
+# allows 320 ps) takes the SLVT flavour, the last remedy that needs no
+# route: on the top of 216cfe1 four such pins read 321 to 333 ps
+set slew_swaps 0
+foreach pin [get_pins *] {
+  if {[get_property $pin direction] ne "input" || [sta::is_clock $pin]} continue
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew < 310.0} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} continue
+    set inst [$iterm getInst]
+    if {[swappable $inst] && [vt_of [[$inst getMaster] getName]] ne "SL"} {
+      incr slew_swaps [swap slew $inst SL]
+    }
+  }
+}
+eco_info "slew round: $slew_swaps drivers to SLVT; [slack_text]"
 eco_info "data rounds: [expr {$hold_swaps + $hold_swaps2}] cells slower for hold, $setup_swaps faster for setup"
 set devs [port_deviations]
 eco_info "after: [slack_text]; SLVT [format %.1f [expr {100 * [slvt_share]}]]%; port registers [port_text $devs]"

@@ -87,10 +87,34 @@ info_line "clock gate enables: $gates gates to SLVT; [slack_text]"
 # jog to it on M2 to M6 sits in series with the whole crossing's load. On the
 # top of 1f4e366 eight such wires reached 0.34 to 0.47 ns of slew at SS
 # (limit 0.32 ns) behind BUFx12f and BUFx16f drivers, with 13 to 51 um from
-# the driver to the crossing. A net whose sink sees over 300 ps at SS, whose
+# the driver to the crossing. A net whose sink sees over 280 ps at SS, whose
 # longest M7 segment is over 100 um and whose driver stands over 10 um from
 # that segment's near end gets a BUFx16f at that end, which drives the
-# crossing while the old driver drives only the jog.
+# crossing while the old driver drives only the jog. The threshold stays
+# 40 ps under the limit, because this pass's own route moves wires too: on
+# the top of 216cfe1, a wire that this step had left read 368 ps after it.
+
+# The location of a new cell, in microns, on the row nearest the point:
+# detailed placement moved a buffer asked for 0.1 or 1.5 um above the die's
+# south edge, where no row lies (the rows there span 0.27 to 1.08 um), 171 um
+# to the spine's edge
+proc row_location {x y} {
+  set block [ord::get_db_block]
+  set best {}
+  set best_distance {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax]} continue
+    set distance [expr {abs([$box yMin] - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best_distance $distance
+      set best [$box yMin]
+    }
+  }
+  if {$best eq ""} { utl::error FLW 970 "Hold ECO: no row spans x = $x" }
+  set dbu [$block getDbUnitsPerMicron]
+  return [list [expr {double($x) / $dbu}] [expr {double($best) / $dbu}]]
+}
 proc longest_m7 {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} { return {} }
@@ -127,20 +151,93 @@ set slow_nets [dict create]
 foreach pin [get_pins *] {
   if {[get_property $pin direction] ne "input" || [sta::is_clock $pin]} continue
   set slew [get_property $pin slew_max]
-  if {$slew eq "" || $slew < 300.0} continue
+  if {$slew eq "" || $slew < 280.0} continue
   set net [[sta::sta_to_db_pin $pin] getNet]
   if {$net ne "NULL"} { dict set slow_nets [$net getName] $net }
 }
+# A tile pin on such a net without a crossing gets a BUFx12f of its own
+# beside the driver, when the net has other loads: on the top of 216cfe1,
+# u_tile1/raw_data[50] shared a 270 um net, wound over M2 to M6 past two
+# SRAM pins, and saw 582 ps, so the tile's first input buffer took 306 ps in
+# flat timing (-23.0 ps, the only into-tile miss) where its view, written
+# for a sharp slew, met with 91 ps.
+# Any other slow net's driver grows, a buffer to BUFx12f and an inverter to
+# INVx11, as the repair ECO's slew step does before its route: on the top of
+# 216cfe1, tile_reset_n's INVx6 and a BUFx2 driving two loads 90 um away
+# read 327 and 321 ps after the hold pass's route
+proc grow_driver {name driver} {
+  global log db grown
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set new ""
+  if {[regexp {^BUFx(2|3|4|4f|5|6f|8|10|12)_ASAP7_75t_(L|R|SL)$} $master -> size vt]} {
+    set new BUFx12f_ASAP7_75t_$vt
+  } elseif {[regexp {^INVx(1|2|3|4|5|6|8)_ASAP7_75t_(L|R|SL)$} $master -> size vt]} {
+    set new INVx11_ASAP7_75t_$vt
+  }
+  if {$new eq ""} {
+    puts $log "wire_slew_skip $name: no M7 crossing over 100 um, no slow tile pin beside other loads, driver [$inst getName] is $master"
+    return
+  }
+  $inst swapMaster [$db findMaster $new]
+  touch_inst $inst
+  incr grown
+  puts $log "wire_slew_size $name: [$inst getName] $master -> $new"
+}
+proc isolate_tile_pins {name net driver} {
+  global log dbu split_nets isolated
+  set tile_pins {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[[[$iterm getInst] getMaster] getName] eq "cpr_tile" && [get_property $pin slew_max] >= 300.0} {
+      lappend tile_pins $pin
+    } else {
+      incr others
+    }
+  }
+  if {![llength $tile_pins] || !$others} {
+    grow_driver $name $driver
+    return
+  }
+  if {![regexp {_ASAP7_75t_(L|R|SL)$} [[[$driver getInst] getMaster] getName] -> vt]} { set vt R }
+  lassign [[$driver getInst] getLocation] dx dy
+  foreach pin $tile_pins {
+    incr isolated
+    set buffer_name eco_tile_pin_$isolated
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_$vt -net [get_nets $name] -load_pins [list $pin] \
+      -location [row_location $dx $dy] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    set new_net [[sta::sta_to_db_pin $pin] getNet]
+    set buffer NULL
+    foreach iterm [$new_net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} { set buffer [$iterm getInst] }
+    }
+    if {$buffer eq "NULL" || ![string match BUFx12f* [[$buffer getMaster] getName]]} {
+      utl::error FLW 973 "Hold ECO: no BUFx12f drives [get_full_name $pin] after insert_buffer"
+    }
+    touch_inst $buffer
+    lappend split_nets [get_nets [$new_net getName]]
+    puts $log "wire_slew_tile_pin $name: [get_full_name $pin] on its own BUFx12f_ASAP7_75t_$vt beside the driver, $others other loads left"
+  }
+}
 set split_nets {}
 set split 0
+set isolated 0
+set grown 0
 dict for {name net} $slow_nets {
   set driver NULL
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm }
   }
+  if {$driver eq "NULL"} {
+    puts $log "wire_slew_skip $name: no driver"
+    continue
+  }
   set segment [longest_m7 $net]
-  if {$driver eq "NULL" || ![llength $segment] || [lindex $segment 0] < 100 * $dbu} {
-    puts $log "wire_slew_skip $name: no driver or no M7 crossing over 100 um"
+  if {![llength $segment] || [lindex $segment 0] < 100 * $dbu} {
+    isolate_tile_pins $name $net $driver
     continue
   }
   lassign [$driver getAvgXY] ok dx dy
@@ -161,7 +258,7 @@ dict for {name net} $slow_nets {
   incr split
   set buffer_name eco_wire_$split
   insert_buffer -buffer_cell BUFx16f_ASAP7_75t_$vt -net [get_nets $name] -load_pins $loads \
-    -location [list [expr {double([lindex $near 0]) / $dbu}] [expr {double([lindex $near 1]) / $dbu}]] \
+    -location [row_location {*}$near] \
     -buffer_name $buffer_name -net_name ${buffer_name}_net
   set new_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
   set buffer NULL
@@ -173,9 +270,9 @@ dict for {name net} $slow_nets {
   }
   touch_inst $buffer
   lappend split_nets [get_nets [$new_net getName]]
-  puts $log "wire_slew_split $name: BUFx16f_ASAP7_75t_$vt at ([format %.1f [expr {double([lindex $near 0]) / $dbu}]] [format %.1f [expr {double([lindex $near 1]) / $dbu}]]), [format %.1f [expr {double($jog) / $dbu}]] um from the driver, M7 [format %.1f [expr {double($length) / $dbu}]] um"
+  puts $log "wire_slew_split $name: BUFx16f_ASAP7_75t_$vt at ([join [lmap v [row_location {*}$near] {format %.2f $v}]]), [format %.1f [expr {double($jog) / $dbu}]] um from the driver, M7 [format %.1f [expr {double($length) / $dbu}]] um"
 }
-info_line "long wire slew: $split of [dict size $slow_nets] nets split at their crossing; [slack_text]"
+info_line "long wire slew: $split of [dict size $slow_nets] nets split at their crossing, $isolated tile pins on buffers of their own, $grown drivers grown; [slack_text]"
 
 # ---------------------------------------------------------------- hold
 # Keep the resizer off the soft bits' port nets and strip wires, which cross
