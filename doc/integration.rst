@@ -58,6 +58,16 @@ written from the final database. For a level ``L`` the folder holds:
        that corner's Liberty loaded, the extracted SPEF, propagated clocks and
        the ``func`` SDC read without its driving cells. The top's models take
        the tiles in through the tile's model of the same corner.
+       ``write_timing_model`` leaves the SDC's on-chip variation derates and
+       clock uncertainty out, and gives each input pin one setup and one
+       hold value, for a sharp input slew. On the tile's SS model and the
+       routed top of 1f4e366, flat timing of the 512 ``raw_data`` pins read
+       the setup slack 21 to 27 ps below the model's at input slews under
+       40 ps, 45 ps below at 80 to 120 ps and 53 ps below at 120 to 160 ps;
+       at FF the hold slack read up to 16 ps below and up to 37 ps above
+       the model's. Allow for that at a level that instantiates the model:
+       the top's routed ECOs add 50 ps of setup uncertainty at each tile's
+       clock pin (flow/cpr_top/tile_view_margin.tcl).
    * - ``L.v``
      - Netlist of the final database, without fill, tap and other physical
        cells. The top's netlist instantiates ``cpr_tile`` and

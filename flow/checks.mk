@@ -181,9 +181,9 @@ $(GATE_NETLISTS): gate-netlists-changed
 
 # Build the testbench on both netlists, the tile compiled once for its eight instances
 # ICGx1 has a state table and no function in Liberty, so it takes the latch model
-# of the proofs. The SRAMs take the behavioural model of sign-off's [[macro]].
+# of the proofs, in both flavours that the netlists use. The SRAMs take the behavioural model of sign-off's [[macro]].
 $(GATE_BENCH): $(GATE_TOP_NETLIST) $(GATE_TILE_NETLIST) $(GATE_NETLISTS) tests/tb/cpr_top_tb.sv \
-		rtl/sim/fakeram7_64x256.sv formal/ICGx1_ASAP7_75t_L.sv
+		rtl/sim/fakeram7_64x256.sv formal/ICGx1_ASAP7_75t_L.sv formal/ICGx1_ASAP7_75t_SL.sv
 	@mkdir -p $(GATE_DIR)
 	@echo "gate: cell models from $(words $(GATE_LIBERTY)) typical Liberty files"
 	@test $(words $(GATE_LIBERTY)) -eq 15 || { echo "gate: the kit's Liberty files are missing"; exit 1; }
@@ -195,7 +195,7 @@ $(GATE_BENCH): $(GATE_TOP_NETLIST) $(GATE_TILE_NETLIST) $(GATE_NETLISTS) tests/t
 		--x-initial unique --x-assign unique -j $(GATE_THREADS) --build-jobs $(GATE_THREADS) \
 		-MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O1 \
 		--Mdir $(GATE_DIR)/obj --top-module cpr_top_tb -o cpr_top_gate $(GATE_DIR)/gate.vlt $(GATE_DIR)/cells.v \
-		formal/ICGx1_ASAP7_75t_L.sv rtl/sim/fakeram7_64x256.sv $(GATE_TILE_NETLIST) $(GATE_TOP_NETLIST) \
+		formal/ICGx1_ASAP7_75t_L.sv formal/ICGx1_ASAP7_75t_SL.sv rtl/sim/fakeram7_64x256.sv $(GATE_TILE_NETLIST) $(GATE_TOP_NETLIST) \
 		tests/tb/cpr_top_tb.sv > $(GATE_DIR)/build.log 2>&1 || { grep -m 20 '%Error' $(GATE_DIR)/build.log; exit 1; }; \
 	echo "gate: compiled in $$(( $$(date +%s) - start )) s, log in $(GATE_DIR)/build.log"
 

@@ -409,3 +409,21 @@ typical only, so top figures are estimates.
      - 0 (router)
      - +41 cells
      - *Top on the outline of the area goal*, section Hold pass at every corner
+   * - Final stage with the tile view margin and the long-wire split (flow of 216cfe1 on the routed database of 1f4e366, 12 threads, 5,254 s), whole recorded sign-off
+     - final, GDS, signoff run
+     - +2.2 ps (sign-off, SS)
+     -
+     - +5.0 ps (sign-off, worst corner)
+     -
+     - 0 (router)
+     - 5,881 um² (52.6% with the SRAMs)
+     - *Top on the outline of the area goal*, section Tile view margin and the long wires
+   * - Second hold pass: tile pins on buffers of their own, wires split from 280 ps (flow of 06eef44, same database, 12 threads, 5,671 s), whole recorded sign-off
+     - final, GDS, signoff run
+     - -4.7 ps (sign-off, SS, 8 endpoints)
+     -
+     - +0.8 ps (sign-off, worst corner)
+     -
+     - 0 (router)
+     - 5,886 um² (52.6% with the SRAMs)
+     - *Top on the outline of the area goal*, section Tile view margin and the long wires
