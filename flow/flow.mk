@@ -101,17 +101,31 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 final: $(RESULTS)/6_final.gds
 
 # A block with a routed ECO script runs it on the filled database, and its
-# result takes the filled database's place ahead of the final report; the
-# stage always starts again from 5_route.odb
+# result takes the filled database's place ahead of the final report. Such a
+# block finishes in two stages, each with a database of its own: the ECOs
+# that route again (repair and hold) start from 5_route.odb and end in
+# 6_1_routed_eco.odb; the threshold-voltage rounds and the final report
+# start from that, so that a change to the rounds alone keeps the routed
+# ECOs, which take about 85 minutes at 12 threads
 ECO_SCRIPT := $(wildcard flow/$(BLOCK)/eco.tcl)
+EXTRACT_SCRIPT := $(wildcard flow/$(BLOCK)/eco_extract.tcl)
 REPAIR_SCRIPT := $(wildcard flow/$(BLOCK)/eco_repair.tcl)
 HOLD_SCRIPT := $(wildcard flow/$(BLOCK)/eco_hold.tcl)
+ROUTE_ECO_FILES := $(EXTRACT_SCRIPT) $(REPAIR_SCRIPT) $(HOLD_SCRIPT) $(wildcard flow/$(BLOCK)/eco_route.tcl flow/$(BLOCK)/tile_view_margin.tcl)
+
+ifeq ($(ECO_SCRIPT),)
+$(STAMPS)/final: FORCE
+	@$(call stamp,final,Finishing,$(wildcard flow/$(BLOCK)/final.tcl) $(call orfs_value,ADDITIONAL_GDS))
+else
+$(STAMPS)/final_route: FORCE
+	@$(call stamp,final_route,Finishing,$(ROUTE_ECO_FILES))
 
 $(STAMPS)/final: FORCE
-	@$(call stamp,final,Finishing,$(wildcard flow/$(BLOCK)/final.tcl) $(ECO_SCRIPT) $(REPAIR_SCRIPT) $(HOLD_SCRIPT) $(wildcard flow/$(BLOCK)/eco_route.tcl flow/$(BLOCK)/tile_view_margin.tcl) $(call orfs_value,ADDITIONAL_GDS))
+	@$(call stamp,final,Finishing,$(wildcard flow/$(BLOCK)/final.tcl) $(EXTRACT_SCRIPT) $(ECO_SCRIPT) $(wildcard flow/$(BLOCK)/tile_view_margin.tcl) $(call orfs_value,ADDITIONAL_GDS))
+endif
 
 # Extraction of the filled database for the ECO rounds (6_1_eco.spef)
-eco_extract = $(call timed,$(ORFS) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco_extract$(1) ECO_ROUND=extract,routed ECO extraction) && test -f $(RESULTS)/6_1_eco.spef
+eco_extract = $(call timed,$(ORFS) run RUN_SCRIPT=$(abspath $(EXTRACT_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco_extract$(1),routed ECO extraction) && test -f $(RESULTS)/6_1_eco.spef
 # The repair ECO, routed again, in the filled database's place
 eco_repair = $(call eco_extract,_repair) && \
 	$(call timed,$(ORFS) run RUN_SCRIPT=$(abspath $(REPAIR_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco_repair,routed repair ECO) && \
@@ -122,11 +136,12 @@ eco_hold = $(call eco_extract,_hold) && \
 	$(call timed,$(ORFS) run RUN_SCRIPT=$(abspath $(HOLD_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco_hold,routed hold ECO) && \
 	test -f $(RESULTS)/6_1_eco_hold.odb && mv $(RESULTS)/6_1_eco_hold.odb $(RESULTS)/6_1_fill.odb
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final
 ifeq ($(ECO_SCRIPT),)
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final
 	@$(call timed,$(ORFS) do-finish,final report)
 else
-	@rm -f $(RESULTS)/6_1_eco.spef $(RESULTS)/6_1_eco_clock.odb $(RESULTS)/6_1_eco.odb $(RESULTS)/6_1_eco_repair.odb $(RESULTS)/6_1_eco_hold.odb
+$(RESULTS)/6_1_routed_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/final_route
+	@rm -f $(RESULTS)/6_1_eco.spef $(RESULTS)/6_1_eco_clock.odb $(RESULTS)/6_1_eco.odb $(RESULTS)/6_1_eco_repair.odb $(RESULTS)/6_1_eco_hold.odb $@
 	@$(call timed,$(ORFS) do-6_1_fill do-6_1_fill.sdc,metal fill)
 ifneq ($(REPAIR_SCRIPT),)
 	@$(call eco_repair)
@@ -134,6 +149,11 @@ endif
 ifneq ($(HOLD_SCRIPT),)
 	@$(call eco_hold)
 endif
+	@cp $(RESULTS)/6_1_fill.odb $@
+
+$(RESULTS)/6_final.odb: $(RESULTS)/6_1_routed_eco.odb $(STAMPS)/final
+	@rm -f $(RESULTS)/6_1_eco.spef $(RESULTS)/6_1_eco_clock.odb $(RESULTS)/6_1_eco.odb
+	@cp $(RESULTS)/6_1_routed_eco.odb $(RESULTS)/6_1_fill.odb
 	@$(call eco_extract,)
 	@$(call timed,$(ORFS) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco_clock ECO_ROUND=clock,routed ECO clock round)
 	@test -f $(RESULTS)/6_1_eco_clock.odb

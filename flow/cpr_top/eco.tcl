@@ -6,44 +6,14 @@
 # port budgets count from when it is read, and after the clock swaps a
 # fresh read picks another.
 set round $::env(ECO_ROUND)
-if {$round eq "extract"} {
-  # Extraction drops the detailed router's patches (min-area and the like)
-  # from the database it runs on, so it runs in a session of its own that
-  # writes only the SPEF: the run of a7cd9ce extracted and then wrote the
-  # database, and sign-off's routing check found 22,221 M2 min-area and
-  # 2,696 M3 corner-spacing markers in it. Swaps leave every wire, so one
-  # SPEF serves both rounds.
-  read_db $::env(RESULTS_DIR)/6_1_fill.odb
-
-  # Rename each net that shares its name with an instance, ahead of any
-  # extraction. The SPEF reader takes such a net's inner nodes (name:index)
-  # for pins of the instance and drops them: the final report of the flow of
-  # af80564 warned STA-1652 on clock_reach_23:61, a far-sink buffer and the
-  # clock net that it drives.
-  set block [ord::get_db_block]
-  set renamed 0
-  foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-      $net rename "[$net getName]_net"
-      incr renamed
-    }
-  }
-  utl::info FLW 998 "ECO: $renamed nets renamed apart from the instance of the same name"
-  write_db $::env(RESULTS_DIR)/6_1_fill.odb
-
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/6_1_eco.spef
-  utl::info FLW 987 "ECO: wrote 6_1_eco.spef"
-  exit 0
-} elseif {$round eq "clock"} {
+if {$round eq "clock"} {
   set source_db 6_1_fill.odb
   set result_db 6_1_eco_clock.odb
 } elseif {$round eq "data"} {
   set source_db 6_1_eco_clock.odb
   set result_db 6_1_eco.odb
 } else {
-  utl::error FLW 988 "ECO: ECO_ROUND must be extract, clock or data, not '$round'"
+  utl::error FLW 988 "ECO: ECO_ROUND must be clock or data, not '$round'"
 }
 utl::info FLW 989 "ECO: $round round on $::env(RESULTS_DIR)/$source_db"
 define_corners slow fast typical
@@ -78,6 +48,15 @@ set clock_target 38.0
 set setup_guard 25.0
 set hold_guard 12.0
 set slvt_cap 0.30
+# The rounds aim above zero, because this session loads three corners and
+# the SDC then counts the port budgets from the register nearest the mean at
+# all of them, not at each alone as sign-off does: on the top of 06eef44 the
+# rounds read the slow corner's reference register 2.7 ps earlier than
+# sign-off did (652.0 against 654.7 ps), and ended at -2.0 ps of setup where
+# sign-off read -4.7 ps, with four north-stage registers at +0.8 to +1.4 ps
+# here and -1.3 to -1.9 ps there. Hold read 0.4 ps optimistic at FF.
+set setup_target 5.0
+set hold_target 2.0
 
 proc eco_info {text} { utl::info FLW 990 "ECO: $text" }
 
@@ -247,9 +226,9 @@ if {$round eq "clock"} {
 # The output pins and cells on the worst path to each failing endpoint,
 # collected before any property is asked, since a new search invalidates
 # the path ends
-proc failing_paths {side} {
+proc failing_paths {side target} {
   set lists {}
-  foreach end [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  foreach end [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max $target] {
     set cells {}
     foreach pin [[$end path] pins] {
       # the data path only: a propagated clock's path holds the tree too
@@ -263,7 +242,7 @@ proc failing_paths {side} {
 # One cell a failing path a pass, the one with the most slack on the other
 # side, one Vt step slower (hold) or faster (setup), while that slack stays
 # above the guard
-proc data_round {side guard passes} {
+proc data_round {side guard passes target} {
   global slvt_cap
   set total 0
   set other [expr {$side eq "min" ? "slack_max" : "slack_min"}]
@@ -271,7 +250,7 @@ proc data_round {side guard passes} {
   set stalled 0
   set last -1e9
   for {set pass 0} {$pass < $passes} {incr pass} {
-    set lists [failing_paths $side]
+    set lists [failing_paths $side $target]
     if {![llength $lists]} break
     if {$side eq "max" && [slvt_share] > $slvt_cap} {
       eco_info "setup: SLVT at [format %.1f [expr {100 * [slvt_share]}]]%, no more swaps"
@@ -308,9 +287,93 @@ proc data_round {side guard passes} {
   }
   return $total
 }
-set hold_swaps [data_round min $setup_guard 6]
-set setup_swaps [data_round max $hold_guard 10]
-set hold_swaps2 [data_round min $setup_guard 3]
+# A clock gate whose enable misses with no cell of its data path left to
+# swap takes its setup from its own clock:
+# the buffer that drives the gate's clock pin alone steps to a slower
+# flavour (SLVT to LVT to RVT) and keeps the step while the enable gains,
+# hold stays above its target or its value before the step, and no more port
+# registers stand over the bound. On the top of 06eef44 the enable of the
+# feeder's column-2 gate (u_feeder/u_feeder_gate/u_icg_column2/ENA) read
+# -4.7 ps at sign-off, on a path of sym_in_valid, an AND2, two buffers and
+# 215 um of wire, all in SLVT; with its clock buffer clock_reach_5 in RVT, a
+# one-corner session at each corner read +3.6 ps at SS, hold unchanged, and
+# the gate's registers, early port registers, 10 ps later (port registers
+# over at SS 163 -> 151)
+proc port_over {} {
+  global limit
+  set over 0
+  dict for {inst d} [port_deviations] {
+    foreach v $d { if {abs($v) > $limit} { incr over; break } }
+  }
+  return $over
+}
+proc gate_clock_steps {} {
+  global setup_target hold_target
+  # names and cells first, then properties (see failing_paths)
+  set ends {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_target] {
+    set pin [[$end path] pin]
+    if {[$pin is_top_level_port] || ![string match */ENA [get_full_name $pin]]} continue
+    set cells {}
+    foreach p [[$end path] pins] {
+      if {[$p is_top_level_port] || [sta::pin_direction $p] ne "output" || [sta::is_clock $p]} continue
+      lappend cells [sta::sta_to_db_inst [$p instance]]
+    }
+    lappend ends [list [get_full_name $pin] [sta::sta_to_db_inst [$pin instance]] $cells]
+  }
+  set gates {}
+  foreach item $ends {
+    lassign $item pin_name inst cells
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    # only where the setup passes would find no data cell to swap
+    set open 0
+    foreach cell $cells {
+      if {[swappable $cell] && [vt_of [[$cell getMaster] getName]] ne "SL"} { set open 1 }
+    }
+    if {!$open} { lappend gates [list $pin_name $inst] }
+  }
+  set kept 0
+  foreach pair $gates {
+    lassign $pair pin_name gate
+    set net [[$gate findITerm CLK] getNet]
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$driver eq "NULL" || $loads != 1 || ![swappable $driver]} {
+      eco_info "gate clock: $pin_name keeps its clock (no buffer of its own)"
+      continue
+    }
+    foreach {from to} {SL L L R} {
+      set enable [get_property [get_pins $pin_name] slack_max]
+      if {$enable >= $setup_target} break
+      if {[vt_of [[$driver getMaster] getName]] ne $from} continue
+      set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+      set over [port_over]
+      swap gate $driver $to
+      set gained [get_property [get_pins $pin_name] slack_max]
+      set hold_after [expr {[sta::worst_slack_cmd min] * 1e12}]
+      set over_after [port_over]
+      set text "enable [format %.1f $enable] -> [format %.1f $gained] ps, hold [format %.1f $hold] -> [format %.1f $hold_after] ps, port registers over $over -> $over_after"
+      if {$gained <= $enable || $hold_after < min($hold, $hold_target) || $over_after > $over} {
+        swap gate $driver $from
+        eco_info "gate clock: [$driver getName] back to $from ($text)"
+        break
+      }
+      incr kept
+      eco_info "gate clock: [$driver getName] $from -> $to for $pin_name ($text)"
+    }
+  }
+  return $kept
+}
+# The steps come ahead of the setup passes, since the gate's registers then
+# launch later too: the trial on the top of 06eef44 with the step to RVT
+# after them read u_tile3/raw_data[44] at -3.6 ps with the tile view margin
+set hold_swaps [data_round min $setup_guard 6 $hold_target]
+set gate_steps [gate_clock_steps]
+set setup_swaps [data_round max $hold_guard 10 $setup_target]
+set hold_swaps2 [data_round min $setup_guard 3 $hold_target]
 # The driver of each net whose sink sees over 310 ps of slew (sign-off
 # allows 320 ps) takes the SLVT flavour, the last remedy that needs no
 # route: on the top of 216cfe1 four such pins read 321 to 333 ps
@@ -330,7 +393,7 @@ foreach pin [get_pins *] {
   }
 }
 eco_info "slew round: $slew_swaps drivers to SLVT; [slack_text]"
-eco_info "data rounds: [expr {$hold_swaps + $hold_swaps2}] cells slower for hold, $setup_swaps faster for setup"
+eco_info "data rounds: [expr {$hold_swaps + $hold_swaps2}] cells slower for hold, $setup_swaps faster for setup, $gate_steps clock gate clock steps"
 set devs [port_deviations]
 eco_info "after: [slack_text]; SLVT [format %.1f [expr {100 * [slvt_share]}]]%; port registers [port_text $devs]"
 close $swap_log
