@@ -1314,9 +1314,19 @@ footprint, pins and obstructions, so a swap leaves every wire in place. Timed
 at SS, FF and TT, the stage moves clock-tree buffers above port registers
 that sit more than 38 ps from the registers' mean to RVT (early) or SLVT
 (late), the en register's own clock excepted. It slows one cell a pass on
-each hold-failing path where setup keeps 25 ps, and speeds one cell a pass on
-each setup-failing path where hold keeps 12 ps, with SLVT held under 30% of
-the top's cells. Extraction, the repair, the clock round and the data rounds
+each path with under 2 ps of hold where setup keeps 25 ps, and speeds one
+cell a pass on each path with under 5 ps of setup where hold keeps 12 ps,
+with SLVT held under 30% of the top's cells. The data rounds aim above zero
+because, with three corners in one session, the SDC counts the port budgets
+from the register nearest the mean at all corners at once, which came 2.7 ps
+earlier at SS than sign-off's on the routed top of 06eef44. A clock gate
+enable with no data cell left to swap steps the buffer that drives the
+gate's clock pin alone to a slower flavour, while the enable gains, hold
+holds and no more port registers stand over the bound (the feeder's
+column-2 gate, whose enable comes 215 um from the west edge). The repair
+and the hold pass end in a database of their own (``6_1_routed_eco.odb``),
+and the swaps start from it, so that a change to the swaps alone reruns only
+them and the final report. Extraction, the repair, the clock round and the data rounds
 each run in a separate OpenROAD process, because extraction drops the
 router's patches from the database it runs on. The port delays count from a
 reference register that the SDC picks, when it is read, from the arrivals on

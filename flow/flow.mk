@@ -106,7 +106,7 @@ final: $(RESULTS)/6_final.gds
 # that route again (repair and hold) start from 5_route.odb and end in
 # 6_1_routed_eco.odb; the threshold-voltage rounds and the final report
 # start from that, so that a change to the rounds alone keeps the routed
-# ECOs, which take about 85 minutes at 12 threads
+# ECOs, which took 78 minutes at 12 threads in the run of 83055ec
 ECO_SCRIPT := $(wildcard flow/$(BLOCK)/eco.tcl)
 EXTRACT_SCRIPT := $(wildcard flow/$(BLOCK)/eco_extract.tcl)
 REPAIR_SCRIPT := $(wildcard flow/$(BLOCK)/eco_repair.tcl)

@@ -310,3 +310,23 @@ word) and the 28 reset runs.
    FIGURE symbols_per_enabled_cycle 32.00
    FIGURE latency_cycles 45
    check-gate-resets: pass_through from ones passes in 0 s
+
+Hold passes and aimed Vt rounds
+===============================
+
+The same runs on the routed netlists of 06eef44 (the top after the second
+hold pass, with one clock gate in ``ICGx1_ASAP7_75t_SL``, for which the bench
+now has the model formal/ICGx1_ASAP7_75t_SL.sv) and of 83055ec (the same
+with the aimed Vt rounds), each with the tile of 8ba2c2e, passed every run:
+the workload from seeds and from all ones (3,397 words checked, 26 idle
+input cycles, 32 symbols per enabled cycle, latency 45 on every word) and
+the 28 reset runs. On 83055ec the build and the workload took 1,082 s and
+the reset runs 71 s on that build.
+
+.. code-block:: text
+
+   check-gate-workload: workload from ones passes in 2 s
+   [ 3563.4 ns] workload: 3397 words checked, 26 idle input cycles, 0 slips
+   FIGURE symbols_per_enabled_cycle 32.00
+   FIGURE latency_cycles 45
+   check-gate-resets: pass_through from ones passes in 0 s

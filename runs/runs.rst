@@ -427,3 +427,21 @@ typical only, so top figures are estimates.
      - 0 (router)
      - 5,886 um² (52.6% with the SRAMs)
      - *Top on the outline of the area goal*, section Tile view margin and the long wires
+   * - Data rounds aimed above zero tried on a copy of the final database of 06eef44 (three orders of the clock gate step, four threads each)
+     - Vt data rounds, one-corner STA and flat timing of the result
+     - +3.4 ps (one corner a session, SS), with the step ahead of the setup passes
+     -
+     - +4.0 ps at SS, +5.9 ps at FF, +6.8 ps at TT
+     -
+     -
+     - +0 cells (swaps only)
+     - *Top on the outline of the area goal*, section Data rounds aimed above zero
+   * - Data rounds aimed at +5 ps setup and +2 ps hold, clock gate clock steps, final stage in two stages (flow of 83055ec, same routed database, 12 threads, 5,094 s), whole recorded sign-off
+     - final, GDS, signoff run
+     - +3.4 ps (sign-off, SS)
+     -
+     - +4.0 ps (sign-off, worst corner)
+     -
+     - 0 (router)
+     - 5,886 um² (52.6% with the SRAMs)
+     - *Top on the outline of the area goal*, section Data rounds aimed above zero

@@ -383,3 +383,14 @@ holds 457 buffers, one more than on 8772182:
    check-scan-shift: cpr_top scan_in[18] -> scan_out[18]: 116 flops, 5 buffers, 0 inverters, not inverting, clocks apb_pclk
    check-scan-shift: every chain of cpr_top flushes with its traced length and polarity, 595 s in all
    SCAN SHIFT PASS
+
+On the routed top of 83055ec (``make check-scan-shift``, 606 s), every chain
+of both levels flushes with its traced length and polarity:
+
+.. code-block:: text
+
+   check-scan-shift: cpr_top scan_in[16] -> scan_out[16]: 2969 flops, 462 buffers, 0 inverters, inverting, clocks clk
+   check-scan-shift: cpr_top scan_in[17] -> scan_out[17]: 2969 flops, 557 buffers, 0 inverters, inverting, clocks clk
+   check-scan-shift: cpr_top scan_in[18] -> scan_out[18]: 116 flops, 5 buffers, 0 inverters, not inverting, clocks apb_pclk
+   check-scan-shift: every chain of cpr_top flushes with its traced length and polarity, 511 s in all
+   SCAN SHIFT PASS

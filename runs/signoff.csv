@@ -22,11 +22,11 @@ cpr_top,core_area_um2,150793
 cpr_top,die_area_um2,150793
 cpr_top,excepted_endpoints,300
 cpr_top,exceptions,20
-cpr_top,hold_slack_ns,0.000776
+cpr_top,hold_slack_ns,0.003983
 cpr_top,max_delays_ns,15.941
 cpr_top,period_ns,0.941
-cpr_top,power_mw,397.962
-cpr_top,setup_slack_ns,-0.004714
+cpr_top,power_mw,397.966
+cpr_top,setup_slack_ns,0.003378
 cpr_top,synth_cells,22541
 cpr_top,timed_endpoints,35464
 cpr_top,wire_length_um,989291

@@ -4,8 +4,8 @@ The top level is not signed off. Release 1.0 (tag `v1.0`, commit dde95b2)
 delivers a signed-off tile and a routed top whose whole sign-off run is
 SIGNOFF OPEN, with its misses in signoff/pending (release notes
 *FRANCOLIN-CPR release 1.0* in doc/). The top's final stage has changed
-since: its last whole sign-off run (flow of 06eef44) is SIGNOFF OPEN with
-slack and clocks open, and electrical closed.
+since: its last whole sign-off run (flow of 83055ec) is SIGNOFF OPEN with
+only the clocks open; slack and electrical are closed.
 
 FRANCOLIN-CPR is the carrier phase recovery block of one subcarrier
 polarization of an 800G coherent DSP. Each enabled cycle it takes 32 symbols
@@ -28,22 +28,23 @@ the outline of the die-area goal, 351.918 x 428.49 um (150,793 um², goal
 the north and south edges, the SRAM row split at the centre and the clock
 gates cloned by tile column (specification, section Outline at the die-area
 goal). Its detailed route ends with no violation, LVS is clean, its
-utilization is 52.5% and its static drop meets the limit. Before the
+utilization is 52.6% and its static drop meets the limit. Before the
 threshold-voltage swaps, the final stage repairs the routed database at the
 causes of its misses. Leaf clock buffers move to their sinks, drivers of
 slew-failing nets and weak buffers into the tiles grow, and the resizer adds
 hold buffers. All of these are routed again incrementally
 (flow/cpr_top/eco_repair.tcl).
 
-The top's last whole `signoff run` (database of the flow of 06eef44, after
-release 1.0) is SIGNOFF OPEN with 27 checks passed and slack and clocks open (1,682 s). Setup misses by 4.7 ps at SS on 8
-endpoints (the feeder's column-2 clock gate enable and four registers of
-the north stage's east half), hold meets at every corner, no pin exceeds the
-slew limit, the clock slew meets, and the port skew is 80.0 ps at SS against
-47 ps. Flat timing across the hierarchy passes every group at SS and FF
-(`make check-flat-timing`). The run of 216cfe1 before it met setup and hold
-but left 6 slew pins and one flat miss into a tile (run record *Top on the
-outline of the area goal*, section Tile view margin and the long wires).
+The top's last whole `signoff run` (database of the flow of 83055ec, after
+release 1.0) is SIGNOFF OPEN with 28 checks passed and only the clocks open
+(about 34 minutes at `-j 10`). Setup meets at every corner (+3.4 ps at SS), hold meets at
+every corner (+4.0 ps at SS), no pin exceeds the slew limit, the clock slew
+meets, and the port skew is 79.7 ps at SS against 47 ps. Flat timing across
+the hierarchy passes every group at SS and FF (`make check-flat-timing`).
+The run of 06eef44 before it missed setup by 4.7 ps on 8 endpoints, because
+the Vt rounds time three corners in one session and read the port paths
+2.7 ps optimistic; they now aim above zero (run record *Top on the outline
+of the area goal*, section Data rounds aimed above zero).
 
 The top's whole `signoff run` in the release run (database of the flow of
 1f4e366) is SIGNOFF OPEN with 27 checks passed and slack, clocks and
@@ -70,11 +71,11 @@ of 343f65c on the outline of the freeze in runs/top-final.png.
 |---|---|---|---|
 | Throughput, sustained workload with resampler gaps | 32 symbols per enabled cycle | 32 | bench `test=workload` (3,440 words, 26 gaps), whole tile run, 0a97bb7 |
 | Latency, input port to output port | at most 64 enabled cycles | 45 on every word | bench, every run, 0a97bb7 |
-| Bit-exact against the model | every word | 12 of 12 top runs and 3 of 3 tile runs pass on the RTL; the sustained workload on the routed top at the goal outline with the eight routed tiles (gate level): 3,397 words, 26 gaps, 32 symbols per enabled cycle, latency 45 on every word, bit-exact; 28 reset runs from random and all-ones starts pass | bench, de82f17; `make check-gate-workload check-gate-resets` on the netlists of 1f4e366 and 8ba2c2e, *Gate-level runs on the routed netlist* |
+| Bit-exact against the model | every word | 12 of 12 top runs and 3 of 3 tile runs pass on the RTL; the sustained workload on the routed top at the goal outline with the eight routed tiles (gate level): 3,397 words, 26 gaps, 32 symbols per enabled cycle, latency 45 on every word, bit-exact; 28 reset runs from random and all-ones starts pass | bench, de82f17; `make check-gate-workload check-gate-resets` on the netlists of 83055ec and 8ba2c2e (and of 06eef44 and 1f4e366), *Gate-level runs on the routed netlist* |
 | Coverage, lines and branches | 90% | top 100% and 99.3%; tile 100% and 100% | `make ci` in a clean clone, 13570a1 |
 | Mutants, all modules / control logic | 26 of 30 / 14 of 20 (85% / 70%) | top 28 of 30 / 19 of 20; tile 30 of 30 / 5 of 6 (the tile testbench counts; the top bench alone gives 4 of 6) | `make ci` in a clean clone, 13570a1; survivors in the test plan |
 | Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks in the release run (27 in the run recorded in runs/signoff.csv), with the root clock gates beside the en pin (en pin to gates 261 -> 29 ps at SS) | *Release run*, *Routed tile and its sign-off*, flow of 8ba2c2e, recorded at 731950a |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 27 passed, slack and clocks open, electrical closed; 27 passed, slack, clocks and electrical open in the release run (1f4e366) | *Top on the outline of the area goal*, section Tile view margin and the long wires, 06eef44; *Release run* |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, clocks open, slack and electrical closed (06eef44: 27 passed, slack and clocks open); 27 passed, slack, clocks and electrical open in the release run (1f4e366) | *Top on the outline of the area goal*, section Data rounds aimed above zero, 83055ec; *Release run* |
 | Top static IR drop | 2.5% | 1.57% on VDD and 1.34% on VSS with M5 straps every 2.7 um in the spine (2.67% on VDD at 5.4 um on e3d7162) | whole `signoff run`, *Top on the outline of the area goal*, 1f4e366 |
 | Tile setup and hold, routed, 5% OCV | non-negative | setup +13.2 ps at SS; hold +25.8 ps at SS, +8.6 ps at FF (9ee4d31: +14.7, +44.7, +16.9 ps) | *Routed tile and its sign-off* |
 | Tile size | 30,000 cells (estimate) | 60,951 cells after synthesis, 64,315 placed, NUM_TEST_PHASES = 3 | *Routed tile and its sign-off* |
@@ -82,18 +83,18 @@ of 343f65c on the outline of the freeze in runs/top-final.png.
 | Tile static IR drop | 0.5% | 0.25% | *Routed tile and its sign-off* |
 | Tile DRC, router | no violation | 0 and 0 | *Routed tile and its sign-off* |
 | Tile clock skew (own registers) | within the 100 ps budget | 61.3 ps at SS, latency 287.6 ps (9ee4d31: 32 ps, 258 ps) | *Routed tile and its sign-off* |
-| SLVT share | at most 32% of cells | tile 29.9%; routed top 16.2% after its routed ECO; whole block 29.0% | `make check-vt-mix`, *Top on the outline of the area goal*, 06eef44 |
-| Scan shift, every chain | every chain flushes | tile: 2 chains of 1,739; routed top at the goal outline: its 3 own chains (2,969, 2,969 and 116 flops) and the 16 through the tiles flush | `make check-scan-shift` on 1f4e366, *Scan shift simulation* |
+| SLVT share | at most 32% of cells | tile 29.9%; routed top 16.3% after its routed ECO; whole block 29.0% | `make check-vt-mix`, *Top on the outline of the area goal*, 83055ec |
+| Scan shift, every chain | every chain flushes | tile: 2 chains of 1,739; routed top at the goal outline: its 3 own chains (2,969, 2,969 and 116 flops) and the 16 through the tiles flush | `make check-scan-shift` on 83055ec, *Scan shift simulation* |
 | Top global route | no overflow | 272 after twelve rounds on the goal outline, with M2 to M6 obstructed beside and between the tiles (8772182); earlier attempts 2,748 to 139 on this outline and 97 to 0 on the freeze outline | *Top on the outline of the area goal*, *Routed top and its sign-off* |
 | Top die area | at most 150,860 um² | 150,793 um², routed (351.918 x 428.49 um) | *Top on the outline of the area goal*, 1f4e366 |
-| Top size | 18,000 cells (estimate) | 22,547 cells after synthesis, 37,215 in the routed netlist, 8 SRAMs, 5,886 um² of cells | `make check-vt-mix`, `make utilization`, *Top on the outline of the area goal*, 06eef44 |
-| Top utilization ((cells + SRAMs) over die less tiles) | 52% | 52.6% on 351.918 x 428.49 um | `make utilization`, *Top on the outline of the area goal*, 06eef44 |
-| Clock skew in the core domain through the hierarchy | 100 ps | 239.4 ps at SS, 178.2 ps at FF (1f4e366: 238.5 and 177.2 ps; e3d7162: 184.4 and 161.4 ps) | `make check-skew`, *Flat timing, clock skew and Vt mix across levels*, 06eef44 |
-| Flat timing, enable and broadcast paths | non-negative at SS and FF | every group passes: enable +13.8 ps at SS and +42.7 ps hold at FF; totals +323.7 ps, seeds +303.4 ps, loop +288.5 ps, into the tiles +6.9 ps, out of the tiles +132.2 ps at SS; every hold group meets at SS and FF (out of the tiles +10.0 ps at FF) (1f4e366: enable -1.0 ps, into the tiles -34.0 ps) | `make check-flat-timing`, *Top on the outline of the area goal*, section Tile view margin and the long wires, 06eef44 |
-| Top setup and hold | non-negative | setup -4.7 ps at SS (8 endpoints, 13.9 ps in all: a clock gate enable and the north stage's east half); hold meets at SS, TT and FF; on 216cfe1 setup +2.2 ps and hold +5.0 ps (1f4e366: setup -2.5 ps, hold -24.6 ps at SS on 4) | whole `signoff run`, *Top on the outline of the area goal*, section Tile view margin and the long wires, 06eef44 |
-| Top slew, every pin | at most 0.32 ns | no pin over at SS, TT and FF (216cfe1: 6, worst 0.374 ns; 1f4e366: 8, worst 0.469 ns) | whole `signoff run`, 06eef44 |
-| Top clocks: port skew, clock slew | 47 ps at every corner; 60 ps at TT | port skew 80.0, 65.6 and 57.2 ps at SS, TT and FF; clock slew meets (1f4e366: 79.3 ps, 63.0 ps) | whole `signoff run`, 06eef44 |
-| Top detailed route | no violation | 0 (router, after the repair ECO's and the hold pass's incremental routes), LVS clean; the sign-off DRC check passes | whole `signoff run`, *Top on the outline of the area goal*, 06eef44 |
+| Top size | 18,000 cells (estimate) | 22,547 cells after synthesis, 37,215 in the routed netlist, 8 SRAMs, 5,886 um² of cells | `make check-vt-mix`, `make utilization`, *Top on the outline of the area goal*, 83055ec |
+| Top utilization ((cells + SRAMs) over die less tiles) | 52% | 52.6% on 351.918 x 428.49 um | `make utilization`, *Top on the outline of the area goal*, 83055ec |
+| Clock skew in the core domain through the hierarchy | 100 ps | 239.4 ps at SS, 178.2 ps at FF (the same on 06eef44; 1f4e366: 238.5 and 177.2 ps; e3d7162: 184.4 and 161.4 ps) | `make check-skew`, *Top on the outline of the area goal*, 83055ec |
+| Flat timing, enable and broadcast paths | non-negative at SS and FF | every group passes: enable +25.4 ps at SS and +42.8 ps hold at FF; totals +323.7 ps, seeds +303.4 ps, loop +288.5 ps, into the tiles +12.9 ps, out of the tiles +131.5 ps at SS; every hold group meets at SS and FF (out of the tiles +10.0 ps at FF) (06eef44: enable +13.8 ps, into the tiles +6.9 ps; 1f4e366: enable -1.0 ps, into the tiles -34.0 ps) | `make check-flat-timing`, *Top on the outline of the area goal*, section Data rounds aimed above zero, 83055ec |
+| Top setup and hold | non-negative | met at SS, TT and FF in both modes: setup +3.4 ps at SS, hold +4.0 ps at SS (06eef44: setup -4.7 ps at SS on 8 endpoints; 216cfe1: +2.2 and +5.0 ps; 1f4e366: setup -2.5 ps, hold -24.6 ps at SS on 4) | whole `signoff run`, *Top on the outline of the area goal*, section Data rounds aimed above zero, 83055ec |
+| Top slew, every pin | at most 0.32 ns | no pin over at SS, TT and FF (also on 06eef44; 216cfe1: 6, worst 0.374 ns; 1f4e366: 8, worst 0.469 ns) | whole `signoff run`, 83055ec |
+| Top clocks: port skew, clock slew | 47 ps at every corner; 60 ps at TT | port skew 79.7, 65.4 and 57.1 ps at SS, TT and FF (150 of 2,184 port registers over at SS); clock slew meets (06eef44: 80.0, 65.6, 57.2 ps; 1f4e366: 79.3 ps, 63.0 ps) | whole `signoff run`, 83055ec |
+| Top detailed route | no violation | 0 (router, after the repair ECO's and the hold pass's incremental routes), LVS clean; the sign-off DRC check passes | whole `signoff run`, *Top on the outline of the area goal*, 83055ec |
 
 Each figure names, by its title, the run record under runs/ that made it.
 The record *Runs* holds the table of runs, and runs/signoff.csv holds the
@@ -111,21 +112,26 @@ GDS and hand-off views (flow/), and the tile, which is signed off.
 
 On the top at the goal outline, the die area (150,793 um²), the
 utilization (52.6%), the routing short and its LVS short, the static drop,
-the top's hold at every corner, the slew of every pin, the clock slew and
-flat timing across the hierarchy (every group at SS and FF) are closed.
+the top's setup and hold at every corner, the slew of every pin, the clock
+slew and flat timing across the hierarchy (every group at SS and FF) are
+closed.
 
 The following items stay open, each with its figure and cause in
-signoff/pending: the top's setup at SS on 8 endpoints (-4.7 ps), the port
-skew (80.0 ps at SS), and the clock skew through the hierarchy. These
-figures are of the routed top of 06eef44.
+signoff/pending: the port skew (79.7 ps at SS) and the clock skew through
+the hierarchy (239.4 ps at SS, `make check-skew`). Both need a clock tree
+built anew from the floorplan. These figures are of the routed top of
+83055ec.
 
 `make top-final` makes the top's last fixes on the routed database in three
 steps. A repair ECO moves, sizes and adds cells and routes them again
 incrementally (flow/cpr_top/eco_repair.tcl). A hold pass at SS, FF and TT
 on a fresh extraction splits long wires at their M7 crossing, gives slow
 tile pins buffers of their own, adds delay cells and routes them
-(flow/cpr_top/eco_hold.tcl). Threshold-voltage swaps follow
-(flow/cpr_top/eco.tcl). The kit's LVT, RVT and SLVT cells share their layout
+(flow/cpr_top/eco_hold.tcl). These two end in a database of their own
+(`6_1_routed_eco.odb`), from which the threshold-voltage swaps start
+(flow/cpr_top/eco.tcl), so that a change to the swaps alone reruns about
+six minutes of the stage. The swaps aim at +5 ps of setup and +2 ps of
+hold, because they time three corners in one session. The kit's LVT, RVT and SLVT cells share their layout
 except for the implant layers, so those swaps leave the wires standing. The
 three steps time the paths into the tiles with 50 ps more setup
 uncertainty at the tiles' clock pins, because the tile's timing view leaves
