@@ -1340,6 +1340,18 @@ shared as 40 ps inside a tile and 60 ps for the top's tree, which includes the
 error of the balance at the tile pins. The top's share is the larger because
 its tree spans the 352 um die and the SRAM clock pins.
 
+The top's tree cannot be balanced to this budget on the clock stage's
+estimates. On the routed top of 83055ec, whose tree the route did not
+change, the arrivals of its 591 leaves moved between the estimate after
+placement and the extraction by -74.0 ps on average with 21.3 ps of spread
+(one sigma), and by -18.2 ps with 22.3 ps on the global route's parasitics,
+against the 39 ps that the window leaves besides a tile's own 61 ps. The
+balance therefore belongs on the extracted wires, in passes that each route
+their changes and extract again, ahead of the repair ECOs: a probe of two
+such passes (runs/probes/clock_balance.tcl) read 83.4 ps at SS and 46.1 ps
+of port skew (run record *Top on the outline of the area goal*, section
+Clock balance on the routed top). The flow does not run it yet.
+
 Budgets at the boundaries
 -------------------------
 

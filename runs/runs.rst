@@ -445,3 +445,21 @@ typical only, so top figures are estimates.
      - 0 (router)
      - 5,886 um² (52.6% with the SRAMs)
      - *Top on the outline of the area goal*, section Data rounds aimed above zero
+   * - Clock balance probe inside the route-ECO stage (window at the 98th percentile, feeds within 60 um, no delay cells off) on the routed top of 83055ec, repair ECO routed and extracted, stopped in the hold ECO (12 threads)
+     - repair ECO, incremental route
+     - -101.7 ps (extracted, before the hold ECO)
+     -
+     - -96.0 ps at SS, -120.5 ps at FF
+     -
+     - 0 (router)
+     -
+     - *Top on the outline of the area goal*, section Clock balance on the routed top (probe)
+   * - Clock balance probe in a closed loop, two passes each routed incrementally and extracted (committed probe, window 689.7 to 739.7 ps, feeds within 60 um, delay cells off), on the routed top of 83055ec before its ECOs (12 threads)
+     - two incremental routes, no repair
+     - -30.0 ps (extracted, without the tile view margin)
+     -
+     - -58.7 ps at SS
+     -
+     - 0 (router, each pass)
+     - +308 cells placed or sized, 52 delay cells off
+     - *Top on the outline of the area goal*, section Clock balance on the routed top (probe)
