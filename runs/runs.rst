@@ -463,3 +463,12 @@ typical only, so top figures are estimates.
      - 0 (router, each pass)
      - +308 cells placed or sized, 52 delay cells off
      - *Top on the outline of the area goal*, section Clock balance on the routed top (probe)
+   * - The flow's repair ECO and hold ECO on the second pass of the closed-loop clock balance probe (12 threads)
+     - repair ECO routed and extracted; hold ECO in its own session
+     - -25.1 ps (extracted, with the tile view margin); -18.1 ps after the hold ECO's swaps, not routed
+     -
+     - -50.5 ps at SS extracted; +5.1 ps (FF) worst after the hold ECO's 100 cells, not routed
+     -
+     - 0 (router, repair ECO)
+     - +362 cells (repair), +100 (hold)
+     - *Top on the outline of the area goal*, section Clock balance on the routed top (probe)
