@@ -472,3 +472,12 @@ typical only, so top figures are estimates.
      - 0 (router, repair ECO)
      - +362 cells (repair), +100 (hold)
      - *Top on the outline of the area goal*, section Clock balance on the routed top (probe)
+   * - The flow's hold ECO on the same database, routed and extracted (12 threads)
+     - hold ECO routed and extracted
+     - -146.0 ps (extracted, without the tile view margin; north_data[52])
+     -
+     - -16.1 ps at SS, -0.1 ps at TT, +0.8 ps at FF
+     -
+     - 0 (router)
+     - +100 cells
+     - *Top on the outline of the area goal*, section Clock balance on the routed top (probe)

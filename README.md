@@ -89,11 +89,11 @@ of 343f65c on the outline of the freeze in runs/top-final.png.
 | Top die area | at most 150,860 um² | 150,793 um², routed (351.918 x 428.49 um) | *Top on the outline of the area goal*, 1f4e366 |
 | Top size | 18,000 cells (estimate) | 22,547 cells after synthesis, 37,215 in the routed netlist, 8 SRAMs, 5,886 um² of cells | `make check-vt-mix`, `make utilization`, *Top on the outline of the area goal*, 83055ec |
 | Top utilization ((cells + SRAMs) over die less tiles) | 52% | 52.6% on 351.918 x 428.49 um | `make utilization`, *Top on the outline of the area goal*, 83055ec |
-| Clock skew in the core domain through the hierarchy | 100 ps | 239.4 ps at SS, 178.2 ps at FF (the same on 06eef44; 1f4e366: 238.5 and 177.2 ps; e3d7162: 184.4 and 161.4 ps); a routed balance probe, not in the flow, read 83.4 ps at SS and 88.5 ps at FF by its own count after two routed passes, setup and hold not repaired after it | `make check-skew`, *Top on the outline of the area goal*, 83055ec; probe: section Clock balance on the routed top |
+| Clock skew in the core domain through the hierarchy | 100 ps | 239.4 ps at SS, 178.2 ps at FF (the same on 06eef44; 1f4e366: 238.5 and 177.2 ps; e3d7162: 184.4 and 161.4 ps); a routed balance probe, not in the flow, read 83.4 ps at SS and 88.5 ps at FF by its own count after two routed passes (95.3 ps after the repair and hold ECOs, whose routed result missed setup) | `make check-skew`, *Top on the outline of the area goal*, 83055ec; probe: section Clock balance on the routed top |
 | Flat timing, enable and broadcast paths | non-negative at SS and FF | every group passes: enable +25.4 ps at SS and +42.8 ps hold at FF; totals +323.7 ps, seeds +303.4 ps, loop +288.5 ps, into the tiles +12.9 ps, out of the tiles +131.5 ps at SS; every hold group meets at SS and FF (out of the tiles +10.0 ps at FF) (06eef44: enable +13.8 ps, into the tiles +6.9 ps; 1f4e366: enable -1.0 ps, into the tiles -34.0 ps) | `make check-flat-timing`, *Top on the outline of the area goal*, section Data rounds aimed above zero, 83055ec |
 | Top setup and hold | non-negative | met at SS, TT and FF in both modes: setup +3.4 ps at SS, hold +4.0 ps at SS (06eef44: setup -4.7 ps at SS on 8 endpoints; 216cfe1: +2.2 and +5.0 ps; 1f4e366: setup -2.5 ps, hold -24.6 ps at SS on 4) | whole `signoff run`, *Top on the outline of the area goal*, section Data rounds aimed above zero, 83055ec |
 | Top slew, every pin | at most 0.32 ns | no pin over at SS, TT and FF (also on 06eef44; 216cfe1: 6, worst 0.374 ns; 1f4e366: 8, worst 0.469 ns) | whole `signoff run`, 83055ec |
-| Top clocks: port skew, clock slew | 47 ps at every corner; 60 ps at TT | port skew 79.7, 65.4 and 57.1 ps at SS, TT and FF (150 of 2,184 port registers over at SS); clock slew meets (06eef44: 80.0, 65.6, 57.2 ps; 1f4e366: 79.3 ps, 63.0 ps); the routed balance probe read 46.1, 33.8 and 26.5 ps, none over, before any repair ECO | whole `signoff run`, 83055ec; probe: section Clock balance on the routed top |
+| Top clocks: port skew, clock slew | 47 ps at every corner; 60 ps at TT | port skew 79.7, 65.4 and 57.1 ps at SS, TT and FF (150 of 2,184 port registers over at SS); clock slew meets (06eef44: 80.0, 65.6, 57.2 ps; 1f4e366: 79.3 ps, 63.0 ps); the routed balance probe read 46.1, 33.8 and 26.5 ps, none over, before any repair ECO and 51.5 ps at SS after them | whole `signoff run`, 83055ec; probe: section Clock balance on the routed top |
 | Top detailed route | no violation | 0 (router, after the repair ECO's and the hold pass's incremental routes), LVS clean; the sign-off DRC check passes | whole `signoff run`, *Top on the outline of the area goal*, 83055ec |
 
 Each figure names, by its title, the run record under runs/ that made it.
@@ -125,9 +125,11 @@ balanced on the extracted wires instead. A probe that does so
 (runs/probes/clock_balance.tcl, not in the flow) took the routed top of
 83055ec, before its ECOs, to 46.1, 33.8 and 26.5 ps of port skew at SS, TT
 and FF and 83.4 ps of spread at SS in two passes, each routed incrementally
-and extracted. It leaves setup and hold to the repair ECOs after it, which
-the flow does not yet run (run record *Top on the outline of the area
-goal*, section Clock balance on the routed top).
+and extracted. The flow's repair and hold ECOs run after it kept the
+spread (95.3 ps) but not the timing: setup missed by 146.0 ps at SS on the
+north stage's soft bits and by 19.7 ps at a clock gate enable, so the probe
+is not in the flow (run record *Top on the outline of the area goal*,
+section Clock balance on the routed top).
 
 `make top-final` makes the top's last fixes on the routed database in three
 steps. A repair ECO moves, sizes and adds cells and routes them again
