@@ -13,7 +13,9 @@ cpr_top ports
 =============
 
 Budgets are the external delays assumed in the ``func`` mode. Every port is
-sampled or driven on the rising edge of its clock.
+sampled or driven on the rising edge of its clock. Every window in this
+description, in cycles or in ns, holds with ``clk`` at 941 ps and ``apb_pclk``
+at 10 ns.
 
 .. list-table::
    :header-rows: 1
@@ -295,8 +297,17 @@ Bit 0 (settings loaded) is 1 when no setting is waiting to reach the core. It
 goes to 0 on a write, on an APB reset and on a core reset, and returns to 1
 when the transfer that carries the last values has been acknowledged. Bit 1
 (core ready) is 1 when the core is out of reset and has loaded the settings at
-least once since. Both bits are synchronized into ``apb_pclk`` and follow the
-core by a few ``apb_pclk`` cycles.
+least once since.
+
+Both bits are synchronized into ``apb_pclk``, and their timing is counted in
+``apb_pclk`` edges after the ``clk`` edge at which the core loads the
+settings. After the first load that follows a core reset, a read that
+completes at the second edge or earlier returns bit 1 as 0, and a read that
+completes at the third edge or later returns 1. A read that completes at the
+fourth edge or later after the load of the transfer that carries the last
+values returns bit 0 as 1, if no write followed, because the request falls
+one edge after the bus side sees the acknowledge. A synchronizer that samples
+the change late adds one edge to each.
 
 Resets
 ======
@@ -318,16 +329,22 @@ Resets
      - the bus-side settings, which reach the core again by a reload
      - the core state, the symbol stream and the pass-through
    * - Symbol input during the reset
-     - no word is accepted
+     - a word presented after the second ``clk`` edge that samples ``rst_n``
+       low is dropped
      - words are accepted as usual
    * - Outputs during the reset
-     - ``sym_out_valid`` and ``soft_out_valid`` are low
+     - ``sym_out_valid`` and ``soft_out_valid`` are low from the fourth
+       ``clk`` edge that samples ``rst_n`` low. A word accepted at the second
+       such edge still moves the pipeline at the third, so one held word can
+       leave in the cycle after the third edge, together with a soft-bit word
+       sampled at the second.
      - as usual
    * - Words inside at the reset
-     - lost, and they do not leave
+     - lost, except that held word
      - unaffected
    * - Soft-bit input during the reset
-     - no word is accepted, and words inside are dropped
+     - a word presented after the second ``clk`` edge that samples ``rst_n``
+       low is dropped
      - words pass as usual
    * - APB during the reset
      - settings registers, STATUS and CONFIG work as usual, and a read of
@@ -480,10 +497,15 @@ Around the resets
    * - A symbol word during a core reset
      - Not accepted.
    * - A soft-bit word during a core reset
-     - Not accepted, and ``soft_out_valid`` stays low.
+     - Dropped if presented after the second ``clk`` edge that samples
+       ``rst_n`` low. ``soft_out_valid`` is low from the fourth such edge,
+       and a word sampled at the second leaves in the cycle after the third.
    * - A symbol word in the cycle in which the core reset takes effect
-     - A word accepted in the first cycle in which the synchronizer holds the
-       reset is dropped. Words accepted before it are lost with the pipeline.
+     - A word presented after the second ``clk`` edge that samples ``rst_n``
+       low is dropped. Words accepted at the first two such edges are lost
+       with the pipeline. A word accepted at the second still moves the
+       pipeline at the third edge, so one held word can leave with
+       ``sym_out_valid`` high in the cycle after that edge.
    * - A symbol word in the first cycle after the core reset ends
      - Not accepted. Words are dropped until core ready is set, 26 to 40
        cycles after the release.

@@ -780,8 +780,9 @@ high for ``n`` cycles, and the terms are as follows:
      - ``n`` >= 1
    * - tiles, whose reset register lags the top by one edge
      - ``n`` >= 2
-   * - no word accepted in reset (``en`` is forced low from the first low
-       sample, and core ready is cleared one edge later)
+   * - no word accepted in reset (``en`` is loaded low two edges after the
+       first low sample, as the core reset register rises, and core ready is
+       cleared one edge later)
      - ``n`` >= 2
    * - the bus side sees the reset (one ``apb_pclk`` period plus setup and
        hold of its first synchronizer flop)
@@ -813,11 +814,11 @@ When both resets are applied together, each must meet its own minimum.
 
 After ``rst_n`` rises, the core reset register falls at the third ``clk``
 edge that samples the release, and the tiles leave reset one edge later. The
-bus side sees the end of the reset two ``apb_pclk`` edges after sampling it,
-starts the reload at the next edge, and the core loads three ``clk`` edges
-after the request rises. Core ready is set at that load edge, 26 to 40 ``clk``
-cycles after the release, and the feeder accepts words from the next cycle.
-STATUS bit 1 reads 1 two ``apb_pclk`` edges after core ready.
+bus side sees the end of the reset at the second ``apb_pclk`` edge that
+samples the core reset register low and raises the reload request at the
+third, and the core loads three ``clk`` edges after the request rises. Core
+ready is set at that load edge, 26 to 40 ``clk`` cycles after the release, and
+the feeder accepts words from the next cycle.
 
 Floorplan
 =========
