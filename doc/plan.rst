@@ -1339,16 +1339,18 @@ Skew budget
 Clock skew in the core domain is at most 100 ps across the hierarchy. It is
 shared as 40 ps inside a tile and 60 ps for the top's tree, which includes the
 error of the balance at the tile pins. The top's share is the larger because
-its tree spans the 352 um die and the SRAM clock pins.
+its tree spans the 352 um die and the SRAM clock pins. The routed tile misses
+its share. Its root clock gates sit beside the ``en`` pin, so their branches
+spread over 61.3 ps at SS (run record *Routed tile and its sign-off*).
 
 The top's tree cannot be balanced to this budget on the clock stage's
 estimates. On the routed top of 83055ec, whose tree the route did not
 change, the arrivals of its 591 leaves moved between the estimate after
 placement and the extraction by -74.0 ps on average with 21.3 ps of spread
 (one sigma), and by -18.2 ps with 22.3 ps on the global route's parasitics,
-against the 39 ps that the window leaves besides a tile's own 61 ps. The
-balance therefore belongs on the extracted wires, in passes that each route
-their changes and extract again, ahead of the repair ECOs: a probe of two
+against the top's 60 ps share. The balance therefore belongs on the
+extracted wires, in passes that each route their changes and extract again,
+ahead of the repair ECOs: a probe of two
 such passes (runs/probes/clock_balance.tcl) read 83.4 ps at SS and 46.1 ps
 of port skew (run record *Top on the outline of the area goal*, section
 Clock balance on the routed top). The flow does not run it yet.
@@ -1427,7 +1429,10 @@ Each tile has two chains. The top has two core chains and one chain of
      - ``apb_pclk``
 
 In the ``shift`` mode, ``scan_en`` and ``scan_mode`` are 1, ``clk`` runs at
-200 MHz and ``apb_pclk`` at 100 MHz.
+200 MHz and ``apb_pclk`` at 100 MHz. The shift SDC holds ``scan_en`` at 1 but
+leaves ``scan_mode`` free and times it as data at the clock gates. With
+``scan_mode`` held at 1, the timer takes the ICG's conditional fall arc in
+place of its default arc, and no rising edge passes a gate.
 
 Sine and cosine tables
 ======================

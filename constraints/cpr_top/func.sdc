@@ -8,6 +8,13 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# SRAM hold margin
+# Give every SRAM input 50 ps of hold margin over the core's 8 ps, because the
+# SRAM has only a typical view. The uncertainty sits on the macros' clock pins,
+# so it counts at their inputs alone.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"] -filter "name == clk"]
+set_clock_uncertainty -hold [expr {8 + 50}] $sram_clock_pins
+
 # APB clock
 set apb_period 10000
 create_clock -name apb_pclk -period $apb_period [get_ports apb_pclk]

@@ -8,6 +8,13 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# SRAM hold margin
+# Give every SRAM input 50 ps of hold margin over the core's 8 ps, because the
+# SRAM has only a typical view. The uncertainty sits on the macros' clock pins,
+# so it counts at their inputs alone.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"] -filter "name == clk"]
+set_clock_uncertainty -hold [expr {8 + 50}] $sram_clock_pins
+
 # APB clock
 set apb_period 10000
 create_clock -name apb_pclk -period $apb_period [get_ports apb_pclk]
@@ -26,8 +33,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 # Scan shift
 # Hold scan_en high so that every flop loads from its chain.
 set_case_analysis 1 [get_ports scan_en]
-# Hold scan_mode high so that the clock gates pass every edge while shifting.
-set_case_analysis 1 [get_ports scan_mode]
+# Leave scan_mode free, and time it as data at the clock gates. Held at 1, it
+# turns on the gates' conditional fall arc, and the timer then drops their
+# default arc and with it every rising edge behind the gates.
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -81,6 +89,8 @@ set_input_delay {*}$outside -max $scan_budget $core_scan_in
 set_input_delay {*}$outside -min 0 $core_scan_in
 set_output_delay {*}$outside -max $scan_budget $core_scan_out
 set_output_delay {*}$outside -min 0 $core_scan_out
+set_input_delay {*}$outside -max $scan_budget [get_ports scan_mode]
+set_input_delay {*}$outside -min 0 [get_ports scan_mode]
 
 # Budgets at the APB ports
 set bus_side [at_mean_arrival apb_pclk]

@@ -82,7 +82,7 @@ of 343f65c on the outline of the freeze in runs/top-final.png.
 | Tile utilization (cells over core) | 58% | 57.6% on 85.05 x 170.1 um | *Release run*, `make utilization` |
 | Tile static IR drop | 0.5% | 0.25% | *Routed tile and its sign-off* |
 | Tile DRC, router | no violation | 0 and 0 | *Routed tile and its sign-off* |
-| Tile clock skew (own registers) | within the 100 ps budget | 61.3 ps at SS, latency 287.6 ps (9ee4d31: 32 ps, 258 ps) | *Routed tile and its sign-off* |
+| Tile clock skew (own registers) | 40 ps, the tile's share of the 100 ps budget | missed: 61.3 ps at SS, latency 287.6 ps (9ee4d31: 32 ps, 258 ps); the root clock gates sit beside the `en` pin, so their branches spread over the tile | *Routed tile and its sign-off* |
 | SLVT share | at most 32% of cells | tile 29.9%; routed top 16.3% after its routed ECO; whole block 29.0% | `make check-vt-mix`, *Top on the outline of the area goal*, 83055ec |
 | Scan shift, every chain | every chain flushes | tile: 2 chains of 1,739; routed top at the goal outline: its 3 own chains (2,969, 2,969 and 116 flops) and the 16 through the tiles flush | `make check-scan-shift` on 83055ec, *Scan shift simulation* |
 | Top global route | no overflow | 272 after twelve rounds on the goal outline, with M2 to M6 obstructed beside and between the tiles (8772182); earlier attempts 2,748 to 139 on this outline and 97 to 0 on the freeze outline | *Top on the outline of the area goal*, *Routed top and its sign-off* |
