@@ -268,9 +268,9 @@ their arcs, so timing at chip level with them needs no such assumption.
 
 In ``shift`` the functional ports keep these budgets. The core chains
 (``scan_in[17:0]``, ``scan_out[17:0]``) get half the shift period, 2.5 ns,
-and the APB chain (bit 18) half the ``apb_pclk`` period, 5 ns. ``scan_mode``
-gets 2.5 ns as well, because the shift SDC times it as data at the clock
-gates instead of holding it at 1 (specification, section Scan).
+and the APB chain (bit 18) half the ``apb_pclk`` period, 5 ns. The top's
+``scan_mode`` gets 2.5 ns as well, because its shift SDC times it as data at
+the clock gates instead of holding it at 1 (specification, section Scan).
 
 The tile's budgets stand between the tile and the top and are checked by the
 flat timing of the whole block. Every tile port but ``en`` is registered on

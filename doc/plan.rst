@@ -1429,10 +1429,14 @@ Each tile has two chains. The top has two core chains and one chain of
      - ``apb_pclk``
 
 In the ``shift`` mode, ``scan_en`` and ``scan_mode`` are 1, ``clk`` runs at
-200 MHz and ``apb_pclk`` at 100 MHz. The shift SDC holds ``scan_en`` at 1 but
-leaves ``scan_mode`` free and times it as data at the clock gates. With
-``scan_mode`` held at 1, the timer takes the ICG's conditional fall arc in
-place of its default arc, and no rising edge passes a gate.
+200 MHz and ``apb_pclk`` at 100 MHz. With ``scan_mode`` held at 1 in an SDC,
+the timer takes the ICG's conditional fall arc in place of its default arc,
+and no rising edge passes a gate. The top's shift SDC therefore leaves
+``scan_mode`` free and times it as data at the clock gates. The tile's holds
+it at 1, because the tile's ``scan_mode`` port drives its gates without a
+buffer, so the tile's shift mode times only the registers outside the gates.
+The functional mode of both levels times every SI pin (setup at 941 ps, and
+hold), which covers the chains.
 
 Sine and cosine tables
 ======================
