@@ -1397,7 +1397,9 @@ The quarter-turn loop has its inputs registered in the spine first. It is a
 10-bit subtraction, a rounding and a 2-bit addition, about 200 ps at SS.
 
 The SRAM read data is captured at the channel mouth. Every SRAM input gets
-50 ps of hold margin, with the hold buffers placed once per write bit.
+50 ps of hold margin, with the hold buffers placed once per write bit. The
+SDC of both modes gives the SRAM clock pins 58 ps of hold uncertainty, the
+core's 8 ps plus that margin, so the margin counts at the SRAM inputs alone.
 
 Scan
 ====

@@ -376,3 +376,80 @@ the flow of 8ba2c2e wrote its figures to runs/signoff.csv:
 
 The count of passed checks is one lower than in the unrecorded run above
 because ``record`` counts as not applicable once figures are written.
+
+Shift-mode timing and the scan inputs of the views
+==================================================
+
+The tile was rebuilt from an empty build folder on the flow of a0fd0f9,
+whose tile inputs are those of 8ba2c2e, and signed off with
+``make signoff-tile SIGNOFF_JOBS=3``:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 1068 s
+   PASS  electrical   13 of 13 items passed, 1068 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cpr_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Setup is +13.2 ps at SS and hold +8.6 ps at FF, as recorded. The stages took
+307 s (synthesis), 114, 295, 259, 482, 670 s (global route), 1,440 s
+(detailed route) and 240 s at 12 threads.
+
+Clock gates in shift
+--------------------
+
+The kit's ICG has a default CLK-to-GCLK arc with both edges and two
+conditional arcs with the falling edge only, one of them ``when
+ENA + !ENA*SE``. With ``scan_mode`` held at 1, that condition is true, and
+the timer then disables the default arc (placed tile, shift SDC,
+``report_edges``):
+
+.. code-block:: text
+
+   CLK -> GCLK combinational
+     Disabled by constant
+     ^ -> ^ 269.29:355.84
+     v -> v 209.46:281.41
+   CLK -> GCLK combinational
+     Condition: ENA+(!ENA*SE)
+     v -> v 209.46:281.41
+
+No rising edge then reaches a register behind a gate, and its checks are
+not timed. In the placed tile the path from ``scan_in[0]`` to the first
+flop of its chain (``step[0]``) reads "Path is unconstrained" in shift, and
+in ``func`` it is timed as a hold check at that flop's SI pin. With
+``scan_mode`` left free in shift, the default arc stays on and the same path
+is timed. Free, the port failed sign-off, because the tile's ``scan_mode``
+port drives its 15 clock gates without a buffer:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 469 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_mode
+   FAIL  record       16 of 17 items passed, 0 s
+           fail exceptions: 3, recorded as 4 (within 0.02)
+
+The tile's shift SDC therefore holds ``scan_mode`` at 1 again (the run
+above), and the tile's shift mode times only the registers outside its
+gates. The chains are timed in ``func``, where ``scan_en`` is 0, the SI
+pins keep their default check arcs, and every SI pin is checked for setup
+at 941 ps and for hold, with the same clock arcs as in shift. A buffer on
+the tile's ``scan_mode`` port would let the tile free it too. It changes the
+tile's layout and views, so it needs a new run of both levels, and it was
+not made.
+
+The timing views carry the scan input checks. Each corner's view gives
+``scan_in[0]`` and ``scan_in[1]`` a hold and a setup check against ``clk``,
+from the SI pins' default arcs (``build/cpr_tile/views/cpr_tile_slow.lib``,
+rise constraints):
+
+.. code-block:: text
+
+   pin("scan_in[0]")  hold_rising 150.50775  setup_rising -117.30221   (slow)
+   pin("scan_in[0]")  hold_rising 101.66692  setup_rising -84.40890    (fast)
+
+A view written from the shift SDC with ``scan_mode`` free, one corner a
+session by ``flow/lib/write_views.tcl`` at SS and FF, gives the groups of
+``scan_in[0]``, ``scan_in[1]``, ``scan_out[0]`` and ``scan_out[1]`` equal
+to the functional view's line for line, so the top times the sixteen tile
+scan inputs in both of its modes with the shift values.

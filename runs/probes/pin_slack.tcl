@@ -7,14 +7,18 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(PS_DB)
-read_spef $::env(PS_SPEF)
+if {$::env(PS_SPEF) ne ""} {
+  read_spef $::env(PS_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 read_sdc $::env(PS_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 proc ps {value} {
-  return [format %.1f [expr {$value * 1e12}]]
+  return [format %.1f $value]
 }
 
 # Report the worst slack of each pin group and how many of its pins are checked
@@ -47,3 +51,44 @@ foreach group {addr_in wd_in we_in ce_in} {
 set scan_pins [get_pins -filter "direction == input" u_tile*/scan_in*]
 group_slack tile_scan_in $scan_pins min
 group_slack tile_scan_in $scan_pins max
+
+# Count the buffers between each SRAM write data pin and its register
+set chains [dict create]
+foreach sram $srams {
+  foreach pin [get_pins -of_objects $sram -filter "direction == input && name =~ wd_in*"] {
+    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+    set buffers {}
+    while {1} {
+      set driver ""
+      foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver $candidate
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      lappend buffers [[$driver getInst] getName]
+      set iterm [lindex [lmap term [[$driver getInst] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}] 0]
+    }
+    set root [expr {$driver eq "" ? "port" : [[$driver getInst] getName]}]
+    dict lappend chains $root {*}$buffers
+  }
+}
+set buffer_count 0
+set shared 0
+set hold_count 0
+set hold_shared 0
+dict for {root buffers} $chains {
+  set unique [lsort -unique $buffers]
+  incr buffer_count [llength $unique]
+  foreach buffer $unique {
+    set is_shared [expr {[llength [lsearch -all -exact $buffers $buffer]] > 1}]
+    incr shared $is_shared
+    if {[string match hold* $buffer]} {
+      incr hold_count
+      incr hold_shared $is_shared
+    }
+  }
+}
+puts "WRITEBUFFERS $::corner write bits [dict size $chains], buffers to the SRAM pins $buffer_count ($shared feed more than one pin), hold buffers $hold_count ($hold_shared feed more than one pin)"
