@@ -481,3 +481,21 @@ typical only, so top figures are estimates.
      - 0 (router)
      - +100 cells
      - *Top on the outline of the area goal*, section Clock balance on the routed top (probe)
+   * - Tile rebuilt from an empty build folder (flow of a0fd0f9, 12 threads), whole sign-off
+     - sign-off
+     - +13.2 ps (extracted)
+     -
+     - +8.6 ps at FF
+     -
+     - 0
+     - 7,960 um², 57.6%
+     - *Routed tile and its sign-off*, section Shift-mode timing and the scan inputs of the views
+   * - Top with 50 ps of SRAM hold margin, from an empty build folder (flow of 05d0460, 12 threads)
+     - repair ECO routed; hold ECO's route stopped (DRT-0206)
+     - -61.6 ps on the repaired database (extracted; feeder column-3 gate enable)
+     -
+     - -11.6 ps at SS and -56.0 ps at FF at the SRAM write data, counting the 58 ps
+     -
+     - 0 (detailed route)
+     -
+     - *Top on the outline of the area goal*, section SRAM hold margin and shift timing

@@ -5,7 +5,13 @@ delivers a signed-off tile and a routed top whose whole sign-off run is
 SIGNOFF OPEN, with its misses in signoff/pending (release notes
 *FRANCOLIN-CPR release 1.0* in doc/). The top's final stage has changed
 since: its last whole sign-off run (flow of 83055ec) is SIGNOFF OPEN with
-only the clocks open; slack and electrical are closed.
+only the clocks open; slack and electrical are closed. The top's
+constraints have changed after that run. Every SRAM input now carries 50 ps
+of hold margin, and the shift mode leaves `scan_mode` free so that the
+clock gates pass the rising edge. The top built on them (flow of 05d0460)
+has no final database yet, because its hold ECO's incremental route stopped
+(DRT-0206), so no sign-off run covers these constraints (run record *Top on
+the outline of the area goal*, section SRAM hold margin and shift timing).
 
 FRANCOLIN-CPR is the carrier phase recovery block of one subcarrier
 polarization of an 800G coherent DSP. Each enabled cycle it takes 32 symbols
@@ -94,6 +100,8 @@ of 343f65c on the outline of the freeze in runs/top-final.png.
 | Top setup and hold | non-negative | met at SS, TT and FF in both modes: setup +3.4 ps at SS, hold +4.0 ps at SS (06eef44: setup -4.7 ps at SS on 8 endpoints; 216cfe1: +2.2 and +5.0 ps; 1f4e366: setup -2.5 ps, hold -24.6 ps at SS on 4) | whole `signoff run`, *Top on the outline of the area goal*, section Data rounds aimed above zero, 83055ec |
 | Top slew, every pin | at most 0.32 ns | no pin over at SS, TT and FF (also on 06eef44; 216cfe1: 6, worst 0.374 ns; 1f4e366: 8, worst 0.469 ns) | whole `signoff run`, 83055ec |
 | Top clocks: port skew, clock slew | 47 ps at every corner; 60 ps at TT | port skew 79.7, 65.4 and 57.1 ps at SS, TT and FF (150 of 2,184 port registers over at SS); clock slew meets (06eef44: 80.0, 65.6, 57.2 ps; 1f4e366: 79.3 ps, 63.0 ps); the routed balance probe read 46.1, 33.8 and 26.5 ps, none over, before any repair ECO and 51.5 ps at SS after them | whole `signoff run`, 83055ec; probe: section Clock balance on the routed top |
+| SRAM input hold margin | 50 ps at every SRAM input | missed, and no final database: on the repaired routed top of 05d0460, before its hold ECO, the write data keeps 38.4 ps of the margin at SS and misses plain hold by 6.0 ps at FF (slack -11.6 and -56.0 ps against 58 ps of hold uncertainty); addresses, write and chip enables meet it; the 1,092 hold buffers on the write data all sit ahead of the fork | `runs/probes/pin_slack.tcl`, *Top on the outline of the area goal*, section SRAM hold margin and shift timing |
+| Shift mode across the tile boundary | setup and hold at SS and FF | the tile's view checks `scan_in`, and the top times all 16 tile scan inputs in both modes: hold +162.2 ps at SS and +80.7 ps at FF, setup +1,740.7 ps at SS in shift (repaired routed top of 05d0460); the tile's own shift mode times only the registers outside its clock gates, and its functional mode times every SI pin | *Routed tile and its sign-off*, section Shift-mode timing and the scan inputs of the views |
 | Top detailed route | no violation | 0 (router, after the repair ECO's and the hold pass's incremental routes), LVS clean; the sign-off DRC check passes | whole `signoff run`, *Top on the outline of the area goal*, 83055ec |
 
 Each figure names, by its title, the run record under runs/ that made it.
@@ -130,6 +138,17 @@ spread (95.3 ps) but not the timing: setup missed by 146.0 ps at SS on the
 north stage's soft bits and by 19.7 ps at a clock gate enable, so the probe
 is not in the flow (run record *Top on the outline of the area goal*,
 section Clock balance on the routed top).
+
+The top on the current constraints is open too. The flow of 05d0460 built
+it through the repair ECO, and the hold ECO's incremental route then
+stopped on `sym_in_data[255]` (DRT-0206, one pin that its guides missed).
+On the repaired database the write data keeps 38.4 ps of the 50 ps SRAM
+hold margin at SS and misses plain hold by 6.0 ps at FF, the feeder's
+column-2 and column-3 clock gate enables miss setup by about 60 ps at SS,
+and no sign-off run covers that top. The tile's shift mode holds
+`scan_mode` at 1, because its port drives the clock gates without a buffer,
+and then times only the registers outside the gates. Its functional mode
+times every SI pin, so the chains are covered there.
 
 `make top-final` makes the top's last fixes on the routed database in three
 steps. A repair ECO moves, sizes and adds cells and routes them again
