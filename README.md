@@ -97,7 +97,7 @@ of 343f65c on the outline of the freeze in runs/top-final.png.
 | Top utilization ((cells + SRAMs) over die less tiles) | 52% | 52.6% on 351.918 x 428.49 um | `make utilization`, *Top on the outline of the area goal*, 83055ec |
 | Clock skew in the core domain through the hierarchy | 100 ps | 239.4 ps at SS, 178.2 ps at FF (the same on 06eef44; 1f4e366: 238.5 and 177.2 ps; e3d7162: 184.4 and 161.4 ps); a routed balance probe, not in the flow, read 83.4 ps at SS and 88.5 ps at FF by its own count after two routed passes (95.3 ps after the repair and hold ECOs, whose routed result missed setup) | `make check-skew`, *Top on the outline of the area goal*, 83055ec; probe: section Clock balance on the routed top |
 | Flat timing, enable and broadcast paths | non-negative at SS and FF | every group passes: enable +25.4 ps at SS and +42.8 ps hold at FF; totals +323.7 ps, seeds +303.4 ps, loop +288.5 ps, into the tiles +12.9 ps, out of the tiles +131.5 ps at SS; every hold group meets at SS and FF (out of the tiles +10.0 ps at FF) (06eef44: enable +13.8 ps, into the tiles +6.9 ps; 1f4e366: enable -1.0 ps, into the tiles -34.0 ps) | `make check-flat-timing`, *Top on the outline of the area goal*, section Data rounds aimed above zero, 83055ec |
-| Top setup and hold | non-negative | met at SS, TT and FF in both modes: setup +3.4 ps at SS, hold +4.0 ps at SS (06eef44: setup -4.7 ps at SS on 8 endpoints; 216cfe1: +2.2 and +5.0 ps; 1f4e366: setup -2.5 ps, hold -24.6 ps at SS on 4) | whole `signoff run`, *Top on the outline of the area goal*, section Data rounds aimed above zero, 83055ec |
+| Top setup and hold | non-negative | met at SS, TT and FF in both modes on the constraints of 83055ec, without the SRAM hold margin: setup +3.4 ps at SS, hold +4.0 ps at SS (06eef44: setup -4.7 ps at SS on 8 endpoints; 216cfe1: +2.2 and +5.0 ps; 1f4e366: setup -2.5 ps, hold -24.6 ps at SS on 4) | whole `signoff run`, *Top on the outline of the area goal*, section Data rounds aimed above zero, 83055ec |
 | Top slew, every pin | at most 0.32 ns | no pin over at SS, TT and FF (also on 06eef44; 216cfe1: 6, worst 0.374 ns; 1f4e366: 8, worst 0.469 ns) | whole `signoff run`, 83055ec |
 | Top clocks: port skew, clock slew | 47 ps at every corner; 60 ps at TT | port skew 79.7, 65.4 and 57.1 ps at SS, TT and FF (150 of 2,184 port registers over at SS); clock slew meets (06eef44: 80.0, 65.6, 57.2 ps; 1f4e366: 79.3 ps, 63.0 ps); the routed balance probe read 46.1, 33.8 and 26.5 ps, none over, before any repair ECO and 51.5 ps at SS after them | whole `signoff run`, 83055ec; probe: section Clock balance on the routed top |
 | SRAM input hold margin | 50 ps at every SRAM input | missed, and no final database: on the repaired routed top of 05d0460, before its hold ECO, the write data keeps 38.4 ps of the margin at SS and misses plain hold by 6.0 ps at FF (slack -11.6 and -56.0 ps against 58 ps of hold uncertainty); addresses, write and chip enables meet it; the 1,092 hold buffers on the write data all sit ahead of the fork | `runs/probes/pin_slack.tcl`, *Top on the outline of the area goal*, section SRAM hold margin and shift timing |
@@ -118,11 +118,11 @@ including every reset test that the requirements name, constraints for
 `func` and `shift` at both levels (constraints/), the flow of both levels to
 GDS and hand-off views (flow/), and the tile, which is signed off.
 
-On the top at the goal outline, the die area (150,793 um²), the
-utilization (52.6%), the routing short and its LVS short, the static drop,
-the top's setup and hold at every corner, the slew of every pin, the clock
-slew and flat timing across the hierarchy (every group at SS and FF) are
-closed.
+On the routed top of 83055ec at the goal outline, the die area
+(150,793 um²), the utilization (52.6%), the routing short and its LVS
+short, the static drop, the top's setup and hold at every corner, the slew
+of every pin, the clock slew and flat timing across the hierarchy (every
+group at SS and FF) are closed, on the constraints of that run.
 
 The following items stay open, each with its figure and cause in
 signoff/pending: the port skew (79.7 ps at SS) and the clock skew through
