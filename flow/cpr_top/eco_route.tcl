@@ -72,6 +72,7 @@ for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_drc.rpt \
       -droute_end_iter 64 -verbose 1} failure]} break
   set stuck {}
+  set unguided {}
   set f [open $run_log]
   foreach line [split [read $f] \n] {
     if {[regexp {\[ERROR DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $line -> inst_name pin_name]} {
@@ -80,14 +81,38 @@ for {set attempt 1} {1} {incr attempt} {
       set net [[$inst findITerm $pin_name] getNet]
       if {$net ne "NULL" && [$net getWire] ne "NULL"} { lappend stuck $net }
     }
+    if {$attempt == 1 && [regexp {^Error: (\S+) \d+ pins? not visited} $line -> net_name]} {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL"} { lappend unguided $net }
+    }
   }
   close $f
-  if {$attempt >= 6 || ![llength $stuck]} {
+  if {$attempt >= 6 || ([llength $stuck] == 0 && [llength $unguided] == 0)} {
     utl::error FLW 972 "$::eco_name: detailed route failed ($failure) after $attempt attempts"
   }
   foreach net $stuck {
     info_line "attempt $attempt: [$net getName] routed again for a pin without an access point"
     odb::dbWire_destroy [$net getWire]
+  }
+  # Give a net whose guides miss a pin (DRT-0206, seen on the port net
+  # sym_in_data[255] after the hold ECO) guides of its own: reconnecting its
+  # pins marks it for the incremental global route
+  if {[llength $unguided]} {
+    global_route -start_incremental
+    foreach net [lsort -unique $unguided] {
+      info_line "attempt $attempt: [$net getName] given new guides for a pin that its guides missed"
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -allow_congestion
+    foreach net $unguided {
+      foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getRoutingLevel] > $top_level} { odb::dbGuide_destroy $guide }
+      }
+    }
   }
 }
 filler_placement $::env(FILL_CELLS)

@@ -145,7 +145,10 @@ stopped on `sym_in_data[255]` (DRT-0206, one pin that its guides missed).
 On the repaired database the write data keeps 38.4 ps of the 50 ps SRAM
 hold margin at SS and misses plain hold by 6.0 ps at FF, the feeder's
 column-2 and column-3 clock gate enables miss setup by about 60 ps at SS,
-and no sign-off run covers that top. The tile's shift mode holds
+and no sign-off run covers that top. The routed ECOs' incremental route now
+retries such a net with guides of its own. On this database the retry
+engaged, and its route was stopped before it ended, so it is untried to its
+end. The tile's shift mode holds
 `scan_mode` at 1, because its port drives the clock gates without a buffer,
 and then times only the registers outside the gates. Its functional mode
 times every SI pin, so the chains are covered there.
