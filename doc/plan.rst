@@ -1436,9 +1436,10 @@ the timer takes the ICG's conditional fall arc in place of its default arc,
 and no rising edge passes a gate. The top's shift SDC therefore leaves
 ``scan_mode`` free and times it as data at the clock gates. The tile's holds
 it at 1, because the tile's ``scan_mode`` port drives its gates without a
-buffer, so the tile's shift mode times only the registers outside the gates.
-The functional mode of both levels times every SI pin (setup at 941 ps, and
-hold), which covers the chains.
+buffer. The flow's own timing sessions then leave the tile's registers behind
+the gates untimed in shift; sign-off's timing of the tile's shift mode passes
+the clock through the gates and times them. The functional mode of both
+levels times every SI pin (setup at 941 ps, and hold).
 
 Sine and cosine tables
 ======================

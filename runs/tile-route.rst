@@ -430,8 +430,13 @@ port drives its 15 clock gates without a buffer:
            fail exceptions: 3, recorded as 4 (within 0.02)
 
 The tile's shift SDC therefore holds ``scan_mode`` at 1 again (the run
-above), and the tile's shift mode times only the registers outside its
-gates. The chains are timed in ``func``, where ``scan_en`` is 0, the SI
+above), and the flow's own OpenSTA sessions in the tile's shift mode time
+only the registers outside its gates. Sign-off's timing of the shift mode
+passes the clock through the gates: in the tile's whole sign-off run above,
+the shift mode's hold report at SS (``timing/shift/SS/hold.rpt`` under the
+run's folder) times ``dl1_data[48]`` to ``seed_symbols[48]``, a register
+behind ``g_gate[1]``, with its clock through
+``g_gate[1].u_gate/u_icg/GCLK`` (+25.8 ps). The chains are also timed in ``func``, where ``scan_en`` is 0, the SI
 pins keep their default check arcs, and every SI pin is checked for setup
 at 941 ps and for hold, with the same clock arcs as in shift. A buffer on
 the tile's ``scan_mode`` port would let the tile free it too. It changes the

@@ -19,9 +19,10 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 1 [get_ports scan_en]
 # Hold scan_mode high. Its port drives the clock gates without a buffer, which
 # passes only for a constant port. Held at 1, it turns on the gates' conditional
-# fall arc and the timer drops their default arc, so this mode times only the
-# registers outside the gates. The functional mode times every SI pin, which
-# covers the chains.
+# fall arc, and OpenSTA as the flow runs it drops their default arc, so the
+# flow's own sessions in this mode leave the registers behind the gates
+# untimed. Sign-off's timing of this mode passes the clock through the gates
+# and times those registers too. The functional mode times every SI pin.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Drivers and loads
