@@ -103,7 +103,7 @@ final: $(RESULTS)/6_final.gds
 # A block with a routed ECO script runs it on the filled database, and its
 # result takes the filled database's place ahead of the final report. Such a
 # block finishes in two stages, each with a database of its own: the ECOs
-# that route again (repair and hold) start from 5_route.odb and end in
+# that route again (repair, hold and the markers' nets) start from 5_route.odb and end in
 # 6_1_routed_eco.odb; the threshold-voltage rounds and the final report
 # start from that, so that a change to the rounds alone keeps the routed
 # ECOs, which took 78 minutes at 12 threads in the run of 83055ec
@@ -111,7 +111,8 @@ ECO_SCRIPT := $(wildcard flow/$(BLOCK)/eco.tcl)
 EXTRACT_SCRIPT := $(wildcard flow/$(BLOCK)/eco_extract.tcl)
 REPAIR_SCRIPT := $(wildcard flow/$(BLOCK)/eco_repair.tcl)
 HOLD_SCRIPT := $(wildcard flow/$(BLOCK)/eco_hold.tcl)
-ROUTE_ECO_FILES := $(EXTRACT_SCRIPT) $(REPAIR_SCRIPT) $(HOLD_SCRIPT) $(wildcard flow/$(BLOCK)/eco_route.tcl flow/$(BLOCK)/tile_view_margin.tcl)
+DRC_SCRIPT := $(wildcard flow/$(BLOCK)/eco_drc.tcl)
+ROUTE_ECO_FILES := $(EXTRACT_SCRIPT) $(REPAIR_SCRIPT) $(HOLD_SCRIPT) $(DRC_SCRIPT) $(wildcard flow/$(BLOCK)/eco_route.tcl flow/$(BLOCK)/tile_view_margin.tcl)
 
 ifeq ($(ECO_SCRIPT),)
 $(STAMPS)/final: FORCE
@@ -135,19 +136,26 @@ eco_repair = $(call eco_extract,_repair) && \
 eco_hold = $(call eco_extract,_hold) && \
 	$(call timed,$(ORFS) run RUN_SCRIPT=$(abspath $(HOLD_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco_hold,routed hold ECO) && \
 	test -f $(RESULTS)/6_1_eco_hold.odb && mv $(RESULTS)/6_1_eco_hold.odb $(RESULTS)/6_1_fill.odb
+# The nets of the last route's markers routed again, when it left any
+eco_drc = if grep -q '^violation type' $(REPORTS)/$(1)_drc.rpt; then \
+	$(call timed,$(ORFS) run RUN_SCRIPT=$(abspath $(DRC_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco_drc ECO_DRC_SOURCE=$(1),routed DRC ECO) && \
+	test -f $(RESULTS)/6_1_eco_drc.odb && mv $(RESULTS)/6_1_eco_drc.odb $(RESULTS)/6_1_fill.odb; fi
 
 ifeq ($(ECO_SCRIPT),)
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final
 	@$(call timed,$(ORFS) do-finish,final report)
 else
 $(RESULTS)/6_1_routed_eco.odb: $(RESULTS)/5_route.odb $(STAMPS)/final_route
-	@rm -f $(RESULTS)/6_1_eco.spef $(RESULTS)/6_1_eco_clock.odb $(RESULTS)/6_1_eco.odb $(RESULTS)/6_1_eco_repair.odb $(RESULTS)/6_1_eco_hold.odb $@
+	@rm -f $(RESULTS)/6_1_eco.spef $(RESULTS)/6_1_eco_clock.odb $(RESULTS)/6_1_eco.odb $(RESULTS)/6_1_eco_repair.odb $(RESULTS)/6_1_eco_hold.odb $(RESULTS)/6_1_eco_drc.odb $(REPORTS)/6_0_eco_drc_drc.rpt $@
 	@$(call timed,$(ORFS) do-6_1_fill do-6_1_fill.sdc,metal fill)
 ifneq ($(REPAIR_SCRIPT),)
 	@$(call eco_repair)
 endif
 ifneq ($(HOLD_SCRIPT),)
 	@$(call eco_hold)
+endif
+ifneq ($(DRC_SCRIPT),)
+	@$(call eco_drc,$(if $(HOLD_SCRIPT),6_0_eco_hold,6_0_eco_repair))
 endif
 	@cp $(RESULTS)/6_1_fill.odb $@
 

@@ -250,6 +250,23 @@ dict for {name net} $slow_nets {
     puts $log "wire_slew_skip $name: driver [format %.1f [expr {double($jog) / $dbu}]] um from the crossing"
     continue
   }
+  # Leave a net alone where its crossing starts in the die's edge strip,
+  # whose rows hold the port buffers. On the top of 05d0460 the split
+  # buffers asked for at the south edge were legalized up to 174 um away,
+  # beside the loads, and the incremental route took the new nets from those
+  # at the north edge to their M7 crossing over 160 to 300 um of M2 to M6
+  # (eco_wire_23 routed 494 um for 194 um between its pins, -278.7 ps at
+  # SS). Growing the driver in place of the split routes the net again too:
+  # soft_in_data[165]'s net then ran 630 um for 181 um between its pins
+  # (-432.2 ps at SS). Untouched, such a net keeps the route of the main
+  # detailed route stage.
+  set die [$block getDieArea]
+  lassign $near nx ny
+  set edge [expr {min($ny - [$die yMin], [$die yMax] - $ny, $nx - [$die xMin], [$die xMax] - $nx)}]
+  if {$edge < 2 * $dbu} {
+    puts $log "wire_slew_edge $name: crossing starts [format %.2f [expr {double($edge) / $dbu}]] um from the die edge, left alone"
+    continue
+  }
   if {![regexp {_ASAP7_75t_(L|R|SL)$} [[[$driver getInst] getMaster] getName] -> vt]} { set vt R }
   set loads {}
   foreach iterm [$net getITerms] {

@@ -107,7 +107,8 @@ for {set attempt 1} {1} {incr attempt} {
       }
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    global_route -end_incremental -allow_congestion
+    global_route -end_incremental -allow_congestion \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_$::env(RUN_LOG_NAME_STEM)_retry.rpt
     foreach net $unguided {
       foreach guide [$net getGuides] {
         if {[[$guide getLayer] getRoutingLevel] > $top_level} { odb::dbGuide_destroy $guide }
