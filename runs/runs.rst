@@ -499,3 +499,30 @@ typical only, so top figures are estimates.
      - 0 (detailed route)
      -
      - *Top on the outline of the area goal*, section SRAM hold margin and shift timing
+   * - Top with the SRAM hold margin, hold ECO by hand from the repaired database with the incremental route's retry (12 threads)
+     - final stage
+     - -278.7 ps (final report; a north-edge split net routed 494 um)
+     -
+     - met in the ECO session
+     -
+     - 18 (router, after the retry)
+     - +121 cells
+     - *Top on the outline of the area goal*, section The hold ECO's long-wire step at the die's edge strip
+   * - The same, no split at the die's edge strip, its drivers grown
+     - whole sign-off, stopped after its routing check
+     - -460.2 ps at SS (sign-off; a grown port buffer's net routed 630 um)
+     - -875.7 ps
+     - met at every corner
+     -
+     - 1 (router and sign-off)
+     - +111 cells
+     - *Top on the outline of the area goal*, section The hold ECO's long-wire step at the die's edge strip
+   * - The same, the edge strip's nets left alone (hold ECO of this tree)
+     - whole sign-off, recorded
+     - -70.1 ps at SS (sign-off)
+     - -205.9 ps
+     - met at every corner in both modes, 50 ps kept at every SRAM input
+     -
+     - 1 (router and sign-off)
+     - +111 cells
+     - *Top on the outline of the area goal*, section Whole sign-off of the third attempt

@@ -8,10 +8,14 @@ since: its last whole sign-off run (flow of 83055ec) is SIGNOFF OPEN with
 only the clocks open; slack and electrical are closed. The top's
 constraints have changed after that run. Every SRAM input now carries 50 ps
 of hold margin, and the shift mode leaves `scan_mode` free so that the
-clock gates pass the rising edge. The top built on them (flow of 05d0460)
-has no final database yet, because its hold ECO's incremental route stopped
-(DRT-0206), so no sign-off run covers these constraints (run record *Top on
-the outline of the area goal*, section SRAM hold margin and shift timing).
+clock gates pass the rising edge. The top built on them (flow of 05d0460,
+hold ECO of this tree) has a whole sign-off run, recorded in
+runs/signoff.csv: hold meets at every corner in both modes, with the margin
+at every SRAM input, and the 16 tile scan inputs are timed in both modes,
+but slack, electrical and routing fail and the clocks stay open, each on
+signoff/pending with its figure and cause (run record *Top on the outline of the area goal*,
+sections SRAM hold margin and shift timing, and The hold ECO's long-wire
+step at the die's edge strip).
 
 FRANCOLIN-CPR is the carrier phase recovery block of one subcarrier
 polarization of an 800G coherent DSP. Each enabled cycle it takes 32 symbols
@@ -33,7 +37,7 @@ the outline of the die-area goal, 351.918 x 428.49 um (150,793 um², goal
 150,860 um²), with the tiles in lane order around an 85.05 um spine, edge strips of port buffers at
 the north and south edges, the SRAM row split at the centre and the clock
 gates cloned by tile column (specification, section Outline at the die-area
-goal). Its detailed route ends with no violation, LVS is clean, its
+goal). On 83055ec its detailed route ends with no violation, LVS is clean, its
 utilization is 52.6% and its static drop meets the limit. Before the
 threshold-voltage swaps, the final stage repairs the routed database at the
 causes of its misses. Leaf clock buffers move to their sinks, drivers of
@@ -96,13 +100,13 @@ of 343f65c on the outline of the freeze in runs/top-final.png.
 | Top size | 18,000 cells (estimate) | 22,547 cells after synthesis, 37,215 in the routed netlist, 8 SRAMs, 5,886 um² of cells | `make check-vt-mix`, `make utilization`, *Top on the outline of the area goal*, 83055ec |
 | Top utilization ((cells + SRAMs) over die less tiles) | 52% | 52.6% on 351.918 x 428.49 um | `make utilization`, *Top on the outline of the area goal*, 83055ec |
 | Clock skew in the core domain through the hierarchy | 100 ps | 239.4 ps at SS, 178.2 ps at FF (the same on 06eef44; 1f4e366: 238.5 and 177.2 ps; e3d7162: 184.4 and 161.4 ps); a routed balance probe, not in the flow, read 83.4 ps at SS and 88.5 ps at FF by its own count after two routed passes (95.3 ps after the repair and hold ECOs, whose routed result missed setup) | `make check-skew`, *Top on the outline of the area goal*, 83055ec; probe: section Clock balance on the routed top |
-| Flat timing, enable and broadcast paths | non-negative at SS and FF | every group passes: enable +25.4 ps at SS and +42.8 ps hold at FF; totals +323.7 ps, seeds +303.4 ps, loop +288.5 ps, into the tiles +12.9 ps, out of the tiles +131.5 ps at SS; every hold group meets at SS and FF (out of the tiles +10.0 ps at FF) (06eef44: enable +13.8 ps, into the tiles +6.9 ps; 1f4e366: enable -1.0 ps, into the tiles -34.0 ps) | `make check-flat-timing`, *Top on the outline of the area goal*, section Data rounds aimed above zero, 83055ec |
-| Top setup and hold | non-negative | met at SS, TT and FF in both modes on the constraints of 83055ec, without the SRAM hold margin: setup +3.4 ps at SS, hold +4.0 ps at SS (06eef44: setup -4.7 ps at SS on 8 endpoints; 216cfe1: +2.2 and +5.0 ps; 1f4e366: setup -2.5 ps, hold -24.6 ps at SS on 4) | whole `signoff run`, *Top on the outline of the area goal*, section Data rounds aimed above zero, 83055ec |
-| Top slew, every pin | at most 0.32 ns | no pin over at SS, TT and FF (also on 06eef44; 216cfe1: 6, worst 0.374 ns; 1f4e366: 8, worst 0.469 ns) | whole `signoff run`, 83055ec |
-| Top clocks: port skew, clock slew | 47 ps at every corner; 60 ps at TT | port skew 79.7, 65.4 and 57.1 ps at SS, TT and FF (150 of 2,184 port registers over at SS); clock slew meets (06eef44: 80.0, 65.6, 57.2 ps; 1f4e366: 79.3 ps, 63.0 ps); the routed balance probe read 46.1, 33.8 and 26.5 ps, none over, before any repair ECO and 51.5 ps at SS after them | whole `signoff run`, 83055ec; probe: section Clock balance on the routed top |
-| SRAM input hold margin | 50 ps at every SRAM input | missed, and no final database: on the repaired routed top of 05d0460, before its hold ECO, the write data keeps 38.4 ps of the margin at SS and misses plain hold by 6.0 ps at FF (slack -11.6 and -56.0 ps against 58 ps of hold uncertainty); addresses, write and chip enables meet it; the 1,092 hold buffers on the write data all sit ahead of the fork | `runs/probes/pin_slack.tcl`, *Top on the outline of the area goal*, section SRAM hold margin and shift timing |
-| Shift mode across the tile boundary | setup and hold at SS and FF | the tile's view checks `scan_in`, and the top times all 16 tile scan inputs in both modes: hold +162.2 ps at SS and +80.7 ps at FF, setup +1,740.7 ps at SS in shift (repaired routed top of 05d0460); the tile's own shift mode times only the registers outside its clock gates, and its functional mode times every SI pin | *Routed tile and its sign-off*, section Shift-mode timing and the scan inputs of the views |
-| Top detailed route | no violation | 0 (router, after the repair ECO's and the hold pass's incremental routes), LVS clean; the sign-off DRC check passes | whole `signoff run`, *Top on the outline of the area goal*, 83055ec |
+| Flat timing, enable and broadcast paths | non-negative at SS and FF | missed with the SRAM hold margin: into the tiles -105.4 ps of setup at SS on 5 endpoints (worst from `feeder_data[224]`, through the hold cell on a write-data net that also feeds the tile), every other group and every hold group passes (enable +19.5 ps at SS, out of the tiles +5.1 ps of hold at FF). On 83055ec every group passes: enable +25.4 ps at SS and +42.8 ps hold at FF; totals +323.7 ps, seeds +303.4 ps, loop +288.5 ps, into the tiles +12.9 ps, out of the tiles +131.5 ps at SS; every hold group meets at SS and FF (out of the tiles +10.0 ps at FF) (06eef44: enable +13.8 ps, into the tiles +6.9 ps; 1f4e366: enable -1.0 ps, into the tiles -34.0 ps) | `make check-flat-timing`, this tree's hold ECO; *Top on the outline of the area goal*, section Data rounds aimed above zero, 83055ec |
+| Top setup and hold | non-negative | with the SRAM hold margin (flow of 05d0460, hold ECO of this tree): hold met at SS, TT and FF in both modes; setup -70.1 ps at SS on 6 endpoints (a hold cell on a write-data net that also feeds `u_tile3`, and the feeder's column-2 and column-3 gate enables at -54.9 and -46.8 ps), met at TT and FF. On the constraints of 83055ec, without the margin: setup +3.4 ps at SS, hold +4.0 ps at SS (06eef44: setup -4.7 ps at SS on 8 endpoints; 216cfe1: +2.2 and +5.0 ps; 1f4e366: setup -2.5 ps, hold -24.6 ps at SS on 4) | whole `signoff run`, *Top on the outline of the area goal*, sections The hold ECO's long-wire step at the die's edge strip and Data rounds aimed above zero |
+| Top slew, every pin | at most 0.32 ns | missed with the SRAM hold margin: 58 pins over at SS (worst 0.749 ns), 32 at TT, 23 at FF, and 17 hold-cell outputs over their capacitance limit (40.2 fF against 23.04 fF); no pin over on 83055ec and 06eef44 (216cfe1: 6, worst 0.374 ns; 1f4e366: 8, worst 0.469 ns) | whole `signoff run`, *Top on the outline of the area goal*, section The hold ECO's long-wire step at the die's edge strip; 83055ec |
+| Top clocks: port skew, clock slew | 47 ps at every corner; 60 ps at TT | with the SRAM hold margin: port skew 63.8, 56.3 and 52.6 ps at SS, TT and FF (154 of 2,184 port registers over at SS), clock slew 70.1 ps at TT on 8 pins. On 83055ec: port skew 79.7, 65.4 and 57.1 ps at SS, TT and FF (150 of 2,184 port registers over at SS); clock slew meets (06eef44: 80.0, 65.6, 57.2 ps; 1f4e366: 79.3 ps, 63.0 ps); the routed balance probe read 46.1, 33.8 and 26.5 ps, none over, before any repair ECO and 51.5 ps at SS after them | whole `signoff run`, this tree's hold ECO and 83055ec; probe: section Clock balance on the routed top |
+| SRAM input hold margin | 50 ps at every SRAM input | met at SS and FF on all 2,112 SRAM inputs in both modes, counting the 50 ps: write data +110.4 ps at SS and +6.5 ps at FF, addresses +179.7 and +17.3 ps, write enables +212.2 and +30.7 ps, chip enables +212.9 and +63.3 ps; the 1,123 hold buffers on the write data sit ahead of the fork, except one delay cell on each SRAM pin of write bit 114 of the east second stage | `runs/probes/pin_slack.tcl` and whole `signoff run`, *Top on the outline of the area goal*, section Whole sign-off of the third attempt |
+| Shift mode across the tile boundary | setup and hold at SS and FF | the tile's view checks `scan_in`, and the top times all 16 tile scan inputs in both modes: hold +159.6 ps at SS and +81.3 ps at FF, setup +102.4 ps at SS in func and +1,761.4 ps in shift; sign-off's timing of the tile's shift mode times the registers behind its clock gates too, though the flow's own sessions leave them untimed with `scan_mode` held at 1 | `runs/probes/pin_slack.tcl`, *Top on the outline of the area goal*, section Whole sign-off of the third attempt; *Routed tile and its sign-off*, section Shift-mode timing and the scan inputs of the views |
+| Top detailed route | no violation | missed with the SRAM hold margin: one M2 spacing marker (`net12791` at the west edge of `u_dl2_west_odd`), which sign-off's routing check reports; 0 on 83055ec (router, after the repair ECO's and the hold pass's incremental routes), LVS clean in both | whole `signoff run`, *Top on the outline of the area goal*, section The hold ECO's long-wire step at the die's edge strip; 83055ec |
 
 Each figure names, by its title, the run record under runs/ that made it.
 The record *Runs* holds the table of runs, and runs/signoff.csv holds the
@@ -139,32 +143,45 @@ north stage's soft bits and by 19.7 ps at a clock gate enable, so the probe
 is not in the flow (run record *Top on the outline of the area goal*,
 section Clock balance on the routed top).
 
-The top on the current constraints is open too. The flow of 05d0460 built
-it through the repair ECO, and the hold ECO's incremental route then
-stopped on `sym_in_data[255]` (DRT-0206, one pin that its guides missed).
-On the repaired database the write data keeps 38.4 ps of the 50 ps SRAM
-hold margin at SS and misses plain hold by 6.0 ps at FF, the feeder's
-column-2 and column-3 clock gate enables miss setup by about 60 ps at SS,
-and no sign-off run covers that top. The routed ECOs' incremental route now
-retries such a net with guides of its own. On this database the retry
-engaged, and its route was stopped before it ended, so it is untried to its
-end. The tile's shift mode holds
-`scan_mode` at 1, because its port drives the clock gates without a buffer,
-and then times only the registers outside the gates. Its functional mode
-times every SI pin, so the chains are covered there.
+The top on the current constraints is open too. Its whole sign-off run
+(flow of 05d0460, with the hold ECO's edge-strip rule of this tree) meets
+hold at SS, TT and FF in both modes. Counting the 50 ps, the SRAM inputs
+keep +6.5 ps at FF and +110.4 ps at SS on the write data, +17.3 ps at FF on
+the addresses, and +30.7 and +63.3 ps at FF on the write and chip enables
+(`runs/probes/pin_slack.tcl`). The 1,123 hold buffers on the write data all
+feed more than one SRAM pin, but the hold ECO put one delay cell of its own
+on `wd_in[114]` of each east second-stage SRAM, so one write bit has its
+cells after the fork. The tile scan inputs keep +159.6 ps of hold at SS and
++81.3 ps at FF in both modes. The run fails three groups and leaves the clocks open. Setup misses by
+70.1 ps at SS on 6 endpoints: a resizer hold cell (HB4xp67) drives 40 fF
+from `feeder_data[224]` to `u_tile3` and an SRAM pin, and the feeder's
+column-2 and column-3 gate enables miss by 54.9 and 46.8 ps. 58 pins exceed
+the slew limit at SS and 17 hold-cell outputs exceed their capacitance
+limit. The router leaves one M2 spacing marker (`net12791` at the west edge
+of `u_dl2_west_odd`), which sign-off's routing check reports, and the port
+skew and a clock slew at TT stay open. A DRC ECO that routes a marker's net
+again around an obstruction (flow/cpr_top/eco_drc.tcl) is in the flow, but
+the database of that run was made before it, and it has not run on a whole
+route. The tile's shift mode holds `scan_mode` at 1, because its port
+drives the clock gates without a buffer. The flow's own timing sessions then
+leave the registers behind the gates untimed in shift, while sign-off's
+timing of the tile's shift mode passes the clock through the gates and
+times them.
 
-`make top-final` makes the top's last fixes on the routed database in three
+`make top-final` makes the top's last fixes on the routed database in four
 steps. A repair ECO moves, sizes and adds cells and routes them again
 incrementally (flow/cpr_top/eco_repair.tcl). A hold pass at SS, FF and TT
-on a fresh extraction splits long wires at their M7 crossing, gives slow
-tile pins buffers of their own, adds delay cells and routes them
-(flow/cpr_top/eco_hold.tcl). These two end in a database of their own
+on a fresh extraction splits long wires at their M7 crossing (except where
+the crossing starts in the die's edge strip, whose nets it leaves alone),
+gives slow tile pins buffers of their own, adds delay cells and routes them
+(flow/cpr_top/eco_hold.tcl). Where that route leaves a marker, a DRC ECO
+routes the marker's nets again (flow/cpr_top/eco_drc.tcl). These end in a database of their own
 (`6_1_routed_eco.odb`), from which the threshold-voltage swaps start
 (flow/cpr_top/eco.tcl), so that a change to the swaps alone reruns about
 six minutes of the stage. The swaps aim at +5 ps of setup and +2 ps of
 hold, because they time three corners in one session. The kit's LVT, RVT and SLVT cells share their layout
 except for the implant layers, so those swaps leave the wires standing. The
-three steps time the paths into the tiles with 50 ps more setup
+repair, hold and swap steps time the paths into the tiles with 50 ps more setup
 uncertainty at the tiles' clock pins, because the tile's timing view leaves
 out the on-chip variation derates and the input slew
 (flow/cpr_top/tile_view_margin.tcl; doc/integration.rst).
