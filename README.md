@@ -4,9 +4,9 @@ The top level is not signed off. Release 1.0 (tag `v1.0`, commit dde95b2)
 delivers a signed-off tile and a routed top whose whole sign-off run is
 SIGNOFF OPEN, with its misses in signoff/pending (release notes
 *FRANCOLIN-CPR release 1.0* in doc/). The top's final stage has changed
-since: its last whole sign-off run (flow of 83055ec) is SIGNOFF OPEN with
-only the clocks open; slack and electrical are closed. The top's
-constraints have changed after that run. Every SRAM input now carries 50 ps
+since: its last whole sign-off run on the constraints of that time (flow of
+83055ec) is SIGNOFF OPEN with only the clocks open; slack and electrical are
+closed there. The top's constraints have changed after that run. Every SRAM input now carries 50 ps
 of hold margin, and the shift mode leaves `scan_mode` free so that the
 clock gates pass the rising edge. The top built on them (flow of 05d0460,
 hold ECO of this tree) has a whole sign-off run, recorded in
@@ -85,7 +85,7 @@ of 343f65c on the outline of the freeze in runs/top-final.png.
 | Coverage, lines and branches | 90% | top 100% and 99.3%; tile 100% and 100% | `make ci` in a clean clone, 13570a1 |
 | Mutants, all modules / control logic | 26 of 30 / 14 of 20 (85% / 70%) | top 28 of 30 / 19 of 20; tile 30 of 30 / 5 of 6 (the tile testbench counts; the top bench alone gives 4 of 6) | `make ci` in a clean clone, 13570a1; survivors in the test plan |
 | Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks in the release run (27 in the run recorded in runs/signoff.csv), with the root clock gates beside the en pin (en pin to gates 261 -> 29 ps at SS) | *Release run*, *Routed tile and its sign-off*, flow of 8ba2c2e, recorded at 731950a |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN: 28 passed, clocks open, slack and electrical closed (06eef44: 27 passed, slack and clocks open); 27 passed, slack, clocks and electrical open in the release run (1f4e366) | *Top on the outline of the area goal*, section Data rounds aimed above zero, 83055ec; *Release run* |
+| Top sign-off, whole run | SIGNOFF PASS | with the SRAM hold margin (hold ECO of this tree on the flow of 05d0460): SIGNOFF FAIL, 25 passed, slack, electrical and routing failed and clocks open, each now on signoff/pending (flat timing too); DRC and LVS pass; on 83055ec: SIGNOFF OPEN: 28 passed, clocks open, slack and electrical closed (06eef44: 27 passed, slack and clocks open); 27 passed, slack, clocks and electrical open in the release run (1f4e366) | *Top on the outline of the area goal*, sections Whole sign-off of the third attempt and Data rounds aimed above zero, 83055ec; *Release run* |
 | Top static IR drop | 2.5% | 1.57% on VDD and 1.34% on VSS with M5 straps every 2.7 um in the spine (2.67% on VDD at 5.4 um on e3d7162) | whole `signoff run`, *Top on the outline of the area goal*, 1f4e366 |
 | Tile setup and hold, routed, 5% OCV | non-negative | setup +13.2 ps at SS; hold +25.8 ps at SS, +8.6 ps at FF (9ee4d31: +14.7, +44.7, +16.9 ps) | *Routed tile and its sign-off* |
 | Tile size | 30,000 cells (estimate) | 60,951 cells after synthesis, 64,315 placed, NUM_TEST_PHASES = 3 | *Routed tile and its sign-off* |
@@ -93,15 +93,15 @@ of 343f65c on the outline of the freeze in runs/top-final.png.
 | Tile static IR drop | 0.5% | 0.25% | *Routed tile and its sign-off* |
 | Tile DRC, router | no violation | 0 and 0 | *Routed tile and its sign-off* |
 | Tile clock skew (own registers) | 40 ps, the tile's share of the 100 ps budget | missed: 61.3 ps at SS, latency 287.6 ps (9ee4d31: 32 ps, 258 ps); the root clock gates sit beside the `en` pin, so their branches spread over the tile | *Routed tile and its sign-off* |
-| SLVT share | at most 32% of cells | tile 29.9%; routed top 16.3% after its routed ECO; whole block 29.0% | `make check-vt-mix`, *Top on the outline of the area goal*, 83055ec |
-| Scan shift, every chain | every chain flushes | tile: 2 chains of 1,739; routed top at the goal outline: its 3 own chains (2,969, 2,969 and 116 flops) and the 16 through the tiles flush | `make check-scan-shift` on 83055ec, *Scan shift simulation* |
+| SLVT share | at most 32% of cells | tile 29.9%; routed top 15.9% after its routed ECO; whole block 28.9% (hold ECO of this tree; 83055ec: 16.3% and 29.0%) | `make check-vt-mix` |
+| Scan shift, every chain | every chain flushes | tile: 2 chains of 1,739; routed top at the goal outline: its 3 own chains (2,969, 2,969 and 116 flops) and the 16 through the tiles flush | `make check-scan-shift` on 83055ec and on the top of this tree's hold ECO, *Scan shift simulation* |
 | Top global route | no overflow | 272 after twelve rounds on the goal outline, with M2 to M6 obstructed beside and between the tiles (8772182); earlier attempts 2,748 to 139 on this outline and 97 to 0 on the freeze outline | *Top on the outline of the area goal*, *Routed top and its sign-off* |
 | Top die area | at most 150,860 um² | 150,793 um², routed (351.918 x 428.49 um) | *Top on the outline of the area goal*, 1f4e366 |
-| Top size | 18,000 cells (estimate) | 22,547 cells after synthesis, 37,215 in the routed netlist, 8 SRAMs, 5,886 um² of cells | `make check-vt-mix`, `make utilization`, *Top on the outline of the area goal*, 83055ec |
+| Top size | 18,000 cells (estimate) | 22,547 cells after synthesis, 38,650 in the routed netlist with the SRAM hold margin (37,215 on 83055ec), 8 SRAMs, 5,886 um² of cells | `make check-vt-mix`, `make utilization`, *Top on the outline of the area goal*, 83055ec |
 | Top utilization ((cells + SRAMs) over die less tiles) | 52% | 52.6% on 351.918 x 428.49 um | `make utilization`, *Top on the outline of the area goal*, 83055ec |
-| Clock skew in the core domain through the hierarchy | 100 ps | 239.4 ps at SS, 178.2 ps at FF (the same on 06eef44; 1f4e366: 238.5 and 177.2 ps; e3d7162: 184.4 and 161.4 ps); a routed balance probe, not in the flow, read 83.4 ps at SS and 88.5 ps at FF by its own count after two routed passes (95.3 ps after the repair and hold ECOs, whose routed result missed setup) | `make check-skew`, *Top on the outline of the area goal*, 83055ec; probe: section Clock balance on the routed top |
+| Clock skew in the core domain through the hierarchy | 100 ps | with the SRAM hold margin (hold ECO of this tree): 207.1 ps at SS, 156.6 ps at FF; on 83055ec 239.4 ps at SS, 178.2 ps at FF (the same on 06eef44; 1f4e366: 238.5 and 177.2 ps; e3d7162: 184.4 and 161.4 ps); a routed balance probe, not in the flow, read 83.4 ps at SS and 88.5 ps at FF by its own count after two routed passes (95.3 ps after the repair and hold ECOs, whose routed result missed setup) | `make check-skew`, *Top on the outline of the area goal*, 83055ec; probe: section Clock balance on the routed top |
 | Flat timing, enable and broadcast paths | non-negative at SS and FF | missed with the SRAM hold margin: into the tiles -105.4 ps of setup at SS on 5 endpoints (worst from `feeder_data[224]`, through the hold cell on a write-data net that also feeds the tile), every other group and every hold group passes (enable +19.5 ps at SS, out of the tiles +5.1 ps of hold at FF). On 83055ec every group passes: enable +25.4 ps at SS and +42.8 ps hold at FF; totals +323.7 ps, seeds +303.4 ps, loop +288.5 ps, into the tiles +12.9 ps, out of the tiles +131.5 ps at SS; every hold group meets at SS and FF (out of the tiles +10.0 ps at FF) (06eef44: enable +13.8 ps, into the tiles +6.9 ps; 1f4e366: enable -1.0 ps, into the tiles -34.0 ps) | `make check-flat-timing`, this tree's hold ECO; *Top on the outline of the area goal*, section Data rounds aimed above zero, 83055ec |
-| Top setup and hold | non-negative | with the SRAM hold margin (flow of 05d0460, hold ECO of this tree): hold met at SS, TT and FF in both modes; setup -70.1 ps at SS on 6 endpoints (a hold cell on a write-data net that also feeds `u_tile3`, and the feeder's column-2 and column-3 gate enables at -54.9 and -46.8 ps), met at TT and FF. On the constraints of 83055ec, without the margin: setup +3.4 ps at SS, hold +4.0 ps at SS (06eef44: setup -4.7 ps at SS on 8 endpoints; 216cfe1: +2.2 and +5.0 ps; 1f4e366: setup -2.5 ps, hold -24.6 ps at SS on 4) | whole `signoff run`, *Top on the outline of the area goal*, sections The hold ECO's long-wire step at the die's edge strip and Data rounds aimed above zero |
+| Top setup and hold | non-negative | with the SRAM hold margin (flow of 05d0460, hold ECO of this tree): hold met at SS, TT and FF in both modes (+4.9 ps at the worst); setup -70.1 ps at SS on 6 endpoints (a hold cell on a write-data net that also feeds `u_tile3`, and the feeder's column-2 and column-3 gate enables at -54.9 and -46.8 ps), met at TT and FF. On the constraints of 83055ec, without the margin: setup +3.4 ps at SS, hold +4.0 ps at SS (06eef44: setup -4.7 ps at SS on 8 endpoints; 216cfe1: +2.2 and +5.0 ps; 1f4e366: setup -2.5 ps, hold -24.6 ps at SS on 4) | whole `signoff run`, *Top on the outline of the area goal*, sections The hold ECO's long-wire step at the die's edge strip and Data rounds aimed above zero |
 | Top slew, every pin | at most 0.32 ns | missed with the SRAM hold margin: 58 pins over at SS (worst 0.749 ns), 32 at TT, 23 at FF, and 17 hold-cell outputs over their capacitance limit (40.2 fF against 23.04 fF); no pin over on 83055ec and 06eef44 (216cfe1: 6, worst 0.374 ns; 1f4e366: 8, worst 0.469 ns) | whole `signoff run`, *Top on the outline of the area goal*, section The hold ECO's long-wire step at the die's edge strip; 83055ec |
 | Top clocks: port skew, clock slew | 47 ps at every corner; 60 ps at TT | with the SRAM hold margin: port skew 63.8, 56.3 and 52.6 ps at SS, TT and FF (154 of 2,184 port registers over at SS), clock slew 70.1 ps at TT on 8 pins. On 83055ec: port skew 79.7, 65.4 and 57.1 ps at SS, TT and FF (150 of 2,184 port registers over at SS); clock slew meets (06eef44: 80.0, 65.6, 57.2 ps; 1f4e366: 79.3 ps, 63.0 ps); the routed balance probe read 46.1, 33.8 and 26.5 ps, none over, before any repair ECO and 51.5 ps at SS after them | whole `signoff run`, this tree's hold ECO and 83055ec; probe: section Clock balance on the routed top |
 | SRAM input hold margin | 50 ps at every SRAM input | met at SS and FF on all 2,112 SRAM inputs in both modes, counting the 50 ps: write data +110.4 ps at SS and +6.5 ps at FF, addresses +179.7 and +17.3 ps, write enables +212.2 and +30.7 ps, chip enables +212.9 and +63.3 ps; the 1,123 hold buffers on the write data sit ahead of the fork, except one delay cell on each SRAM pin of write bit 114 of the east second stage | `runs/probes/pin_slack.tcl` and whole `signoff run`, *Top on the outline of the area goal*, section Whole sign-off of the third attempt |
