@@ -75,20 +75,38 @@ foreach sram $srams {
     dict lappend chains $root {*}$buffers
   }
 }
+# A hold buffer is a delay cell (HB*) or a buffer that a hold repair named
+# (hold*, eco_hold_*, eco_delay_*, whatever its hierarchy); one that feeds a
+# single SRAM pin sits after the fork to the pair
+proc is_hold_buffer {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set leaf [lindex [split $name /] end]
+  return [expr {[string match HB* [[$inst getMaster] getName]] || [regexp {^(hold|eco_hold_|eco_delay_)} $leaf]}]
+}
 set buffer_count 0
 set shared 0
 set hold_count 0
 set hold_shared 0
+set single {}
 dict for {root buffers} $chains {
   set unique [lsort -unique $buffers]
   incr buffer_count [llength $unique]
   foreach buffer $unique {
     set is_shared [expr {[llength [lsearch -all -exact $buffers $buffer]] > 1}]
     incr shared $is_shared
-    if {[string match hold* $buffer]} {
+    if {[is_hold_buffer $buffer]} {
       incr hold_count
       incr hold_shared $is_shared
+      if {!$is_shared} { lappend single $buffer }
     }
   }
 }
 puts "WRITEBUFFERS $::corner write bits [dict size $chains], buffers to the SRAM pins $buffer_count ($shared feed more than one pin), hold buffers $hold_count ($hold_shared feed more than one pin)"
+foreach buffer $single {
+  set inst [[ord::get_db_block] findInst $buffer]
+  set pins {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  }
+  puts "WRITEHOLD_SINGLE $buffer [[$inst getMaster] getName] -> [join $pins {, }]"
+}
