@@ -526,3 +526,21 @@ typical only, so top figures are estimates.
      - 1 (router and sign-off)
      - +111 cells
      - *Top on the outline of the area goal*, section Whole sign-off of the third attempt
+   * - Mend ECO, structure round only (resistance-aware global route, no layer limits)
+     - structure round routed; session stopped after it
+     - -406.9 ps at SS (extracted, before the Vt rounds; u_tile6/raw_data[62])
+     -
+     - -27.3 ps at FF
+     -
+     - 0 (router)
+     - +3 cells (38,669)
+     - *Top on the outline of the area goal*, section The mend ECO
+   * - Mend ECO in the flow, both rounds, M2 and M3 at 15% (bd95d53, 12 threads)
+     - final stage; sign-off's slack, electrical, routing and clock checks
+     - -131.5 ps at SS (sign-off; feeder gate enables)
+     - -287.2 ps
+     - -22.5 ps at FF at one SRAM write pin
+     -
+     - 0 (router and sign-off)
+     - -3 cells (38,663; 83 removed, 80 added)
+     - *Top on the outline of the area goal*, section The mend ECO

@@ -1,5 +1,12 @@
 # cpr_top routed mend ECO, in two rounds, each routed again incrementally and
-# extracted before the next session (MEND_ROUND):
+# extracted before the next session (MEND_ROUND).
+#
+# Not part of the flow. It ran as a stage of make top-final at bd95d53
+# (flow/flow.mk of that commit, database 6_1_mended.odb between the routed
+# ECOs and the threshold-voltage rounds), and the top that it made missed
+# more than the top without it (run record Top on the outline of the area
+# goal, section The mend ECO), so the flow builds the top without it.
+#
 #   structure  clock gate enables, clock leaf slew, tile branches ahead of the
 #              SRAM delay cells, delay cells beside their loads, and the nets of
 #              the last route's markers

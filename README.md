@@ -15,7 +15,14 @@ at every SRAM input, and the 16 tile scan inputs are timed in both modes,
 but slack, electrical and routing fail and the clocks stay open, each on
 signoff/pending with its figure and cause (run record *Top on the outline of the area goal*,
 sections SRAM hold margin and shift timing, and The hold ECO's long-wire
-step at the die's edge strip).
+step at the die's edge strip). A mend ECO for those misses
+(flow/cpr_top/eco_mend.tcl, a stage of `make top-final` at bd95d53) cleared
+the router marker, the clock slew of the two leaf nets that it changed and
+most hold buffers after the fork to an SRAM pair, but its top missed more
+(setup -131.5 ps at SS, hold -22.5 ps at FF at one SRAM write pin, 122 pins
+over the slew limit, port skew 68.9 ps), so the flow builds the top without
+it and the script stays outside the build (run record *Top on the outline
+of the area goal*, section The mend ECO).
 
 FRANCOLIN-CPR is the carrier phase recovery block of one subcarrier
 polarization of an 800G coherent DSP. Each enabled cycle it takes 32 symbols
@@ -85,7 +92,7 @@ of 343f65c on the outline of the freeze in runs/top-final.png.
 | Coverage, lines and branches | 90% | top 100% and 99.3%; tile 100% and 100% | `make ci` in a clean clone, 13570a1 |
 | Mutants, all modules / control logic | 26 of 30 / 14 of 20 (85% / 70%) | top 28 of 30 / 19 of 20; tile 30 of 30 / 5 of 6 (the tile testbench counts; the top bench alone gives 4 of 6) | `make ci` in a clean clone, 13570a1; survivors in the test plan |
 | Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks in the release run (27 in the run recorded in runs/signoff.csv), with the root clock gates beside the en pin (en pin to gates 261 -> 29 ps at SS) | *Release run*, *Routed tile and its sign-off*, flow of 8ba2c2e, recorded at 731950a |
-| Top sign-off, whole run | SIGNOFF PASS | with the SRAM hold margin (hold ECO of this tree on the flow of 05d0460): SIGNOFF FAIL, 25 passed, slack, electrical and routing failed and clocks open, each now on signoff/pending (flat timing too); DRC and LVS pass; on 83055ec: SIGNOFF OPEN: 28 passed, clocks open, slack and electrical closed (06eef44: 27 passed, slack and clocks open); 27 passed, slack, clocks and electrical open in the release run (1f4e366) | *Top on the outline of the area goal*, sections Whole sign-off of the third attempt and Data rounds aimed above zero, 83055ec; *Release run* |
+| Top sign-off, whole run | SIGNOFF PASS | with the SRAM hold margin (hold ECO of this tree on the flow of 05d0460): SIGNOFF FAIL, 25 passed, slack, electrical and routing failed and clocks open, each now on signoff/pending (flat timing too); DRC and LVS pass; the mend ECO's top (bd95d53, not in the flow) passed routing but failed more in slack, electrical and clocks (sign-off's checks of those four groups only); on 83055ec: SIGNOFF OPEN: 28 passed, clocks open, slack and electrical closed (06eef44: 27 passed, slack and clocks open); 27 passed, slack, clocks and electrical open in the release run (1f4e366) | *Top on the outline of the area goal*, sections Whole sign-off of the third attempt and Data rounds aimed above zero, 83055ec; *Release run* |
 | Top static IR drop | 2.5% | 1.57% on VDD and 1.34% on VSS with M5 straps every 2.7 um in the spine (2.67% on VDD at 5.4 um on e3d7162) | whole `signoff run`, *Top on the outline of the area goal*, 1f4e366 |
 | Tile setup and hold, routed, 5% OCV | non-negative | setup +13.2 ps at SS; hold +25.8 ps at SS, +8.6 ps at FF (9ee4d31: +14.7, +44.7, +16.9 ps) | *Routed tile and its sign-off* |
 | Tile size | 30,000 cells (estimate) | 60,951 cells after synthesis, 64,315 placed, NUM_TEST_PHASES = 3 | *Routed tile and its sign-off* |
@@ -104,7 +111,7 @@ of 343f65c on the outline of the freeze in runs/top-final.png.
 | Top setup and hold | non-negative | with the SRAM hold margin (flow of 05d0460, hold ECO of this tree): hold met at SS, TT and FF in both modes (+4.9 ps at the worst); setup -70.1 ps at SS on 6 endpoints (a hold cell on a write-data net that also feeds `u_tile3`, and the feeder's column-2 and column-3 gate enables at -54.9 and -46.8 ps), met at TT and FF. On the constraints of 83055ec, without the margin: setup +3.4 ps at SS, hold +4.0 ps at SS (06eef44: setup -4.7 ps at SS on 8 endpoints; 216cfe1: +2.2 and +5.0 ps; 1f4e366: setup -2.5 ps, hold -24.6 ps at SS on 4) | whole `signoff run`, *Top on the outline of the area goal*, sections The hold ECO's long-wire step at the die's edge strip and Data rounds aimed above zero |
 | Top slew, every pin | at most 0.32 ns | missed with the SRAM hold margin: 58 pins over at SS (worst 0.749 ns), 32 at TT, 23 at FF, and 17 hold-cell outputs over their capacitance limit (40.2 fF against 23.04 fF); no pin over on 83055ec and 06eef44 (216cfe1: 6, worst 0.374 ns; 1f4e366: 8, worst 0.469 ns) | whole `signoff run`, *Top on the outline of the area goal*, section The hold ECO's long-wire step at the die's edge strip; 83055ec |
 | Top clocks: port skew, clock slew | 47 ps at every corner; 60 ps at TT | with the SRAM hold margin: port skew 63.8, 56.3 and 52.6 ps at SS, TT and FF (154 of 2,184 port registers over at SS), clock slew 70.1 ps at TT on 8 pins. On 83055ec: port skew 79.7, 65.4 and 57.1 ps at SS, TT and FF (150 of 2,184 port registers over at SS); clock slew meets (06eef44: 80.0, 65.6, 57.2 ps; 1f4e366: 79.3 ps, 63.0 ps); the routed balance probe read 46.1, 33.8 and 26.5 ps, none over, before any repair ECO and 51.5 ps at SS after them | whole `signoff run`, this tree's hold ECO and 83055ec; probe: section Clock balance on the routed top |
-| SRAM input hold margin | 50 ps at every SRAM input | met at SS and FF on all 2,112 SRAM inputs in both modes, counting the 50 ps: write data +110.4 ps at SS and +6.5 ps at FF, addresses +179.7 and +17.3 ps, write enables +212.2 and +30.7 ps, chip enables +212.9 and +63.3 ps; the 1,123 hold buffers on the write data sit ahead of the fork, except one delay cell on each SRAM pin of write bit 114 of the east second stage | `runs/probes/pin_slack.tcl` and whole `signoff run`, *Top on the outline of the area goal*, section Whole sign-off of the third attempt |
+| SRAM input hold margin | 50 ps at every SRAM input | met at SS and FF on all 2,112 SRAM inputs in both modes, counting the 50 ps: write data +110.4 ps at SS and +6.5 ps at FF, addresses +179.7 and +17.3 ps, write enables +212.2 and +30.7 ps, chip enables +212.9 and +63.3 ps; 238 of the 1,361 hold buffers on the write data feed a single SRAM pin, so they are not placed once per write bit (the mend ECO of bd95d53 took that to 29, on a top that missed more) | `runs/probes/pin_slack.tcl` and whole `signoff run`, *Top on the outline of the area goal*, section Whole sign-off of the third attempt |
 | Shift mode across the tile boundary | setup and hold at SS and FF | the tile's view checks `scan_in`, and the top times all 16 tile scan inputs in both modes: hold +159.6 ps at SS and +81.3 ps at FF, setup +102.4 ps at SS in func and +1,761.4 ps in shift; sign-off's timing of the tile's shift mode times the registers behind its clock gates too, though the flow's own sessions leave them untimed with `scan_mode` held at 1 | `runs/probes/pin_slack.tcl`, *Top on the outline of the area goal*, section Whole sign-off of the third attempt; *Routed tile and its sign-off*, section Shift-mode timing and the scan inputs of the views |
 | Top detailed route | no violation | missed with the SRAM hold margin: one M2 spacing marker (`net12791` at the west edge of `u_dl2_west_odd`), which sign-off's routing check reports; 0 on 83055ec (router, after the repair ECO's and the hold pass's incremental routes), LVS clean in both | whole `signoff run`, *Top on the outline of the area goal*, section The hold ECO's long-wire step at the die's edge strip; 83055ec |
 
@@ -148,10 +155,12 @@ The top on the current constraints is open too. Its whole sign-off run
 hold at SS, TT and FF in both modes. Counting the 50 ps, the SRAM inputs
 keep +6.5 ps at FF and +110.4 ps at SS on the write data, +17.3 ps at FF on
 the addresses, and +30.7 and +63.3 ps at FF on the write and chip enables
-(`runs/probes/pin_slack.tcl`). The 1,123 hold buffers on the write data all
-feed more than one SRAM pin, but the hold ECO put one delay cell of its own
-on `wd_in[114]` of each east second-stage SRAM, so one write bit has its
-cells after the fork. The tile scan inputs keep +159.6 ps of hold at SS and
+(`runs/probes/pin_slack.tcl`). Of the 1,361 hold buffers on the write data,
+238 feed a single SRAM pin, from the flow's hold repair and from the hold
+ECO, so the hold buffers are not placed once per write bit as the
+specification (section Critical paths) asks; an earlier count of 1,123, all
+shared, took only cells named `hold*` and missed those under an SRAM's
+hierarchy. The tile scan inputs keep +159.6 ps of hold at SS and
 +81.3 ps at FF in both modes. The run fails three groups and leaves the clocks open. Setup misses by
 70.1 ps at SS on 6 endpoints: a resizer hold cell (HB4xp67) drives 40 fF
 from `feeder_data[224]` to `u_tile3` and an SRAM pin, and the feeder's
@@ -185,6 +194,13 @@ repair, hold and swap steps time the paths into the tiles with 50 ps more setup
 uncertainty at the tiles' clock pins, because the tile's timing view leaves
 out the on-chip variation derates and the input slew
 (flow/cpr_top/tile_view_margin.tcl; doc/integration.rst).
+
+A mend ECO (flow/cpr_top/eco_mend.tcl) is not in the flow: as a stage of
+`make top-final` at bd95d53 it moved tile inputs ahead of the SRAM delay
+cells, delay cells beside their SRAM pins and each write bit's hold cells
+onto one net per SRAM pair, and the top that it made missed more than the
+top without it (run record *Top on the outline of the area goal*, section
+The mend ECO).
 
 The hold pass, the tile view margin and the long-wire split came after
 release 1.0 (run record *Top on the outline of the area goal*, sections
