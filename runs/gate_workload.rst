@@ -330,3 +330,25 @@ the reset runs 71 s on that build.
    FIGURE symbols_per_enabled_cycle 32.00
    FIGURE latency_cycles 45
    check-gate-resets: pass_through from ones passes in 0 s
+
+Top with the SRAM hold margin
+=============================
+
+The same runs on the routed netlist of the top whose whole sign-off is
+recorded at f0c7c24 (flow of 05d0460 with the hold ECO of that tree, made
+again by ``make top-final`` from the same routed ECOs' database), with the
+tile of the same build folder, the one of that sign-off run, passed every
+run: the workload from seed 1 and from all ones (3,397 words checked, 26
+idle input cycles, 32 symbols per enabled cycle, latency 45 on every word)
+and the 28 reset runs. The build took 706 s at eight threads, the workload
+runs 2 s each and the reset runs 75 s in all.
+
+.. code-block:: text
+
+   gate: compiled in 706 s, log in build/checks/gate/build.log
+   check-gate-workload: workload from seed1 passes in 2 s
+   check-gate-workload: workload from ones passes in 2 s
+   [ 3563.4 ns] workload: 3397 words checked, 26 idle input cycles, 0 slips
+   FIGURE symbols_per_enabled_cycle 32.00
+   FIGURE latency_cycles 45
+   check-gate-resets: pass_through from ones passes in 0 s
