@@ -544,3 +544,21 @@ typical only, so top figures are estimates.
      - 0 (router and sign-off)
      - -3 cells (38,663; 83 removed, 80 added)
      - *Top on the outline of the area goal*, section The mend ECO
+   * - Fork ECO, first run (script before 938f15b, 12 threads)
+     - final stage; sign-off's slack, electrical, routing and clock checks
+     - -81.8 ps at SS (sign-off; soft-bit wire routed again)
+     - -132.6 ps
+     - -20.5 ps at FF (output stage)
+     -
+     - 0 (router and sign-off)
+     - 38,702 cells
+     - *Top on the outline of the area goal*, section The fork ECO
+   * - Fork ECO in the flow (938f15b, 12 threads)
+     - final stage
+     - -26.2 ps at SS (data-round session, tile view margin counted)
+     -
+     - -38.4 ps (data-round session)
+     -
+     - 0 (router)
+     -
+     - *Top on the outline of the area goal*, section The fork ECO

@@ -1,6 +1,16 @@
 # cpr_top routed fork ECO, one round on the routed ECOs' database, routed
 # again incrementally
 #
+# Not part of the flow. It ran as a stage of make top-final at 938f15b
+# (flow/flow.mk of that commit, database 6_1_forked.odb between the routed
+# ECOs and the threshold-voltage rounds). The top of its first run closed
+# the tile-input setup, the capacitance misses, most slew misses and the
+# router marker, but missed hold at FF by 20.5 ps and grew the port skew to
+# 95.4 ps at SS; the final session of its second run (this script) read
+# hold -38.4 ps and port registers up to 99.9 ps over their mean (run record
+# Top on the outline of the area goal, section The fork ECO), so the flow
+# builds the top without it.
+#
 # The hold ECO's resizer puts a delay cell at the driver of the net that it
 # repairs. On the routed top with the SRAM hold margin (flow of 05d0460 with
 # the hold ECO's edge-strip rule) that put the write data's delay cells

@@ -202,6 +202,17 @@ onto one net per SRAM pair, and the top that it made missed more than the
 top without it (run record *Top on the outline of the area goal*, section
 The mend ECO).
 
+A fork ECO (flow/cpr_top/eco_fork.tcl) is not in the flow either: as a
+stage of `make top-final` at 938f15b it removed the delay cells ahead of
+the tile branch, moved SRAM-only delay cells to their pins and routed its
+new nets on M5 to M7. The top of its first run had no pin over its
+capacitance limit, 12 pins over the slew limit at SS (58 before), no router
+marker and tile-input setup of +160 ps where -70.1 ps had missed, but
+missed hold at FF by 20.5 ps and read 95.4 ps of port skew at SS (sign-off's
+slack, electrical, routing and clock checks only); the final session of its
+second run read hold -38.4 ps (run record *Top on the outline of the area
+goal*, section The fork ECO).
+
 The hold pass, the tile view margin and the long-wire split came after
 release 1.0 (run record *Top on the outline of the area goal*, sections
 Hold pass at every corner and Tile view margin and the long wires). The
