@@ -1,15 +1,6 @@
 # cpr_top routed fork ECO, one round on the routed ECOs' database, routed
-# again incrementally
-#
-# Not part of the flow. It ran as a stage of make top-final at 938f15b
-# (flow/flow.mk of that commit, database 6_1_forked.odb between the routed
-# ECOs and the threshold-voltage rounds). The top of its first run closed
-# the tile-input setup, the capacitance misses, most slew misses and the
-# router marker, but missed hold at FF by 20.5 ps and grew the port skew to
-# 95.4 ps at SS; the final session of its second run (this script) read
-# hold -38.4 ps and port registers up to 99.9 ps over their mean (run record
-# Top on the outline of the area goal, section The fork ECO), so the flow
-# builds the top without it.
+# again incrementally, as a stage of make top-final (database
+# 6_1_forked.odb between the routed ECOs and the threshold-voltage rounds)
 #
 # The hold ECO's resizer puts a delay cell at the driver of the net that it
 # repairs. On the routed top with the SRAM hold margin (flow of 05d0460 with
@@ -24,12 +15,15 @@
 # over their capacitance limit and most of the 58 pins over the slew limit.
 # The feeder's column-2 and column-3 clock gate enables missed setup by
 # 54.9 and 46.8 ps, their chain's 104 um net from the AND gate's BUFx16f
-# running 72 um on M2.
+# running 72 um on M2. On the same top, 238 of the 1,361 hold buffers on the
+# write data fed a single SRAM pin.
+#
+# The round leaves the clock tree alone: clock leaves given a twin driver in
+# this round, and routed again, took the output stage's column-1 clock late
+# (hold -20.5 ps at FF, port skew 95.4 ps at SS; run record Top on the
+# outline of the area goal, section The fork ECO).
 #
 # Steps, each decided on the extraction that the session starts from:
-#   clock leaves   a clock net with a sink over 60 ps at TT gets a twin of
-#                  its driver for its loads over 10 um away (five at most;
-#                  with more, its five slowest far sinks)
 #   gate enables   the nets of a failing clock gate enable's buffer chain
 #                  route again on M5 to M7
 #   slow nets      a net that a load sees at over 300 ps at SS: its buffer
@@ -40,6 +34,9 @@
 #                  it get their hold back at the pins
 #   delay cells    a delay cell whose endpoints are all SRAM pins and whose
 #                  net spans over 20 um moves to the middle of its loads
+#   write pairs    where the even and odd SRAM pins of a write bit hang on
+#                  nets of their own, the pin with less hold moves to the
+#                  other's net and the cells that served it alone go
 #   drivers        a buffer driving a changed net of over 30 um that its
 #                  loads see at over 150 ps grows to BUFx12f
 #   hold           every SRAM input keeps 8 ps over its 58 ps of hold
@@ -158,21 +155,6 @@ proc distance {a b} {
   lassign [pin_xy $b] bx by
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
-# A pin's worst slew at TT, where sign-off judges clock slew
-proc tt_slew {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set scene [list [sta::find_scene typical]]
-  return [expr {max([$vertex slew_scenes_string rise $scene max 0 4], [$vertex slew_scenes_string fall $scene max 0 4])}]
-}
-proc clock_sinks {net} {
-  set sinks {}
-  foreach iterm [input_loads $net] {
-    set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV)} [master_of $inst]]} continue
-    lappend sinks $iterm
-  }
-  return $sinks
-}
 proc worst_load_slew {net} {
   set worst 0.0
   foreach iterm [input_loads $net] {
@@ -258,23 +240,6 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 info_line "before: [slack_text]"
 
 # ---------------------------------------------------------------- decisions
-# Clock leaves. On the top of 05d0460, clkbuf_leaf_6_clk_regs (BUFx24) drove
-# 22 north-stage registers within 7 um, the clock pin of u_dl2_west_even
-# 15 um away and clock_reach_14 60 um away; eight registers on its branch
-# toward the SRAM and the SRAM's clock pin read 52 to 70.1 ps at TT. Given a
-# twin in the mend ECO of bd95d53, they read 51 ps at most after the route.
-# A twin that took nine loads spread over the output stage's column-1 tree
-# was routed round them (171 to 205 ps), hence five far loads at most.
-set slow_clocks {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver [driver_of $net]
-  if {$driver eq "NULL" || ![string match BUF* [master_of [$driver getInst]]]} continue
-  set worst 0.0
-  foreach iterm [clock_sinks $net] { set worst [expr {max($worst, [tt_slew [sta_pin $iterm]])}] }
-  if {$worst > 60.0} { lappend slow_clocks [list [$net getName] $worst] }
-}
-
 # Gate enables: the nets of each failing enable's buffer chain, back to the
 # first cell that is not a buffer
 set enable_nets [dict create]
@@ -339,52 +304,6 @@ foreach inst [$block getInsts] {
     if {$slew ne "" && $slew > 300.0} { dict set slow_nets [$net getName] [list $net $slew] }
   }
 }
-
-# ---------------------------------------------------------------- clock leaves
-set twins 0
-set twin_nets {}
-foreach entry $slow_clocks {
-  lassign $entry name worst
-  set net [$block findNet $name]
-  set driver [driver_of $net]
-  set cell [$driver getInst]
-  set far {}
-  foreach iterm [input_loads $net] {
-    if {[distance $iterm $driver] > 10 * $dbu} { lappend far $iterm }
-  }
-  # with over five far loads, the far sinks over 55 ps at TT, slowest first
-  if {[llength $far] > 5} {
-    set slow {}
-    foreach iterm $far {
-      if {[regexp {^(BUF|INV)} [master_of [$iterm getInst]]]} continue
-      set slew [tt_slew [sta_pin $iterm]]
-      if {$slew > 55.0} { lappend slow [list $slew $iterm] }
-    }
-    set far [lmap entry [lrange [lsort -real -decreasing -index 0 $slow] 0 4] {lindex $entry 1}]
-  }
-  if {![llength $far] || [llength $far] == [llength [input_loads $net]]} {
-    puts $log "clock_leaf_skip $name: [format %.1f $worst] ps at TT, [llength $far] of [llength [input_loads $net]] loads over 10 um from [$cell getName]"
-    continue
-  }
-  incr twins
-  set twin [odb::dbInst_create $block [$cell getMaster] "[$cell getName]_twin"]
-  lassign [$cell getLocation] cx cy
-  $twin setLocation $cx $cy
-  $twin setPlacementStatus PLACED
-  set twin_net [odb::dbNet_create $block "${name}_twin"]
-  $twin_net setSigType CLOCK
-  [$twin findITerm A] connect [[$cell findITerm A] getNet]
-  [$twin findITerm Y] connect $twin_net
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $twin_net
-  }
-  touch_inst $twin
-  touch_net $net
-  lappend twin_nets $net $twin_net
-  puts $log "clock_leaf $name: [format %.1f $worst] ps at TT; [llength $far] loads over 10 um from [$cell getName] ([master_of $cell]) on its twin: [join [lmap i $far {pin_name $i}] {, }]"
-}
-info_line "clock leaves: $twins of [llength $slow_clocks] clock nets with a sink over 60 ps at TT given a twin driver"
 
 # ---------------------------------------------------------------- gate enables
 set renewed_enables 0
@@ -581,6 +500,93 @@ foreach entry [lsort -integer -index 0 $delay_cells] {
 }
 info_line "delay cells: $moved of [llength $delay_cells] SRAM delay cells moved to their loads"
 
+# ---------------------------------------------------------------- write pairs
+# A write bit's hold buffers go once per SRAM pair, ahead of the fork to its
+# even and odd SRAM: where the two pins of a pair hang on nets of their own
+# below their last common net, the pin with less hold slack moves to the
+# other's net, and the cells that served it alone go. On the top of 05d0460, 238 of
+# the 1,361 hold buffers on the write data fed a single SRAM pin
+# (runs/probes/pin_slack.tcl, WRITEHOLD_SINGLE lines), from the flow's
+# hold repair and from the hold ECO. The hold step below then restores the
+# margin with one cell for both pins.
+proc upstream_nets {iterm} {
+  set nets {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    lappend nets $net
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $nets
+}
+set merged 0
+set pair_skips 0
+set pair_removed 0
+foreach even [$block getInsts] {
+  if {![is_sram $even] || ![regexp {^(.*)_even/u_macro$} [$even getName] -> stem]} continue
+  set odd [$block findInst ${stem}_odd/u_macro]
+  if {$odd eq "NULL"} continue
+  foreach even_iterm [$even getITerms] {
+    set pin [[$even_iterm getMTerm] getName]
+    if {![string match wd_in* $pin]} continue
+    set odd_iterm [$odd findITerm $pin]
+    if {[$even_iterm getNet] eq "NULL" || [$odd_iterm getNet] eq "NULL" || [$even_iterm getNet] eq [$odd_iterm getNet]} continue
+    set even_chain [upstream_nets $even_iterm]
+    set odd_chain [upstream_nets $odd_iterm]
+    set common NULL
+    foreach net $even_chain {
+      if {[lsearch -exact $odd_chain $net] >= 0} {
+        set common $net
+        break
+      }
+    }
+    if {$common eq "NULL"} {
+      puts $log "pair_skip [pin_name $even_iterm]: no common net with [pin_name $odd_iterm]"
+      incr pair_skips
+      continue
+    }
+    set even_hold [get_property [sta_pin $even_iterm] slack_min]
+    set odd_hold [get_property [sta_pin $odd_iterm] slack_min]
+    if {$even_hold >= $odd_hold} {
+      lassign [list $even_iterm $odd_iterm] keep drop
+    } else {
+      lassign [list $odd_iterm $even_iterm] keep drop
+    }
+    if {[get_property [sta_pin $keep] slack_max] < 30.0} {
+      puts $log "pair_skip [pin_name $drop]: [pin_name $keep] has [format %.1f [get_property [sta_pin $keep] slack_max]] ps of setup"
+      incr pair_skips
+      continue
+    }
+    set target [$keep getNet]
+    set net [$drop getNet]
+    $drop disconnect
+    # the cells that served the moved pin alone go, up to the common net
+    set removed {}
+    while {$net ne $common && ![llength [input_loads $net]] && ![llength [$net getBTerms]]} {
+      set driver [driver_of $net]
+      if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} break
+      set cell [$driver getInst]
+      set input [[$cell findITerm A] getNet]
+      lappend removed "[$cell getName] ([master_of $cell])"
+      dict unset ::touched_insts [$cell getName]
+      dict unset ::touched_nets [$net getName]
+      [$cell findITerm A] disconnect
+      [$cell findITerm Y] disconnect
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+      set net $input
+    }
+    touch_net $net
+    $drop connect $target
+    touch_net $target
+    incr merged
+    incr pair_removed [llength $removed]
+    puts $log "pair [pin_name $drop] to the net of [pin_name $keep] (hold [format %.1f $even_hold] / [format %.1f $odd_hold] ps even / odd), below [$common getName]; removed [llength $removed]: [join $removed {, }]"
+  }
+}
+info_line "write pairs: $merged pins moved onto their pair's net, $pair_removed cells removed, $pair_skips pairs left; [slack_text]"
+
 # ---------------------------------------------------------------- new nets
 proc renew_touched {} {
   global upper_nets upper_span
@@ -762,11 +768,6 @@ dict for {name _} $upper_nets {
   puts $log "upper_net $name: [um [hpwl $net]] um span"
 }
 info_line "[llength $upper] nets marked for M5 to M7"
-# The twinned clock nets route as signals, on M2 to M7: marked clock, they
-# would take this round's clock layers (M5 and up) too, and in the first
-# run of this ECO the output stage's column-1 net, so routed, read 74.7 ps
-# through its BUFx24 at FF and its registers missed hold by 20.5 ps
-foreach net $twin_nets { $net setSigType SIGNAL }
 report_checks -path_delay max -group_path_count 8 -endpoint_path_count 1 -format end
 # A dry run (ECO_FORK_DRY set) legalizes and routes globally, reports the
 # guides of the nets marked for M5 to M7, and stops before the detailed route
@@ -812,6 +813,5 @@ source $::env(PROJECT_DIR)/flow/cpr_top/eco_route.tcl
 report_wire_length -net [lmap net $upper {$net getName}] -detailed_route -verbose \
   -file $::env(REPORTS_DIR)/eco_fork_wire_length.csv
 foreach net $upper { $net setSigType SIGNAL }
-foreach net $twin_nets { $net setSigType CLOCK }
 write_db $results/$eco_result
 info_line "wrote $eco_result with [llength $upper] nets signal again"
