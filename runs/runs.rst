@@ -562,3 +562,12 @@ typical only, so top figures are estimates.
      - 0 (router)
      -
      - *Top on the outline of the area goal*, section The fork ECO
+   * - Fork ECO without clock twins, with the write-pair step, in the flow (6783c1b, 12 threads, from an empty build folder)
+     - final stage; sign-off's slack, electrical, routing and clock checks
+     - -56.7 ps at SS (sign-off; feeder gate enables)
+     - -125.7 ps
+     - +2.8 ps (met)
+     -
+     - 0 (router and sign-off)
+     -
+     - *Top on the outline of the area goal*, section The fork ECO without clock twins

@@ -1,6 +1,13 @@
 # cpr_top routed fork ECO, one round on the routed ECOs' database, routed
-# again incrementally, as a stage of make top-final (database
-# 6_1_forked.odb between the routed ECOs and the threshold-voltage rounds)
+# again incrementally
+#
+# Not part of the flow. This script runs as a stage of make top-final at
+# 6783c1b (flow/flow.mk of that commit, database 6_1_forked.odb between the
+# routed ECOs and the threshold-voltage rounds). Its top there met hold,
+# left no router marker and had 10 pins over their capacitance limit, but
+# had 88 pins over the slew limit at SS and port skew 65.1 ps at SS (run
+# record Top on the outline of the area goal, section The fork ECO without
+# clock twins), so the flow builds the top without it.
 #
 # The hold ECO's resizer puts a delay cell at the driver of the net that it
 # repairs. On the routed top with the SRAM hold margin (flow of 05d0460 with

@@ -211,7 +211,13 @@ marker and tile-input setup of +160 ps where -70.1 ps had missed, but
 missed hold at FF by 20.5 ps and read 95.4 ps of port skew at SS (sign-off's
 slack, electrical, routing and clock checks only); the final session of its
 second run read hold -38.4 ps (run record *Top on the outline of the area
-goal*, section The fork ECO).
+goal*, section The fork ECO). Without its clock-leaf step and with the mend
+ECO's write-pair step, as a stage of `make top-final` at 6783c1b, its top
+met hold, left no router marker, 10 pins over their capacitance limit and
+setup -56.7 ps at SS (the feeder gate enables), but 88 pins over the slew
+limit at SS and port skew 65.1 ps at SS, so it stays out (sign-off's slack,
+electrical, routing and clock checks only; section The fork ECO without
+clock twins).
 
 The hold pass, the tile view margin and the long-wire split came after
 release 1.0 (run record *Top on the outline of the area goal*, sections
