@@ -11,8 +11,10 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # SRAM hold margin
 # Give every SRAM input 50 ps of hold margin over the core's 8 ps, because the
 # SRAM has only a typical view. The uncertainty sits on the macros' clock pins,
-# so it counts at their inputs alone.
+# so it counts at their inputs alone. A pin's uncertainty takes the place of
+# its clock's, so the pins carry the core's setup uncertainty too.
 set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"] -filter "name == clk"]
+set_clock_uncertainty -setup 28 $sram_clock_pins
 set_clock_uncertainty -hold [expr {8 + 50}] $sram_clock_pins
 
 # APB clock

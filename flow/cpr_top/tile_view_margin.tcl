@@ -11,12 +11,13 @@
 # each tile's clock pin, and the repair ECO sharpens the slowest tile pins.
 set tile_view_margin 50.0
 
-proc tile_view_setup_uncertainty {sdc_file} {
+# Uncertainty of clk for setup or hold, as the SDC gives it
+proc tile_view_clock_uncertainty {sdc_file check} {
   set file [open $sdc_file]
   set text [read $file]
   close $file
-  if {![regexp {set_clock_uncertainty\s+-setup\s+([0-9.]+)\s+\[get_clocks clk\]} $text -> value]} {
-    utl::error FLW 978 "Tile view margin: no setup uncertainty of clk in $sdc_file"
+  if {![regexp "set_clock_uncertainty\\s+-$check\\s+(\[0-9.\]+)\\s+\\\[get_clocks clk\\\]" $text -> value]} {
+    utl::error FLW 978 "Tile view margin: no $check uncertainty of clk in $sdc_file"
   }
   return $value
 }
@@ -25,6 +26,10 @@ set tile_clock_pins [get_pins -quiet u_tile*/clk]
 if {[llength $tile_clock_pins] != 8} {
   utl::error FLW 979 "Tile view margin: expected 8 tile clock pins, found [llength $tile_clock_pins]"
 }
-set tile_setup_uncertainty [expr {[tile_view_setup_uncertainty $::env(FLOW_SDC)] + $tile_view_margin}]
+# A pin's uncertainty takes the place of its clock's, so the pins carry the
+# clock's hold uncertainty as well.
+set tile_setup_uncertainty [expr {[tile_view_clock_uncertainty $::env(FLOW_SDC) setup] + $tile_view_margin}]
+set tile_hold_uncertainty [tile_view_clock_uncertainty $::env(FLOW_SDC) hold]
 set_clock_uncertainty -setup $tile_setup_uncertainty $tile_clock_pins
-utl::info FLW 977 "Tile view margin: setup uncertainty $tile_setup_uncertainty ps at the 8 tile clock pins"
+set_clock_uncertainty -hold $tile_hold_uncertainty $tile_clock_pins
+utl::info FLW 977 "Tile view margin: setup uncertainty $tile_setup_uncertainty ps and hold uncertainty $tile_hold_uncertainty ps at the 8 tile clock pins"
