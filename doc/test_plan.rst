@@ -463,8 +463,13 @@ therefore cannot pass by judging nothing.
        a zero window next to a quarter-turn wrap, a word of middle-ring
        symbols, all-zero words and saturating symbols) at the default
        settings, seen by tiles 3, 0 and 7, with idle cycles and a stopped
-       stream before each reset. 427 cycles.
-     - 221, 182, 110, 108
+       stream before each reset. Then, at tile 5, 12 words whose components
+       all lie on decision boundaries (+-64), at steps 5, 6 and 7 in turn,
+       and 44 words of the stream's kind that carry them to ``out_data``.
+       In each boundary word every error of test phase 0 is -128, so D(0) is
+       2^17, the top bit of the 18-bit distance, and D(-1) and D(1) stay
+       below it and win; the generator requires this of all 12. 537 cycles.
+     - 274, 222, 126, 144
    * - ``resets``
      - 19 streams of 0 to 70 words, so that a reset of 2, 3, 5 or 37 cycles
        finds the pipeline filled to every interesting depth (words just
@@ -591,6 +596,16 @@ effect at the ports:
   their minimum length withdraw the request first, so the extra loads always
   reload the same values.
 
+A fault that reads only 17 of each distance's 18 bits in the phase select
+(``cpr_phase_select.sv``, ``distances[18*i +: 17]``) passed every run
+until the ``windows`` run of the tile testbench got its boundary words: the
+built tile's distances reach 2^17 only when every error of a test phase is
+-128. With the fault, D(0) of those words reads 0 and phase 0 wins, and
+``out_data`` of the first boundary word that reaches it differs (cycle 516
+of ``windows``, by ``make check-tile-bench`` on a copy of the RTL with the
+fault). The tile's sign-off configuration plants it as a fault (see
+Faults).
+
 An earlier draw also left a bit of one distance stuck at 0 in the
 comparisons of the phase select. Such a fault can only let a test phase win
 against higher ones, and the encoder gives the highest winner, which is the
@@ -632,6 +647,39 @@ testbench) judges those ports:
 Note that ``[[extra_bench]]`` does not count at a release. There the tile
 stands at the top's testbench alone, with 29 of 30 over all modules and 4 of
 6 in control logic (67%, against the bar of 70%).
+
+Faults
+======
+
+Sign-off's faults check plants each fault that the configurations name in a
+copy of the project and requires a check that passes without it to fail
+with it. The fault files are in tests/cases/, each a patch whose first line
+says that it is a deliberate test bug.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 35 30
+
+   * - Fault
+     - What it changes
+     - What catches it
+   * - ``phase_select_distance`` (``cpr_tile``)
+     - The phase select reads 17 of each distance's 18 bits.
+     - Sign-off's bench check, by the ``windows`` run of the tile testbench
+   * - ``sram_setup_uncertainty_func``, ``sram_setup_uncertainty_shift``
+       (``cpr_top``)
+     - The SRAM clock pins of the ``func`` or ``shift`` SDC keep their hold
+       uncertainty but lose their setup uncertainty.
+     - ``make check-sdc`` (scripts/check_sdc.py), which requires every object
+       given a clock uncertainty in a constraints file or in the flow's Tcl
+       to get both a setup and a hold value, because a pin's uncertainty
+       takes the place of its clock's for both checks
+
+``make check-sdc-bad`` shows the SDC check failing on two bad cases: a pin
+list with a hold uncertainty alone, and an option that the check cannot read.
+The check compares objects by their text within a file and does not resolve
+them on a netlist, so two texts that name the same pins count as two
+objects.
 
 Gate-level runs
 ===============
@@ -710,7 +758,9 @@ Not covered
   saturating add and the clear on read are proved instead by
   ``make check-slip-proof``.
 * Only ``NUM_TEST_PHASES`` = 3, the built size, is simulated, because the
-  testbench does not override parameters. CONFIG is checked for 3.
+  testbench does not override parameters. CONFIG is checked for 3. The top
+  bit of a distance is reached at that size by the boundary words of the
+  tile testbench's ``windows`` run.
 * Scan (``scan_en`` and ``scan_mode`` are held at 0) is covered by the scan
   shift simulation, not by this testbench.
 * Sign-off's gate simulation runs every run from three random starts and

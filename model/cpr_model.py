@@ -212,10 +212,12 @@ class Unwrap:
 
 # Tile after the seed: derotation, search, refinement, final derotation
 
-def search(lanes, step, num_test_phases):
-    """Blind phase search over the tile's seed-derotated lanes. Returns (m, ym list, decisions)."""
+def phase_distances(lanes, step, num_test_phases):
+    """Distance D(m) of every test phase over the tile's seed-derotated lanes.
+
+    Returns (distance, m, ym list, decisions) for each m in order."""
     scale = 1 << step
-    best = None
+    phases = []
     for m in test_phases(num_test_phases):
         distance = 0
         rotated = []
@@ -238,8 +240,16 @@ def search(lanes, step, num_test_phases):
                 parts.append(decision)
             rotated.append((round8(tr, step), round8(ti, step)))
             decisions.append(tuple(parts))
-        if best is None or distance < best[0]:
-            best = (distance, m, rotated, decisions)
+        phases.append((distance, m, rotated, decisions))
+    return phases
+
+
+def search(lanes, step, num_test_phases):
+    """Blind phase search over the tile's seed-derotated lanes. Returns (m, ym list, decisions)."""
+    best = None
+    for phase in phase_distances(lanes, step, num_test_phases):
+        if best is None or phase[0] < best[0]:
+            best = phase
     return best[1], best[2], best[3]
 
 

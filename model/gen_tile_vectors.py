@@ -10,7 +10,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import gen_vectors as top_vectors  # noqa: E402
 from cpr_model import (  # noqa: E402
-    LANES, LANES_PER_TILE, TILES, CprModel, Settings, pack_total, pack_word, tile_ports)
+    LANES, LANES_PER_TILE, TILES, CprModel, Settings, derotate, pack_total, pack_word,
+    phase_distances, tile_ports)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -195,7 +196,37 @@ def windows():
                if complete and total >> 42 and total & ((1 << 42) - 1) == 0)
     require(empty >= 6, f"windows: only {empty} empty windows")
     require(zero >= 6, f"windows: only {zero} zero windows")
+    segments.append(boundary_segment())
     return segments
+
+
+DISTANCE_TOP_BIT = 1 << 17
+
+
+def boundary_segment():
+    """Words whose components all lie on decision boundaries (+-64), at every step, then
+    ordinary words that carry them to out_data.
+
+    At m = 0 every error of such a lane is -128, so D(0) is 2^17 and needs the top bit of
+    its 18, while the other test phases stay below it and win."""
+    rng = random.Random(22)
+    count = 12
+    words = [[(rng.choice((-64, 64)), rng.choice((-64, 64))) for _ in range(LANES)] for _ in range(count)]
+    settings = [Settings(step=5 + n % 3) for n in range(count)]
+    words += mixed_words(23, RANK_OUT + 2)
+    settings += [Settings() for _ in range(RANK_OUT + 2)]
+    segment = Segment("decision boundaries at tile 5", 5, words, settings,
+                      idle_before=idle_pattern(rng, len(words), 6), stop_cycles=rng.randint(3, 12))
+    evaluate(segment)
+    top = 0
+    for raw, cfg, _, seed, _, complete in segment.ports[:count]:
+        distances = [phase[0] for phase in
+                     phase_distances([derotate(symbol, seed) for symbol in raw], cfg.step, NUM_TEST_PHASES)]
+        if complete and max(distances) >= DISTANCE_TOP_BIT > min(distances):
+            top += 1
+    require(top == count, f"windows: {top} of {count} boundary words reach the distance's top bit")
+    require(reached(len(words), len(words), RANK_OUT) >= count, "windows: boundary words do not reach out_data")
+    return segment
 
 
 def resets():

@@ -60,3 +60,13 @@ top = "cpr_tile_tb"
 files = ["tests/tb/cpr_tile_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=stream", "+test=windows", "+test=resets"]
+
+# One-line faults that the tests must catch. Sign-off's bench check runs the
+# design's bench alone (the top's testbench), and the tile testbench runs in
+# the coverage and mutant checks, so the tile testbench's own target stands
+# for it here.
+[[fault]]
+name = "phase_select_distance"
+patch = "tests/cases/fault_phase_select_distance.patch"
+command = "make check-tile-bench"
+says = "check-tile-bench: windows fails"
