@@ -67,7 +67,8 @@ written from the final database. For a level ``L`` the folder holds:
        at FF the hold slack read up to 16 ps below and up to 37 ps above
        the model's. Allow for that at a level that instantiates the model:
        the top's routed ECOs add 50 ps of setup uncertainty at each tile's
-       clock pin (flow/cpr_top/tile_view_margin.tcl).
+       clock pin, beside the clock's 8 ps of hold uncertainty
+       (flow/cpr_top/tile_view_margin.tcl).
    * - ``L.v``
      - Netlist of the final database, without fill, tap and other physical
        cells. The top's netlist instantiates ``cpr_tile`` and
@@ -142,7 +143,9 @@ Timing corners
      - hold
 
 Every corner is timed with 5% OCV on cells and nets (10% on the SRAM), 28 ps
-of setup uncertainty and 8 ps of hold uncertainty.
+of setup uncertainty and 8 ps of hold uncertainty. At the top's SRAM clock
+pins the hold uncertainty is 58 ps (the SRAM hold margin) and the setup
+uncertainty stays 28 ps.
 
 Pins
 ====

@@ -1400,6 +1400,8 @@ The SRAM read data is captured at the channel mouth. Every SRAM input gets
 50 ps of hold margin, with the hold buffers placed once per write bit. The
 SDC of both modes gives the SRAM clock pins 58 ps of hold uncertainty, the
 core's 8 ps plus that margin, so the margin counts at the SRAM inputs alone.
+It gives them the core's 28 ps of setup uncertainty as well, because a pin's
+uncertainty takes the place of its clock's for both checks.
 
 Scan
 ====

@@ -278,3 +278,22 @@ check-reset-bench-bad: $(TOP_BENCH)
 		fi; \
 	done; \
 	echo "RESET BENCH BAD PASS"
+
+# Clock uncertainty of the constraints and the flow's Tcl: every object gets
+# both a setup and a hold value (scripts/check_sdc.py)
+.PHONY: check-sdc check-sdc-bad
+
+check-sdc:
+	python3 scripts/check_sdc.py
+
+# Each bad case must fail, and for its own reason
+check-sdc-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@for case in "sdc_hold_alone:on .macro_clock_pins has -hold alone" "sdc_unread:option -hold_only not known"; do \
+		name=$${case%%:*}; reason=$${case#*:}; \
+		if python3 scripts/check_sdc.py tests/cases/$$name.sdc > $(CHECKS_DIR)/$$name.log 2>&1; then \
+			cat $(CHECKS_DIR)/$$name.log; echo "check-sdc-bad: the $$name case passed"; exit 1; \
+		fi; \
+		grep -E "$$reason" $(CHECKS_DIR)/$$name.log || { cat $(CHECKS_DIR)/$$name.log; echo "check-sdc-bad: the $$name case failed for another reason"; exit 1; }; \
+		echo "check-sdc-bad: the $$name case failed as it must"; \
+	done

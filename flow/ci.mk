@@ -15,9 +15,9 @@ CI_EARLY_JOBS ?= 3
 TILE_RESULTS := build/cpr_tile/results/asap7/cpr_tile/base
 TOP_RESULTS := build/cpr_top/results/asap7/cpr_top/base
 
-CI_STEPS := ci-model ci-top-sources ci-tile-sources ci-xprop ci-slip-proof \
+CI_STEPS := ci-model ci-top-sources ci-tile-sources ci-xprop ci-slip-proof ci-sdc \
 	ci-tile-gpl ci-tile-flow-checks ci-tile-early ci-tile-place ci-tile-floorplan \
-	ci-tile-views ci-top-synth ci-top-early
+	ci-tile-views ci-top-synth ci-top-early ci-faults
 
 .PHONY: ci $(CI_STEPS)
 
@@ -58,6 +58,16 @@ ci-model: ci_command = cd model && python3 -m pytest -q test_model.py
 # Check both levels' sources, bench, coverage and mutants
 ci-top-sources: ci_command = signoff run signoff/cpr_top.toml --only $(CI_SOURCE_CHECKS) -j $(CI_TOP_JOBS) --out $(CI_DIR)/top
 ci-tile-sources: ci_command = signoff run signoff/cpr_tile.toml --only $(CI_SOURCE_CHECKS) -j $(CI_TILE_JOBS) --out $(CI_DIR)/tile
+
+# Check that every clock uncertainty of the constraints and the flow's Tcl
+# gives setup and hold, on the project's files and on the bad cases
+ci-sdc: ci_command = $(MAKE) --no-print-directory check-sdc check-sdc-bad
+
+# Plant each level's faults in a copy of the project and require the test
+# that catches it to fail, once the flow steps have stopped writing to build/
+ci-faults: ci-top-early
+ci-faults: ci_command = signoff run signoff/cpr_tile.toml --only faults -j 2 --out $(CI_DIR)/faults_tile \
+	&& signoff run signoff/cpr_top.toml --only faults -j 2 --out $(CI_DIR)/faults_top
 
 # Run the four-state check and the slip counter proof on the RTL
 ci-xprop: ci_command = $(MAKE) --no-print-directory check-xprop

@@ -33,9 +33,9 @@ signoff-top: top-handoff
 # Own checks on the routed levels and the RTL, each also shown to fail on a
 # bad input
 OWN_CHECKS := utilization check-floorplan check-scan-shift check-flat-timing check-skew check-vt-mix \
-	check-xprop check-slip-proof check-tile-bench
+	check-xprop check-slip-proof check-tile-bench check-sdc
 BAD_CHECKS := utilization-bad check-scan-shift-bad check-flat-timing-bad check-skew-bad check-vt-mix-bad \
-	check-tile-bench-bad
+	check-tile-bench-bad check-sdc-bad
 
 signoff-checks: tile-final top-final
 	@rm -f build/signoff/checks.txt

@@ -127,3 +127,16 @@ scheme = "qualified"
 from = ["u_register_core.snapshot_count"]
 to = ["u_register_bus.slip_data"]
 reason = "slip count held in the core's snapshot while the acknowledge is up; the bus side loads it on its synchronised acknowledge"
+
+# One-line faults that the project's own checks must catch
+[[fault]]
+name = "sram_setup_uncertainty_func"
+patch = "tests/cases/fault_sram_setup_func.patch"
+command = "make check-sdc"
+says = "has -hold alone"
+
+[[fault]]
+name = "sram_setup_uncertainty_shift"
+patch = "tests/cases/fault_sram_setup_shift.patch"
+command = "make check-sdc"
+says = "has -hold alone"

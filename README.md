@@ -15,7 +15,10 @@ at every SRAM input, and the 16 tile scan inputs are timed in both modes,
 but slack, electrical and routing fail and the clocks stay open, each on
 signoff/pending with its figure and cause (run record *Top on the outline of the area goal*,
 sections SRAM hold margin and shift timing, and The hold ECO's long-wire
-step at the die's edge strip). A mend ECO for those misses
+step at the die's edge strip). That top, and the mend and fork ECOs' tops
+below, were built and timed while the SDC gave the SRAM clock pins a hold
+uncertainty alone, so their setup at the SRAM inputs was timed with no
+uncertainty (see Known issues). A mend ECO for those misses
 (flow/cpr_top/eco_mend.tcl, a stage of `make top-final` at bd95d53) cleared
 the router marker, the clock slew of the two leaf nets that it changed and
 most hold buffers after the fork to an SRAM pair, but its top missed more
@@ -108,7 +111,7 @@ of 343f65c on the outline of the freeze in runs/top-final.png.
 | Top utilization ((cells + SRAMs) over die less tiles) | 52% | 52.6% on 351.918 x 428.49 um | `make utilization`, *Top on the outline of the area goal*, 83055ec |
 | Clock skew in the core domain through the hierarchy | 100 ps | with the SRAM hold margin (hold ECO of this tree): 207.1 ps at SS, 156.6 ps at FF; on 83055ec 239.4 ps at SS, 178.2 ps at FF (the same on 06eef44; 1f4e366: 238.5 and 177.2 ps; e3d7162: 184.4 and 161.4 ps); a routed balance probe, not in the flow, read 83.4 ps at SS and 88.5 ps at FF by its own count after two routed passes (95.3 ps after the repair and hold ECOs, whose routed result missed setup) | `make check-skew`, *Top on the outline of the area goal*, 83055ec; probe: section Clock balance on the routed top |
 | Flat timing, enable and broadcast paths | non-negative at SS and FF | missed with the SRAM hold margin: into the tiles -105.4 ps of setup at SS on 5 endpoints (worst from `feeder_data[224]`, through the hold cell on a write-data net that also feeds the tile), every other group and every hold group passes (enable +19.5 ps at SS, out of the tiles +5.1 ps of hold at FF). On 83055ec every group passes: enable +25.4 ps at SS and +42.8 ps hold at FF; totals +323.7 ps, seeds +303.4 ps, loop +288.5 ps, into the tiles +12.9 ps, out of the tiles +131.5 ps at SS; every hold group meets at SS and FF (out of the tiles +10.0 ps at FF) (06eef44: enable +13.8 ps, into the tiles +6.9 ps; 1f4e366: enable -1.0 ps, into the tiles -34.0 ps) | `make check-flat-timing`, this tree's hold ECO; *Top on the outline of the area goal*, section Data rounds aimed above zero, 83055ec |
-| Top setup and hold | non-negative | with the SRAM hold margin (flow of 05d0460, hold ECO of this tree): hold met at SS, TT and FF in both modes (+4.9 ps at the worst); setup -70.1 ps at SS on 6 endpoints (a hold cell on a write-data net that also feeds `u_tile3`, and the feeder's column-2 and column-3 gate enables at -54.9 and -46.8 ps), met at TT and FF. On the constraints of 83055ec, without the margin: setup +3.4 ps at SS, hold +4.0 ps at SS (06eef44: setup -4.7 ps at SS on 8 endpoints; 216cfe1: +2.2 and +5.0 ps; 1f4e366: setup -2.5 ps, hold -24.6 ps at SS on 4) | whole `signoff run`, *Top on the outline of the area goal*, sections The hold ECO's long-wire step at the die's edge strip and Data rounds aimed above zero |
+| Top setup and hold | non-negative | with the SRAM hold margin (flow of 05d0460, hold ECO of this tree): hold met at SS, TT and FF in both modes (+4.9 ps at the worst); setup -70.1 ps at SS on 6 endpoints (a hold cell on a write-data net that also feeds `u_tile3`, and the feeder's column-2 and column-3 gate enables at -54.9 and -46.8 ps), met at TT and FF, with the SRAM inputs' setup timed without uncertainty (see Known issues). On the constraints of 83055ec, without the margin: setup +3.4 ps at SS, hold +4.0 ps at SS (06eef44: setup -4.7 ps at SS on 8 endpoints; 216cfe1: +2.2 and +5.0 ps; 1f4e366: setup -2.5 ps, hold -24.6 ps at SS on 4) | whole `signoff run`, *Top on the outline of the area goal*, sections The hold ECO's long-wire step at the die's edge strip and Data rounds aimed above zero |
 | Top slew, every pin | at most 0.32 ns | missed with the SRAM hold margin: 58 pins over at SS (worst 0.749 ns), 32 at TT, 23 at FF, and 17 hold-cell outputs over their capacitance limit (40.2 fF against 23.04 fF); no pin over on 83055ec and 06eef44 (216cfe1: 6, worst 0.374 ns; 1f4e366: 8, worst 0.469 ns) | whole `signoff run`, *Top on the outline of the area goal*, section The hold ECO's long-wire step at the die's edge strip; 83055ec |
 | Top clocks: port skew, clock slew | 47 ps at every corner; 60 ps at TT | with the SRAM hold margin: port skew 63.8, 56.3 and 52.6 ps at SS, TT and FF (154 of 2,184 port registers over at SS), clock slew 70.1 ps at TT on 8 pins. On 83055ec: port skew 79.7, 65.4 and 57.1 ps at SS, TT and FF (150 of 2,184 port registers over at SS); clock slew meets (06eef44: 80.0, 65.6, 57.2 ps; 1f4e366: 79.3 ps, 63.0 ps); the routed balance probe read 46.1, 33.8 and 26.5 ps, none over, before any repair ECO and 51.5 ps at SS after them | whole `signoff run`, this tree's hold ECO and 83055ec; probe: section Clock balance on the routed top |
 | SRAM input hold margin | 50 ps at every SRAM input | met at SS and FF on all 2,112 SRAM inputs in both modes, counting the 50 ps: write data +110.4 ps at SS and +6.5 ps at FF, addresses +179.7 and +17.3 ps, write enables +212.2 and +30.7 ps, chip enables +212.9 and +63.3 ps; 238 of the 1,361 hold buffers on the write data feed a single SRAM pin, so they are not placed once per write bit (the mend ECO of bd95d53 took that to 29, on a top that missed more) | `runs/probes/pin_slack.tcl` and whole `signoff run`, *Top on the outline of the area goal*, section Whole sign-off of the third attempt |
@@ -191,7 +194,7 @@ six minutes of the stage. The swaps aim at +5 ps of setup and +2 ps of
 hold, because they time three corners in one session. The kit's LVT, RVT and SLVT cells share their layout
 except for the implant layers, so those swaps leave the wires standing. The
 repair, hold and swap steps time the paths into the tiles with 50 ps more setup
-uncertainty at the tiles' clock pins, because the tile's timing view leaves
+uncertainty at the tiles' clock pins (and the clock's 8 ps of hold uncertainty), because the tile's timing view leaves
 out the on-chip variation derates and the input slew
 (flow/cpr_top/tile_view_margin.tcl; doc/integration.rst).
 
@@ -224,6 +227,15 @@ release 1.0 (run record *Top on the outline of the area goal*, sections
 Hold pass at every corner and Tile view margin and the long wires). The
 figures of the release run are in the record *Release run*.
 
+## Known issues
+
+These break the kit's rules or the project's own limits where sign-off's
+checks do not show it. Each is listed by its name.
+
+| Name | What | State |
+|---|---|---|
+| `cpr_top:sdc:uncertainty/func`, `cpr_top:sdc:uncertainty/shift` | The top's `func` and `shift` SDC gave the eight SRAM clock pins (`u_dl1_east_even/u_macro/clk` and the 7 others) a hold uncertainty of 58 ps alone. A pin's uncertainty takes the place of its clock's for both checks, so OpenSTA timed setup at every SRAM input with no uncertainty instead of 28 ps (tests/cases/uncertainty_override.tcl, two flops at TT: setup slack 875.9 ps with the pin's hold uncertainty alone, 847.9 ps with both). | The SDC of both modes now gives the pins 28 ps of setup uncertainty as well, and `make check-sdc` (scripts/check_sdc.py, in CI) fails a constraints file or flow script that gives an object only one of the two. The top of the last recorded whole sign-off run (runs/signoff.csv) and the mend and fork ECOs' tops were built and timed with the fault: their setup slack at the SRAM inputs reads 28 ps more than the corrected SDC gives, and no top built on the corrected SDC has been timed yet. The flow's tile view margin (flow/cpr_top/tile_view_margin.tcl) gave the tile clock pins a setup uncertainty alone in the flow's own sessions, which left hold into the tiles without its 8 ps there; it now gives both, while sign-off, which reads the SDC alone, was not affected. |
+
 ## Tools
 
 The project needs the `signoff` command, which is the project's sign-off
@@ -241,7 +253,11 @@ It checks the model, runs `signoff run --only lock,design,bench,coverage,mutants
 on both levels, builds the tile through global placement with the flow's
 checks, runs `signoff run --early` on the tile's placed database and the top's
 synthesized netlist, and runs the floorplan check, the four-state check and
-the slip counter proof. Independent steps run together, each with its log
+the slip counter proof, the clock uncertainty check of the constraints
+with its bad cases, and, last, sign-off's faults check on both levels, which
+plants each fault that the configurations name (tests/cases/fault_*.patch)
+in a copy of the project and requires the test that catches it to fail
+there. Independent steps run together, each with its log
 in build/ci/STEP.log. It ends with a line `N passed, N failed`.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and their
@@ -262,6 +278,7 @@ You can also build the following targets.
 | `make check-flat-timing`, `make check-skew`, `make check-vt-mix` and their `-bad` twins | flat timing, clock skew and Vt mix across the hierarchy |
 | `make check-xprop`, `make check-slip-proof` | four-state check after reset, slip counter proof |
 | `make check-tile-bench`, `make check-tile-bench-bad` | the tile testbench outside sign-off |
+| `make check-sdc`, `make check-sdc-bad` | every clock uncertainty of the constraints and the flow's Tcl gives setup and hold |
 | `python3 model/gen_vectors.py`, `python3 model/gen_tile_vectors.py` | regenerate tests/cases/ |
 
 build/ is a link to a folder outside the checkout. Every stage is redone when
