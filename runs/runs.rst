@@ -571,3 +571,12 @@ typical only, so top figures are estimates.
      - 0 (router and sign-off)
      -
      - *Top on the outline of the area goal*, section The fork ECO without clock twins
+   * - Top with the SRAM clock pins' setup uncertainty (7d34d5c, 12 threads, from an empty build folder)
+     - detailed route, before the routed ECOs (``runs/probes/pin_slack.tcl``, SRAM inputs only)
+     - -47.5 ps at SS at an SRAM write-data pin (-9.1 ps at an address pin)
+     -
+     - +89.5 ps at SS at the SRAM inputs, with the 58 ps
+     -
+     - 1 (router)
+     -
+     - *Top on the outline of the area goal*, section Setup uncertainty at the SRAM clock pins

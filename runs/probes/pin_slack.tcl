@@ -45,6 +45,7 @@ set srams [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"]
 foreach group {addr_in wd_in we_in ce_in} {
   set pins [get_pins -of_objects $srams -filter "direction == input && name =~ $group*"]
   group_slack sram_$group $pins min
+  group_slack sram_$group $pins max
 }
 
 # Collect the tile scan inputs
