@@ -580,3 +580,12 @@ typical only, so top figures are estimates.
      - 1 (router)
      -
      - *Top on the outline of the area goal*, section Setup uncertainty at the SRAM clock pins
+   * - The same top after its routed repair ECO
+     - repair ECO routed, before the hold ECO (``runs/probes/pin_slack.tcl``, SRAM inputs only)
+     - +3.3 ps at SS at the SRAM write-data pins (+14.1 ps at the address pins)
+     -
+     - +73.5 ps at SS at the SRAM inputs, with the 58 ps
+     -
+     -
+     -
+     - *Top on the outline of the area goal*, section Setup uncertainty at the SRAM clock pins

@@ -234,7 +234,7 @@ checks do not show it. Each is listed by its name.
 
 | Name | What | State |
 |---|---|---|
-| `cpr_top:sdc:uncertainty/func`, `cpr_top:sdc:uncertainty/shift` | The top's `func` and `shift` SDC gave the eight SRAM clock pins (`u_dl1_east_even/u_macro/clk` and the 7 others) a hold uncertainty of 58 ps alone. A pin's uncertainty takes the place of its clock's for both checks, so OpenSTA timed setup at every SRAM input with no uncertainty instead of 28 ps (tests/cases/uncertainty_override.tcl, two flops at TT: setup slack 875.9 ps with the pin's hold uncertainty alone, 847.9 ps with both). | The SDC of both modes now gives the pins 28 ps of setup uncertainty as well, and `make check-sdc` (scripts/check_sdc.py, in CI) fails a constraints file or flow script that gives an object only one of the two. The top of the last recorded whole sign-off run (runs/signoff.csv) and the mend and fork ECOs' tops were built and timed with the fault: their setup slack at the SRAM inputs reads 28 ps more than the corrected SDC gives, The top rebuilt on the corrected SDC (`make top-final` at 7d34d5c) reads on its routed database before the routed ECOs setup -47.5 ps at SS at an SRAM write-data pin (`u_dl2_west_even/u_macro/wd_in[156]`, behind four hold cells) and -9.1 ps at an address pin (`runs/probes/pin_slack.tcl`; run record *Top on the outline of the area goal*, section Setup uncertainty at the SRAM clock pins); its final database and sign-off run are not made yet. The flow's tile view margin (flow/cpr_top/tile_view_margin.tcl) gave the tile clock pins a setup uncertainty alone in the flow's own sessions, which left hold into the tiles without its 8 ps there; it now gives both, while sign-off, which reads the SDC alone, was not affected. |
+| `cpr_top:sdc:uncertainty/func`, `cpr_top:sdc:uncertainty/shift` | The top's `func` and `shift` SDC gave the eight SRAM clock pins (`u_dl1_east_even/u_macro/clk` and the 7 others) a hold uncertainty of 58 ps alone. A pin's uncertainty takes the place of its clock's for both checks, so OpenSTA timed setup at every SRAM input with no uncertainty instead of 28 ps (tests/cases/uncertainty_override.tcl, two flops at TT: setup slack 875.9 ps with the pin's hold uncertainty alone, 847.9 ps with both). | The SDC of both modes now gives the pins 28 ps of setup uncertainty as well, and `make check-sdc` (scripts/check_sdc.py, in CI) fails a constraints file or flow script that gives an object only one of the two. The top of the last recorded whole sign-off run (runs/signoff.csv) and the mend and fork ECOs' tops were built and timed with the fault: their setup slack at the SRAM inputs reads 28 ps more than the corrected SDC gives, The top rebuilt on the corrected SDC (`make top-final` at 7d34d5c) reads on its routed database before the routed ECOs setup -47.5 ps at SS at an SRAM write-data pin (`u_dl2_west_even/u_macro/wd_in[156]`, behind four hold cells) and -9.1 ps at an address pin, and after its routed repair ECO +3.3 and +14.1 ps, with hold +73.5 ps or more counting the 58 ps (`runs/probes/pin_slack.tcl` at SS; run record *Top on the outline of the area goal*, section Setup uncertainty at the SRAM clock pins). Its hold ECO, final database and sign-off run are not made yet. The flow's tile view margin (flow/cpr_top/tile_view_margin.tcl) gave the tile clock pins a setup uncertainty alone in the flow's own sessions, which left hold into the tiles without its 8 ps there; it now gives both, while sign-off, which reads the SDC alone, was not affected. |
 
 ## Tools
 
