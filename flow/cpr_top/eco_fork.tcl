@@ -1,13 +1,15 @@
 # cpr_top routed fork ECO, one round on the routed ECOs' database, routed
 # again incrementally
 #
-# Not part of the flow. This script runs as a stage of make top-final at
-# 6783c1b (flow/flow.mk of that commit, database 6_1_forked.odb between the
-# routed ECOs and the threshold-voltage rounds). Its top there met hold,
-# left no router marker and had 10 pins over their capacitance limit, but
-# had 88 pins over the slew limit at SS and port skew 65.1 ps at SS (run
+# A stage of make top-final (flow/flow.mk, database 6_1_forked.odb between
+# the routed ECOs and the threshold-voltage rounds; the DRC ECO follows it
+# instead of the hold ECO). Its version of 6783c1b made a top that met
+# hold, left no router marker and had 10 pins over their capacitance limit,
+# but had 88 pins over the slew limit at SS and port skew 65.1 ps at SS (run
 # record Top on the outline of the area goal, section The fork ECO without
-# clock twins), so the flow builds the top without it.
+# clock twins). This version takes the write pairs ahead of the delay-cell
+# moves, gives every changed net of 25 um or more a strong driver in two
+# passes around the hold step, and starts the slow-net step at 280 ps.
 #
 # The hold ECO's resizer puts a delay cell at the driver of the net that it
 # repairs. On the routed top with the SRAM hold margin (flow of 05d0460 with
@@ -308,7 +310,7 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $slow_nets [$net getName]]} continue
     set slew [get_property [sta_pin $iterm] slew_max]
-    if {$slew ne "" && $slew > 300.0} { dict set slow_nets [$net getName] [list $net $slew] }
+    if {$slew ne "" && $slew > 280.0} { dict set slow_nets [$net getName] [list $net $slew] }
   }
 }
 
@@ -462,51 +464,6 @@ dict for {name entry} $fork_cells {
 }
 info_line "tile forks: $removed delay cells ahead of tile inputs removed"
 
-# ---------------------------------------------------------------- delay cells
-# Nearest the SRAM first, so that a cell's loads stand where they will be
-proc sram_level {inst {depth 0}} {
-  if {$depth > 40} { return 99 }
-  set level 99
-  foreach iterm [input_loads [[$inst findITerm Y] getNet]] {
-    set load [$iterm getInst]
-    if {[is_sram $load]} { return 1 }
-    if {[is_buffer $load]} { set level [expr {min($level, 1 + [sram_level $load [expr {$depth + 1}]])}] }
-  }
-  return $level
-}
-set delay_cells {}
-foreach inst [$block getInsts] {
-  if {![is_delay_cell $inst]} continue
-  set out [[$inst findITerm Y] getNet]
-  if {$out eq "NULL" || ![sram_only $out]} continue
-  lappend delay_cells [list [sram_level $inst] $inst]
-}
-set moved 0
-foreach entry [lsort -integer -index 0 $delay_cells] {
-  set inst [lindex $entry 1]
-  set out [[$inst findITerm Y] getNet]
-  set span [hpwl $out]
-  if {$span < 20 * $dbu} continue
-  set sx 0
-  set sy 0
-  set n 0
-  foreach iterm [input_loads $out] {
-    lassign [pin_xy $iterm] x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
-    incr n
-  }
-  set master [$inst getMaster]
-  set x [expr {round($sx / $n - [$master getWidth] / 2.0)}]
-  set y [expr {round($sy / $n - [$master getHeight] / 2.0)}]
-  lassign [$inst getLocation] ox oy
-  $inst setLocation $x $y
-  touch_inst $inst
-  incr moved
-  puts $log "delay_move [$inst getName] level [lindex $entry 0]: ([um $ox], [um $oy]) -> ([um $x], [um $y]), output net [um $span] um"
-}
-info_line "delay cells: $moved of [llength $delay_cells] SRAM delay cells moved to their loads"
-
 # ---------------------------------------------------------------- write pairs
 # A write bit's hold buffers go once per SRAM pair, ahead of the fork to its
 # even and odd SRAM: where the two pins of a pair hang on nets of their own
@@ -594,6 +551,51 @@ foreach even [$block getInsts] {
 }
 info_line "write pairs: $merged pins moved onto their pair's net, $pair_removed cells removed, $pair_skips pairs left; [slack_text]"
 
+# ---------------------------------------------------------------- delay cells
+# Nearest the SRAM first, so that a cell's loads stand where they will be
+proc sram_level {inst {depth 0}} {
+  if {$depth > 40} { return 99 }
+  set level 99
+  foreach iterm [input_loads [[$inst findITerm Y] getNet]] {
+    set load [$iterm getInst]
+    if {[is_sram $load]} { return 1 }
+    if {[is_buffer $load]} { set level [expr {min($level, 1 + [sram_level $load [expr {$depth + 1}]])}] }
+  }
+  return $level
+}
+set delay_cells {}
+foreach inst [$block getInsts] {
+  if {![is_delay_cell $inst]} continue
+  set out [[$inst findITerm Y] getNet]
+  if {$out eq "NULL" || ![sram_only $out]} continue
+  lappend delay_cells [list [sram_level $inst] $inst]
+}
+set moved 0
+foreach entry [lsort -integer -index 0 $delay_cells] {
+  set inst [lindex $entry 1]
+  set out [[$inst findITerm Y] getNet]
+  set span [hpwl $out]
+  if {$span < 20 * $dbu} continue
+  set sx 0
+  set sy 0
+  set n 0
+  foreach iterm [input_loads $out] {
+    lassign [pin_xy $iterm] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    incr n
+  }
+  set master [$inst getMaster]
+  set x [expr {round($sx / $n - [$master getWidth] / 2.0)}]
+  set y [expr {round($sy / $n - [$master getHeight] / 2.0)}]
+  lassign [$inst getLocation] ox oy
+  $inst setLocation $x $y
+  touch_inst $inst
+  incr moved
+  puts $log "delay_move [$inst getName] level [lindex $entry 0]: ([um $ox], [um $oy]) -> ([um $x], [um $y]), output net [um $span] um"
+}
+info_line "delay cells: $moved of [llength $delay_cells] SRAM delay cells moved to their loads"
+
 # ---------------------------------------------------------------- new nets
 proc renew_touched {} {
   global upper_nets upper_span
@@ -616,22 +618,53 @@ proc renew_touched {} {
 info_line "new nets: [renew_touched] nets made anew; [slack_text]"
 
 # ---------------------------------------------------------------- drivers
+# Every changed net that spans 25 um or more gets a strong driver: a buffer
+# grows to BUFx12f, an inverter to INVx11, and a delay cell gets a BUFx6f
+# beside it where its loads keep 20 ps of setup. The session estimates a
+# changed net as a load alone, without its wire's resistance, so a slew
+# estimate cannot pick these drivers: on the top of 6783c1b, the write-pair
+# step gave u_dl1_west_even/hold20682, an HB4xp67, a second SRAM pin across
+# the channel and it drove 35.4 fF at 584 ps; a delay cell that the hold step
+# put beside a west second-stage SRAM pin saw 704 ps at its input. The step
+# runs again after the hold step, whose delay cells change nets too, and the
+# hold step then runs again for what the grown drivers took.
 set grown 0
-dict for {name net} $touched_nets {
-  if {[$net getSigType] ne "SIGNAL" || [hpwl $net] < 30 * $dbu} continue
-  set driver [driver_of $net]
-  if {$driver eq "NULL"} continue
-  set inst [$driver getInst]
-  if {![regexp {^BUFx(2|3|4|4f|5|6f|8|10)_ASAP7_75t_(L|R|SL)$} [master_of $inst] -> size vt]} continue
-  set slew [worst_load_slew $net]
-  if {$slew < 150.0} continue
-  set old [master_of $inst]
-  $inst swapMaster [$db findMaster BUFx12f_ASAP7_75t_$vt]
-  touch_inst $inst
-  incr grown
-  puts $log "driver [$inst getName] $old -> BUFx12f_ASAP7_75t_$vt: [um [hpwl $net]] um span, [format %.1f $slew] -> [format %.1f [worst_load_slew $net]] ps at its loads"
+set hb_buffered 0
+proc strengthen_drivers {pass} {
+  global db dbu log grown hb_buffered
+  dict for {name net} $::touched_nets {
+    if {[$::block findNet $name] eq "NULL"} continue
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] || [hpwl $net] < 25 * $dbu} continue
+    if {![llength [input_loads $net]]} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[$inst getPlacementStatus] eq "FIRM"} continue
+    set master [master_of $inst]
+    if {[regexp {^BUFx(2|3|4|4f|5|6f|8|10)_ASAP7_75t_(L|R|SL)$} $master -> size vt]} {
+      set new BUFx12f_ASAP7_75t_$vt
+    } elseif {[regexp {^INVx(1|2|3|4|5|6|8)_ASAP7_75t_(L|R|SL)$} $master -> size vt]} {
+      set new INVx11_ASAP7_75t_$vt
+    } elseif {[is_delay_cell $inst]} {
+      if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt]} { set vt R }
+      set setup [worst_of [lmap iterm [input_loads $net] {sta_pin $iterm}] slack_max]
+      if {$setup < 20.0} {
+        puts $log "driver_skip pass $pass $name: delay cell [$inst getName], [um [hpwl $net]] um span, loads' setup [format %.1f $setup] ps"
+        continue
+      }
+      buffer_after $net $driver BUFx6f_ASAP7_75t_$vt "driver pass $pass $name: delay cell [$inst getName], [um [hpwl $net]] um span"
+      incr hb_buffered
+      continue
+    } else {
+      continue
+    }
+    $inst swapMaster [$db findMaster $new]
+    touch_inst $inst
+    incr grown
+    puts $log "driver pass $pass [$inst getName] $master -> $new: [um [hpwl $net]] um span"
+  }
+  info_line "drivers, pass $pass: $grown grown, $hb_buffered delay cells buffered in all; new nets [renew_touched]; [slack_text]"
 }
-info_line "drivers: $grown grown; new nets [renew_touched]; [slack_text]"
 
 # ---------------------------------------------------------------- hold
 # Delay cells beside the pins: the smallest of HB1 to HB4 that brings the
@@ -690,58 +723,61 @@ proc add_delay {pins target label} {
     puts $log "delay $label [$buffer getName] $chosen on [llength $pins] pins: hold [format %.1f $hold] -> [format %.1f [worst_of $pins slack_min]] setup [format %.1f [worst_of $pins slack_max]] ps, slew [format %.1f [worst_load_slew $out_net]] ps"
   }
 }
-set sram_nets [dict create]
-foreach inst [$block getInsts] {
-  if {![is_sram $inst]} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] eq "clk"} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    if {[get_property [sta_pin $iterm] slack_min] < 8.0} { dict set sram_nets [$net getName] $net }
-  }
-}
-# The SRAM pins of one net that need delay share a cell where they stand
-# within 16 um of each other (a pair's facing pins across its channel), so
-# that no delay cell drives a wire between SRAMs
-dict for {name net} $sram_nets {
-  set clusters {}
-  foreach iterm [input_loads $net] {
-    if {![is_sram [$iterm getInst]] || [get_property [sta_pin $iterm] slack_min] >= 8.0} continue
-    set placed 0
-    for {set i 0} {$i < [llength $clusters]} {incr i} {
-      set cluster [lindex $clusters $i]
-      if {[distance [lindex $cluster 0] $iterm] <= 16 * $dbu} {
-        lset clusters $i [concat $cluster [list $iterm]]
-        set placed 1
-        break
-      }
+foreach pass {1 2} {
+  strengthen_drivers $pass
+  set sram_nets [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_sram $inst]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] eq "clk"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {[get_property [sta_pin $iterm] slack_min] < 8.0} { dict set sram_nets [$net getName] $net }
     }
-    if {!$placed} { lappend clusters [list $iterm] }
   }
-  foreach cluster $clusters {
-    set pins [lmap iterm $cluster {sta_pin $iterm}]
-    add_delay $pins 8.0 "sram [join [lmap p $pins {get_full_name $p}] {, }]"
+  # The SRAM pins of one net that need delay share a cell where they stand
+  # within 16 um of each other (a pair's facing pins across its channel), so
+  # that no delay cell drives a wire between SRAMs
+  dict for {name net} $sram_nets {
+    set clusters {}
+    foreach iterm [input_loads $net] {
+      if {![is_sram [$iterm getInst]] || [get_property [sta_pin $iterm] slack_min] >= 8.0} continue
+      set placed 0
+      for {set i 0} {$i < [llength $clusters]} {incr i} {
+        set cluster [lindex $clusters $i]
+        if {[distance [lindex $cluster 0] $iterm] <= 16 * $dbu} {
+          lset clusters $i [concat $cluster [list $iterm]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} { lappend clusters [list $iterm] }
+    }
+    foreach cluster $clusters {
+      set pins [lmap iterm $cluster {sta_pin $iterm}]
+      add_delay $pins 8.0 "sram [join [lmap p $pins {get_full_name $p}] {, }]"
+    }
   }
-}
-info_line "SRAM hold: [dict size $sram_nets] nets under 8 ps, $delays delay cells; [slack_text]"
-foreach inst [$block getInsts] {
-  if {![is_tile $inst]} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
-    set pin [sta_pin $iterm]
-    set hold [get_property $pin slack_min]
-    if {$hold ne "" && $hold < 2.0} { add_delay [list $pin] 2.0 "tile [get_full_name $pin]" }
+  info_line "SRAM hold, pass $pass: [dict size $sram_nets] nets under 8 ps, $delays delay cells in all; [slack_text]"
+  foreach inst [$block getInsts] {
+    if {![is_tile $inst]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+      set pin [sta_pin $iterm]
+      set hold [get_property $pin slack_min]
+      if {$hold ne "" && $hold < 2.0} { add_delay [list $pin] 2.0 "tile [get_full_name $pin]" }
+    }
   }
+  set found {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 2.0] {
+    lappend found [get_full_name [get_property $path_end endpoint]]
+  }
+  foreach name $found {
+    set pin [get_pins $name]
+    if {[get_property $pin slack_min] < 2.0} { add_delay [list $pin] 2.0 "endpoint $name" }
+  }
+  info_line "hold, pass $pass: $delays delay cells in all; [slack_text]"
 }
-set found {}
-foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 2.0] {
-  lappend found [get_full_name [get_property $path_end endpoint]]
-}
-foreach name $found {
-  set pin [get_pins $name]
-  if {[get_property $pin slack_min] < 2.0} { add_delay [list $pin] 2.0 "endpoint $name" }
-}
-info_line "hold: $delays delay cells in all; [slack_text]"
 
 # ---------------------------------------------------------------- markers
 # The nets of the last route's markers route again with this ECO's nets
