@@ -106,16 +106,12 @@ final: $(RESULTS)/6_final.gds
 # that route again (repair, hold and the markers' nets) start from 5_route.odb and end in
 # 6_1_routed_eco.odb; the threshold-voltage rounds and the final report
 # start from that, so that a change to the rounds alone keeps the routed
-# ECOs, which took 78 minutes at 12 threads in the run of 83055ec. A block
-# with a fork ECO script runs it between the two, with a database of its own
-# (6_1_forked.odb): it starts from the routed ECOs' database and routes its
-# changes again
+# ECOs, which took 78 minutes at 12 threads in the run of 83055ec
 ECO_SCRIPT := $(wildcard flow/$(BLOCK)/eco.tcl)
 EXTRACT_SCRIPT := $(wildcard flow/$(BLOCK)/eco_extract.tcl)
 REPAIR_SCRIPT := $(wildcard flow/$(BLOCK)/eco_repair.tcl)
 HOLD_SCRIPT := $(wildcard flow/$(BLOCK)/eco_hold.tcl)
 DRC_SCRIPT := $(wildcard flow/$(BLOCK)/eco_drc.tcl)
-FORK_SCRIPT := $(wildcard flow/$(BLOCK)/eco_fork.tcl)
 ROUTE_ECO_FILES := $(EXTRACT_SCRIPT) $(REPAIR_SCRIPT) $(HOLD_SCRIPT) $(DRC_SCRIPT) $(wildcard flow/$(BLOCK)/eco_route.tcl flow/$(BLOCK)/tile_view_margin.tcl)
 
 ifeq ($(ECO_SCRIPT),)
@@ -124,9 +120,6 @@ $(STAMPS)/final: FORCE
 else
 $(STAMPS)/final_route: FORCE
 	@$(call stamp,final_route,Finishing,$(ROUTE_ECO_FILES))
-
-$(STAMPS)/final_fork: FORCE
-	@$(call stamp,final_fork,Finishing,$(FORK_SCRIPT) $(EXTRACT_SCRIPT) $(DRC_SCRIPT) $(wildcard flow/$(BLOCK)/eco_route.tcl flow/$(BLOCK)/tile_view_margin.tcl))
 
 $(STAMPS)/final: FORCE
 	@$(call stamp,final,Finishing,$(wildcard flow/$(BLOCK)/final.tcl) $(EXTRACT_SCRIPT) $(ECO_SCRIPT) $(wildcard flow/$(BLOCK)/tile_view_margin.tcl) $(call orfs_value,ADDITIONAL_GDS))
@@ -161,34 +154,14 @@ endif
 ifneq ($(HOLD_SCRIPT),)
 	@$(call eco_hold)
 endif
-# With a fork ECO, the markers' nets route again in the fork ECO, and the DRC
-# ECO follows that instead: after the hold ECO it left its one marker on a
-# whole route (run of 6783c1b)
-ifneq ($(if $(FORK_SCRIPT),,$(DRC_SCRIPT)),)
+ifneq ($(DRC_SCRIPT),)
 	@$(call eco_drc,$(if $(HOLD_SCRIPT),6_0_eco_hold,6_0_eco_repair))
 endif
 	@cp $(RESULTS)/6_1_fill.odb $@
 
-# The fork ECO on the routed ECOs' database, extracted first and routed
-# again (the markers of the hold ECO's route, or the repair ECO's, route
-# again with it); the DRC ECO follows when its route leaves any marker
-ROUTED = $(if $(FORK_SCRIPT),6_1_forked,6_1_routed_eco)
-
-$(RESULTS)/6_1_forked.odb: $(RESULTS)/6_1_routed_eco.odb $(STAMPS)/final_fork
-	@rm -f $(RESULTS)/6_1_eco.spef $(RESULTS)/6_1_eco_fork.odb $(RESULTS)/6_1_eco_drc.odb $(REPORTS)/6_0_eco_drc_drc.rpt $@
-	@cp $(RESULTS)/6_1_routed_eco.odb $(RESULTS)/6_1_fill.odb
-	@$(call eco_extract,_fork)
-	@$(call timed,$(ORFS) run RUN_SCRIPT=$(abspath $(FORK_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco_fork \
-		ECO_FORK_MARKERS=$(if $(HOLD_SCRIPT),6_0_eco_hold,6_0_eco_repair),routed fork ECO)
-	@test -f $(RESULTS)/6_1_eco_fork.odb && mv $(RESULTS)/6_1_eco_fork.odb $(RESULTS)/6_1_fill.odb
-ifneq ($(DRC_SCRIPT),)
-	@$(call eco_drc,6_0_eco_fork)
-endif
-	@cp $(RESULTS)/6_1_fill.odb $@
-
-$(RESULTS)/6_final.odb: $(RESULTS)/$(ROUTED).odb $(STAMPS)/final
+$(RESULTS)/6_final.odb: $(RESULTS)/6_1_routed_eco.odb $(STAMPS)/final
 	@rm -f $(RESULTS)/6_1_eco.spef $(RESULTS)/6_1_eco_clock.odb $(RESULTS)/6_1_eco.odb
-	@cp $(RESULTS)/$(ROUTED).odb $(RESULTS)/6_1_fill.odb
+	@cp $(RESULTS)/6_1_routed_eco.odb $(RESULTS)/6_1_fill.odb
 	@$(call eco_extract,)
 	@$(call timed,$(ORFS) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco_clock ECO_ROUND=clock,routed ECO clock round)
 	@test -f $(RESULTS)/6_1_eco_clock.odb

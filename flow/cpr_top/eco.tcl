@@ -376,12 +376,8 @@ set setup_swaps [data_round max $hold_guard 10 $setup_target]
 set hold_swaps2 [data_round min $setup_guard 3 $hold_target]
 # The driver of each net whose sink sees over 310 ps of slew (sign-off
 # allows 320 ps) takes the SLVT flavour, the last remedy that needs no
-# route: on the top of 216cfe1 four such pins read 321 to 333 ps. A swap
-# that takes the hold slack through the driver's output below the hold
-# target, and below its value before, goes back: on the top of the mend ECO
-# of bd95d53 this round swapped a hold path's grown buffer (hold16958), and
-# the session's hold went from -13.8 to -22.5 ps at an SRAM write pin
-set slew_drivers [dict create]
+# route: on the top of 216cfe1 four such pins read 321 to 333 ps
+set slew_swaps 0
 foreach pin [get_pins *] {
   if {[get_property $pin direction] ne "input" || [sta::is_clock $pin]} continue
   set slew [get_property $pin slew_max]
@@ -392,27 +388,11 @@ foreach pin [get_pins *] {
     if {[$iterm getIoType] ne "OUTPUT"} continue
     set inst [$iterm getInst]
     if {[swappable $inst] && [vt_of [[$inst getMaster] getName]] ne "SL"} {
-      dict set slew_drivers [$inst getName] [list $inst "[$inst getName]/[[$iterm getMTerm] getName]"]
+      incr slew_swaps [swap slew $inst SL]
     }
   }
 }
-set slew_swaps 0
-set slew_kept_back 0
-dict for {name entry} $slew_drivers {
-  lassign $entry inst out_name
-  set from [vt_of [[$inst getMaster] getName]]
-  set before [get_property [get_pins $out_name] slack_min]
-  if {![swap slew $inst SL]} continue
-  set after [get_property [get_pins $out_name] slack_min]
-  if {$after ne "" && $after < $hold_target && ($before eq "" || $after < $before)} {
-    swap slew_back $inst $from
-    incr slew_kept_back
-    eco_info "slew round: $name back to $from (hold through $out_name [format %.1f $before] -> [format %.1f $after] ps)"
-    continue
-  }
-  incr slew_swaps
-}
-eco_info "slew round: $slew_swaps drivers to SLVT, $slew_kept_back kept for hold; [slack_text]"
+eco_info "slew round: $slew_swaps drivers to SLVT; [slack_text]"
 eco_info "data rounds: [expr {$hold_swaps + $hold_swaps2}] cells slower for hold, $setup_swaps faster for setup, $gate_steps clock gate clock steps"
 set devs [port_deviations]
 eco_info "after: [slack_text]; SLVT [format %.1f [expr {100 * [slvt_share]}]]%; port registers [port_text $devs]"

@@ -1,15 +1,18 @@
 # cpr_top routed fork ECO, one round on the routed ECOs' database, routed
 # again incrementally
 #
-# A stage of make top-final (flow/flow.mk, database 6_1_forked.odb between
-# the routed ECOs and the threshold-voltage rounds; the DRC ECO follows it
+# Not part of the flow. This script runs as a stage of make top-final at
+# 7bed15b (flow/flow.mk of that commit, database 6_1_forked.odb between the
+# routed ECOs and the threshold-voltage rounds; the DRC ECO follows it
 # instead of the hold ECO). Its version of 6783c1b made a top that met
 # hold, left no router marker and had 10 pins over their capacitance limit,
-# but had 88 pins over the slew limit at SS and port skew 65.1 ps at SS (run
-# record Top on the outline of the area goal, section The fork ECO without
-# clock twins). This version takes the write pairs ahead of the delay-cell
-# moves, gives every changed net of 25 um or more a strong driver in two
-# passes around the hold step, and starts the slow-net step at 280 ps.
+# but had 88 pins over the slew limit at SS and port skew 65.1 ps at SS
+# (run record Top on the outline of the area goal, section The fork ECO
+# without clock twins). The version of 7bed15b takes the write pairs ahead of
+# the delay-cell moves, gives every changed net of 25 um or more a strong
+# driver in two passes around the hold step, and starts the slow-net step
+# at 280 ps. Both of its runs stopped in their route (same run record,
+# section Fork ECO with strong drivers), so no top of it is measured.
 #
 # The hold ECO's resizer puts a delay cell at the driver of the net that it
 # repairs. On the routed top with the SRAM hold margin (flow of 05d0460 with
