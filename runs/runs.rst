@@ -589,3 +589,21 @@ typical only, so top figures are estimates.
      -
      -
      - *Top on the outline of the area goal*, section Setup uncertainty at the SRAM clock pins
+   * - Top of the current flow and constraints (``make top-final`` at 8d18545, 8 threads, from the routed database of 7d34d5c's rebuild)
+     - final stage; whole sign-off
+     - setup met at every corner (sign-off)
+     -
+     - -59.2 ps at FF at two SRAM write pins (counting the 58 ps)
+     -
+     - 1 (router and sign-off)
+     - 53.0% utilization
+     - *Top on the outline of the area goal*, section Finished top on the SRAM pins' setup uncertainty
+   * - Fork ECO with strong drivers (7bed15b, 8 threads, on the hold ECO's routed database of 8d18545)
+     - fork ECO session; its route stopped (out of memory in its fourth pass, then stopped)
+     - -48.4 ps at SS in the session (SRAM write pins)
+     -
+     - +2.6 ps at FF in the session
+     -
+     - 614 after the third pass (router)
+     -
+     - *Top on the outline of the area goal*, section Fork ECO with strong drivers

@@ -17,16 +17,16 @@ cpr_tile,wire_length_um,197361
 cpr_top,bench_cycles,3609
 cpr_top,bench_latency_cycles,45
 cpr_top,bench_symbols_per_enabled_cycle,32
-cpr_top,cell_area_um2,6011.58
+cpr_top,cell_area_um2,6026.13
 cpr_top,core_area_um2,150793
 cpr_top,die_area_um2,150793
 cpr_top,excepted_endpoints,310
 cpr_top,exceptions,19
-cpr_top,hold_slack_ns,0.004936
+cpr_top,hold_slack_ns,-0.059174
 cpr_top,max_delays_ns,15.941
 cpr_top,period_ns,0.941
-cpr_top,power_mw,398.746
-cpr_top,setup_slack_ns,-0.070074
+cpr_top,power_mw,119.787
+cpr_top,setup_slack_ns,0.005343
 cpr_top,synth_cells,22541
 cpr_top,timed_endpoints,35513
-cpr_top,wire_length_um,1.00156e+06
+cpr_top,wire_length_um,996217

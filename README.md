@@ -3,29 +3,23 @@
 The top level is not signed off. Release 1.0 (tag `v1.0`, commit dde95b2)
 delivers a signed-off tile and a routed top whose whole sign-off run is
 SIGNOFF OPEN, with its misses in signoff/pending (release notes
-*FRANCOLIN-CPR release 1.0* in doc/). The top's final stage has changed
-since: its last whole sign-off run on the constraints of that time (flow of
-83055ec) is SIGNOFF OPEN with only the clocks open; slack and electrical are
-closed there. The top's constraints have changed after that run. Every SRAM input now carries 50 ps
-of hold margin, and the shift mode leaves `scan_mode` free so that the
-clock gates pass the rising edge. The top built on them (flow of 05d0460,
-hold ECO of this tree) has a whole sign-off run, recorded in
-runs/signoff.csv: hold meets at every corner in both modes, with the margin
-at every SRAM input, and the 16 tile scan inputs are timed in both modes,
-but slack, electrical and routing fail and the clocks stay open, each on
-signoff/pending with its figure and cause (run record *Top on the outline of the area goal*,
-sections SRAM hold margin and shift timing, and The hold ECO's long-wire
-step at the die's edge strip). That top, and the mend and fork ECOs' tops
-below, were built and timed while the SDC gave the SRAM clock pins a hold
-uncertainty alone, so their setup at the SRAM inputs was timed with no
-uncertainty (see Known issues). A mend ECO for those misses
-(flow/cpr_top/eco_mend.tcl, a stage of `make top-final` at bd95d53) cleared
-the router marker, the clock slew of the two leaf nets that it changed and
-most hold buffers after the fork to an SRAM pair, but its top missed more
-(setup -131.5 ps at SS, hold -22.5 ps at FF at one SRAM write pin, 122 pins
-over the slew limit, port skew 68.9 ps), so the flow builds the top without
-it and the script stays outside the build (run record *Top on the outline
-of the area goal*, section The mend ECO).
+*FRANCOLIN-CPR release 1.0* in doc/). The top of the current flow and
+constraints (`make top-final` at 8d18545; the flow's inputs are those of
+7d34d5c) gives every SRAM input 50 ps of hold margin and the core's 28 ps of
+setup uncertainty. Its whole sign-off run, recorded in runs/signoff.csv, is
+SIGNOFF FAIL: 25 checks pass and the levels check fails, because no
+sign-off run of the tile had judged its GDS in that build folder (the
+tile's own whole run is made ahead of the top's in `make signoff`). Setup meets at every corner in both modes, the SRAM inputs
+included, and flat timing across the hierarchy passes every group; hold
+misses by 59.2 ps at FF at two SRAM write pins (the margin, with plain hold
+1.2 ps short), 14 pins exceed the slew limit and one its capacitance limit,
+one router marker stands at the west edge of `u_dl2_west_odd`, and the port
+skew (65.1 ps at SS) and a clock slew (97.0 ps at TT) stay open, each on
+signoff/pending with its figure and cause (run record *Top on the outline
+of the area goal*, section Finished top on the SRAM pins' setup
+uncertainty). The last top that met setup, hold, slew, capacitance, clock
+slew, routing and flat timing is that of 83055ec, which lacks the SRAM
+margin (SIGNOFF OPEN, clocks only).
 
 FRANCOLIN-CPR is the carrier phase recovery block of one subcarrier
 polarization of an 800G coherent DSP. Each enabled cycle it takes 32 symbols
@@ -55,8 +49,8 @@ slew-failing nets and weak buffers into the tiles grow, and the resizer adds
 hold buffers. All of these are routed again incrementally
 (flow/cpr_top/eco_repair.tcl).
 
-The top's last whole `signoff run` (database of the flow of 83055ec, after
-release 1.0) is SIGNOFF OPEN with 28 checks passed and only the clocks open
+The whole `signoff run` of the top of 83055ec (after release 1.0, on the
+constraints of that time, without the SRAM margin) is SIGNOFF OPEN with 28 checks passed and only the clocks open
 (about 34 minutes at `-j 10`). Setup meets at every corner (+3.4 ps at SS), hold meets at
 every corner (+4.0 ps at SS), no pin exceeds the slew limit, the clock slew
 meets, and the port skew is 79.7 ps at SS against 47 ps. Flat timing across
@@ -91,11 +85,11 @@ of 343f65c on the outline of the freeze in runs/top-final.png.
 |---|---|---|---|
 | Throughput, sustained workload with resampler gaps | 32 symbols per enabled cycle | 32 | bench `test=workload` (3,440 words, 26 gaps), whole tile run, 0a97bb7 |
 | Latency, input port to output port | at most 64 enabled cycles | 45 on every word | bench, every run, 0a97bb7 |
-| Bit-exact against the model | every word | 12 of 12 top runs and 3 of 3 tile runs pass on the RTL; the sustained workload on the routed top at the goal outline with the eight routed tiles (gate level): 3,397 words, 26 gaps, 32 symbols per enabled cycle, latency 45 on every word, bit-exact; 28 reset runs from random and all-ones starts pass | bench, de82f17; `make check-gate-workload check-gate-resets` on the netlist of the top with the SRAM hold margin (f0c7c24) and on those of 83055ec and 8ba2c2e (and of 06eef44 and 1f4e366), *Gate-level runs on the routed netlist* |
+| Bit-exact against the model | every word | 12 of 12 top runs and 3 of 3 tile runs pass on the RTL; the sustained workload on the routed top of the current flow with the eight routed tiles (gate level): 3,397 words, 26 gaps, 32 symbols per enabled cycle, latency 45 on every word, bit-exact; 28 reset runs from random and all-ones starts pass | bench, de82f17; `make check-gate-workload check-gate-resets` on the netlists of the top of 8d18545 (and earlier of f0c7c24, 83055ec, 8ba2c2e, 06eef44 and 1f4e366), *Top on the outline of the area goal*, section Finished top on the SRAM pins' setup uncertainty |
 | Coverage, lines and branches | 90% | top 100% and 99.3%; tile 100% and 100% | `make ci` in a clean clone, 13570a1 |
 | Mutants, all modules / control logic | 26 of 30 / 14 of 20 (85% / 70%) | top 28 of 30 / 19 of 20; tile 30 of 30 / 5 of 6 (the tile testbench counts; the top bench alone gives 4 of 6) | `make ci` in a clean clone, 13570a1; survivors in the test plan |
 | Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks in the release run (27 in the run recorded in runs/signoff.csv), with the root clock gates beside the en pin (en pin to gates 261 -> 29 ps at SS) | *Release run*, *Routed tile and its sign-off*, flow of 8ba2c2e, recorded at 731950a |
-| Top sign-off, whole run | SIGNOFF PASS | with the SRAM hold margin (hold ECO of this tree on the flow of 05d0460): SIGNOFF FAIL, 25 passed, slack, electrical and routing failed and clocks open, each now on signoff/pending (flat timing too); DRC and LVS pass; the mend ECO's top (bd95d53, not in the flow) passed routing but failed more in slack, electrical and clocks (sign-off's checks of those four groups only); on 83055ec: SIGNOFF OPEN: 28 passed, clocks open, slack and electrical closed (06eef44: 27 passed, slack and clocks open); 27 passed, slack, clocks and electrical open in the release run (1f4e366) | *Top on the outline of the area goal*, sections Whole sign-off of the third attempt and Data rounds aimed above zero, 83055ec; *Release run* |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL, 25 passed, on the top of 8d18545 (SRAM hold margin and the SRAM pins' setup uncertainty): slack (hold at FF), electrical, routing and clocks open on signoff/pending, levels failed (no run of the tile's own on that build folder), DRC and LVS pass; on 83055ec, without the margin: SIGNOFF OPEN, 28 passed, clocks open; 27 passed, slack, clocks and electrical open in the release run (1f4e366) | *Top on the outline of the area goal*, section Finished top on the SRAM pins' setup uncertainty; section Data rounds aimed above zero, 83055ec; *Release run* |
 | Top static IR drop | 2.5% | 1.57% on VDD and 1.34% on VSS with M5 straps every 2.7 um in the spine (2.67% on VDD at 5.4 um on e3d7162) | whole `signoff run`, *Top on the outline of the area goal*, 1f4e366 |
 | Tile setup and hold, routed, 5% OCV | non-negative | setup +13.2 ps at SS; hold +25.8 ps at SS, +8.6 ps at FF (9ee4d31: +14.7, +44.7, +16.9 ps) | *Routed tile and its sign-off* |
 | Tile size | 30,000 cells (estimate) | 60,951 cells after synthesis, 64,315 placed, NUM_TEST_PHASES = 3 | *Routed tile and its sign-off* |
@@ -103,20 +97,20 @@ of 343f65c on the outline of the freeze in runs/top-final.png.
 | Tile static IR drop | 0.5% | 0.25% | *Routed tile and its sign-off* |
 | Tile DRC, router | no violation | 0 and 0 | *Routed tile and its sign-off* |
 | Tile clock skew (own registers) | 40 ps, the tile's share of the 100 ps budget | missed: 61.3 ps at SS, latency 287.6 ps (9ee4d31: 32 ps, 258 ps); the root clock gates sit beside the `en` pin, so their branches spread over the tile | *Routed tile and its sign-off* |
-| SLVT share | at most 32% of cells | tile 29.9%; routed top 15.9% after its routed ECO; whole block 28.9% (hold ECO of this tree; 83055ec: 16.3% and 29.0%) | `make check-vt-mix` |
-| Scan shift, every chain | every chain flushes | tile: 2 chains of 1,739; routed top at the goal outline: its 3 own chains (2,969, 2,969 and 116 flops) and the 16 through the tiles flush | `make check-scan-shift` on 83055ec and on the top of this tree's hold ECO, *Scan shift simulation* |
+| SLVT share | at most 32% of cells | tile 29.9%; routed top 16.0%; whole block 28.9% (8d18545) | `make check-vt-mix` |
+| Scan shift, every chain | every chain flushes | tile: 2 chains of 1,739; routed top at the goal outline: its 3 own chains (2,969, 2,969 and 116 flops) and the 16 through the tiles flush | `make check-scan-shift` on 83055ec, f0c7c24 and 8d18545, *Scan shift simulation* |
 | Top global route | no overflow | 272 after twelve rounds on the goal outline, with M2 to M6 obstructed beside and between the tiles (8772182); earlier attempts 2,748 to 139 on this outline and 97 to 0 on the freeze outline | *Top on the outline of the area goal*, *Routed top and its sign-off* |
 | Top die area | at most 150,860 um² | 150,793 um², routed (351.918 x 428.49 um) | *Top on the outline of the area goal*, 1f4e366 |
-| Top size | 18,000 cells (estimate) | 22,547 cells after synthesis, 38,650 in the routed netlist with the SRAM hold margin (37,215 on 83055ec), 8 SRAMs, 5,886 um² of cells | `make check-vt-mix`, `make utilization`, *Top on the outline of the area goal*, 83055ec |
-| Top utilization ((cells + SRAMs) over die less tiles) | 52% | 52.6% on 351.918 x 428.49 um | `make utilization`, *Top on the outline of the area goal*, 83055ec |
-| Clock skew in the core domain through the hierarchy | 100 ps | with the SRAM hold margin (hold ECO of this tree): 207.1 ps at SS, 156.6 ps at FF; on 83055ec 239.4 ps at SS, 178.2 ps at FF (the same on 06eef44; 1f4e366: 238.5 and 177.2 ps; e3d7162: 184.4 and 161.4 ps); a routed balance probe, not in the flow, read 83.4 ps at SS and 88.5 ps at FF by its own count after two routed passes (95.3 ps after the repair and hold ECOs, whose routed result missed setup) | `make check-skew`, *Top on the outline of the area goal*, 83055ec; probe: section Clock balance on the routed top |
-| Flat timing, enable and broadcast paths | non-negative at SS and FF | missed with the SRAM hold margin: into the tiles -105.4 ps of setup at SS on 5 endpoints (worst from `feeder_data[224]`, through the hold cell on a write-data net that also feeds the tile), every other group and every hold group passes (enable +19.5 ps at SS, out of the tiles +5.1 ps of hold at FF). On 83055ec every group passes: enable +25.4 ps at SS and +42.8 ps hold at FF; totals +323.7 ps, seeds +303.4 ps, loop +288.5 ps, into the tiles +12.9 ps, out of the tiles +131.5 ps at SS; every hold group meets at SS and FF (out of the tiles +10.0 ps at FF) (06eef44: enable +13.8 ps, into the tiles +6.9 ps; 1f4e366: enable -1.0 ps, into the tiles -34.0 ps) | `make check-flat-timing`, this tree's hold ECO; *Top on the outline of the area goal*, section Data rounds aimed above zero, 83055ec |
-| Top setup and hold | non-negative | with the SRAM hold margin (flow of 05d0460, hold ECO of this tree): hold met at SS, TT and FF in both modes (+4.9 ps at the worst); setup -70.1 ps at SS on 6 endpoints (a hold cell on a write-data net that also feeds `u_tile3`, and the feeder's column-2 and column-3 gate enables at -54.9 and -46.8 ps), met at TT and FF, with the SRAM inputs' setup timed without uncertainty (see Known issues). On the constraints of 83055ec, without the margin: setup +3.4 ps at SS, hold +4.0 ps at SS (06eef44: setup -4.7 ps at SS on 8 endpoints; 216cfe1: +2.2 and +5.0 ps; 1f4e366: setup -2.5 ps, hold -24.6 ps at SS on 4) | whole `signoff run`, *Top on the outline of the area goal*, sections The hold ECO's long-wire step at the die's edge strip and Data rounds aimed above zero |
-| Top slew, every pin | at most 0.32 ns | missed with the SRAM hold margin: 58 pins over at SS (worst 0.749 ns), 32 at TT, 23 at FF, and 17 hold-cell outputs over their capacitance limit (40.2 fF against 23.04 fF); no pin over on 83055ec and 06eef44 (216cfe1: 6, worst 0.374 ns; 1f4e366: 8, worst 0.469 ns) | whole `signoff run`, *Top on the outline of the area goal*, section The hold ECO's long-wire step at the die's edge strip; 83055ec |
-| Top clocks: port skew, clock slew | 47 ps at every corner; 60 ps at TT | with the SRAM hold margin: port skew 63.8, 56.3 and 52.6 ps at SS, TT and FF (154 of 2,184 port registers over at SS), clock slew 70.1 ps at TT on 8 pins. On 83055ec: port skew 79.7, 65.4 and 57.1 ps at SS, TT and FF (150 of 2,184 port registers over at SS); clock slew meets (06eef44: 80.0, 65.6, 57.2 ps; 1f4e366: 79.3 ps, 63.0 ps); the routed balance probe read 46.1, 33.8 and 26.5 ps, none over, before any repair ECO and 51.5 ps at SS after them | whole `signoff run`, this tree's hold ECO and 83055ec; probe: section Clock balance on the routed top |
-| SRAM input hold margin | 50 ps at every SRAM input | met at SS and FF on all 2,112 SRAM inputs in both modes, counting the 50 ps: write data +110.4 ps at SS and +6.5 ps at FF, addresses +179.7 and +17.3 ps, write enables +212.2 and +30.7 ps, chip enables +212.9 and +63.3 ps; 238 of the 1,361 hold buffers on the write data feed a single SRAM pin, so they are not placed once per write bit (the mend ECO of bd95d53 took that to 29, on a top that missed more) | `runs/probes/pin_slack.tcl` and whole `signoff run`, *Top on the outline of the area goal*, section Whole sign-off of the third attempt |
-| Shift mode across the tile boundary | setup and hold at SS and FF | the tile's view checks `scan_in`, and the top times all 16 tile scan inputs in both modes: hold +159.6 ps at SS and +81.3 ps at FF, setup +102.4 ps at SS in func and +1,761.4 ps in shift; sign-off's timing of the tile's shift mode times the registers behind its clock gates too, though the flow's own sessions leave them untimed with `scan_mode` held at 1 | `runs/probes/pin_slack.tcl`, *Top on the outline of the area goal*, section Whole sign-off of the third attempt; *Routed tile and its sign-off*, section Shift-mode timing and the scan inputs of the views |
-| Top detailed route | no violation | missed with the SRAM hold margin: one M2 spacing marker (`net12791` at the west edge of `u_dl2_west_odd`), which sign-off's routing check reports; 0 on 83055ec (router, after the repair ECO's and the hold pass's incremental routes), LVS clean in both | whole `signoff run`, *Top on the outline of the area goal*, section The hold ECO's long-wire step at the die's edge strip; 83055ec |
+| Top size | 18,000 cells (estimate) | 22,547 cells after synthesis, 38,731 in the routed netlist (8d18545), 8 SRAMs | `make check-vt-mix`, `make utilization`, *Top on the outline of the area goal*, section Finished top on the SRAM pins' setup uncertainty |
+| Top utilization ((cells + SRAMs) over die less tiles) | 52% | 53.0% on 351.918 x 428.49 um (8d18545; 52.6% on 83055ec) | `make utilization`, *Top on the outline of the area goal*, section Finished top on the SRAM pins' setup uncertainty |
+| Clock skew in the core domain through the hierarchy | 100 ps | missed: 270.0 ps at SS and 211.8 ps at FF on the top of 8d18545, from a tile's `u_seed_angle/u_cordic/g_step[1].x_after[6]` to `u_register_core/slip_count[0]` (207.1 and 156.6 ps on f0c7c24, 239.4 and 178.2 ps on 83055ec); a routed balance probe, not in the flow, read 83.4 ps at SS and 88.5 ps at FF by its own count on 83055ec before its ECOs | `make check-skew`, *Top on the outline of the area goal*, section Finished top on the SRAM pins' setup uncertainty; probe: section Clock balance on the routed top |
+| Flat timing, enable and broadcast paths | non-negative at SS and FF | every group passes at SS and FF on the top of 8d18545: enable +6.5 ps and into the tiles +6.5 ps of setup at SS, out of the tiles +0.7 ps of hold at FF (f0c7c24 missed into the tiles by 105.4 ps) | `make check-flat-timing`, *Top on the outline of the area goal*, section Finished top on the SRAM pins' setup uncertainty |
+| Top setup and hold | non-negative | top of 8d18545: setup met at SS, TT and FF in both modes, the SRAM inputs with the core's 28 ps (write data +5.3 ps and addresses +5.8 ps at SS); hold met at SS and TT, missed at FF by 59.2 ps at two SRAM write pins (`u_dl1_west_even/u_macro/wd_in[191]`, counting the 58 ps at the SRAM clock pins: plain hold 1.2 ps short), after the hold ECO's route; on 83055ec, without the margin: setup +3.4 ps, hold +4.0 ps at SS | whole `signoff run`, `runs/probes/pin_slack.tcl`, *Top on the outline of the area goal*, section Finished top on the SRAM pins' setup uncertainty |
+| Top slew, every pin | at most 0.32 ns | missed on the top of 8d18545: 14 pins over at SS, 8 at TT, 7 at FF (worst `place12149/A`, 0.552 ns), and one hold-cell output over its capacitance limit (24.9 fF against 23.04 fF); 58 pins and 17 on f0c7c24; none on 83055ec | whole `signoff run`, *Top on the outline of the area goal*, section Finished top on the SRAM pins' setup uncertainty |
+| Top clocks: port skew, clock slew | 47 ps at every corner; 60 ps at TT | top of 8d18545: port skew 65.1, 55.6 and 51.4 ps at SS, TT and FF (84 of 2,184 port registers over at SS), clock slew 97.0 ps at TT on 2 pins of the output stage's column-2 leaf (f0c7c24: 63.8, 56.3, 52.6 ps and 70.1 ps; 83055ec: 79.7 ps at SS, clock slew met); the routed balance probe read 46.1, 33.8 and 26.5 ps on 83055ec before any repair ECO | whole `signoff run`, *Top on the outline of the area goal*, section Finished top on the SRAM pins' setup uncertainty; probe: section Clock balance on the routed top |
+| SRAM input hold margin | 50 ps at every SRAM input | top of 8d18545, counting the 50 ps: met at SS on all 2,112 SRAM inputs and at FF on the addresses (+6.7 ps), write enables (+6.5 ps) and chip enables (+34.8 ps); missed at FF at two write-data pins (-59.2 ps); 478 of the 1,687 hold buffers on the write data feed a single SRAM pin, so they are not placed once per write bit | `runs/probes/pin_slack.tcl` and whole `signoff run`, *Top on the outline of the area goal*, section Finished top on the SRAM pins' setup uncertainty |
+| Shift mode across the tile boundary | setup and hold at SS and FF | the tile's view checks `scan_in`, and the top times all 16 tile scan inputs in both modes: on the top of 8d18545 (`func`) hold +179.2 ps at SS and +99.8 ps at FF and setup +86.6 ps at SS, and sign-off's timing of both modes meets setup there; sign-off's timing of the tile's shift mode times the registers behind its clock gates too, though the flow's own sessions leave them untimed with `scan_mode` held at 1 | `runs/probes/pin_slack.tcl`, *Top on the outline of the area goal*, section Finished top on the SRAM pins' setup uncertainty; *Routed tile and its sign-off*, section Shift-mode timing and the scan inputs of the views |
+| Top detailed route | no violation | missed on the top of 8d18545: one M2 spacing marker (`u_dl2_west_read/_0090_` at the west edge of `u_dl2_west_odd`), left by the hold ECO's route and by the DRC ECO, which sign-off's routing check reports; LVS clean; 0 on 83055ec | whole `signoff run`, *Top on the outline of the area goal*, section Finished top on the SRAM pins' setup uncertainty |
 
 Each figure names, by its title, the run record under runs/ that made it.
 The record *Runs* holds the table of runs, and runs/signoff.csv holds the
@@ -154,31 +148,25 @@ is not in the flow (run record *Top on the outline of the area goal*,
 section Clock balance on the routed top).
 
 The top on the current constraints is open too. Its whole sign-off run
-(flow of 05d0460, with the hold ECO's edge-strip rule of this tree) meets
-hold at SS, TT and FF in both modes. Counting the 50 ps, the SRAM inputs
-keep +6.5 ps at FF and +110.4 ps at SS on the write data, +17.3 ps at FF on
-the addresses, and +30.7 and +63.3 ps at FF on the write and chip enables
-(`runs/probes/pin_slack.tcl`). Of the 1,361 hold buffers on the write data,
-238 feed a single SRAM pin, from the flow's hold repair and from the hold
-ECO, so the hold buffers are not placed once per write bit as the
-specification (section Critical paths) asks; an earlier count of 1,123, all
-shared, took only cells named `hold*` and missed those under an SRAM's
-hierarchy. The tile scan inputs keep +159.6 ps of hold at SS and
-+81.3 ps at FF in both modes. The run fails three groups and leaves the clocks open. Setup misses by
-70.1 ps at SS on 6 endpoints: a resizer hold cell (HB4xp67) drives 40 fF
-from `feeder_data[224]` to `u_tile3` and an SRAM pin, and the feeder's
-column-2 and column-3 gate enables miss by 54.9 and 46.8 ps. 58 pins exceed
-the slew limit at SS and 17 hold-cell outputs exceed their capacitance
-limit. The router leaves one M2 spacing marker (`net12791` at the west edge
-of `u_dl2_west_odd`), which sign-off's routing check reports, and the port
-skew and a clock slew at TT stay open. A DRC ECO that routes a marker's net
-again around an obstruction (flow/cpr_top/eco_drc.tcl) is in the flow, but
-the database of that run was made before it, and it has not run on a whole
-route. The tile's shift mode holds `scan_mode` at 1, because its port
-drives the clock gates without a buffer. The flow's own timing sessions then
-leave the registers behind the gates untimed in shift, while sign-off's
-timing of the tile's shift mode passes the clock through the gates and
-times them.
+(`make top-final` at 8d18545) meets setup at SS, TT and FF in both modes,
+with the core's 28 ps at the SRAM inputs, and hold at SS and TT. At FF two
+SRAM write pins miss the 50 ps margin by 59.2 ps (plain hold by 1.2 ps):
+the hold ECO grew an inverter on that path for slew and timed it on the
+wires of the database before its own route, which then laid the changed
+nets again. Of the 1,687 hold buffers on the write data, 478 feed a single
+SRAM pin, so the hold buffers are not placed once per write bit as the
+specification (section Critical paths) asks. 14 pins exceed the slew limit
+at SS and one hold-cell output its capacitance limit; the router leaves one
+M2 spacing marker at the west edge of `u_dl2_west_odd`, where earlier tops
+had theirs, and the DRC ECO (flow/cpr_top/eco_drc.tcl) routes its net again
+without clearing it; the port skew is 65.1 ps at SS and the output stage's
+column-2 clock leaf reads 97.0 ps of slew at TT. The clock skew through the
+hierarchy grew to 270.0 ps at SS and 211.8 ps at FF (`make check-skew`).
+Flat timing passes every group. The tile's shift mode holds `scan_mode` at
+1, because its port drives the clock gates without a buffer. The flow's own
+timing sessions then leave the registers behind the gates untimed in shift,
+while sign-off's timing of the tile's shift mode passes the clock through
+the gates and times them.
 
 `make top-final` makes the top's last fixes on the routed database in four
 steps. A repair ECO moves, sizes and adds cells and routes them again
@@ -220,7 +208,12 @@ met hold, left no router marker, 10 pins over their capacitance limit and
 setup -56.7 ps at SS (the feeder gate enables), but 88 pins over the slew
 limit at SS and port skew 65.1 ps at SS, so it stays out (sign-off's slack,
 electrical, routing and clock checks only; section The fork ECO without
-clock twins).
+clock twins). Changed at 7bed15b (write pairs ahead of the delay-cell
+moves, a strong driver on every changed net of 25 um or more), it runs as a
+stage of `make top-final` there; its session on the top of 8d18545 read
+setup -48.4 ps at SS at SRAM write pins and hold +2.6 ps at FF, and both of
+its runs stopped in their route, so no top of it is measured (section Fork
+ECO with strong drivers).
 
 The hold pass, the tile view margin and the long-wire split came after
 release 1.0 (run record *Top on the outline of the area goal*, sections
@@ -234,7 +227,7 @@ checks do not show it. Each is listed by its name.
 
 | Name | What | State |
 |---|---|---|
-| `cpr_top:sdc:uncertainty/func`, `cpr_top:sdc:uncertainty/shift` | The top's `func` and `shift` SDC gave the eight SRAM clock pins (`u_dl1_east_even/u_macro/clk` and the 7 others) a hold uncertainty of 58 ps alone. A pin's uncertainty takes the place of its clock's for both checks, so OpenSTA timed setup at every SRAM input with no uncertainty instead of 28 ps (tests/cases/uncertainty_override.tcl, two flops at TT: setup slack 875.9 ps with the pin's hold uncertainty alone, 847.9 ps with both). | The SDC of both modes now gives the pins 28 ps of setup uncertainty as well, and `make check-sdc` (scripts/check_sdc.py, in CI) fails a constraints file or flow script that gives an object only one of the two. The top of the last recorded whole sign-off run (runs/signoff.csv) and the mend and fork ECOs' tops were built and timed with the fault: their setup slack at the SRAM inputs reads 28 ps more than the corrected SDC gives, The top rebuilt on the corrected SDC (`make top-final` at 7d34d5c) reads on its routed database before the routed ECOs setup -47.5 ps at SS at an SRAM write-data pin (`u_dl2_west_even/u_macro/wd_in[156]`, behind four hold cells) and -9.1 ps at an address pin, and after its routed repair ECO +3.3 and +14.1 ps, with hold +73.5 ps or more counting the 58 ps (`runs/probes/pin_slack.tcl` at SS; run record *Top on the outline of the area goal*, section Setup uncertainty at the SRAM clock pins). Its hold ECO, final database and sign-off run are not made yet. The flow's tile view margin (flow/cpr_top/tile_view_margin.tcl) gave the tile clock pins a setup uncertainty alone in the flow's own sessions, which left hold into the tiles without its 8 ps there; it now gives both, while sign-off, which reads the SDC alone, was not affected. |
+| `cpr_top:sdc:uncertainty/func`, `cpr_top:sdc:uncertainty/shift` | The top's `func` and `shift` SDC gave the eight SRAM clock pins (`u_dl1_east_even/u_macro/clk` and the 7 others) a hold uncertainty of 58 ps alone. A pin's uncertainty takes the place of its clock's for both checks, so OpenSTA timed setup at every SRAM input with no uncertainty instead of 28 ps (tests/cases/uncertainty_override.tcl, two flops at TT: setup slack 875.9 ps with the pin's hold uncertainty alone, 847.9 ps with both). | The SDC of both modes now gives the pins 28 ps of setup uncertainty as well, and `make check-sdc` (scripts/check_sdc.py, in CI) fails a constraints file or flow script that gives an object only one of the two. The top of f0c7c24 and the mend and fork ECOs' tops were built and timed with the fault: their setup slack at the SRAM inputs reads 28 ps more than the corrected SDC gives. The top rebuilt on the corrected SDC (`make top-final` at 7d34d5c) reads on its routed database before the routed ECOs setup -47.5 ps at SS at an SRAM write-data pin (`u_dl2_west_even/u_macro/wd_in[156]`, behind four hold cells) and -9.1 ps at an address pin, and after its routed repair ECO +3.3 and +14.1 ps, with hold +73.5 ps or more counting the 58 ps (`runs/probes/pin_slack.tcl` at SS; run record *Top on the outline of the area goal*, section Setup uncertainty at the SRAM clock pins). The top finished on the corrected SDC (`make top-final` at 8d18545) meets setup at every SRAM input at SS with the 28 ps (write data +5.3 ps, addresses +5.8 ps), and its whole sign-off run is recorded in runs/signoff.csv (run record section Finished top on the SRAM pins' setup uncertainty). The flow's tile view margin (flow/cpr_top/tile_view_margin.tcl) gave the tile clock pins a setup uncertainty alone in the flow's own sessions, which left hold into the tiles without its 8 ps there; it now gives both, while sign-off, which reads the SDC alone, was not affected. |
 
 ## Tools
 
