@@ -25,7 +25,7 @@ cpr_top,exceptions,19
 cpr_top,hold_slack_ns,-0.059174
 cpr_top,max_delays_ns,15.941
 cpr_top,period_ns,0.941
-cpr_top,power_mw,119.787
+cpr_top,power_mw,398.516
 cpr_top,setup_slack_ns,0.005343
 cpr_top,synth_cells,22541
 cpr_top,timed_endpoints,35513

@@ -7,9 +7,8 @@ SIGNOFF OPEN, with its misses in signoff/pending (release notes
 constraints (`make top-final` at 8d18545; the flow's inputs are those of
 7d34d5c) gives every SRAM input 50 ps of hold margin and the core's 28 ps of
 setup uncertainty. Its whole sign-off run, recorded in runs/signoff.csv, is
-SIGNOFF FAIL: 25 checks pass and the levels check fails, because no
-sign-off run of the tile had judged its GDS in that build folder (the
-tile's own whole run is made ahead of the top's in `make signoff`). Setup meets at every corner in both modes, the SRAM inputs
+SIGNOFF OPEN (26 passed; open: routing, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, record), made after the tile's own whole run on the same
+build folder (SIGNOFF PASS). Setup meets at every corner in both modes, the SRAM inputs
 included, and flat timing across the hierarchy passes every group; hold
 misses by 59.2 ps at FF at two SRAM write pins (the margin, with plain hold
 1.2 ps short), 14 pins exceed the slew limit and one its capacitance limit,
@@ -89,7 +88,7 @@ of 343f65c on the outline of the freeze in runs/top-final.png.
 | Coverage, lines and branches | 90% | top 100% and 99.3%; tile 100% and 100% | `make ci` in a clean clone, 13570a1 |
 | Mutants, all modules / control logic | 26 of 30 / 14 of 20 (85% / 70%) | top 28 of 30 / 19 of 20; tile 30 of 30 / 5 of 6 (the tile testbench counts; the top bench alone gives 4 of 6) | `make ci` in a clean clone, 13570a1; survivors in the test plan |
 | Tile sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS, 28 checks in the release run (27 in the run recorded in runs/signoff.csv), with the root clock gates beside the en pin (en pin to gates 261 -> 29 ps at SS) | *Release run*, *Routed tile and its sign-off*, flow of 8ba2c2e, recorded at 731950a |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL, 25 passed, on the top of 8d18545 (SRAM hold margin and the SRAM pins' setup uncertainty): slack (hold at FF), electrical, routing and clocks open on signoff/pending, levels failed (no run of the tile's own on that build folder), DRC and LVS pass; on 83055ec, without the margin: SIGNOFF OPEN, 28 passed, clocks open; 27 passed, slack, clocks and electrical open in the release run (1f4e366) | *Top on the outline of the area goal*, section Finished top on the SRAM pins' setup uncertainty; section Data rounds aimed above zero, 83055ec; *Release run* |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF OPEN (26 passed; open: routing, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, record) on the top of 8d18545 (SRAM hold margin and the SRAM pins' setup uncertainty), after the tile's own whole run on the same build folder (SIGNOFF PASS, 29 passed): slack (hold at FF), electrical, routing and clocks open on signoff/pending, DRC and LVS pass; on 83055ec, without the margin: SIGNOFF OPEN, 28 passed, clocks open; 27 passed, slack, clocks and electrical open in the release run (1f4e366) | *Top on the outline of the area goal*, section Finished top on the SRAM pins' setup uncertainty; section Data rounds aimed above zero, 83055ec; *Release run* |
 | Top static IR drop | 2.5% | 1.57% on VDD and 1.34% on VSS with M5 straps every 2.7 um in the spine (2.67% on VDD at 5.4 um on e3d7162) | whole `signoff run`, *Top on the outline of the area goal*, 1f4e366 |
 | Tile setup and hold, routed, 5% OCV | non-negative | setup +13.2 ps at SS; hold +25.8 ps at SS, +8.6 ps at FF (9ee4d31: +14.7, +44.7, +16.9 ps) | *Routed tile and its sign-off* |
 | Tile size | 30,000 cells (estimate) | 60,951 cells after synthesis, 64,315 placed, NUM_TEST_PHASES = 3 | *Routed tile and its sign-off* |
